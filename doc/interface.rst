@@ -1,0 +1,566 @@
+Limpet-SFB interface specification
+==================================
+
+Limpet-SFB is the overlap-add accumulator of a critically sampled
+polyphase synthesis filter bank. It takes 256-point complex frames from
+the channelizer's IFFT, multiplies every sample by the eight taps of its
+branch of a 2,048-tap symmetric prototype, accumulates the products into
+2,048 partial sums held in eight 256-word banks, and sends each completed
+sum to the DAC interface as a rounded 14-bit I/Q sample. A daisy-chained
+8-bit register ring on its own clock controls it and loads the prototype.
+
+This document states everything that can be seen at the ports and in the
+registers. The testbench and the reference model are written from it.
+Two revisions exist. The base revision is described first. The final
+revision adds I/Q gain-phase and DC pre-correction on the output path
+(see `Final revision`_) and is otherwise identical.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 6 8 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     -
+     - Core clock, 78.75 MHz (12.70 ns).
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - Core reset, active low.
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     -
+     - Ring clock, 25 MHz (40.0 ns), asynchronous to ``core_clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - Ring reset, active low.
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - core
+     - A sample is offered.
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - core
+     - The block takes the offered sample at this edge.
+   * - ``in_start``
+     - in
+     - 1
+     - west
+     - core
+     - The offered sample is position 0 of a frame.
+   * - ``in_i``, ``in_q``
+     - in
+     - 16 each
+     - west
+     - core
+     - Sample, two's complement, Q1.15.
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - core
+     - A completed sample is present for this cycle.
+   * - ``out_i``, ``out_q``
+     - out
+     - 14 each
+     - east
+     - core
+     - Completed sample, two's complement, Q1.13.
+   * - ``ring_in_data``
+     - in
+     - 8
+     - north
+     - ring
+     - Ring symbol from the previous node.
+   * - ``ring_in_start``
+     - in
+     - 1
+     - north
+     - ring
+     - The symbol is the first of a packet.
+   * - ``ring_out_data``
+     - out
+     - 8
+     - north
+     - ring
+     - Ring symbol to the next node.
+   * - ``ring_out_start``
+     - out
+     - 1
+     - north
+     - ring
+     - The symbol is the first of a packet.
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     -
+     - Scan shift enable. Hold low in functional operation.
+   * - ``scan_mode``
+     - in
+     - 1
+     - north
+     -
+     - Test mode. Hold low in functional operation.
+   * - ``scan_in``
+     - in
+     - 9
+     - north
+     -
+     - Scan chain inputs. Chains 0 to 7 are on ``core_clk``, chain 8 on ``ring_clk``.
+   * - ``scan_out``
+     - out
+     - 9
+     - north
+     -
+     - Scan chain outputs. Low in functional operation of the RTL.
+
+Every output is driven by a register, and every input goes to a
+register. All core ports are sampled and driven on the rising edge of
+``core_clk``, and all ring ports on the rising edge of ``ring_clk``.
+
+Data format and arithmetic
+--------------------------
+
+Samples and taps are 16-bit two's complement fractions (Q1.15, value =
+code / 32768). Rounding is round half up, which is adding half an LSB of
+the result and shifting right arithmetically. Saturation clamps to the
+result's range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Step
+     - Computation
+     - Range
+   * - Product
+     - ``p = sat16((h * x + 2**14) >>> 15)``, for I and Q alike
+     - Q1.15. Only ``h = x = -32768`` saturates, to 32767.
+   * - Accumulation
+     - ``s = sat16(s + p)``, for I and Q separately
+     - Q1.15, -32768 to 32767
+   * - Output
+     - ``y = sat14((s + 2) >>> 2)``
+     - Q1.13, -8192 to 8191
+
+Bank words hold the Q sum in bits 31:16 and the I sum in bits 15:0.
+
+Prototype and coefficient RAM
+-----------------------------
+
+The prototype ``h[k]``, k = 0 to 2047, is symmetric (``h[k] = h[2047 -
+k]``), so only ``h[0]`` to ``h[1023]`` are stored. Coefficient word w (0
+to 511) holds ``h[w]`` in bits 15:0 and ``h[w + 512]`` in bits 31:16. The
+taps ``h[1024]`` to ``h[2047]`` are read as their mirror images.
+
+Input handshake
+---------------
+
+A sample is taken at a rising edge of ``core_clk`` at which ``in_valid``
+and ``in_ready`` are both high. ``in_start``, ``in_i`` and ``in_q`` are
+read at the same edge and are ignored at every other edge.
+
+``in_ready`` is high when the core is out of reset, enabled, not clearing
+the banks, and did not take a sample at the previous edge. The block
+therefore takes at most one sample every two cycles, which is 0.5 samples
+per cycle or 39.375 Msps at 78.75 MHz. A source that keeps ``in_valid``
+high sees ``in_ready`` alternate and delivers exactly that rate.
+``in_valid`` may rise and fall at any edge, whatever ``in_ready`` is.
+
+Frames
+------
+
+The block counts the position n (0 to 255) of each sample within its
+frame and numbers frames with a commutator count c (0 to 7). After an
+enable, the block waits for a frame start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Sample taken
+     - Outcome
+   * - With ``in_start`` high, first since the enable
+     - Position 0, c = 0. The block is now *streaming*.
+   * - With ``in_start`` high, after exactly 256 samples of a frame
+     - Position 0, c advances by one (mod 8).
+   * - With ``in_start`` high, after 1 to 255 samples of a frame (early start)
+     - Position 0, c advances by one, and the sticky ``FRAMING`` flag is set.
+   * - With ``in_start`` low, before the first frame start since the enable
+     - Dropped. No flag.
+   * - With ``in_start`` low, positions 1 to 255 of a frame
+     - Position n, one more than the last.
+   * - With ``in_start`` low, after 256 samples of a frame (missing start)
+     - Dropped, and the sticky ``FRAMING`` flag is set. Every sample up to the next start is dropped.
+
+A dropped sample changes no sum and produces no output. A start after a
+run of dropped samples that followed a complete frame counts as a normal
+start and advances c.
+
+Accumulation
+------------
+
+Each taken sample x at position n of a frame with commutator count c adds
+the product of tap t (t = 0 to 7) to position n of bank ``(c + t) mod
+8``, using ``h[n + 256 t]``. The eight banks therefore hold eight
+overlapping output segments. The product of tap 0 completes its
+position: the block adds it, sends the sum to the output, and sets the
+position to zero.
+
+The eight updates of one sample go to eight different banks. A position
+receives its updates in the order in which their samples were taken, so
+the saturating sums have one defined order. For a stream of complete
+frames this is tap 7 first and tap 0 last.
+
+Every output sample is therefore
+
+    ``y[256 c + n] = sat14(round(S))``, with ``S`` the saturating sum of
+    ``p(h[n + 256 t], x_{c - t}[n])`` over t = 7 down to 0,
+
+where ``x_{c - t}`` is the frame taken t frames earlier. A frame that did
+not reach position n (it ended early) contributes nothing there, and a
+position that a frame start skips keeps its partial sum. That partial sum
+stays in its bank and is carried into the segment that next uses the
+bank, eight frames later. The reference model follows exactly this rule.
+
+Forwarding
+----------
+
+Updates of one position can follow each other in consecutive cycles
+(one-sample frames do this). The result is always as if every update had
+completed before the next began: each update reads the newest value of
+its position, including zero after a completion. No update ever reads a
+bank RAM word in the cycle in which that word is written.
+
+Bank clear
+----------
+
+After a core reset, and at every rise of ``ENABLE``, all eight banks are
+written with zero. The clear takes 256 cycles, during which ``in_ready``
+is low and ``STATUS.CLEARING`` is high. A clear always runs to its end.
+An enable during a clear starts a new, full clear.
+
+Output
+------
+
+``out_valid`` is high for one cycle for every completed position. Its
+``out_i`` and ``out_q`` are the rounded, saturated sums. When
+``out_valid`` is low, ``out_i`` and ``out_q`` hold the last completed
+sample (zero after a core reset).
+
+The latency from the edge that takes a sample to the edge that drives
+``out_valid`` high with the position that the sample completes is 8
+cycles in the base revision and 10 in the final revision. There is no
+contention inside the block, so the latency is the same for every sample.
+Outputs keep the order of the samples that complete them.
+
+The output has no backpressure. ``UNDERFLOW`` is set when the block is
+streaming and enabled, ``in_ready`` is high and ``in_valid`` is low at an
+edge: that sample slot, and therefore an output sample, is lost to the
+DAC.
+
+Register ring
+-------------
+
+The ring carries 9-bit symbols (``start`` and 8 data bits), one per
+``ring_clk`` cycle. Every node forwards every symbol with one cycle of
+delay, and changes only the packets that are addressed to it. A packet
+is four symbols, of which only the first has ``start`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Symbol
+     - Content
+   * - 0
+     - Header, ``start`` high. Bits 7:6 command (00 idle, 01 write, 10 read, 11 response). For a write or read, bits 5:0 are the hop count. For a response, bit 0 is 1 for a write acknowledge and 0 for read data, and bits 5:1 are zero.
+   * - 1
+     - Register address.
+   * - 2
+     - Data bits 7:0.
+   * - 3
+     - Data bits 15:8.
+
+An *idle* symbol is ``start`` high with data 0x00. A header with command
+00 and non-zero bits is also idle. A node drives idle symbols while it is
+in reset.
+
+A node handles a write or read header as follows.
+
+- Hop count not zero: the packet is passed on with the hop count less one.
+- Hop count zero: the packet is addressed to this node. The header leaves
+  as a response header. A read response carries the register's value in
+  symbols 2 and 3, both taken at the cycle of symbol 2. A write takes
+  effect when symbol 3 arrives, and its acknowledge carries the written
+  bits 7:0 in symbol 2 and a status code in symbol 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Status
+     - Meaning of a write acknowledge
+   * - 0
+     - Done.
+   * - 1
+     - Refused, because the core is in reset (``REFUSED`` is set).
+   * - 2
+     - Refused, because the register bridge is busy (``OVERRUN`` is set).
+   * - 3
+     - Refused, because of a coefficient rule (``COEF_ERROR`` is set).
+   * - 4
+     - Ignored: read-only or unmapped address.
+
+Response, idle and any other symbols are passed on unchanged. A symbol
+with ``start`` high that arrives before the fourth symbol of a packet
+ends that packet, which is then discarded without a write. The packet
+prefix that was already passed on reaches the next node, which discards
+it for the same reason. Symbols with ``start`` low that do not belong to
+a packet are passed on unchanged and have no effect.
+
+Register map
+------------
+
+Registers are 16 bits. Reads of unused bits and of unmapped addresses
+return zero. *Core-owned* registers act in the core clock domain and are
+written through the register bridge (see `Register bridge`_). Reads of a
+core-owned register return the last value that the ring accepted, and
+never wait for the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5FB0
+     - Bits 15:4 identify the block (0x5FB), bits 3:0 give the revision (0 base, 1 final).
+   * - 0x01
+     - ``CONTROL``
+     - RW, core
+     - 0x0000
+     - Bit 0 ``ENABLE``. See `Enable and disable`_.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x0010
+     - Bit 0 ``ENABLED``, bit 1 ``CLEARING``, bit 2 ``STREAMING`` (core levels, seen 2 to 3 ring cycles late); bit 3 ``CORE_RESET`` (the ring sees the core in reset); bit 4 ``COEF_STALE``; bit 5 ``BRIDGE_BUSY``.
+   * - 0x03
+     - ``CORE_FLAGS``
+     - RW1C, core
+     - 0x0000
+     - Sticky. Bit 0 ``FRAMING``, bit 1 ``UNDERFLOW``. Writing 1 clears a bit. Reads show the core's flags, seen 2 to 3 ring cycles late.
+   * - 0x04
+     - ``RING_FLAGS``
+     - RW1C
+     - 0x0000
+     - Sticky. Bit 0 ``REFUSED``, bit 1 ``OVERRUN``, bit 2 ``COEF_ERROR``. Writing 1 clears a bit.
+   * - 0x05
+     - ``COEF_ADDR``
+     - RW
+     - 0x0000
+     - Bits 8:0, the coefficient word of the next access. It advances by one (511 wraps to 0) after each accepted ``COEF_WDATA_HI`` or ``COEF_READ`` write.
+   * - 0x06
+     - ``COEF_WDATA_LO``
+     - RW
+     - 0x0000
+     - Bits 15:0 of the next coefficient word.
+   * - 0x07
+     - ``COEF_WDATA_HI``
+     - RW, core
+     - 0x0000
+     - Writing writes ``{COEF_WDATA_HI, COEF_WDATA_LO}`` to word ``COEF_ADDR`` of the coefficient RAM.
+   * - 0x08
+     - ``COEF_READ``
+     - WO, core
+     - 
+     - Writing any value reads word ``COEF_ADDR`` into ``COEF_RDATA``. Reads return zero.
+   * - 0x09
+     - ``COEF_RDATA_LO``
+     - RO
+     - 0x0000
+     - Bits 15:0 of the last word read, valid once ``BRIDGE_BUSY`` is low after the ``COEF_READ`` write.
+   * - 0x0A
+     - ``COEF_RDATA_HI``
+     - RO
+     - 0x0000
+     - Bits 31:16 of the last word read.
+   * - 0x10
+     - ``IQ_GAIN``
+     - RW, core
+     - 0x4000
+     - Final revision only. Q gain g, Q2.14.
+   * - 0x11
+     - ``IQ_PHASE``
+     - RW, core
+     - 0x0000
+     - Final revision only. Cross term p, Q2.14.
+   * - 0x12
+     - ``IQ_DC_I``
+     - RW, core
+     - 0x0000
+     - Final revision only. I offset, Q1.15.
+   * - 0x13
+     - ``IQ_DC_Q``
+     - RW, core
+     - 0x0000
+     - Final revision only. Q offset, Q1.15.
+
+In the base revision, 0x10 to 0x13 are unmapped.
+
+Register bridge
+---------------
+
+A write to a core-owned register passes from the ring to the core by a
+four-phase request and acknowledge. Each direction goes through a
+two-flop synchronizer, and the held data is qualified by the synchronized
+request. While the bridge is busy, ``STATUS.BRIDGE_BUSY`` is high. A write
+to a core-owned register is checked when its symbol 3 arrives, in this
+order:
+
+1. The ring sees the core in reset (``STATUS.CORE_RESET``): refused, status 1.
+2. The bridge is busy: refused, status 2.
+3. A ``COEF_WDATA_HI`` or ``COEF_READ`` write while ``ENABLE`` is 1, or a
+   write of ``ENABLE`` = 1 while ``COEF_STALE`` is 1: refused, status 3.
+4. Otherwise accepted, status 0, and the bridge becomes busy.
+
+A refused write changes no register and does not move ``COEF_ADDR``.
+
+The bridge is busy for at least 7 and at most 11 ring cycles after the
+cycle that takes symbol 3, depending on the phase of the two clocks.
+Writes to core-owned registers must therefore have their symbols 3 at
+least 12 ring cycles apart, which is eight idle symbols between two
+four-symbol packets. A write whose symbol 3 comes less than 7 cycles
+after the last accepted one is always refused with ``OVERRUN``. Between 7
+and 11 cycles, either outcome can occur. Writes to ring-local registers
+and all reads may come at any time.
+
+The core applies an accepted write 2 to 5 core cycles after the ring
+cycle that takes symbol 3. A ``COEF_READ`` result is in
+``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls.
+
+Coefficient load
+----------------
+
+The coefficient RAM can only be written and read back while ``ENABLE``
+is 0. To load it, write ``COEF_ADDR`` with the first word, then for each
+word write ``COEF_WDATA_LO`` and ``COEF_WDATA_HI``, the latter at the
+least spacing above. ``COEF_STALE`` is set by every core reset and ring
+reset, and is cleared when a write to word 511 is accepted. You must load
+all 512 words after every reset before you enable the block: a core reset
+that meets a RAM access can corrupt a word, and the block cannot tell
+which. ``ENABLE`` is refused while ``COEF_STALE`` is set.
+
+Enable and disable
+------------------
+
+Writing ``ENABLE`` = 1 starts a bank clear. ``in_ready`` rises between 258
+and 280 core cycles after the ring cycle that takes symbol 3 of that
+write, and the block then waits for a frame start.
+
+Writing ``ENABLE`` = 0 lowers ``in_ready`` within 5 core cycles of the
+core applying it. Samples already taken finish their updates, and their
+outputs appear at the normal latency. ``STREAMING`` falls. A later enable
+clears the banks again, resets c and waits for a new frame start.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Both clocks must run while
+either reset is asserted. Each reset must be held low for at least 160
+ns, which is four ``ring_clk`` cycles and more than twelve ``core_clk``
+cycles: long enough for the other domain's two-flop synchronizer to see
+it and for the bridge to return to idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
+   * - ``ring_rst_n``
+     - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values, so the datapath is disabled (``in_ready`` falls). Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
+
+After ``ring_rst_n`` rises, the node takes its first symbol at the third
+rising edge of ``ring_clk``. Symbols at the first two edges are not
+taken, and ``ring_out`` is idle until one cycle after the first symbol
+taken. After ``core_rst_n`` rises, the block is disabled, so no sample is
+taken until an enable.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two updates of one bank position in flight
+     - As if sequential, in sample order (see `Forwarding`_).
+   * - A bank RAM read and write of one word in one cycle
+     - Never issued.
+   * - Coefficient write or read while enabled
+     - Refused, ``COEF_ERROR``, status 3.
+   * - Core-owned write while the bridge is busy
+     - Refused, ``OVERRUN``, status 2.
+   * - Core-owned write while the core is in reset
+     - Refused, ``REFUSED``, status 1.
+   * - ``CORE_FLAGS`` clear in the core cycle in which the flag is set again
+     - The flag stays set.
+   * - ``RING_FLAGS`` clear at the edge that sets the flag again
+     - The flag stays set.
+   * - Status read while a core level changes
+     - Old or new value, order free.
+   * - ``IQ_*`` write while samples are in the correction stages
+     - Each sample uses the old or the new value of that register, order free. Samples completed 3 cycles after the core applies the write use the new value.
+   * - Ring reset and core reset together
+     - Each domain resets itself and, in addition, sees the other's reset. The result is the same as after power-up.
+
+Final revision
+--------------
+
+The final revision corrects each completed sum (I, Q) before the output
+rounding:
+
+- ``I' = sat16(I + DC_I)``
+- ``Q' = sat16((G * Q + P * I + DC_Q * 2**14 + 2**13) >>> 14)``
+
+with G = ``IQ_GAIN`` and P = ``IQ_PHASE`` in Q2.14 and the offsets in
+Q1.15. The output is then ``sat14((I' + 2) >>> 2)`` and
+``sat14((Q' + 2) >>> 2)``. The reset values give ``I' = I`` and ``Q' =
+Q``. The correction adds exactly two cycles to the latency, and ``ID``
+reads 0x5FB1.
