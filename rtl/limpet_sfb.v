@@ -154,7 +154,7 @@ module limpet_sfb (
     wire        kept;
     wire [7:0]  position;
     wire [2:0]  commutator;
-    wire [31:0] hold;
+    wire [31:0] operand;
     wire        framing_set;
     wire        underflow_set;
 
@@ -174,7 +174,7 @@ module limpet_sfb (
         .position      (position),
         .commutator    (commutator),
         .streaming     (streaming),
-        .hold          (hold),
+        .operand       (operand),
         .framing_set   (framing_set),
         .underflow_set (underflow_set)
     );
@@ -251,7 +251,7 @@ module limpet_sfb (
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
             sfb_lane u_lane (
                 .clock    (lane_clock),
-                .sample   (hold),
+                .sample   (operand),
                 .tap_data (lane_taps[lane*16+:16]),
                 .product  (lane_products[lane*32+:32])
             );

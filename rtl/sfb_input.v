@@ -15,7 +15,7 @@ module sfb_input (
     output reg [7:0]  position,
     output reg [2:0]  commutator,
     output reg        streaming,
-    output reg [31:0] hold,
+    output reg [31:0] operand,
     output            framing_set,
     output            underflow_set
 );
@@ -92,10 +92,20 @@ module sfb_input (
         end
     end
 
-    // Hold the kept sample for both phases of the lanes
+    // Hold the kept sample, then present it to the lanes for both phases.
+    // The next sample can be kept while phase B still multiplies this one,
+    // so the lanes read a second register that loads only for phase A.
+    reg [31:0] hold;
+
     always @(posedge clock) begin
         if (keep) begin
             hold <= sample;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (kept) begin
+            operand <= hold;
         end
     end
 

@@ -6,14 +6,15 @@ module sfb_lane (
     output [31:0] product
 );
 
-    // Sample and tap for this phase
-    reg signed [15:0] operand_i;
-    reg signed [15:0] operand_q;
-    reg signed [15:0] tap;
+    // Tap for this phase
+    wire signed [15:0] operand_i;
+    wire signed [15:0] operand_q;
+    reg  signed [15:0] tap;
+
+    assign operand_i = sample[15:0];
+    assign operand_q = sample[31:16];
 
     always @(posedge clock) begin
-        operand_i <= sample[15:0];
-        operand_q <= sample[31:16];
         tap <= tap_data;
     end
 
