@@ -1,0 +1,13 @@
+# Tool commands
+
+# Synthesis: gatesyn runs tools/synth.tcl with its settings in the environment
+SYNTHESIS = gatesyn $(PROJECT_DIR)/tools/synth.tcl
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+
+# Place and route: laypnr takes OpenROAD's command line and Tcl, and runs the ORFS stages
+PNR_EXE = $(shell command -v laypnr)
+PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
+EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
