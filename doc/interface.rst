@@ -286,8 +286,9 @@ Register ring
 -------------
 
 The ring carries 9-bit symbols (``start`` and 8 data bits), one per
-``ring_clk`` cycle. Every node forwards every symbol with one cycle of
-delay, and changes only the packets that are addressed to it. A packet
+``ring_clk`` cycle. A symbol that a node takes at a rising edge of
+``ring_clk`` leaves on ``ring_out`` at the next rising edge. The node
+changes only the packets that are addressed to it. A packet
 is four symbols, of which only the first has ``start`` high.
 
 .. list-table::
@@ -465,8 +466,11 @@ after the last accepted one is always refused with ``OVERRUN``. Between 7
 and 11 cycles, either outcome can occur. Writes to ring-local registers
 and all reads may come at any time.
 
-The core applies an accepted write 2 to 5 core cycles after the ring
-cycle that takes symbol 3. A ``COEF_READ`` result is in
+The core applies an accepted write 5 to 8 core cycles after the
+rising edge of ``ring_clk`` that takes symbol 3. While the core is in
+reset, ``BRIDGE_BUSY`` stays low and core-owned writes are refused with
+status 1. A transfer that a core reset abandons ends within 3 ring
+cycles. A ``COEF_READ`` result is in
 ``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls.
 
 Coefficient load
@@ -485,8 +489,8 @@ Enable and disable
 ------------------
 
 Writing ``ENABLE`` = 1 starts a bank clear. ``in_ready`` rises between 258
-and 280 core cycles after the ring cycle that takes symbol 3 of that
-write, and the block then waits for a frame start.
+and 280 core cycles after the rising edge of ``ring_clk`` that takes
+symbol 3 of that write, and the block then waits for a frame start.
 
 Writing ``ENABLE`` = 0 lowers ``in_ready`` within 5 core cycles of the
 core applying it. Samples already taken finish their updates, and their
@@ -510,7 +514,7 @@ it and for the bridge to return to idle.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
+     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values, so the datapath is disabled (``in_ready`` falls). Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 

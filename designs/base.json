@@ -1,0 +1,100 @@
+{
+  "top": "limpet_sfb",
+  "files": [
+    "rtl/sfb_sync.v",
+    "rtl/sfb_reset_sync.v",
+    "rtl/sfb_clock_gate.v",
+    "rtl/sfb_bank_ram.v",
+    "rtl/sfb_coef_ram.v",
+    "rtl/sfb_ring_node.v",
+    "rtl/sfb_regs.v",
+    "rtl/sfb_reg_bridge.v",
+    "rtl/sfb_input.v",
+    "rtl/sfb_sequencer.v",
+    "rtl/sfb_coef_store.v",
+    "rtl/sfb_lane.v",
+    "rtl/sfb_crossbar.v",
+    "rtl/sfb_bank.v",
+    "rtl/sfb_collect.v",
+    "rtl/sfb_iq_correct.v",
+    "rtl/limpet_sfb.v"
+  ],
+  "inc": [],
+  "defines": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.7,
+      "target_ns": 12.7
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "limpet_sfb_tb",
+    "files": [
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/sfb_model.sv",
+      "tb/sfb_tb_pkg.sv",
+      "tb/limpet_sfb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "defines": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=impulse +seed=2",
+      "+test=framing +seed=3",
+      "+test=enable +seed=4",
+      "+test=stalls +seed=5",
+      "+test=saturation +seed=6",
+      "+test=ring +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=both_resets +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sfb_model.sv",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/base/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_in_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
