@@ -82,13 +82,15 @@ module sfb_input (
         end
     end
 
+    // Stop streaming once disabled, but only after ready has fallen and the
+    // last sample taken is placed, because that sample still completes.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             streaming <= 1'b0;
-        end else if (!enabled) begin
-            streaming <= 1'b0;
         end else if (keep & start) begin
             streaming <= 1'b1;
+        end else if (!enabled & !in_ready & !taken) begin
+            streaming <= 1'b0;
         end
     end
 
