@@ -232,7 +232,7 @@ module limpet_sfb (
         .readback      (coef_readback)
     );
 
-    // Lanes: phase A gives lane l tap l, phase B tap 7 - l
+    // Lanes, with tap l in phase A and tap 7 - l in phase B
     wire                lane_clock;
     wire [LANES*16-1:0] lane_taps;
     wire [LANES*32-1:0] lane_products;

@@ -64,9 +64,10 @@ module sfb_bank #(
         .gated_clock (bank_clock)
     );
 
-    // Read stage: the RAM latches this address at the next edge.
-    // A read is not issued when the write latched at that same edge hits
-    // the same word; the value then comes from the older write register.
+    // Read stage, latched by the RAM at the next edge.
+    // Skip the read when the write latched at that edge hits the same word,
+    // because the RAM would return an unknown value. The older write
+    // register supplies the value instead.
     wire read_collides;
 
     assign read_collides = update_valid & (update_position == slot_position);
@@ -87,7 +88,7 @@ module sfb_bank #(
         read_complete <= complete;
     end
 
-    // Update stage: route the lane product through the crossbar
+    // Route the lane product through the crossbar
     always @(posedge bank_clock or negedge reset_n) begin
         if (!reset_n) begin
             update_valid <= 1'b0;

@@ -70,7 +70,7 @@ module sfb_iq_correct (
         end
     end
 
-    // Stage 1: cross products and the offset of I
+    // Form the cross products and offset I
     wire signed [15:0] sum_i;
     wire signed [15:0] sum_q;
     wire        [16:0] wide_i;
@@ -90,7 +90,7 @@ module sfb_iq_correct (
         corrected_i <= limited_i;
     end
 
-    // Stage 2: sum, offset of Q, round half up and saturate
+    // Add the products and the Q offset, round half up and saturate
     wire [33:0] total;
     wire [19:0] scaled;
     wire        overflow;

@@ -74,7 +74,7 @@ module sfb_sequencer (
         end
     end
 
-    // Slot at the tap stage: phase A, then phase B of the same sample
+    // Issue phase A, then phase B of each kept sample
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             slot_valid <= 1'b0;
