@@ -1,0 +1,63 @@
+# Limpet-SFB flow settings
+
+export DESIGN_NAME = limpet_sfb
+export PLATFORM = sky130hd
+
+# Libraries
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# The SRAM views have a 0.04 ns slew limit on their inputs that no cell meets, so the flow
+# reads run-time copies without it (made in RUNTIME_LIB_DIR) and the SDC sets the limit.
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Runs
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Arrangement of the macros, in um
+export TARGET_UTILIZATION = 0.44
+export DIE_MARGIN = 10.12 10.88
+export MACRO_HALO = 12.0
+export MACRO_GAP = 60.0
+export STRIP_NORTH = 30.0
+export STRIP_SOUTH = 30.0
+export MIN_CHANNEL = 120.0
+export GCELL_PITCH = 6.9
+export MACRO_TOP_OFFSET = 0.8
+
+# Top-level met5 straps, which the block takes as its supply pins
+export TOP_MET5_WIDTH = 3.1
+export TOP_MET5_PITCH = 90.0
+export TOP_MET5_OFFSET = 22.5
+export SUPPLY_PIN_LAYER = met5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS_CORE = 8
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export TNS_END_PERCENT = 100
