@@ -1,0 +1,379 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow arrangement.tcl]
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
+set block [ord::get_db_block]
+set failures {}
+puts "Checking $::env(CHECK_DEF) after $stage"
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL: $text"
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc box_of {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 - 1e-3 && $bx0 < $ax1 - 1e-3 && $ay0 < $by1 - 1e-3 && $by0 < $ay1 - 1e-3}
+}
+
+set core_box [box_of [$block getCoreArea]]
+set die_box [box_of [$block getDieArea]]
+lassign $core_box llx lly urx ury
+set halo $::env(MACRO_HALO)
+
+# Macros: unturned, in their rows, top edges on the global-route grid
+set macros {}
+set halo_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [box_of [$inst getBBox]]
+    lappend macros [list $inst $box]
+    lassign $box x0 y0 x1 y1
+    lappend halo_boxes [list [expr {max($llx, $x0 - $halo)}] [expr {max($lly, $y0 - $halo)}] \
+                            [expr {min($urx, $x1 + $halo)}] [expr {min($ury, $y1 + $halo)}]]
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+        fail "macro [$inst getName] is turned to [$inst getOrient]; only R0, R180, MX and MY keep its met4 straps under met5"
+    }
+    set top [expr {$y1 - $::env(MACRO_TOP_OFFSET)}]
+    set step [expr {$top / $::env(GCELL_PITCH)}]
+    if {abs($step - round($step)) * $::env(GCELL_PITCH) > 0.05} {
+        fail [format "macro %s has its top edge at %.3f um, not %s um above a multiple of %s um" \
+                  [$inst getName] $y1 $::env(MACRO_TOP_OFFSET) $::env(GCELL_PITCH)]
+    }
+}
+set middle [expr {($lly + $ury) / 2}]
+set north {}
+set south {}
+foreach macro $macros {
+    lassign $macro inst box
+    if {[lindex $box 1] > $middle} {
+        lappend north $macro
+    } else {
+        lappend south $macro
+    }
+}
+set north_masters [lsort [lmap macro $north { [[lindex $macro 0] getMaster] getName }]]
+if {[llength $north] != 5 || [lsort -unique $north_masters] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    fail "the north row holds [llength $north] macros ($north_masters), not five bank RAMs"
+}
+foreach macro $north {
+    if {[[lindex $macro 0] getOrient] ne "R0"} {
+        fail "north macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not R0"
+    }
+}
+set south [lsort -real -index {1 0} $south]
+set south_masters [lmap macro $south { [[lindex $macro 0] getMaster] getName }]
+if {[llength $south] != 4 || [lindex $south_masters 0] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    fail "the south row ($south_masters) does not start with the coefficient RAM followed by three bank RAMs"
+}
+foreach macro $south {
+    if {[[lindex $macro 0] getOrient] ne "MX"} {
+        fail "south macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not MX"
+    }
+}
+puts "Macros: [llength $north] north, [llength $south] south"
+
+# Keep-outs: no row and no cell within a macro's halo
+set intruders 0
+foreach row [$block getRows] {
+    set box [box_of [$row getBBox]]
+    foreach keepout $halo_boxes {
+        if {[overlaps $box $keepout]} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "row [$row getName] enters a macro halo"
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {$stage ne "placed" || [[$inst getMaster] isBlock]} continue
+    set box [box_of [$inst getBBox]]
+    foreach keepout $halo_boxes {
+        if {[overlaps $box $keepout]} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "cell [$inst getName] lies within a macro halo"
+            }
+        }
+    }
+}
+puts "Keep-outs: $intruders rows or cells within the $halo um halos"
+
+# Starting utilization, measured on the floorplan: scanned cells over the core less keep-outs
+if {$stage eq "floorplan"} {
+    set cell_area 0.0
+    set plain_flops 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill|decap)} [$master getName]]} continue
+        if {[regexp {__e?df} [$master getName]]} {
+            incr plain_flops
+        }
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set keepouts $halo_boxes
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend keepouts [box_of [$blockage getBBox]]
+        }
+    }
+    set placeable [expr {($urx - $llx) * ($ury - $lly) - [union_area $keepouts]}]
+    set utilization [expr {100.0 * $cell_area / $placeable}]
+    lassign $::env(UTILIZATION_RANGE) low high
+    puts [format "Starting utilization: %.0f um2 of cells over %.0f um2 placeable, %.2f%% (allowed %s to %s%%)" \
+              $cell_area $placeable $utilization $low $high]
+    if {$utilization < $low || $utilization > $high} {
+        fail [format "starting utilization %.2f%% lies outside %s to %s%%" $utilization $low $high]
+    }
+    if {$plain_flops > 0} {
+        fail "$plain_flops flip-flops are not replaced by scan flip-flops"
+    }
+}
+puts [format "Outline: core %.2f x %.2f um, aspect ratio %.2f:1" [expr {$urx - $llx}] [expr {$ury - $lly}] \
+          [expr {($urx - $llx) / ($ury - $lly)}]]
+
+# Pins: each on its edge and layer, nothing on the south edge, the core clock in the middle of the north edge
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set signal_layers {met2 met3}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {[[$shape getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} {
+                    fail "supply pin $name has a shape on [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    switch -glob $name {
+        in_* { set edge west }
+        out_* { set edge east }
+        default { set edge north }
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        fail "port $name has [llength $pins] pins"
+        continue
+    }
+    foreach shape [[lindex $pins 0] getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        lassign [box_of $shape] x0 y0 x1 y1
+        set found [expr {$x0 <= $die_x0 + 1e-3 ? "west" : $x1 >= $die_x1 - 1e-3 ? "east" : \
+                             $y1 >= $die_y1 - 1e-3 ? "north" : $y0 <= $die_y0 + 1e-3 ? "south" : "inside"}]
+        if {$found ne $edge} {
+            fail "port $name lies on the $found edge, not the $edge edge"
+        }
+        if {$layer ni $signal_layers} {
+            fail "port $name is on $layer, not on [join $signal_layers { or }]"
+        }
+        if {$name eq "core_clk" && abs(($x0 + $x1) / 2 - ($die_x0 + $die_x1) / 2) > 0.02 * ($die_x1 - $die_x0)} {
+            fail [format "core_clk lies at %.1f um, away from the middle of the north edge" [expr {($x0 + $x1) / 2}]]
+        }
+    }
+}
+puts "Pins: [llength [$block getBTerms]] ports checked"
+
+# Routing layers: the flow's range, and no signal wire above it
+if {$::env(MIN_ROUTING_LAYER) ne "met1" || $::env(MAX_ROUTING_LAYER) ne "met4"} {
+    fail "the flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not met1 to met4"
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+            incr high_wires
+        }
+    }
+}
+if {$high_wires > 0} {
+    fail "$high_wires signal wire shapes lie on met5"
+}
+puts "Routing layers: $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high_wires signal shapes above"
+
+# Scan chains, traced from each scan input through buffers to its scan output
+proc is_scan_flop {inst} {
+    regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]
+}
+
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master]} {
+        return [list X 0]
+    }
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
+        return [list Y 1]
+    }
+    return ""
+}
+
+# Loads of a net behind buffers and inverters, each as {kind object inversions}
+proc loads_through_buffers {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set repeater [repeater_output $inst]
+        if {$repeater ne ""} {
+            lassign $repeater pin inverts
+            set out [[$inst findITerm $pin] getNet]
+            if {$out ne "NULL"} {
+                lappend loads {*}[loads_through_buffers $out [expr {$inverted ^ $inverts}]]
+            }
+        } else {
+            lappend loads [list pin $iterm $inverted]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend loads [list port $bterm $inverted]
+    }
+    return $loads
+}
+
+proc clock_of {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+if {$stage ne "floorplan"} {
+    set core_chains $::env(SCAN_CHAINS_CORE)
+    set seen [dict create]
+    set lengths {}
+    for {set k 0} {$k <= $core_chains} {incr k} {
+        set clock [expr {$k < $core_chains ? "core_clk" : "ring_clk"}]
+        set bterm [$block findBTerm "scan_in\[$k\]"]
+        set net [$bterm getNet]
+        set length 0
+        set last ""
+        set ended 0
+        while {$net ne "NULL"} {
+            set next ""
+            foreach entry [loads_through_buffers $net] {
+                lassign $entry kind load inverted
+                if {$kind eq "port"} {
+                    if {[$load getName] eq "scan_out\[$k\]"} {
+                        set ended 1
+                    }
+                } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                    lappend next [$load getInst]
+                } else {
+                    continue
+                }
+                if {$inverted} {
+                    fail "chain $k inverts its data after $length flip-flops"
+                }
+            }
+            if {$ended} break
+            if {[llength $next] != 1} {
+                fail "chain $k splits or stops after $length flip-flops ([llength $next] scan inputs follow)"
+                break
+            }
+            set inst [lindex $next 0]
+            if {[dict exists $seen $inst]} {
+                fail "chain $k meets [$inst getName] twice"
+                break
+            }
+            dict set seen $inst $k
+            if {[clock_of $inst] ne $clock} {
+                fail "chain $k holds [$inst getName] on [clock_of $inst], not $clock"
+            }
+            incr length
+            set last $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {!$ended} {
+            fail "chain $k does not reach scan_out\[$k\]"
+        }
+        if {$last ne "" && [string match *first_stage* [$last getName]]} {
+            fail "chain $k ends on the synchronizer first stage [$last getName]"
+        }
+        if {$k < $core_chains} {
+            lappend lengths $length
+        }
+        puts "Scan chain $k: $length flip-flops on $clock"
+    }
+    set flops 0
+    set enabled 0
+    set enable_loads {}
+    foreach entry [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+        lassign $entry kind load inverted
+        if {$kind eq "pin" && [[$load getMTerm] getName] eq "SCE" && !$inverted} {
+            lappend enable_loads [$load getInst]
+        }
+    }
+    set enable_loads [lsort $enable_loads]
+    set unchained {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        incr flops
+        if {![dict exists $seen $inst]} {
+            lappend unchained [$inst getName]
+        }
+        if {[lsearch -sorted $enable_loads $inst] < 0} {
+            incr enabled
+        }
+    }
+    if {[llength $unchained] > 0} {
+        fail "[llength $unchained] scan flip-flops are on no chain, such as [lrange $unchained 0 2]"
+    }
+    if {$enabled > 0} {
+        fail "$enabled scan flip-flops get no shift enable from scan_en"
+    }
+    set lengths [lsort -integer $lengths]
+    if {[lindex $lengths end] - [lindex $lengths 0] > 2} {
+        fail "core chains range from [lindex $lengths 0] to [lindex $lengths end] flip-flops"
+    }
+    set direct [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+    puts "Scan: $flops scan flip-flops, [dict size $seen] on chains, scan_en drives $direct pins directly"
+}
+
+if {[llength $failures]} {
+    puts "Floorplan check FAILED: [llength $failures] faults"
+    exit 1
+}
+puts "Floorplan check passed"
