@@ -1,0 +1,177 @@
+# Limpet-SFB
+
+PROJECT_DIR := $(CURDIR)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+include tools/tools.mk
+
+# ============================================================================
+# Flow: synthesis, floorplan, scan and placement
+# ============================================================================
+
+REV ?= base
+THREADS ?= 8
+export OMP_NUM_THREADS := $(THREADS)
+
+FLOW_BUILD_DIR = $(PROJECT_DIR)/build/flow/$(REV)
+RUNTIME_LIB_DIR = $(PROJECT_DIR)/build/flow/lib
+ORFS_DIR = $(FLOW_BUILD_DIR)/orfs
+ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/$(REV)/base
+ORFS_REPORTS = $(ORFS_DIR)/reports/sky130hd/$(REV)/base
+ORFS_LOGS = $(ORFS_DIR)/logs/sky130hd/$(REV)/base
+
+RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+DEFINES_base =
+DEFINES_final = SFB_FINAL
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/$(REV)/config.mk
+FLOW_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
+	PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) RUNTIME_LIB_DIR=$(RUNTIME_LIB_DIR) \
+	NUM_CORES=$(THREADS) $(PNR_ORFS_VARS)
+
+# Flow settings read by the scripts that run outside the stages
+FLOW_ENV = $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)$$/\1="\2"/p' $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG) | grep -v '\$$')
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Rewrite a stamp only when the content of its inputs changes, so stages rerun on content alone
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth fit floorplan place-gp place timing-report ci-flow flow-checks eqcheck early-signoff \
+	check-floorplan check-floorplan-fails picture clean-flow FORCE
+FORCE:
+
+synth: $(FLOW_BUILD_DIR)/synth.v
+fit: $(FLOW_BUILD_DIR)/fit.rpt
+floorplan: $(FLOW_BUILD_DIR)/floorplan.def
+place-gp: $(FLOW_BUILD_DIR)/place_gp.def
+place: $(FLOW_BUILD_DIR)/placed.def
+
+# Run-time copies of the SRAM views without their 0.04 ns input slew limit
+$(RUNTIME_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis
+$(FLOW_BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/constraints/flow.sdc,$(DEFINES_$(REV)) $(SYNTHESIS_VERSION))
+
+$(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
+	@echo "Synthesis of $(REV)"
+	rm -rf $(FLOW_BUILD_DIR)/stages && mkdir -p $(FLOW_BUILD_DIR)/stages
+	SYNTH_TOP=limpet_sfb SYNTH_OUT=$@.new SYNTH_THREADS=$(THREADS) \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LIBS="$(SLOW_LIB)" \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="$(DEFINES_$(REV))" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(FLOW_BUILD_DIR)/stages SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/registers.tsv \
+	$(SYNTHESIS) 2>&1 | tee $(FLOW_BUILD_DIR)/synth.log
+	mv $@.new $@
+
+# Outline from the scanned netlist
+$(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl \
+		$(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/config.mk
+	@echo "Outline of $(REV)"
+	env $(FLOW_ENV) FIT_LEFS="$(FLOW_LEFS)" FIT_NETLIST=$< FIT_TOP=limpet_sfb FIT_OUTLINE=$(FLOW_BUILD_DIR)/outline.mk \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/fit_report.tcl 2>&1 | grep -v ORD-2011 | tee $(FLOW_BUILD_DIR)/fit.rpt
+
+# Floorplan, scan replacement, macros, taps and power grid
+$(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
+	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE))
+
+$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/outline.mk $(FLOW_BUILD_DIR)/floorplan.stamp
+	@echo "Floorplan of $(REV)"
+	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc
+	STAGE_ODB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# First placement, scan stitching and timing-driven global placement
+$(FLOW_BUILD_DIR)/place_gp.def: $(FLOW_BUILD_DIR)/floorplan.def
+	@echo "Global placement of $(REV)"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_REPORTS)/scan_chains.txt $(FLOW_BUILD_DIR)/scan_chains.txt
+	STAGE_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Repair, detailed placement and timing repair at the slow corner
+$(FLOW_BUILD_DIR)/placed.def: $(FLOW_BUILD_DIR)/place_gp.def
+	@echo "Placement of $(REV)"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Setup timing of the placement at the slow corner, with the worst paths
+timing-report: $(FLOW_BUILD_DIR)/timing.rpt
+$(FLOW_BUILD_DIR)/timing.rpt: $(FLOW_BUILD_DIR)/placed.def $(PROJECT_DIR)/flow/timing_report.tcl
+	REPORT_LEFS="$(FLOW_LEFS)" REPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" REPORT_DEF=$< REPORT_PATHS=20 \
+		REPORT_SDC=$(PROJECT_DIR)/constraints/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) $(PROJECT_DIR)/flow/timing_report.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $@
+
+# Constraints, macros and supplies of the globally placed design
+flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
+	@echo "Stage checks of $(REV)"
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_DEF=$< \
+		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl
+
+# Equivalence of the last netlist of the flow and the RTL
+eqcheck: $(FLOW_BUILD_DIR)/place_gp.def
+	@echo "Equivalence of $(REV)"
+	$(EQUIVALENCE) $(FLOW_BUILD_DIR)/eqcheck $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD_DIR)/stages \
+		"$(SLOW_LIB) $(SRAM_LIBS)" "$(DEFINES_$(REV))" $(RTL_FILES)
+
+# Early sign-off of the constraints and taps
+early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
+	@echo "Early sign-off of $(REV)"
+	signoff run signoff/limpet_sfb.toml -D variant=$(REV) -j $(THREADS) --early $< --out $(FLOW_BUILD_DIR)/early
+
+# Floorplan and scan targets on the floorplan and the placement
+check-floorplan: $(FLOW_BUILD_DIR)/floorplan.def $(FLOW_BUILD_DIR)/place_gp.def
+	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD_DIR)/floorplan.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/place_gp.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The check must refuse a placement whose first macro is turned by 90 degrees
+check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
+	@echo "Floorplan check on a turned macro, which must fail"
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && /sky130_sram_/ {sub(/\) (N|S|FN|FS) ;/, ") W ;"); done = 1} {print}' \
+		$< > $(FLOW_BUILD_DIR)/turned_macro.def
+	! env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/turned_macro.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/turned_macro.log 2>&1
+	grep "FAIL: macro .* is turned to R90" $(FLOW_BUILD_DIR)/turned_macro.log
+	@echo "Floorplan check refused the turned macro, as it must"
+
+# Picture of the placed base revision
+picture: $(PROJECT_DIR)/doc/images/placed_$(REV).png
+$(PROJECT_DIR)/doc/images/placed_$(REV).png: $(FLOW_BUILD_DIR)/placed.def $(PROJECT_DIR)/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+		PICTURE_RESOLUTION=2.3 $(OPENROAD) $(PROJECT_DIR)/scripts/layout_picture.tcl
+
+# Synthesis, floorplan, scan and global placement with their checks, for CI
+ci-flow:
+	$(MAKE) place-gp
+	$(MAKE) flow-checks
+	$(MAKE) eqcheck
+	$(MAKE) early-signoff
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+clean-flow:
+	rm -rf $(FLOW_BUILD_DIR)
