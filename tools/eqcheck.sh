@@ -54,5 +54,4 @@ JOB
 echo "Checking equivalence"
 status=0
 eqcheck --config job.yaml || status=$?
-grep -h "Verdict" eqcheck.log | tail -1 || true
 exit $status
