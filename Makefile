@@ -55,7 +55,7 @@ define stamp
 endef
 
 .PHONY: synth fit floorplan place-gp place timing-report ci-flow flow-checks eqcheck early-signoff \
-	check-floorplan check-floorplan-fails picture clean-flow FORCE
+	check-floorplan check-floorplan-fails check-placement picture clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -84,18 +84,23 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	$(SYNTHESIS) 2>&1 | tee $(FLOW_BUILD_DIR)/synth.log
 	mv $@.new $@
 
-# Outline from the scanned netlist
+# Outline from the scanned base netlist, which the final revision keeps
+OUTLINE = $(PROJECT_DIR)/build/flow/base/outline.mk
 $(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl \
 		$(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/config.mk
 	@echo "Outline of $(REV)"
 	env $(FLOW_ENV) FIT_LEFS="$(FLOW_LEFS)" FIT_NETLIST=$< FIT_TOP=limpet_sfb FIT_OUTLINE=$(FLOW_BUILD_DIR)/outline.mk \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/fit_report.tcl 2>&1 | grep -v ORD-2011 | tee $(FLOW_BUILD_DIR)/fit.rpt
+ifneq ($(REV),base)
+$(OUTLINE): FORCE
+	$(MAKE) REV=base fit
+endif
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
 	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE))
 
-$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/outline.mk $(FLOW_BUILD_DIR)/floorplan.stamp
+$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp
 	@echo "Floorplan of $(REV)"
 	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -146,6 +151,11 @@ check-floorplan: $(FLOW_BUILD_DIR)/floorplan.def $(FLOW_BUILD_DIR)/place_gp.def
 	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD_DIR)/floorplan.def \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/place_gp.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The same targets on the detailed placement, halos held for every cell
+check-placement: $(FLOW_BUILD_DIR)/placed.def
+	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=placed CHECK_DEF=$< \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The check must refuse a placement whose first macro is turned by 90 degrees

@@ -53,6 +53,7 @@ export SUPPLY_PIN_LAYER = met5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS_CORE = 8
+export SCAN_ENABLE_MAX_FANOUT = 64
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -368,8 +368,33 @@ if {$stage ne "floorplan"} {
     if {[lindex $lengths end] - [lindex $lengths 0] > 2} {
         fail "core chains range from [lindex $lengths 0] to [lindex $lengths end] flip-flops"
     }
-    set direct [llength [[[$block findBTerm scan_en] getNet] getITerms]]
-    puts "Scan: $flops scan flip-flops, [dict size $seen] on chains, scan_en drives $direct pins directly"
+    puts "Scan: $flops scan flip-flops, [dict size $seen] on chains"
+
+    # The shift enable reaches every scan flip-flop through a buffer tree
+    set widest 0
+    set repeaters 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set repeater [repeater_output [$iterm getInst]]
+            if {$repeater ne ""} {
+                incr repeaters
+                set out [[[$iterm getInst] findITerm [lindex $repeater 0]] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    puts "Shift enable: $repeaters buffers and inverters, at most $widest loads on one net"
+    if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
+        fail "the shift enable tree has a net with $widest loads, more than $::env(SCAN_ENABLE_MAX_FANOUT)"
+    }
 }
 
 if {[llength $failures]} {
