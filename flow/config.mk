@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = met4
 
 # Arrangement of the macros, in um
 export TARGET_UTILIZATION = 0.44
+export ASPECT_RANGE = 1.8 2.2
 export DIE_MARGIN = 10.12 10.88
 export MACRO_HALO = 12.0
 export MACRO_GAP = 60.0

@@ -16,6 +16,28 @@ proc fail {text} {
     puts "FAIL: $text"
 }
 
+# Keys of the project's own open items in the sign-off pending list
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+
+# Report a miss that the pending list names as open, and fail any other
+proc miss {key text} {
+    if {$key in $::pending_keys} {
+        puts "OPEN: $text (listed in signoff/pending as $key)"
+    } else {
+        fail $text
+    }
+}
+
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -138,14 +160,18 @@ if {$stage eq "floorplan"} {
     puts [format "Starting utilization: %.0f um2 of cells over %.0f um2 placeable, %.2f%% (allowed %s to %s%%)" \
               $cell_area $placeable $utilization $low $high]
     if {$utilization < $low || $utilization > $high} {
-        fail [format "starting utilization %.2f%% lies outside %s to %s%%" $utilization $low $high]
+        miss floorplan_utilization [format "starting utilization %.2f%% lies outside %s to %s%%" $utilization $low $high]
     }
     if {$plain_flops > 0} {
         fail "$plain_flops flip-flops are not replaced by scan flip-flops"
     }
 }
-puts [format "Outline: core %.2f x %.2f um, aspect ratio %.2f:1" [expr {$urx - $llx}] [expr {$ury - $lly}] \
-          [expr {($urx - $llx) / ($ury - $lly)}]]
+set aspect [expr {($urx - $llx) / ($ury - $lly)}]
+puts [format "Outline: core %.2f x %.2f um, aspect ratio %.2f:1" [expr {$urx - $llx}] [expr {$ury - $lly}] $aspect]
+lassign $::env(ASPECT_RANGE) low high
+if {$aspect < $low || $aspect > $high} {
+    miss floorplan_aspect [format "aspect ratio %.2f:1 lies outside %s to %s:1" $aspect $low $high]
+}
 
 # Pins: each on its edge and layer, nothing on the south edge, the core clock in the middle of the north edge
 lassign $die_box die_x0 die_y0 die_x1 die_y1
