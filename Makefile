@@ -185,3 +185,11 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD_DIR)
+
+# ============================================================================
+# Checks for every landing
+# ============================================================================
+
+.PHONY: test
+test:
+	THREADS=$(THREADS) scripts/run_checks.sh
