@@ -11,3 +11,6 @@ PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE)
 
 # Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
 EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
+
+# Gate-level simulation: poppy runs a netlist with the kit's cell models, in four states from X
+GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
