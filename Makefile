@@ -193,3 +193,54 @@ clean-flow:
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/run_checks.sh
+
+# ============================================================================
+# Gate-level scan shift and reset checks
+# ============================================================================
+
+# The netlist is a DEF or a Verilog file, taken as it stands, so these targets never start the flow
+GATE_SIM_DIR = $(PROJECT_DIR)/build/gate_sim/$(REV)
+SIM_NETLIST ?= $(FLOW_BUILD_DIR)/placed.def
+SIM_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.txt
+SIM_THREADS ?= 4
+SIM_ENV = SIM_THREADS=$(SIM_THREADS) GATE_SIMULATION=$(GATE_SIMULATION)
+SIM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+.PHONY: scan-sim scan-sim-fails
+
+# Write the Verilog of SIM_NETLIST to $(1), for the faulty copies
+define write_sim_verilog
+	@mkdir -p $(GATE_SIM_DIR)
+	$(if $(filter %.def,$(SIM_NETLIST)),printf '%s\n' $(foreach lef,$(SIM_LEFS),'read_lef $(lef)') \
+		'read_def $(SIM_NETLIST)' 'write_verilog $(1)' \
+		| openroad -no_init -no_splash -threads $(SIM_THREADS) -exit /dev/stdin > $(1).log,cp $(SIM_NETLIST) $(1))
+endef
+
+# Flush a pattern through all nine chains in shift mode and measure each chain
+scan-sim:
+	@echo "Scan shift simulation of $(SIM_NETLIST)"
+	$(SIM_ENV) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+		--work $(GATE_SIM_DIR)/scan_shift $(foreach lef,$(SIM_LEFS),--lef $(lef))
+
+# The scan simulation must refuse a copy with the SCD pins of chain 2's 101st and chain 5's 151st flip-flops swapped
+scan-sim-fails:
+	@echo "Scan shift simulation of $(REV) with chains 2 and 5 crossed, which must fail"
+	$(call write_sim_verilog,$(GATE_SIM_DIR)/scan_source.v)
+	first=$$(awk '$$1 == 2 && ++n == 101 {gsub(/\\/, "", $$2); print $$2}' $(SIM_CHAINS)); \
+	second=$$(awk '$$1 == 5 && ++n == 151 {gsub(/\\/, "", $$2); print $$2}' $(SIM_CHAINS)); \
+	awk -v first="$$first" -v second="$$second" ' \
+		FNR == 1 { pass++ } \
+		/^ [a-z]/ { name = $$2; sub(/^\\/, "", name) } \
+		/\.SCD\(/ && (name == first || name == second) { \
+			start = index($$0, ".SCD(") + 5; net = substr($$0, start); sub(/\)[),;]*$$/, "", net); \
+			if (pass == 1) scd[name] = net; \
+			else $$0 = substr($$0, 1, start - 1) scd[name == first ? second : first] substr($$0, start + length(net)) } \
+		pass == 2 { print }' \
+		$(GATE_SIM_DIR)/scan_source.v $(GATE_SIM_DIR)/scan_source.v > $(GATE_SIM_DIR)/crossed_chains.v
+	test "$$(diff $(GATE_SIM_DIR)/scan_source.v $(GATE_SIM_DIR)/crossed_chains.v | grep -c '^> *\.SCD(')" = 2
+	! $(SIM_ENV) $(PROJECT_DIR)/scripts/scan_shift_sim.py $(GATE_SIM_DIR)/crossed_chains.v --chains $(SIM_CHAINS) \
+		--work $(GATE_SIM_DIR)/crossed_chains 2>&1 | tee $(GATE_SIM_DIR)/crossed_chains.log
+	grep "FAIL: chain 2: carries chain 5's pattern" $(GATE_SIM_DIR)/crossed_chains.log
+	grep "FAIL: chain 5: carries chain 2's pattern" $(GATE_SIM_DIR)/crossed_chains.log
+	@echo "Scan shift simulation refused the crossed chains, as it must"
