@@ -207,7 +207,7 @@ SIM_ENV = SIM_THREADS=$(SIM_THREADS) GATE_SIMULATION=$(GATE_SIMULATION)
 SIM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-.PHONY: scan-sim scan-sim-fails
+.PHONY: scan-sim scan-sim-fails reset-xcheck reset-xcheck-fails
 
 # Write the Verilog of SIM_NETLIST to $(1), for the faulty copies
 define write_sim_verilog
@@ -244,3 +244,23 @@ scan-sim-fails:
 	grep "FAIL: chain 2: carries chain 5's pattern" $(GATE_SIM_DIR)/crossed_chains.log
 	grep "FAIL: chain 5: carries chain 2's pattern" $(GATE_SIM_DIR)/crossed_chains.log
 	@echo "Scan shift simulation refused the crossed chains, as it must"
+
+# Start from X, pulse both resets, then each alone, and look for X or Z on every output
+reset-xcheck:
+	@echo "Reset X check of $(SIM_NETLIST)"
+	$(SIM_ENV) $(PROJECT_DIR)/scripts/reset_xcheck.py $(SIM_NETLIST) \
+		--work $(GATE_SIM_DIR)/reset_xcheck $(foreach lef,$(SIM_LEFS),--lef $(lef))
+
+# The reset check must refuse a copy with the reset pin of the out_i[0] register tied inactive
+reset-xcheck-fails:
+	@echo "Reset X check of $(REV) with the reset of out_i[0] tied off, which must fail"
+	$(call write_sim_verilog,$(GATE_SIM_DIR)/reset_source.v)
+	awk -v tie="1'b1" ' \
+		/^ [a-z]/ { name = $$2 } \
+		index(name, "\\u_collect.out_i[0]$$") == 1 && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" tie ")") } \
+		{ print }' $(GATE_SIM_DIR)/reset_source.v > $(GATE_SIM_DIR)/tied_reset.v
+	test "$$(diff $(GATE_SIM_DIR)/reset_source.v $(GATE_SIM_DIR)/tied_reset.v | grep -c '^> *\.RESET_B(1.b1)')" = 1
+	! $(SIM_ENV) $(PROJECT_DIR)/scripts/reset_xcheck.py $(GATE_SIM_DIR)/tied_reset.v \
+		--work $(GATE_SIM_DIR)/tied_reset 2>&1 | tee $(GATE_SIM_DIR)/tied_reset.log
+	grep "FAIL: reset both: X or Z on out_i" $(GATE_SIM_DIR)/tied_reset.log
+	@echo "Reset X check refused the tied reset, as it must"
