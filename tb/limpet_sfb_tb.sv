@@ -158,6 +158,7 @@ module limpet_sfb_tb;
     // Reference state seen from the ring
 
     sfb_model model;
+    logic [31:0] taps_file [512];
 
     track lv_enabled;
     track lv_clearing;
@@ -444,9 +445,9 @@ module limpet_sfb_tb;
         ready_rise_edge = -1;
         first_take_after_enable = -1;
         model.enable();
-        lv_enabled.set(1, vis_lo(t + core_period), vis_hi(t + 6.0 * core_period));
-        lv_clearing.set(1, vis_lo(t + core_period), vis_hi(t + 6.0 * core_period));
-        lv_streaming.set(0, t, vis_hi(t + 6.0 * core_period));
+        lv_enabled.set(1, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
+        lv_clearing.set(1, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
+        lv_streaming.set(0, t, vis_hi(t + 9.0 * core_period));
     endfunction
 
     function automatic void core_disable(real t, longint tc);
@@ -454,7 +455,7 @@ module limpet_sfb_tb;
             RS_ON: begin
                 rs = RS_DISABLING;
                 rs_t0 = tc;
-                rs_limit = 10;
+                rs_limit = 13;
                 rs_dropped = 1'b0;
             end
             RS_WAIT: begin
@@ -464,8 +465,8 @@ module limpet_sfb_tb;
             end
             default: rs = RS_OFF;
         endcase
-        lv_enabled.set(0, vis_lo(t + core_period), vis_hi(t + 6.0 * core_period));
-        lv_streaming.set(0, vis_lo(t + core_period), vis_hi(t + 6.0 * core_period));
+        lv_enabled.set(0, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
+        lv_streaming.set(0, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
     endfunction
 
     // ------------------------------------------------------------------
@@ -856,6 +857,7 @@ module limpet_sfb_tb;
                 if (is_core_owned(addr)) begin
                     if (core_rst_n !== 1'b1) begin
                         lv_busy.set(1, t, t, 16'h0000);
+                        lv_busy.set(0, t, t + 6.0 * ring_period);
                     end else begin
                         lv_busy.set(1, t, t + 0.5 * ring_period);
                         lv_busy.set(0, t + 6.5 * ring_period, t + 11.5 * ring_period);
@@ -873,7 +875,7 @@ module limpet_sfb_tb;
                     R_CORE_FLAGS:
                         if (core_rst_n === 1'b1)
                             for (int f = 0; f < 2; f++)
-                                if (data[f]) flag_clear(f, t, tc, 6);
+                                if (data[f]) flag_clear(f, t, tc, 9);
                     R_RING_FLAGS: ring_flags &= ~data[2:0];
                     R_COEF_ADDR: coef_addr = data[8:0];
                     R_COEF_WDATA_LO: wdata_lo = data;
@@ -900,7 +902,7 @@ module limpet_sfb_tb;
                             2: p.dc_i = signed16(data);
                             default: p.dc_q = signed16(data);
                         endcase
-                        if (core_rst_n === 1'b1) iq_change(p, tc + 2, tc + 13);
+                        if (core_rst_n === 1'b1) iq_change(p, tc + 5, tc + 16);
                     end
                     default: ;
                 endcase
@@ -1288,6 +1290,12 @@ module limpet_sfb_tb;
         status = op_status;
     endtask
 
+    task automatic ring_read(logic [7:0] addr, output logic [15:0] value);
+        post_op(OP_READ, addr);
+        op_sync();
+        value = op_value;
+    endtask
+
     task automatic write_expect(logic [7:0] addr, logic [15:0] data, int want, string what);
         post_op(OP_WRITE, addr, data, want, 16'h0000, what);
         op_sync();
@@ -1302,8 +1310,6 @@ module limpet_sfb_tb;
     // Stimulus
 
     typedef enum int { D_RANDOM, D_ZERO, D_SMALL, D_EXTREME } data_mode_t;
-
-    logic [31:0] taps_file [512];
 
     function automatic logic [15:0] sample_value(data_mode_t mode);
         case (mode)

@@ -10,6 +10,8 @@
             program_iq(16'(16384 + rng.range(-2048, 2048)), 16'(rng.range(-1024, 1024)),
                        16'(rng.range(-512, 512)), 16'(rng.range(-512, 512)));
         enable_block();
+        core_cycles(20);
+        read_expect(R_CORE_FLAGS, 16'h0000, 16'hFFFF, "no UNDERFLOW while waiting for the first start");
 
         note("streaming 12 frames of random data at full rate");
         start_measure();
@@ -102,6 +104,11 @@
         push_frame(0);
         push_frame(1);
         push_frame(2);
+        push_frame();
+
+        // Chains of one- and two-sample frames update one position every two cycles
+        for (int k = 0; k < 20; k++) push_frame(0);
+        for (int k = 0; k < 12; k++) push_frame(k % 2);
         push_frame();
         source_drain();
         outputs_drain();
@@ -327,6 +334,15 @@
         read_expect(R_COEF_READ, 16'h0000, 16'hFFFF, "COEF_READ");
         read_expect(R_RING_FLAGS, 16'h0000, 16'hFFFF, "RING_FLAGS after ignored writes");
 
+        note("unused bits read zero");
+        write_expect(R_COEF_ADDR, 16'hFFFF, ST_DONE, "COEF_ADDR");
+        read_expect(R_COEF_ADDR, 16'h01FF, 16'hFFFF, "COEF_ADDR bits 15:9");
+        write_expect(R_COEF_ADDR, 16'h0000, ST_DONE, "COEF_ADDR");
+        write_expect(R_CONTROL, 16'hFFFE, ST_DONE, "CONTROL with ENABLE low");
+        read_expect(R_CONTROL, 16'h0000, 16'hFFFF, "CONTROL bits 15:1");
+        write_expect(R_RING_FLAGS, 16'hFFFF, ST_DONE, "RING_FLAGS");
+        read_expect(R_RING_FLAGS, 16'h0000, 16'hFFFF, "RING_FLAGS");
+
         note("ENABLE refused while COEF_STALE");
         write_expect(R_CONTROL, 16'h0001, ST_COEF, "ENABLE with stale coefficients");
         read_expect(R_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after the refused enable");
@@ -445,6 +461,17 @@
             read_expect(R_COEF_RDATA_HI, taps_file[words[k]][31:16], 16'hFFFF, $sformatf("word %0d bits 31:16", words[k]));
             read_expect(R_COEF_ADDR, 16'((words[k] + 1) % 512), 16'hFFFF, "COEF_ADDR after COEF_READ");
         end
+        // RDATA is valid as soon as BRIDGE_BUSY reads low
+        for (int k = 0; k < 6; k++) begin
+            int w = rng.range(0, 511);
+            ring_write(R_COEF_ADDR, 16'(w), status);
+            write_expect(R_COEF_READ, 16'h0000, ST_DONE, "COEF_READ");
+            value = 16'hFFFF;
+            for (int n = 0; n < 20 && value[5]; n++) ring_read(R_STATUS, value);
+            read_expect(R_COEF_RDATA_LO, taps_file[w][15:0], 16'hFFFF, "COEF_RDATA_LO once BRIDGE_BUSY is low");
+            read_expect(R_COEF_RDATA_HI, taps_file[w][31:16], 16'hFFFF, "COEF_RDATA_HI once BRIDGE_BUSY is low");
+        end
+
         ring_write(R_COEF_ADDR, 16'd510, status);
         for (int k = 0; k < 3; k++) begin
             write_expect(R_COEF_READ, 16'h0000, ST_DONE, "COEF_READ");
