@@ -1,0 +1,251 @@
+Limpet-SFB scan and reset netlist checks
+========================================
+
+Limpet-SFB has full scan. After the first global placement every
+flip-flop of the block is stitched by location into eight chains on
+``core_clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``) and one chain on
+``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``). Two scripts simulate
+the netlist of a layout with the kit's cell and SRAM models, in four
+states and starting from X. ``scripts/scan_shift_sim.py`` shifts a
+pattern through every chain, and ``scripts/reset_xcheck.py`` checks that
+the outputs are defined after each reset. Both take a placed or routed
+DEF, or a Verilog netlist, so you can run them on every layout stage.
+
+Running the checks
+------------------
+
+Run each target from the repository root, with ``REV=base`` (the default)
+or ``REV=final``. The targets use the netlist as it stands and never
+start the flow, so build the layout first (``make place``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Action
+   * - ``scan-sim``
+     - Shifts a pattern through the nine chains of ``SIM_NETLIST`` and fails on any chain that is broken, short, long, inverted or crossed with another.
+   * - ``scan-sim-fails``
+     - Swaps the ``SCD`` connections of the 101st flip-flop of chain 2 and the 151st of chain 5 in a copy of the netlist. The target passes only if the scan simulation fails and names both chains.
+   * - ``reset-xcheck``
+     - Resets ``SIM_NETLIST`` from X and fails on any X or Z on an output.
+   * - ``reset-xcheck-fails``
+     - Ties the reset pin of the ``out_i[0]`` register inactive in a copy of the netlist. The target passes only if the reset check fails on ``out_i``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``SIM_NETLIST``
+     - DEF or Verilog netlist under test
+     - ``build/flow/<rev>/placed.def``
+   * - ``SIM_CHAINS``
+     - Chain report of the stitching, one ``chain instance`` pair a line
+     - ``build/flow/<rev>/scan_chains.txt``
+   * - ``SIM_THREADS``
+     - Threads of the simulator and of OpenROAD
+     - 4
+
+For the routed layout, for example, you run
+``make scan-sim REV=final SIM_NETLIST=build/flow/final/final.def``.
+Results, harnesses and logs go to ``build/gate_sim/<rev>/``. The
+harnesses are written by the scripts at run time and are not kept in
+the repository. The simulator is called through ``tools/gate_sim.sh``.
+
+Scan shift simulation
+---------------------
+
+The harness holds the block in shift mode, with ``scan_en`` and
+``scan_mode`` at 1, both clocks at 40 ns and both reset pins released.
+The reset synchronizers are bypassed by ``scan_mode`` and the clock gates
+are transparent. Each chain gets its own random bit string, 64 bits
+longer than the longest chain in the report, followed by its complement
+and then by zeros. ``scan_in`` changes and ``scan_out`` is recorded at
+every falling edge.
+
+For each chain, the script looks for the delay at which ``scan_out``
+repeats the whole string and its complement. That delay is the measured
+length, and it must equal the number of flip-flops that the chain report
+gives for the chain. A chain that shows its pattern at another delay is
+reported as short or long. A chain that shows no pattern is tested for
+the complement (inverted) and for the pattern of another chain
+(crossed), and otherwise reported as broken, with the values it showed.
+The script also fails if any flip-flop of the netlist has no scan input,
+or if the netlist and the report count different numbers of scan
+flip-flops.
+
+The cell models are compiled with ``FUNCTIONAL`` and ``UNIT_DELAY=#1``.
+Flip-flops and latches then take 1 ns from clock to output and every
+other cell takes none, so the buffers of a clock tree cannot race the
+shifted data in a routed netlist.
+
+Reset X check
+-------------
+
+The harness holds the block in functional mode (``scan_en`` and
+``scan_mode`` at 0) with every input idle: ``in_valid`` low, ``in_i`` and
+``in_q`` zero, and idle symbols on the ring input. ``core_clk`` runs at
+12.70 ns and ``ring_clk`` at 40.0 ns, 3 ns behind. Three resets follow
+each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Phase
+     - Stimulus
+   * - both
+     - Both resets asserted at time 0, with every register at X, for 160 ns.
+   * - core alone
+     - ``core_rst_n`` asserted for 160 ns, 437 ns after the previous phase's window.
+   * - ring alone
+     - ``ring_rst_n`` asserted for 160 ns, 437 ns after the previous phase's window.
+
+After each release the outputs are sampled for 2 us at the falling edge
+of their own clock: ``in_ready``, ``out_valid``, ``out_i``, ``out_q`` and
+``scan_out[7:0]`` on ``core_clk``, and ``ring_out_start``,
+``ring_out_data`` and ``scan_out[8]`` on ``ring_clk``. Any X or Z fails
+the phase, and the script prints the first time and value of each port
+that had one.
+
+What the checks leave out
+-------------------------
+
+- Timing. Shift paths, hold and the reset recovery are timed by sign-off,
+  not by these simulations.
+- Capture mode, fault coverage and test patterns. Only shifting is
+  simulated.
+- The order of the flip-flops inside a chain. The scan simulation
+  compares lengths with the chain report, not instance by instance.
+- Output values. The reset check looks for X and Z only. The values after
+  a reset are checked by the RTL testbench.
+- The single-reset phases start from the defined state that the first
+  phase left. They show that a reset alone brings no X to the outputs,
+  not that it defines a block that was never reset.
+- The RAMs' chip selects in shift mode, and RAM contents.
+
+Results
+-------
+
+The run below was made at commit 959fbcd on three netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - DEF
+     - SHA-256
+   * - base, placed
+     - ``build/flow/base/placed.def``
+     - ccbffb2c0758...
+   * - final, placed
+     - ``build/flow/final/placed.def``
+     - e97091fc80f2...
+   * - base, routed
+     - ``build/backend/base/final.def``, with clock trees and fill
+     - 7cf8e6d613d9...
+
+The routed final revision was not yet available.
+
+.. list-table:: Scan chain lengths, measured and equal to the chain report
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - base, placed and routed
+     - final, placed
+   * - 0
+     - ``core_clk``
+     - 286
+     - 309
+   * - 1
+     - ``core_clk``
+     - 285
+     - 309
+   * - 2
+     - ``core_clk``
+     - 284
+     - 309
+   * - 3
+     - ``core_clk``
+     - 285
+     - 310
+   * - 4
+     - ``core_clk``
+     - 286
+     - 309
+   * - 5
+     - ``core_clk``
+     - 284
+     - 309
+   * - 6
+     - ``core_clk``
+     - 285
+     - 309
+   * - 7
+     - ``core_clk``
+     - 285
+     - 309
+   * - 8
+     - ``ring_clk``
+     - 177
+     - 241
+   * - Total
+     -
+     - 2,457
+     - 2,714
+
+.. list-table:: Results and wall-clock times of the targets
+   :header-rows: 1
+
+   * - Target
+     - base, placed
+     - final, placed
+     - base, routed
+   * - ``scan-sim``
+     - pass, 1.2 s
+     - pass, 1.5 s
+     - pass, 2.5 s
+   * - ``scan-sim-fails``
+     - pass (chain 2 measured 334, chain 5 234), 1.2 s
+     - pass (chain 2 measured 359, chain 5 259), 1.4 s
+     - pass (334 and 234), 2.6 s
+   * - ``reset-xcheck``
+     - FAIL on ``scan_out[7:0]``, 0.9 s
+     - FAIL on ``scan_out[7:0]``, 1.0 s
+     - FAIL on ``scan_out[7:0]``, 2.0 s
+   * - ``reset-xcheck-fails``
+     - pass (X on ``out_i``), 1.2 s
+     - pass (X on ``out_i``), 1.1 s
+     - pass (X on ``out_i``), 2.1 s
+
+Every chain of both revisions shifts at exactly its stitched length, and
+every flip-flop of each netlist is on a chain. The routed base netlist,
+with 583 clock buffer, inverter and delay cells, shifts exactly as the
+placed one. The crossed copies were refused with each chain carrying the
+other's pattern, 50 bits longer and 50 bits shorter.
+
+The reset check fails in every phase of every netlist on
+``scan_out[0..7]``, which stay X for the whole 2 us window. ``in_ready``,
+``out_valid``, ``out_i``, ``out_q``, ``ring_out_start``, ``ring_out_data``
+and ``scan_out[8]`` are defined after every reset.
+
+.. code-block:: text
+
+   reset: both: scan_out[7:0] is xxxxxxxx at 165.10 ns
+   reset: summary both: 158 core samples, 50 ring samples, 158 unknown: scan_out[7:0]
+
+The cause is the stitching. Each ``core_clk`` chain ends on a bit of a
+bank's ``read_data`` register (for example
+``gen_bank[0].u_bank.read_data[28]`` in base chain 0). That register
+has no reset and takes the RAM's read data, which is undefined until the
+first read, so in functional operation ``scan_out[0..7]`` are undefined
+after every reset. The ring chain ends on
+a register with a reset and is defined. The specification promises
+``scan_out`` low only for the RTL, which ties it low. This stays an open
+item until each chain ends on a register with a reset, and the check is
+not waived.
