@@ -241,11 +241,10 @@ and ``scan_out[8]`` are defined after every reset.
 
 The cause is the stitching. Each ``core_clk`` chain ends on a bit of a
 bank's ``read_data`` register (for example
-``gen_bank[0].u_bank.read_data[28]`` in base chain 0). That register
-has no reset and takes the RAM's read data, which is undefined until the
+``gen_bank[0].u_bank.read_data[28]`` in base chain 0). That register has
+no reset and takes the RAM's read data, which is undefined until the
 first read, so in functional operation ``scan_out[0..7]`` are undefined
-after every reset. The ring chain ends on
-a register with a reset and is defined. The specification promises
-``scan_out`` low only for the RTL, which ties it low. This stays an open
-item until each chain ends on a register with a reset, and the check is
-not waived.
+after every reset. The ring chain ends on a register with a reset and is
+defined. The specification promises ``scan_out`` low only for the RTL,
+which ties it low. This stays an open item until each chain ends on a
+register with a reset, and the check is not waived.

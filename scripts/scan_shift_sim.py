@@ -216,7 +216,7 @@ def main():
     if scan != sum(expected.values()):
         failures.append(f"the netlist has {scan} scan flip-flops and the chain report {sum(expected.values())}")
 
-    # Make one random pattern a chain, then its complement, then zeros to flush it out
+    # Give each chain a random pattern, then its complement, then zeros to flush it out
     window = 2 * (max(expected.values()) + 64)
     longest = max(scan, sum(expected.values())) + 16
     cycles = window + longest + 1
