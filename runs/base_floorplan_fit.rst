@@ -39,12 +39,15 @@ Core                                          2,639.02 x 1,009.12 um
 Die                                           2,659.26 x 1,030.88 um
 ============================== ============== ==============
 
-The floorplan check fails on the utilization, as it must, and so does the
-CI flow target. No fix was made in the flow: the target and the arrangement
-belong to the floorplan decisions. Either the utilization target is restated
-for this netlist (20.6% at the least outline), or the arrangement changes,
-for example with hard placement blockages over the south-east corner that
-the base revision leaves empty, or with another row structure.
+The floorplan check fails on the utilization, as it must. The miss is
+listed in signoff/pending (``floorplan_utilization`` and
+``floorplan_aspect``), and the check reports it as open. No hard placement
+blockage is added to raise the figure: the south-east corner that the base
+leaves empty takes the output logic and, in the final revision, the
+correction stages, and a blockage there would only move the figure, not
+the area. A layout of three rows of three macros was also estimated by
+hand: it needs a core of about 1,700 x 1,450 um, which is about 1.2:1 and
+still under 30% utilized, so it was not tried.
 
 The run used the RTL of commit 0f06635 and the flow of commit 71894c5
 (``make fit floorplan check-floorplan``).

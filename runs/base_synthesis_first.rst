@@ -35,5 +35,14 @@ so the estimate did not call for an RTL change.
     Note: [FLOW-040] 11324 cells, 2457 of them registers, area 1932258.4;
     the clock of 12.70 ns is missed by 0.60 ns, by an estimate of the layout
 
+Lane count
+----------
+
+The lane count stays at four. Four lanes give 11,300 cells, the in-range
+value nearest the planned 35,000. Three lanes would remove one lane's two
+multipliers (about 1,300 cells), move the count further from the plan,
+and give 3/8 sample per cycle, 29.5 Msps, which misses the 39.37 Msps
+throughput goal.
+
 The run used the RTL of commit 0f06635 and the flow of commit 71894c5
 (``make synth``).
