@@ -59,8 +59,8 @@ module limpet_sfb_tb;
     // Device under test
     logic        core_clk = 1'b0;
     logic        ring_clk = 1'b0;
-    logic        core_rst_n = 1'b0;
-    logic        ring_rst_n = 1'b0;
+    logic        core_rst_n;
+    logic        ring_rst_n;
     logic        in_valid = 1'b0;
     logic        in_start = 1'b0;
     logic [15:0] in_i = '0;
@@ -1489,10 +1489,9 @@ module limpet_sfb_tb;
 
         // Ring clock phase off the core grid, so that no two edges coincide
         ring_phase = 3.0 + 1.3 * real'(rng.range(0, 20)) + 0.0137;
-        if (test_name == "both_resets") begin
-            core_rst_n = 1'b1;
-            ring_rst_n = 1'b1;
-        end
+        // Every run but both_resets holds both resets from time 0
+        core_rst_n = (test_name == "both_resets");
+        ring_rst_n = (test_name == "both_resets");
         note($sformatf("run %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns, revision %0d",
                        test_name, seed, core_period, ring_period, FINAL));
 

@@ -450,6 +450,8 @@
 
         load_coefficients(TAPS_LOWPASS);
 
+        read_expect(R_COEF_WDATA_HI, taps_file[511][31:16], 16'hFFFF, "COEF_WDATA_HI after the load");
+
         note("coefficient read-back");
         words = '{0, 1, 2, 255, 256, 257, 509, 510, 511};
         for (int k = 0; k < 40; k++) words.push_back(rng.range(3, 508));
@@ -486,6 +488,7 @@
         write_expect(R_COEF_WDATA_HI, 16'h7777, ST_COEF, "COEF_WDATA_HI while enabled");
         write_expect(R_COEF_READ, 16'h0000, ST_COEF, "COEF_READ while enabled");
         read_expect(R_COEF_ADDR, 16'h0042, 16'hFFFF, "COEF_ADDR after refused writes");
+        read_expect(R_COEF_WDATA_HI, taps_file[511][31:16], 16'hFFFF, "COEF_WDATA_HI after a refused write");
         read_expect(R_RING_FLAGS, 16'h0004, 16'hFFFF, "COEF_ERROR");
 
         // A busy bridge refuses first, with OVERRUN rather than COEF_ERROR
@@ -512,8 +515,16 @@
         power_up(400.0);
         load_coefficients(TAPS_LOWPASS);
         enable_block();
+
+        // Set both flags, so that the reset has something to clear
+        src_gap_pct = 20;
+        push_frame();
+        push_frame(99);
         for (int f = 0; f < 6; f++) push_frame();
-        core_cycles(600 + rng.range(0, 200));
+        core_cycles(900);
+        read_expect(R_CORE_FLAGS, 16'h0003, 16'hFFFF, "CORE_FLAGS before the core reset");
+        core_cycles(rng.range(0, 200));
+        src_gap_pct = 0;
 
         note("core reset in mid-traffic, during a register read");
         id = queue_read(R_STATUS);
