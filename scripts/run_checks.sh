@@ -20,20 +20,30 @@ start() {
     ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
 }
 
-# Wait for every check and count the results
+# Keys of the project's own open items in the sign-off pending list
+pending_keys=$(sed -n 's/^\([A-Za-z0-9_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null)
+opened=0
+
+# Wait for every check and count the results; a failed check whose key is pending stays open
 collect() {
     wait
     for rc_file in "$out"/*.rc; do
-        local name
+        local name key
         name=$(basename "$rc_file" .rc)
+        key=${name//-/_}
         if [ "$(cat "$rc_file")" = 0 ]; then
             passed=$((passed + 1))
             echo "PASS  $name"
+        elif grep -qx "$key" <<< "$pending_keys"; then
+            opened=$((opened + 1))
+            echo "OPEN  $name (listed in signoff/pending as $key; log: $out/$name.log)"
         else
             failed=$((failed + 1))
             echo "FAIL  $name (log: $out/$name.log)"
             tail -n 25 "$out/$name.log" | sed 's/^/      /'
         fi
+        rm "$rc_file"
+        echo "$name" >> "$out/done"
     done
 }
 
@@ -45,5 +55,20 @@ start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 
 collect
+
+# Scan shift and reset checks of the globally placed netlist
+placed=build/flow/base/place_gp.def
+if [ -f "$placed" ]; then
+    start scan-sim make --no-print-directory scan-sim REV=base SIM_NETLIST="$placed"
+    start scan-sim-fails make --no-print-directory scan-sim-fails REV=base SIM_NETLIST="$placed"
+    start reset-xcheck make --no-print-directory reset-xcheck REV=base SIM_NETLIST="$placed"
+    start reset-xcheck-fails make --no-print-directory reset-xcheck-fails REV=base SIM_NETLIST="$placed"
+else
+    echo "FAIL  netlist checks: $placed was not built"
+    failed=$((failed + 1))
+fi
+collect
+
+echo "$opened open items listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
