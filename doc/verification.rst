@@ -259,6 +259,9 @@ What is not covered
   it may happen, the flag is not compared until its next definite change. A
   ``RING_FLAGS`` clear at the edge that sets the flag cannot be produced from
   a single ring input, and is not covered either.
+- A register read whose value changes between the edges of symbols 2 and 3
+  is compared bit by bit against both values, so a response that mixes an
+  old low byte with a new high byte is not caught.
 - ``CLEARING`` is not compared during a core reset, and the end of a clear
   that a disable interrupted is compared only through ``in_ready``.
 - After a core reset, and after both resets, the runs rewrite only word 511

@@ -131,6 +131,12 @@
         end
         push_frame();
 
+        source_drain();
+        outputs_drain();
+        write_expect(R_CORE_FLAGS, 16'h0001, ST_DONE, "FRAMING clear");
+        ring_cycles(6);
+        read_expect(R_CORE_FLAGS, 16'h0000, 16'h0001, "FRAMING before the missing start");
+
         note("missing start after 256 samples");
         push_frame();
         for (int n = 0; n < 9; n++) push_sample(1'b0, rng.word(), rng.word());
