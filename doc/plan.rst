@@ -245,3 +245,126 @@ synchronizers are bypassed by ``scan_mode``, the clock gates are
 transparent, and the RAM chip selects are held inactive. The scan ports
 stand in the RTL from the start, with ``scan_out`` tied low, so the RTL,
 the netlist and the abstract have one port list in both revisions.
+
+Floorplan
+---------
+
+The nine SRAMs cover 1.81 mm2, about thirteen times the standard cells,
+so the macros set the outline. They stand in two rows along the long
+axis, west to east:
+
+- North row: five bank RAMs in R0. Their write ports (bottom edge) face
+  the channel and their read ports (top edge) face the north access strip.
+- South row: the coefficient RAM at the west end, then three bank RAMs,
+  all in MX, so that again the write ports face the channel and the read
+  ports face the south access strip.
+
+Every macro keeps R0, R180, MX or MY, so its met4 supply straps run
+north-south under the top's horizontal met5. The lanes and the tap
+registers sit at the west end of the channel, beside the input pins and
+the coefficient RAM. The crossbar runs east along the channel, each bank
+unit sits at its own macro's write port, and the collector (with the
+final revision's correction) sits at the east end beside the output pins,
+where the shorter south row leaves a free corner.
+
+An earlier arrangement, two rows of four banks with the coefficient RAM
+in the channel between them, was dropped in review (doc/design_review.rst,
+B6 and S1): it needed a core 1,310 um tall and choked the channel.
+
+The sizes come from the macros and their pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Item
+     - Size
+     - Reason
+   * - Gap between north macros
+     - 60 um
+     - Each side of a macro carries met3 address pins and the bank's read loop. The sky130hd SRAMs routed with 60 um between them in earlier blocks on this kit.
+   * - Gap between south macros
+     - 90 um
+     - The coefficient RAM's port 1 data and each south bank's read data must come round to the channel.
+   * - Macro halo
+     - 12 um
+     - Keeps cells off the SRAM's pin and supply edges.
+   * - Access strips, north and south
+     - 30 um
+     - The read-data registers and the north pins, and rows wide enough for taps (rows under 14 um beside a macro get none).
+   * - Channel
+     - at least 120 um
+     - About 170,000 um2 of cells after repair along 2,400 um at 60% density.
+   * - Macro top edges
+     - 0.8 um above a multiple of 6.9 um
+     - SRAM pins on this grid offset routed on sky130hd where other offsets overflowed.
+
+These give a core of 2,639.02 x 1,009.12 um and a die of 2,659.26 x
+1,030.88 um (2.62:1). Starting utilization is the standard-cell area
+after scan replacement (taps and fill excluded) over the placeable core
+area, which is the core less the macro footprints, their halos and hard
+placement blockages: 668,238 um2. The scanned base netlist (137,396 um2)
+fills 20.6% of it, and the final revision (157,599 um2) 23.6%. The
+requirements ask for 44% (base) and at most 48% (final), and for about
+2:1. The netlist is a third of the 35,000 cells that the requirements
+estimate, and the strips, gaps and the free corner that two rows of
+macros need already leave more placeable area than 44% of it. A 2:1
+outline of the same rows would need 654,323 um2 of cells for 44%, 4.76
+times the netlist. Both misses are open items.
+
+Pins: the inputs and ``in_ready`` on the west edge, the outputs on the
+east edge, the ring, test, clock and reset pins on the north edge with
+``core_clk`` at its middle over the north access strip, nothing on the
+south edge. Signal pins are on met2 and met3.
+
+Power
+-----
+
+The block's grid is met1 rails under the rows and met4 straps 1.6 um
+wide at a 27.14 um pitch. Met5 belongs to the top's grid: the block draws
+met5 straps 3.1 um wide where the top's straps cross it, at the top's
+90 um pitch and 22.5 um from the die's south edge, and these are its
+``VDD`` and ``VSS`` pins. They tap every met4 strap and, by via4, every
+SRAM supply strap. Signals use met1 to met4.
+
+The static drop must stay within 3% per rail, with 8 mW for each active
+SRAM (72 mW for nine), fed from the met5 pins. In a chip the top's own
+grid drops too, so the top's share comes on top of this block's figure.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the north edge. Its tree balances
+the flip-flops and the 18 SRAM clock pins together, so that the port
+registers at both ends of the block and the SRAMs stay within the
+sign-off window of the mean arrival (3% of the period or 500 ps with
+macros). ``ring_clk`` drives only the ring node, the register file and
+the ring half of the bridge, along the north strip.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - West inputs
+     - 5.1 ns input delay, register at the pin
+   * - ``in_ready``
+     - 5.1 ns output delay, register at the pin
+   * - East outputs
+     - 6.6 ns output delay, register at the pin
+   * - Ring ports
+     - 18 ns in and out at 40 ns
+   * - Bank loop
+     - Read-data register, forwarding multiplexer, 16-bit saturating add and the wire to ``din0``, in one cycle
+   * - Crossbar
+     - Lane register to the bank input register, at most 2.6 mm along the channel, in one cycle
+   * - Collection
+     - Bank completion register to the east end, one cycle
+
+Setup is timed at ss_100C_1v60 with 380 ps uncertainty and 5% on-chip
+variation, hold at ss and ff_n40C_1v95 with 50 ps. Crossings are bounded
+by ``set_max_delay`` of one ``core_clk`` period.

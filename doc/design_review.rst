@@ -1,0 +1,162 @@
+Limpet-SFB design review
+========================
+
+The plan was reviewed against the requirements before any design work,
+by working concrete cases through it: ordinary operation, limits and
+errors and mode changes, and the budgets. A second reading of the plan
+added four cases (S1 to S4). Nothing was run for either review. The
+table gives each failing case, its severity, the fix now in the design,
+and the bench run (``+test=NAME``, see doc/verification.rst) or flow run
+that covers it.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - At full rate the input register takes sample k + 1 at the edge where phase B of sample k starts, so taps 7 to 4 multiplied the wrong sample.
+     - high
+     - Each lane copies the sample into its operand register at both tap edges.
+     - ``workload`` (random frames at full rate against the model), ``impulse`` (taps 4 to 7 land in their own segments)
+   * - O2
+     - The phase A coefficient address was latched before the registered ``in_start`` could reset the position, so a restart at count 3 read h[3] for h[0].
+     - medium
+     - The addresses come from the registered position one edge later. Latency 8 (base) and 10 (final).
+     - ``framing`` (runts of 1, 2 and 3 samples, a start at every position), ``enable`` (enable in mid-frame)
+   * - O3
+     - Completions of samples 254 and 255 arrive after the commutator has moved, so a collector that picked its bank from the frame count read the wrong bank. One bank takes updates in consecutive cycles at a boundary.
+     - medium
+     - The completion flag travels with the tag, the collector ORs one-hot completion registers, and every bank accepts an update in every cycle.
+     - ``workload`` (12 frames, positions 254, 255 and 0 checked at every boundary), ``framing``
+   * - O4
+     - 39.4 Msps cannot be met: one sample per two cycles at 12.70 ns is 39.375 Msps.
+     - medium
+     - The specification states 0.5 samples per cycle (39.375 Msps). The goal is 39.37.
+     - ``workload`` (``in_msps`` and ``out_msps`` figures)
+   * - O5
+     - With one-sample frames a position is updated in slots 1, 2 and 4, and the slot 4 read meets the slot 2 write in the same cycle.
+     - low
+     - The bank forwards the last two writes, zero after a completion, and never uses RAM data from a read that meets a write.
+     - ``framing`` (runts, with RAM models that give X on a read that meets a write)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset alone let a pending ring write land after the reset and raise ``in_ready`` with no new write.
+     - high
+     - Each domain's reset crosses to the other as a synchronized level, and the ring refuses core-owned writes while the core is in reset (``REFUSED``).
+     - ``core_reset`` (a reset in each ring cycle of a write, a write during the reset)
+   * - L2
+     - Back-to-back register writes overran the bridge, which needs several ring cycles per write.
+     - high
+     - Writes while the bridge is busy are refused (``OVERRUN``). The specification states 12 ring cycles between core-owned writes.
+     - ``ring`` (spacings from 4 to 12 cycles), coefficient loads at the least spacing in every run
+   * - L3
+     - Nothing held ``in_ready`` low during the 256-cycle bank clear, so a first sample met the clear.
+     - medium
+     - A clear after reset and at every enable, with ``in_ready`` low until it ends.
+     - ``enable`` (a start on the first ready cycle, a disable at position 100 and a new enable)
+   * - L4
+     - A reset of one domain left the two copies of the control registers disagreeing.
+     - medium
+     - A reset of either domain returns every core-owned register to its reset value in both, and coefficient accesses while enabled are refused (``COEF_ERROR``).
+     - ``core_reset``, ``ring_reset`` (each in mid-stream, then a read-back of every register and a coefficient write)
+   * - L5
+     - The same fault as O2, found from the error side.
+     - medium
+     - As O2.
+     - As O2
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An SRAM turned by 90 degrees has its met4 supply straps parallel to the top's met5 and cannot be fed.
+     - high
+     - Macros only in R0, R180, MX or MY.
+     - Floorplan check (macro orientation, seen to fail on a turned macro), power grid check of the floorplan
+   * - B2
+     - Macros flush with the core edge blocked the pins on that edge.
+     - high
+     - Access strips between the bank rows and the north and south core edges.
+     - Floorplan check (strips), pin access at detailed routing (first routed run)
+   * - B3
+     - With the gaps between macros blocked, the real placement density was near 70%.
+     - high
+     - Starting utilization is measured over the placeable area, and bank units may use the gaps.
+     - Fit report of each synthesis, global route of the final revision (first routed run of the final)
+   * - B4
+     - Scan replacement after the floorplan added area that the 44% basis left out.
+     - medium
+     - The outline is set from the area after scan replacement, and the final may grow by 48/44 at most.
+     - Fit report on the scanned netlist
+   * - B5
+     - The ``core_clk`` pin at the middle of the north edge landed over a bank.
+     - medium
+     - The north access strip lies under the north pins.
+     - Floorplan check (pin sides and the clock pin's position)
+   * - B6
+     - Two rows of four banks with the coefficient RAM between them need a core 1,310 um tall, which gives 1.6:1 at 44%.
+     - medium
+     - Rearranged as S1.
+     - Fit report (aspect ratio)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The coefficient RAM in the channel leaves about 25 um for each of four gaps, covers the west banks' write ports, and leaves about 72 met3 tracks for about 194 wires at its east end.
+     - high
+     - Five banks in the north row, the coefficient RAM and three banks in the south row, all write ports facing an open channel.
+     - Fit report, floorplan check, global route
+   * - S2
+     - A core reset that meets a coefficient RAM access can corrupt a word, with no flag, and every later frame uses the wrong tap.
+     - medium
+     - Every core reset and ring reset sets ``COEF_STALE``, and an enable is refused until a full load has written word 511.
+     - ``core_reset``, ``ring_reset`` (enable refused after the reset, accepted after the load)
+   * - S3
+     - A sample without ``in_start`` after position 255 had no defined result.
+     - medium
+     - Such samples are dropped until the next start, and ``FRAMING`` is set.
+     - ``framing``
+   * - S4
+     - A node reset in mid-packet drives idle symbols that the next node took as payload.
+     - medium
+     - An idle symbol has ``start`` high, and a start before the fourth symbol discards the packet without a write.
+     - ``ring`` (a truncated packet is discarded and passed on), ``ring_reset``
