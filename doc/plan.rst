@@ -282,7 +282,7 @@ The sizes come from the macros and their pins:
      - Reason
    * - Gap between north macros
      - 60 um
-     - Each side of a macro carries met3 address pins and the bank's read loop. The sky130hd SRAMs routed with 60 um between them in earlier blocks on this kit.
+     - Each side of a macro carries met3 address pins and the bank's read loop. 60 um between these SRAMs is the spacing known to route on sky130hd.
    * - Gap between south macros
      - 90 um
      - The coefficient RAM's port 1 data and each south bank's read data must come round to the channel.
