@@ -7,7 +7,11 @@ SYNTHESIS_VERSION = $(shell gatesyn --version)
 # Place and route: laypnr takes OpenROAD's command line and Tcl, and runs the ORFS stages
 PNR_EXE = $(shell command -v laypnr)
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
-PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE)
+PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
+
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, and it balances the
+# SRAM clock pins with the registers. 250 ps keeps the port registers and RAMs near the mean.
+PNR_CTS_ARGS = -max_skew 0.25
 
 # Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
 EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
