@@ -17,6 +17,10 @@ set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
+# scan_mode only selects the reset bypass and stands still in both modes. Hold it at 0 so that the
+# flow times the functional reset tree; the bypass is bounded by the reset's maximum delay in shift.
+set_case_analysis 0 [get_ports scan_mode]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
