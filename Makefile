@@ -14,8 +14,9 @@ REV ?= base
 THREADS ?= 8
 export OMP_NUM_THREADS := $(THREADS)
 
-FLOW_BUILD_DIR = $(PROJECT_DIR)/build/flow/$(REV)
-RUNTIME_LIB_DIR = $(PROJECT_DIR)/build/flow/lib
+FLOW_ROOT ?= $(PROJECT_DIR)/build/flow
+FLOW_BUILD_DIR = $(FLOW_ROOT)/$(REV)
+RUNTIME_LIB_DIR = $(FLOW_ROOT)/lib
 ORFS_DIR = $(FLOW_BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/$(REV)/base
 ORFS_REPORTS = $(ORFS_DIR)/reports/sky130hd/$(REV)/base
@@ -30,7 +31,7 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
-SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro).lef)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -40,7 +41,7 @@ FLOW_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
-	PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) RUNTIME_LIB_DIR=$(RUNTIME_LIB_DIR) \
+	PROJECT_DIR=$(PROJECT_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) RUNTIME_LIB_DIR=$(RUNTIME_LIB_DIR) \
 	NUM_CORES=$(THREADS) $(PNR_ORFS_VARS)
 
 # Flow settings read by the scripts that run outside the stages
@@ -54,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth fit floorplan place-gp place timing-report ci-flow flow-checks eqcheck early-signoff \
+.PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks eqcheck early-signoff \
 	check-floorplan check-floorplan-fails check-placement picture clean-flow FORCE
 FORCE:
 
@@ -63,11 +64,20 @@ fit: $(FLOW_BUILD_DIR)/fit.rpt
 floorplan: $(FLOW_BUILD_DIR)/floorplan.def
 place-gp: $(FLOW_BUILD_DIR)/place_gp.def
 place: $(FLOW_BUILD_DIR)/placed.def
+cts: $(FLOW_BUILD_DIR)/cts.def
+grt: $(FLOW_BUILD_DIR)/grt.def
+route: $(FLOW_BUILD_DIR)/routed.def
+final: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds
 
 # Run-time copies of the SRAM views without their 0.04 ns input slew limit
 $(RUNTIME_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Run-time copies of the SRAM abstracts with a gate area on every input, so antenna repair protects them
+$(RUNTIME_LIB_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{print} /DIRECTION INPUT/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
 # Synthesis
 $(FLOW_BUILD_DIR)/synth.stamp: FORCE
@@ -85,8 +95,8 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	mv $@.new $@
 
 # Outline from the scanned base netlist, which the final revision keeps
-OUTLINE = $(PROJECT_DIR)/build/flow/base/outline.mk
-$(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl \
+OUTLINE = $(FLOW_ROOT)/base/outline.mk
+$(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl $(SRAM_LEFS) \
 		$(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/config.mk
 	@echo "Outline of $(REV)"
 	env $(FLOW_ENV) FIT_LEFS="$(FLOW_LEFS)" FIT_NETLIST=$< FIT_TOP=limpet_sfb FIT_OUTLINE=$(FLOW_BUILD_DIR)/outline.mk \
@@ -100,7 +110,7 @@ endif
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
 	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE))
 
-$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp
+$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
 	@echo "Floorplan of $(REV)"
 	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -121,6 +131,34 @@ $(FLOW_BUILD_DIR)/placed.def: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Placement of $(REV)"
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Clock trees, then timing repair at both corners
+$(FLOW_BUILD_DIR)/cts.def: $(FLOW_BUILD_DIR)/placed.def
+	@echo "Clock tree of $(REV)"
+	$(ORFS) do-4_1_cts do-4_cts
+	STAGE_ODB=$(ORFS_RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Global route with timing repair at both corners, then antenna repair
+$(FLOW_BUILD_DIR)/grt.def: $(FLOW_BUILD_DIR)/cts.def
+	@echo "Global route of $(REV)"
+	$(ORFS) do-5_1_grt
+	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Detailed route and filler
+$(FLOW_BUILD_DIR)/routed.def: $(FLOW_BUILD_DIR)/grt.def
+	@echo "Detailed route of $(REV)"
+	$(ORFS) do-5_2_route
+	STAGE_ODB=$(ORFS_RESULTS)/5_2_route.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$(FLOW_BUILD_DIR)/filled.def $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Final database, netlist and GDS, with the pin shapes copied to the drawing datatype
+$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/routed.def $(PROJECT_DIR)/scripts/gds_pins.py
+	@echo "Final layout of $(REV)"
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
+	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
+		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
 
 # Setup timing of the placement at the slow corner, with the worst paths
 timing-report: $(FLOW_BUILD_DIR)/timing.rpt

@@ -10,8 +10,10 @@ SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 
 # The SRAM views have a 0.04 ns slew limit on their inputs that no cell meets, so the flow
 # reads run-time copies without it (made in RUNTIME_LIB_DIR) and the SDC sets the limit.
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# Their LEFs give no antenna values, so the flow reads copies with a gate area on every input.
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
@@ -61,5 +63,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/place_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export CLOCK_BRANCH_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.05 met2 0.00 met3 0.00 met4 0.00
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+export ANTENNA_RATIO_MARGIN = 30
+
+# Detailed route, then up to five rounds of antenna repair on its wires
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

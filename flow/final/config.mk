@@ -7,4 +7,4 @@ export UTILIZATION_RANGE = 0.0 48.0
 include $(PROJECT_DIR)/flow/config.mk
 
 # The final revision keeps the base revision's outline
-include $(PROJECT_DIR)/build/flow/base/outline.mk
+include $(FLOW_ROOT)/base/outline.mk
