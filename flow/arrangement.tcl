@@ -3,13 +3,15 @@
 # Returns {slot x y orientation width height} for every macro slot of a core box, in um.
 # The north row holds five banks in R0, flush with the west edge and below the north strip.
 # The south row holds the coefficient RAM at the west end and three banks, all in MX,
-# above the south strip. Each top edge sits MACRO_TOP_OFFSET above a global-route cell
-# boundary, which kept the SRAM pins routable.
+# above the south strip, with wider gaps: the coefficient RAM's read port and each bank's
+# write address leave the row through them. Each top edge sits MACRO_TOP_OFFSET above a
+# global-route cell boundary, which kept the SRAM pins routable.
 proc macro_arrangement {core bank_size coef_size} {
     lassign $core llx lly urx ury
     lassign $bank_size bank_width bank_height
     lassign $coef_size coef_width coef_height
     set gap $::env(MACRO_GAP)
+    set south_gap $::env(MACRO_GAP_SOUTH)
     set pitch $::env(GCELL_PITCH)
     set offset $::env(MACRO_TOP_OFFSET)
     set slots {}
@@ -28,7 +30,7 @@ proc macro_arrangement {core bank_size coef_size} {
                                      south_1 $bank_width $bank_height south_2 $bank_width $bank_height] {
         set top [expr {ceil(($lly + $::env(STRIP_SOUTH) + $height - $offset) / $pitch) * $pitch + $offset}]
         lappend slots [list $slot [snap_site $x] [snap_grid [expr {$top - $height}]] MX $width $height]
-        set x [expr {$x + $width + $gap}]
+        set x [expr {$x + $width + $south_gap}]
     }
     return $slots
 }

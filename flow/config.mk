@@ -41,6 +41,7 @@ export ASPECT_RANGE = 1.8 2.2
 export DIE_MARGIN = 10.12 10.88
 export MACRO_HALO = 12.0
 export MACRO_GAP = 60.0
+export MACRO_GAP_SOUTH = 90.0
 export STRIP_NORTH = 30.0
 export STRIP_SOUTH = 30.0
 export MIN_CHANNEL = 120.0

@@ -93,7 +93,7 @@ proc placeable_area {width height} {
 lassign $bank_size bank_width bank_height
 lassign $coef_size coef_width coef_height
 set gap $::env(MACRO_GAP)
-set least_width [expr {max(5 * $bank_width + 4 * $gap, $coef_width + 3 * ($bank_width + $gap))}]
+set least_width [expr {max(5 * $bank_width + 4 * $gap, $coef_width + 3 * ($bank_width + $::env(MACRO_GAP_SOUTH)))}]
 set least_height [expr {$::env(STRIP_NORTH) + $bank_height + $::env(MIN_CHANNEL) + $coef_height + $::env(STRIP_SOUTH) + 2 * $::env(GCELL_PITCH)}]
 
 # Height at which the cells fill the target share of a given width
