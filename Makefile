@@ -56,7 +56,7 @@ define stamp
 endef
 
 .PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks eqcheck early-signoff \
-	check-floorplan check-floorplan-fails check-placement picture clean-flow FORCE
+	check-floorplan check-floorplan-fails check-placement picture clock-report clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -166,6 +166,25 @@ $(FLOW_BUILD_DIR)/timing.rpt: $(FLOW_BUILD_DIR)/placed.def $(PROJECT_DIR)/flow/t
 	REPORT_LEFS="$(FLOW_LEFS)" REPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" REPORT_DEF=$< REPORT_PATHS=20 \
 		REPORT_SDC=$(PROJECT_DIR)/constraints/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) $(PROJECT_DIR)/flow/timing_report.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $@
+
+# Clock skew and insertion delay at each sign-off corner, SRAM clock pins included. Routed stages
+# are extracted with the corner's rules, earlier ones estimated from the placement.
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_ss_100C_1v60 = max
+RC_tt_025C_1v80 = nom
+RC_ff_n40C_1v95 = min
+CLOCK_STAGE ?= final
+clock-report: $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt
+$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: $(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def $(PROJECT_DIR)/scripts/clock_report.tcl
+	@rm -f $@.new $@.failed
+	@$(foreach corner,$(SIGNOFF_CORNERS),REPORT_LEFS="$(FLOW_LEFS)" REPORT_DEF=$< REPORT_CORNER=$(corner) \
+		REPORT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		REPORT_RC_RULES=$(if $(filter final routed filled,$(CLOCK_STAGE)),$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl 2>&1 \
+		| grep -v '^\[INFO\|^\[WARNING STA-1173' | tee -a $@.new || touch $@.failed;)
+	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
+	mv $@.new $@
 
 # Constraints, macros and supplies of the globally placed design
 flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)

@@ -1,0 +1,178 @@
+# Clock skew and insertion delay
+
+foreach lef $::env(REPORT_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(REPORT_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+set corner $::env(REPORT_CORNER)
+
+# Extract the routed wires with the corner's rules, or estimate them before routing
+if {$::env(REPORT_RC_RULES) ne ""} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(REPORT_RC_RULES)
+    set wires "extracted with [file tail $::env(REPORT_RC_RULES)]"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set wires "estimated from the placement"
+}
+puts "Clock arrival at $corner, wires $wires, [file tail $::env(REPORT_DEF)]"
+
+# Registers next to the ports, through buffers and inverters
+proc is_repeater {inst} {
+    regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]
+}
+
+proc is_register {inst} {
+    regexp {__s?e?df\w+_\d+$} [[$inst getMaster] getName]
+}
+
+# The database escapes the brackets of names that the timer gives plain
+proc sta_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+proc register_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[register_loads [$out getNet]]
+                }
+            }
+        } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found [sta_name $inst]
+        }
+    }
+    return $found
+}
+
+proc register_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            return [sta_name $inst]
+        }
+        if {[is_repeater $inst]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [register_driver [$input getNet]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [sta_name $inst]
+    }
+}
+
+set port_registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend port_registers {*}[register_loads $net]
+    } else {
+        lappend port_registers [register_driver $net]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+# Latency of a clock pin's active edge, midway between its early and late arrival
+proc latency {pin} {
+    set edge [expr {[string match */CLK_N [get_full_name $pin]] ? "fall" : "rise"}]
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
+    if {$early eq "" || $late eq ""} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set window_share 0.03
+set window_least 0.5
+set failures 0
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set registers {}
+    set rams {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set instance [get_full_name [$pin instance]]
+        set value [latency $pin]
+        if {$value eq ""} continue
+        if {$instance in $macros} {
+            lappend rams [list [get_full_name $pin] $value]
+        } elseif {![string match *sdlclkp* [get_property [$pin instance] ref_name]]} {
+            lappend registers [list $instance $value]
+        }
+    }
+    set values [lmap entry $registers { lindex $entry 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set all [concat $values [lmap entry $rams { lindex $entry 1 }]]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set window [expr {max($window_share * $period, $window_least)}]
+
+    puts ""
+    puts [format "%s: period %.2f ns, %d registers, %d macro clock pins" $name $period [llength $registers] [llength $rams]]
+    puts [format "  insertion delay %.3f to %.3f ns, register mean %.3f ns, skew %.3f ns (registers alone %.3f ns)" \
+              $low $high $mean [expr {$high - $low}] \
+              [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+
+    # Macro clock pins against the register mean
+    foreach entry [lsort -real -index 1 $rams] {
+        lassign $entry pin value
+        set offset [expr {$value - $mean}]
+        set mark [expr {abs($offset) > $window ? "OUTSIDE" : "within"}]
+        if {abs($offset) > $window} {
+            incr failures
+        }
+        puts [format "  %-52s %7.3f ns  %+7.3f ns from the mean, %s %.3f ns" $pin $value $offset $mark $window]
+    }
+
+    # Port registers against the register mean
+    set worst ""
+    set worst_offset 0.0
+    set count 0
+    foreach entry $registers {
+        lassign $entry instance value
+        if {$instance ni $port_registers} continue
+        incr count
+        set offset [expr {$value - $mean}]
+        if {abs($offset) >= abs($worst_offset)} {
+            set worst_offset $offset
+            set worst $instance
+        }
+    }
+    if {$count > 0} {
+        set mark [expr {abs($worst_offset) > $window ? "OUTSIDE" : "within"}]
+        if {abs($worst_offset) > $window} {
+            incr failures
+        }
+        puts [format "  %d port registers, farthest %s at %+.3f ns from the mean, %s %.3f ns" \
+                  $count $worst $worst_offset $mark $window]
+    }
+}
+
+puts ""
+if {$failures > 0} {
+    puts "Clock report at $corner: $failures sinks outside the window of the mean"
+    exit 1
+}
+puts "Clock report at $corner: every macro clock pin and port register within the window of the mean"
