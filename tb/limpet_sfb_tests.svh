@@ -442,6 +442,27 @@
         check_value("write after a refused one, 12 cycles after the accepted one", pkt_status[next_id - 1], ST_DONE);
         write_expect(R_RING_FLAGS, 16'h0002, ST_DONE, "OVERRUN clear");
 
+        note("a write refused for OVERRUN changes no register");
+        begin
+            logic [7:0] owned[$];
+            owned = '{R_CONTROL, R_COEF_WDATA_HI, R_COEF_READ, R_CORE_FLAGS};
+            if (FINAL) owned = {owned, R_IQ_GAIN, R_IQ_PHASE, R_IQ_DC_I, R_IQ_DC_Q};
+            write_expect(R_COEF_ADDR, 16'h0155, ST_DONE, "COEF_ADDR");
+            foreach (owned[k]) begin
+                logic [15:0] previous;
+                ring_read(owned[k], previous);
+                bridge_spacing();
+                void'(queue_write(R_CORE_FLAGS, 16'h0000));
+                id = queue_write(owned[k], (owned[k] == R_CONTROL) ? 16'h0001 : rng.word());
+                ring_drain();
+                check_value($sformatf("write to 0x%h while the bridge is busy", owned[k]), pkt_status[id], ST_OVERRUN);
+                read_expect(owned[k], previous, 16'hFFFF, "register after a refused write");
+                read_expect(R_COEF_ADDR, 16'h0155, 16'hFFFF, "COEF_ADDR after a refused write");
+            end
+            write_expect(R_RING_FLAGS, 16'h0002, ST_DONE, "OVERRUN clear");
+            write_expect(R_COEF_ADDR, 16'h0000, ST_DONE, "COEF_ADDR");
+        end
+
         note("ring-local writes and reads while the bridge is busy");
         bridge_spacing();
         void'(queue_write(R_CORE_FLAGS, 16'h0000));
