@@ -147,7 +147,7 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - Full-scale taps and samples: the product -1 x -1, sums and outputs at both limits, and in the final revision the correction at its limits.
    * - ring
      - ``+test=ring +seed=7``
-     - Register map, unused bits, unmapped and read-only addresses (status 4), ``ENABLE`` refused while ``COEF_STALE`` (status 3), packets for other nodes at hop counts 1 to 63, responses, idles and stray symbols, truncated packets of 1 to 3 symbols, core-owned writes 4 to 12 cycles apart (status 2 below 7), read-back of 58 words, busy before coefficient rule, a short stream.
+     - Register map, unused bits, unmapped and read-only addresses (status 4), ``ENABLE`` refused while ``COEF_STALE`` (status 3), packets for other nodes at hop counts 1 to 63, responses, idles and stray symbols, truncated packets of 1 to 3 symbols, core-owned writes 4 to 12 cycles apart (status 2 below 7), every core-owned register unchanged by a write refused for ``OVERRUN``, read-back of 58 words, busy before coefficient rule, a short stream.
    * - core_reset
      - ``+test=core_reset +seed=8``
      - Core reset in mid-stream during a register read, writes refused during it (status 1), a write whose symbol 3 comes in the first ring cycle after it, the clear that follows, and a core reset in each of 15 ring cycles of a coefficient write. The block then streams again.

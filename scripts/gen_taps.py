@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Prototype tap sets for the testbench.
-
-Writes the 512 coefficient RAM words of each set to tests/cases/ as
-$readmemh files. Word w holds h[w] in bits 15:0 and h[w + 512] in bits
-31:16, and h[1024] to h[2047] are the mirror images of h[0] to h[1023].
-"""
+"""Prototype tap sets for the testbench."""
 
 import argparse
 import math
@@ -69,6 +64,7 @@ def distinct(seed):
 
 
 def words(taps):
+    # Word w holds h[w] in bits 15:0 and h[w + 512] in bits 31:16
     for w in range(WORDS):
         low = taps[w] & 0xFFFF
         high = taps[w + WORDS] & 0xFFFF

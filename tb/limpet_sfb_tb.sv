@@ -133,7 +133,7 @@ module limpet_sfb_tb;
         $finish;
     endfunction
 
-    // Compare a value the test itself predicts
+    // Compare a predicted value
     function automatic void check_value(string what, longint got, longint want);
         checks++;
         if (got != want) fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, got, want));
@@ -178,7 +178,7 @@ module limpet_sfb_tb;
     logic [15:0] wdata_hi;
     longint      last_core_sym3_edge = -100;
 
-    // Ring-visible window of a core level that changes between c_lo and c_hi
+    // Ring-side window of a core level
     function automatic real vis_lo(real c_lo);
         return c_lo + ring_period;
     endfunction
@@ -241,7 +241,7 @@ module limpet_sfb_tb;
         endcase
     endfunction
 
-    // Expected read value at the edge that takes symbol 2, with the bits that must match
+    // Expected register read
     function automatic void reg_expect(logic [7:0] addr, real t, output logic [15:0] value, output logic [15:0] mask);
         logic [15:0] v;
         logic [15:0] m;
@@ -290,7 +290,7 @@ module limpet_sfb_tb;
         endcase
     endfunction
 
-    // Allowed status codes of a write, one bit per code
+    // Allowed write status codes
     function automatic logic [4:0] write_statuses(logic [7:0] addr, logic [15:0] data, real t);
         logic [15:0] v;
         logic [15:0] m;
@@ -398,7 +398,7 @@ module limpet_sfb_tb;
     int     prev_pos2 = -1;
     int     saturated_outputs = 0;
 
-    // Independent check of impulse responses, keyed by output count
+    // Impulse responses by output count
     bit     direct_on = 1'b0;
     longint direct_base = 0;
     int     direct_i[longint];
@@ -552,7 +552,7 @@ module limpet_sfb_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // Core-side checks, once per core cycle
+    // Core-side checks
 
     function automatic void check_ready(longint e, logic ready, bit took);
         longint n = e - rs_t0;
@@ -711,7 +711,7 @@ module limpet_sfb_tb;
         end
     endfunction
 
-    // Offer the next sample, or noise with in_valid low
+    // Offer the next sample
     function automatic void drive_source(bit ready_now);
         bit offer = (src_q.size() > 0) && !rng.chance(src_gap_pct);
         if (offer) begin
@@ -741,7 +741,7 @@ module limpet_sfb_tb;
             logic [13:0] oq = out_q;
             bit took;
 
-            // The offered values are a real sample exactly when they match the head of the queue
+            // Take the offered sample
             took = drv_valid && ready_prev && core_rst_at_edge && core_checks_on;
             if (took && (src_q.size() == 0 || src_q[0].start != drv_start || src_q[0].i != drv_i || src_q[0].q != drv_q)) begin
                 fail("a decoy sample was taken while in_ready was low");
@@ -847,7 +847,7 @@ module limpet_sfb_tb;
         exp_pending = idle_exp();
     endfunction
 
-    // Effect of a write whose acknowledge code is known
+    // Apply an acknowledged write
     function automatic void apply_write(int status, logic [7:0] addr, logic [15:0] data, real t, longint k, longint tc);
         case (status)
             ST_REFUSED: ring_flags[0] = 1'b1;
@@ -911,7 +911,7 @@ module limpet_sfb_tb;
         endcase
     endfunction
 
-    // Expected output for a symbol taken at ring edge k
+    // Predict the node's output
     function automatic ring_exp_t process_symbol(symbol_t s, longint k, real t, longint tc);
         ring_exp_t x = idle_exp();
         x.start = s.start;
@@ -1114,7 +1114,7 @@ module limpet_sfb_tb;
         repeat (count) @(posedge core_clk);
     endtask
 
-    // Wait until every queued symbol has been taken and its output checked
+    // Wait for the ring queue to drain
     task automatic ring_drain();
         while (tx_q.size() > 0) @(ring_checked);
         repeat (3) @(ring_checked);
@@ -1210,7 +1210,7 @@ module limpet_sfb_tb;
                     check_value($sformatf("%s: status of the write to 0x%h", o.what, o.addr), status, o.want);
             end
 
-            // Load all 512 words at the least spacing: both data writes and four idles per word
+            // Load all 512 words at the least spacing
             OP_LOAD: begin
                 note($sformatf("loading %s through the ring", o.what));
                 $readmemh(o.what, taps_file);
@@ -1255,7 +1255,7 @@ module limpet_sfb_tb;
                 while (exp_q.size() > 0) @(posedge core_clk);
             end
 
-            // Registers after both resets, once the post-reset clear is over
+            // Check registers after both resets
             OP_POWER_UP_REGS: begin
                 logic [7:0] regs [14] = '{R_ID, R_CONTROL, R_STATUS, R_CORE_FLAGS, R_RING_FLAGS, R_COEF_ADDR,
                                           R_COEF_WDATA_LO, R_COEF_WDATA_HI, R_COEF_RDATA_LO, R_COEF_RDATA_HI,
@@ -1327,7 +1327,7 @@ module limpet_sfb_tb;
         endcase
     endfunction
 
-    // Samples of one frame from position first to last, with in_start on position 0
+    // Queue samples of one frame
     function automatic void push_frame(int last = 255, data_mode_t mode = D_RANDOM, int first = 0);
         for (int n = first; n <= last; n++) begin
             sample_t s;
@@ -1511,7 +1511,7 @@ module limpet_sfb_tb;
         started = 1'b1;
     end
 
-    // Closing checks of every run
+    // Close a run
     function automatic void finish_run();
         require("core outputs checked", n_outputs, 1);
         if (exp_q.size() != 0) fail($sformatf("%0d expected outputs never appeared", exp_q.size()));
