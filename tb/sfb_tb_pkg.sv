@@ -1,4 +1,4 @@
-// Limpet-SFB testbench helpers
+// Limpet-SFB testbench support
 
 package sfb_tb_pkg;
 
