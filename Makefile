@@ -37,7 +37,9 @@ SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 FLOW_CONFIG ?= $(PROJECT_DIR)/flow/$(REV)/config.mk
-FLOW_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
+# Stage scripts and settings, whose change reruns the flow from the floorplan
+FLOW_REPORTS = $(addprefix $(PROJECT_DIR)/flow/,checks.tcl handoff.tcl timing_report.tcl)
+FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
@@ -56,7 +58,7 @@ define stamp
 endef
 
 .PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks eqcheck early-signoff \
-	check-floorplan check-floorplan-fails check-placement picture clock-report clean-flow FORCE
+	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -186,6 +188,27 @@ $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: $(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def
 	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
 	mv $@.new $@
 
+# Hand-off views: GDS, abstract, netlist, and Liberty and SPEF per corner and SDC per mode. Each
+# Liberty view is written in its own session with one corner loaded, from the functional SDC
+# without its driving cells, so that neither the slow corner nor the driver leaks into it.
+HANDOFF_DIR = $(FLOW_BUILD_DIR)/handoff
+HANDOFF = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FLOW_BUILD_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR)
+handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/flow/handoff.tcl
+	@echo "Hand-off views of $(REV)"
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD_DIR)/final.gds $(HANDOFF_DIR)/limpet_sfb.gds
+	sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/func.sdc > $(HANDOFF_DIR)/func_undriven.sdc
+	$(HANDOFF) HANDOFF_VIEW=abstract HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" $(PNR) $(PROJECT_DIR)/flow/handoff.tcl
+	$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF) HANDOFF_VIEW=corner HANDOFF_CORNER=$(corner) \
+		HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
+		HANDOFF_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre \
+		HANDOFF_SDC=$(HANDOFF_DIR)/func_undriven.sdc $(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
+	$(foreach mode,func shift,$(HANDOFF) HANDOFF_VIEW=mode HANDOFF_MODE=$(mode) \
+		HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
+		$(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
+	rm $(HANDOFF_DIR)/func_undriven.sdc
+	ls -l $(HANDOFF_DIR)
+
 # Constraints, macros and supplies of the globally placed design
 flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
 	@echo "Stage checks of $(REV)"
@@ -225,11 +248,16 @@ check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 	grep "FAIL: macro .* is turned to R90" $(FLOW_BUILD_DIR)/turned_macro.log
 	@echo "Floorplan check refused the turned macro, as it must"
 
-# Picture of the placed base revision
+# Pictures of the placed and the routed revision
 picture: $(PROJECT_DIR)/doc/images/placed_$(REV).png
+picture-routed: $(PROJECT_DIR)/doc/images/routed_$(REV).png
 $(PROJECT_DIR)/doc/images/placed_$(REV).png: $(FLOW_BUILD_DIR)/placed.def $(PROJECT_DIR)/scripts/layout_picture.tcl
+$(PROJECT_DIR)/doc/images/routed_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(PROJECT_DIR)/scripts/layout_picture.tcl
+$(PROJECT_DIR)/doc/images/placed_$(REV).png: PICTURE_RESOLUTION = 2.3
+$(PROJECT_DIR)/doc/images/routed_$(REV).png: PICTURE_RESOLUTION = 2.8
+$(PROJECT_DIR)/doc/images/placed_$(REV).png $(PROJECT_DIR)/doc/images/routed_$(REV).png:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
-		PICTURE_RESOLUTION=2.3 $(OPENROAD) $(PROJECT_DIR)/scripts/layout_picture.tcl
+		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(OPENROAD) $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 # Synthesis, floorplan, scan and global placement with their checks, for CI
 ci-flow:

@@ -1,0 +1,54 @@
+# Hand-off views
+
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(HANDOFF_DEF)
+set top limpet_sfb
+set out $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
+
+# Extract the routed wires with the corner's rules
+proc extract {corner} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+}
+
+# Read a mode's constraints against the built tree
+proc constrain {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+switch $view {
+    abstract {
+        write_abstract_lef $out/$top.lef
+        set physical {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {[regexp {__(tapvpwrvgnd|fill|decap)_\d+$} [$master getName]]} {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $physical $out/$top.v
+    }
+    corner {
+        set corner $::env(HANDOFF_CORNER)
+        extract $corner
+        write_spef $out/${top}_$corner.spef
+        read_spef $out/${top}_$corner.spef
+        constrain $::env(HANDOFF_SDC)
+        write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+    }
+    mode {
+        set mode $::env(HANDOFF_MODE)
+        constrain $::env(HANDOFF_SDC)
+        write_sdc -no_timestamp $out/${top}_$mode.sdc
+    }
+}
+puts "Hand-off $view of $top written to $out"
