@@ -349,3 +349,9 @@ reset-xcheck-fails:
 		--work $(GATE_SIM_DIR)/tied_reset 2>&1 | tee $(GATE_SIM_DIR)/tied_reset.log
 	grep "FAIL: reset both: X or Z on out_i" $(GATE_SIM_DIR)/tied_reset.log
 	@echo "Reset X check refused the tied reset, as it must"
+
+# Four-state runs of the testbench on the RTL
+.PHONY: bench-4state
+bench-4state:
+	@echo "Four-state bench of $(REV)"
+	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)

@@ -18,3 +18,6 @@ EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
 
 # Gate-level simulation: poppy runs a netlist with the kit's cell models, in four states from X
 GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
+
+# Four-state simulation of the testbench on the RTL
+BENCH_SIMULATION = $(PROJECT_DIR)/tools/bench_sim.sh
