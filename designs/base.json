@@ -73,7 +73,8 @@
       "+test=ring +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=both_resets +seed=10",
+      "+test=iq +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,8 +48,12 @@ collect() {
 }
 
 # Bench, design rules and mutants on the RTL of both revisions
-start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,mutants --out build/checks/signoff-base
-start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench --out build/checks/signoff-final
+start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
+start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
+
+# Four-state runs of the bench on the RTL of both revisions
+start bench-4state-base make --no-print-directory bench-4state REV=base
+start bench-4state-final make --no-print-directory bench-4state REV=final
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
