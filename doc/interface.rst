@@ -260,7 +260,8 @@ Bank clear
 
 After a core reset, and at every rise of ``ENABLE``, all eight banks are
 written with zero. The clear takes 256 cycles, during which ``in_ready``
-is low and ``STATUS.CLEARING`` is high. A clear always runs to its end.
+is low and ``STATUS.CLEARING`` is high. ``CLEARING`` is also high while
+the core is held in reset. A clear always runs to its end.
 An enable during a clear starts a new, full clear.
 
 Output
@@ -516,7 +517,7 @@ it and for the bridge to return to idle.
    * - ``core_rst_n``
      - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
-     - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values, so the datapath is disabled (``in_ready`` falls). Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
+     - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values, so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 
 After ``ring_rst_n`` rises, the node takes its first symbol at the third
 rising edge of ``ring_clk``. Symbols at the first two edges are not
