@@ -183,8 +183,9 @@ $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: $(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def
 	@$(foreach corner,$(SIGNOFF_CORNERS),REPORT_LEFS="$(FLOW_LEFS)" REPORT_DEF=$< REPORT_CORNER=$(corner) \
 		REPORT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		REPORT_RC_RULES=$(if $(filter final routed filled,$(CLOCK_STAGE)),$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre) \
-		PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl 2>&1 \
+		REPORT_SPEF=$(FLOW_BUILD_DIR)/clock_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl 2>&1 \
 		| grep -v '^\[INFO\|^\[WARNING STA-1173' | tee -a $@.new || touch $@.failed;)
+	@rm -f $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_BUILD_DIR)/clock_$(corner).spef)
 	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
 	mv $@.new $@
 

@@ -12,10 +12,12 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(REPORT_CORNER)
 
-# Extract the routed wires with the corner's rules, or estimate them before routing
+# Extract routed wires with the corner's rules for the timer, or estimate them before routing
 if {$::env(REPORT_RC_RULES) ne ""} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(REPORT_RC_RULES)
+    write_spef $::env(REPORT_SPEF)
+    read_spef $::env(REPORT_SPEF)
     set wires "extracted with [file tail $::env(REPORT_RC_RULES)]"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
