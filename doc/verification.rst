@@ -107,6 +107,8 @@ accepts either value.
      - old value for outputs up to 5 core cycles after symbol 3, new value from 16 cycles on
    * - ``CLEARING`` during a core reset
      - not compared, since the specification leaves it open
+   * - ``COEF_RDATA`` after a core reset that meets a ``COEF_READ``
+     - unchanged if the reset comes before the fifth core edge after symbol 3, since the core cannot have read the word, otherwise either value
 
 Where the window gives a choice, such as a write 7 to 11 ring cycles after
 the last accepted one, the bench takes the status that the block returns and
@@ -153,7 +155,7 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - Core reset in mid-stream during a register read, writes refused during it (status 1), a write whose symbol 3 comes in the first ring cycle after it, the clear that follows, and a core reset in each of 15 ring cycles of a coefficient write. The block then streams again.
    * - ring_reset
      - ``+test=ring_reset +seed=9``
-     - Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, and a stream on the coefficients that the reset kept.
+     - Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept.
    * - both_resets
      - ``+test=both_resets +seed=10``
      - Both resets held together for exactly 160 ns, first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each.

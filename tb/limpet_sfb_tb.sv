@@ -178,6 +178,12 @@ module limpet_sfb_tb;
     logic [15:0] wdata_hi;
     longint      last_core_sym3_edge = -100;
 
+    // Last accepted COEF_READ, for a core reset that meets it
+    real         coef_read_ns = -1.0e9;
+    longint      coef_read_core_edge = 0;
+    logic [15:0] rdata_lo_before;
+    logic [15:0] rdata_hi_before;
+
     // Ring-side window of a core level
     function automatic real vis_lo(real c_lo);
         return c_lo + ring_period;
@@ -505,6 +511,22 @@ module limpet_sfb_tb;
         cp_control.set(0, t + ring_period, t + 4.0 * ring_period);
         for (int k = 0; k < 4; k++) cp_iq[k].set(iq_reset_value(k), t + ring_period, t + 4.0 * ring_period);
         lv_busy.set(0, t, t + 4.0 * ring_period);
+        if (t < coef_read_ns + 11.5 * ring_period) coef_read_abandoned(t);
+    endfunction
+
+    // Keep COEF_RDATA when a core reset meets a COEF_READ before the core applies
+    // it, since no word was read. Once the core may have applied it, allow both.
+    function automatic void coef_read_abandoned(real t);
+        logic [15:0] lo = rdata_lo.latest();
+        logic [15:0] hi = rdata_hi.latest();
+        coef_read_ns = -1.0e9;
+        if (core_edge < coef_read_core_edge + 5) begin
+            rdata_lo.force_value(rdata_lo_before);
+            rdata_hi.force_value(rdata_hi_before);
+        end else begin
+            rdata_lo.set(lo, t, t, ~(lo ^ rdata_lo_before));
+            rdata_hi.set(hi, t, t, ~(hi ^ rdata_hi_before));
+        end
     endfunction
 
     function automatic void core_reset_release();
@@ -527,6 +549,7 @@ module limpet_sfb_tb;
         for (int k = 0; k < 4; k++) cp_iq[k].force_value(iq_reset_value(k));
         rdata_lo.force_value(0);
         rdata_hi.force_value(0);
+        coef_read_ns = -1.0e9;
         lv_stale.force_value(1);
         lv_busy.force_value(0);
         ring_predictor_reset();
@@ -888,6 +911,10 @@ module limpet_sfb_tb;
                     R_COEF_READ: begin
                         logic [31:0] word = model.coef[coef_addr];
                         logic [15:0] known = (core_rst_n === 1'b1) ? 16'hFFFF : 16'h0000;
+                        rdata_lo_before = rdata_lo.latest();
+                        rdata_hi_before = rdata_hi.latest();
+                        coef_read_ns = t;
+                        coef_read_core_edge = tc;
                         rdata_lo.set(word[15:0], t, t + 11.5 * ring_period, known);
                         rdata_hi.set(word[31:16], t, t + 11.5 * ring_period, known);
                         coef_addr = coef_addr + 9'd1;

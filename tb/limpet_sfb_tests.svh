@@ -665,6 +665,38 @@
             read_expect(R_COEF_ADDR, 16'h0000, 16'hFFFF, "COEF_ADDR after the ring reset");
         end
 
+        note("a COEF_READ that a core reset meets keeps COEF_RDATA at its ring reset value");
+        begin
+            int a = rng.range(1, 510);
+            int b = rng.range(1, 510);
+            while (taps_file[a][15:0] == 16'h0000 || taps_file[a][31:16] == 16'h0000) a = rng.range(1, 510);
+            ring_write(R_COEF_ADDR, 16'(a), status);
+            write_expect(R_COEF_READ, 16'h0000, ST_DONE, "COEF_READ");
+            ring_cycles(12);
+            read_expect(R_COEF_RDATA_LO, taps_file[a][15:0], 16'hFFFF, "COEF_RDATA_LO before the ring reset");
+            read_expect(R_COEF_RDATA_HI, taps_file[a][31:16], 16'hFFFF, "COEF_RDATA_HI before the ring reset");
+            ring_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            ring_drain();
+            ring_cycles(4);
+            read_expect(R_COEF_RDATA_LO, 16'h0000, 16'hFFFF, "COEF_RDATA_LO after the ring reset");
+            read_expect(R_COEF_RDATA_HI, 16'h0000, 16'hFFFF, "COEF_RDATA_HI after the ring reset");
+
+            // Assert the core reset well before the core can apply the read
+            ring_write(R_COEF_ADDR, 16'(b), status);
+            bridge_spacing();
+            id = queue_write(R_COEF_READ, 16'h0000);
+            wait_symbol(id, 3);
+            #5;
+            core_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            ring_drain();
+            ring_cycles(14);
+            check_value("status of the COEF_READ that the core reset met", pkt_status[id], ST_DONE);
+            read_expect(R_COEF_RDATA_LO, 16'h0000, 16'hFFFF, "COEF_RDATA_LO after a core reset abandoned a COEF_READ");
+            read_expect(R_COEF_RDATA_HI, 16'h0000, 16'hFFFF, "COEF_RDATA_HI after a core reset abandoned a COEF_READ");
+            read_expect(R_COEF_ADDR, 16'(b + 1), 16'hFFFF, "COEF_ADDR after the abandoned COEF_READ");
+            core_cycles(300);
+        end
+
         note("coefficients survive a ring reset: word 511 rewritten, enable and stream");
         rewrite_word(511);
         enable_block();
