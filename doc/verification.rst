@@ -276,3 +276,15 @@ What is not covered
   symbol 3 may use either value.
 - Power-up without any reset, long idle periods, and throughput below full
   rate over long stretches are not run.
+- A reset lost from the core's streaming state or from its ``UNDERFLOW``
+  flag cannot be seen at the ports. The logic that feeds both holds them at
+  zero during a core reset, so they fall at the first core edge of the reset
+  anyway, less than one core cycle after its assertion. No core output uses
+  them in that cycle, and the ring samples them only at its own edges, so every
+  read from 3 ring cycles after the assertion on still returns the reset
+  value, as the specification requires. The core_reset run sets both flags,
+  resets the core in mid-stream and reads ``STATUS`` and ``CORE_FLAGS`` during
+  and after the reset, and passes with or without these resets.
+- A reset lost from the sequencer's slot phase changes no port. The phase
+  returns to zero at the first core edge of a core reset, and until then every
+  stage that reads it is held idle by the reset.
