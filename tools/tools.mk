@@ -10,8 +10,10 @@ PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it, and it balances the
-# SRAM clock pins with the registers. 250 ps keeps the port registers and RAMs near the mean.
-PNR_CTS_ARGS = -max_skew 0.25
+# SRAM clock pins with the registers. At 250 ps two SRAM read clocks came 0.48 ns early once
+# extracted; 150 ps keeps them within 0.21 ns. The tighter bound costs clock slew, which
+# -max_slew holds at 160 ps at the slow corner (sign-off allows 150 ps at the typical one).
+PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.16
 
 # Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
 EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
