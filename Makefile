@@ -110,7 +110,7 @@ endif
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
-	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE))
+	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
 
 $(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
 	@echo "Floorplan of $(REV)"
