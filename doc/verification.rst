@@ -106,7 +106,7 @@ accepts either value.
    * - ``IQ_*`` change in the final revision
      - old value for outputs up to 5 core cycles after symbol 3, new value from 16 cycles on
    * - ``CLEARING`` during a core reset
-     - not compared, since the specification leaves it open
+     - not compared (the specification gives it as high, but no run reads ``STATUS`` while the core is held in reset)
    * - ``COEF_RDATA`` after a core reset that meets a ``COEF_READ``
      - unchanged if the reset comes before the fifth core edge after symbol 3, since the core cannot have read the word, otherwise either value
 
@@ -264,7 +264,8 @@ What is not covered
 - A register read whose value changes between the edges of symbols 2 and 3
   is compared bit by bit against both values, so a response that mixes an
   old low byte with a new high byte is not caught.
-- ``CLEARING`` is not compared during a core reset, and the end of a clear
+- ``CLEARING`` is not read while the core is held in reset, although the
+  specification gives it as high there, and the end of a clear
   that a disable interrupted is compared only through ``in_ready``.
 - After a core reset, and after both resets, the runs rewrite only word 511
   (and the word whose write the reset met, with its own value) instead of all
