@@ -7,7 +7,8 @@ SYNTHESIS_VERSION = $(shell gatesyn --version)
 # Place and route: laypnr takes OpenROAD's command line and Tcl, and runs the ORFS stages
 PNR_EXE = $(shell command -v laypnr)
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
-PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
+PNR_HOOKS = $(PROJECT_DIR)/tools/route_hook.tcl
+PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" PNR_ROUTE_HOOK=$(PNR_HOOKS)
 
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it, and it balances the
 # SRAM clock pins with the registers. At 250 ps two SRAM read clocks came 0.48 ns early once
