@@ -110,7 +110,7 @@ endif
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
-	$(call stamp,$(FLOW_SCRIPTS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
 
 $(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
 	@echo "Floorplan of $(REV)"
@@ -154,10 +154,14 @@ $(FLOW_BUILD_DIR)/routed.def: $(FLOW_BUILD_DIR)/grt.def
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$(FLOW_BUILD_DIR)/filled.def $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
 
-# Final database, netlist and GDS, with the pin shapes copied to the drawing datatype
-$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/routed.def $(PROJECT_DIR)/scripts/gds_pins.py
+# Final database, netlist and GDS, with the pin shapes copied to the drawing datatype. OpenROAD's
+# antenna check must pass first: the layout tool's own check credits diffusion that OpenROAD's does not.
+$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/routed.def $(PROJECT_DIR)/scripts/gds_pins.py \
+		$(PROJECT_DIR)/scripts/antenna_check.tcl
 	@echo "Final layout of $(REV)"
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(ORFS_RESULTS)/6_final.def CHECK_REPORT=$(FLOW_BUILD_DIR)/antennas.rpt \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/antenna_check.tcl 2>&1 | grep -v '^\[INFO ODB'
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
 		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb

@@ -8,3 +8,8 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Apply the layout tool's own routing settings, if it has any
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+    source $::env(PNR_ROUTE_HOOK)
+}
