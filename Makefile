@@ -280,9 +280,13 @@ clean-flow:
 # Checks for every landing
 # ============================================================================
 
-.PHONY: test
+# Sign-off of both revisions, with the project's own netlist and layout checks
+.PHONY: test signoff
 test:
 	THREADS=$(THREADS) scripts/run_checks.sh
+
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # ============================================================================
 # Gate-level scan shift and reset checks

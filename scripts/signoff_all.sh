@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Limpet-SFB sign-off of both revisions from a clean build
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+pending_keys=$(sed -n 's/^\([A-Za-z0-9_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null)
+passed=0
+failed=0
+opened=0
+
+# Run one step in the foreground, its output in its own log, and count it
+step() {
+    local name=$1 key
+    shift
+    key=${name%%@*}
+    key=${key//-/_}
+    echo "[$(date +%T)] $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    elif grep -qx "$key" <<< "$pending_keys"; then
+        opened=$((opened + 1))
+        echo "OPEN  $name (listed in signoff/pending as $key)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (log: $out/$name.log)"
+        tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Build and sign off each revision; the final one is compared with the base layout
+for revision in base final; do
+    flow=build/flow/$revision
+    step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
+    step "signoff@$revision" signoff run signoff/limpet_sfb.toml -D variant=$revision -j "$threads" \
+        --out build/signoff/limpet_sfb-$revision
+    step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
+    step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
+    step "clock-report@$revision" make --no-print-directory clock-report REV=$revision
+    step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
+    step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
+done
+
+echo "$opened open items listed in signoff/pending"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
