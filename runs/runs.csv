@@ -4,3 +4,14 @@ base_floorplan_fit,71894c5,floorplan,,,,,,137536
 base_placement_first,71894c5,global placement,0.610,0.000,0.347,0.10,,168468
 base_placement_first,71894c5,detailed placement,1.248,0.000,0.322,,,168719
 final_placement_first,b1c4d34,detailed placement,1.102,0.000,0.353,0.10,,192008
+base_clock_tree,d4332aa,clock tree,1.19,0.000,0.150,,,171869
+base_global_route,a8f4c70,global route,0.376,0.000,0.150,0,,172955
+base_routed,df11f89,routed,0.610,0.000,0.105,0,0,173040
+base_clock_tree,2fac4d7,clock tree,1.11,0.000,0.150,,,172035
+base_global_route,2fac4d7,global route,0.419,0.000,0.150,0,,172956
+base_routed,57c6405,routed,0.772,0.000,0.126,0,0,173076
+base_global_route,1603a1b,global route,0.896,0.000,0.150,0,,178995
+base_routed,1603a1b,routed,0.950,0.000,0.093,0,0,179097
+final_routed,df11f89,routed,0.860,0.000,0.127,0,0,205190
+final_routed,57c6405,routed,0.569,0.000,0.104,1,0,203260
+final_routed,1603a1b,routed,0.616,0.000,0.106,0,0,203493
