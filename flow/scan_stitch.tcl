@@ -172,18 +172,48 @@ proc make_chains {insts count} {
         incr index
     }
 
-    # A chain cannot end on a register that already drives a port
+    # A chain ends on a register that drives no port and has a reset, so that its scan output is
+    # defined after a reset; without such a register it ends on any that drives no port
     set result {}
     foreach chain $chains {
-        for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-            if {[llength [[q_net [lindex $chain $i end]] getBTerms]] == 0} break
+        set end -1
+        if {[llength $late] == 0} {
+            for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+                set inst [lindex $chain $i end]
+                if {[llength [[q_net $inst] getBTerms]] == 0 && [has_reset $inst]} {
+                    set end $i
+                    break
+                }
+            }
         }
-        if {$i < 0} {
+        if {$end < 0} {
+            for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+                if {[llength [[q_net [lindex $chain $i end]] getBTerms]] == 0} break
+            }
+            set end $i
+        }
+        if {$end < 0} {
             utl::error FLW 924 "every register of a chain drives a port"
         }
-        lappend result [concat {*}[lreplace $chain $i $i] [lindex $chain $i]]
+        lappend result [concat {*}[lreplace $chain $end $end] [lindex $chain $end]]
     }
     return $result
+}
+
+# A register has a reset when its reset or set pin is driven by logic, not by a tie cell
+proc has_reset {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && ![regexp {__conb_} [[[$candidate getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 set core_count $::env(SCAN_CHAINS_CORE)
