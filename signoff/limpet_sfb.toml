@@ -1,5 +1,5 @@
 # Limpet-SFB sign-off, both revisions
-include = "signoff/limpet_sfb.limits.toml"
+include = ["signoff/limpet_sfb.limits.toml", "signoff/$variant.toml"]
 name = "limpet_sfb-$variant"
 design = "designs/$variant.json"
 

@@ -1,0 +1,1 @@
+# Base revision: the reference layout, with no settings of its own

@@ -1,0 +1,5 @@
+# Final revision: the base revision's outline and pins, held exactly
+[frozen]
+start = "$flow/base/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "Both revisions drop into one slot of the chip, so the final layout keeps the base layout's die, core and pins"
