@@ -96,23 +96,24 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	$(SYNTHESIS) 2>&1 | tee $(FLOW_BUILD_DIR)/synth.log
 	mv $@.new $@
 
-# Outline from the scanned base netlist, which the final revision keeps
-OUTLINE = $(FLOW_ROOT)/base/outline.mk
+# Outline: frozen in flow/outline.mk for both revisions; the fit report computes it afresh
+OUTLINE = $(PROJECT_DIR)/flow/outline.mk
 $(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl $(SRAM_LEFS) \
 		$(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/config.mk
 	@echo "Outline of $(REV)"
 	env $(FLOW_ENV) FIT_LEFS="$(FLOW_LEFS)" FIT_NETLIST=$< FIT_TOP=limpet_sfb FIT_OUTLINE=$(FLOW_BUILD_DIR)/outline.mk \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/fit_report.tcl 2>&1 | grep -v ORD-2011 | tee $(FLOW_BUILD_DIR)/fit.rpt
-ifneq ($(REV),base)
-$(OUTLINE): FORCE
-	$(MAKE) REV=base fit
-endif
+	@if grep -v '^#' $(OUTLINE) | cmp -s - $(FLOW_BUILD_DIR)/outline.mk; then \
+		echo "Computed outline equals the frozen one in flow/outline.mk"; \
+	else \
+		echo "Note: computed outline differs from the frozen one in flow/outline.mk, which the flow keeps"; \
+	fi
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
-	$(call stamp,$(FLOW_SCRIPTS) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) $(OUTLINE) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
 
-$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(OUTLINE) $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
+$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
 	@echo "Floorplan of $(REV)"
 	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
