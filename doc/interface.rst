@@ -10,7 +10,8 @@ sum to the DAC interface as a rounded 14-bit I/Q sample. A daisy-chained
 8-bit register ring on its own clock controls it and loads the prototype.
 
 This document states everything that can be seen at the ports and in the
-registers. The testbench and the reference model are written from it.
+registers. The RTL is frozen from commit 0f06635 on: a later change needs
+a reason from a sign-off report, a review finding or a failing test. The testbench and the reference model are written from it.
 Two revisions exist. The base revision is described first. The final
 revision adds I/Q gain-phase and DC pre-correction on the output path
 (see `Final revision`_) and is otherwise identical.

@@ -300,7 +300,8 @@ The sizes come from the macros and their pins:
      - SRAM pins on this grid offset routed on sky130hd where other offsets overflowed.
 
 These give a core of 2,639.02 x 1,009.12 um and a die of 2,659.26 x
-1,030.88 um (2.62:1). Starting utilization is the standard-cell area
+1,030.88 um (2.62:1). The outline was frozen with the RTL (commit 0f06635)
+and stands in flow/outline.mk for both revisions. Starting utilization is the standard-cell area
 after scan replacement (taps and fill excluded) over the placeable core
 area, which is the core less the macro footprints, their halos and hard
 placement blockages: 668,238 um2. The scanned base netlist (137,396 um2)
