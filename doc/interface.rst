@@ -11,7 +11,12 @@ sum to the DAC interface as a rounded 14-bit I/Q sample. A daisy-chained
 
 This document states everything that can be seen at the ports and in the
 registers. The RTL is frozen from commit 0f06635 on: a later change needs
-a reason from a sign-off report, a review finding or a failing test. The testbench and the reference model are written from it.
+a reason from a sign-off report, a review finding or a failing test. The
+outline was frozen with it, for both revisions: a die of 2,659.26 x
+1,030.88 um and a core of 2,639.02 x 1,009.12 um (2.62:1). This is the
+least outline around the macro arrangement. 44% starting utilization
+would need a smaller one than the macros allow, and the base reaches
+20.4% in it (see the design plan, section Floorplan). The testbench and the reference model are written from it.
 Two revisions exist. The base revision is described first. The final
 revision adds I/Q gain-phase and DC pre-correction on the output path
 (see `Final revision`_) and is otherwise identical.
