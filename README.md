@@ -15,26 +15,45 @@ two revisions that share one outline and pin placement: `base`, and
 `final`, which adds I/Q gain-phase and DC pre-correction on the output
 path.
 
-![Placed base revision](doc/images/placed_base.png)
+![Routed base revision](doc/images/routed_base.png)
 
-The block is **not signed off**. The open items are listed in
-`signoff/pending`.
+Both revisions pass the sign-off command (SIGNOFF PASS). The block is
+**not signed off** as a whole, because two of the project's own targets
+stay open in `signoff/pending`: the starting utilization (20.4% against
+44%) and the aspect ratio (2.62:1 against about 2:1). The netlist is a
+third of the 35,000 cells that the requirements estimate, and the nine
+SRAMs alone set a larger outline than 44% allows (doc/plan.rst, section
+Floorplan).
+
+The RTL is frozen from commit 0f06635, with the outline: a die of
+2,659.26 x 1,030.88 um and a core of 2,639.02 x 1,009.12 um (2.62:1), in
+flow/outline.mk for both revisions.
 
 ## Targets and results
 
+Figures come from the full sign-off runs of both revisions on the routed
+layouts of commit 9c73816 (runs/base_routed.rst), unless the last column
+names another source.
+
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
-| Clock at ss_100C_1v60 | 12.70 ns | +1.248 ns setup slack, placed | +1.102 ns, placed | runs/base_placement_first.rst, runs/final_placement_first.rst |
-| Throughput in and out | 39.37 Msps | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` (sign-off `bench`) |
-| Latency | at most 14 cycles | 8 cycles | 10 cycles | bench, all runs |
-| Size | about 35,000 cells, at most 70,000 | 11,304 logic cells | 12,963 logic cells | runs/base_synthesis_first.rst |
-| Starting utilization | 44% (base), at most 48% (final) | 20.6% (open) | 23.6% | runs/base_floorplan_fit.rst |
-| Outline | about 2:1, west to east | 2,659 x 1,031 um die, 2.62:1 (open) | same | runs/base_floorplan_fit.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed | | sign-off `mutants` on the RTL |
-| Coverage | 90% of lines and branches | passed | | sign-off `coverage` on the RTL |
+| Setup at ss_100C_1v60, 12.70 ns | no negative slack | +0.950 ns | +0.616 ns | sign-off `slack` |
+| Hold at ss, tt and ff | no negative slack | +0.093 ns | +0.106 ns | sign-off `slack` |
+| Throughput in and out | 39.37 Msps | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` |
+| Latency | at most 14 cycles | 8 cycles | 10 cycles | bench, every run |
+| Size | about 35,000 cells, at most 70,000 | 11,020 cells | 12,953 cells | sign-off `size` |
+| Starting utilization | 44% (base), at most 48% (final) | 20.4% (open) | 23.4% | floorplan check |
+| Outline | about 2:1, long axis west-east | 2.62:1 (open) | same outline and pins | floorplan check, sign-off `frozen` |
+| Static IR drop | at most 3% per rail | 0.80% | 0.80% | sign-off `ir` |
+| Power (workload) | | 113.7 mW | 114.4 mW | sign-off `power` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100%, 99.5% | sign-off `coverage` |
+| Scan chains | 8 on core_clk, 1 on ring_clk | 286 to 284, and 177 | 310 to 309, and 241 | scan shift simulation |
 
-Figures at placement use placement wires and the SRAMs' typical
-Liberty with a 10% derate, so they are estimates.
+Every figure through the SRAMs rests on their typical-only Liberty with a
+10% derate, and their power on the 8 mW per SRAM that the limits give, so
+these figures are estimates.
 
 ## Using the repository
 
@@ -63,7 +82,10 @@ Other targets take `REV=base` or `REV=final`:
 | `make synth` | synthesized netlist |
 | `make fit` | fit report and outline |
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
-| `make picture` | placed layout picture |
+| `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make signoff` | both revisions from a clean build through the sign-off command and the project's own checks |
+| `make picture`, `make picture-routed` | layout pictures |
 | `make scan-sim`, `make reset-xcheck` | scan shift simulation and reset X check of a netlist |
 
 ## Documents
@@ -75,5 +97,7 @@ Other targets take `REV=base` or `REV=final`:
 - doc/design_review.rst: the review of the plan and what covers each case.
 - doc/verification.rst and doc/test_scripts.rst: the testbench, its
   runs, and the scan and reset netlist checks.
+- doc/integration.rst: notes for placing the block in the chip, and the
+  hand-off views.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
