@@ -101,17 +101,17 @@ Budgets
      - An SRAM turned by 90 degrees has its met4 supply straps parallel to the top's met5 and cannot be fed.
      - high
      - Macros only in R0, R180, MX or MY.
-     - Floorplan check (macro orientation, seen to fail on a turned macro), power grid check of the floorplan
+     - Floorplan check (macro orientation, seen to fail on a turned macro), sign-off ``grid`` and ``macros`` on both routed revisions
    * - B2
      - Macros flush with the core edge blocked the pins on that edge.
      - high
      - Access strips between the bank rows and the north and south core edges.
-     - Floorplan check (strips), pin access at detailed routing (first routed run)
+     - Floorplan check (strips), detailed routing of both revisions with no pin-access error and 0 DRC markers (runs/base_routed.rst, runs/final_routed.rst)
    * - B3
      - With the gaps between macros blocked, the real placement density was near 70%.
      - high
      - Starting utilization is measured over the placeable area, and bank units may use the gaps.
-     - Fit report of each synthesis, global route of the final revision (first routed run of the final)
+     - Fit report of each synthesis, global route of the final revision with 0 overflow (runs/final_routed.rst)
    * - B4
      - Scan replacement after the floorplan added area that the 44% basis left out.
      - medium
@@ -121,7 +121,7 @@ Budgets
      - The ``core_clk`` pin at the middle of the north edge landed over a bank.
      - medium
      - The north access strip lies under the north pins.
-     - Floorplan check (pin sides and the clock pin's position)
+     - Floorplan check (pin sides and the clock pin's position), clock report of the routed base (runs/base_clock_tree.rst)
    * - B6
      - Two rows of four banks with the coefficient RAM between them need a core 1,310 um tall, which gives 1.6:1 at 44%.
      - medium
