@@ -197,6 +197,33 @@ proc make_chains {insts count} {
         }
         lappend result [concat {*}[lreplace $chain $end $end] [lindex $chain $end]]
     }
+
+    # A chain whose slice holds no register with a reset takes the nearest lone one from another
+    # chain that keeps a register with a reset at its own end
+    for {set k 0} {$k < [llength $result]} {incr k} {
+        set chain [lindex $result $k]
+        if {[has_reset [lindex $chain end]] || [llength $late] > 0} continue
+        lassign [location [lindex $chain end]] x y
+        set best ""
+        for {set other_index 0} {$other_index < [llength $result]} {incr other_index} {
+            if {$other_index == $k} continue
+            set other [lindex $result $other_index]
+            foreach inst [lrange $other 0 end-1] {
+                if {[dict exists $follower $inst] || $inst in $followers} continue
+                if {![has_reset $inst] || [llength [[q_net $inst] getBTerms]] > 0} continue
+                lassign [location $inst] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other_index $inst]
+                }
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best distance other_index inst
+        set other [lindex $result $other_index]
+        lset result $other_index [lsearch -all -inline -not -exact $other $inst]
+        lset result $k [list {*}$chain $inst]
+    }
     return $result
 }
 
