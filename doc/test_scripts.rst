@@ -229,22 +229,32 @@ with 583 clock buffer, inverter and delay cells, shifts exactly as the
 placed one. The crossed copies were refused with each chain carrying the
 other's pattern, 50 bits longer and 50 bits shorter.
 
-The reset check fails in every phase of every netlist on
-``scan_out[0..7]``, which stay X for the whole 2 us window. ``in_ready``,
-``out_valid``, ``out_i``, ``out_q``, ``ring_out_start``, ``ring_out_data``
-and ``scan_out[8]`` are defined after every reset.
+These first runs failed the reset check in every phase on
+``scan_out[0..7]``, which stayed X for the whole 2 us window:
 
 .. code-block:: text
 
    reset: both: scan_out[7:0] is xxxxxxxx at 165.10 ns
    reset: summary both: 158 core samples, 50 ring samples, 158 unknown: scan_out[7:0]
 
-The cause is the stitching. Each ``core_clk`` chain ends on a bit of a
-bank's ``read_data`` register (for example
-``gen_bank[0].u_bank.read_data[28]`` in base chain 0). That register has
-no reset and takes the RAM's read data, which is undefined until the
-first read, so in functional operation ``scan_out[0..7]`` are undefined
-after every reset. The ring chain ends on a register with a reset and is
-defined. The specification promises ``scan_out`` low only for the RTL,
-which ties it low. This stays an open item until each chain ends on a
-register with a reset, and the check is not waived.
+Each ``core_clk`` chain ended on a bit of a bank's ``read_data`` register
+(for example ``gen_bank[0].u_bank.read_data[28]`` in base chain 0), which
+has no reset and takes the RAM's undefined read data. The stitching now
+ends every chain on a register with a reset, taking the nearest one from
+another chain where a chain's slice has none (runs/scan_chain_ends.rst).
+
+Results after that change, on the routed layouts of commit e17bfbc
+(``build/flow/<rev>/final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - base, routed
+     - final, routed
+   * - ``scan-sim``
+     - pass, chains 286, 285, 284, 285, 286, 284, 285, 285 and 177, 2.7 s
+     - pass, chains 309, 310, 308, 310, 309, 309, 309, 309 and 241, 2.6 s
+   * - ``reset-xcheck``
+     - pass in all three phases, 2.2 s
+     - pass in all three phases, 2.2 s

@@ -4,34 +4,34 @@ limpet_sfb-base,bench_latency_cycles,8
 limpet_sfb-base,bench_out_msps,39.37
 limpet_sfb-base,bench_stream_end_ns,337090
 limpet_sfb-base,bench_stream_start_ns,258985
-limpet_sfb-base,cell_area_um2,179097
+limpet_sfb-base,cell_area_um2,176785
 limpet_sfb-base,core_area_um2,2.66309e+06
 limpet_sfb-base,die_area_um2,2.74138e+06
 limpet_sfb-base,excepted_endpoints,952
 limpet_sfb-base,exceptions,16
-limpet_sfb-base,hold_slack_ns,0.093271
+limpet_sfb-base,hold_slack_ns,0.132321
 limpet_sfb-base,max_delays_ns,12.7
 limpet_sfb-base,period_ns,12.7
-limpet_sfb-base,power_mw,113.699
-limpet_sfb-base,setup_slack_ns,0.949711
+limpet_sfb-base,power_mw,113.856
+limpet_sfb-base,setup_slack_ns,0.806375
 limpet_sfb-base,synth_cells,11020
 limpet_sfb-base,timed_endpoints,12198
-limpet_sfb-base,wire_length_um,1.30938e+06
+limpet_sfb-base,wire_length_um,1.31752e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
 limpet_sfb-final,bench_stream_end_ns,339198
 limpet_sfb-final,bench_stream_start_ns,261068
-limpet_sfb-final,cell_area_um2,203493
+limpet_sfb-final,cell_area_um2,201093
 limpet_sfb-final,core_area_um2,2.66309e+06
 limpet_sfb-final,die_area_um2,2.74138e+06
 limpet_sfb-final,excepted_endpoints,1468
 limpet_sfb-final,exceptions,16
-limpet_sfb-final,hold_slack_ns,0.106002
+limpet_sfb-final,hold_slack_ns,0.125489
 limpet_sfb-final,max_delays_ns,12.7
 limpet_sfb-final,period_ns,12.7
-limpet_sfb-final,power_mw,114.408
-limpet_sfb-final,setup_slack_ns,0.61633
+limpet_sfb-final,power_mw,114.493
+limpet_sfb-final,setup_slack_ns,0.844276
 limpet_sfb-final,synth_cells,12953
 limpet_sfb-final,timed_endpoints,13520
-limpet_sfb-final,wire_length_um,1.4474e+06
+limpet_sfb-final,wire_length_um,1.44346e+06

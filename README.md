@@ -32,24 +32,26 @@ flow/outline.mk for both revisions.
 ## Targets and results
 
 Figures come from the full sign-off runs of both revisions on the routed
-layouts of commit 9c73816 (runs/base_routed.rst), unless the last column
-names another source.
+layouts of commit e17bfbc (runs/scan_chain_ends.rst), unless the last
+column names another source.
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, 12.70 ns | no negative slack | +0.950 ns | +0.616 ns | sign-off `slack` |
-| Hold at ss, tt and ff | no negative slack | +0.093 ns | +0.106 ns | sign-off `slack` |
+| Setup at ss_100C_1v60, 12.70 ns | no negative slack | +0.806 ns | +0.844 ns | sign-off `slack` |
+| Hold at ss, tt and ff | no negative slack | +0.132 ns | +0.125 ns | sign-off `slack` |
 | Throughput in and out | 39.37 Msps | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` |
 | Latency | at most 14 cycles | 8 cycles | 10 cycles | bench, every run |
 | Size | about 35,000 cells, at most 70,000 | 11,020 cells | 12,953 cells | sign-off `size` |
 | Starting utilization | 44% (base), at most 48% (final) | 20.4% (open) | 23.4% | floorplan check |
-| Outline | about 2:1, long axis west-east | 2.62:1 (open) | same outline and pins | floorplan check, sign-off `frozen` |
+| Outline | about 2:1, long axis west-east | 2.62:1 (open) | base outline and pins, exactly | floorplan check, sign-off `frozen` |
 | Static IR drop | at most 3% per rail | 0.80% | 0.80% | sign-off `ir` |
-| Power (workload) | | 113.7 mW | 114.4 mW | sign-off `power` |
+| Power (workload) | | 113.9 mW | 114.5 mW | sign-off `power` |
+| Clock skew at the registers | within the sign-off window | 0.198 ns | 0.198 ns | sign-off `clocks` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100%, 99.5% | sign-off `coverage` |
-| Scan chains | 8 on core_clk, 1 on ring_clk | 286 to 284, and 177 | 310 to 309, and 241 | scan shift simulation |
+| Scan chains | 8 on core_clk, 1 on ring_clk | 284 to 286, and 177 | 308 to 310, and 241 | scan shift simulation |
+| Outputs after reset | none unknown | none | none | reset X check |
 
 Every figure through the SRAMs rests on their typical-only Liberty with a
 10% derate, and their power on the 8 mW per SRAM that the limits give, so
