@@ -369,3 +369,33 @@ Timing budgets
 Setup is timed at ss_100C_1v60 with 380 ps uncertainty and 5% on-chip
 variation, hold at ss and ff_n40C_1v95 with 50 ps. Crossings are bounded
 by ``set_max_delay`` of one ``core_clk`` period.
+
+Sign-off
+--------
+
+One configuration, ``signoff/limpet_sfb.toml``, serves both revisions
+through its ``variant`` (``base`` or ``final``) and includes the locked
+limits. The final revision's own file adds a frozen table that holds its
+outline, pins and pin order to the routed base layout. ``make signoff``
+builds both revisions from a clean checkout to GDS and hand-off views and
+runs the sign-off command on each, then the project's own checks on each
+routed netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Target
+   * - Scan shift simulation
+     - Every chain shifts at its stitched length
+   * - Reset X check (four-state)
+     - No output unknown after either reset or both
+   * - Clock report
+     - Skew and insertion delay per clock, SRAM clock pins included
+   * - Floorplan check
+     - Starting utilization, keep-outs, pin sides, macro orientation, chains and routing layers
+
+The block is one flat level, so flat timing across a hierarchy does not
+apply. Throughput and latency are the testbench's figures, which the
+sign-off command holds to the locked goals.
