@@ -239,9 +239,9 @@ Run the bench from the project root. With Verilator, for the base revision:
 
 Add ``-DSFB_FINAL`` for the final revision. The cell library is needed only
 for the clock-gate cell that the RTL instantiates. The build takes under a
-minute, and all eleven runs take about 4 s together. The four-state
-simulator of tools/README.rst runs the same file list with the same
-plusargs. Sign-off runs the bench from the ``bench`` section of
+minute, and all eleven runs take about 4 s together. ``make bench-4state REV=base`` (or ``REV=final``) runs every entry of the
+bench in the four-state simulator of tools/README.rst, with the same file
+list and plusargs, and the landing checks run it for both revisions. Sign-off runs the bench from the ``bench`` section of
 ``designs/base.json`` and ``designs/final.json``.
 
 To reproduce a failure, run the same plusargs again: the run is
