@@ -34,6 +34,8 @@ collect() {
         if [ "$(cat "$rc_file")" = 0 ]; then
             passed=$((passed + 1))
             echo "PASS  $name"
+            grep -h '^OPEN: ' "$out/$name.log" | sort -u | sed 's/^/      /'
+            opened=$((opened + $(grep -h '^OPEN: ' "$out/$name.log" | sort -u | wc -l)))
         elif grep -qx "$key" <<< "$pending_keys"; then
             opened=$((opened + 1))
             echo "OPEN  $name (listed in signoff/pending as $key; log: $out/$name.log)"
@@ -73,6 +75,6 @@ else
 fi
 collect
 
-echo "$opened open items listed in signoff/pending"
+echo "$opened open findings listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -22,6 +22,8 @@ step() {
     if "$@" > "$out/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name"
+        grep -h '^OPEN: ' "$out/$name.log" | sort -u | sed 's/^/      /'
+        opened=$((opened + $(grep -h '^OPEN: ' "$out/$name.log" | sort -u | wc -l)))
     elif grep -qx "$key" <<< "$pending_keys"; then
         opened=$((opened + 1))
         echo "OPEN  $name (listed in signoff/pending as $key)"
@@ -45,6 +47,6 @@ for revision in base final; do
     step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
 done
 
-echo "$opened open items listed in signoff/pending"
+echo "$opened open findings listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
