@@ -5,7 +5,7 @@ Sign-off from a clean checkout
 build folder, at 6 threads. It built both revisions from the RTL to GDS
 and hand-off views, ran the sign-off command on each, and then the
 project's own checks on each routed netlist. The whole run took 18
-minutes, of which the two sign-off runs took 7.5 minutes each.
+minutes, of which the two sign-off runs took 6.5 and 7.5 minutes.
 
 ::
 
