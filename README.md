@@ -17,7 +17,8 @@ path.
 
 ![Routed base revision](doc/images/routed_base.png)
 
-Both revisions pass the sign-off command (SIGNOFF PASS). The block is
+Both revisions pass the sign-off command (SIGNOFF PASS), also in a
+`make signoff` from a clean checkout (runs/signoff_clean_rebuild.rst). The block is
 **not signed off** as a whole, because two of the project's own targets
 stay open in `signoff/pending`: the starting utilization (20.4% against
 44%) and the aspect ratio (2.62:1 against about 2:1). The netlist is a
