@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling on synthesized cells, twice the planned 35,000
-cells = 70000
+# Ceiling on synthesized cells, twice the size measured at the first synthesis of each revision
+# (about 11,000 base and 13,000 final against the 35,000 first estimated)
+cells = 26000
 
 [limits]
 ir_drop_pct = 3.0
@@ -91,3 +92,8 @@ min = 39.37
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline, fixed at RTL freeze for both revisions (die 2,659.26 x 1,030.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2741400
