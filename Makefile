@@ -57,7 +57,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks eqcheck early-signoff \
+.PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks equivalence early-signoff \
 	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff clean-flow FORCE
 FORCE:
 
@@ -222,9 +222,9 @@ flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
 		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl
 
 # Equivalence of the last netlist of the flow and the RTL
-eqcheck: $(FLOW_BUILD_DIR)/place_gp.def
+equivalence: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Equivalence of $(REV)"
-	$(EQUIVALENCE) $(FLOW_BUILD_DIR)/eqcheck $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD_DIR)/stages \
+	$(EQUIVALENCE) $(FLOW_BUILD_DIR)/equivalence $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD_DIR)/stages \
 		"$(SLOW_LIB) $(SRAM_LIBS)" "$(DEFINES_$(REV))" $(RTL_FILES)
 
 # Early sign-off of the constraints and taps
@@ -269,7 +269,7 @@ $(PROJECT_DIR)/doc/images/placed_$(REV).png $(PROJECT_DIR)/doc/images/routed_$(R
 ci-flow:
 	$(MAKE) place-gp
 	$(MAKE) flow-checks
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early-signoff
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails

@@ -112,6 +112,24 @@ of their own clock: ``in_ready``, ``out_valid``, ``out_i``, ``out_q`` and
 the phase, and the script prints the first time and value of each port
 that had one.
 
+Equivalence and four-state runs
+-------------------------------
+
+Two more targets check the flow's netlist and the RTL with the tools
+that tools/README.rst lists. You call them by their step, never by a
+tool's name, so a change of tool leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Action
+   * - ``equivalence``
+     - Proves the stitched netlist of the global placement equal to the RTL, with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. Only an exit code of 0 passes. Work files go to ``build/flow/<rev>/equivalence/``.
+   * - ``bench-4state``
+     - Runs every entry of the bench in ``designs/<rev>.json`` in the four-state simulator, on the RTL. A run passes only if the simulator exits with 0 and the bench's last line is ``BENCH PASS``. Logs go to ``build/bench_4state/<rev>/``.
+
 What the checks leave out
 -------------------------
 

@@ -41,9 +41,8 @@ for number, plusargs in enumerate(bench["plusargs"], start=1):
                                 cwd=root, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
     with open(log) as handle:
         text = handle.read().splitlines()
-    # Judge the bench's own last line; the simulator's closing notes follow it
-    own = [line for line in text if not line.startswith("poppy:")]
-    last = own[-1] if own else ""
+    # Judge the bench's own last line
+    last = text[-1] if text else ""
     good = result.returncode == 0 and last.strip() == "BENCH PASS" and not any("BENCH FAIL" in line for line in text)
     if good:
         passed += 1

@@ -90,6 +90,8 @@ Other targets take `REV=base` or `REV=final`:
 | `make signoff` | both revisions from a clean build through the sign-off command and the project's own checks |
 | `make picture`, `make picture-routed` | layout pictures |
 | `make scan-sim`, `make reset-xcheck` | scan shift simulation and reset X check of a netlist |
+| `make equivalence` | equivalence proof of the placed netlist against the RTL |
+| `make bench-4state` | the bench's runs in the four-state simulator |
 
 ## Documents
 
