@@ -58,7 +58,7 @@ define stamp
 endef
 
 .PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks equivalence early-signoff \
-	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff clean-flow FORCE
+	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff views clean-flow FORCE
 FORCE:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -214,6 +214,13 @@ handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/
 		$(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
 	rm $(HANDOFF_DIR)/func_undriven.sdc
 	ls -l $(HANDOFF_DIR)
+
+# Released views: the abstract, the timing models and the written constraints of a revision, copied
+# from its hand-off views into views/<rev>/, where sign-off compares them with each new build
+RELEASED_VIEWS = limpet_sfb.lef $(foreach corner,$(SIGNOFF_CORNERS),limpet_sfb_$(corner).lib) limpet_sfb_func.sdc limpet_sfb_shift.sdc
+views: handoff
+	mkdir -p $(PROJECT_DIR)/views/$(REV)
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(PROJECT_DIR)/views/$(REV)/
 
 # Constraints, macros and supplies of the globally placed design
 flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
