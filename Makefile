@@ -58,7 +58,8 @@ define stamp
 endef
 
 .PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks equivalence early-signoff \
-	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff views clean-flow FORCE
+	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff views clean-flow FORCE \
+	outline-attempts outline-attempts-fails outline-pictures region-usage region-usage-fails
 FORCE:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -108,6 +109,34 @@ $(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synt
 	else \
 		echo "Note: computed outline differs from the frozen one in flow/outline.mk, which the flow keeps"; \
 	fi
+
+# Other outlines around the fit's: the two rows at 2:1, and three rows of three at their least size
+OUTLINE_ATTEMPTS = two_rows two_rows_2to1 three_rows
+OUTLINE_ATTEMPTS_DIR = $(FLOW_BUILD_DIR)/outline_attempts
+OUTLINE_ATTEMPTS_ENV = env $(FLOW_ENV) OUTLINE_LEFS="$(FLOW_LEFS)" OUTLINE_NETLIST=$(FLOW_BUILD_DIR)/synth.v OUTLINE_TOP=limpet_sfb \
+	OUTLINE_FIT=$(FLOW_BUILD_DIR)/outline.mk OUTLINE_LIMITS=$(PROJECT_DIR)/signoff/limpet_sfb.limits.toml
+outline-attempts: $(FLOW_BUILD_DIR)/outline_attempts.rpt
+$(FLOW_BUILD_DIR)/outline_attempts.rpt: $(FLOW_BUILD_DIR)/outline.mk $(PROJECT_DIR)/scripts/outline_attempts.tcl \
+		$(PROJECT_DIR)/scripts/outline_arrangements.tcl $(PROJECT_DIR)/signoff/limpet_sfb.limits.toml
+	@echo "Outline attempts of $(REV)"
+	$(OUTLINE_ATTEMPTS_ENV) OUTLINE_DIR=$(OUTLINE_ATTEMPTS_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/outline_attempts.tcl 2>&1 \
+		| grep -v 'ORD-2011\|^\[INFO \(ODB\|IFP\|MPL\)-' | tee $@.new
+	mv $@.new $@
+
+# The fit must refuse three rows in a core one row lower than their least, whose channel falls short
+outline-attempts-fails: $(FLOW_BUILD_DIR)/outline.mk
+	@echo "Outline attempt of three rows one row too low, which must fail"
+	@mkdir -p $(OUTLINE_ATTEMPTS_DIR)
+	! $(OUTLINE_ATTEMPTS_ENV) OUTLINE_DIR=$(OUTLINE_ATTEMPTS_DIR)/too_low OUTLINE_ATTEMPTS=three_rows OUTLINE_HEIGHT_CUT=2.72 \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/outline_attempts.tcl > $(OUTLINE_ATTEMPTS_DIR)/too_low.log 2>&1
+	grep "FAIL: three_rows: the write port of .* faces 1[01][0-9]\.[0-9]* um" $(OUTLINE_ATTEMPTS_DIR)/too_low.log
+	@echo "Outline attempt refused the low core, as it must"
+
+# Pictures of the attempted floorplans
+outline-pictures: $(foreach attempt,$(OUTLINE_ATTEMPTS),$(PROJECT_DIR)/doc/images/outline_$(attempt).png)
+$(PROJECT_DIR)/doc/images/outline_%.png: $(FLOW_BUILD_DIR)/outline_attempts.rpt $(PROJECT_DIR)/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(OUTLINE_ATTEMPTS_DIR)/$*.def PICTURE_PNG=$@ \
+		PICTURE_RESOLUTION=4 $(OPENROAD) $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
@@ -193,6 +222,24 @@ $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: $(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def
 	@rm -f $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_BUILD_DIR)/clock_$(corner).spef)
 	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
 	mv $@.new $@
+
+# Routed length per layer against track capacity, and cell area, in each strip, gap and channel.
+# The DEF is taken as it stands, so this target never starts the flow.
+REGION_DEF ?= $(FLOW_BUILD_DIR)/final.def
+region-usage:
+	@echo "Region usage of $(REGION_DEF)"
+	env $(FLOW_ENV) $(PROJECT_DIR)/scripts/region_usage.py $(REGION_DEF) $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+		| tee $(FLOW_BUILD_DIR)/region_usage.rpt
+
+# The usage must refuse a layout whose nets stop partway
+region-usage-fails:
+	@echo "Region usage of a DEF cut in its nets, which must fail"
+	@mkdir -p $(FLOW_BUILD_DIR)/region_usage
+	awk '/^NETS / {inside = 1} inside && /^ *- / && ++nets > 1000 {exit} {print}' $(REGION_DEF) > $(FLOW_BUILD_DIR)/region_usage/cut_nets.def
+	! env $(FLOW_ENV) $(PROJECT_DIR)/scripts/region_usage.py $(FLOW_BUILD_DIR)/region_usage/cut_nets.def $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+		> $(FLOW_BUILD_DIR)/region_usage/cut_nets.log 2>&1
+	grep "FAIL: no complete NETS section" $(FLOW_BUILD_DIR)/region_usage/cut_nets.log
+	@echo "Region usage refused the cut layout, as it must"
 
 # Hand-off views: GDS, abstract, netlist, and Liberty and SPEF per corner and SDC per mode. Each
 # Liberty view is written in its own session with one corner loaded, from the functional SDC
