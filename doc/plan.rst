@@ -311,7 +311,10 @@ requirements ask for 44% (base) and at most 48% (final), and for about
 estimate, and the strips, gaps and the free corner that two rows of
 macros need already leave more placeable area than 44% of it. A 2:1
 outline of the same rows would need 654,323 um2 of cells for 44%, 4.76
-times the netlist. Both misses are open items.
+times the netlist. Two other outlines were computed from placed floorplans
+(runs/base_outline_attempts.rst): the same rows at 2:1 start at 9.1%, and
+three rows of three at 17.2% and 1.19:1. Neither beats the frozen outline
+on both targets, and both misses are open items.
 
 Pins: the inputs and ``in_ready`` on the west edge, the outputs on the
 east edge, the ring, test, clock and reset pins on the north edge with

@@ -45,9 +45,9 @@ listed in signoff/pending (``floorplan_utilization`` and
 blockage is added to raise the figure: the south-east corner that the base
 leaves empty takes the output logic and, in the final revision, the
 correction stages, and a blockage there would only move the figure, not
-the area. A layout of three rows of three macros was also estimated by
-hand: it needs a core of about 1,700 x 1,450 um, which is about 1.2:1 and
-still under 30% utilized, so it was not tried.
+the area. Three rows of three macros and the two rows at 2:1 were later
+computed from placed floorplans (runs/base_outline_attempts.rst): 17.2%
+at 1.19:1 and 9.1% at 2:1, so neither beats this outline on both targets.
 
 The run used the RTL of commit 0f06635 and the flow of commit 71894c5
 (``make fit floorplan check-floorplan``).

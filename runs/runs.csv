@@ -18,3 +18,4 @@ final_routed,1603a1b,routed,0.616,0.000,0.106,0,0,203493
 base_routed,e17bfbc,routed,0.806,0.000,0.132,0,0,176785
 final_routed,e17bfbc,routed,0.844,0.000,0.125,0,0,201093
 signoff_clean_rebuild,a5ee271,signed off,0.806,0.000,0.132,0,0,176785
+base_outline_attempts,09532e0,floorplan,,,,,,135909
