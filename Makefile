@@ -210,16 +210,22 @@ RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_ss_100C_1v60 = max
 RC_tt_025C_1v80 = nom
 RC_ff_n40C_1v95 = min
+# The second report drives the clock ports ideally, as the timing models are written, so that its
+# insertion delays start at the block's pins
 CLOCK_STAGE ?= final
-clock-report: $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt
-$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: $(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def $(PROJECT_DIR)/scripts/clock_report.tcl
+clock-report: $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt
+$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: REPORT_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt: REPORT_SDC_FILE = $(FLOW_BUILD_DIR)/func_undriven.sdc
+$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt: \
+		$(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def $(PROJECT_DIR)/scripts/clock_report.tcl $(PROJECT_DIR)/constraints/func.sdc
 	@rm -f $@.new $@.failed
+	sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/func.sdc > $(FLOW_BUILD_DIR)/func_undriven.sdc
 	@$(foreach corner,$(SIGNOFF_CORNERS),REPORT_LEFS="$(FLOW_LEFS)" REPORT_DEF=$< REPORT_CORNER=$(corner) \
-		REPORT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		REPORT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" REPORT_SDC=$(REPORT_SDC_FILE) \
 		REPORT_RC_RULES=$(if $(filter final routed filled,$(CLOCK_STAGE)),$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre) \
-		REPORT_SPEF=$(FLOW_BUILD_DIR)/clock_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl 2>&1 \
+		REPORT_SPEF=$@_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl 2>&1 \
 		| grep -v '^\[INFO\|^\[WARNING STA-1173' | tee -a $@.new || touch $@.failed;)
-	@rm -f $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_BUILD_DIR)/clock_$(corner).spef)
+	@rm -f $(foreach corner,$(SIGNOFF_CORNERS),$@_$(corner).spef)
 	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
 	mv $@.new $@
 
@@ -241,33 +247,108 @@ region-usage-fails:
 	grep "FAIL: no complete NETS section" $(FLOW_BUILD_DIR)/region_usage/cut_nets.log
 	@echo "Region usage refused the cut layout, as it must"
 
-# Hand-off views: GDS, abstract, netlist, and Liberty and SPEF per corner and SDC per mode. Each
-# Liberty view is written in its own session with one corner loaded, from the functional SDC
-# without its driving cells, so that neither the slow corner nor the driver leaks into it.
+# Hand-off views: GDS, abstract, netlist, SPEF per corner, Liberty per corner and mode, and SDC per
+# mode. Each Liberty view is written in its own session with one corner loaded, from the mode's SDC
+# without its driving cells, so that neither the slow corner nor the driver leaks into it. The
+# parasitics and timing models come from OpenROAD's extraction, which sign-off and the clock
+# report use: the layout tool's extraction gave the clock tree up to 0.34 ns less delay.
 HANDOFF_DIR = $(FLOW_BUILD_DIR)/handoff
 HANDOFF = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FLOW_BUILD_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR)
 handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/flow/handoff.tcl
 	@echo "Hand-off views of $(REV)"
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_BUILD_DIR)/final.gds $(HANDOFF_DIR)/limpet_sfb.gds
-	sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/func.sdc > $(HANDOFF_DIR)/func_undriven.sdc
+	$(foreach mode,func shift,sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/$(mode).sdc > $(HANDOFF_DIR)/$(mode)_undriven.sdc;)
 	$(HANDOFF) HANDOFF_VIEW=abstract HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" $(PNR) $(PROJECT_DIR)/flow/handoff.tcl
 	$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF) HANDOFF_VIEW=corner HANDOFF_CORNER=$(corner) \
 		HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
 		HANDOFF_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre \
-		HANDOFF_SDC=$(HANDOFF_DIR)/func_undriven.sdc $(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
+		HANDOFF_SDC=$(HANDOFF_DIR)/func_undriven.sdc $(OPENROAD) $(PROJECT_DIR)/flow/handoff.tcl;)
+	$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF) HANDOFF_VIEW=shift_model HANDOFF_CORNER=$(corner) \
+		HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
+		HANDOFF_SDC=$(HANDOFF_DIR)/shift_undriven.sdc $(OPENROAD) $(PROJECT_DIR)/flow/handoff.tcl;)
 	$(foreach mode,func shift,$(HANDOFF) HANDOFF_VIEW=mode HANDOFF_MODE=$(mode) \
 		HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
 		$(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
-	rm $(HANDOFF_DIR)/func_undriven.sdc
+	rm $(HANDOFF_DIR)/func_undriven.sdc $(HANDOFF_DIR)/shift_undriven.sdc
 	ls -l $(HANDOFF_DIR)
 
 # Released views: the abstract, the timing models and the written constraints of a revision, copied
 # from its hand-off views into views/<rev>/, where sign-off compares them with each new build
-RELEASED_VIEWS = limpet_sfb.lef $(foreach corner,$(SIGNOFF_CORNERS),limpet_sfb_$(corner).lib) limpet_sfb_func.sdc limpet_sfb_shift.sdc
+RELEASED_VIEWS = limpet_sfb.lef $(foreach corner,$(SIGNOFF_CORNERS),limpet_sfb_$(corner).lib limpet_sfb_shift_$(corner).lib) \
+	limpet_sfb_func.sdc limpet_sfb_shift.sdc
 views: handoff
 	mkdir -p $(PROJECT_DIR)/views/$(REV)
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(PROJECT_DIR)/views/$(REV)/
+
+# Hand-off views as chip integration reads them: ports, arcs, corner order and the insertion
+# delay against the clock report. The released views hold no netlist, so the hand-off's is read.
+.PHONY: view-check view-check-fails wrapper-timing wrapper-timing-fails
+VIEWS_DIR ?= views/$(REV)
+VIEWS_NETLIST ?= $(firstword $(wildcard $(VIEWS_DIR)/limpet_sfb.v) $(HANDOFF_DIR)/limpet_sfb.v)
+CLOCK_REPORT ?= $(FLOW_BUILD_DIR)/clock_final_undriven.rpt
+VIEW_CHECK = $(PROJECT_DIR)/scripts/view_check.py --netlist $(VIEWS_NETLIST) --clock-report $(CLOCK_REPORT)
+view-check:
+	@echo "View check of $(VIEWS_DIR)"
+	$(VIEW_CHECK) $(VIEWS_DIR) 2>&1 | tee $(FLOW_BUILD_DIR)/view_check.log
+
+# Copy of the views in $(1) without the clock-to-output arcs of out_valid at the slow corner
+define views_without_arc
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(VIEWS_DIR)/limpet_sfb.lef $(VIEWS_DIR)/limpet_sfb_*.sdc $(VIEWS_DIR)/limpet_sfb_*.lib $(1)/
+	awk '/^    pin\("out_valid"\)/ {inside = 1} \
+		inside && /^      timing\(\) *\{/ {skip = 1; depth = 0} \
+		skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next} \
+		inside && /^    \}/ {inside = 0} {print}' \
+		$(VIEWS_DIR)/limpet_sfb_ss_100C_1v60.lib > $(1)/limpet_sfb_ss_100C_1v60.lib
+	test "$$(grep -c rising_edge $(VIEWS_DIR)/limpet_sfb_ss_100C_1v60.lib)" -gt \
+		"$$(grep -c rising_edge $(1)/limpet_sfb_ss_100C_1v60.lib)"
+endef
+
+# The check must refuse the copy without the arcs of out_valid, and a copy whose fast view
+# holds the slow corner's values
+FAULTY_VIEWS = $(FLOW_BUILD_DIR)/faulty_views
+view-check-fails:
+	@echo "View check of two faulty copies of $(VIEWS_DIR), which must fail"
+	$(call views_without_arc,$(FAULTY_VIEWS)/no_arc)
+	rm -rf $(FAULTY_VIEWS)/slow_fast && cp -r $(FAULTY_VIEWS)/no_arc $(FAULTY_VIEWS)/slow_fast
+	cp $(VIEWS_DIR)/limpet_sfb_ss_100C_1v60.lib $(FAULTY_VIEWS)/slow_fast/
+	sed 's/limpet_sfb_ss_100C_1v60/limpet_sfb_ff_n40C_1v95/' $(VIEWS_DIR)/limpet_sfb_ss_100C_1v60.lib \
+		> $(FAULTY_VIEWS)/slow_fast/limpet_sfb_ff_n40C_1v95.lib
+	! $(VIEW_CHECK) $(FAULTY_VIEWS)/no_arc > $(FAULTY_VIEWS)/no_arc.log 2>&1
+	grep "FAIL: func ss_100C_1v60: output out_valid has no rising_edge arc from core_clk" $(FAULTY_VIEWS)/no_arc.log
+	! $(VIEW_CHECK) $(FAULTY_VIEWS)/slow_fast > $(FAULTY_VIEWS)/slow_fast.log 2>&1
+	grep -m 3 "FAIL: .*: clock-to-output .* at ff_n40C_1v95 is not below .* at tt_025C_1v80" $(FAULTY_VIEWS)/slow_fast.log
+	@echo "View check refused the missing arc and the slow values in the fast view, as it must"
+
+# Block views in a wrapper that registers every pin, one OpenROAD session per corner and mode
+WRAPPER_DIR = $(FLOW_BUILD_DIR)/wrapper
+WRAPPER_CORNERS = ss_100C_1v60 ff_n40C_1v95
+WRAPPER = WRAP_VIEWS=$(VIEWS_DIR) WRAP_NETLIST=$(VIEWS_NETLIST) WRAP_WORK=$(WRAPPER_DIR) WRAP_CLOCK_REPORT=$(CLOCK_REPORT) \
+	WRAP_REPORT=$(FLOW_BUILD_DIR)/wrapper_timing.rpt
+wrapper-timing:
+	@echo "Wrapper timing of $(VIEWS_DIR)"
+	rm -rf $(WRAPPER_DIR) && mkdir -p $(WRAPPER_DIR)
+	@rm -f $(WRAPPER_DIR)/failed
+	@$(foreach mode,func shift,$(foreach corner,$(WRAPPER_CORNERS),$(WRAPPER) WRAP_MODE=$(mode) WRAP_CORNER=$(corner) \
+		WRAP_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc $(OPENROAD) \
+		$(PROJECT_DIR)/scripts/wrapper_timing.tcl 2>&1 | grep -v '^\[INFO' > $(WRAPPER_DIR)/$(mode)_$(corner).log \
+		|| touch $(WRAPPER_DIR)/failed; grep -v '^ \|^-\|^$$\|^Startpoint\|^Endpoint\|^Path' $(WRAPPER_DIR)/$(mode)_$(corner).log;))
+	@$(WRAPPER) WRAP_MODE=table WRAP_CORNER= WRAP_SDC= $(OPENROAD) $(PROJECT_DIR)/scripts/wrapper_timing.tcl
+	@if [ -e $(WRAPPER_DIR)/failed ]; then echo "Wrapper timing FAILED"; exit 1; fi
+	@echo "Wrapper timing passed"
+
+# The wrapper must refuse the copy without the clock-to-output arcs of out_valid
+wrapper-timing-fails:
+	@echo "Wrapper timing of $(VIEWS_DIR) without the arcs of out_valid, which must fail"
+	$(call views_without_arc,$(FAULTY_VIEWS)/no_arc)
+	! $(WRAPPER) WRAP_VIEWS=$(FAULTY_VIEWS)/no_arc WRAP_WORK=$(FAULTY_VIEWS)/wrapper WRAP_MODE=func \
+		WRAP_CORNER=ss_100C_1v60 WRAP_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/wrapper_timing.tcl \
+		> $(FAULTY_VIEWS)/wrapper.log 2>&1
+	grep "FAIL: block output out_valid has no setup path" $(FAULTY_VIEWS)/wrapper.log
+	grep "FAIL: wrapper register out_valid_reg is not constrained" $(FAULTY_VIEWS)/wrapper.log
+	@echo "Wrapper timing refused the missing arc, as it must"
 
 # Constraints, macros and supplies of the globally placed design
 flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)

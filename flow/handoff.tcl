@@ -11,6 +11,29 @@ set top limpet_sfb
 set out $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 
+# Write a timing model without the supply pins, which the timer would give as signal inputs
+# with no arcs. The abstract holds them.
+proc write_model {name file} {
+    write_timing_model -library_name $name $file
+    set supplies {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            lappend supplies [$bterm getName]
+        }
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach supply $supplies {
+        if {![regsub [format {\n *pin\("%s"\) \{[^{}]*\}} $supply] $text "" text]} {
+            error "timing model $file has no pin $supply to drop"
+        }
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 # Extract the routed wires with the corner's rules
 proc extract {corner} {
     define_process_corner -ext_model_index 0 $corner
@@ -43,7 +66,13 @@ switch $view {
         write_spef $out/${top}_$corner.spef
         read_spef $out/${top}_$corner.spef
         constrain $::env(HANDOFF_SDC)
-        write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+        write_model ${top}_$corner $out/${top}_$corner.lib
+    }
+    shift_model {
+        set corner $::env(HANDOFF_CORNER)
+        read_spef $out/${top}_$corner.spef
+        constrain $::env(HANDOFF_SDC)
+        write_model ${top}_shift_$corner $out/${top}_shift_$corner.lib
     }
     mode {
         set mode $::env(HANDOFF_MODE)

@@ -24,7 +24,7 @@ if {$::env(REPORT_RC_RULES) ne ""} {
     estimate_parasitics -placement
     set wires "estimated from the placement"
 }
-puts "Clock arrival at $corner, wires $wires, [file tail $::env(REPORT_DEF)]"
+puts "Clock arrival at $corner, wires $wires, [file tail $::env(REPORT_DEF)], [file tail $::env(REPORT_SDC)]"
 
 # Registers next to the ports, through buffers and inverters
 proc is_repeater {inst} {

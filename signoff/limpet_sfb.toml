@@ -13,6 +13,19 @@ synth = "$flow/$variant/synth.v"
 def = "$flow/$variant/final.def"
 gds = "$flow/$variant/final.gds"
 
+# Released views, committed in views/ and written again by every layout build
+[[rebuilt]]
+committed = "views/$variant/*.lef"
+built = "$flow/$variant/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/$variant/*.lib"
+built = "$flow/$variant/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/$variant/*.sdc"
+built = "$flow/$variant/handoff/*.sdc"
+
 # Modes
 [[mode]]
 name = "func"
