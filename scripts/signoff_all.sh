@@ -43,9 +43,19 @@ for revision in base final; do
     step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
     step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
     step "clock-report@$revision" make --no-print-directory clock-report REV=$revision
+    step "view-check@$revision" make --no-print-directory view-check REV=$revision
+    step "view-check-fails@$revision" make --no-print-directory view-check-fails REV=$revision
+    step "wrapper-timing@$revision" make --no-print-directory wrapper-timing REV=$revision THREADS="$threads"
+    step "wrapper-timing-fails@$revision" make --no-print-directory wrapper-timing-fails REV=$revision THREADS="$threads"
     step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
     step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
 done
+
+# Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
+step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
+step "outline-attempts-fails@base" make --no-print-directory outline-attempts-fails REV=base THREADS="$threads"
+step "region-usage@base" make --no-print-directory region-usage REV=base
+step "region-usage-fails@base" make --no-print-directory region-usage-fails REV=base
 
 echo "$opened open findings listed in signoff/pending"
 echo "$passed passed, $failed failed"
