@@ -1,5 +1,5 @@
-Limpet-SFB scan and reset netlist checks
-========================================
+Limpet-SFB netlist and view checks
+==================================
 
 Limpet-SFB has full scan. After the first global placement every
 flip-flop of the block is stitched by location into eight chains on
@@ -130,6 +130,120 @@ tool's name, so a change of tool leaves them as they are.
    * - ``bench-4state``
      - Runs every entry of the bench in ``designs/<rev>.json`` in the four-state simulator, on the RTL. A run passes only if the simulator exits with 0 and the bench's last line is ``BENCH PASS``. Logs go to ``build/bench_4state/<rev>/``.
 
+Hand-off view checks
+--------------------
+
+The block is delivered to chip integration as an abstract LEF, a Liberty
+timing model of each mode (func and shift) at each of ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, and the written SDC of each mode. Two
+targets read these views as integration will. ``view-check`` checks each Liberty against the LEF, the
+netlist, the SDC and the layout's clock report. ``wrapper-timing`` places the
+block in a wrapper that registers every pin and times it with OpenROAD.
+Both take the folder of the views in ``VIEWS_DIR`` (``views/<rev>`` by
+default). To check a fresh hand-off before it is copied in, you point it
+at the build, for example ``make view-check REV=final
+VIEWS_DIR=build/flow/final/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Action
+   * - ``view-check``
+     - Checks the ports, arcs and corner order of every Liberty view and its clock insertion delay against ``CLOCK_REPORT``. It prints one line per finding and fails on any ``FAIL`` line or on a view it cannot read. The log goes to ``build/flow/<rev>/view_check.log``.
+   * - ``view-check-fails``
+     - Runs the check on two copies of the views, one without the clock-to-output arcs of ``out_valid`` at ss_100C_1v60, and one whose ff_n40C_1v95 view holds the slow corner's values. The target passes only if the check fails and names the missing arc and the reversed corners.
+   * - ``wrapper-timing``
+     - Times the block in a registered wrapper at ss_100C_1v60 and ff_n40C_1v95 in both modes, one OpenROAD session each. It fails on an unconstrained block pin or wrapper register and on negative slack. The table goes to ``build/flow/<rev>/wrapper_timing.rpt``.
+   * - ``wrapper-timing-fails``
+     - Times the copy without the arcs of ``out_valid`` at ss_100C_1v60 in func mode. The target passes only if the wrapper reports ``out_valid`` without a setup path and its register unconstrained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``VIEWS_DIR``
+     - Folder of the LEF, Liberty and SDC views
+     - ``views/<rev>``
+   * - ``VIEWS_NETLIST``
+     - Netlist whose module header gives the ports
+     - the one in ``VIEWS_DIR``, else the hand-off's
+   * - ``CLOCK_REPORT``
+     - Clock arrival report of the layout with ideally driven clock ports (``make clock-report``)
+     - ``build/flow/<rev>/clock_final_undriven.rpt``
+
+View check
+~~~~~~~~~~
+
+``scripts/view_check.py`` reads the Liberty with its own parser and reads
+every table at 0.05 ns of slew on both sides and the SDC's 0.020 pF load.
+For each mode and corner it checks the following:
+
+- Every port of the LEF and of the netlist's module header is a pin of the
+  Liberty, with the same direction, and every input has a capacitance.
+- The ports on which the mode's SDC creates a clock are clock pins with a
+  minimum and maximum clock tree path, and no other pin is a clock.
+- Every data input has ``setup_rising`` and ``hold_rising`` arcs to the
+  clock of its input delay, and every output a ``rising_edge`` arc from the
+  clock of its output delay. An arc to another clock fails, and so does a
+  port whose clock differs between the modes.
+
+Three kinds of port are exceptions, and each is printed with the arcs it
+has. The resets ``core_rst_n`` and ``ring_rst_n`` are asserted
+asynchronously and released through synchronizers, so the SDC bounds them
+by a maximum delay and drops their hold check. They must have a setup or
+recovery arc and have no hold arc. In shift mode ``scan_mode`` bypasses
+the synchronizers, so each reset also has a setup arc to the other clock.
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes and
+have no arcs.
+
+Across the corners, the clock-to-output of every output must grow from ff
+to tt to ss. A setup time is taken at the block's clock pin, where a faster
+clock tree makes it larger, so the check adds the midpoint of the clock tree
+back before it compares setup times. A fast view written with the slow
+corner loaded fails here.
+
+The Liberty gives the earliest and latest clock sink of each clock as its
+minimum and maximum clock tree path, and the clock report gives the same two
+figures of the layout as its insertion delay range. The report used here
+reads the functional SDC without its driving cells, as the models are
+written, and the check reads the tree at zero slew. Both ends must agree
+within 0.1 ns and the report's register mean must lie inside the
+Liberty's range. On both revisions they agree to the picosecond. A view
+from another layout or another extraction is caught: views written with
+the layout tool's own extraction were 0.08 to 0.34 ns early and failed.
+
+Wrapper timing
+~~~~~~~~~~~~~~
+
+``scripts/wrapper_timing.tcl`` writes a wrapper netlist at run time
+(``build/flow/<rev>/wrapper/``). Every data bit of the block is registered
+by a ``sky130_fd_sc_hd__dfxtp_1`` on the clock that the mode's written SDC
+gives the port, and ``core_clk`` and ``ring_clk`` run from wrapper ports
+straight to the block's clock pins. ``scan_en`` and ``scan_mode`` are wrapper
+ports held by the mode's case analysis. Each session reads the kit's
+technology and cell LEFs, the block's LEF, the kit's Liberty of the corner
+and the block's Liberty of the corner.
+
+The clocks, the 0.38 ns setup and 0.05 ns hold uncertainty and the case
+analysis are read from ``constraints/func.sdc`` or
+``constraints/shift.sdc``, and the block's model of that mode is read. The wrapper needs no I/O delays. The wrapper's
+registers get a clock latency equal to the register mean of their clock at
+the corner in ``CLOCK_REPORT``, as a top balances its tree to the block, and
+the block's clock pins stay at zero. The clocks are propagated. With ideal
+clocks OpenSTA takes the Liberty's clock tree paths off the clock-to-output
+arcs and the checks, which is wrong for these views because their arcs
+already contain the tree.
+
+Every block input must have a setup and a hold path (the resets a setup
+path alone), every block output both, and every register that a block
+output drives must be constrained. The session prints the worst setup and
+hold slack into and out of the block with the start and end of the path.
+
 What the checks leave out
 -------------------------
 
@@ -145,6 +259,9 @@ What the checks leave out
   phase left. They show that a reset alone brings no X to the outputs,
   not that it defines a block that was never reset.
 - The RAMs' chip selects in shift mode, and RAM contents.
+- Inside the block's views. The view check reads each table at one slew
+  and load, and the wrapper is timed by the block's models as they stand,
+  so paths inside the block are left to sign-off.
 
 Results
 -------
