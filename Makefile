@@ -281,9 +281,13 @@ views: handoff
 	mkdir -p $(PROJECT_DIR)/views/$(REV)
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(PROJECT_DIR)/views/$(REV)/
 
+# Worst slack at each group of ports, read from the last sign-off run of the revision
+port-budgets:
+	$(PROJECT_DIR)/scripts/port_budgets.py build/signoff/limpet_sfb-$(REV) func | tee $(FLOW_BUILD_DIR)/port_budgets.rpt
+
 # Hand-off views as chip integration reads them: ports, arcs, corner order and the insertion
 # delay against the clock report. The released views hold no netlist, so the hand-off's is read.
-.PHONY: view-check view-check-fails wrapper-timing wrapper-timing-fails
+.PHONY: port-budgets view-check view-check-fails wrapper-timing wrapper-timing-fails
 VIEWS_DIR ?= views/$(REV)
 VIEWS_NETLIST ?= $(firstword $(wildcard $(VIEWS_DIR)/limpet_sfb.v) $(HANDOFF_DIR)/limpet_sfb.v)
 CLOCK_REPORT ?= $(FLOW_BUILD_DIR)/clock_final_undriven.rpt

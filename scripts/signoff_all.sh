@@ -40,6 +40,7 @@ for revision in base final; do
     step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
     step "signoff@$revision" signoff run signoff/limpet_sfb.toml -D variant=$revision -j "$threads" \
         --out build/signoff/limpet_sfb-$revision
+    step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
     step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
     step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
     step "clock-report@$revision" make --no-print-directory clock-report REV=$revision
