@@ -32,31 +32,47 @@ flow/outline.mk for both revisions.
 
 ## Targets and results
 
-Figures come from the full sign-off runs of both revisions on the routed
-layouts of commit e17bfbc (runs/scan_chain_ends.rst), unless the last
-column names another source.
+Figures come from the full sign-off runs of both revisions at commit
+3b898f9 on the routed layouts of commit e17bfbc
+(runs/signoff_locked_limits.rst), unless the last column names another
+source. Port slacks are the worst over the three corners, read from those
+runs' timing tables by `make port-budgets`.
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, 12.70 ns | no negative slack | +0.806 ns | +0.844 ns | sign-off `slack` |
-| Hold at ss, tt and ff | no negative slack | +0.132 ns | +0.125 ns | sign-off `slack` |
-| Throughput in and out | 39.37 Msps | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` |
+| Setup, `core_clk` at ss_100C_1v60, 12.70 ns, 380 ps uncertainty | no negative slack | +0.806 ns | +0.844 ns | sign-off `slack` |
+| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.132 ns | +0.125 ns | sign-off `slack` |
+| `ring_clk` at 25 MHz, asynchronous to `core_clk` | every crossing synchronized or qualified | 9 of 9 crossing items | 9 of 9 | sign-off `crossings` |
+| Scan shift at 25 MHz on both clocks | no negative slack | setup +3.327 ns, hold +0.132 ns | +2.556 ns, +0.125 ns | sign-off `slack`, shift mode |
+| West inputs, input delay 5.1 ns | no negative slack | setup +4.836 ns, hold +0.132 ns | +5.073 ns, +0.130 ns | `make port-budgets` |
+| `in_ready`, output delay 5.1 ns | no negative slack | setup +5.492 ns, hold +0.446 ns | +5.539 ns, +0.435 ns | `make port-budgets` |
+| East outputs, output delay 6.6 ns | no negative slack | setup +3.316 ns, hold +0.377 ns | +3.800 ns, +0.409 ns | `make port-budgets` |
+| Ring inputs, input delay 18 ns | no negative slack | setup +19.861 ns, hold +0.176 ns | +19.859 ns, +0.144 ns | `make port-budgets` |
+| Ring outputs, output delay 18 ns | no negative slack | setup +19.759 ns, hold +0.255 ns | +19.865 ns, +0.271 ns | `make port-budgets` |
+| Throughput in and out | 39.4 Msps (4 lanes) | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` |
 | Latency | at most 14 cycles | 8 cycles | 10 cycles | bench, every run |
-| Size | about 35,000 cells, at most 70,000 | 11,020 cells | 12,953 cells | sign-off `size` |
-| Starting utilization | 44% (base), at most 48% (final) | 20.4% (open) | 23.4% | floorplan check |
-| Outline | about 2:1, long axis west-east | 2.62:1 (open) | base outline and pins, exactly | floorplan check, sign-off `frozen` |
-| Static IR drop | at most 3% per rail | 0.80% | 0.80% | sign-off `ir` |
+| Size | about 35,000 cells, at most 26,000 (locked ceiling) | 11,020 cells | 12,953 cells | sign-off `size` |
+| Starting utilization | 44% (base), at most 48% (final) | 20.4% (open; best of three outlines) | 23.4% | floorplan check, runs/base_outline_attempts.rst |
+| Outline | about 2:1, long axis west-east | 2.62:1 (open; 2:1 only at 9.1% utilization) | base outline | floorplan check, runs/base_outline_attempts.rst |
+| Die area (locked goal) | at most 2,741,400 um2 | 2,741,378 um2 | 2,741,378 um2 | sign-off `goals` |
+| Final outline and pins equal to the base | exactly | | outline, pins and pin order equal | sign-off `frozen` |
+| Pin edges | input west, output east, ring north, nothing south | 108 ports on their edges | 108 ports on their edges | floorplan check |
+| Routing layers | signals on met1 to met4, met5 only for the top's grid | 0 nets above met4; met5 holds only the `VDD` and `VSS` straps | same | sign-off `routing`, floorplan check |
+| Static IR drop | at most 3% per rail, 8 mW per SRAM | 0.80% | 0.80% | sign-off `ir` |
+| Full scan | every flip-flop on a chain | 2,457 on 9 chains | 2,714 on 9 chains | floorplan check, scan shift simulation |
+| Clock gating | throughout | 13 clock gates | 14 clock gates | synthesized netlist |
 | Power (workload) | | 113.9 mW | 114.5 mW | sign-off `power` |
 | Clock skew at the registers | within the sign-off window | 0.198 ns | 0.198 ns | sign-off `clocks` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100%, 99.5% | sign-off `coverage` |
-| Scan chains | 8 on core_clk, 1 on ring_clk | 284 to 286, and 177 | 308 to 310, and 241 | scan shift simulation |
 | Outputs after reset | none unknown | none | none | reset X check |
+| Hand-off views | read as integration reads them | every port with its arcs, insertion delay equal to the clock report | same | `make view-check`, `make wrapper-timing` |
 
-Every figure through the SRAMs rests on their typical-only Liberty with a
-10% derate, and their power on the 8 mW per SRAM that the limits give, so
-these figures are estimates.
+The setup, hold, shift, power and IR-drop rows rest on the SRAMs'
+typical-only Liberty (timed with a 10% derate) and on the 8 mW per SRAM
+that the limits give, so they are estimates; no port budget path passes
+through an SRAM.
 
 ## Using the repository
 
@@ -90,6 +106,10 @@ Other targets take `REV=base` or `REV=final`:
 | `make signoff` | both revisions from a clean build through the sign-off command and the project's own checks |
 | `make picture`, `make picture-routed` | layout pictures |
 | `make scan-sim`, `make reset-xcheck` | scan shift simulation and reset X check of a netlist |
+| `make views` | hand-off views copied into views/<rev>/, where sign-off compares them with each build |
+| `make view-check`, `make wrapper-timing` | the views read as integration reads them, and timed in a registered wrapper |
+| `make clock-report`, `make port-budgets` | clock insertion delay per corner, and the port slacks of the last sign-off run |
+| `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
 
@@ -103,6 +123,6 @@ Other targets take `REV=base` or `REV=final`:
 - doc/verification.rst and doc/test_scripts.rst: the testbench, its
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
-  hand-off views.
+  hand-off views, which stand in views/.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
