@@ -34,6 +34,50 @@ proc write_model {name file} {
     close $channel
 }
 
+# The supply pins are the block's only shapes on their layer, so the top may use the rest of it.
+# Drop the obstruction that the abstract merges over them on that layer.
+proc open_supply_layer {file} {
+    set layers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    set layers [lsort -unique $layers]
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set inside 0
+    set skip 0
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^  OBS} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^  END} $line]} {
+            set inside 0
+            set skip 0
+        } elseif {$inside && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+            set skip [expr {$layer in $layers}]
+        }
+        if {$inside && $skip} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped == 0} {
+        error "abstract $file has no obstruction on the supply layers $layers"
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "Abstract: obstruction on $layers dropped ([expr {$dropped - 1}] shapes), the supply pins stay"
+}
+
 # Extract the routed wires with the corner's rules
 proc extract {corner} {
     define_process_corner -ext_model_index 0 $corner
@@ -50,6 +94,7 @@ proc constrain {sdc} {
 switch $view {
     abstract {
         write_abstract_lef $out/$top.lef
+        open_supply_layer $out/$top.lef
         set physical {}
         foreach lib [[ord::get_db] getLibs] {
             foreach master [$lib getMasters] {
