@@ -1,85 +1,380 @@
 Limpet-SFB integration notes
 ============================
 
-This note is for you if you place ``limpet_sfb`` in the chip. The block
-is one flat hard macro in sky130hd with nine SRAMs inside. Both
-revisions, base and final, have the same outline, the same pins in the
-same places and the same supply pins, so either drops into the same
-slot of the floorplan. The port behaviour is specified in the interface
-specification (doc/interface.rst).
+``limpet_sfb`` is one flat hard macro in sky130hd with nine SRAMs inside.
+Both revisions, base and final, have the same outline, the same pins in
+the same places and the same supply pins, so either drops into the same
+slot of your floorplan. This note gives what you need to place, power,
+time and test the block. The behaviour at the ports is specified in the
+interface specification (doc/interface.rst).
 
 Views
 -----
 
-``make handoff REV=base`` (or ``REV=final``) builds the views of a
-revision from its routed layout into ``build/flow/<revision>/handoff/``:
+The abstract, the timing models and the constraints of each revision
+are committed in ``views/base/`` and ``views/final/`` (views/README.rst
+names the target and commit that wrote them). ``make handoff REV=base``
+(or ``REV=final``) builds them again from the routed layout into
+``build/flow/<revision>/handoff/``, together with the GDS, the netlist and
+the parasitics, which are not committed. Every full sign-off run compares
+the committed views with the ones just built.
 
 .. list-table::
    :header-rows: 1
+   :widths: 45 55
 
-   * - View
-     - File
-   * - Layout
-     - ``limpet_sfb.gds``
-   * - Abstract
-     - ``limpet_sfb.lef``
-   * - Timing model, one per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
-     - ``limpet_sfb_<corner>.lib``
-   * - Netlist
-     - ``limpet_sfb.v``
-   * - Parasitics
-     - ``limpet_sfb_<corner>.spef``
-   * - Constraints, one per mode
-     - ``limpet_sfb_func.sdc``, ``limpet_sfb_shift.sdc``
+   * - File
+     - View
+   * - ``limpet_sfb.gds`` (build only)
+     - Layout, with the SRAMs' own cells
+   * - ``limpet_sfb.lef``
+     - Abstract
+   * - ``limpet_sfb_<corner>.lib``
+     - Timing model of the functional mode, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``limpet_sfb_shift_<corner>.lib``
+     - Timing model of the scan shift mode, at the same corners
+   * - ``limpet_sfb.v`` (build only)
+     - Netlist, without fill, tap and decap cells
+   * - ``limpet_sfb_<corner>.spef`` (build only)
+     - Parasitics of the routed block
+   * - ``limpet_sfb_func.sdc``, ``limpet_sfb_shift.sdc``
+     - Constraints of each mode as the timer reads them, with no helper left to source
 
-Each timing model is written in a session of its own with one corner
-loaded, from the functional constraints without their driving cells, so
-that the slow corner's clock-to-output and the driver's delay stay out of
-the fast view. The SRAMs have typical Liberty only, so every timing figure
-of a path through them is an estimate, timed with a 10% derate on the
-macro.
+Each timing model is written in a session with one corner loaded, from
+its mode's constraints without their driving cells, so that the fast
+model never carries the slow corner's delays and the clock insertion
+delay starts at the block's clock pin. The parasitics come from
+OpenROAD's extraction with the kit's rules of the corner (max, nom and
+min), as in sign-off. ``make view-check`` reads each model as you would:
+every port with its direction and capacitance, setup and hold arcs on
+each input and clock-to-output arcs on each output against the port's
+own clock, the corners in order, and the insertion delay against the
+layout's clock report. The SRAMs have typical Liberty only, so every arc
+through them is an estimate, timed with a 10% derate.
 
 Placement and pins
 ------------------
 
-The input pins are on the west edge, the output pins on the east edge,
-and the ring, test, clock and reset pins on the north edge. The south
-edge has no pins. Put the channelizer's IFFT against the west edge, since
-the input budget (5.1 ns of the 12.70 ns period at the IFFT's side)
-assumes that the two blocks abut. The DAC interface may sit across the
-die: the east outputs leave 6.6 ns for the wire and the receiver.
+The die is 2,659.26 x 1,030.88 um with its origin at the south-west
+corner, and the core is inset by 10.12 um in x and 10.88 um in y. Keep
+the long axis west-east and the block unrotated, since the pins and the
+met5 supply pins are placed for that orientation.
 
-Every input goes straight to a register and every output comes straight
-from one, so the budgets at the pins hold whatever the top does inside
-its own share of the cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Edge
+     - Layer
+     - Pins
+     - Positions
+   * - West
+     - met3
+     - ``in_valid``, ``in_ready``, ``in_start``, ``in_i[15:0]``, ``in_q[15:0]`` (35)
+     - From north to south in that order, 2.72 um apart, ``in_valid`` at y = 572.90 um and ``in_q[0]`` at y = 480.42 um
+   * - East
+     - met3
+     - ``out_valid``, ``out_i[13:0]``, ``out_q[13:0]`` (29)
+     - From north to south in that order, 2.72 um apart, ``out_valid`` at y = 338.30 um and ``out_q[0]`` at y = 262.14 um
+   * - North
+     - met2
+     - Ring, clocks, resets and test (42)
+     - 4.6 um apart. ``core_clk`` at x = 1,329.63 um, the middle of the die. West of it, from east to west, ``ring_clk``, ``ring_rst_n``, ``ring_in_start``, ``ring_in_data[0:7]``, ``ring_out_start``, ``ring_out_data[0:7]``, ending with ``ring_out_data[7]`` at x = 1,237.63 um. East of it, from west to east, ``core_rst_n``, ``scan_en``, ``scan_mode``, then ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 8, ending with ``scan_out[8]`` at x = 1,426.23 um
+   * - South
+     - 
+     - none
+     - 
+
+The LEF gives every pin shape exactly. The west pins face the middle of
+the channel between the two SRAM rows, where the input registers sit, and
+the east pins face the channel's east end, where the output registers
+sit. The south edge has no pins.
+
+The block uses met1 to met4 for its own wiring, and the abstract
+obstructs them where the block has shapes. Route nothing of the top
+across the block below met5.
+On met5 the block has only its supply pins, and the abstract leaves the
+rest of met5 open. Leave the block's south edge free of your pins and
+keep other macros' halos off its pins.
 
 Power
 -----
 
-The block's grid is met1 rails and met4 straps. Signals use met1 to met4
-only. The top's met5 grid crosses the block: the block draws its own met5
-straps, 3.1 um wide at a 90 um pitch, where the top's horizontal straps
-cross it, and these straps are the block's ``VDD`` and ``VSS`` pins. The
-first ``VSS`` strap lies 22.5 um above the die's south edge and the first
-``VDD`` strap 67.5 um above it, alternating every 45 um. Place the block
-so that your met5 straps lie on them. Sign-off feeds each strap at both
-die edges, as a top strap that runs on through the block does, and the
-block's own static drop is then within its 3% share. Your grid's drop comes
-on top of that.
+The block's grid is met1 rails under every row and met4 straps 1.6 um
+wide at a 27.14 um pitch, with the SRAMs' own met4 supply straps. The
+block's ``VDD`` and ``VSS`` pins are horizontal met5 straps, 3.1 um wide,
+that run across the whole die width, where the top's met5 grid crosses
+the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Strap centres above the die's south edge
+   * - ``VSS``
+     - 22.5 um, then every 90 um to 1,012.5 um (12 straps)
+   * - ``VDD``
+     - 67.5 um, then every 90 um to 967.5 um (11 straps)
+
+Draw your met5 straps on these, so that they run on through the block.
+The ``VDD`` pin also has two shorter met5 shapes inside the core, centred
+at y = 15.3 um (x = 10.12 to 2,426.38 um) and y = 1,004.7 um (across the
+core): keep your met5 off them but for ``VDD``.
+
+On the workload run of the bench (``+test=workload``), the block draws
+113.9 mW (base) or 114.5 mW (final) at tt_025C_1v80, of which 100.8 mW is
+in the nine SRAMs. The figure is the average over the whole run of
+339 us, with activity from sign-off's simulation of it. The run loads the
+coefficients over the ring first and then streams samples at 39.37 Msps
+for its last 78 us. The SRAM figure rests on their typical
+Liberty and on the 8 mW per active SRAM that the requirements give, so the
+power and the drop are estimates. With ideal supplies at both ends of
+every met5 strap, as a top strap that runs on through the block gives,
+the block's own static drop is 0.80% of the supply (14.4 mV) on each rail
+in both revisions. That is the block's share of the 3% limit, and the
+drop of your grid up to the straps comes on top of it.
 
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the middle of the north edge. ``ring_clk`` is
-asynchronous to it and needs no phase relation. Both resets are
-asynchronous, active low, and must be held for at least 160 ns with both
-clocks running. See the interface specification for what each reset
-does alone.
+``core_clk`` runs at 78.75 MHz (12.70 ns) in functional mode, and
+``ring_clk`` at 25 MHz, asynchronous to it. Both enter on the north edge.
+In scan shift both run at 25 MHz.
+
+The block's clock trees start at its clock pins. The insertion delay,
+from the pin to the registers' clock pins with the pin driven ideally,
+is below. Balance the registers of your side of each port to the
+register mean of the revision that you place, because the port budgets
+count from it. The SRAM clock pins and the port registers lie within the
+range given, and the port registers within 0.1 ns of the mean.
+
+.. list-table:: Clock insertion delay, register mean and range of all sinks (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Base
+     - Final
+   * - ``core_clk``
+     - ss_100C_1v60
+     - 3.226 (2.817 to 3.411)
+     - 3.041 (2.843 to 3.178)
+   * - ``core_clk``
+     - tt_025C_1v80
+     - 1.806 (1.558 to 1.925)
+     - 1.682 (1.576 to 1.761)
+   * - ``core_clk``
+     - ff_n40C_1v95
+     - 1.205 (1.039 to 1.281)
+     - 1.111 (1.031 to 1.148)
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 2.491 (2.452 to 2.528)
+     - 1.584 (1.549 to 1.600)
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 1.374 (1.357 to 1.396)
+     - 0.887 (0.879 to 0.899)
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.909 (0.897 to 0.920)
+     - 0.598 (0.592 to 0.609)
+
+These figures come from ``make clock-report`` on the routed layouts
+(``build/flow/<revision>/clock_final_undriven.rpt``), and the timing
+models give the same range to the picosecond. Driven by a
+``sky130_fd_sc_hd__buf_4``, as the block's constraints assume, the clock
+pin adds about 0.12 ns at ss, 0.07 ns at tt and 0.04 ns at ff (base
+``core_clk`` mean 3.345, 1.872 and 1.246 ns). The two revisions differ
+by up to 0.19 ns on ``core_clk`` and 0.91 ns on ``ring_clk``, so balance
+your tree to the revision that you place.
+
+Both resets are asynchronous and active low, and each is released
+through a two-flop synchronizer in its own domain. Hold each low for at
+least 160 ns, with both clocks running. At power-up, assert both
+together and release them in either order. After every reset, load all
+512 coefficient words over the ring before you enable the block, because
+each reset marks the coefficients stale and enabling is refused until
+word 511 has been written. The interface specification gives what each
+reset does alone.
+
+Timing budgets at the ports
+---------------------------
+
+The block meets these budgets in both revisions at every corner. Each
+counts from the register mean of the port's clock at that corner, and
+every port goes straight to or from a register inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - What the top must give
+   * - ``in_valid``, ``in_start``, ``in_i``, ``in_q``
+     - ``core_clk``
+     - input delay 5.1 ns
+     - The IFFT's clock-to-output and the wire to the pin within 5.1 ns, and at least 0 ns for hold. Abut the IFFT against the west edge.
+   * - ``in_ready``
+     - ``core_clk``
+     - output delay 5.1 ns
+     - The wire from the pin and the IFFT's setup within 5.1 ns.
+   * - ``out_valid``, ``out_i``, ``out_q``
+     - ``core_clk``
+     - output delay 6.6 ns
+     - The wire across the die to the DAC interface and its setup within 6.6 ns.
+   * - ``ring_in_start``, ``ring_in_data``
+     - ``ring_clk``
+     - input delay 18 ns
+     - The previous node's output and the wire within 18 ns.
+   * - ``ring_out_start``, ``ring_out_data``
+     - ``ring_clk``
+     - output delay 18 ns
+     - The wire and the next node's setup within 18 ns.
+   * - ``scan_in``, ``scan_out``
+     - their chain's clock
+     - 40% of the period
+     - The tester's paths within 40% of the period.
+
+The worst slack that sign-off reads at these ports, over the three
+corners, is given in the README's table of targets (``make
+port-budgets``). The timing models were also placed in a wrapper that
+registers every pin with ``sky130_fd_sc_hd__dfxtp_1`` on the port's
+clock, balanced to the block's register mean, and timed in OpenROAD with
+the kit's cells (``make wrapper-timing``):
+
+.. list-table:: Wrapper timing, worst slack (ns)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Base, into the block
+     - Base, out of the block
+     - Final, into the block
+     - Final, out of the block
+   * - func, ss_100C_1v60
+     - setup 9.587, hold 1.430
+     - setup 9.839, hold 1.000
+     - setup 9.370, hold 1.448
+     - setup 7.678, hold 1.072
+   * - func, ff_n40C_1v95
+     - setup 11.465, hold 0.477
+     - setup 11.506, hold 0.295
+     - setup 11.328, hold 0.424
+     - setup 10.783, hold 0.321
+   * - shift, ss_100C_1v60
+     - setup 32.778, hold 1.430
+     - setup 37.139, hold 1.000
+     - setup 31.134, hold 1.448
+     - setup 34.978, hold 1.072
+   * - shift, ff_n40C_1v95
+     - setup 37.348, hold 0.477
+     - setup 38.806, hold 0.295
+     - setup 36.801, hold 0.424
+     - setup 38.083, hold 0.321
+
+The wrapper's registers sit beside the pins, so these slacks show that
+every pin has its arcs and that hold is met with a balanced tree. They do
+not stand for your wires.
 
 Test
 ----
 
-Nine scan chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to
-7 on ``core_clk`` and chain 8 on ``ring_clk``. Hold ``scan_en`` and
-``scan_mode`` high to shift, at 25 MHz on both clocks. Hold both low in
-functional operation.
+Hold ``scan_en`` and ``scan_mode`` high to shift, at 25 MHz on both
+clocks, and hold both low in functional operation. In shift mode the
+reset synchronizers are bypassed, so the tester drives every reset from
+its pin, the clock gates are transparent and the RAMs' chip selects are
+held inactive. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
+shifts on the rising edge of its clock.
+
+.. list-table:: Scan chains (flip-flops per chain)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Base
+     - Final
+   * - 0
+     - ``core_clk``
+     - 286
+     - 309
+   * - 1
+     - ``core_clk``
+     - 285
+     - 310
+   * - 2
+     - ``core_clk``
+     - 284
+     - 308
+   * - 3
+     - ``core_clk``
+     - 285
+     - 310
+   * - 4
+     - ``core_clk``
+     - 286
+     - 309
+   * - 5
+     - ``core_clk``
+     - 284
+     - 309
+   * - 6
+     - ``core_clk``
+     - 285
+     - 309
+   * - 7
+     - ``core_clk``
+     - 285
+     - 309
+   * - 8
+     - ``ring_clk``
+     - 177
+     - 241
+   * - Total
+     -
+     - 2,457
+     - 2,714
+
+The chains are stitched by location after placement, so their lengths
+belong to a layout: take them from ``build/flow/<revision>/scan_chains.txt``
+of the revision that you place. Only shifting is simulated
+(``make scan-sim``). Capture mode and fault coverage are not checked.
+
+Differences between the revisions
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Final
+   * - Ports, pins, supply pins, outline
+     - as above
+     - equal to the base (sign-off's ``frozen`` check)
+   * - Output path
+     - rounding and saturation to 14 bits
+     - I/Q gain-phase and DC correction before the rounding
+   * - Latency, input acceptance to output sample
+     - 8 ``core_clk`` cycles
+     - 10 ``core_clk`` cycles
+   * - Registers 0x10 to 0x13 (``IQ_*``)
+     - unmapped
+     - gain, cross term and offsets
+   * - ``ID``
+     - 0x5FB0
+     - 0x5FB1
+   * - Clock insertion delay, scan chains
+     - see the tables above
+     - see the tables above
+   * - Power on the workload
+     - 113.9 mW
+     - 114.5 mW
+
+Figures in this note come from the sign-off runs of commit 3b898f9
+(runs/signoff_locked_limits.rst) and, for the clocks, the views and the
+wrapper, from ``make clock-report``, ``make views`` and ``make
+wrapper-timing`` at commit 16eac8e on the same layouts.
