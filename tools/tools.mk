@@ -8,6 +8,10 @@ SYNTHESIS_VERSION = $(shell gatesyn --version)
 PNR_EXE = $(shell command -v laypnr)
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS = $(PROJECT_DIR)/tools/route_hook.tcl
+
+# laypnr heads each file that it writes with its name and version. The released views are kept
+# outside this folder, so the hand-off takes that line off them.
+PNR_UNSTAMP = sed -i '/^\# generated-by: laypnr /d'
 PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" PNR_ROUTE_HOOK=$(PNR_HOOKS)
 
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it, and it balances the
