@@ -270,6 +270,7 @@ handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/
 	$(foreach mode,func shift,$(HANDOFF) HANDOFF_VIEW=mode HANDOFF_MODE=$(mode) \
 		HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
 		$(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
+	$(PNR_UNSTAMP) $(HANDOFF_DIR)/limpet_sfb.lef $(HANDOFF_DIR)/limpet_sfb.v $(HANDOFF_DIR)/limpet_sfb_func.sdc $(HANDOFF_DIR)/limpet_sfb_shift.sdc
 	rm $(HANDOFF_DIR)/func_undriven.sdc $(HANDOFF_DIR)/shift_undriven.sdc
 	ls -l $(HANDOFF_DIR)
 
