@@ -1,4 +1,3 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 # libraries: sky130_fd_sc_hd__ss_100C_1v60.lib, sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib, sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 ###############################################################################
 # Created by write_sdc
