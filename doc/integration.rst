@@ -376,5 +376,5 @@ Differences between the revisions
 
 Figures in this note come from the sign-off runs of commit 3b898f9
 (runs/signoff_locked_limits.rst) and, for the clocks, the views and the
-wrapper, from ``make clock-report``, ``make views`` and ``make
-wrapper-timing`` at commit 16eac8e on the same layouts.
+wrapper, from ``make clock-report`` and ``make wrapper-timing`` at
+commit 16eac8e and ``make views`` at commit 8c15369, on the same layouts.

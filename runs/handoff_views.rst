@@ -84,7 +84,9 @@ command's ``rebuilt`` check passed on both revisions (9 of 9 items)
 against a fresh ``make handoff``.
 
 The views were written by ``make views`` at commit 16eac8e from the
-layouts of commit e17bfbc, and checked at that commit. Not checked: the
+layouts of commit e17bfbc, and checked at that commit. They were written
+again at commit 8c15369 without the layout tool's header line, and
+passed the view check and the ``rebuilt`` check again. Not checked: the
 models are read at one slew and load point, the wrapper's wires are those
 of registers beside the pins, and the SRAM arcs inside the models rest on
 their typical-only Liberty.
