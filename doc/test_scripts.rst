@@ -266,33 +266,18 @@ What the checks leave out
 Results
 -------
 
-The run below was made at commit 959fbcd on three netlists.
+The release run (``make signoff`` on a clean clone of commit 219ee49,
+runs/release_signoff.rst) ran every target above on the routed layouts
+of both revisions, and each passed. The chains measured the lengths of
+the chain report:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Netlist
-     - DEF
-     - SHA-256
-   * - base, placed
-     - ``build/flow/base/placed.def``
-     - ccbffb2c0758...
-   * - final, placed
-     - ``build/flow/final/placed.def``
-     - e97091fc80f2...
-   * - base, routed
-     - ``build/backend/base/final.def``, with clock trees and fill
-     - 7cf8e6d613d9...
-
-The routed final revision was not yet available.
-
-.. list-table:: Scan chain lengths, measured and equal to the chain report
+.. list-table:: Scan chain lengths of the routed layouts, measured and equal to the chain report
    :header-rows: 1
 
    * - Chain
      - Clock
-     - base, placed and routed
-     - final, placed
+     - base
+     - final
    * - 0
      - ``core_clk``
      - 286
@@ -300,11 +285,11 @@ The routed final revision was not yet available.
    * - 1
      - ``core_clk``
      - 285
-     - 309
+     - 310
    * - 2
      - ``core_clk``
      - 284
-     - 309
+     - 308
    * - 3
      - ``core_clk``
      - 285
@@ -334,62 +319,7 @@ The routed final revision was not yet available.
      - 2,457
      - 2,714
 
-.. list-table:: Results and wall-clock times of the targets
-   :header-rows: 1
-
-   * - Target
-     - base, placed
-     - final, placed
-     - base, routed
-   * - ``scan-sim``
-     - pass, 1.2 s
-     - pass, 1.5 s
-     - pass, 2.5 s
-   * - ``scan-sim-fails``
-     - pass (chain 2 measured 334, chain 5 234), 1.2 s
-     - pass (chain 2 measured 359, chain 5 259), 1.4 s
-     - pass (334 and 234), 2.6 s
-   * - ``reset-xcheck``
-     - FAIL on ``scan_out[7:0]``, 0.9 s
-     - FAIL on ``scan_out[7:0]``, 1.0 s
-     - FAIL on ``scan_out[7:0]``, 2.0 s
-   * - ``reset-xcheck-fails``
-     - pass (X on ``out_i``), 1.2 s
-     - pass (X on ``out_i``), 1.1 s
-     - pass (X on ``out_i``), 2.1 s
-
-Every chain of both revisions shifts at exactly its stitched length, and
-every flip-flop of each netlist is on a chain. The routed base netlist,
-with 583 clock buffer, inverter and delay cells, shifts exactly as the
-placed one. The crossed copies were refused with each chain carrying the
-other's pattern, 50 bits longer and 50 bits shorter.
-
-These first runs failed the reset check in every phase on
-``scan_out[0..7]``, which stayed X for the whole 2 us window:
-
-.. code-block:: text
-
-   reset: both: scan_out[7:0] is xxxxxxxx at 165.10 ns
-   reset: summary both: 158 core samples, 50 ring samples, 158 unknown: scan_out[7:0]
-
-Each ``core_clk`` chain ended on a bit of a bank's ``read_data`` register
-(for example ``gen_bank[0].u_bank.read_data[28]`` in base chain 0), which
-has no reset and takes the RAM's undefined read data. The stitching now
-ends every chain on a register with a reset, taking the nearest one from
-another chain where a chain's slice has none (runs/scan_chain_ends.rst).
-
-Results after that change, on the routed layouts of commit e17bfbc
-(``build/flow/<rev>/final.def``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - base, routed
-     - final, routed
-   * - ``scan-sim``
-     - pass, chains 286, 285, 284, 285, 286, 284, 285, 285 and 177, 2.7 s
-     - pass, chains 309, 310, 308, 310, 309, 309, 309, 309 and 241, 2.6 s
-   * - ``reset-xcheck``
-     - pass in all three phases, 2.2 s
-     - pass in all three phases, 2.2 s
+The reset X check found no X or Z on any output after each of the three
+resets, the view check passed on the six timing models of each revision,
+and the wrapper timing gave the slacks of doc/integration.rst. Each
+must-fail variant failed as it must.

@@ -1,42 +1,43 @@
 # Limpet-SFB
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
-filter bank in a multi-carrier satellite gateway transmitter. It takes
-256-point complex frames from the channelizer's IFFT, multiplies each
-sample by the eight taps of its branch of a 2,048-tap symmetric
-prototype in four MAC lanes, accumulates the products in eight 256 x 32
-SRAM banks through a commutating crossbar, and sends the completed sums
-to the DAC interface as rounded 14-bit I/Q samples at 39.375 Msps. A
-daisy-chained 8-bit register ring on its own 25 MHz clock controls it
-and loads the prototype into a 512 x 32 coefficient SRAM.
+filter bank in a multi-carrier satellite gateway transmitter, hardened
+flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 1.0 of
+both revisions, `base` and `final`, from commit 219ee49
+(doc/release.rst). Both pass the sign-off command, in full and with its
+release bars (SIGNOFF PASS), in a `make signoff` from a clean clone
+(runs/release_signoff.rst), and every check of the project's own
+passes. The block is **not signed off** as a whole: two of the
+requirements' floorplan targets, the starting utilization (20.4% against
+44%) and the aspect ratio (2.62:1 against about 2:1), are missed by every
+one of three computed outlines and stay open in `signoff/pending`
+(runs/base_outline_attempts.rst).
 
-The block is hardened flat in sky130hd at 78.75 MHz, with nine SRAMs, in
-two revisions that share one outline and pin placement: `base`, and
-`final`, which adds I/Q gain-phase and DC pre-correction on the output
-path.
+The block takes 256-point complex frames from the channelizer's IFFT,
+multiplies each sample by the eight taps of its branch of a 2,048-tap
+symmetric prototype in four MAC lanes, accumulates the products in eight
+256 x 32 SRAM banks through a commutating crossbar, and sends the
+completed sums to the DAC interface as rounded 14-bit I/Q samples at
+39.375 Msps. A daisy-chained 8-bit register ring on its own 25 MHz clock
+controls it and loads the prototype into a 512 x 32 coefficient SRAM. The
+two revisions share one outline and pin placement, and `final` adds I/Q
+gain-phase and DC pre-correction on the output path.
 
 ![Routed base revision](doc/images/routed_base.png)
 
-Both revisions pass the sign-off command (SIGNOFF PASS), also in a
-`make signoff` from a clean checkout (runs/signoff_clean_rebuild.rst). The block is
-**not signed off** as a whole, because two of the project's own targets
-stay open in `signoff/pending`: the starting utilization (20.4% against
-44%) and the aspect ratio (2.62:1 against about 2:1). The netlist is a
-third of the 35,000 cells that the requirements estimate, and the nine
-SRAMs alone set a larger outline than 44% allows (doc/plan.rst, section
-Floorplan).
-
-The RTL is frozen from commit 0f06635, with the outline: a die of
-2,659.26 x 1,030.88 um and a core of 2,639.02 x 1,009.12 um (2.62:1), in
-flow/outline.mk for both revisions.
+The netlist is a third of the 35,000 cells that the requirements
+estimate, and the nine SRAMs alone set a larger outline than 44% allows
+(doc/plan.rst, section Floorplan). The RTL is frozen from commit
+0f06635, with the outline: a die of 2,659.26 x 1,030.88 um and a core of
+2,639.02 x 1,009.12 um (2.62:1), in flow/outline.mk for both revisions.
+The views for chip integration are in views/ (doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the full sign-off runs of both revisions at commit
-3b898f9 on the routed layouts of commit e17bfbc
-(runs/signoff_locked_limits.rst), unless the last column names another
-source. Port slacks are the worst over the three corners, read from those
-runs' timing tables by `make port-budgets`.
+Figures come from the release run, `make signoff` on a clean clone of
+commit 219ee49 at 8 threads (runs/release_signoff.rst), unless the last
+column names another source. Port slacks are the worst over the three
+corners, read from that run's timing tables by `make port-budgets`.
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
@@ -52,8 +53,8 @@ runs' timing tables by `make port-budgets`.
 | Throughput in and out | 39.4 Msps (4 lanes) | 39.37 / 39.37 Msps | 39.37 / 39.37 Msps | bench run `workload` |
 | Latency | at most 14 cycles | 8 cycles | 10 cycles | bench, every run |
 | Size | about 35,000 cells, at most 26,000 (locked ceiling) | 11,020 cells | 12,953 cells | sign-off `size` |
-| Starting utilization | 44% (base), at most 48% (final) | 20.4% (open; best of three outlines) | 23.4% | floorplan check, runs/base_outline_attempts.rst |
-| Outline | about 2:1, long axis west-east | 2.62:1 (open; 2:1 only at 9.1% utilization) | base outline | floorplan check, runs/base_outline_attempts.rst |
+| Starting utilization | 44% (base), at most 48% (final) | 20.4% (open; best of three outlines) | 23.4% | floorplan check, `make outline-attempts` |
+| Outline | about 2:1, long axis west-east | 2.62:1 (open; 2:1 only at 9.1% utilization) | base outline | floorplan check, `make outline-attempts` |
 | Die area (locked goal) | at most 2,741,400 um2 | 2,741,378 um2 | 2,741,378 um2 | sign-off `goals` |
 | Final outline and pins equal to the base | exactly | | outline, pins and pin order equal | sign-off `frozen` |
 | Pin edges | input west, output east, ring north, nothing south | 108 ports on their edges | 108 ports on their edges | floorplan check |
@@ -124,5 +125,7 @@ Other targets take `REV=base` or `REV=final`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
+- doc/release.rst: what release 1.0 holds, its sign-off verdicts and its
+  open items.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
