@@ -80,21 +80,21 @@ its die, core, pins and pin order to the base layout.
 Results
 -------
 
-================================ ================= =================
-Figure                           Base              Final
-================================ ================= =================
-Setup slack, ss, functional      +0.806 ns         +0.844 ns
-Hold slack, worst corner         +0.132 ns         +0.125 ns
-Setup slack, shift mode          +3.327 ns         +2.556 ns
-Throughput in and out            39.37 Msps        39.37 Msps
-Latency                          8 cycles          10 cycles
-Synthesized cells                11,020            12,953
-Die                              2,659.26 x 1,030.88 um (both)
-Starting utilization             20.4% (open)      23.4%
-Static IR drop                   0.80%             0.80%
-Power on the workload            113.9 mW          114.5 mW
-DRC, LVS, antennas               clean             clean
-================================ ================= =================
+================================ ==================== ====================
+Figure                           Base                 Final
+================================ ==================== ====================
+Setup slack, ss, functional      +0.806 ns            +0.844 ns
+Hold slack, worst corner         +0.132 ns            +0.125 ns
+Setup slack, shift mode          +3.327 ns            +2.556 ns
+Throughput in and out            39.37 Msps           39.37 Msps
+Latency                          8 cycles             10 cycles
+Synthesized cells                11,020               12,953
+Die (um)                         2,659.26 x 1,030.88  2,659.26 x 1,030.88
+Starting utilization             20.4% (open)         23.4%
+Static IR drop                   0.80%                0.80%
+Power on the workload            113.9 mW             114.5 mW
+DRC, LVS, antennas               clean                clean
+================================ ==================== ====================
 
 The README's table gives every target with its figure.
 
