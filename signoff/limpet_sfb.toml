@@ -13,6 +13,10 @@ synth = "$flow/$variant/synth.v"
 def = "$flow/$variant/final.def"
 gds = "$flow/$variant/final.gds"
 
+# The kit's density rules as well as its other rules
+[decks]
+density = true
+
 # Released views, committed in views/ and written again by every layout build
 [[rebuilt]]
 committed = "views/$variant/*.lef"
