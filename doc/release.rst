@@ -2,7 +2,7 @@ Limpet-SFB release 1.0
 ======================
 
 Release 1.0 delivers both revisions of ``limpet_sfb``, base and final,
-from commit 219ee49. Both pass the sign-off command, in full and with
+from commit 2fc0a85. Both pass the sign-off command, in full and with
 its release bars, and the project's own checks pass. The block is **not
 signed off** as a whole, because two of the requirements' floorplan
 targets, the starting utilization and the aspect ratio, are missed by
@@ -40,17 +40,18 @@ Contents
 
 The GDS, the netlist and the parasitics are build products and are not
 committed. ``make handoff`` writes them from the routed layout, which
-every build of commit 219ee49 reproduces. The integration notes
+every build of commit 2fc0a85 reproduces. The integration notes
 (doc/integration.rst) describe the views and what the top must do.
 
 Release run
 -----------
 
-``make signoff`` was run once on a fresh clone of commit 219ee49 with an
+``make signoff`` was run once on a fresh clone of commit 2fc0a85 with an
 empty build folder, at 8 threads (runs/release_signoff.rst). It built both
 revisions from the RTL to GDS and hand-off views, ran the sign-off command
-on each, and then every check of the project's own. It took 25 minutes
-51 seconds and at most 4.5 GB of memory.
+on each, with the kit's density rules, and then every check of the
+project's own. It took 29 minutes 12 seconds and at most 4.5 GB of
+memory.
 
 ::
 
@@ -135,7 +136,7 @@ What was not checked
 --------------------
 
 - The SRAMs are black boxes in DRC and LVS, checked at their pins only.
-- The DRC deck's density rules were not run (sign-off's note: density was not checked).
+- The kit's density deck bounds each metal from above over the whole die. It has no minimum and no windows, so no fill was needed or added.
 - Capture-mode scan and fault coverage. Only shifting is simulated.
 - The SRAMs have typical Liberty only. Every timing figure through them is an estimate with a 10% derate, and their power and the IR drop rest on the 8 mW per SRAM that the requirements give.
 - Power is averaged over the whole workload run, whose activity comes from a simulation without cell delays, so glitch power is left out.

@@ -266,7 +266,7 @@ What the checks leave out
 Results
 -------
 
-The release run (``make signoff`` on a clean clone of commit 219ee49,
+The release run (``make signoff`` on a clean clone of commit 2fc0a85,
 runs/release_signoff.rst) ran every target above on the routed layouts
 of both revisions, and each passed. The chains measured the lengths of
 the chain report:

@@ -1,21 +1,24 @@
-Release run of commit 219ee49
+Release run of commit 2fc0a85
 =============================
 
 ``make signoff THREADS=8`` was run once on a fresh clone of commit
-219ee49 with an empty build folder. It built both revisions from the RTL
-to GDS and hand-off views, ran the sign-off command on each, and then the
-project's own checks. It took 25 minutes 51 seconds of wall time and at
-most 4.5 GB of memory.
+2fc0a85 with an empty build folder. It built both revisions from the RTL
+to GDS and hand-off views, ran the sign-off command on each, with the
+kit's density rules, and then the project's own checks. It took 29
+minutes 12 seconds of wall time and at most 4.5 GB of memory.
 
 ::
 
-    [03:08:07] layout@base            PASS
-    [03:10:31] signoff@base           PASS    SIGNOFF PASS limpet_sfb-base: 30 passed; not applicable: lock, frozen, levels, faults
-    [03:21:01] layout@final           PASS
-    [03:23:42] signoff@final          PASS    SIGNOFF PASS limpet_sfb-final: 31 passed; not applicable: lock, levels, faults
-    [03:33:57] region-usage-fails@base PASS
+    [04:10:40] layout@base            PASS
+    [04:13:21] signoff@base           PASS    SIGNOFF PASS limpet_sfb-base: 30 passed; not applicable: lock, frozen, levels, faults
+    [04:25:32] layout@final           PASS
+    [04:28:05] signoff@final          PASS    SIGNOFF PASS limpet_sfb-final: 31 passed; not applicable: lock, levels, faults
+    [04:39:51] region-usage-fails@base PASS
     5 open findings listed in signoff/pending
     28 passed, 0 failed
+
+    PASS  drc          3 of 3 items passed, 588 s      (base)
+            note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
 
 Every step passed: for each revision the layout, sign-off, port budgets,
 scan shift simulation, reset X check, clock report, view check and its
@@ -53,7 +56,7 @@ Scan chains, all measured       2,457        2,714
 Release bars
 ------------
 
-In the workspace, at commit 219ee49 and on layouts built from the same
+In the workspace, at commit 2fc0a85 and on layouts built from the same
 files at 8 threads, ``signoff run signoff/limpet_sfb.toml --release`` was
 run on each revision after the full runs:
 
@@ -67,4 +70,12 @@ run on each revision after the full runs:
 
 With the lock check now run, base passed 31 checks and final 32, the
 final revision's ``frozen`` check among them, and nothing was open. The
-figures equal those of the release run.
+density rules passed on both revisions, and the figures equal those of
+the release run.
+
+A first release run, of commit 219ee49, passed the same way (28 passed,
+0 failed, 25 minutes 51 seconds), as did ``--release`` on both revisions
+(31 and 32 passed). The kit's density rules were then found to pass on
+the base layout and were added to the sign-off configuration (commit
+2fc0a85), so the release was run again with them. The figures of both
+runs are equal.

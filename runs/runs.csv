@@ -22,3 +22,5 @@ base_outline_attempts,09532e0,floorplan,,,,,,135909
 signoff_locked_limits,3b898f9,signed off,0.806,0.000,0.132,0,0,176785
 release_signoff_base,219ee49,signed off,0.806,0.000,0.132,0,0,176785
 release_signoff_final,219ee49,signed off,0.844,0.000,0.125,0,0,201093
+release_signoff_base,2fc0a85,signed off,0.806,0.000,0.132,0,0,176785
+release_signoff_final,2fc0a85,signed off,0.844,0.000,0.125,0,0,201093

@@ -3,7 +3,7 @@
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
 flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 1.0 of
-both revisions, `base` and `final`, from commit 219ee49
+both revisions, `base` and `final`, from commit 2fc0a85
 (doc/release.rst). Both pass the sign-off command, in full and with its
 release bars (SIGNOFF PASS), in a `make signoff` from a clean clone
 (runs/release_signoff.rst), and every check of the project's own
@@ -35,7 +35,7 @@ The views for chip integration are in views/ (doc/integration.rst).
 ## Targets and results
 
 Figures come from the release run, `make signoff` on a clean clone of
-commit 219ee49 at 8 threads (runs/release_signoff.rst), unless the last
+commit 2fc0a85 at 8 threads (runs/release_signoff.rst), unless the last
 column names another source. Port slacks are the worst over the three
 corners, read from that run's timing tables by `make port-budgets`.
 
@@ -64,7 +64,7 @@ corners, read from that run's timing tables by `make port-budgets`.
 | Clock gating | throughout | 13 clock gates | 14 clock gates | synthesized netlist |
 | Power (workload) | | 113.9 mW | 114.5 mW | sign-off `power` |
 | Clock skew at the registers | within the sign-off window | 0.198 ns | 0.198 ns | sign-off `clocks` |
-| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| DRC with the density rules, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100%, 99.5% | sign-off `coverage` |
 | Outputs after reset | none unknown | none | none | reset X check |
