@@ -38,7 +38,7 @@ the committed views with the ones just built.
    * - ``limpet_sfb_<corner>.spef`` (build only)
      - Parasitics of the routed block
    * - ``limpet_sfb_func.sdc``, ``limpet_sfb_shift.sdc``
-     - Constraints of each mode as the timer reads them, with no helper left to source
+     - Constraints of each mode as the timer reads them, with nothing left to source
 
 Each timing model is written in a session with one corner loaded, from
 its mode's constraints without their driving cells, so that the fast
