@@ -17,9 +17,16 @@ outline was frozen with it, for both revisions: a die of 2,659.26 x
 least outline around the macro arrangement. 44% starting utilization
 would need a smaller one than the macros allow, and the base reaches
 20.4% in it (see the design plan, section Floorplan). The testbench and the reference model are written from it.
-Two revisions exist. The base revision is described first. The final
+Two revisions exist in release 1.0. The base revision is described first. The final
 revision adds I/Q gain-phase and DC pre-correction on the output path
 (see `Final revision`_) and is otherwise identical.
+
+Release 1.1 adds two ECO revisions, ``base_eco1`` and ``final_eco1``: the
+base and final revisions with one more control, ``CONTROL.IQ_SWAP``
+(see `I/Q swap`_). With ``IQ_SWAP`` clear, every port and register of an
+ECO revision behaves as in its release 1.0 revision; only the scan chains
+differ (the design plan, section Test). ``ID`` is the same in both, so
+software finds the bit by the probe that `I/Q swap`_ gives.
 
 Ports
 -----
@@ -377,7 +384,7 @@ never wait for the core.
      - ``CONTROL``
      - RW, core
      - 0x0000
-     - Bit 0 ``ENABLE``. See `Enable and disable`_.
+     - Bit 0 ``ENABLE``, see `Enable and disable`_. Bit 1 ``IQ_SWAP`` in the ECO revisions, see `I/Q swap`_; in release 1.0 bit 1 is not stored and reads 0. Other bits read 0.
    * - 0x02
      - ``STATUS``
      - RO
@@ -495,9 +502,14 @@ which. ``ENABLE`` is refused while ``COEF_STALE`` is set.
 Enable and disable
 ------------------
 
-Writing ``ENABLE`` = 1 starts a bank clear. ``in_ready`` rises between 258
+A write that raises ``ENABLE`` (``ENABLE`` = 1 while it is 0) starts a
+bank clear. ``in_ready`` rises between 258
 and 280 core cycles after the rising edge of ``ring_clk`` that takes
-symbol 3 of that write, and the block then waits for a frame start.
+symbol 3 of that write, and the block then waits for a frame start. A
+write of ``ENABLE`` = 1 while ``ENABLE`` is already 1 starts no clear,
+drops no sample and leaves the stream as it is; in the ECO revisions it
+is the usual way to change ``IQ_SWAP`` while streaming (0x0003 or
+0x0001).
 
 Writing ``ENABLE`` = 0 lowers ``in_ready`` within 5 core cycles of the
 core applying it. Samples already taken finish their updates, and their
@@ -558,6 +570,8 @@ Where requests meet
      - Old or new value, order free.
    * - ``IQ_*`` write while samples are in the correction stages
      - Each sample uses the old or the new value of that register, order free. Samples completed 3 cycles after the core applies the write use the new value.
+   * - ``IQ_SWAP`` changed while samples flow (ECO revisions)
+     - Each output sample is swapped whole or not at all. The change takes effect at one exact sample, as `I/Q swap`_ states.
    * - Ring reset and core reset together
      - Each domain resets itself and, in addition, sees the other's reset. The result is the same as after power-up.
 
@@ -565,7 +579,7 @@ Final revision
 --------------
 
 The final revision corrects each completed sum (I, Q) before the output
-rounding:
+rounding (in ``final_eco1`` the sum after the swap, see `I/Q swap`_):
 
 - ``I' = sat16(I + DC_I)``
 - ``Q' = sat16((G * Q + P * I + DC_Q * 2**14 + 2**13) >>> 14)``
@@ -575,3 +589,59 @@ Q1.15. The output is then ``sat14((I' + 2) >>> 2)`` and
 ``sat14((Q' + 2) >>> 2)``. The reset values give ``I' = I`` and ``Q' =
 Q``. The correction adds exactly two cycles to the latency, and ``ID``
 reads 0x5FB1.
+
+I/Q swap
+--------
+
+ECO revisions only (``base_eco1`` and ``final_eco1``). ``CONTROL`` bit 1,
+``IQ_SWAP``, is read and written with ``ENABLE`` in the same register:
+RW, core-owned, reset 0, read back. When it is set, the block exchanges
+I and Q of each completed sum before the output rounding: the sample
+that would leave as (``out_i``, ``out_q``) = (a, b) leaves as (b, a).
+Exchanging I and Q mirrors the spectrum and adds a fixed 90 degree phase,
+which undoes a spectral inversion in the upconverter. Latency and
+throughput do not change: 8 cycles in ``base_eco1``, 10 in ``final_eco1``.
+
+Writes. Every accepted write of ``CONTROL`` sets ``IQ_SWAP`` to its bit 1
+and ``ENABLE`` to its bit 0, under the rules of `Register bridge`_ and
+`Enable and disable`_: a write refused with status 3 (``ENABLE`` = 1
+while ``COEF_STALE`` is 1) changes neither bit. ``IQ_SWAP`` can be set or
+cleared while disabled, while clearing and while streaming. Only a write
+that raises ``ENABLE`` starts a bank clear, so 0x0003 written while
+streaming swaps the output without a clear and without losing a sample,
+and 0x0002 written while streaming disables the block as 0x0000 does.
+
+Whole samples and the exact cycle. The core applies the write at one
+rising edge of ``core_clk``, 5 to 8 core cycles after the rising edge of
+``ring_clk`` that takes symbol 3 (`Register bridge`_). Call it edge A.
+Every sample whose ``out_valid`` edge comes at or after edge A + 2 in
+``base_eco1``, or edge A + 4 in ``final_eco1``, uses the new setting;
+every earlier sample uses the old one. Each sample is exchanged whole,
+never one half of it. Seen from the ring, a sample whose ``out_valid``
+edge comes 10 or more core cycles (``base_eco1``; 12 in ``final_eco1``)
+after that ``ring_clk`` edge uses the new setting, one that comes fewer
+than 7 (9) cycles after it uses the old one, and in between the change
+happens at one sample, after which every sample uses the new setting.
+
+Final revision. In ``final_eco1`` the swap comes before the correction:
+the correction of `Final revision`_ acts on the swapped sum, so ``IQ_GAIN``,
+``IQ_PHASE`` and ``IQ_DC_Q`` act on the branch that leaves on ``out_q``,
+and ``IQ_DC_I`` on the branch that leaves on ``out_i``, whichever way
+``IQ_SWAP`` is set. With the sum (I, Q) of a position and ``IQ_SWAP`` set,
+the correction takes I_s = Q and Q_s = I:
+
+- ``I' = sat16(Q + DC_I)``
+- ``Q' = sat16((G * I + P * Q + DC_Q * 2**14 + 2**13) >>> 14)``
+
+Resets. ``IQ_SWAP`` returns to 0 with ``ENABLE``: a core reset clears the
+core's bit, and the ring's copy once the ring sees the core in reset; a
+ring reset clears the ring's copy at once and the core's bit once the
+core sees the ring in reset (within 3 core cycles). A sample that
+completes after the core's bit is cleared is not swapped.
+
+Feature probe. Software written for release 1.0 reads the same ``ID``
+from an ECO revision. To find the bit, write ``CONTROL`` = 0x0002 while
+``ENABLE`` is 0 and read ``CONTROL`` back: an ECO revision reads
+0x0002, release 1.0 reads 0x0000. The write is accepted whatever
+``COEF_STALE`` holds, since it does not set ``ENABLE``. Write 0x0000
+afterwards to leave the output unswapped.
