@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 include tools/tools.mk
+include tools/eco.mk
 
 # ============================================================================
 # Flow: synthesis, floorplan, scan and placement
@@ -25,6 +26,23 @@ ORFS_LOGS = $(ORFS_DIR)/logs/sky130hd/$(REV)/base
 RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 DEFINES_base =
 DEFINES_final = SFB_FINAL
+
+# ECO 1 revisions: the release 1.0 revision of the same name, with the RTL and the bench patched
+# by eco/ in a copy under build/eco1/. They are built from the release layouts, not by the flow.
+ECO_REVS = base_eco1 final_eco1
+ECO_DIR = $(PROJECT_DIR)/build/eco1
+ECO_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(wildcard $(PROJECT_DIR)/eco/bench.patch)
+ECO_SOURCES = $(ECO_DIR)/sources.stamp
+ifneq ($(filter $(REV),$(ECO_REVS)),)
+RELEASE_REV = $(REV:_eco1=)
+RELEASE_BUILD_DIR = $(FLOW_ROOT)/$(RELEASE_REV)
+RTL_FILES := $(patsubst $(PROJECT_DIR)/rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+DEFINES_$(REV) = $(DEFINES_$(RELEASE_REV))
+FLOW_CONFIG = $(PROJECT_DIR)/flow/$(RELEASE_REV)/config.mk
+SYNTHESIS = $(SYNTHESIS_ECO)
+SYNTH_EXTRA = SYNTH_LIKE=$(FLOW_BUILD_DIR)/release_choices.txt SYNTH_CHOICES=
+SYNTH_STAMP_EXTRA = $(PROJECT_DIR)/tools/synth_eco.tcl $(PROJECT_DIR)/tools/eco.mk $(FLOW_BUILD_DIR)/release_choices.txt
+endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -51,10 +69,10 @@ FLOW_ENV = $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)$$/\1="\2"/p' $(PROJECT
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Rewrite a stamp only when the content of its inputs changes, so stages rerun on content alone
+# The new stamp is written under the shell's own number, so makes that run side by side agree
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo "$(2)"; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks equivalence early-signoff \
@@ -82,9 +100,24 @@ $(RUNTIME_LIB_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{print} /DIRECTION INPUT/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
+# Patched copy of the RTL and the bench for the ECO revisions, made afresh when a patch or a
+# frozen source changes
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+$(ECO_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
+		$(PROJECT_DIR)/tb/models/*.v)) $(ECO_PATCHES),patched copy)
+$(ECO_SOURCES): $(ECO_DIR)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench in $(ECO_DIR)"
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_DIR)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(ECO_DIR) < $(patch);)
+	cp $< $@
+
 # Synthesis
-$(FLOW_BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/constraints/flow.sdc,$(DEFINES_$(REV)) $(SYNTHESIS_VERSION))
+$(FLOW_BUILD_DIR)/synth.stamp: FORCE $(if $(RELEASE_REV),$(ECO_SOURCES) $(FLOW_BUILD_DIR)/release_choices.txt)
+	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/constraints/flow.sdc \
+		$(SYNTH_STAMP_EXTRA),$(DEFINES_$(REV)) $(SYNTHESIS_VERSION))
 
 $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	@echo "Synthesis of $(REV)"
@@ -93,9 +126,27 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LIBS="$(SLOW_LIB)" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="$(DEFINES_$(REV))" \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_STAGES=$(FLOW_BUILD_DIR)/stages SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/registers.tsv \
+	SYNTH_STAGES=$(FLOW_BUILD_DIR)/stages SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/registers.tsv $(SYNTH_EXTRA) \
 	$(SYNTHESIS) 2>&1 | tee $(FLOW_BUILD_DIR)/synth.log
 	mv $@.new $@
+
+# Choices of a synthesis of the release RTL, which must give the release netlist again, for the
+# synthesis of the patched copy
+ifneq ($(RELEASE_REV),)
+$(FLOW_BUILD_DIR)/release_choices.txt: $(RELEASE_BUILD_DIR)/synth.v $(PROJECT_DIR)/tools/synth_eco.tcl $(SRAM_LIBS)
+	@echo "Synthesis of the release RTL of $(RELEASE_REV) again, for its choices"
+	rm -rf $(FLOW_BUILD_DIR)/release_again && mkdir -p $(FLOW_BUILD_DIR)/release_again
+	SYNTH_TOP=limpet_sfb SYNTH_OUT=$(FLOW_BUILD_DIR)/release_again/synth.v SYNTH_THREADS=$(THREADS) \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LIBS="$(SLOW_LIB)" \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="$(DEFINES_$(REV))" \
+	SYNTH_FILES="$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))" SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(FLOW_BUILD_DIR)/release_again/stages \
+	SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/release_again/registers.tsv SYNTH_LIKE= SYNTH_CHOICES=$@.new \
+	$(SYNTHESIS) > $(FLOW_BUILD_DIR)/release_again/synth.log 2>&1
+	cmp $(FLOW_BUILD_DIR)/release_again/synth.v $(RELEASE_BUILD_DIR)/synth.v \
+		|| { echo "The release RTL no longer synthesizes to the release netlist of $(RELEASE_REV)"; exit 1; }
+	mv $@.new $@
+endif
 
 # Outline: frozen in flow/outline.mk for both revisions; the fit report computes it afresh
 OUTLINE = $(PROJECT_DIR)/flow/outline.mk
@@ -138,6 +189,7 @@ $(PROJECT_DIR)/doc/images/outline_%.png: $(FLOW_BUILD_DIR)/outline_attempts.rpt 
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(OUTLINE_ATTEMPTS_DIR)/$*.def PICTURE_PNG=$@ \
 		PICTURE_RESOLUTION=4 $(OPENROAD) $(PROJECT_DIR)/scripts/layout_picture.tcl
 
+ifeq ($(RELEASE_REV),)
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
 	$(call stamp,$(FLOW_SCRIPTS) $(OUTLINE) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
@@ -195,6 +247,10 @@ $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/rou
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
 		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
+
+else
+include $(PROJECT_DIR)/flow/eco1/eco.mk
+endif
 
 # Setup timing of the placement at the slow corner, with the worst paths
 timing-report: $(FLOW_BUILD_DIR)/timing.rpt
