@@ -42,6 +42,7 @@ FLOW_CONFIG = $(PROJECT_DIR)/flow/$(RELEASE_REV)/config.mk
 SYNTHESIS = $(SYNTHESIS_ECO)
 SYNTH_EXTRA = SYNTH_LIKE=$(FLOW_BUILD_DIR)/release_choices.txt SYNTH_CHOICES=
 SYNTH_STAMP_EXTRA = $(PROJECT_DIR)/tools/synth_eco.tcl $(PROJECT_DIR)/tools/eco.mk $(FLOW_BUILD_DIR)/release_choices.txt
+CHECK_PLACEMENT_DEF = $(FLOW_BUILD_DIR)/final.def
 endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
@@ -436,7 +437,8 @@ check-floorplan: $(FLOW_BUILD_DIR)/floorplan.def $(FLOW_BUILD_DIR)/place_gp.def
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The same targets on the detailed placement, halos held for every cell
-check-placement: $(FLOW_BUILD_DIR)/placed.def
+CHECK_PLACEMENT_DEF ?= $(FLOW_BUILD_DIR)/placed.def
+check-placement: $(CHECK_PLACEMENT_DEF)
 	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=placed CHECK_DEF=$< \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 

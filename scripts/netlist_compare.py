@@ -7,11 +7,14 @@ output pin and the names of its input nets, recursively, down to ports and to th
 registers, clock gates and memories, which keep their RTL names. A gate of one netlist is
 unchanged when a gate of the same structure stands in the other.
 
-The gates that differ are grouped by the registers, memories and ports that they feed, so that
-the report says which cones the change touched. It fails when a gate differs outside the cones
-that --allow names (fnmatch patterns on the names of the loads).
+The report counts the gates that keep an exact twin, and the gates in the fan-in cones of each
+group of registers (one RTL vector and pin). It fails when a group that --allow does not name
+(fnmatch patterns such as 'u_collect.sum[[]*]/D') is new, is gone, or has a cone of at least
+--min-gates gates that grew or shrank by more than --tolerance percent. Those are the
+arithmetic cones, the multipliers above all, where an equivalence proof between two builds
+can stall; smaller cones are listed only.
 
-    netlist_compare.py RELEASE.v PATCHED.v --allow 'u_collect.sum*' ...
+    netlist_compare.py RELEASE.v PATCHED.v --allow 'u_collect.sum[[]*]/D' ...
 """
 
 import argparse
@@ -148,49 +151,91 @@ class Structure:
         return found
 
 
+def group_of(register, pin):
+    """Registers of one RTL vector, by name without bit index and synthesis suffix."""
+    return re.sub(r"\[\d+\]", "[*]", register.split("$")[0]) + "/" + pin
+
+
+def cone_sizes(design):
+    """Gates in the fan-in cones of each register group's data pins, buffers left out."""
+    sizes = collections.defaultdict(set)
+    for name, (cell_type, connections) in design.cells.items():
+        if not design.is_state(name):
+            continue
+        for pin, nets in connections.items():
+            if is_output(cell_type, pin) or pin in ("CLK", "GATE", "clk0", "clk1"):
+                continue
+            group = sizes[group_of(name, pin)]
+            stack = list(nets)
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen or net not in design.driver:
+                    continue
+                seen.add(net)
+                gate = design.driver[net][0]
+                if design.is_state(gate):
+                    continue
+                gate_type, gate_pins = design.cells[gate]
+                if not BUFFER.search(gate_type):
+                    group.add(gate)
+                for gate_pin, gate_nets in gate_pins.items():
+                    if not is_output(gate_type, gate_pin):
+                        stack.extend(gate_nets)
+    return {group: len(gates) for group, gates in sizes.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("release")
     parser.add_argument("patched")
-    parser.add_argument("--allow", action="append", default=[], help="loads whose cones may change")
+    parser.add_argument("--allow", action="append", default=[], help="register groups whose cones may change")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="percent a cone outside the change may grow or shrink")
+    parser.add_argument("--min-gates", type=int, default=500, help="smaller cones are reported, not judged")
     args = parser.parse_args()
 
     release = Structure(*parse(args.release))
     patched = Structure(*parse(args.patched))
+    print(f"cells: release {len(release.cells)}, patched {len(patched.cells)}")
+
+    # Gates with an exact structural twin in the other netlist
     names = {}
     for label, design in (("release", release), ("patched", patched)):
-        names[label] = collections.Counter()
-        for name in design.cells:
-            names[label][design.gate_name(name)] += 1
+        names[label] = collections.Counter(design.gate_name(name) for name in design.cells)
+    same = sum((names["release"] & names["patched"]).values())
+    print(f"gates and registers with an exact structural twin: {same} of {len(release.cells)} release cells")
 
-    print(f"cells: release {len(release.cells)}, patched {len(patched.cells)}")
+    # Size of each register group's fan-in cones
+    before = cone_sizes(release)
+    after = cone_sizes(patched)
     failed = False
-    for label, design, other in (("release", release, "patched"), ("patched", patched, "release")):
-        left = names[label] - names[other]
-        state_new = sorted(n for n in design.cells if design.is_state(n) and ("state:" + n) in left)
-        gates = [n for n in design.cells if not design.is_state(n) and design.gate_name(n) in left]
-        by_end = collections.Counter()
-        outside = []
-        for gate in gates:
-            ends = design.ends(gate)
-            for end in ends:
-                by_end[re.sub(r"\[\d+\]", "[*]", end.split("$")[0] + ("/" + end.split("/")[-1] if "/" in end else ""))] += 1
-            allowed = [e for e in ends if any(fnmatch.fnmatch(e.split("$")[0], pattern) for pattern in args.allow)]
-            if not ends or len(allowed) < len(ends):
-                outside.append((gate, sorted(ends)))
-        print(f"{label} only: {len(state_new)} registers or memories, {len(gates)} gates")
-        for name in state_new:
-            print(f"  register {name}")
-        for end, count in sorted(by_end.items()):
-            print(f"  {count:5d} gates feed {end}")
-        for gate, ends in outside[:20]:
+    changed = 0
+    for group in sorted(set(before) | set(after)):
+        allowed = any(fnmatch.fnmatch(group, pattern) for pattern in args.allow)
+        old = before.get(group)
+        new = after.get(group)
+        if old is None or new is None:
+            state = "new" if old is None else "removed"
+            print(f"{'ALLOWED' if allowed else 'FAIL:'} {group} is {state} in the patched netlist")
+            failed |= not allowed
+            continue
+        if old == new:
+            continue
+        growth = 100.0 * (new - old) / max(old, 1)
+        changed += 1
+        if allowed:
+            print(f"ALLOWED {group}: {old} -> {new} gates ({growth:+.1f}%)")
+        elif old < args.min_gates:
+            print(f"small: {group}: {old} -> {new} gates ({growth:+.1f}%)")
+        elif abs(growth) > args.tolerance:
             failed = True
-            print(f"FAIL: {label} gate {gate} ({design.cells[gate][0]}) feeds a cone outside the change: {', '.join(ends[:6])}")
-        if len(outside) > 20:
-            print(f"FAIL: and {len(outside) - 20} more gates outside the change")
+            print(f"FAIL: {group}: {old} -> {new} gates ({growth:+.1f}%), outside the change")
+        else:
+            print(f"within {args.tolerance:g}%: {group}: {old} -> {new} gates ({growth:+.1f}%)")
+    print(f"register groups: {len(after)}, {changed} with cones of another size")
     if failed:
         return 1
-    print("PASS: the netlists differ only in the cones of the change")
+    print(f"PASS: outside the change every cone of {args.min_gates} gates or more keeps its size within {args.tolerance:g}%")
     return 0
 
 

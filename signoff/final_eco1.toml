@@ -1,0 +1,37 @@
+# Final revision with ECO 1, the I/Q swap, edited on the release 1.0 final layout
+[frozen]
+start = "$flow/final/final.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["u_sequencer.swap$_DFFE_PP0P_", "u_regs.swap$_DFFE_PP0P_"]
+reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. Its two new registers, the core's swap bit on the ungated core clock and the ring's copy on the register file's gated clock, are new sinks of the clock tree."
+
+# ECO figures, each bounded by the ECO's plan. It adds 32 multiplexers at most (one for each
+# bit of the sum register that the revision keeps), 2 registers, 19 gates of decode, next state
+# and read-back, and 10 repeaters on the three new nets that cross the die (the select, the
+# symbol start and the read-back bit), 63 cells. Repair then buffers the nets that would miss
+# their slew limit with 40% of it in hand: at most one buffer for each of the 32 D-side nets of
+# the sum register, which gain a partner multiplexer, and for the longest new nets. It added 13
+# in the base revision and 24 in the final one, and the bound allows 32.
+[[goal]]
+figure = "cells_added"
+max = 95
+
+# Nothing is left without a load by the change, and every release cell keeps its size and place
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edit touches about 120 nets. The router also moves neighbours aside along the channel to
+# make way for them, which no wire type or dont_touch prevents, so the bound is 5% of the
+# 17,921 nets of the base layout.
+[[goal]]
+figure = "nets_rerouted"
+max = 900
