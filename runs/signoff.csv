@@ -17,6 +17,24 @@ limpet_sfb-base,setup_slack_ns,0.806375
 limpet_sfb-base,synth_cells,11020
 limpet_sfb-base,timed_endpoints,12198
 limpet_sfb-base,wire_length_um,1.31752e+06
+limpet_sfb-base_eco1,bench_in_msps,39.37
+limpet_sfb-base_eco1,bench_latency_cycles,8
+limpet_sfb-base_eco1,bench_out_msps,39.37
+limpet_sfb-base_eco1,bench_stream_end_ns,337090
+limpet_sfb-base_eco1,bench_stream_start_ns,258985
+limpet_sfb-base_eco1,cell_area_um2,177458
+limpet_sfb-base_eco1,core_area_um2,2.66309e+06
+limpet_sfb-base_eco1,die_area_um2,2.74138e+06
+limpet_sfb-base_eco1,excepted_endpoints,960
+limpet_sfb-base_eco1,exceptions,16
+limpet_sfb-base_eco1,hold_slack_ns,0.13141
+limpet_sfb-base_eco1,max_delays_ns,12.7
+limpet_sfb-base_eco1,period_ns,12.7
+limpet_sfb-base_eco1,power_mw,113.887
+limpet_sfb-base_eco1,setup_slack_ns,0.803029
+limpet_sfb-base_eco1,synth_cells,11038
+limpet_sfb-base_eco1,timed_endpoints,12210
+limpet_sfb-base_eco1,wire_length_um,1.32676e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
@@ -35,3 +53,21 @@ limpet_sfb-final,setup_slack_ns,0.844276
 limpet_sfb-final,synth_cells,12953
 limpet_sfb-final,timed_endpoints,13520
 limpet_sfb-final,wire_length_um,1.44346e+06
+limpet_sfb-final_eco1,bench_in_msps,39.37
+limpet_sfb-final_eco1,bench_latency_cycles,10
+limpet_sfb-final_eco1,bench_out_msps,39.37
+limpet_sfb-final_eco1,bench_stream_end_ns,339198
+limpet_sfb-final_eco1,bench_stream_start_ns,261068
+limpet_sfb-final_eco1,cell_area_um2,201822
+limpet_sfb-final_eco1,core_area_um2,2.66309e+06
+limpet_sfb-final_eco1,die_area_um2,2.74138e+06
+limpet_sfb-final_eco1,excepted_endpoints,1476
+limpet_sfb-final_eco1,exceptions,16
+limpet_sfb-final_eco1,hold_slack_ns,0.123752
+limpet_sfb-final_eco1,max_delays_ns,12.7
+limpet_sfb-final_eco1,period_ns,12.7
+limpet_sfb-final_eco1,power_mw,114.526
+limpet_sfb-final_eco1,setup_slack_ns,0.836391
+limpet_sfb-final_eco1,synth_cells,13029
+limpet_sfb-final_eco1,timed_endpoints,13532
+limpet_sfb-final_eco1,wire_length_um,1.45485e+06
