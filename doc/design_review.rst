@@ -160,3 +160,52 @@ Second review
      - medium
      - An idle symbol has ``start`` high, and a start before the fourth symbol discards the packet without a write.
      - ``ring`` (a truncated packet is discarded and passed on), ``ring_reset``
+
+ECO 1 review
+------------
+
+The plan's section on ECO 1, the I/Q swap after release 1.0, was reviewed
+against the requirements and the released design by working cases through
+it, as above. Nothing was run for the review. Its six findings (E1 to E6)
+changed the plan before the ECO was written. The bench case names refer to
+the steps of the ``iq_swap`` run (see doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core swap register placed beside its loads would sit on the collector's gated clock, which is open only while a sum is in flight. A ``CONTROL`` write while idle, or a ring reset while idle, would then miss it, and ``CONTROL`` would read 1 while the output stayed unswapped.
+     - high
+     - The register ``u_sequencer.swap`` stands beside ``enabled`` on the same ungated leaf of the ``core_clk`` tree, and its select is buffered east along the channel. The ECO script refuses a leaf that a clock gate drives.
+     - ``iq_swap`` (bit set while disabled, then a stream; ring reset while idle with the bit set), sign-off ``equiv`` against the patched RTL
+   * - E2
+     - A multiplexer between ``sum`` and the correction changes the cones of both multipliers in the final revision (about 1,400 cells on a path within 52 ps of the worst), and the equivalence proof would face two differently built multipliers.
+     - high
+     - The multiplexers sit on the D side of the ``sum`` register, whose cone is only the one-hot OR of the completions, in both revisions. The correction still acts on the output branches.
+     - The ECO's cell goals in sign-off, the ``frozen`` check, ``equiv`` against the resynthesized netlist; ``iq_swap`` (final revision, correction with the swap set and clear)
+   * - E3
+     - The written abstract carries the routed shapes as obstructions, so an ECO abstract cannot equal release 1.0's, and the release views would fail the ``rebuilt`` check.
+     - high
+     - Each ECO revision keeps release 1.0's size, signal pins and met5 supply pins, held by ``frozen`` (pins, pin order, outline), and commits its own views.
+     - ``frozen`` and ``rebuilt`` in the ECO variants' sign-off, ``make abstract-compare``
+   * - E4
+     - A new ``ID`` value would break software that checks for revision 1 before it programs the correction.
+     - medium
+     - ``ID`` is unchanged. Software finds the bit by writing ``CONTROL`` = 0x0002 while disabled and reading it back.
+     - ``iq_swap`` (``ID`` and the feature probe in each ECO revision)
+   * - E5
+     - Two scan chains grow by one flip-flop, so release 1.0's shift patterns are one cycle off on them.
+     - medium
+     - Unchanged behaviour is promised for the functional ports and registers only. The integration notes give the new chain lengths.
+     - Scan shift simulation of every chain of both ECO netlists (``make scan-sim``)
+   * - E6
+     - The specification said that writing ``ENABLE`` = 1 starts a bank clear, which is wrong for a block that is already enabled. A write of 0x0003 while streaming is the usual way to set the swap.
+     - low
+     - The specification says that a write which raises ``ENABLE`` starts a bank clear.
+     - ``iq_swap`` (0x0003 while streaming: no clear, no sample lost)

@@ -402,3 +402,32 @@ routed netlist:
 The block is one flat level, so flat timing across a hierarchy does not
 apply. Throughput and latency are the testbench's figures, which the
 sign-off command holds to the locked goals.
+
+ECO 1: I/Q swap
+---------------
+
+After release 1.0 both revisions gain one control, ``CONTROL.IQ_SWAP``
+(doc/interface.rst, section I/Q swap), as a functional ECO on their
+routed layouts. The frozen RTL, constraints and flow scripts stay as
+they are, so make still rebuilds the release 1.0 layouts. The change is
+a patch of the RTL and the bench in eco/, applied to a copy, and the
+ECO stages in flow/eco1/ edit the release databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Plan
+   * - Core register
+     - ``u_sequencer.swap`` beside ``enabled``, on the same ungated leaf of the ``core_clk`` tree, loaded by every ``CONTROL`` command and cleared by either reset. On the collector's gated clock it would miss the one-cycle command while no sum is in flight.
+   * - Ring copy
+     - ``u_regs.swap`` beside ``ENABLE`` on the register file's gated clock, cleared while the core is in reset, read back as ``CONTROL`` bit 1. The existing ``CONTROL`` command of the bridge carries the bit, so there is no new crossing.
+   * - Multiplexers
+     - One per kept bit of the collector's ``sum`` register (30 in the base revision, where bits 0 and 16 are unread, 32 in the final), on its D side. The cone of ``sum`` is only the one-hot OR of the completions, so the correction's multipliers stay untouched.
+   * - Select
+     - From the sequencer near the west end to the collector 1.3 to 1.45 mm east in one cycle, with a buf_4 every 400 um and a buf_8 at the centre of the multiplexers. The path has over 7 ns to spare.
+   * - Scan
+     - Each new register joins the nearest chain of its clock that is not among its longest, so the core chains stay within two flip-flops of each other. Two chains grow by one flip-flop.
+   * - Layout
+     - New cells go into free sites beside their loads with every release cell locked. Only the nets that the edit touches are rerouted, and the router moves some neighbours aside in the channel.

@@ -244,6 +244,27 @@ path alone), every block output both, and every register that a block
 output drives must be constrained. The session prints the worst setup and
 hold slack into and out of the block with the start and end of the path.
 
+ECO checks
+----------
+
+The ECO revisions ``base_eco1`` and ``final_eco1`` are edited from the
+routed release 1.0 layouts (``make eco REV=base_eco1``), and every check
+above runs on them with the same targets and ``REV=base_eco1`` or
+``REV=final_eco1``. Three more targets judge what the ECO changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it checks
+   * - ``make synthesis-compare``
+     - The patched RTL's netlist against the release netlist (scripts/netlist_compare.py). Outside the cones of the change, every group of registers keeps its registers, and every fan-in cone of 500 gates or more keeps its size within 5%. These are the arithmetic cones, where an equivalence proof between two builds can stall. ``synthesis-compare-fails`` gives it the other revision's netlist, whose correction registers are new, and must see it fail.
+   * - ``make abstract-compare``
+     - The ECO revision's committed abstract against release 1.0's (scripts/abstract_compare.py): size, class and every pin with its direction, use, layers and shapes. The obstructions may differ and are counted by layer. ``abstract-compare-fails`` moves one met5 supply strap by 0.1 um and must see it fail.
+   * - ``make eco-paths``
+     - The worst setup path at ss_100C_1v60 and hold path at ff_n40C_1v95 into the ``sum`` register, from and into both swap registers, into ``ring_out_data[1]`` and over the whole layout, on the release layout and on the ECO layout, each with its own sign-off parasitics (scripts/eco_paths.tcl). It fails on a negative slack or a group without a timed path, and it needs the sign-off runs of both layouts.
+
 What the checks leave out
 -------------------------
 
