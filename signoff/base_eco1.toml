@@ -10,7 +10,7 @@ reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. I
 # and read-back, and 10 repeaters on the three new nets that cross the die (the select, the
 # symbol start and the read-back bit), 63 cells. Repair then buffers the nets that would miss
 # their slew limit with 40% of it in hand: at most one buffer for each of the 32 D-side nets of
-# the sum register, which gain a partner multiplexer, and for the longest new nets. It added 13
+# the sum register, which gain a partner multiplexer, and for the longest new nets. It added 14
 # in the base revision and 24 in the final one, and the bound allows 32.
 [[goal]]
 figure = "cells_added"
@@ -29,9 +29,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The edit touches about 120 nets. The router also moves neighbours aside along the channel to
-# make way for them, which no wire type or dont_touch prevents, so the bound is 5% of the
-# 17,921 nets of the base layout.
+# The edit touches 139 nets (152 in the final revision). The router also moves neighbours aside
+# along the channel to make way for them, which no wire type or dont_touch prevents, so the
+# bound is 5% of the 17,921 nets of the base layout.
 [[goal]]
 figure = "nets_rerouted"
 max = 900
