@@ -342,6 +342,117 @@ belong to a layout: take them from ``build/flow/<revision>/scan_chains.txt``
 of the revision that you place. Only shifting is simulated
 (``make scan-sim``). Capture mode and fault coverage are not checked.
 
+ECO revisions
+-------------
+
+Release 1.1 adds ``base_eco1`` and ``final_eco1``, the two revisions with
+``CONTROL.IQ_SWAP`` (doc/interface.rst, section I/Q swap). Each was edited
+from its release 1.0 layout, so it drops into the same slot: the die,
+core, every signal pin and the met5 supply pins are those of release 1.0,
+held by sign-off's ``frozen`` check and by ``make abstract-compare``. The
+abstract's obstructions differ by a few shapes on met1 to met4 where the
+ECO routed, and the timing models change. Take the views from
+``views/base_eco1/`` and ``views/final_eco1/``, not from the release 1.0
+folders.
+
+With ``IQ_SWAP`` clear, every functional port and register behaves as in
+release 1.0, with the same latency (8 and 10 cycles) and ``ID`` (0x5FB0
+and 0x5FB1). Software finds the bit by writing ``CONTROL`` = 0x0002 while
+``ENABLE`` is 0 and reading it back: an ECO revision reads 0x0002,
+release 1.0 reads 0x0000.
+
+Two scan chains are one flip-flop longer, so release 1.0's shift patterns
+must be regenerated for the ECO revisions:
+
+.. list-table:: Scan chains that the ECO lengthens
+   :header-rows: 1
+
+   * - Revision
+     - Chain, clock
+     - Release 1.0
+     - ECO 1
+     - New flip-flop
+   * - ``base_eco1``
+     - 1, ``core_clk``
+     - 285
+     - 286
+     - ``u_sequencer.swap``
+   * - ``base_eco1``
+     - 8, ``ring_clk``
+     - 177
+     - 178
+     - ``u_regs.swap``
+   * - ``final_eco1``
+     - 0, ``core_clk``
+     - 309
+     - 310
+     - ``u_sequencer.swap``
+   * - ``final_eco1``
+     - 8, ``ring_clk``
+     - 241
+     - 242
+     - ``u_regs.swap``
+
+The other chains keep their lengths, and the orders of
+``build/flow/<revision>/scan_chains.txt`` give every chain. The clock
+insertion delays moved by 2 to 7 ps:
+
+.. list-table:: Clock insertion delay from the pin, register mean (ns)
+   :header-rows: 1
+
+   * - Clock, revision
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``core_clk``, ``base_eco1``
+     - 3.229
+     - 1.808
+     - 1.206
+   * - ``ring_clk``, ``base_eco1``
+     - 2.496
+     - 1.377
+     - 0.911
+   * - ``core_clk``, ``final_eco1``
+     - 3.044
+     - 1.684
+     - 1.112
+   * - ``ring_clk``, ``final_eco1``
+     - 1.591
+     - 0.891
+     - 0.600
+
+The port budgets hold as in release 1.0. The worst slacks over the three
+corners, setup then hold, are:
+
+.. list-table:: Worst port slack of the ECO revisions (ns)
+   :header-rows: 1
+
+   * - Ports
+     - ``base_eco1``
+     - ``final_eco1``
+   * - West inputs
+     - +4.847, +0.131
+     - +5.083, +0.130
+   * - ``in_ready``
+     - +5.485, +0.447
+     - +5.533, +0.436
+   * - East outputs
+     - +3.317, +0.377
+     - +3.793, +0.410
+   * - Ring inputs
+     - +19.855, +0.178
+     - +19.853, +0.145
+   * - Ring outputs
+     - +19.759, +0.255
+     - +19.868, +0.271
+
+The wrapper timing of the ECO views gives a worst hold slack of 0.294 ns
+(``base_eco1``) and 0.321 ns (``final_eco1``) at ff_n40C_1v95. Power on the
+workload is 113.9 mW and 114.5 mW, as in release 1.0. These figures come
+from the sign-off runs of the ECO layouts of commit 865fa90 and from
+``make clock-report``, ``make port-budgets`` and ``make wrapper-timing``
+on them (runs/base_eco1.rst, runs/final_eco1.rst).
+
 Differences between the revisions
 ---------------------------------
 
