@@ -34,10 +34,9 @@ step() {
     fi
 }
 
-# Build and sign off each release revision; the final one is compared with the base layout
-for revision in base final; do
-    flow=build/flow/$revision
-    step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
+# Sign off a built layout, and run the project's own checks on it
+sign_off() {
+    local revision=$1 flow=build/flow/$1
     step "signoff@$revision" signoff run signoff/limpet_sfb.toml -D variant=$revision -j "$threads" \
         --out build/signoff/limpet_sfb-$revision
     step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
@@ -48,29 +47,25 @@ for revision in base final; do
     step "view-check-fails@$revision" make --no-print-directory view-check-fails REV=$revision
     step "wrapper-timing@$revision" make --no-print-directory wrapper-timing REV=$revision THREADS="$threads"
     step "wrapper-timing-fails@$revision" make --no-print-directory wrapper-timing-fails REV=$revision THREADS="$threads"
-    step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
     step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
+}
+
+# Build and sign off each release revision; the final one is compared with the base layout
+for revision in base final; do
+    step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
+    sign_off $revision
+    step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
 done
 
 # Edit each release layout for ECO 1 and sign off the result against the same limits
 for revision in base_eco1 final_eco1; do
-    flow=build/flow/$revision
     step "synthesis-compare@$revision" make --no-print-directory synthesis-compare REV=$revision THREADS="$threads"
     step "synthesis-compare-fails@$revision" make --no-print-directory synthesis-compare-fails REV=$revision
     step "eco@$revision" make --no-print-directory eco handoff REV=$revision THREADS="$threads"
-    step "signoff@$revision" signoff run signoff/limpet_sfb.toml -D variant=$revision -j "$threads" \
-        --out build/signoff/limpet_sfb-$revision
-    step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
-    step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
-    step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
-    step "clock-report@$revision" make --no-print-directory clock-report REV=$revision
-    step "view-check@$revision" make --no-print-directory view-check REV=$revision
-    step "view-check-fails@$revision" make --no-print-directory view-check-fails REV=$revision
-    step "wrapper-timing@$revision" make --no-print-directory wrapper-timing REV=$revision THREADS="$threads"
-    step "wrapper-timing-fails@$revision" make --no-print-directory wrapper-timing-fails REV=$revision THREADS="$threads"
-    step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
+    sign_off $revision
     step "abstract-compare@$revision" make --no-print-directory abstract-compare REV=$revision
     step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
+    step "eco-paths@$revision" make --no-print-directory eco-paths REV=$revision THREADS="$threads"
 done
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions

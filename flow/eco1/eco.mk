@@ -28,7 +28,7 @@ $(FLOW_BUILD_DIR)/release.stamp: FORCE
 # multiplexer's input on a release buffer read 1.07 ns against the limit of 0.75 once routed.
 ECO_SLEW_MARGIN = 40
 $(FLOW_BUILD_DIR)/eco_edit.stamp: FORCE
-	$(call stamp,$(FLOW_BUILD_DIR)/release.stamp $(FLOW_BUILD_DIR)/synth.v $(ECO_SCRIPTS)/edit.tcl \
+	$(call stamp,$(FLOW_BUILD_DIR)/release.stamp $(FLOW_BUILD_DIR)/synth.v $(ECO_SCRIPTS)/edit.tcl $(ECO_SCRIPTS)/load.tcl \
 		$(PROJECT_DIR)/flow/place_padding.tcl $(PROJECT_DIR)/constraints/func.sdc,$(PNR_EXE))
 $(FLOW_BUILD_DIR)/eco_edit.stamp: $(FLOW_BUILD_DIR)/release.stamp $(FLOW_BUILD_DIR)/synth.v
 
@@ -46,7 +46,8 @@ $(FLOW_BUILD_DIR)/eco_edit.odb: $(FLOW_BUILD_DIR)/eco_edit.stamp $(SRAM_LIBS) $(
 
 # Route: incremental global route of the touched nets, detailed route, antennas and filler
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS ?= //p' $(PLATFORM_DIR)/config.mk)
-$(FLOW_BUILD_DIR)/eco_route.odb: $(FLOW_BUILD_DIR)/eco_edit.odb $(ECO_SCRIPTS)/route.tcl $(PROJECT_DIR)/flow/global_route.tcl $(PNR_HOOKS)
+$(FLOW_BUILD_DIR)/eco_route.odb: $(FLOW_BUILD_DIR)/eco_edit.odb $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/load.tcl \
+		$(PROJECT_DIR)/flow/global_route.tcl $(PNR_HOOKS)
 	@echo "ECO route of $(REV)"
 	env $(FLOW_ENV) FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) ECO_MACRO_LEFS="$(SRAM_LEFS)" \
 	ECO_ROUTE_SETTINGS=$(PROJECT_DIR)/flow/global_route.tcl PNR_ROUTE_HOOK=$(PNR_HOOKS) \

@@ -1,17 +1,6 @@
 # ECO 1 edit: the I/Q swap on a routed release 1.0 layout
 
-read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(ECO_MACRO_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(ECO_DB_IN)
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
