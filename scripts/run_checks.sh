@@ -49,13 +49,24 @@ collect() {
     done
 }
 
-# Bench, design rules and mutants on the RTL of both revisions
+# Patched copy of the RTL and the bench for the ECO revisions
+if ! make --no-print-directory eco-sources > "$out/eco-sources.log" 2>&1; then
+    echo "FAIL  eco-sources (log: $out/eco-sources.log)"
+    tail -n 25 "$out/eco-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
+# Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
+start function-base-eco1 signoff run signoff/limpet_sfb.toml -D variant=base_eco1 --only design,bench,coverage,mutants --out build/checks/signoff-base_eco1
+start function-final-eco1 signoff run signoff/limpet_sfb.toml -D variant=final_eco1 --only design,bench,coverage --out build/checks/signoff-final_eco1
 
 # Four-state runs of the bench on the RTL of both revisions
 start bench-4state-base make --no-print-directory bench-4state REV=base
 start bench-4state-final make --no-print-directory bench-4state REV=final
+start bench-4state-base-eco1 make --no-print-directory bench-4state REV=base_eco1
+start bench-4state-final-eco1 make --no-print-directory bench-4state REV=final_eco1
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
