@@ -263,7 +263,7 @@ above runs on them with the same targets and ``REV=base_eco1`` or
    * - ``make abstract-compare``
      - The ECO revision's committed abstract against release 1.0's (scripts/abstract_compare.py): size, class and every pin with its direction, use, layers and shapes. The obstructions may differ and are counted by layer. ``abstract-compare-fails`` moves one met5 supply strap by 0.1 um and must see it fail.
    * - ``make eco-paths``
-     - The worst setup path at ss_100C_1v60 and hold path at ff_n40C_1v95 into the ``sum`` register, from and into both swap registers, into ``ring_out_data[1]`` and over the whole layout, on the release layout and on the ECO layout, each with its own sign-off parasitics (scripts/eco_paths.tcl). It fails on a negative slack or a group without a timed path, and it needs the sign-off runs of both layouts.
+     - The worst setup path at ss_100C_1v60 and hold path at ff_n40C_1v95 into the ``sum`` register, from and into both swap registers, into ``ring_out_data[1]`` and over the whole layout, on the release layout and on the ECO layout, each with its own sign-off parasitics (scripts/eco_paths.tcl). It fails on a negative slack or a group without a timed path, and it needs the sign-off runs of both layouts. ``eco-paths-fails`` times the ECO layout at a 5 ns core clock and must see the path into ``sum`` fail.
 
 What the checks leave out
 -------------------------

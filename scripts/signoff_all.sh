@@ -66,6 +66,7 @@ for revision in base_eco1 final_eco1; do
     step "abstract-compare@$revision" make --no-print-directory abstract-compare REV=$revision
     step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
     step "eco-paths@$revision" make --no-print-directory eco-paths REV=$revision THREADS="$threads"
+    step "eco-paths-fails@$revision" make --no-print-directory eco-paths-fails REV=$revision THREADS="$threads"
 done
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions

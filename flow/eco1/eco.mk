@@ -121,3 +121,17 @@ eco-paths:
 		>> $(FLOW_BUILD_DIR)/eco_paths.rpt || touch $(FLOW_BUILD_DIR)/eco_paths.failed;))
 	@grep '^path: \|^FAIL' $(FLOW_BUILD_DIR)/eco_paths.rpt | sed 's/^path: //'
 	@if [ -e $(FLOW_BUILD_DIR)/eco_paths.failed ]; then echo "ECO paths FAILED"; exit 1; fi
+
+# The path report must refuse the ECO layout timed at a 5 ns core clock
+.PHONY: eco-paths-fails
+eco-paths-fails:
+	@echo "ECO paths at a 5 ns core clock, which must fail"
+	sed 's/-name core_clk -period 12.70/-name core_clk -period 5.00/' $(PROJECT_DIR)/constraints/func.sdc \
+		> $(FLOW_BUILD_DIR)/func_5ns.sdc
+	grep -q 'period 5.00' $(FLOW_BUILD_DIR)/func_5ns.sdc
+	! PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_BUILD_DIR)/final.def PATHS_SDC=$(FLOW_BUILD_DIR)/func_5ns.sdc \
+		PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_CORNER=ss_100C_1v60 PATHS_CHECK=setup \
+		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)/parasitics/ss_100C_1v60.spef \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/eco_paths.tcl > $(FLOW_BUILD_DIR)/eco_paths_5ns.log 2>&1
+	grep "FAIL: into u_collect.sum: negative setup slack" $(FLOW_BUILD_DIR)/eco_paths_5ns.log
+	@echo "ECO paths refused the 5 ns clock, as it must"
