@@ -1,5 +1,188 @@
-Limpet-SFB release 1.0
-======================
+Limpet-SFB releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 delivers four revisions of ``limpet_sfb``: release 1.0's
+``base`` and ``final``, unchanged, and the ECO revisions ``base_eco1``
+and ``final_eco1``, which add ``CONTROL.IQ_SWAP`` (doc/interface.rst,
+section I/Q swap). The release commit is 96a83ec. The ECO revisions are
+functional ECOs on the routed release 1.0 layouts: the release RTL,
+constraints and layout scripts stay as they were, so that the same
+commit still rebuilds release 1.0, and the ECO's layout stages edit those
+layouts. All four revisions pass the sign-off command in full and with
+its release bars. As in release 1.0, the block is **not signed off** as a
+whole: the starting utilization and the aspect ratio stay open in
+signoff/pending with their best figures.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``base_eco1``
+     - ``final_eco1``
+   * - RTL
+     - rtl/ with eco/rtl.patch applied to a copy (``make eco-sources``, into build/eco1/)
+     - the same copy with ``SFB_FINAL`` defined
+   * - Bench and model
+     - tb/ with eco/bench.patch applied to the same copy, ``SFB_ECO1`` defined
+     - the same
+   * - Synthesized netlist
+     - the patched copy, synthesized with release 1.0's settings and the choices of a rerun that reproduces the release netlist (runs/eco1_synthesis.rst)
+     - the same
+   * - Layout
+     - ``make eco REV=base_eco1``: the ECO stages in flow/eco1/ on the release 1.0 base layout
+     - ``make eco REV=final_eco1`` on the release 1.0 final layout
+   * - Sign-off configuration
+     - signoff/limpet_sfb.toml with signoff/base_eco1.toml (``[frozen]`` table and ECO goals)
+     - signoff/limpet_sfb.toml with signoff/final_eco1.toml
+   * - Abstract, timing models (functional and shift, three corners), written constraints
+     - views/base_eco1/
+     - views/final_eco1/
+   * - GDS, netlist, parasitics per corner
+     - built by ``make eco handoff REV=base_eco1``
+     - built by ``make eco handoff REV=final_eco1``
+
+The release 1.0 revisions keep the contents listed under Release 1.0
+below, with views/base/ and views/final/. What the ECO revisions change
+for the top (the new bit and its probe, two scan chains one flip-flop
+longer, the views, the clock insertion delays and port slacks) is in the
+integration notes (doc/integration.rst, section ECO revisions).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` was run on a fresh clone of commit 96a83ec with an empty
+build folder, at 8 threads (runs/release_1_1_signoff.rst). It built both
+release 1.0 revisions from the RTL to GDS and hand-off views, edited both
+routed layouts for ECO 1, ran the sign-off command on all four revisions,
+with the kit's density rules, and then every check of the project's own.
+It took 1 hour 36 minutes 17 seconds and at most 4.55 GB of memory.
+
+::
+
+    SIGNOFF PASS limpet_sfb-base: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS limpet_sfb-final: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco1: 31 passed; not applicable: lock, levels, faults
+    7 open findings listed in signoff/pending
+    62 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the project's
+workspace. In the workspace, at the same commit and on this run's build
+folder, the sign-off command was run again on each revision with its
+release bars (``--release``), where the lock check passed:
+
+::
+
+    signoff run signoff/limpet_sfb.toml -D variant=base --release
+    SIGNOFF PASS limpet_sfb-base: 31 passed; not applicable: frozen, levels, faults
+
+    signoff run signoff/limpet_sfb.toml -D variant=final --release
+    SIGNOFF PASS limpet_sfb-final: 32 passed; not applicable: levels, faults
+
+    signoff run signoff/limpet_sfb.toml -D variant=base_eco1 --release
+    SIGNOFF PASS limpet_sfb-base_eco1: 32 passed; not applicable: levels, faults
+
+    signoff run signoff/limpet_sfb.toml -D variant=final_eco1 --release
+    SIGNOFF PASS limpet_sfb-final_eco1: 32 passed; not applicable: levels, faults
+
+The ``rebuilt`` check of every run proves that the committed views of all
+four revisions equal the ones just built, and the ``record`` check holds
+the main figures within 2% of runs/signoff.csv. The final revision's
+``frozen`` check holds its die, core, pins and pin order to the base
+layout, and each ECO revision's holds outline, pins, pin order, placement
+and clock tree to its release 1.0 layout, the two new flip-flops excepted.
+
+ECO figures
+~~~~~~~~~~~
+
+Each ECO's goals are sign-off's ``goals`` check against its own
+configuration (signoff/base_eco1.toml, signoff/final_eco1.toml), which
+gives each bound with its reason. The figures come from the release run;
+the setup and hold slacks before the ECO are those of release 1.0 in the
+same run.
+
+=============================================== ==================== ====================
+Figure                                          ``base_eco1``        ``final_eco1``
+=============================================== ==================== ====================
+Cells added (goal at most 95)                   75                   86
+Cells removed, resized, moved (goal 0)          0, 0, 0              0, 0, 0
+Nets rerouted (goal at most 900)                515                  690
+Setup slack, ss, functional, before and after   +0.806, +0.803 ns    +0.844, +0.836 ns
+Hold slack, worst corner, before and after      +0.132, +0.131 ns    +0.125, +0.124 ns
+Setup slack, shift mode, before and after       +3.327, +3.300 ns    +2.556, +2.515 ns
+Wire length, before and after (um)              1,317,525, 1,326,760 1,443,457, 1,454,846
+Throughput in and out                           39.37 Msps           39.37 Msps
+Latency                                         8 cycles             10 cycles
+Power on the workload                           113.89 mW            114.53 mW
+Static IR drop                                  0.80%                0.80%
+DRC, LVS, antennas                              clean                clean
+Scan chains lengthened                          1 (286), 8 (178)     0 (310), 8 (242)
+=============================================== ==================== ====================
+
+The cells added are the multiplexers on the D side of ``u_collect.sum``
+(30 in the base, 32 in the final revision), the two new flip-flops, 19
+gates of next state, decode and read-back, the repeaters of the select,
+the symbol start's copy and the read-back bit, and the buffers of the
+repair of the touched nets. No cell became dead, so none was removed,
+and every release cell kept its place and size. The nets rerouted are
+sign-off's count of nets whose wires differ from release 1.0, which
+includes neighbours that the router moved; the edit itself touched 139
+and 152 nets. runs/base_eco1.rst and runs/final_eco1.rst give the worst
+paths of the change, the report lines and the faults met on the way.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Beyond release 1.0's checks, which ran on each ECO revision too (port
+budgets, scan shift simulation of all nine chains at their new lengths,
+reset X check, clock report, view check, wrapper timing, placement
+check), each ECO revision passed the comparison of its synthesized
+netlist with release 1.0's outside the changed cones, the comparison of
+its abstract with release 1.0's (size, signal pins and met5 supply pins
+equal), and the report of the paths of the change, each with its
+must-fail variant. CI (``make test``) adds the ECO revisions' design
+rules, bench on the patched RTL in both simulators and coverage, and the
+mutants of ``base_eco1``.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two floorplan targets stay open as in release 1.0 (starting
+utilization 20.4% against 44% in the base, aspect ratio 2.62:1 against
+about 2:1), with the figures and causes given there. The ECO adds these
+weaknesses, found by reasoning over the bench and the checks:
+
+- The bench sees the edge at which a new ``IQ_SWAP`` setting starts only
+  through its window of whole samples: a change that took effect one
+  cycle earlier or later than the specification states, inside that
+  window, would pass.
+- That ``IQ_SWAP`` is clear after a core reset, or after a ring reset
+  while idle, is seen only through the read-back, not through a stream.
+- The synthesis comparison judges the unchanged cones of at least 500
+  gates. Their bit-level mapping was redrawn by synthesis, and about a
+  third of the gates are exact twins of release 1.0's; the equivalence
+  proof and the sign-off ``equiv`` check cover the whole netlist.
+- The count of nets rerouted includes neighbours that the router moved,
+  which no setting of the router prevents.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0: the SRAMs' insides in DRC and LVS, capture-mode
+scan and fault coverage, SRAM timing beyond their typical Liberty, glitch
+power, and ``CLEARING`` while the core is held in reset. The three
+mutant survivors of release 1.0 are argued equivalent at the ports, not
+proved; the patched copy has the same survivors.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers both revisions of ``limpet_sfb``, base and final,
 from commit 2fc0a85. Both pass the sign-off command, in full and with
@@ -10,7 +193,7 @@ every outline tried. They stay open in signoff/pending with their best
 figures, and the release goes on from the routed layouts that pass.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +227,7 @@ every build of commit 2fc0a85 reproduces. The integration notes
 (doc/integration.rst) describe the views and what the top must do.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` was run once on a fresh clone of commit 2fc0a85 with an
 empty build folder, at 8 threads (runs/release_signoff.rst). It built both
@@ -79,7 +262,7 @@ the ones just built. The ``record`` check holds the main figures within
 its die, core, pins and pin order to the base layout.
 
 Results
--------
+~~~~~~~
 
 ================================ ==================== ====================
 Figure                           Base                 Final
@@ -100,7 +283,7 @@ DRC, LVS, antennas               clean                clean
 The README's table gives every target with its figure.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 Each revision passed the port budget reading, the scan shift simulation
 of all nine chains, the reset X check, the clock report, the view check
@@ -113,7 +296,7 @@ equivalence proof, the early sign-off run, the floorplan check and the
 scan and reset checks of the placed netlist, in about 2 minutes.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +316,7 @@ The final revision meets its own utilization limit (at most 48%) at
 23.4%.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs are black boxes in DRC and LVS, checked at their pins only.
 - The kit's density deck bounds each metal from above over the whole die. It has no minimum and no windows, so no fill was needed or added.

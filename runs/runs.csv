@@ -26,3 +26,7 @@ release_signoff_base,2fc0a85,signed off,0.806,0.000,0.132,0,0,176785
 release_signoff_final,2fc0a85,signed off,0.844,0.000,0.125,0,0,201093
 base_eco1,865fa90,eco routed,0.803,0.000,0.131,,0,177458
 final_eco1,865fa90,eco routed,0.836,0.000,0.124,,0,201822
+release_1_1_signoff_base,96a83ec,signed off,0.806,0.000,0.132,0,0,176785
+release_1_1_signoff_final,96a83ec,signed off,0.844,0.000,0.125,0,0,201093
+release_1_1_signoff_base_eco1,96a83ec,signed off,0.803,0.000,0.131,,0,177458
+release_1_1_signoff_final_eco1,96a83ec,signed off,0.836,0.000,0.124,,0,201822
