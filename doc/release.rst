@@ -137,6 +137,18 @@ includes neighbours that the router moved; the edit itself touched 139
 and 152 nets. runs/base_eco1.rst and runs/final_eco1.rst give the worst
 paths of the change, the report lines and the faults met on the way.
 
+.. figure:: images/eco_base_eco1.png
+   :width: 100%
+
+   ``base_eco1``: the 75 cells that the ECO added in red, the 139 nets that
+   it touched in yellow, over the routed layout without its other wires.
+   The multiplexers and the select's far end sit at the collector (east of
+   the channel's middle), the two flip-flops with their decode at the
+   sequencer and the register file (west), and the read-back bit runs to
+   the ring node on the north edge. Written by ``make picture-eco
+   REV=base_eco1`` (scripts/eco_picture.tcl); doc/images/eco_final_eco1.png
+   shows the final revision's 86 cells and 152 nets.
+
 Project checks
 ~~~~~~~~~~~~~~
 

@@ -131,6 +131,11 @@ open, and each ended with exit status 0:
     signoff run signoff/limpet_sfb.toml -D variant=final_eco1 --release
     SIGNOFF PASS limpet_sfb-final_eco1: 32 passed; not applicable: levels, faults
 
+Afterwards, ``make picture-eco`` redid the patched copy, its synthesis
+and both ECOs in the workspace, from the same release layouts. The ECO
+layouts came out byte for byte equal to this run's (``final.def`` of
+``base_eco1`` sha256 888d4812..., of ``final_eco1`` 4f9024f7...).
+
 An earlier run of the same command on the same commit, on the same day,
 also ended with 62 passed and 0 failed in 48 minutes 41 seconds, with the
 same figures; its logs were not kept, so this run is the record. The

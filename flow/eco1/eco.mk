@@ -74,6 +74,16 @@ $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/eco
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
 		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
 
+# Picture of the ECO layout with the added cells and the touched nets highlighted. Highlights need
+# the viewer, so the script runs it off screen and exits itself.
+.PHONY: picture-eco
+picture-eco: $(PROJECT_DIR)/doc/images/eco_$(REV).png
+$(PROJECT_DIR)/doc/images/eco_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(RELEASE_BUILD_DIR)/final.def \
+		$(FLOW_BUILD_DIR)/eco_nets.txt $(PROJECT_DIR)/scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_RELEASE_DEF=$(RELEASE_BUILD_DIR)/final.def \
+	PICTURE_NETS=$(FLOW_BUILD_DIR)/eco_nets.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=1.4 \
+		openroad -no_init -no_splash -threads $(THREADS) -gui $(PROJECT_DIR)/scripts/eco_picture.tcl
+
 # The ECO abstract against the release abstract: size and pins equal, obstructions counted
 .PHONY: abstract-compare abstract-compare-fails
 abstract-compare:

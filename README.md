@@ -128,6 +128,7 @@ revisions `REV=base_eco1` or `REV=final_eco1`:
 | `make eco-sources` | the patched copy of the RTL, model and bench for the ECO revisions, in build/eco1/ |
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the release layout, its incremental routing, and the filled ECO layout and GDS |
 | `make synthesis-compare` | the ECO revision's synthesized netlist compared with release 1.0's outside the changed cones |
+| `make picture-eco` | picture of the ECO layout with the added cells and the touched nets highlighted |
 | `make abstract-compare`, `make eco-paths` | the ECO abstract compared with release 1.0's, and the worst paths of the change before and after |
 | `make picture`, `make picture-routed` | layout pictures |
 | `make scan-sim`, `make reset-xcheck` | scan shift simulation and reset X check of a netlist |
