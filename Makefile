@@ -43,6 +43,29 @@ SYNTHESIS = $(SYNTHESIS_ECO)
 SYNTH_EXTRA = SYNTH_LIKE=$(FLOW_BUILD_DIR)/release_choices.txt SYNTH_CHOICES=
 SYNTH_STAMP_EXTRA = $(PROJECT_DIR)/tools/synth_eco.tcl $(PROJECT_DIR)/tools/eco.mk $(FLOW_BUILD_DIR)/release_choices.txt
 CHECK_PLACEMENT_DEF = $(FLOW_BUILD_DIR)/final.def
+COPY_SOURCES = $(ECO_SOURCES)
+endif
+
+# ECO 2 revisions: the ECO 1 revision of the same name with ECO 2's patches applied after ECO 1's,
+# in a copy under build/eco2/. They are edited into the ECO 1 layouts in metal only.
+ECO2_REVS = base_eco2 final_eco2
+ECO2_DIR = $(PROJECT_DIR)/build/eco2
+ECO2_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(PROJECT_DIR)/eco/bench.patch $(PROJECT_DIR)/eco/rtl_eco2.patch \
+	$(wildcard $(PROJECT_DIR)/eco/bench_eco2.patch)
+ECO2_SOURCES = $(ECO2_DIR)/sources.stamp
+ifneq ($(filter $(REV),$(ECO2_REVS)),)
+RELEASE_REV = $(REV:_eco2=)
+RELEASE_BUILD_DIR = $(FLOW_ROOT)/$(RELEASE_REV)
+ECO1_REV = $(REV:_eco2=_eco1)
+ECO1_BUILD_DIR = $(FLOW_ROOT)/$(ECO1_REV)
+RTL_FILES := $(patsubst $(PROJECT_DIR)/rtl/%,$(ECO2_DIR)/rtl/%,$(RTL_FILES))
+DEFINES_$(REV) = $(DEFINES_$(RELEASE_REV))
+FLOW_CONFIG = $(PROJECT_DIR)/flow/$(RELEASE_REV)/config.mk
+SYNTHESIS = $(SYNTHESIS_ECO)
+SYNTH_EXTRA = SYNTH_LIKE=$(FLOW_BUILD_DIR)/release_choices.txt SYNTH_CHOICES=
+SYNTH_STAMP_EXTRA = $(PROJECT_DIR)/tools/synth_eco.tcl $(PROJECT_DIR)/tools/eco.mk $(FLOW_BUILD_DIR)/release_choices.txt
+CHECK_PLACEMENT_DEF = $(FLOW_BUILD_DIR)/final.def
+COPY_SOURCES = $(ECO2_SOURCES)
 endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
@@ -51,7 +74,8 @@ SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
 SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_LIB_DIR)/$(macro).lef)
-FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+CELL_LEF = $(RUNTIME_LIB_DIR)/sky130_fd_sc_hd_cells.lef
+FLOW_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(CELL_LEF) $(SRAM_LEFS)
 SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
@@ -63,7 +87,7 @@ FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
 	PROJECT_DIR=$(PROJECT_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) RUNTIME_LIB_DIR=$(RUNTIME_LIB_DIR) \
-	NUM_CORES=$(THREADS) $(PNR_ORFS_VARS)
+	NUM_CORES=$(THREADS) SC_LEF=$(CELL_LEF) $(PNR_ORFS_VARS)
 
 # Flow settings read by the scripts that run outside the stages
 FLOW_ENV = $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)$$/\1="\2"/p' $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG) | grep -v '\$$')
@@ -101,6 +125,12 @@ $(RUNTIME_LIB_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{print} /DIRECTION INPUT/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
+# Run-time copy of the cell abstracts with the contacts that some leave out (see scripts/cell_lef.py)
+$(CELL_LEF): $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(PROJECT_DIR)/scripts/cell_lef.py
+	@mkdir -p $(dir $@)
+	python3 $(PROJECT_DIR)/scripts/cell_lef.py $< $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $@.new
+	mv $@.new $@
+
 # Patched copy of the RTL and the bench for the ECO revisions, made afresh when a patch or a
 # frozen source changes
 .PHONY: eco-sources
@@ -115,8 +145,21 @@ $(ECO_SOURCES): $(ECO_DIR)/inputs.stamp
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(ECO_DIR) < $(patch);)
 	cp $< $@
 
+# Copy for the ECO 2 revisions, with ECO 2's patches applied after ECO 1's
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SOURCES)
+$(ECO2_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
+		$(PROJECT_DIR)/tb/models/*.v)) $(ECO2_PATCHES),patched copy of ECO 2)
+$(ECO2_SOURCES): $(ECO2_DIR)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench for ECO 2 in $(ECO2_DIR)"
+	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO2_DIR)/
+	$(foreach patch,$(ECO2_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(ECO2_DIR) < $(patch);)
+	cp $< $@
+
 # Synthesis
-$(FLOW_BUILD_DIR)/synth.stamp: FORCE $(if $(RELEASE_REV),$(ECO_SOURCES) $(FLOW_BUILD_DIR)/release_choices.txt)
+$(FLOW_BUILD_DIR)/synth.stamp: FORCE $(if $(RELEASE_REV),$(COPY_SOURCES) $(FLOW_BUILD_DIR)/release_choices.txt)
 	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/constraints/flow.sdc \
 		$(SYNTH_STAMP_EXTRA),$(DEFINES_$(REV)) $(SYNTHESIS_VERSION))
 
@@ -195,7 +238,7 @@ ifeq ($(RELEASE_REV),)
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
 	$(call stamp,$(FLOW_SCRIPTS) $(OUTLINE) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
 
-$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS)
+$(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS) $(CELL_LEF)
 	@echo "Floorplan of $(REV)"
 	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -249,6 +292,8 @@ $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/rou
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
 		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
 
+else ifneq ($(ECO1_REV),)
+include $(PROJECT_DIR)/flow/eco2/eco.mk
 else
 include $(PROJECT_DIR)/flow/eco1/eco.mk
 endif
@@ -338,6 +383,24 @@ RELEASED_VIEWS = limpet_sfb.lef $(foreach corner,$(SIGNOFF_CORNERS),limpet_sfb_$
 views: handoff
 	mkdir -p $(PROJECT_DIR)/views/$(REV)
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(PROJECT_DIR)/views/$(REV)/
+
+ifneq ($(RELEASE_REV),)
+# An ECO revision's abstract against its release revision's: size and pins equal, obstructions counted
+.PHONY: abstract-compare abstract-compare-fails
+abstract-compare:
+	$(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
+		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef | tee $(FLOW_BUILD_DIR)/abstract_compare.rpt
+
+# The comparison must refuse a copy whose first VDD strap is moved up by 0.1 um
+abstract-compare-fails:
+	@echo "Abstract comparison with a moved supply strap, which must fail"
+	awk '/^  PIN VDD/ {inside = 1} inside && /^ *RECT / && !done {$$3 += 0.1; $$5 += 0.1; done = 1} {print}' \
+		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef > $(FLOW_BUILD_DIR)/moved_strap.lef
+	! $(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
+		$(FLOW_BUILD_DIR)/moved_strap.lef > $(FLOW_BUILD_DIR)/moved_strap.log 2>&1
+	grep "FAIL: pin VDD differs in 2 shapes" $(FLOW_BUILD_DIR)/moved_strap.log
+	@echo "Abstract comparison refused the moved strap, as it must"
+endif
 
 # Worst slack at each group of ports, read from the last sign-off run of the revision
 port-budgets:
@@ -429,18 +492,23 @@ early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Early sign-off of $(REV)"
 	signoff run signoff/limpet_sfb.toml -D variant=$(REV) -j $(THREADS) --early $< --out $(FLOW_BUILD_DIR)/early
 
-# Floorplan and scan targets on the floorplan and the placement
+# Floorplan and scan targets on the floorplan and the placement. A release revision is read from
+# the stage's database, because only that keeps dont_touch; an ECO revision from its DEF, since
+# its edit clears dont_touch. Both count their spares against the release's spare report.
+SPARE_REPORT = $(if $(RELEASE_REV),$(RELEASE_BUILD_DIR)/orfs/reports/sky130hd/$(RELEASE_REV)/base,$(ORFS_REPORTS))/spare_clusters.txt
+CHECK_FLOORPLAN = env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_SPARE_REPORT=$(SPARE_REPORT)
+check_reader = $(if $(RELEASE_REV),$(OPENROAD),CHECK_DB=$(ORFS_RESULTS)/$(1) $(PNR))
 check-floorplan: $(FLOW_BUILD_DIR)/floorplan.def $(FLOW_BUILD_DIR)/place_gp.def
-	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD_DIR)/floorplan.def \
-		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
-	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/place_gp.def \
-		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN) CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD_DIR)/floorplan.def \
+		$(call check_reader,2_floorplan.odb) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN) CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/place_gp.def \
+		$(call check_reader,3_3_place_gp.odb) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The same targets on the detailed placement, halos held for every cell
 CHECK_PLACEMENT_DEF ?= $(FLOW_BUILD_DIR)/placed.def
 check-placement: $(CHECK_PLACEMENT_DEF)
-	env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=placed CHECK_DEF=$< \
-		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN) CHECK_STAGE=placed CHECK_DEF=$< \
+		$(call check_reader,3_place.odb) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The check must refuse a placement whose first macro is turned by 90 degrees
 check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
@@ -451,6 +519,141 @@ check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/turned_macro.log 2>&1
 	grep "FAIL: macro .* is turned to R90" $(FLOW_BUILD_DIR)/turned_macro.log
 	@echo "Floorplan check refused the turned macro, as it must"
+
+# The spare checks must refuse seven faulty copies of a placement, one fault each. Clusters are
+# chosen by their distance from named registers. The placement is taken as it stands, so this
+# target never starts the flow; CI runs it on the global placement (SPARE_FAULT_STAGE=global).
+.PHONY: check-spares-fails picture-spares
+SPARE_FAULT_STAGE ?= placed
+SPARE_FAULT_FILES_placed = placed.def 3_place.odb
+SPARE_FAULT_FILES_global = place_gp.def 3_3_place_gp.odb
+SPARE_FAULT_DEF = $(FLOW_BUILD_DIR)/$(word 1,$(SPARE_FAULT_FILES_$(SPARE_FAULT_STAGE)))
+SPARE_FAULT_DB = $(ORFS_RESULTS)/$(word 2,$(SPARE_FAULT_FILES_$(SPARE_FAULT_STAGE)))
+SPARE_FAULTS = $(FLOW_BUILD_DIR)/spare_faults
+SPARE_FAULT_CHECK = $(CHECK_FLOORPLAN) CHECK_STAGE=$(SPARE_FAULT_STAGE)
+SPARE_REACH = $(shell sed -n 's/^export SPARE_REACH = //p' $(PROJECT_DIR)/flow/config.mk)
+SPARE_ANCHOR_REACH = $(shell sed -n 's/^export SPARE_ANCHOR_REACH = //p' $(PROJECT_DIR)/flow/config.mk)
+SPARE_PLACED = $$(grep -c '^spare_[0-9]* ' $(SPARE_REPORT))
+SPARE_NEAREST = $$(awk 'NR == 1 {print $$1}' $(SPARE_FAULTS)/from_out_valid.txt)
+
+# Clusters of the placement by their least distance in um from the registers whose names match
+# $(1), nearest first, each cluster centred at the mean of its cells' origins
+define spare_distances
+awk -v pattern="$(1)" ' \
+	/^UNITS DISTANCE MICRONS / {units = $$4} \
+	/^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	inside && /^ *- / && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
+		split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); name = $$2; gsub(/\\/, "", name); \
+		if (name ~ pattern) {registers++; rx[registers] = at[1]; ry[registers] = at[2]} \
+		if (match(name, /^spare_[0-9]+_/)) { \
+			cluster = substr(name, 1, RLENGTH - 1); sx[cluster] += at[1]; sy[cluster] += at[2]; cells[cluster]++}} \
+	END { \
+		if (!registers) {print "no register matches " pattern > "/dev/stderr"; exit 1} \
+		for (cluster in cells) { \
+			least = -1; \
+			for (r = 1; r <= registers; r++) { \
+				dx = sx[cluster] / cells[cluster] - rx[r]; dy = sy[cluster] / cells[cluster] - ry[r]; \
+				distance = ((dx < 0 ? -dx : dx) + (dy < 0 ? -dy : dy)) / units; \
+				if (least < 0 || distance < least) least = distance} \
+			printf "%s %.1f\n", cluster, least}}' \
+	$(SPARE_FAULT_DEF) | sort -n -k 2
+endef
+
+# Copy the placement to $(1) without the components and nets whose names match $(2), and lower
+# the counts of both sections to match
+define drop_from_def
+awk -v pattern="$(2)" ' \
+	FNR == 1 {pass++} \
+	/^(COMPONENTS|NETS) / {section = $$1; drop = 0} /^END (COMPONENTS|NETS)/ {section = ""} \
+	section != "" && /^ *- / {drop = $$2 ~ pattern} \
+	pass == 1 {if (section != "" && drop && /^ *- /) dropped[section]++; next} \
+	/^(COMPONENTS|NETS) / {$$2 -= dropped[$$1]} \
+	section != "" && drop {next} \
+	{print} \
+	END { \
+		printf "Dropped %d components and %d nets matching %s\n", dropped["COMPONENTS"], dropped["NETS"], pattern > "/dev/stderr"; \
+		if (!dropped["COMPONENTS"]) exit 1}' \
+	$(SPARE_FAULT_DEF) $(SPARE_FAULT_DEF) > $(1)
+endef
+
+# Copy the placement to $(1) with pin $(3) of $(2) moved from its net onto the net $(4)
+define move_pin
+awk -v pin="( $(2) $(3) )" -v target="$(4)" ' \
+	/^NETS / {inside = 1} /^END NETS/ {inside = 0} \
+	inside && (at = index($$0, pin " ")) {$$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); taken++} \
+	inside && $$1 == "-" && $$2 == target { \
+		at = index($$0, "- " target " ") + length(target) + 3; $$0 = substr($$0, 1, at - 1) pin " " substr($$0, at); given++} \
+	{print} \
+	END {if (taken != 1 || given != 1) {print "pin " pin " taken " taken + 0 " times, given " given + 0 > "/dev/stderr"; exit 1}}' \
+	$(SPARE_FAULT_DEF) > $(1)
+endef
+
+# Check the faulty copy $(1), which must fail
+define spare_fault_check
+! $(SPARE_FAULT_CHECK) CHECK_DEF=$(SPARE_FAULTS)/$(1).def $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	> $(SPARE_FAULTS)/$(1).log 2>&1
+endef
+
+check-spares-fails:
+	@echo "Spare checks on seven faulty copies of $(SPARE_FAULT_DEF), each of which must fail"
+	test -f $(SPARE_FAULT_DEF) && test -f $(SPARE_FAULT_DB) && test -f $(SPARE_REPORT)
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	$(call spare_distances,^u_collect[.]out_valid) > $(SPARE_FAULTS)/from_out_valid.txt
+	$(call spare_distances,^u_ring_node[.]ring_out_) > $(SPARE_FAULTS)/from_ring_outputs.txt
+	@echo "Nearest cluster to the out_valid register: $$(head -n 1 $(SPARE_FAULTS)/from_out_valid.txt) um"
+
+	@echo "Cluster $(SPARE_NEAREST) removed"
+	$(call drop_from_def,$(SPARE_FAULTS)/removed_cluster.def,^$(SPARE_NEAREST)_)
+	$(call spare_fault_check,removed_cluster)
+	grep "FAIL: the layout holds $$(($(SPARE_PLACED) - 1)) spare clusters, the spare step placed $(SPARE_PLACED)" \
+		$(SPARE_FAULTS)/removed_cluster.log
+
+	@echo "A nand2_2 of cluster $(SPARE_NEAREST) swapped to a nand2_1"
+	sed 's/^\( *- '$(SPARE_NEAREST)'_nand2_0 sky130_fd_sc_hd__nand2\)_2 /\1_1 /' $(SPARE_FAULT_DEF) \
+		> $(SPARE_FAULTS)/swapped_master.def
+	test "$$(cmp -l $(SPARE_FAULT_DEF) $(SPARE_FAULTS)/swapped_master.def | wc -l)" = 1
+	$(call spare_fault_check,swapped_master)
+	grep "FAIL: spare $(SPARE_NEAREST)_nand2_0 is a sky130_fd_sc_hd__nand2_1, which the cluster mix does not hold" \
+		$(SPARE_FAULTS)/swapped_master.log
+
+	@echo "Input B of a nor2_2 of cluster $(SPARE_NEAREST) moved onto in_valid"
+	$(call move_pin,$(SPARE_FAULTS)/moved_input.def,$(SPARE_NEAREST)_nor2_0,B,in_valid)
+	$(call spare_fault_check,moved_input)
+	grep "FAIL: input B of unused spare $(SPARE_NEAREST)_nor2_0 is not on its cluster's tie net" $(SPARE_FAULTS)/moved_input.log
+
+	@echo "Clock of a spare flip-flop of cluster $(SPARE_NEAREST) moved onto core_clk"
+	$(call move_pin,$(SPARE_FAULTS)/clocked_spare.def,$(SPARE_NEAREST)_sdfrtp_0,CLK,core_clk)
+	$(call spare_fault_check,clocked_spare)
+	grep "FAIL: unused spare $(SPARE_NEAREST)_sdfrtp_0 is clocked by core_clk" $(SPARE_FAULTS)/clocked_spare.log
+
+	@echo "Every cluster within $$(($(SPARE_REACH) * 3 / 2)) um of the out_valid register removed"
+	$(call drop_from_def,$(SPARE_FAULTS)/far_register.def,^($$(awk '$$2 < $(SPARE_REACH) * 1.5 {print $$1}' \
+		$(SPARE_FAULTS)/from_out_valid.txt | paste -s -d '|'))_)
+	$(call spare_fault_check,far_register)
+	grep "FAIL: flip-flop .* stands [0-9.]* um from the nearest spare cluster, more than $(SPARE_REACH) um" \
+		$(SPARE_FAULTS)/far_register.log
+
+	@echo "Every cluster within $$(($(SPARE_ANCHOR_REACH) + 20)) um of a ring output register removed"
+	$(call drop_from_def,$(SPARE_FAULTS)/far_group.def,^($$(awk '$$2 < $(SPARE_ANCHOR_REACH) + 20 {print $$1}' \
+		$(SPARE_FAULTS)/from_ring_outputs.txt | paste -s -d '|'))_)
+	$(call spare_fault_check,far_group)
+	grep "FAIL: the ring_outputs stand [0-9.]* um from the nearest spare cluster, more than $(SPARE_ANCHOR_REACH) um" \
+		$(SPARE_FAULTS)/far_group.log
+
+	@echo "dont_touch cleared on an inv_2 of cluster $(SPARE_NEAREST) in a copy of the database"
+	printf '%s\n' 'read_db $(SPARE_FAULT_DB)' "[[ord::get_db_block] findInst $(SPARE_NEAREST)_inv_0] setDoNotTouch 0" \
+		'write_db $(SPARE_FAULTS)/loose_spare.odb' > $(SPARE_FAULTS)/loose_spare.tcl
+	$(PNR) $(SPARE_FAULTS)/loose_spare.tcl > $(SPARE_FAULTS)/loose_spare_edit.log 2>&1
+	! $(SPARE_FAULT_CHECK) CHECK_DB=$(SPARE_FAULTS)/loose_spare.odb $(PNR) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+		> $(SPARE_FAULTS)/loose_spare.log 2>&1
+	grep "FAIL: spare $(SPARE_NEAREST)_inv_0 is not dont_touch" $(SPARE_FAULTS)/loose_spare.log
+	@echo "Spare checks refused all seven faulty copies, as they must"
+
+# Picture of the routed layout with every spare cell highlighted, from the DEF as it stands
+picture-spares:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_BUILD_DIR)/final.def \
+	PICTURE_PNG=$(PROJECT_DIR)/doc/images/spares_$(REV).png PICTURE_RESOLUTION=1.4 \
+		openroad -no_init -no_splash -threads $(THREADS) -gui $(PROJECT_DIR)/scripts/spare_picture.tcl
 
 # Pictures of the placed and the routed revision
 picture: $(PROJECT_DIR)/doc/images/placed_$(REV).png

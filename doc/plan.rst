@@ -321,6 +321,88 @@ east edge, the ring, test, clock and reset pins on the north edge with
 ``core_clk`` at its middle over the north access strip, nothing on the
 south edge. Signal pins are on met2 and met3.
 
+Spare cells
+-----------
+
+Every layout carries spare cells, so that a later change can be made in
+metal and vias alone (ECO 2 is the first). They stand in clusters, each
+a tie cell (``conb_1``) and 16 spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_2``
+     - 2
+     - A register with reset, on a chain once used
+   * - ``mux2_2``
+     - 2
+     - Next-state select; also AND and OR with an input left on the tie
+   * - ``xor2_2``
+     - 2
+     - Inverting a data bit under control
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - Any other function
+   * - ``buf_4``
+     - 2
+     - Repeaters on long nets, and a buffer beside a weak driver that a change taps
+   * - ``diode_2``
+     - 2
+     - Antenna repair without a new cell
+
+A cluster takes 176 um2. Drive 2 or more is chosen because a spare
+drives a longer wire than the gate it stands in for: at the slow corner a
+``xor2_1`` reaches the 0.75 ns slew limit with about 116 um of route, a
+``xor2_2`` with about twice that.
+
+The flow places the clusters after the taps and before global placement
+(flow/spares.tcl), at legal sites, with status FIXED, so that placement,
+repair and the clock tree work around them. Their places come from the
+rows alone, so both revisions have the same spares in the same places.
+Every input of a spare, the flip-flops' ``CLK``, ``D``, ``SCD``, ``SCE``
+and ``RESET_B`` included, is tied low by its cluster's tie cell, and
+every output is open: an unused flip-flop is held in reset and draws no
+clock power. Spares are named ``spare_<cluster>_<cell>_<k>``, are
+dont_touch through repair, buffer removal and the clock tree, and join no
+scan chain and no clock until a change uses them.
+
+The spread rule sets the count. No flip-flop may stand more than 200 um
+(Manhattan) from a cluster, and a cluster must stand within 100 um of the
+output registers, of the sequencer with the bridge's core half, of the
+register file and of the ring output registers, where the changes of the
+control path land. The step covers every site of every row within 200 um
+of a cluster. It samples the rows' regions on a grid of 20 x 10.88 um and
+covers each sample within 184 um, so that no site between samples lies
+beyond 200 um:
+
+- The three regions that span the core (the channel and both access
+  strips) take clusters along their middle, evenly spaced, ``ceil(W / (2
+  x 184 - H))`` each for a region W wide and H tall: 8 in each strip
+  (H about 20 um) and 10 in the channel (H about 101 um).
+- The samples left open, in the middle of the gaps between macros, the
+  free south-east corner and the band east of the coefficient RAM, each
+  take the cluster that covers most of them.
+- A cluster whose samples the others all cover is then dropped.
+
+This gives 42 clusters, 714 cells and 7,410 um2, about 5.4% of the
+base's cells and 4.7% of the final's (spare-cell run,
+runs/spare_cells.rst). The plan expected about 30: the strips and the
+channel are thin bands, in which a cluster covers a strip of its width
+rather than the 80,000 um2 diamond of its reach, and each of the seven
+gaps is taller than two reaches leave. The 100 um rule is not built in,
+because the groups' places are known only after placement. The
+floorplan check measures it on every placed layout, as the least
+distance between a register of the group and a cluster, together with
+the 200 um rule.
+
+Spares are counted apart from the design's cells in every utilization
+figure, so the starting utilization above is still judged on the
+design's own cells, with the spares' area shown beside it.
+
 Power
 -----
 

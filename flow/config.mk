@@ -32,6 +32,15 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+
+# Spare cell clusters, placed and fixed after the taps, the same in every revision. Each holds a
+# tie cell and these cells. They cover every site within SPARE_REACH; the floorplan check also
+# holds the groups that the ECOs edit (output registers, sequencer and bridge, register file,
+# ring outputs) within SPARE_ANCHOR_REACH of a cluster.
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_CELLS = sdfrtp_2 2 mux2_2 2 xor2_2 2 nand2_2 2 nor2_2 2 inv_2 2 buf_4 2 diode_2 2
+export SPARE_REACH = 200
+export SPARE_ANCHOR_REACH = 100
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 

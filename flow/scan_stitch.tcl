@@ -62,6 +62,7 @@ set falling [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sky130_fd_sc_hd__se?df(\w+)_\d+$} $master -> kind]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [clock_source [$inst findITerm CLK]] clock inverted
     if {$clock eq ""} {
         utl::error FLW 921 "cannot trace the clock of [$inst getName]"
@@ -156,13 +157,25 @@ proc make_chains {insts count} {
     }
     set units [lsort -real -index 1 [lmap unit $units { list $unit {*}[location [lindex $unit 0]] }]]
     set units [lmap entry $units { lindex $entry 0 }]
-    set chains {}
-    set total [llength $units]
-    for {set k 0} {$k < $count} {incr k} {
-        set first [expr {$k * $total / $count}]
-        set last [expr {($k + 1) * $total / $count - 1}]
-        lappend chains [serpentine [lrange $units $first $last]]
+    # Cut by flip-flops, not by units, since a synchronizer's two stages travel as one unit
+    set total 0
+    foreach unit $units {
+        incr total [llength $unit]
     }
+    set chains {}
+    set slice {}
+    set taken 0
+    set k 0
+    foreach unit $units {
+        lappend slice $unit
+        incr taken [llength $unit]
+        if {$k < $count - 1 && $taken >= round(($k + 1) * double($total) / $count)} {
+            lappend chains [serpentine $slice]
+            set slice {}
+            incr k
+        }
+    }
+    lappend chains [serpentine $slice]
 
     # Falling-edge registers go last in their chain, so every shift stays a full cycle
     set index 0
@@ -220,8 +233,14 @@ proc make_chains {insts count} {
         }
         if {$best eq ""} continue
         lassign $best distance other_index inst
-        set other [lindex $result $other_index]
-        lset result $other_index [lsearch -all -inline -not -exact $other $inst]
+        set other [lsearch -all -inline -not -exact [lindex $result $other_index] $inst]
+
+        # Hand the taker's first register, with its second stage if it is a synchronizer's first,
+        # to the head of the giver, so that the chains keep their lengths
+        set count [expr {[dict exists $follower [lindex $chain 0]] ? 2 : 1}]
+        set other [list {*}[lrange $chain 0 [expr {$count - 1}]] {*}$other]
+        set chain [lrange $chain $count end]
+        lset result $other_index $other
         lset result $k [list {*}$chain $inst]
     }
     return $result

@@ -2,14 +2,18 @@
 
 source [file join [file dirname [info script]] .. flow arrangement.tcl]
 
-foreach lef $::env(CHECK_LEFS) {
-    read_lef $lef
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    foreach lef $::env(CHECK_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
 }
-read_def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]
 set failures {}
-puts "Checking $::env(CHECK_DEF) after $stage"
+puts "Checking [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $::env(CHECK_DEF)}] after $stage"
 
 proc fail {text} {
     lappend ::failures $text
@@ -139,6 +143,7 @@ puts "Keep-outs: $intruders rows or cells within the $halo um halos"
 # Starting utilization, measured on the floorplan: scanned cells over the core less keep-outs
 if {$stage eq "floorplan"} {
     set cell_area 0.0
+    set spare_area 0.0
     set plain_flops 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -146,7 +151,12 @@ if {$stage eq "floorplan"} {
         if {[regexp {__e?df} [$master getName]]} {
             incr plain_flops
         }
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
     set keepouts $halo_boxes
     foreach blockage [$block getBlockages] {
@@ -159,6 +169,8 @@ if {$stage eq "floorplan"} {
     lassign $::env(UTILIZATION_RANGE) low high
     puts [format "Starting utilization: %.0f um2 of cells over %.0f um2 placeable, %.2f%% (allowed %s to %s%%)" \
               $cell_area $placeable $utilization $low $high]
+    puts [format "Spare cells, apart from it: %.0f um2, %.2f%% of the placeable area, %.2f%% of the cell area" \
+              $spare_area [expr {100.0 * $spare_area / $placeable}] [expr {100.0 * $spare_area / $cell_area}]]
     if {$utilization < $low || $utilization > $high} {
         miss floorplan_utilization [format "starting utilization %.2f%% lies outside %s to %s%%" $utilization $low $high]
     }
@@ -241,6 +253,26 @@ if {$high_wires > 0} {
 puts "Routing layers: $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high_wires signal shapes above"
 
 # Scan chains, traced from each scan input through buffers to its scan output
+# A spare stands unused while none of its outputs has a load
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc is_scan_flop {inst} {
     regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]
 }
@@ -378,7 +410,7 @@ if {$stage ne "floorplan"} {
     set enable_loads [lsort $enable_loads]
     set unchained {}
     foreach inst [$block getInsts] {
-        if {![is_scan_flop $inst]} continue
+        if {![is_scan_flop $inst] || [unused_spare $inst]} continue
         incr flops
         if {![dict exists $seen $inst]} {
             lappend unchained [$inst getName]
@@ -423,6 +455,220 @@ if {$stage ne "floorplan"} {
     puts "Shift enable: $repeaters buffers and inverters, at most $widest loads on one net"
     if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
         fail "the shift enable tree has a net with $widest loads, more than $::env(SCAN_ENABLE_MAX_FANOUT)"
+    }
+}
+
+# Spare clusters: names, count and mix, ties, protection, chains and clocks
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind k]} {
+        fail "spare $name does not follow spare_<cluster>_<cell>_<k>"
+        continue
+    }
+    dict lappend clusters [scan $cluster %d] $inst
+}
+set mix [dict create conb [list sky130_fd_sc_hd__conb_1 1]]
+set per_cluster 1
+foreach {master count} $::env(SPARE_CELLS) {
+    regexp {^(.*)_\d+$} $master -> kind
+    dict set mix $kind [list sky130_fd_sc_hd__$master $count]
+    incr per_cluster $count
+}
+set expected ""
+if {[info exists ::env(CHECK_SPARE_REPORT)]} {
+    set handle [open $::env(CHECK_SPARE_REPORT)]
+    set expected [llength [regexp -all -inline -line {^spare_\d+ } [read $handle]]]
+    close $handle
+    if {[dict size $clusters] != $expected} {
+        fail "the layout holds [dict size $clusters] spare clusters, the spare step placed $expected"
+    }
+}
+for {set cluster 0} {$cluster < [dict size $clusters]} {incr cluster} {
+    if {![dict exists $clusters $cluster]} {
+        fail [format "spare cluster %02d is missing" $cluster]
+    }
+}
+set spare_cells 0
+set unused_count 0
+set protected 1
+set centres {}
+dict for {cluster insts} $clusters {
+    set found [dict create]
+    set tie ""
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+        set master [[$inst getMaster] getName]
+        if {![dict exists $mix $kind] || [lindex [dict get $mix $kind] 0] ne $master} {
+            fail "spare [$inst getName] is a $master, which the cluster mix does not hold"
+        }
+        dict incr found $kind
+        if {$kind eq "conb"} {
+            set tie [[$inst findITerm LO] getNet]
+        }
+        set box [box_of [$inst getBBox]]
+        set x [expr {$x + ([lindex $box 0] + [lindex $box 2]) / 2.0 / [llength $insts]}]
+        set y [expr {$y + ([lindex $box 1] + [lindex $box 3]) / 2.0 / [llength $insts]}]
+        if {[info exists ::env(CHECK_DB)] && ![$inst isDoNotTouch]} {
+            fail "spare [$inst getName] is not dont_touch"
+            set protected 0
+        }
+    }
+    lappend centres [list $cluster $x $y]
+    dict for {kind entry} $mix {
+        set count [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+        if {$count != [lindex $entry 1]} {
+            fail [format "spare cluster %02d holds %d %s, not %d" $cluster $count $kind [lindex $entry 1]]
+        }
+    }
+    if {$tie eq "" || $tie eq "NULL"} {
+        fail [format "spare cluster %02d has no tie net" $cluster]
+        continue
+    }
+    if {[info exists ::env(CHECK_DB)] && ![$tie isDoNotTouch]} {
+        fail "tie net [$tie getName] is not dont_touch"
+        set protected 0
+    }
+    foreach inst $insts {
+        incr spare_cells
+        if {![unused_spare $inst]} continue
+        incr unused_count
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[$iterm getNet] ne $tie} {
+                fail "input [[$iterm getMTerm] getName] of unused spare [$inst getName] is not on its cluster's tie net"
+            }
+        }
+        if {[is_scan_flop $inst]} {
+            if {[info exists seen] && [dict exists $seen $inst]} {
+                fail "unused spare [$inst getName] is on scan chain [dict get $seen $inst]"
+            }
+            if {[clock_of $inst] ne ""} {
+                fail "unused spare [$inst getName] is clocked by [clock_of $inst]"
+            }
+        }
+    }
+}
+puts [format "Spares: %d clusters of %d cells, %d cells, %d unused and tied" \
+          [dict size $clusters] $per_cluster $spare_cells $unused_count]
+if {[dict size $clusters] == 0} {
+    fail "the layout holds no spare cluster"
+}
+if {[info exists ::env(CHECK_DB)]} {
+    puts "Spare protection: [expr {$protected ? {every spare and tie net dont_touch} : {incomplete}}]"
+} else {
+    puts "Spare protection: not judged, since a DEF holds no dont_touch"
+}
+
+# Spread: every flip-flop of the design within the reach of a cluster, and a cluster within the
+# nearer reach of each group that the ECOs edit (the least distance between the two)
+proc nearest_cluster {x y} {
+    set best ""
+    foreach centre $::centres {
+        lassign $centre cluster cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cluster]
+        }
+    }
+    return $best
+}
+proc middle {inst} {
+    set box [box_of [$inst getBBox]]
+    list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+}
+proc register_behind {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[is_scan_flop $driver]} {
+            return $driver
+        }
+        set repeater [repeater_output $driver]
+        if {$repeater eq ""} {
+            return ""
+        }
+        set net [[$driver findITerm [expr {[$driver findITerm A] ne "NULL" ? "A" : "A_N"}]] getNet]
+    }
+    return ""
+}
+if {$stage ne "floorplan" && [llength $centres] > 0} {
+    set farthest {0 {}}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
+        lassign [middle $inst] x y
+        set near [nearest_cluster $x $y]
+        if {[lindex $near 0] > [lindex $farthest 0]} {
+            set farthest [list [lindex $near 0] [$inst getName]]
+        }
+    }
+    puts [format "Spare spread: every flip-flop within %.1f um of a cluster (%s the farthest), reach %s um" \
+              {*}$farthest $::env(SPARE_REACH)]
+    if {[lindex $farthest 0] > $::env(SPARE_REACH)} {
+        fail [format "flip-flop %s stands %.1f um from the nearest spare cluster, more than %s um" \
+                  [lindex $farthest 1] [lindex $farthest 0] $::env(SPARE_REACH)]
+    }
+    set groups [dict create outputs {} sequencer {} registers {} ring_outputs {}]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set group [expr {[regexp {^out_(i|q|valid)} $name] ? "outputs" : [string match ring_out_* $name] ? "ring_outputs" : ""}]
+        if {$group eq ""} continue
+        set register [register_behind [$bterm getNet]]
+        if {$register ne ""} {
+            dict lappend groups $group $register
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match u_regs.* $name]} {
+            dict lappend groups registers $inst
+        } elseif {[string match u_sequencer.* $name] || ([string match u_bridge.* $name] && [clock_of $inst] eq "core_clk")} {
+            dict lappend groups sequencer $inst
+        }
+    }
+    dict for {group insts} $groups {
+        if {[llength $insts] == 0} {
+            fail "no register found for the spare group $group"
+            continue
+        }
+        set best ""
+        set closest ""
+        foreach inst $insts {
+            lassign [middle $inst] x y
+            set total 0.0
+            foreach other $insts {
+                lassign [middle $other] ox oy
+                set total [expr {$total + abs($ox - $x) + abs($oy - $y)}]
+            }
+            if {$best eq "" || $total < [lindex $best 0]} {
+                set best [list $total $inst $x $y]
+            }
+            set near [nearest_cluster $x $y]
+            if {$closest eq "" || [lindex $near 0] < [lindex $closest 0]} {
+                set closest [list {*}$near $inst]
+            }
+        }
+        lassign $best total centre x y
+        lassign [nearest_cluster $x $y] distance cluster
+        lassign $closest nearest nearest_cluster nearest_register
+        puts [format "Spare spread: %s, %d registers, cluster %02d %.1f um from %s (centre %s, %.1f um from cluster %02d)" \
+                  $group [llength $insts] $nearest_cluster $nearest [$nearest_register getName] [$centre getName] \
+                  $distance $cluster]
+        if {$nearest > $::env(SPARE_ANCHOR_REACH)} {
+            fail [format "the %s stand %.1f um from the nearest spare cluster, more than %s um" \
+                      $group $nearest $::env(SPARE_ANCHOR_REACH)]
+        }
     }
 }
 

@@ -75,6 +75,10 @@ sources.VSS = [
     ["met5", 1.0, 922.5], ["met5", 2658.26, 922.5], ["met5", 1.0, 1012.5], ["met5", 2658.26, 1012.5],
 ]
 
+# Spare cells (spare_*) have every input tied low by their cluster's tie cell and every output
+# open. They need no [[allow]]: structure reports no constant output for them, and an entry that
+# names them fails as matching no finding.
+
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

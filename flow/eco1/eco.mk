@@ -84,22 +84,6 @@ $(PROJECT_DIR)/doc/images/eco_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(RELEASE_
 	PICTURE_NETS=$(FLOW_BUILD_DIR)/eco_nets.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=1.4 \
 		openroad -no_init -no_splash -threads $(THREADS) -gui $(PROJECT_DIR)/scripts/eco_picture.tcl
 
-# The ECO abstract against the release abstract: size and pins equal, obstructions counted
-.PHONY: abstract-compare abstract-compare-fails
-abstract-compare:
-	$(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
-		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef | tee $(FLOW_BUILD_DIR)/abstract_compare.rpt
-
-# The comparison must refuse a copy whose first VDD strap is moved up by 0.1 um
-abstract-compare-fails:
-	@echo "Abstract comparison with a moved supply strap, which must fail"
-	awk '/^  PIN VDD/ {inside = 1} inside && /^ *RECT / && !done {$$3 += 0.1; $$5 += 0.1; done = 1} {print}' \
-		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef > $(FLOW_BUILD_DIR)/moved_strap.lef
-	! $(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
-		$(FLOW_BUILD_DIR)/moved_strap.lef > $(FLOW_BUILD_DIR)/moved_strap.log 2>&1
-	grep "FAIL: pin VDD differs in 2 shapes" $(FLOW_BUILD_DIR)/moved_strap.log
-	@echo "Abstract comparison refused the moved strap, as it must"
-
 # The patched copy's netlist against the release netlist, outside the cones of the change
 SYNTHESIS_CHANGE = 'u_collect.sum[[]*]/D' 'u_ring_node.ring_out_data[[]*]/D' 'u_regs.swap/*' 'u_sequencer.swap/*'
 .PHONY: synthesis-compare synthesis-compare-fails
