@@ -28,6 +28,16 @@ ECO revision behaves as in its release 1.0 revision; only the scan chains
 differ (the design plan, section Test). ``ID`` is the same in both, so
 software finds the bit by the probe that `I/Q swap`_ gives.
 
+Release 2.0 adds two more, ``base_eco2`` and ``final_eco2``:
+``base_eco1`` and ``final_eco1`` with a further control,
+``CONTROL.OFFSET_BINARY``, which selects offset binary on ``out_i`` and
+``out_q`` (see `Offset binary`_). The two changes add up, so everything
+that this document says of the ECO revisions and ``IQ_SWAP`` also holds
+in ``base_eco2`` and ``final_eco2``. With ``OFFSET_BINARY`` clear, every
+functional port and register of an ECO 2 revision behaves as in its ECO 1
+revision. ``ID`` is again unchanged, and `Offset binary`_ gives the probe
+for the new bit.
+
 Ports
 -----
 
@@ -100,7 +110,7 @@ Ports
      - 14 each
      - east
      - core
-     - Completed sample, two's complement, Q1.13.
+     - Completed sample, two's complement, Q1.13 (offset binary when ``OFFSET_BINARY`` is set, see `Offset binary`_).
    * - ``ring_in_data``
      - in
      - 8
@@ -384,7 +394,7 @@ never wait for the core.
      - ``CONTROL``
      - RW, core
      - 0x0000
-     - Bit 0 ``ENABLE``, see `Enable and disable`_. Bit 1 ``IQ_SWAP`` in the ECO revisions, see `I/Q swap`_; in release 1.0 bit 1 is not stored and reads 0. Other bits read 0.
+     - Bit 0 ``ENABLE``, see `Enable and disable`_. Bit 1 ``IQ_SWAP`` in the ECO revisions, see `I/Q swap`_; in release 1.0 bit 1 is not stored and reads 0. Bit 2 ``OFFSET_BINARY`` in the ECO 2 revisions, see `Offset binary`_; in earlier revisions bit 2 is not stored and reads 0. Other bits read 0.
    * - 0x02
      - ``STATUS``
      - RO
@@ -509,7 +519,8 @@ symbol 3 of that write, and the block then waits for a frame start. A
 write of ``ENABLE`` = 1 while ``ENABLE`` is already 1 starts no clear,
 drops no sample and leaves the stream as it is; in the ECO revisions it
 is the usual way to change ``IQ_SWAP`` while streaming (0x0003 or
-0x0001).
+0x0001), and in the ECO 2 revisions ``OFFSET_BINARY`` too (0x0005 or
+0x0007).
 
 Writing ``ENABLE`` = 0 lowers ``in_ready`` within 5 core cycles of the
 core applying it. Samples already taken finish their updates, and their
@@ -535,7 +546,7 @@ it and for the bridge to return to idle.
    * - ``core_rst_n``
      - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
-     - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values, so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
+     - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values (except ``OFFSET_BINARY`` in the ECO 2 revisions, see `Offset binary`_), so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 
 After ``ring_rst_n`` rises, the node takes its first symbol at the third
 rising edge of ``ring_clk``. Symbols at the first two edges are not
@@ -572,6 +583,10 @@ Where requests meet
      - Each sample uses the old or the new value of that register, order free. Samples completed 3 cycles after the core applies the write use the new value.
    * - ``IQ_SWAP`` changed while samples flow (ECO revisions)
      - Each output sample is swapped whole or not at all. The change takes effect at one exact sample, as `I/Q swap`_ states.
+   * - ``OFFSET_BINARY`` changed while samples flow (ECO 2 revisions)
+     - Both halves of each output sample have the same format. The change takes effect at one exact sample, as `Offset binary`_ states.
+   * - Ring reset alone while streaming with ``OFFSET_BINARY`` set (ECO 2 revisions)
+     - The samples that drain keep offset binary. ``CONTROL`` reads bit 2 as 0 until the next ``CONTROL`` write.
    * - Ring reset and core reset together
      - Each domain resets itself and, in addition, sees the other's reset. The result is the same as after power-up.
 
@@ -579,7 +594,7 @@ Final revision
 --------------
 
 The final revision corrects each completed sum (I, Q) before the output
-rounding (in ``final_eco1`` the sum after the swap, see `I/Q swap`_):
+rounding (in ``final_eco1`` and ``final_eco2`` the sum after the swap, see `I/Q swap`_):
 
 - ``I' = sat16(I + DC_I)``
 - ``Q' = sat16((G * Q + P * I + DC_Q * 2**14 + 2**13) >>> 14)``
@@ -593,7 +608,8 @@ reads 0x5FB1.
 I/Q swap
 --------
 
-ECO revisions only (``base_eco1`` and ``final_eco1``). ``CONTROL`` bit 1,
+ECO revisions only (``base_eco1`` and ``final_eco1``, and the ECO 2
+revisions built on them). ``CONTROL`` bit 1,
 ``IQ_SWAP``, is read and written with ``ENABLE`` in the same register:
 RW, core-owned, reset 0, read back. When it is set, the block exchanges
 I and Q of each completed sum before the output rounding: the sample
@@ -645,3 +661,118 @@ from an ECO revision. To find the bit, write ``CONTROL`` = 0x0002 while
 0x0002, release 1.0 reads 0x0000. The write is accepted whatever
 ``COEF_STALE`` holds, since it does not set ``ENABLE``. Write 0x0000
 afterwards to leave the output unswapped.
+
+Offset binary
+-------------
+
+ECO 2 revisions only (``base_eco2`` and ``final_eco2``). ``CONTROL`` bit
+2, ``OFFSET_BINARY``, is read and written with ``ENABLE`` and ``IQ_SWAP``
+in the same register: RW, core-owned, reset 0, read back. When it is set,
+``out_i`` and ``out_q`` carry offset binary instead of two's complement.
+The block inverts bit 13 of each as it loads the output registers, after
+the rounding, the saturation, the swap and (in ``final_eco2``) the
+correction, none of which changes. The DAC's zero code is then 0x2000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Value
+     - Two's complement
+     - Offset binary
+     - Meaning
+   * - -8192
+     - 0x2000
+     - 0x0000
+     - Negative full scale
+   * - -1
+     - 0x3FFF
+     - 0x1FFF
+     - One LSB below zero
+   * - 0
+     - 0x0000
+     - 0x2000
+     - Zero
+   * - 8191
+     - 0x1FFF
+     - 0x3FFF
+     - Positive full scale
+
+Latency and throughput do not change: 8 cycles in ``base_eco2``, 10 in
+``final_eco2``, and one sample every two cycles.
+
+Writes. Every accepted write of ``CONTROL`` sets ``OFFSET_BINARY`` to its
+bit 2, together with ``IQ_SWAP`` and ``ENABLE``, and a refused write
+changes none of them. ``OFFSET_BINARY`` can be set or cleared while
+disabled, while clearing and while streaming. Only a write that raises
+``ENABLE`` starts a bank clear, so 0x0005 or 0x0007 written while
+streaming changes the format without a clear and without losing a
+sample, and 0x0004 or 0x0006 written while streaming disables the block
+as 0x0000 does.
+
+Whole samples and the exact cycle. The core applies the write at one
+rising edge of ``core_clk``, edge A, 5 to 8 core cycles after the rising
+edge of ``ring_clk`` that takes symbol 3 (`Register bridge`_). Every
+sample whose ``out_valid`` edge comes at or after edge A + 1 uses the new
+format, and every earlier sample the old one. This is the same in
+``base_eco2`` and ``final_eco2``, because the format is set at the output
+registers themselves. ``out_i`` and ``out_q`` of one sample always have
+the same format. Seen from the ring, a sample whose ``out_valid`` edge
+comes 9 or more core cycles after that ``ring_clk`` edge uses the new
+format, one that comes fewer than 6 cycles after it uses the old one, and
+in between the change happens at one sample, after which every sample
+uses the new format.
+
+A write that changes ``OFFSET_BINARY`` and ``IQ_SWAP`` together changes
+the format first, since the swap acts earlier in the path (from edge A +
+2 in ``base_eco2`` and A + 4 in ``final_eco2``, see `I/Q swap`_). The
+sample at edge A + 1 in ``base_eco2``, and the samples at edges A + 1 to
+A + 3 in ``final_eco2``, leave with the new format and the old swap
+setting.
+
+Held values. When ``out_valid`` is low, ``out_i`` and ``out_q`` hold the
+last sample in the format in which it left, so a change of
+``OFFSET_BINARY`` alters them only at the next sample. After a core reset
+they read 0 until the first sample, whatever ``OFFSET_BINARY`` is. Note
+that a DAC set for offset binary reads that 0 as negative full scale.
+
+Resets. A core reset clears the core's bit at once, and the ring's copy
+once the ring sees the core in reset. A ring reset clears the ring's copy
+at once but leaves the core's bit as it is, so the samples that drain
+after it keep their format. A change of format in mid-stream would put
+full-scale steps on the DAC. The ring reset also clears ``ENABLE`` in the
+core, and the next enable is a ``CONTROL`` write, which loads the core's
+bit again. The core's bit takes bit 2 of every ``CONTROL`` write that
+reaches the core. A ring reset asserted while an accepted ``CONTROL``
+write is still on its way through the bridge (before edge A) may abandon
+the write or let it through, so the core's bit then holds either its old
+value or bit 2 of that write. ``ENABLE`` and ``IQ_SWAP`` are cleared in
+either case.
+
+``CONTROL`` bit 2 reads the ring's copy. It differs from the core's bit
+only in these intervals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Event
+     - Interval
+     - Reads back
+   * - Accepted ``CONTROL`` write
+     - From the ``ring_clk`` edge that takes symbol 3 until the core applies the write (edge A)
+     - The new value
+   * - ``ring_rst_n`` asserted alone, with the core's bit set
+     - From the assertion until the core applies the next accepted ``CONTROL`` write, or until a core reset
+     - 0, while the core's bit is 1
+   * - ``core_rst_n`` asserted, with the ring's copy set
+     - From the assertion until the ring sees the core in reset, 2 to 3 ring cycles later
+     - 1, while the core's bit is 0
+
+Feature probe. Software written for an earlier release reads the same
+``ID`` from an ECO 2 revision. To find the bit, write ``CONTROL`` = 0x0004
+while ``ENABLE`` is 0 and read ``CONTROL`` back: an ECO 2 revision reads
+0x0004, an ECO 1 revision or release 1.0 reads 0x0000. The write is
+accepted whatever ``COEF_STALE`` holds, since it does not set ``ENABLE``,
+and it leaves ``out_i`` and ``out_q`` as they are. Write 0x0000 afterwards
+to return to two's complement.
