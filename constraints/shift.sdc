@@ -70,11 +70,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The resets are asserted asynchronously and, in test mode, reach the registers directly.
-# Time them from the pin, bound them by one period of the shift clock and drop their hold check.
-# The scan bypass adds the way from the pin to the reset multiplexer to the reset tree, which no
-# functional path has, so the functional period is not a bound that shift needs.
+# Time them from the pin, bound them by one core period and drop their hold check.
 set resets [get_ports {core_rst_n ring_rst_n}]
 set_input_delay {*}$core 0.00 [get_ports core_rst_n]
 set_input_delay {*}$ring 0.00 [get_ports ring_rst_n]
-set_max_delay $period -ignore_clock_latency -from $resets
+set_max_delay 12.70 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
