@@ -34,9 +34,23 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold at the slow and fast corners, then legalize
+# Repair setup and hold at the slow and fast corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Repair the resets' scan bypass, which the functional constraints leave untimed: with scan_mode
+# at 1 the reset pins reach every register's reset through the bypass multiplexer, from the pin
+# and not from a synchronizer. The bound is tightened for the routed wires while this repair runs;
+# once routed, the final revision's bypass had missed it by 1.47 ns.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_case_analysis 1 [get_ports scan_mode]
+set_max_delay [expr {$::env(RESET_MAX_DELAY) - $::env(RESET_BYPASS_MARGIN)}] -ignore_clock_latency -from $resets
+estimate_parasitics -placement
+repair_timing -setup -verbose
+set_max_delay $::env(RESET_MAX_DELAY) -ignore_clock_latency -from $resets
+set_case_analysis 0 [get_ports scan_mode]
+
+# Legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

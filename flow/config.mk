@@ -82,6 +82,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export CLOCK_BRANCH_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export HOLD_SLACK_MARGIN = 0.15
+export RESET_MAX_DELAY = 12.70
+export RESET_BYPASS_MARGIN = 1.5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl

@@ -9,12 +9,14 @@ reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. I
 # bit of the sum register that the revision keeps), 2 registers, 19 gates of decode, next state
 # and read-back, and 10 repeaters on the three new nets that cross the die (the select, the
 # symbol start and the read-back bit), 63 cells. Repair then buffers the nets that would miss
-# their slew limit with 40% of it in hand: at most one buffer for each of the 32 D-side nets of
-# the sum register, which gain a partner multiplexer, and for the longest new nets. It added 14
-# in the base revision and 24 in the final one, and the bound allows 32.
+# their slew limit with 60% of it in hand: up to one buffer for each of the 32 D-side nets of the
+# sum register, which gain a partner multiplexer, and up to two on each of the 14 other new and
+# touched nets that leave their cluster, 60 at most. On the layouts with spare cells it added 49
+# in the base revision and 52 in the final one (with 40% in hand, 14 and 24 on the layouts
+# without spares, but a partner multiplexer's input then read 0.843 ns once routed).
 [[goal]]
 figure = "cells_added"
-max = 95
+max = 123
 
 # Nothing is left without a load by the change, and every release cell keeps its size and place
 [[goal]]

@@ -23,10 +23,11 @@ $(FLOW_BUILD_DIR)/release.stamp: FORCE
 	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD_DIR)/scan_chains.txt $(RELEASE_SIGNOFF)/parasitics/ss_100C_1v60.spef,release)
 
 # Edit: new cells and connections, scan stitching and placement of the new cells. The repair of
-# the new nets keeps 40% of each slew limit in hand, because the estimates from the placement
+# the new nets keeps 60% of each slew limit in hand, because the estimates from the placement
 # missed the detours that the routes take through the crowded collector: with none, a partner
-# multiplexer's input on a release buffer read 1.07 ns against the limit of 0.75 once routed.
-ECO_SLEW_MARGIN = 40
+# multiplexer's input on a release buffer read 1.07 ns against the limit of 0.75 once routed, and
+# with 40% in hand, 0.843 ns on the layout with spare cells.
+ECO_SLEW_MARGIN = 60
 $(FLOW_BUILD_DIR)/eco_edit.stamp: FORCE
 	$(call stamp,$(FLOW_BUILD_DIR)/release.stamp $(FLOW_BUILD_DIR)/synth.v $(ECO_SCRIPTS)/edit.tcl $(ECO_SCRIPTS)/load.tcl \
 		$(PROJECT_DIR)/flow/place_padding.tcl $(PROJECT_DIR)/constraints/func.sdc,$(PNR_EXE))

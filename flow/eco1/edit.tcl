@@ -364,13 +364,15 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $file
 
-# Place the new cells in free sites beside their loads, every other cell held where it is
+# Place the new cells in free sites beside their loads, every other cell held where it is. The
+# held cells are FIXED, not LOCKED: the placer moved a LOCKED tie cell whose padding an antenna
+# diode of the release layout broke (final_eco1 on the layout with spares).
 proc place_new {} {
     set held {}
     foreach inst [$::block getInsts] {
         if {$inst in $::added} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+            $inst setPlacementStatus FIRM
             lappend held $inst
         }
     }

@@ -228,7 +228,7 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {core_clk}] 12.7000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
-           [get_ports {ring_rst_n}]] 40.0000
+           [get_ports {ring_rst_n}]] 12.7000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {ring_clk}]
