@@ -4,70 +4,70 @@ limpet_sfb-base,bench_latency_cycles,8
 limpet_sfb-base,bench_out_msps,39.37
 limpet_sfb-base,bench_stream_end_ns,337090
 limpet_sfb-base,bench_stream_start_ns,258985
-limpet_sfb-base,cell_area_um2,176785
+limpet_sfb-base,cell_area_um2,186200
 limpet_sfb-base,core_area_um2,2.66309e+06
 limpet_sfb-base,die_area_um2,2.74138e+06
 limpet_sfb-base,excepted_endpoints,952
 limpet_sfb-base,exceptions,16
-limpet_sfb-base,hold_slack_ns,0.132321
+limpet_sfb-base,hold_slack_ns,0.121754
 limpet_sfb-base,max_delays_ns,12.7
 limpet_sfb-base,period_ns,12.7
-limpet_sfb-base,power_mw,113.856
-limpet_sfb-base,setup_slack_ns,0.806375
+limpet_sfb-base,power_mw,114.118
+limpet_sfb-base,setup_slack_ns,0.775186
 limpet_sfb-base,synth_cells,11020
 limpet_sfb-base,timed_endpoints,12198
-limpet_sfb-base,wire_length_um,1.31752e+06
+limpet_sfb-base,wire_length_um,1.3317e+06
 limpet_sfb-base_eco1,bench_in_msps,39.37
 limpet_sfb-base_eco1,bench_latency_cycles,8
 limpet_sfb-base_eco1,bench_out_msps,39.37
 limpet_sfb-base_eco1,bench_stream_end_ns,337090
 limpet_sfb-base_eco1,bench_stream_start_ns,258985
-limpet_sfb-base_eco1,cell_area_um2,177458
+limpet_sfb-base_eco1,cell_area_um2,187102
 limpet_sfb-base_eco1,core_area_um2,2.66309e+06
 limpet_sfb-base_eco1,die_area_um2,2.74138e+06
 limpet_sfb-base_eco1,excepted_endpoints,960
 limpet_sfb-base_eco1,exceptions,16
-limpet_sfb-base_eco1,hold_slack_ns,0.13141
+limpet_sfb-base_eco1,hold_slack_ns,0.114687
 limpet_sfb-base_eco1,max_delays_ns,12.7
 limpet_sfb-base_eco1,period_ns,12.7
-limpet_sfb-base_eco1,power_mw,113.887
-limpet_sfb-base_eco1,setup_slack_ns,0.803029
+limpet_sfb-base_eco1,power_mw,114.158
+limpet_sfb-base_eco1,setup_slack_ns,0.781869
 limpet_sfb-base_eco1,synth_cells,11038
 limpet_sfb-base_eco1,timed_endpoints,12210
-limpet_sfb-base_eco1,wire_length_um,1.32676e+06
+limpet_sfb-base_eco1,wire_length_um,1.34195e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
 limpet_sfb-final,bench_stream_end_ns,339198
 limpet_sfb-final,bench_stream_start_ns,261068
-limpet_sfb-final,cell_area_um2,201093
+limpet_sfb-final,cell_area_um2,208580
 limpet_sfb-final,core_area_um2,2.66309e+06
 limpet_sfb-final,die_area_um2,2.74138e+06
 limpet_sfb-final,excepted_endpoints,1468
 limpet_sfb-final,exceptions,16
-limpet_sfb-final,hold_slack_ns,0.125489
+limpet_sfb-final,hold_slack_ns,0.131668
 limpet_sfb-final,max_delays_ns,12.7
 limpet_sfb-final,period_ns,12.7
-limpet_sfb-final,power_mw,114.493
-limpet_sfb-final,setup_slack_ns,0.844276
+limpet_sfb-final,power_mw,114.344
+limpet_sfb-final,setup_slack_ns,0.802008
 limpet_sfb-final,synth_cells,12953
 limpet_sfb-final,timed_endpoints,13520
-limpet_sfb-final,wire_length_um,1.44346e+06
+limpet_sfb-final,wire_length_um,1.42661e+06
 limpet_sfb-final_eco1,bench_in_msps,39.37
 limpet_sfb-final_eco1,bench_latency_cycles,10
 limpet_sfb-final_eco1,bench_out_msps,39.37
 limpet_sfb-final_eco1,bench_stream_end_ns,339198
 limpet_sfb-final_eco1,bench_stream_start_ns,261068
-limpet_sfb-final_eco1,cell_area_um2,201822
+limpet_sfb-final_eco1,cell_area_um2,209503
 limpet_sfb-final_eco1,core_area_um2,2.66309e+06
 limpet_sfb-final_eco1,die_area_um2,2.74138e+06
 limpet_sfb-final_eco1,excepted_endpoints,1476
 limpet_sfb-final_eco1,exceptions,16
-limpet_sfb-final_eco1,hold_slack_ns,0.123752
+limpet_sfb-final_eco1,hold_slack_ns,0.130246
 limpet_sfb-final_eco1,max_delays_ns,12.7
 limpet_sfb-final_eco1,period_ns,12.7
-limpet_sfb-final_eco1,power_mw,114.526
-limpet_sfb-final_eco1,setup_slack_ns,0.836391
+limpet_sfb-final_eco1,power_mw,114.377
+limpet_sfb-final_eco1,setup_slack_ns,0.807726
 limpet_sfb-final_eco1,synth_cells,13029
 limpet_sfb-final_eco1,timed_endpoints,13532
-limpet_sfb-final_eco1,wire_length_um,1.45485e+06
+limpet_sfb-final_eco1,wire_length_um,1.43638e+06
