@@ -513,3 +513,35 @@ ECO stages in flow/eco1/ edit the release databases.
      - Each new register joins the nearest chain of its clock that is not among its longest, so the core chains stay within two flip-flops of each other. Two chains grow by one flip-flop.
    * - Layout
      - New cells go into free sites beside their loads with every release cell locked. Only the nets that the edit touches are rerouted, and the router moves some neighbours aside in the channel.
+
+ECO 2: offset binary
+--------------------
+
+Release 2.0 adds ``CONTROL.OFFSET_BINARY`` (doc/interface.rst, section
+Offset binary) to both ECO 1 revisions as a change in metal and vias
+only. The RTL change is a second patch in eco/ (eco/rtl_eco2.patch),
+applied after ECO 1's to a copy, whose netlist is the reference. The
+stages in flow/eco2/ edit the routed ECO 1 database with spare cells
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Plan
+   * - Core register
+     - A spare ``sdfrtp_2`` beside ``u_sequencer.swap``, loaded by every ``CONTROL`` command through a spare ``mux2_2`` and cleared by a core reset only. It takes the ungated leaf of the ``core_clk`` tree, among those whose buffer stands within 300 um, with the lowest slew at its sinks: on the final layout the swap register's own leaf read 153.7 ps at tt once it carried the new sink, against 150.
+   * - Format bit
+     - A ``mux2_2`` with one input left on its tie net gives the bit while a sample loads, and a ``xor2_2`` on the D side of each bit-13 output register inverts it. The register then takes the new sample's bit inverted and holds its value between samples as before.
+   * - Ring copy and read-back
+     - A spare ``sdfrtp_2`` beside ``u_regs.swap`` on the register file's gated clock, with a ``mux2_2`` of next state and one that clears it while the core is in reset. ``nand2_2`` and ``inv_2`` give the read-back bit, and a ``mux2_2`` wired as an OR joins it to the next value of ``ring_out_data[2]``.
+   * - Long nets
+     - A register drives only short wires: a spare buffer beside it takes the long ones. Those are repeated through spare ``buf_4`` cells at most 350 um apart, which keeps each span of met3 into a ``buf_4`` input under the antenna limit of about 450 um. An existing net that the change taps more than 150 um from its driver goes through a spare buffer beside that driver.
+   * - Scan
+     - Each used spare flip-flop joins the nearest chain of its clock that is not among its longest, by rewiring its ``SCD`` and ``SCE`` and the next flip-flop's ``SCD``, through spare buffers where the next flip-flop stands far.
+   * - Mapping
+     - Each gate of the change takes the unused spare of its kind nearest its place, and the report gives every spare used with its function, place and nets.
+   * - Layout
+     - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, on met1 to met4; an antenna fault would stop the stage, since no diode may be added (the clusters' spare diodes are there for it).
+

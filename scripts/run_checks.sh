@@ -56,17 +56,28 @@ if ! make --no-print-directory eco-sources > "$out/eco-sources.log" 2>&1; then
     failed=$((failed + 1))
 fi
 
+# Copy of the RTL and the bench patched for ECO 2 as well
+if ! make --no-print-directory eco2-sources > "$out/eco2-sources.log" 2>&1; then
+    echo "FAIL  eco2-sources (log: $out/eco2-sources.log)"
+    tail -n 25 "$out/eco2-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
 start function-base-eco1 signoff run signoff/limpet_sfb.toml -D variant=base_eco1 --only design,bench,coverage,mutants --out build/checks/signoff-base_eco1
 start function-final-eco1 signoff run signoff/limpet_sfb.toml -D variant=final_eco1 --only design,bench,coverage --out build/checks/signoff-final_eco1
+start function-base-eco2 signoff run signoff/limpet_sfb.toml -D variant=base_eco2 --only design,bench,coverage,mutants --out build/checks/signoff-base_eco2
+start function-final-eco2 signoff run signoff/limpet_sfb.toml -D variant=final_eco2 --only design,bench,coverage --out build/checks/signoff-final_eco2
 
 # Four-state runs of the bench on the RTL of both revisions
 start bench-4state-base make --no-print-directory bench-4state REV=base
 start bench-4state-final make --no-print-directory bench-4state REV=final
 start bench-4state-base-eco1 make --no-print-directory bench-4state REV=base_eco1
 start bench-4state-final-eco1 make --no-print-directory bench-4state REV=final_eco1
+start bench-4state-base-eco2 make --no-print-directory bench-4state REV=base_eco2
+start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_eco2
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
@@ -80,6 +91,7 @@ if [ -f "$placed" ]; then
     start scan-sim-fails make --no-print-directory scan-sim-fails REV=base SIM_NETLIST="$placed"
     start reset-xcheck make --no-print-directory reset-xcheck REV=base SIM_NETLIST="$placed"
     start reset-xcheck-fails make --no-print-directory reset-xcheck-fails REV=base SIM_NETLIST="$placed"
+    start check-spares-fails make --no-print-directory check-spares-fails REV=base SPARE_FAULT_STAGE=global
 else
     echo "FAIL  netlist checks: $placed was not built"
     failed=$((failed + 1))

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Limpet-SFB sign-off of both revisions from a clean build
+# Limpet-SFB sign-off of every revision from a clean build
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,6 +55,7 @@ for revision in base final; do
     step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
     sign_off $revision
     step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
+    step "check-spares-fails@$revision" make --no-print-directory check-spares-fails REV=$revision
 done
 
 # Edit each release layout for ECO 1 and sign off the result against the same limits
@@ -67,6 +68,14 @@ for revision in base_eco1 final_eco1; do
     step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
     step "eco-paths@$revision" make --no-print-directory eco-paths REV=$revision THREADS="$threads"
     step "eco-paths-fails@$revision" make --no-print-directory eco-paths-fails REV=$revision THREADS="$threads"
+done
+
+# Make ECO 2 on each ECO 1 layout with its spare cells alone, and sign off the result
+for revision in base_eco2 final_eco2; do
+    step "eco@$revision" make --no-print-directory eco handoff REV=$revision THREADS="$threads"
+    sign_off $revision
+    step "abstract-compare@$revision" make --no-print-directory abstract-compare REV=$revision
+    step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
 done
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions

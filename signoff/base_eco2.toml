@@ -1,0 +1,32 @@
+# Base revision with ECO 1 and ECO 2, the I/Q swap and the offset binary output, made with spare
+# cells in metal only on the base_eco1 layout
+[frozen]
+start = "$flow/base_eco1/final.def"
+keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
+except = ["spare_20_sdfrtp_0", "spare_20_sdfrtp_1"]
+reason = "ECO 2 changes only metal and vias of the routed ECO 1 layout: every cell, spares and filler included, keeps its master and place. The two spare flip-flops that become the core's format register (on an ungated core_clk leaf) and the ring's copy (on the register file's gated clock) are new sinks of the clock tree."
+
+# ECO figures. A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edit touches about 50 nets: the new ones, the tapped and rewired ones, the tie nets that
+# lose pins, two clock leaves, two reset nets and the chains' scan nets. The router also moves
+# neighbours aside, about four for each touched net in ECO 1 (515 for 139), so the bound allows
+# eight for each, 400.
+[[goal]]
+figure = "nets_rerouted"
+max = 400
