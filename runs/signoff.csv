@@ -35,6 +35,24 @@ limpet_sfb-base_eco1,setup_slack_ns,0.781869
 limpet_sfb-base_eco1,synth_cells,11038
 limpet_sfb-base_eco1,timed_endpoints,12210
 limpet_sfb-base_eco1,wire_length_um,1.34195e+06
+limpet_sfb-base_eco2,bench_in_msps,39.37
+limpet_sfb-base_eco2,bench_latency_cycles,8
+limpet_sfb-base_eco2,bench_out_msps,39.37
+limpet_sfb-base_eco2,bench_stream_end_ns,337090
+limpet_sfb-base_eco2,bench_stream_start_ns,258985
+limpet_sfb-base_eco2,cell_area_um2,187102
+limpet_sfb-base_eco2,core_area_um2,2.66309e+06
+limpet_sfb-base_eco2,die_area_um2,2.74138e+06
+limpet_sfb-base_eco2,excepted_endpoints,968
+limpet_sfb-base_eco2,exceptions,16
+limpet_sfb-base_eco2,hold_slack_ns,0.11431
+limpet_sfb-base_eco2,max_delays_ns,12.7
+limpet_sfb-base_eco2,period_ns,12.7
+limpet_sfb-base_eco2,power_mw,114.184
+limpet_sfb-base_eco2,setup_slack_ns,0.85342
+limpet_sfb-base_eco2,synth_cells,11066
+limpet_sfb-base_eco2,timed_endpoints,12222
+limpet_sfb-base_eco2,wire_length_um,1.34789e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
@@ -71,3 +89,21 @@ limpet_sfb-final_eco1,setup_slack_ns,0.807726
 limpet_sfb-final_eco1,synth_cells,13029
 limpet_sfb-final_eco1,timed_endpoints,13532
 limpet_sfb-final_eco1,wire_length_um,1.43638e+06
+limpet_sfb-final_eco2,bench_in_msps,39.37
+limpet_sfb-final_eco2,bench_latency_cycles,10
+limpet_sfb-final_eco2,bench_out_msps,39.37
+limpet_sfb-final_eco2,bench_stream_end_ns,339198
+limpet_sfb-final_eco2,bench_stream_start_ns,261068
+limpet_sfb-final_eco2,cell_area_um2,209503
+limpet_sfb-final_eco2,core_area_um2,2.66309e+06
+limpet_sfb-final_eco2,die_area_um2,2.74138e+06
+limpet_sfb-final_eco2,excepted_endpoints,1484
+limpet_sfb-final_eco2,exceptions,16
+limpet_sfb-final_eco2,hold_slack_ns,0.130986
+limpet_sfb-final_eco2,max_delays_ns,12.7
+limpet_sfb-final_eco2,period_ns,12.7
+limpet_sfb-final_eco2,power_mw,114.403
+limpet_sfb-final_eco2,setup_slack_ns,0.804956
+limpet_sfb-final_eco2,synth_cells,13036
+limpet_sfb-final_eco2,timed_endpoints,13544
+limpet_sfb-final_eco2,wire_length_um,1.44225e+06
