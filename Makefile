@@ -580,9 +580,9 @@ endef
 define move_pin
 awk -v pin="( $(2) $(3) )" -v target="$(4)" ' \
 	/^NETS / {inside = 1} /^END NETS/ {inside = 0} \
-	inside && (at = index($$0, pin " ")) {$$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); taken++} \
+	inside && (at = index($$0 " ", pin " ")) {$$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); taken++} \
 	inside && $$1 == "-" && $$2 == target { \
-		at = index($$0, "- " target " ") + length(target) + 3; $$0 = substr($$0, 1, at - 1) pin " " substr($$0, at); given++} \
+		at = index($$0 " ", "- " target " ") + length(target) + 3; $$0 = substr($$0, 1, at - 1) pin " " substr($$0, at); given++} \
 	{print} \
 	END {if (taken != 1 || given != 1) {print "pin " pin " taken " taken + 0 " times, given " given + 0 > "/dev/stderr"; exit 1}}' \
 	$(SPARE_FAULT_DEF) > $(1)

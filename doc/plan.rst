@@ -403,6 +403,12 @@ Spares are counted apart from the design's cells in every utilization
 figure, so the starting utilization above is still judged on the
 design's own cells, with the spares' area shown beside it.
 
+.. figure:: images/spares_base.png
+   :width: 100%
+
+   The routed base layout with its 42 spare clusters in green, drawn by
+   ``make picture-spares REV=base`` (scripts/spare_picture.tcl).
+
 Power
 -----
 

@@ -563,8 +563,9 @@ if {[info exists ::env(CHECK_DB)]} {
     puts "Spare protection: not judged, since a DEF holds no dont_touch"
 }
 
-# Spread: every flip-flop of the design within the reach of a cluster, and a cluster within the
-# nearer reach of each group that the ECOs edit (the least distance between the two)
+# Spread, on a legal placement only: every flip-flop of the design within the reach of a
+# cluster, and a cluster within the nearer reach of each group that the ECOs edit (the least
+# distance between the two). Global placement still leaves cells over halos and macros.
 proc nearest_cluster {x y} {
     set best ""
     foreach centre $::centres {
@@ -602,7 +603,7 @@ proc register_behind {net} {
     }
     return ""
 }
-if {$stage ne "floorplan" && [llength $centres] > 0} {
+if {$stage eq "placed" && [llength $centres] > 0} {
     set farthest {0 {}}
     foreach inst [$block getInsts] {
         if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue

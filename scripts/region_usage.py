@@ -218,17 +218,26 @@ def main():
     # Sum the wires and the cells in each region
     lengths = wire_lengths(text, regions, units)
     cell_area = {name: 0.0 for name, _ in regions}
+    spare_area = {name: 0.0 for name, _ in regions}
+    spares = 0
+    spare_total = 0.0
     for name, master, box in components:
         if master in blocks or NOT_COUNTED.search(master):
             continue
+        spare = name.startswith("spare_")
+        spares += spare
+        spare_total += spare * (box[2] - box[0]) * (box[3] - box[1])
         for region, region_box in regions:
-            cell_area[region] += overlap_area(box, region_box)
+            (spare_area if spare else cell_area)[region] += overlap_area(box, region_box)
+    print(f"Spare cells: {spares}, {spare_total:.0f} um2, {sum(spare_area.values()):.0f} um2 of it inside the regions below,"
+          " counted apart from the design's cells")
 
     print()
-    print("Usage of each region: routed length over track length (area / pitch), and cell area over the region's area")
-    print(f"and over its placeable part (outside the {halo} um macro halos)")
+    print("Usage of each region: routed length over track length (area / pitch), the design's cell area over the")
+    print(f"region's area and over its placeable part (outside the {halo} um macro halos), and the spare cells'")
+    print("area beside it, in um2 and over the placeable part")
     header = (f"{'Region':<18} {'Box (um)':<34} {'Size (um)':<17}" + "".join(f" {layer:>6}" for layer in LAYERS)
-              + f" {'cells':>6} {'placeable':>9}")
+              + f" {'cells':>6} {'placeable':>9} {'spare um2':>9} {'spares':>6}")
     print(header)
     print("-" * len(header))
     for name, box in regions:
@@ -239,7 +248,7 @@ def main():
         placeable = area - union_area([a for a in clipped if a[2] > a[0] and a[3] > a[1]])
         corners = "{:.2f} {:.2f} {:.2f} {:.2f}".format(*box)
         print(f"{name:<18} {corners:<34} {width:7.2f} x {height:7.2f}{usage} {100 * cell_area[name] / area:5.1f}%"
-              f" {100 * cell_area[name] / placeable:8.1f}%")
+              f" {100 * cell_area[name] / placeable:8.1f}% {spare_area[name]:9.0f} {100 * spare_area[name] / placeable:5.2f}%")
     if unplaced:
         fail(f"{unplaced} components without a placement")
 
