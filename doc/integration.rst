@@ -453,6 +453,41 @@ from the sign-off runs of the ECO layouts of commit 865fa90 and from
 ``make clock-report``, ``make port-budgets`` and ``make wrapper-timing``
 on them (runs/base_eco1.rst, runs/final_eco1.rst).
 
+Spare cells
+-----------
+
+From release 2.0 every layout carries 42 clusters of spare cells
+(doc/plan.rst, section Spare cells), named ``spare_<cluster>_<cell>_<k>``.
+They stand in the same places in every revision. Each unused spare has
+its inputs tied low by its cluster's ``conb_1`` and its outputs open, so
+it holds no state and draws only leakage: an unused ``sdfrtp_2`` is held
+in reset with its clock tied low. The top has nothing to do for them, and
+they are on no scan chain, so test patterns do not count them. A later
+metal-only change of the block rewires some of them and comes with its
+own views.
+
+ECO 2: offset binary
+--------------------
+
+Release 2.0 adds ``base_eco2`` and ``final_eco2``, the ECO 1 revisions
+with ``CONTROL.OFFSET_BINARY`` (doc/interface.rst, section Offset binary).
+Each was made from its ECO 1 layout in metal and vias alone: every cell,
+the spares and the filler included, keeps its master and place, held by
+sign-off's ``frozen`` check (``base_layers``). The die, core, signal pins
+and met5 supply pins are release 1.0's (``make abstract-compare``). Take
+the views from ``views/base_eco2/`` and ``views/final_eco2/``.
+
+With ``OFFSET_BINARY`` clear, every functional port and register behaves
+as in the ECO 1 revision, with the same latency (8 and 10 cycles) and
+``ID``. Software finds the bit by writing ``CONTROL`` = 0x0004 while
+``ENABLE`` is 0 and reading it back: an ECO 2 revision reads 0x0004,
+earlier ones 0x0000.
+
+Two spare flip-flops join the scan chains, one on ``core_clk`` and one on
+``ring_clk``, so the shift patterns of the ECO 1 revisions must be
+regenerated. The orders of ``build/flow/<revision>/scan_chains.txt`` give
+every chain.
+
 Differences between the revisions
 ---------------------------------
 

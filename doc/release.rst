@@ -1,6 +1,20 @@
 Limpet-SFB releases
 ===================
 
+Release 2.0 (in preparation)
+----------------------------
+
+Release 2.0 is to deliver six revisions: ``base`` and ``final`` rebuilt
+with spare cells in every layout, both ECO 1 revisions made again on
+those layouts, and the ECO 2 revisions ``base_eco2`` and ``final_eco2``,
+which add ``CONTROL.OFFSET_BINARY`` as a metal-only change. Its work is
+on main, with each revision's figures from the workspace in
+runs/spare_cells.rst and runs/eco2.rst, but the clean-clone ``make
+signoff`` that makes a release has not been run, so there is no release
+commit yet. Releases 1.0 and 1.1 are rebuilt from their own commits
+(2fc0a85 and 96a83ec): a checkout of main builds the layouts with
+spares.
+
 Release 1.1
 -----------
 

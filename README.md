@@ -2,21 +2,28 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 1.1, from
-commit 96a83ec (doc/release.rst). It holds four revisions: release 1.0's
-`base` and `final`, unchanged, and the ECO revisions `base_eco1` and
-`final_eco1`, which add an I/Q swap control (`CONTROL.IQ_SWAP`) as a
-scripted functional ECO on the routed release 1.0 layouts. All four pass
-the sign-off command (SIGNOFF PASS) in a `make signoff` from a clean
-clone that builds release 1.0 from the RTL, edits both layouts for the
-ECO and signs off all four, and again with its release bars on that
-run's layouts (runs/release_1_1_signoff.rst); every check of the
-project's own passes. The block is **not signed off** as a whole: two of the
-requirements' floorplan targets, the starting utilization (20.4% against
-44%) and the aspect ratio (2.62:1 against about 2:1), are missed by every
-one of three computed outlines and stay open in `signoff/pending`
-(runs/base_outline_attempts.rst). The ECO keeps release 1.0's floorplan,
-so it leaves both as they were.
+flat in sky130hd at 78.75 MHz with nine SRAMs. The last release is 1.1,
+from commit 96a83ec (doc/release.rst), with four revisions: `base` and
+`final`, and the ECO revisions `base_eco1` and `final_eco1`, which add an
+I/Q swap control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on the
+routed layouts. The table below gives release 1.1's figures.
+
+This commit carries release 2.0's work, which is not yet released: spare
+cell clusters in every layout (doc/plan.rst, section Spare cells), and the
+ECO 2 revisions `base_eco2` and `final_eco2`, which add a DAC format
+select (`CONTROL.OFFSET_BINARY`) to the ECO 1 revisions as a metal-only
+change made of those spares (flow/eco2/). In the workspace, `base`,
+`final`, `base_eco1` and `final_eco1` rebuilt with spares pass the
+sign-off command (runs/spare_cells.rst), and the ECO 2 revisions' state
+is in runs/eco2.rst. The clean-clone `make signoff` of all six revisions
+that makes a release has not been run for this commit.
+
+The block is **not signed off** as a whole: two of the requirements'
+floorplan targets, the starting utilization (20.4% against 44%) and the
+aspect ratio (2.62:1 against about 2:1), are missed by every one of three
+computed outlines and stay open in `signoff/pending`
+(runs/base_outline_attempts.rst). The ECOs and the spares keep that
+floorplan, so they leave both as they were.
 
 The block takes 256-point complex frames from the channelizer's IFFT,
 multiplies each sample by the eight taps of its branch of a 2,048-tap
