@@ -64,21 +64,26 @@ def netlist_from(path, work_dir, lefs):
     return netlist
 
 
-# Count flip-flops with and without scan
-def flip_flop_census(netlist):
+# Count flip-flops with and without scan. A spare flip-flop that no chain lists is unused,
+# and the floorplan check holds it tied, so it is counted apart.
+def flip_flop_census(netlist, stitched):
     scan = 0
     plain = []
+    spares = 0
     pattern = re.compile(r"^\s*sky130_fd_sc_hd__(s?e?df\w+?)_\d+\s+(\S+)")
     with open(netlist) as text:
         for line in text:
             match = pattern.match(line)
             if not match:
                 continue
-            if match.group(1).startswith("s"):
+            name = match.group(2)
+            if name.startswith("spare_") and name not in stitched:
+                spares += 1
+            elif match.group(1).startswith("s"):
                 scan += 1
             else:
-                plain.append(match.group(2))
-    return scan, plain
+                plain.append(name)
+    return scan, plain, spares
 
 
 # Simulate, echo the harness's own lines and errors, and log everything
@@ -200,7 +205,9 @@ def main():
     chains_path = Path(args.chains)
     if not chains_path.is_file():
         sys.exit(f"FAIL: chain report {chains_path} does not exist")
-    expected = Counter(int(line.split()[0]) for line in chains_path.read_text().splitlines() if line.strip())
+    entries = [line.split() for line in chains_path.read_text().splitlines() if line.strip()]
+    expected = Counter(int(entry[0]) for entry in entries)
+    stitched = {entry[1] for entry in entries if len(entry) > 1}
     count = len(CHAIN_CLOCKS)
     if sorted(expected) != list(range(count)):
         sys.exit(f"FAIL: the chain report lists chains {sorted(expected)}, expected 0 to {count - 1}")
@@ -208,8 +215,8 @@ def main():
 
     # Check that every flip-flop of the netlist has a scan input and a place on a chain
     netlist = netlist_from(args.netlist, work_dir, args.lef or default_lefs())
-    scan, plain = flip_flop_census(netlist)
-    say(f"Netlist {netlist}: {scan} scan flip-flops, {len(plain)} without scan")
+    scan, plain, spares = flip_flop_census(netlist, stitched)
+    say(f"Netlist {netlist}: {scan} scan flip-flops, {len(plain)} without scan, {spares} unused spares apart")
     failures = []
     if plain:
         failures.append(f"{len(plain)} flip-flops have no scan input, the first {plain[0]}")
