@@ -100,7 +100,7 @@ define stamp
 	@new=$@.$$$$.new; { sha256sum $(1); echo "$(2)"; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-.PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks equivalence early-signoff \
+.PHONY: synth fit floorplan place-gp place cts grt route final timing-report ci-flow flow-checks flow-checks-fails equivalence early-signoff \
 	check-floorplan check-floorplan-fails check-placement picture picture-routed clock-report handoff views clean-flow FORCE \
 	outline-attempts outline-attempts-fails outline-pictures region-usage region-usage-fails
 FORCE:
@@ -481,6 +481,19 @@ flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_DEF=$< \
 		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl
 
+# The stage checks must refuse a placement whose spare flip-flop takes its clock from in_valid
+flow-checks-fails: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
+	@echo "Stage checks on a spare flip-flop clocked by a data input, which must fail"
+	awk '/^NETS / {inside = 1} /^END NETS/ {inside = 0} \
+		inside && /\( spare_00_sdfrtp_0 CLK \)/ {sub(/\( spare_00_sdfrtp_0 CLK \) ?/, ""); taken++} \
+		inside && $$1 == "-" && $$2 == "in_valid" {sub(/- in_valid /, "- in_valid ( spare_00_sdfrtp_0 CLK ) "); given++} \
+		{print} END {if (taken != 1 || given != 1) exit 1}' $< > $(FLOW_BUILD_DIR)/clocked_spare.def
+	! CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_DEF=$(FLOW_BUILD_DIR)/clocked_spare.def \
+		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl \
+		> $(FLOW_BUILD_DIR)/clocked_spare.log 2>&1
+	grep "FAIL: timing setup: .*unclocked.* spare_00_sdfrtp_0/CLK" $(FLOW_BUILD_DIR)/clocked_spare.log
+	@echo "Stage checks refused the spare clocked by a data input, as they must"
+
 # Equivalence of the last netlist of the flow and the RTL
 equivalence: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Equivalence of $(REV)"
@@ -522,7 +535,8 @@ check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 
 # The spare checks must refuse seven faulty copies of a placement, one fault each. Clusters are
 # chosen by their distance from named registers. The placement is taken as it stands, so this
-# target never starts the flow; CI runs it on the global placement (SPARE_FAULT_STAGE=global).
+# target never starts the flow. The spread is judged on a legal placement only, so the two spread
+# faults need the detailed placement (the default, SPARE_FAULT_STAGE=placed).
 .PHONY: check-spares-fails picture-spares
 SPARE_FAULT_STAGE ?= placed
 SPARE_FAULT_FILES_placed = placed.def 3_place.odb
@@ -670,6 +684,7 @@ $(PROJECT_DIR)/doc/images/placed_$(REV).png $(PROJECT_DIR)/doc/images/routed_$(R
 ci-flow:
 	$(MAKE) place-gp
 	$(MAKE) flow-checks
+	$(MAKE) flow-checks-fails
 	$(MAKE) equivalence
 	$(MAKE) early-signoff
 	$(MAKE) check-floorplan

@@ -33,11 +33,39 @@ foreach query $unmatched {
 }
 puts "Constraints: [llength $unmatched] queries match nothing"
 
-# Every endpoint constrained, every clock and delay given
+# Tell an unused spare's pin, which its cluster's tie net holds, from the design's own
+proc tied_spare_pin {pin} {
+    if {![regexp {^(spare_\d+)_[^/]+/(\w+)$} $pin -> cluster terminal]} {
+        return 0
+    }
+    set inst [$::block findInst [lindex [split $pin /] 0]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    return [expr {[[$iterm getNet] getName] eq "${cluster}_tie_low"}]
+}
+
+# Every endpoint constrained, every clock and delay given. The unused spare flip-flops are
+# unclocked by design, since their clock pins are tied low, so they are counted apart.
+set tied_spares 0
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-    lappend failures "timing setup: [lindex $error 0] [lrange $error 1 10]"
+    set pins {}
+    foreach pin [lrange $error 1 end] {
+        if {[tied_spare_pin $pin]} {
+            incr tied_spares
+        } else {
+            lappend pins $pin
+        }
+    }
+    if {[llength $error] > 1 && [llength $pins] == 0} continue
+    lappend failures "timing setup: [lindex $error 0] [lrange $pins 0 9]"
     puts "Timing setup: [lindex $error 0]"
 }
+puts "Timing setup: $tied_spares pins of unused spares held by their tie nets, counted apart"
 
 # Macros: placed, fixed, in the core, on the grid, unturned and apart
 set core [$block getCoreArea]

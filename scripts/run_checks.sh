@@ -84,14 +84,16 @@ start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 
 collect
 
-# Scan shift and reset checks of the globally placed netlist
+# Scan shift and reset checks of the globally placed netlist, and the placement check with the
+# spare checks' faults on the detailed placement
 placed=build/flow/base/place_gp.def
 if [ -f "$placed" ]; then
     start scan-sim make --no-print-directory scan-sim REV=base SIM_NETLIST="$placed"
     start scan-sim-fails make --no-print-directory scan-sim-fails REV=base SIM_NETLIST="$placed"
     start reset-xcheck make --no-print-directory reset-xcheck REV=base SIM_NETLIST="$placed"
     start reset-xcheck-fails make --no-print-directory reset-xcheck-fails REV=base SIM_NETLIST="$placed"
-    start check-spares-fails make --no-print-directory check-spares-fails REV=base SPARE_FAULT_STAGE=global
+    start check-placement sh -c "make --no-print-directory place REV=base THREADS=$threads \
+        && make --no-print-directory check-placement REV=base && make --no-print-directory check-spares-fails REV=base"
 else
     echo "FAIL  netlist checks: $placed was not built"
     failed=$((failed + 1))
