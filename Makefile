@@ -400,6 +400,45 @@ abstract-compare-fails:
 		$(FLOW_BUILD_DIR)/moved_strap.lef > $(FLOW_BUILD_DIR)/moved_strap.log 2>&1
 	grep "FAIL: pin VDD differs in 2 shapes" $(FLOW_BUILD_DIR)/moved_strap.log
 	@echo "Abstract comparison refused the moved strap, as it must"
+
+# The change's groups of paths: ECO 1's against its release layout, ECO 2's against its ECO 1
+# layout, where the spare flip-flops are tied and so untimed
+PATHS_BEFORE_REV = $(if $(ECO1_REV),$(ECO1_REV),$(RELEASE_REV))
+PATHS_GROUPS = $(if $(ECO1_REV),eco2,eco1)
+PATHS_UNTIMED_BEFORE = $(if $(ECO1_REV),1,0)
+PATHS_FIRST_GROUP = $(if $(ECO1_REV),into u_collect.out_i.13.,into u_collect.sum)
+PATHS_FAIL_PERIOD = $(if $(ECO1_REV),2.00,5.00)
+
+# Worst paths of the change before and after, with each layout's sign-off parasitics: setup at
+# the slow corner, hold at the fast one
+ECO_PATH_CHECKS = ss_100C_1v60:setup ff_n40C_1v95:hold
+.PHONY: eco-paths
+eco-paths:
+	@rm -f $(FLOW_BUILD_DIR)/eco_paths.rpt $(FLOW_BUILD_DIR)/eco_paths.failed
+	@$(foreach item,$(ECO_PATH_CHECKS),$(foreach side,$(PATHS_BEFORE_REV) $(REV),\
+		PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_ROOT)/$(side)/final.def PATHS_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		PATHS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(word 1,$(subst :, ,$(item))).lib $(SRAM_LIBS)" \
+		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(side)/parasitics/$(word 1,$(subst :, ,$(item))).spef \
+		PATHS_CORNER=$(word 1,$(subst :, ,$(item))) PATHS_CHECK=$(word 2,$(subst :, ,$(item))) \
+		PATHS_GROUPS=$(PATHS_GROUPS) PATHS_UNTIMED=$(if $(filter $(side),$(REV)),0,$(PATHS_UNTIMED_BEFORE)) \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/eco_paths.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1173' \
+		>> $(FLOW_BUILD_DIR)/eco_paths.rpt || touch $(FLOW_BUILD_DIR)/eco_paths.failed;))
+	@grep '^path: \|^FAIL' $(FLOW_BUILD_DIR)/eco_paths.rpt | sed 's/^path: //'
+	@if [ -e $(FLOW_BUILD_DIR)/eco_paths.failed ]; then echo "ECO paths FAILED"; exit 1; fi
+
+# The path report must refuse the ECO layout timed at a core clock of 5 ns (ECO 1) or 2 ns (ECO 2)
+.PHONY: eco-paths-fails
+eco-paths-fails:
+	@echo "ECO paths at a $(PATHS_FAIL_PERIOD) ns core clock, which must fail"
+	sed 's/-name core_clk -period 12.70/-name core_clk -period $(PATHS_FAIL_PERIOD)/' $(PROJECT_DIR)/constraints/func.sdc \
+		> $(FLOW_BUILD_DIR)/func_fast_clock.sdc
+	grep -q 'period $(PATHS_FAIL_PERIOD)' $(FLOW_BUILD_DIR)/func_fast_clock.sdc
+	! PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_BUILD_DIR)/final.def PATHS_SDC=$(FLOW_BUILD_DIR)/func_fast_clock.sdc \
+		PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_CORNER=ss_100C_1v60 PATHS_CHECK=setup \
+		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)/parasitics/ss_100C_1v60.spef PATHS_GROUPS=$(PATHS_GROUPS) \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/eco_paths.tcl > $(FLOW_BUILD_DIR)/eco_paths_fast_clock.log 2>&1
+	grep "FAIL: $(PATHS_FIRST_GROUP): negative setup slack" $(FLOW_BUILD_DIR)/eco_paths_fast_clock.log
+	@echo "ECO paths refused the $(PATHS_FAIL_PERIOD) ns clock, as it must"
 endif
 
 # Worst slack at each group of ports, read from the last sign-off run of the revision

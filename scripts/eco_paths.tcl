@@ -26,14 +26,26 @@ proc pins_like {pattern glob} {
     return $found
 }
 
-# Worst path of each group, or a dash where the layout has none
-set groups [list \
-    "into u_collect.sum" [list -to [pins_like u_collect.sum*/D {u_collect.sum\[*}]] \
-    "from u_sequencer.swap" [list -from [get_pins -quiet u_sequencer.swap*/CLK]] \
-    "into u_sequencer.swap" [list -to [get_pins -quiet u_sequencer.swap*/D]] \
-    "from u_regs.swap" [list -from [get_pins -quiet u_regs.swap*/CLK]] \
-    "into u_regs.swap" [list -to [get_pins -quiet u_regs.swap*/D]] \
-    "into u_ring_node.ring_out_data\[1\]" [list -to [pins_like u_ring_node.ring_out_data*/D {u_ring_node.ring_out_data\[1\]*}]]]
+# Worst path of each group, or a dash where the layout has none. ECO 2's groups are the output
+# registers' bit 13 and the spare flip-flops, which are untimed while tied.
+if {[info exists ::env(PATHS_GROUPS)] && $::env(PATHS_GROUPS) eq "eco2"} {
+    set groups [list \
+        "into u_collect.out_i\[13\]" [list -to [pins_like u_collect.out_i*/D {u_collect.out_i\[13\]*}]] \
+        "into u_collect.out_q\[13\]" [list -to [pins_like u_collect.out_q*/D {u_collect.out_q\[13\]*}]] \
+        "from a spare flip-flop" [list -from [get_pins -quiet spare_*_sdfrtp_*/CLK]] \
+        "into a spare flip-flop" [list -to [get_pins -quiet spare_*_sdfrtp_*/D]]]
+    set detailed 4
+} else {
+    set groups [list \
+        "into u_collect.sum" [list -to [pins_like u_collect.sum*/D {u_collect.sum\[*}]] \
+        "from u_sequencer.swap" [list -from [get_pins -quiet u_sequencer.swap*/CLK]] \
+        "into u_sequencer.swap" [list -to [get_pins -quiet u_sequencer.swap*/D]] \
+        "from u_regs.swap" [list -from [get_pins -quiet u_regs.swap*/CLK]] \
+        "into u_regs.swap" [list -to [get_pins -quiet u_regs.swap*/D]] \
+        "into u_ring_node.ring_out_data\[1\]" [list -to [pins_like u_ring_node.ring_out_data*/D {u_ring_node.ring_out_data\[1\]*}]]]
+    set detailed 2
+}
+set untimed_allowed [expr {[info exists ::env(PATHS_UNTIMED)] && $::env(PATHS_UNTIMED)}]
 set failed 0
 foreach {name arguments} $groups {
     set pins [lindex $arguments 1]
@@ -42,6 +54,10 @@ foreach {name arguments} $groups {
         continue
     }
     set path [lindex [find_timing_paths -path_delay $delay {*}$arguments] 0]
+    if {$path eq "" && $untimed_allowed} {
+        puts [format "path: %-36s %10s" $name "untimed"]
+        continue
+    }
     if {$path eq ""} {
         puts "FAIL: $name: no timed path"
         set failed 1
@@ -58,8 +74,9 @@ foreach {name arguments} $groups {
 }
 
 # The full paths of the change, for the record
-foreach {name arguments} [lrange $groups 0 3] {
+foreach {name arguments} [lrange $groups 0 [expr {2 * $detailed - 1}]] {
     if {[llength [lindex $arguments 1]] == 0} continue
+    if {[llength [find_timing_paths -path_delay $delay {*}$arguments]] == 0} continue
     puts "\n$name"
     report_checks -path_delay $delay {*}$arguments -fields {slew cap fanout} -digits 3
 }

@@ -76,6 +76,8 @@ for revision in base_eco2 final_eco2; do
     sign_off $revision
     step "abstract-compare@$revision" make --no-print-directory abstract-compare REV=$revision
     step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
+    step "eco-paths@$revision" make --no-print-directory eco-paths REV=$revision THREADS="$threads"
+    step "eco-paths-fails@$revision" make --no-print-directory eco-paths-fails REV=$revision THREADS="$threads"
 done
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions

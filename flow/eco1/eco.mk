@@ -100,33 +100,3 @@ synthesis-compare-fails:
 		$(addprefix --allow ,$(SYNTHESIS_CHANGE)) > $(FLOW_BUILD_DIR)/synthesis_other.log 2>&1
 	grep -m 1 "FAIL: u_.* is \(new\|removed\) in the patched netlist" $(FLOW_BUILD_DIR)/synthesis_other.log
 	@echo "Synthesis comparison refused the other revision, as it must"
-
-# Worst paths of the change before and after, with each layout's sign-off parasitics: setup at
-# the slow corner, hold at the fast one
-ECO_PATH_CHECKS = ss_100C_1v60:setup ff_n40C_1v95:hold
-.PHONY: eco-paths
-eco-paths:
-	@rm -f $(FLOW_BUILD_DIR)/eco_paths.rpt $(FLOW_BUILD_DIR)/eco_paths.failed
-	@$(foreach item,$(ECO_PATH_CHECKS),$(foreach side,$(RELEASE_REV) $(REV),\
-		PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_ROOT)/$(side)/final.def PATHS_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-		PATHS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(word 1,$(subst :, ,$(item))).lib $(SRAM_LIBS)" \
-		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(side)/parasitics/$(word 1,$(subst :, ,$(item))).spef \
-		PATHS_CORNER=$(word 1,$(subst :, ,$(item))) PATHS_CHECK=$(word 2,$(subst :, ,$(item))) \
-		$(OPENROAD) $(PROJECT_DIR)/scripts/eco_paths.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1173' \
-		>> $(FLOW_BUILD_DIR)/eco_paths.rpt || touch $(FLOW_BUILD_DIR)/eco_paths.failed;))
-	@grep '^path: \|^FAIL' $(FLOW_BUILD_DIR)/eco_paths.rpt | sed 's/^path: //'
-	@if [ -e $(FLOW_BUILD_DIR)/eco_paths.failed ]; then echo "ECO paths FAILED"; exit 1; fi
-
-# The path report must refuse the ECO layout timed at a 5 ns core clock
-.PHONY: eco-paths-fails
-eco-paths-fails:
-	@echo "ECO paths at a 5 ns core clock, which must fail"
-	sed 's/-name core_clk -period 12.70/-name core_clk -period 5.00/' $(PROJECT_DIR)/constraints/func.sdc \
-		> $(FLOW_BUILD_DIR)/func_5ns.sdc
-	grep -q 'period 5.00' $(FLOW_BUILD_DIR)/func_5ns.sdc
-	! PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_BUILD_DIR)/final.def PATHS_SDC=$(FLOW_BUILD_DIR)/func_5ns.sdc \
-		PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_CORNER=ss_100C_1v60 PATHS_CHECK=setup \
-		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)/parasitics/ss_100C_1v60.spef \
-		$(OPENROAD) $(PROJECT_DIR)/scripts/eco_paths.tcl > $(FLOW_BUILD_DIR)/eco_paths_5ns.log 2>&1
-	grep "FAIL: into u_collect.sum: negative setup slack" $(FLOW_BUILD_DIR)/eco_paths_5ns.log
-	@echo "ECO paths refused the 5 ns clock, as it must"
