@@ -112,17 +112,19 @@ The test command, which CI runs, is:
     make test
 
 It runs the lock check (the RTL and the limits against the locked
-copies), the bench, coverage and design rules of all four revisions, the
-ECO revisions' on the patched copy of the RTL (`make eco-sources`), the
-mutants of `base` and `base_eco1`, the bench of all four in the
-four-state simulator, the flow of the base revision through global
-placement with its stage checks, the equivalence proof, the early
-sign-off run and the floorplan check, and the scan shift and reset checks
-of the placed netlist. It ends with a line `N passed, N failed`, and took
-about 3 minutes on a clean clone of commit 96a83ec at 8 threads.
+copies), the bench, coverage and design rules of all six revisions, the
+ECO revisions' on the patched copies of the RTL (`make eco-sources`,
+`make eco2-sources`), the mutants of `base`, `base_eco1` and `base_eco2`,
+the bench of all six in the four-state simulator, the flow of the base
+revision through global placement with its stage checks, the equivalence
+proof, the early sign-off run and the floorplan check, the scan shift and
+reset checks of the placed netlist, and the placement check with the
+spare checks' faulty copies on the detailed placement. It ends with a
+line `N passed, N failed`.
 
-Other targets take `REV=base` or `REV=final`, and those of the ECO
-revisions `REV=base_eco1` or `REV=final_eco1`:
+Other targets take `REV=base` or `REV=final`, those of the ECO 1
+revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
+revisions `REV=base_eco2` or `REV=final_eco2`:
 
 | Target | Result |
 |---|---|
@@ -131,9 +133,10 @@ revisions `REV=base_eco1` or `REV=final_eco1`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | both release 1.0 revisions from a clean build, then both ECO revisions from their layouts, through the sign-off command and the project's own checks |
-| `make eco-sources` | the patched copy of the RTL, model and bench for the ECO revisions, in build/eco1/ |
-| `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the release layout, its incremental routing, and the filled ECO layout and GDS |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, through the sign-off command and the project's own checks |
+| `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
+| `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
+| `make check-spares-fails`, `make picture-spares` | the spare checks on seven faulty copies of the placement, and a picture with the spare clusters highlighted |
 | `make synthesis-compare` | the ECO revision's synthesized netlist compared with release 1.0's outside the changed cones |
 | `make picture-eco` | picture of the ECO layout with the added cells and the touched nets highlighted |
 | `make abstract-compare`, `make eco-paths` | the ECO abstract compared with release 1.0's, and the worst paths of the change before and after |
