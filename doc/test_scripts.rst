@@ -76,7 +76,9 @@ the complement (inverted) and for the pattern of another chain
 (crossed), and otherwise reported as broken, with the values it showed.
 The script also fails if any flip-flop of the netlist has no scan input,
 or if the netlist and the report count different numbers of scan
-flip-flops.
+flip-flops. A spare flip-flop (``spare_*``) that no chain lists is unused
+and tied, and is counted apart. One that an ECO stitched into a chain is
+counted with the others.
 
 The cell models are compiled with ``FUNCTIONAL`` and ``UNIT_DELAY=#1``.
 Flip-flops and latches then take 1 ns from clock to output and every
@@ -247,10 +249,13 @@ hold slack into and out of the block with the start and end of the path.
 ECO checks
 ----------
 
-The ECO revisions ``base_eco1`` and ``final_eco1`` are edited from the
-routed release 1.0 layouts (``make eco REV=base_eco1``), and every check
-above runs on them with the same targets and ``REV=base_eco1`` or
-``REV=final_eco1``. Three more targets judge what the ECO changes.
+The ECO 1 revisions ``base_eco1`` and ``final_eco1`` are edited from the
+routed layouts of ``base`` and ``final`` (``make eco REV=base_eco1``), and
+the ECO 2 revisions ``base_eco2`` and ``final_eco2`` from the ECO 1
+layouts. Every check above runs on them with the same targets and the
+revision's name in ``REV``. Three more targets judge what the ECO
+changes. ECO 2 keeps its synthesized netlist only as the reference of
+equivalence, so ``synthesis-compare`` runs for ECO 1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +269,8 @@ above runs on them with the same targets and ``REV=base_eco1`` or
      - The ECO revision's committed abstract against release 1.0's (scripts/abstract_compare.py): size, class and every pin with its direction, use, layers and shapes. The obstructions may differ and are counted by layer. ``abstract-compare-fails`` moves one met5 supply strap by 0.1 um and must see it fail.
    * - ``make eco-paths``
      - The worst setup path at ss_100C_1v60 and hold path at ff_n40C_1v95 into the ``sum`` register, from and into both swap registers, into ``ring_out_data[1]`` and over the whole layout, on the release layout and on the ECO layout, each with its own sign-off parasitics (scripts/eco_paths.tcl). It fails on a negative slack or a group without a timed path, and it needs the sign-off runs of both layouts. ``eco-paths-fails`` times the ECO layout at a 5 ns core clock and must see the path into ``sum`` fail.
+
+       For the ECO 2 revisions the groups are bit 13 of ``out_i`` and ``out_q`` and the paths from and into the spare flip-flops, on the ECO 1 layout and on the ECO 2 layout. On the ECO 1 layout the spare flip-flops are tied, so their groups read ``untimed`` there. ``eco-paths-fails`` times the ECO 2 layout at a 2 ns core clock and must see the path into ``out_i[13]`` fail.
 
 What the checks leave out
 -------------------------
