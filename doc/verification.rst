@@ -584,6 +584,210 @@ Limits of the run
 - The run reads ``CONTROL`` during a core reset only after the ring has seen
   it, not in the 2 to 3 ring cycles before.
 
+Offset binary in the ECO 2 revisions
+------------------------------------
+
+The ECO 2 revisions ``base_eco2`` and ``final_eco2`` add ``CONTROL`` bit
+2, ``OFFSET_BINARY``, which inverts bit 13 of ``out_i`` and ``out_q`` as the
+output registers load them (interface specification, section Offset
+binary). The bench knows the bit when it is compiled with ``SFB_ECO2``
+as well as ``SFB_ECO1``. ``make eco2-sources`` copies the RTL and the bench
+to ``build/eco2/`` and applies ECO 1's two patches and then
+``eco/rtl_eco2.patch`` and ``eco/bench_eco2.patch``. The sign-off designs
+of the ECO 2 revisions read that copy. Their twelfth run is a combined
+one, ``+test=iq_swap +seed=12 +then=offset_binary +then_seed=13``: the
+iq_swap run exactly as in ECO 1, then the offset_binary run, which starts
+from both resets with every reference and count of the bench at its
+initial value. The eleven release runs keep their seeds.
+
+How the bench predicts the bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted ``CONTROL`` write sets the core's bit together with
+``IQ_SWAP``, and a refused write changes neither. The core applies the
+write at its edge A, 5 to 8 core cycles after the ring edge of symbol 3,
+and the outputs from edge A + 1 on use the new format. The bench checks
+each output whole, against the formats that the window allows, with bit
+13 restored before the swap, the correction and the value are compared.
+An output whose two halves differ in format is an error. For every write
+that changes the format, the bench keeps the set of edges A that the
+outputs seen so far allow, narrowed by the format and, where the same
+write changes ``IQ_SWAP``, by the swap setting of each output (from A + 2,
+or A + 4 in ``final_eco2``). A write whose outputs leave no edge A in 5 to
+8 fails. The run prints the edges that are left, and requires at least 8
+writes whose outputs fix A to a single core cycle.
+
+The offset_binary run
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Checks
+   * - Probe while disabled
+     - ``ID`` unchanged before and after, 0x0004 accepted and read back, outputs still 0. 0x0005 refused for ``COEF_STALE`` with ``CONTROL`` left at 0x0004. 0xFFFC keeps bits 15:3 at 0, and 0x0006 reads back 0x0006.
+   * - Set while idle, then a stream
+     - Outputs stay 0 before the first sample, and every output of three frames leaves in offset binary.
+   * - Changes while streaming
+     - 12 writes that flip bit 2 (and ``IQ_SWAP`` in 70% of them) while streaming at full rate, then 12 more with 40% gaps in the source. Each change falls between two consecutive outputs at one edge A in 5 to 8, ``STATUS`` stays enabled, no sample is dropped and every sample taken leaves. Writes of ``CORE_FLAGS`` with bits 2 and 1 set leave ``CONTROL`` alone.
+   * - 0x0004 while streaming
+     - Disables the block as 0x0000 does, and the outputs in flight (19 in ``base_eco2``) leave in offset binary.
+   * - Set during the clear
+     - 0x0001 and then 0x0005 during the bank clear, and the stream after it in offset binary.
+   * - Ring reset while streaming
+     - With the bit set, every output that drains after the reset is checked in offset binary (6 in ``base_eco2``). ``CONTROL`` reads 0x0000 at the first symbol after the reset, while the core keeps its bit; the enable with 0x0001 then streams in two's complement.
+   * - Ring reset while disabled
+     - ``CONTROL`` reads 0x0000 at the first symbol, and an enable with 0x0005 streams in offset binary.
+   * - Core reset while streaming
+     - ``CONTROL`` reads 0x0005 before the ring sees the reset and 0x0000 in the first ring cycle after it ends, the outputs read 0, and 0x0004 written after the reset leaves them at 0 until the next stream.
+   * - Core reset while disabled
+     - A write whose symbol 3 comes in the first ring cycle after the reset is refused, and the next stream leaves in two's complement.
+   * - Correction (``final_eco2`` only)
+     - Gain, phase and both offsets away from their reset values, a stream in offset binary and six format changes while corrected, with ``IQ_DC_Q`` rewritten between them. The ``IQ_*`` registers read back unchanged. In ``base_eco2`` the run notes that this case is skipped.
+
+Results
+~~~~~~~
+
+All runs were made on the copy in ``build/eco2/``, in the sign-off
+``bench`` check (two-state) and in ``make bench-4state`` (four-state), in
+a CI run of commit 66ab169. The two results in each pass column are
+``base_eco2`` and ``final_eco2``. Every earlier run gives exactly the
+check count of its ECO 1 run, since with the bit clear the bench checks
+the same values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Run
+     - ``base_eco2`` checks
+     - ``final_eco2`` checks
+     - Two-state
+     - Four-state
+   * - workload
+     - 88,486
+     - 89,044
+     - pass, pass
+     - pass, pass
+   * - impulse
+     - 99,061
+     - 99,061
+     - pass, pass
+     - pass, pass
+   * - framing
+     - 312,347
+     - 312,367
+     - pass, pass
+     - pass, pass
+   * - enable
+     - 99,290
+     - 99,353
+     - pass, pass
+     - pass, pass
+   * - stalls
+     - 94,758
+     - 94,758
+     - pass, pass
+     - pass, pass
+   * - saturation
+     - 84,512
+     - 94,669
+     - pass, pass
+     - pass, pass
+   * - ring
+     - 108,210
+     - 109,050
+     - pass, pass
+     - pass, pass
+   * - core_reset
+     - 88,836
+     - 88,846
+     - pass, pass
+     - pass, pass
+   * - ring_reset
+     - 86,534
+     - 86,544
+     - pass, pass
+     - pass, pass
+   * - both_resets
+     - 76,547
+     - 76,557
+     - pass, pass
+     - pass, pass
+   * - iq
+     - 74,379
+     - 89,056
+     - pass, pass
+     - pass, pass
+   * - iq_swap
+     - 112,686
+     - 128,662
+     - pass, pass
+     - pass, pass
+   * - offset_binary
+     - 114,842
+     - 133,016
+     - pass, pass
+     - pass, pass
+
+The workload run prints 39.370 Msps in and out and a latency of 8 cycles
+in ``base_eco2`` and 10 in ``final_eco2``. In the offset_binary run of
+``base_eco2``, 15 of the 24 writes that changed the format fixed edge A
+to one core cycle: 6 cycles after symbol 3 for 12 of them and 7 for 3.
+The others left two to four edges between 5 and 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``base_eco2``
+     - ``final_eco2``
+   * - Lines
+     - 100% (372 of 372)
+     - 100% (429 of 429)
+   * - Branches
+     - 99.49% (197 of 198)
+     - 99.56% (228 of 229)
+   * - Mutants, all
+     - 28 of 30 (2 set aside)
+     - not run
+   * - Mutants, control
+     - 19 of 20
+     - not run
+
+The branch not taken is again the test-mode arm of the reset
+synchronizer. The default draw holds no mutant in the logic of
+``OFFSET_BINARY``. Three more draws on ``base_eco2`` (``signoff run
+signoff/limpet_sfb.toml -D variant=base_eco2 --only mutants --seed N``, N
+= 2, 3, 4) reach it once, and the workload run catches it: the command
+bit that loads the core's register inverted. Their survivors lie in logic
+that ECO 2 does not change, and they are open: a bank's ``write_valid``,
+``completion_valid`` and ``update_valid`` never reset, a bank's
+``recent_valid`` and ``read_enable`` stuck high, two faults of the
+coefficient store's command strobe, the ``COEF_WDATA_LO`` select stuck
+high, a bank's read collision stuck low, the ring node's symbol start
+stuck in the low-half test, and the test-mode arm of a bank's reset
+synchronizer. No better test was written for them.
+
+Limits of the run
+~~~~~~~~~~~~~~~~~
+
+- The bench fixes edge A only from the outputs, inside the window of 5 to 8
+  cycles that the specification gives for the bridge. A design that changes
+  the format one cycle later than A + 1 moves the edge that the bench
+  infers by one cycle and stays inside the window: such a hand mutant of
+  the RTL (the XOR fed from a copy of the core's bit one cycle late) passed
+  every run.
+- That the core's bit is 0 after a core reset is seen only through the
+  read-back and the outputs at 0, since no stream follows without a
+  ``CONTROL`` write, which sets the bit again.
+- The offset_binary part of the combined run follows the iq_swap part in
+  one simulation, so its stimulus differs from a run of
+  ``+test=offset_binary +seed=13`` alone.
+
 What is not covered
 -------------------
 
