@@ -1,5 +1,7 @@
-# Picture of an ECO layout: the cells that the ECO added and the nets that it touched, highlighted
-# over the routed layout. Added cells are those not in the release layout's COMPONENTS.
+# Picture of an ECO layout: the cells that the ECO added or the spares that it used, and the nets
+# that it touched, highlighted over the routed layout. Added cells are those not in the COMPONENTS
+# of the layout that the ECO started from, and a used spare is one with a pin on a touched net
+# other than its cluster's tie net.
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -37,20 +39,34 @@ foreach inst [$block getInsts] {
 
 # Touched nets, as the ECO listed them
 set touched 0
+set used {}
 set channel [open $::env(PICTURE_NETS)]
 while {[gets $channel name] >= 0} {
     if {$name eq ""} continue
-    if {[$block findNet $name] eq "NULL"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
         error "touched net $name is not in $::env(PICTURE_DEF)"
     }
     gui::highlight_net $name 1
     incr touched
+    if {[string match spare_*_tie_low $name]} continue
+    foreach iterm [$net getITerms] {
+        set inst [[$iterm getInst] getName]
+        if {[string match spare_* $inst]} {
+            dict set used $inst 1
+        }
+    }
 }
 close $channel
-if {$added == 0 || $touched == 0} {
-    error "nothing to show: $added added cells, $touched touched nets"
+
+# Used spares
+foreach name [dict keys $used] {
+    gui::highlight_inst $name 4
 }
-puts "ECO picture: $added added cells (red), $touched touched nets (yellow)"
+if {$added + [dict size $used] == 0 || $touched == 0} {
+    error "nothing to show: $added added cells, [dict size $used] used spares, $touched touched nets"
+}
+puts "ECO picture: $added added cells and [dict size $used] used spares (red), $touched touched nets (yellow)"
 
 # The die alone, without the supply straps and the other signal wires, which would hide the
 # highlights

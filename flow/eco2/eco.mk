@@ -72,3 +72,12 @@ $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/eco
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
 		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
+
+# Picture of the ECO 2 layout with the used spares and the touched nets highlighted
+.PHONY: picture-eco
+picture-eco: $(PROJECT_DIR)/doc/images/eco_$(REV).png
+$(PROJECT_DIR)/doc/images/eco_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(ECO1_BUILD_DIR)/final.def \
+		$(FLOW_BUILD_DIR)/eco_nets.txt $(PROJECT_DIR)/scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_RELEASE_DEF=$(ECO1_BUILD_DIR)/final.def \
+	PICTURE_NETS=$(FLOW_BUILD_DIR)/eco_nets.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=1.4 \
+		openroad -no_init -no_splash -threads $(THREADS) -gui $(PROJECT_DIR)/scripts/eco_picture.tcl
