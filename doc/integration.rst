@@ -123,7 +123,7 @@ at y = 15.3 um (x = 10.12 to 2,426.38 um) and y = 1,004.7 um (across the
 core): keep your met5 off them but for ``VDD``.
 
 On the workload run of the bench (``+test=workload``), the block draws
-113.9 mW (base) or 114.5 mW (final) at tt_025C_1v80, of which 100.8 mW is
+114.1 mW (base) or 114.3 mW (final) at tt_025C_1v80, of which 100.8 mW is
 in the nine SRAMs. The figure is the average over the whole run of
 339 us, with activity from sign-off's simulation of it. The run loads the
 coefficients over the ring first and then streams samples at 39.37 Msps
@@ -131,8 +131,8 @@ for its last 78 us. The SRAM figure rests on their typical
 Liberty and on the 8 mW per active SRAM that the requirements give, so the
 power and the drop are estimates. With ideal supplies at both ends of
 every met5 strap, as a top strap that runs on through the block gives,
-the block's own static drop is 0.80% of the supply (14.4 mV) on each rail
-in both revisions. That is the block's share of the 3% limit, and the
+the block's own static drop is at most 0.80% of the supply (14.5 mV, on
+``VSS``) in both revisions. That is the block's share of the 3% limit, and the
 drop of your grid up to the straps comes on top of it.
 
 Clocks and resets
@@ -158,36 +158,36 @@ range given, and the port registers within 0.1 ns of the mean.
      - Final
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.226 (2.817 to 3.411)
-     - 3.041 (2.843 to 3.178)
+     - 2.555 (2.323 to 2.821)
+     - 2.941 (2.701 to 3.158)
    * - ``core_clk``
      - tt_025C_1v80
-     - 1.806 (1.558 to 1.925)
-     - 1.682 (1.576 to 1.761)
+     - 1.416 (1.300 to 1.589)
+     - 1.631 (1.501 to 1.740)
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.205 (1.039 to 1.281)
-     - 1.111 (1.031 to 1.148)
+     - 0.943 (0.857 to 1.055)
+     - 1.086 (0.990 to 1.140)
    * - ``ring_clk``
      - ss_100C_1v60
-     - 2.491 (2.452 to 2.528)
-     - 1.584 (1.549 to 1.600)
+     - 1.982 (1.920 to 2.009)
+     - 2.022 (2.009 to 2.032)
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.374 (1.357 to 1.396)
-     - 0.887 (0.879 to 0.899)
+     - 1.103 (1.046 to 1.127)
+     - 1.138 (1.124 to 1.158)
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 0.909 (0.897 to 0.920)
-     - 0.598 (0.592 to 0.609)
+     - 0.737 (0.690 to 0.752)
+     - 0.757 (0.746 to 0.767)
 
 These figures come from ``make clock-report`` on the routed layouts
 (``build/flow/<revision>/clock_final_undriven.rpt``), and the timing
 models give the same range to the picosecond. Driven by a
 ``sky130_fd_sc_hd__buf_4``, as the block's constraints assume, the clock
-pin adds about 0.12 ns at ss, 0.07 ns at tt and 0.04 ns at ff (base
-``core_clk`` mean 3.345, 1.872 and 1.246 ns). The two revisions differ
-by up to 0.19 ns on ``core_clk`` and 0.91 ns on ``ring_clk``, so balance
+pin adds about 0.23 ns at ss, 0.13 ns at tt and 0.09 ns at ff (base
+``core_clk`` mean 2.789, 1.548 and 1.029 ns). The two revisions differ
+by up to 0.39 ns on ``core_clk`` and 0.04 ns on ``ring_clk``, so balance
 your tree to the revision that you place.
 
 Both resets are asynchronous and active low, and each is released
@@ -255,25 +255,25 @@ the kit's cells (``make wrapper-timing``):
      - Final, into the block
      - Final, out of the block
    * - func, ss_100C_1v60
-     - setup 9.587, hold 1.430
-     - setup 9.839, hold 1.000
-     - setup 9.370, hold 1.448
-     - setup 7.678, hold 1.072
+     - setup 9.588, hold 1.409
+     - setup 8.878, hold 0.975
+     - setup 9.163, hold 1.433
+     - setup 8.832, hold 1.078
    * - func, ff_n40C_1v95
-     - setup 11.465, hold 0.477
-     - setup 11.506, hold 0.295
-     - setup 11.328, hold 0.424
-     - setup 10.783, hold 0.321
+     - setup 11.490, hold 0.423
+     - setup 11.177, hold 0.273
+     - setup 11.180, hold 0.438
+     - setup 11.173, hold 0.344
    * - shift, ss_100C_1v60
-     - setup 32.778, hold 1.430
-     - setup 37.139, hold 1.000
-     - setup 31.134, hold 1.448
-     - setup 34.978, hold 1.072
+     - setup 32.797, hold 1.409
+     - setup 36.178, hold 0.975
+     - setup 32.148, hold 1.433
+     - setup 36.132, hold 1.078
    * - shift, ff_n40C_1v95
-     - setup 37.348, hold 0.477
-     - setup 38.806, hold 0.295
-     - setup 36.801, hold 0.424
-     - setup 38.083, hold 0.321
+     - setup 37.198, hold 0.423
+     - setup 38.477, hold 0.273
+     - setup 37.098, hold 0.438
+     - setup 38.473, hold 0.344
 
 The wrapper's registers sit beside the pins, so these slacks show that
 every pin has its arcs and that hold is met with a balanced tree. They do
@@ -298,27 +298,27 @@ shifts on the rising edge of its clock.
      - Final
    * - 0
      - ``core_clk``
-     - 286
+     - 285
      - 309
    * - 1
      - ``core_clk``
      - 285
-     - 310
+     - 309
    * - 2
      - ``core_clk``
-     - 284
-     - 308
+     - 285
+     - 309
    * - 3
      - ``core_clk``
      - 285
      - 310
    * - 4
      - ``core_clk``
-     - 286
+     - 285
      - 309
    * - 5
      - ``core_clk``
-     - 284
+     - 285
      - 309
    * - 6
      - ``core_clk``
@@ -345,35 +345,35 @@ of the revision that you place. Only shifting is simulated
 ECO revisions
 -------------
 
-Release 1.1 adds ``base_eco1`` and ``final_eco1``, the two revisions with
-``CONTROL.IQ_SWAP`` (doc/interface.rst, section I/Q swap). Each was edited
-from its release 1.0 layout, so it drops into the same slot: the die,
-core, every signal pin and the met5 supply pins are those of release 1.0,
-held by sign-off's ``frozen`` check and by ``make abstract-compare``. The
-abstract's obstructions differ by a few shapes on met1 to met4 where the
-ECO routed, and the timing models change. Take the views from
-``views/base_eco1/`` and ``views/final_eco1/``, not from the release 1.0
-folders.
+``base_eco1`` and ``final_eco1`` (from release 1.1) are the two revisions
+with ``CONTROL.IQ_SWAP`` (doc/interface.rst, section I/Q swap). In release
+2.0 each is edited from the spared layout of its revision, so it drops
+into the same slot: the die, core, every signal pin and the met5 supply
+pins are those of release 1.0, held by sign-off's ``frozen`` check and by
+``make abstract-compare``. The abstract's obstructions differ by a few
+shapes on met1 to met4 where the ECO routed, and the timing models
+change. Take the views from ``views/base_eco1/`` and
+``views/final_eco1/``, not from the folders of ``base`` and ``final``.
 
 With ``IQ_SWAP`` clear, every functional port and register behaves as in
-release 1.0, with the same latency (8 and 10 cycles) and ``ID`` (0x5FB0
-and 0x5FB1). Software finds the bit by writing ``CONTROL`` = 0x0002 while
-``ENABLE`` is 0 and reading it back: an ECO revision reads 0x0002,
-release 1.0 reads 0x0000.
+``base`` and ``final``, with the same latency (8 and 10 cycles) and ``ID``
+(0x5FB0 and 0x5FB1). Software finds the bit by writing ``CONTROL`` =
+0x0002 while ``ENABLE`` is 0 and reading it back: an ECO revision reads
+0x0002, ``base`` and ``final`` read 0x0000.
 
-Two scan chains are one flip-flop longer, so release 1.0's shift patterns
-must be regenerated for the ECO revisions:
+Two scan chains are one flip-flop longer than in the layout that the ECO
+edits, so the shift patterns must be regenerated for the ECO revisions:
 
 .. list-table:: Scan chains that the ECO lengthens
    :header-rows: 1
 
    * - Revision
      - Chain, clock
-     - Release 1.0
-     - ECO 1
+     - Before
+     - After
      - New flip-flop
    * - ``base_eco1``
-     - 1, ``core_clk``
+     - 0, ``core_clk``
      - 285
      - 286
      - ``u_sequencer.swap``
@@ -392,10 +392,31 @@ must be regenerated for the ECO revisions:
      - 241
      - 242
      - ``u_regs.swap``
+   * - ``base_eco2``
+     - 1, ``core_clk``
+     - 285
+     - 286
+     - ``spare_20_sdfrtp_1`` (``u_sequencer.offset_binary``)
+   * - ``base_eco2``
+     - 8, ``ring_clk``
+     - 178
+     - 179
+     - ``spare_20_sdfrtp_0`` (``u_regs.offset_binary``)
+   * - ``final_eco2``
+     - 1, ``core_clk``
+     - 309
+     - 310
+     - ``spare_20_sdfrtp_0`` (``u_sequencer.offset_binary``)
+   * - ``final_eco2``
+     - 8, ``ring_clk``
+     - 242
+     - 243
+     - ``spare_20_sdfrtp_1`` (``u_regs.offset_binary``)
 
 The other chains keep their lengths, and the orders of
-``build/flow/<revision>/scan_chains.txt`` give every chain. The clock
-insertion delays moved by 2 to 7 ps:
+``build/flow/<revision>/scan_chains.txt`` give every chain. ``base_eco2``
+and ``final_eco2`` start from the ECO 1 chains. The clock insertion
+delays moved by 25 ps at most:
 
 .. list-table:: Clock insertion delay from the pin, register mean (ns)
    :header-rows: 1
@@ -405,24 +426,40 @@ insertion delays moved by 2 to 7 ps:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``, ``base_eco1``
-     - 3.229
-     - 1.808
-     - 1.206
+     - 2.558
+     - 1.417
+     - 0.944
    * - ``ring_clk``, ``base_eco1``
-     - 2.496
-     - 1.377
-     - 0.911
+     - 2.000
+     - 1.115
+     - 0.744
    * - ``core_clk``, ``final_eco1``
-     - 3.044
-     - 1.684
-     - 1.112
+     - 2.943
+     - 1.633
+     - 1.086
    * - ``ring_clk``, ``final_eco1``
-     - 1.591
-     - 0.891
-     - 0.600
+     - 2.025
+     - 1.139
+     - 0.757
+   * - ``core_clk``, ``base_eco2``
+     - 2.559
+     - 1.418
+     - 0.944
+   * - ``ring_clk``, ``base_eco2``
+     - 2.007
+     - 1.119
+     - 0.746
+   * - ``core_clk``, ``final_eco2``
+     - 2.946
+     - 1.634
+     - 1.087
+   * - ``ring_clk``, ``final_eco2``
+     - 2.026
+     - 1.140
+     - 0.758
 
-The port budgets hold as in release 1.0. The worst slacks over the three
-corners, setup then hold, are:
+The port budgets hold as in ``base`` and ``final``. The worst slacks over
+the three corners, setup then hold, are:
 
 .. list-table:: Worst port slack of the ECO revisions (ns)
    :header-rows: 1
@@ -430,28 +467,38 @@ corners, setup then hold, are:
    * - Ports
      - ``base_eco1``
      - ``final_eco1``
+     - ``base_eco2``
+     - ``final_eco2``
    * - West inputs
-     - +4.847, +0.131
-     - +5.083, +0.130
+     - +4.916, +0.115
+     - +4.885, +0.136
+     - +4.917, +0.114
+     - +4.884, +0.135
    * - ``in_ready``
-     - +5.485, +0.447
-     - +5.533, +0.436
+     - +5.321, +0.525
+     - +5.203, +0.542
+     - +5.317, +0.525
+     - +5.207, +0.542
    * - East outputs
-     - +3.317, +0.377
-     - +3.793, +0.410
+     - +3.362, +0.392
+     - +3.596, +0.414
+     - +3.363, +0.392
+     - +3.598, +0.414
    * - Ring inputs
-     - +19.855, +0.178
-     - +19.853, +0.145
+     - +19.869, +0.163
+     - +19.285, +0.156
+     - +19.862, +0.165
+     - +19.284, +0.156
    * - Ring outputs
-     - +19.759, +0.255
-     - +19.868, +0.271
+     - +19.717, +0.229
+     - +18.879, +0.283
+     - +19.725, +0.227
+     - +18.880, +0.283
 
-The wrapper timing of the ECO views gives a worst hold slack of 0.294 ns
-(``base_eco1``) and 0.321 ns (``final_eco1``) at ff_n40C_1v95. Power on the
-workload is 113.9 mW and 114.5 mW, as in release 1.0. These figures come
-from the sign-off runs of the ECO layouts of commit 865fa90 and from
-``make clock-report``, ``make port-budgets`` and ``make wrapper-timing``
-on them (runs/base_eco1.rst, runs/final_eco1.rst).
+The wrapper timing of the ECO views gives a worst hold slack of 0.270 ns
+(``base_eco1``), 0.347 ns (``final_eco1``), 0.268 ns (``base_eco2``) and
+0.346 ns (``final_eco2``) at ff_n40C_1v95. Power on the workload is
+114.2 mW (base ECO revisions) and 114.4 mW (final ECO revisions).
 
 Spare cells
 -----------
@@ -484,9 +531,12 @@ as in the ECO 1 revision, with the same latency (8 and 10 cycles) and
 earlier ones 0x0000.
 
 Two spare flip-flops join the scan chains, one on ``core_clk`` and one on
-``ring_clk``, so the shift patterns of the ECO 1 revisions must be
-regenerated. The orders of ``build/flow/<revision>/scan_chains.txt`` give
-every chain.
+``ring_clk`` (see the table of chains under ECO revisions), so the shift
+patterns of the ECO 1 revisions must be regenerated for ECO 2. The
+orders of ``build/flow/<revision>/scan_chains.txt`` give every chain. An
+ECO 2 revision's clock insertion delays and port slacks are those of the
+tables above, and its timing models differ from its ECO 1 revision's only
+by the changed paths.
 
 Differences between the revisions
 ---------------------------------
@@ -517,10 +567,11 @@ Differences between the revisions
      - see the tables above
      - see the tables above
    * - Power on the workload
-     - 113.9 mW
-     - 114.5 mW
+     - 114.1 mW
+     - 114.3 mW
 
-Figures in this note come from the sign-off runs of commit 3b898f9
-(runs/signoff_locked_limits.rst) and, for the clocks, the views and the
-wrapper, from ``make clock-report`` and ``make wrapper-timing`` at
-commit 16eac8e and ``make views`` at commit 8c15369, on the same layouts.
+Figures in this note come from the release 2.0 run, ``make signoff`` on
+a clean clone of commit 4bc4127 (runs/release_2_0_signoff.rst): its
+sign-off runs, ``make clock-report``, ``make port-budgets`` and ``make
+wrapper-timing`` on each revision, and the views that it built, which
+equal the committed ones.

@@ -13,8 +13,10 @@ cells added, removed, resized and moved:
     SIGNOFF PASS limpet_sfb-base_eco2: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS limpet_sfb-final_eco2: 31 passed; not applicable: levels, faults, record
 
-These are workspace runs of the layouts built on main after commit
-2a7edb3, not a release run.
+These were workspace runs of the layouts built on main after commit
+2a7edb3. The release run of commit 4bc4127 (runs/release_2_0_signoff.rst)
+built the same ECO 2 layouts from a clean clone and gave the same
+figures, which the tables below give.
 
 Edit
 ----
@@ -69,7 +71,47 @@ Router DRC and antenna faults            0            0            0            
 ======================================== ============ ============ ============ ============
 
 Sign-off's DRC, LVS, antenna, equivalence (against the twice-patched RTL's
-netlist) and gate-level bench pass on both.
+netlist) and gate-level bench pass on both. The router's own checks after
+the ECO route found nothing (``eco_route_drc.rpt`` is empty), and the
+antenna check of the final layout:
+
+::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Sign-off's ``electrical`` check found no pin over its slew, capacitance or
+fanout limit at any corner on either revision. Its worst slew at ss lies
+on SRAM address pins (0.538 ns in ``base_eco2``, 0.559 ns in
+``final_eco2``, against 0.75), not on a net of the change.
+
+Paths of the change
+-------------------
+
+``make eco-paths`` times the groups of the change on the ECO 1 and the
+ECO 2 layout with each layout's sign-off parasitics, setup at ss and
+hold at ff (release run, ``base_eco2``):
+
+::
+
+    base_eco1 at ss_100C_1v60, setup, with the sign-off parasitics
+    into u_collect.out_i[13]                  6.278 ns  u_collect.sum[2]$_DFF_P_/Q -> u_collect.out_i[13]$_DFFE_PP0P_/D
+    from a spare flip-flop                  untimed
+    base_eco2 at ss_100C_1v60, setup, with the sign-off parasitics
+    into u_collect.out_i[13]                  5.609 ns  spare_20_sdfrtp_1/Q -> u_collect.out_i[13]$_DFFE_PP0P_/D
+    into u_collect.out_q[13]                  5.558 ns  spare_20_sdfrtp_1/Q -> u_collect.out_q[13]$_DFFE_PP0P_/D
+    into a spare flip-flop                    8.993 ns  u_bridge.cmd_op[0]$_DFFE_PP_/Q -> spare_20_sdfrtp_1/D
+    base_eco2 at ff_n40C_1v95, hold, with the sign-off parasitics
+    into u_collect.out_i[13]                  0.548 ns  u_collect.out_i[13]$_DFFE_PP0P_/Q -> u_collect.out_i[13]$_DFFE_PP0P_/D
+    into a spare flip-flop                    0.425 ns  spare_20_sdfrtp_1/Q -> spare_20_sdfrtp_1/D
+
+In ``final_eco2`` the format register reaches ``out_i[13]`` with 5.977 ns
+of setup slack and takes its next state with 8.593 ns. The worst new path
+is thus the format bit's run across the channel, 1.6 mm (base) or
+1.9 mm (final) through a buffer beside the register and five or six
+repeaters, with more than 5.5 ns in hand. Neither ECO 2 path is the
+worst of its layout (+0.853 and +0.805 ns, on paths that the change does
+not touch).
 
 First attempts
 --------------
@@ -92,5 +134,3 @@ Open and not checked
 - The format change's exact cycle is checked only through the bench's
   window (doc/verification.rst); a one-cycle shift in the RTL passed every
   run of a hand mutant.
-- The release run of all six revisions from a clean clone has not been
-  made.
