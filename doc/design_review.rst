@@ -209,3 +209,47 @@ the steps of the ``iq_swap`` run (see doc/verification.rst).
      - low
      - The specification says that a write which raises ``ENABLE`` starts a bank clear.
      - ``iq_swap`` (0x0003 while streaming: no clear, no sample lost)
+
+Release 2.0 review
+------------------
+
+The plan's section on the spare cells and the metal-only ECO 2 was
+reviewed against the requirements, the whole plan and the released
+design by working cases through it, as above. Nothing was run for the
+review. Its five findings (M1 to M5) changed the plan before the spare
+step and ECO 2 were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With a cluster up to 300 um from a flip-flop, a spare ``xor2_1`` driving bit 13 back to the output register reads 1.69 ns of slew at ss against 0.75 ns. It reaches the limit at about 116 um of route, a ``nor2_1`` at about 135 um, and one ``buf_4`` a cluster cannot repeat both output bits and their taps. A metal-only change cannot add a buffer.
+     - high
+     - Spares of drive 2 and two ``buf_4`` a cluster. No flip-flop more than 200 um from a cluster, and a cluster within 100 um of the output registers, the sequencer and bridge, the register file and the ring output registers. A tapped weak net goes through a spare buffer beside its driver.
+     - Sign-off ``electrical`` of both ECO 2 revisions, the spread figures of the floorplan and placement checks
+   * - M2
+     - After ECO 1 the core chains run from 284 to 286 flip-flops, and the chains nearest the sequencer are the longest. A core spare stitched there gives 287, and the placement check fails its limit of two.
+     - medium
+     - Each used spare flip-flop joins the nearest chain of its clock that is not among the longest.
+     - Placement check and scan shift simulation of both ECO 2 netlists
+   * - M3
+     - Streaming in offset binary, a ring reset would clear the core's bit within 3 core cycles while 6 or 7 accepted samples still leave. They would leave in two's complement, which the DAC reads as full-scale steps.
+     - medium
+     - The core's bit is cleared by a core reset only and loaded by every ``CONTROL`` command. A ring reset clears the ring's copy, and the specification states when read-back and core bit differ.
+     - ``offset_binary`` (ring reset while streaming, every draining sample checked in offset binary)
+   * - M4
+     - ECO 1's route step repairs antennas by inserting diodes, which breaks a change of zero cells added, and a met3 run of about 530 um into a spare ``buf_4`` input exceeds the kit's ratio.
+     - medium
+     - Two spare ``diode_2`` in each cluster, and repeater spans kept within about 450 um (350 um hops). ECO 2's route adds no diode and stops on any antenna fault. None arose, and the repair with spare diodes is not scripted.
+     - Sign-off ``antenna`` and the goal of zero cells added on both ECO 2 revisions
+   * - M5
+     - The first cluster mix held 14 cells and 136 um2, not 13 and 130 um2, so twenty clusters were 2.5% of the base's cells, not 2%.
+     - minor
+     - The cluster holds 17 cells and 176 um2, and the count is derived from the spread rule and reported.
+     - The spare figures of the floorplan check
