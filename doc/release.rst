@@ -1,19 +1,208 @@
 Limpet-SFB releases
 ===================
 
-Release 2.0 (in preparation)
-----------------------------
+Release 2.0
+-----------
 
-Release 2.0 is to deliver six revisions: ``base`` and ``final`` rebuilt
-with spare cells in every layout, both ECO 1 revisions made again on
-those layouts, and the ECO 2 revisions ``base_eco2`` and ``final_eco2``,
-which add ``CONTROL.OFFSET_BINARY`` as a metal-only change. Its work is
-on main, with each revision's figures from the workspace in
-runs/spare_cells.rst and runs/eco2.rst, but the clean-clone ``make
-signoff`` that makes a release has not been run, so there is no release
-commit yet. Releases 1.0 and 1.1 are rebuilt from their own commits
-(2fc0a85 and 96a83ec): a checkout of main builds the layouts with
-spares.
+Release 2.0 delivers six revisions of ``limpet_sfb``. ``base`` and
+``final`` are rebuilt with 42 clusters of spare cells in every layout
+(doc/plan.rst, section Spare cells), from the same frozen RTL. The ECO 1
+revisions ``base_eco1`` and ``final_eco1`` are made again on those
+layouts by ECO 1's scripts. The ECO 2 revisions ``base_eco2`` and
+``final_eco2`` add ``CONTROL.OFFSET_BINARY`` (doc/interface.rst, section
+Offset binary) to the ECO 1 layouts in metal and vias alone, made of the
+spares (flow/eco2/). The release commit is 4bc4127. All six revisions
+pass the sign-off command in full and with its release bars. As in the
+earlier releases, the block is **not signed off** as a whole: the
+starting utilization and the aspect ratio stay open in signoff/pending
+with their best figures.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, 2fc0a85 and
+96a83ec: a checkout of this release builds the layouts with spares, whose
+placement, timing and views differ from theirs.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``base_eco2``
+     - ``final_eco2``
+   * - RTL
+     - rtl/ with eco/rtl.patch and eco/rtl_eco2.patch applied to a copy (``make eco2-sources``, into build/eco2/)
+     - the same copy with ``SFB_FINAL`` defined
+   * - Bench and model
+     - tb/ with eco/bench.patch and eco/bench_eco2.patch applied to the same copy, ``SFB_ECO1`` and ``SFB_ECO2`` defined
+     - the same
+   * - Synthesized netlist
+     - the twice-patched copy, synthesized with the frozen settings, as the reference of equivalence
+     - the same
+   * - Layout
+     - ``make eco REV=base_eco2``: the metal-only ECO stages in flow/eco2/ on the ``base_eco1`` layout
+     - ``make eco REV=final_eco2`` on the ``final_eco1`` layout
+   * - Sign-off configuration
+     - signoff/limpet_sfb.toml with signoff/base_eco2.toml (``[frozen]`` table and ECO goals)
+     - signoff/limpet_sfb.toml with signoff/final_eco2.toml
+   * - Abstract, timing models (functional and shift, three corners), written constraints
+     - views/base_eco2/
+     - views/final_eco2/
+   * - GDS, netlist, parasitics per corner
+     - built by ``make eco handoff REV=base_eco2``
+     - built by ``make eco handoff REV=final_eco2``
+
+``base``, ``final`` and the ECO 1 revisions keep the contents listed
+under the earlier releases, built from this commit, with their views in
+views/base/, views/final/, views/base_eco1/ and views/final_eco1/. What
+the spares and ECO 2 change for the top is in the integration notes
+(doc/integration.rst, sections Spare cells and ECO 2).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` was run on a fresh clone of commit 4bc4127 with an empty
+build folder, at 8 threads (runs/release_2_0_signoff.rst). It built
+``base`` and ``final`` with their spares from the RTL to GDS and hand-off
+views, made both ECO 1 and both ECO 2 layouts, ran the sign-off command on
+all six revisions, with the kit's density rules, and then every check of
+the project's own. It took 1 hour 21 minutes and at most 4.59 GB of
+memory.
+
+::
+
+    SIGNOFF PASS limpet_sfb-base: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS limpet_sfb-final: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco2: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco2: 31 passed; not applicable: lock, levels, faults
+    9 open findings listed in signoff/pending
+    94 passed, 0 failed
+
+In a checkout of the same commit in the project's workspace, on this
+run's build folder, the sign-off command was run again on each revision
+with its release bars (``--release``), where the lock check passed:
+
+::
+
+    SIGNOFF PASS limpet_sfb-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS limpet_sfb-final: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco2: 32 passed; not applicable: levels, faults
+
+The ``rebuilt`` check of every run proves that the committed views of all
+six revisions equal the ones just built, and the ``record`` check holds
+the main figures within 2% of runs/signoff.csv.
+
+Spare cells
+~~~~~~~~~~~
+
+=============================================== ==================== ====================
+Figure                                          ``base``             ``final``
+=============================================== ==================== ====================
+Clusters, cells                                 42, 714              42, 714
+Spare area, share of the design's cell area     7,410 um2, 5.44%     7,410 um2, 4.73%
+Farthest flip-flop from a cluster (limit 200)   191.1 um             189.2 um
+Nearest cluster to each ECO group (limit 100)   35.5, 14.2, 20.9,    54.5, 13.4, 20.3,
+(outputs, sequencer, registers, ring outputs)   55.2 um              72.6 um
+Starting utilization, the design's own cells    20.37% (open)        23.42%
+Setup slack, ss, against release 1.1            +0.775 (+0.806) ns   +0.802 (+0.844) ns
+Hold slack, worst corner, against release 1.1   +0.122 (+0.132) ns   +0.132 (+0.125) ns
+=============================================== ==================== ====================
+
+The spread figures are printed by the placement check of this run.
+
+ECO 2 figures
+~~~~~~~~~~~~~
+
+Each ECO's goals are sign-off's ``goals`` check against its own
+configuration (signoff/base_eco2.toml, signoff/final_eco2.toml), which
+gives each bound with its reason. The figures come from the release run;
+those before the ECO are the ECO 1 revisions' in the same run.
+
+=============================================== ==================== ====================
+Figure                                          ``base_eco2``        ``final_eco2``
+=============================================== ==================== ====================
+Cells added, removed, resized, moved (goal 0)   0, 0, 0, 0           0, 0, 0, 0
+Base layers against the ECO 1 layout            unchanged            unchanged
+Spares used                                     20                   21
+Nets touched by the edit, rerouted (goal 400)   48, 294              48, 348
+Setup slack, ss, functional, before and after   +0.782, +0.853 ns    +0.808, +0.805 ns
+Hold slack, worst corner, before and after      +0.115, +0.114 ns    +0.130, +0.131 ns
+Setup slack, shift mode, before and after       +3.294, +3.290 ns    +3.055, +3.052 ns
+Wire length, before and after (um)              1,341,952, 1,347,892 1,436,385, 1,442,252
+Throughput in and out                           39.37 Msps           39.37 Msps
+Latency                                         8 cycles             10 cycles
+DRC, LVS, antennas                              clean                clean
+Scan chains lengthened                          1 (286), 8 (179)     1 (310), 8 (243)
+=============================================== ==================== ====================
+
+runs/eco2.rst gives the spares used by kind, the paths of the change and
+the faults met on the way.
+
+.. figure:: images/eco_base_eco2.png
+   :width: 100%
+
+   ``base_eco2``: the 20 spares that the ECO used in red and the 48 nets
+   that it touched in yellow, over the routed layout without its other
+   wires. The format register and its next state sit at the sequencer
+   (west end of the channel), and the format bit runs east along the
+   channel through five repeaters to the two XOR gates at the output
+   registers. Written by ``make picture-eco REV=base_eco2``
+   (scripts/eco_picture.tcl) from this run's layout;
+   doc/images/eco_final_eco2.png shows the final revision's 21 spares.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every check of release 1.1 ran on all six revisions (port budgets, scan
+shift simulation of all nine chains at their new lengths, reset X check,
+clock report, view check, wrapper timing, placement check), and on
+``base`` and ``final`` the floorplan check with the spare figures and
+the spare checks on seven faulty copies of the placement. Each ECO 2
+revision passed the comparison of its abstract with release 1.0's and
+the report of the paths of the change, each with its must-fail variant.
+CI (``make test``) adds the ECO 2 revisions' design rules, bench on the
+twice-patched RTL in both simulators and coverage, and the mutants of
+``base_eco2``.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two floorplan targets stay open as before (starting utilization
+20.4% against 44% in the base, aspect ratio 2.62:1 against about 2:1).
+Release 2.0 adds these weaknesses, found by reasoning, by probes and by
+the runs:
+
+- A design that changes the format one cycle later than the
+  specification states stays inside the bench's window: such a hand
+  mutant of the RTL passed every run (doc/verification.rst, section
+  Offset binary in the ECO 2 revisions).
+- That the core's ``OFFSET_BINARY`` is 0 after a core reset is seen only
+  through the read-back and the outputs at 0.
+- Three more mutant draws on ``base_eco2`` left survivors in logic that
+  ECO 2 does not change (listed in doc/verification.rst). No better test
+  was written for them.
+- Antenna repair with the clusters' spare diodes is not scripted: the ECO
+  2 route stops on any antenna fault, and none arose.
+- The step places 42 clusters against about 30 that the plan expected,
+  because the strips and the channel are thin bands (doc/plan.rst). The
+  100 um rule for the groups that the ECOs edit is measured after
+  placement, not built into the step.
+- The offset_binary part of the combined bench run differs from a
+  standalone run of its seed.
+- Sign-off's ``rtl`` check passes on every revision with a note that it
+  is not a full proof: 144 compare points of about 7,930 in the base
+  revisions and 201 of about 8,700 in the final ones (the lanes' upper
+  product bits, ``gen_lane[*].u_lane.upper_*``) rest on 20,000 random
+  cycles. ``equiv`` proves each layout equal to its synthesized netlist,
+  and the project's equivalence proof of the base's placed netlist
+  against the RTL (``make equivalence``, in CI) ends EQUIVALENT; no such
+  proof is run on the other revisions.
 
 Release 1.1
 -----------
