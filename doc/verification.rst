@@ -780,7 +780,13 @@ Limits of the run
   the format one cycle later than A + 1 moves the edge that the bench
   infers by one cycle and stays inside the window: such a hand mutant of
   the RTL (the XOR fed from a copy of the core's bit one cycle late) passed
-  every run.
+  every run. By reasoning, the ports can show it only through a write that
+  the core applies at A = 8, which would then look like A = 9, or through
+  outputs on two consecutive cycles around the change, which a stream of
+  one sample every two cycles never gives. The runs fixed A at 6 or 7 in
+  every write where the outputs fixed it at all, so the mutant is seen at
+  the ports as a design whose bridge takes one cycle more, inside the
+  specified window.
 - That the core's bit is 0 after a core reset is seen only through the
   read-back and the outputs at 0, since no stream follows without a
   ``CONTROL`` write, which sets the bit again.
