@@ -142,8 +142,8 @@ revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 4 minutes 46 seconds on a clean clone
-of commit 66ab169 at 4 threads, with an empty home folder.
+line `N passed, N failed`, and took 3 minutes 17 seconds on a clean clone
+of commit 1c650e4 at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
