@@ -68,6 +68,25 @@ The first full run also tried ``[[allow]]`` with ``constant_output`` for
 reports no constant output for the tied spares, so they need no entry
 (signoff/limpet_sfb.toml says so).
 
+The checks that a layout with unloaded spares could upset were also run
+alone on the routed base with spares, built in the workspace from the
+flow files of commit 4bc4127 (its ``final.def`` is byte for byte the
+release run's), with its own ``--out``:
+
+::
+
+    signoff run signoff/limpet_sfb.toml -D variant=base --only design,size,structure,equiv,rtl,lvs -j 8
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 8 s
+    PASS  equiv        6 of 6 items passed, 30 s
+    PASS  rtl          7 of 7 items passed, 188 s
+    PASS  lvs          11 of 11 items passed, 195 s
+
+The tied spares need no entry in the configuration for any of them:
+``equiv`` and ``rtl`` compare the design's registers and outputs, which
+the spares do not reach, and LVS compares them as the layout draws them.
+
 Results against release 1.1
 ---------------------------
 
