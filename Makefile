@@ -572,7 +572,7 @@ check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 	grep "FAIL: macro .* is turned to R90" $(FLOW_BUILD_DIR)/turned_macro.log
 	@echo "Floorplan check refused the turned macro, as it must"
 
-# The spare checks must refuse seven faulty copies of a placement, one fault each. Clusters are
+# The spare checks must refuse eight faulty copies of a placement, one fault each. Clusters are
 # chosen by their distance from named registers. The placement is taken as it stands, so this
 # target never starts the flow. The spread is judged on a legal placement only, so the two spread
 # faults need the detailed placement (the default, SPARE_FAULT_STAGE=placed).
@@ -648,7 +648,7 @@ define spare_fault_check
 endef
 
 check-spares-fails:
-	@echo "Spare checks on seven faulty copies of $(SPARE_FAULT_DEF), each of which must fail"
+	@echo "Spare checks on eight faulty copies of $(SPARE_FAULT_DEF), each of which must fail"
 	test -f $(SPARE_FAULT_DEF) && test -f $(SPARE_FAULT_DB) && test -f $(SPARE_REPORT)
 	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
 	$(call spare_distances,^u_collect[.]out_valid) > $(SPARE_FAULTS)/from_out_valid.txt
@@ -679,6 +679,12 @@ check-spares-fails:
 	$(call spare_fault_check,clocked_spare)
 	grep "FAIL: unused spare $(SPARE_NEAREST)_sdfrtp_0 is clocked by core_clk" $(SPARE_FAULTS)/clocked_spare.log
 
+	@echo "Scan input of a spare flip-flop of cluster $(SPARE_NEAREST) hung on chain 0's scan_in net"
+	$(call move_pin,$(SPARE_FAULTS)/chained_spare.def,$(SPARE_NEAREST)_sdfrtp_1,SCD,scan_in[0])
+	$(call spare_fault_check,chained_spare)
+	grep "FAIL: input SCD of unused spare $(SPARE_NEAREST)_sdfrtp_1 is not on its cluster's tie net" $(SPARE_FAULTS)/chained_spare.log
+	grep "FAIL: chain 0 splits or stops after 0 flip-flops (2 scan inputs follow)" $(SPARE_FAULTS)/chained_spare.log
+
 	@echo "Every cluster within $$(($(SPARE_REACH) * 3 / 2)) um of the out_valid register removed"
 	$(call drop_from_def,$(SPARE_FAULTS)/far_register.def,^($$(awk '$$2 < $(SPARE_REACH) * 1.5 {print $$1}' \
 		$(SPARE_FAULTS)/from_out_valid.txt | paste -s -d '|'))_)
@@ -700,7 +706,7 @@ check-spares-fails:
 	! $(SPARE_FAULT_CHECK) CHECK_DB=$(SPARE_FAULTS)/loose_spare.odb $(PNR) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
 		> $(SPARE_FAULTS)/loose_spare.log 2>&1
 	grep "FAIL: spare $(SPARE_NEAREST)_inv_0 is not dont_touch" $(SPARE_FAULTS)/loose_spare.log
-	@echo "Spare checks refused all seven faulty copies, as they must"
+	@echo "Spare checks refused all eight faulty copies, as they must"
 
 # Picture of the routed layout with every spare cell highlighted, from the DEF as it stands
 picture-spares:

@@ -458,7 +458,7 @@ if {$stage ne "floorplan"} {
     }
 }
 
-# Spare clusters: names, count and mix, ties, protection, chains and clocks
+# Spare clusters: names, count and mix, ties, protection and clocks
 set clusters [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -542,10 +542,10 @@ dict for {cluster insts} $clusters {
                 fail "input [[$iterm getMTerm] getName] of unused spare [$inst getName] is not on its cluster's tie net"
             }
         }
+        # A spare that a chain passes through drives the next scan input, so it counts as used.
+        # One hung on a chain's scan net is refused above, since its SCD leaves the tie net, and
+        # by the chain walk, which then splits.
         if {[is_scan_flop $inst]} {
-            if {[info exists seen] && [dict exists $seen $inst]} {
-                fail "unused spare [$inst getName] is on scan chain [dict get $seen $inst]"
-            }
             if {[clock_of $inst] ne ""} {
                 fail "unused spare [$inst getName] is clocked by [clock_of $inst]"
             }

@@ -159,7 +159,7 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, through the sign-off command and the project's own checks |
 | `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
-| `make check-spares-fails`, `make picture-spares` | the spare checks on seven faulty copies of the placement, and a picture with the spare clusters highlighted |
+| `make check-spares-fails`, `make picture-spares` | the spare checks on eight faulty copies of the placement, and a picture with the spare clusters highlighted |
 | `make synthesis-compare` | the ECO 1 revision's synthesized netlist compared with that of its release revision outside the changed cones |
 | `make picture-eco` | picture of the ECO layout with the added cells or used spares and the touched nets highlighted |
 | `make abstract-compare`, `make eco-paths` | the ECO abstract compared with release 1.0's, and the worst paths of the change before and after, against the layout that the ECO edits |
