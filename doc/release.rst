@@ -195,6 +195,12 @@ the runs:
   placement, not built into the step.
 - The offset_binary part of the combined bench run differs from a
   standalone run of its seed.
+- Found after the release run: the floorplan check's item for an unused
+  spare on a scan chain could never fail, since a spare that a chain
+  passes through drives the next scan input and so counts as used. Main
+  drops it from commit 8fb5f46 on, where an eighth faulty copy hangs a
+  spare's scan input on a chain and sees the tie check and the chain walk
+  refuse it. The checks of release 2.0 still hold the dead item.
 - Sign-off's ``rtl`` check passes on every revision with a note that it
   is not a full proof: 144 compare points of about 7,930 in the base
   revisions and 201 of about 8,700 in the final ones (the lanes' upper
