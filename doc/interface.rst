@@ -146,7 +146,7 @@ Ports
      - 1
      - north
      -
-     - Test mode. Hold low in functional operation.
+     - Test mode. Hold low in functional operation. When high, each reset acts and ends with its pin (see `Resets`_).
    * - ``scan_in``
      - in
      - 9
@@ -491,7 +491,12 @@ and 11 cycles, either outcome can occur. Writes to ring-local registers
 and all reads may come at any time.
 
 The core applies an accepted write 5 to 8 core cycles after the
-rising edge of ``ring_clk`` that takes symbol 3. While the core is in
+rising edge of ``ring_clk`` that takes symbol 3. The exact edge follows
+from the two clocks. The request rises at the next ``ring_clk`` edge, the
+two synchronizer flops take it at the first and second ``core_clk`` edges
+after that, and the core applies the write at the third. This ``core_clk``
+edge is called edge A below. A ``core_clk`` edge that coincides with the
+``ring_clk`` edge of the request may or may not count as the first. While the core is in
 reset, ``BRIDGE_BUSY`` stays low and core-owned writes are refused with
 status 1. A transfer that a core reset abandons ends within 3 ring
 cycles. A ``COEF_READ`` result is in
@@ -554,6 +559,25 @@ taken, and ``ring_out`` is idle until one cycle after the first symbol
 taken. After ``core_rst_n`` rises, the block is disabled, so no sample is
 taken until an enable.
 
+Power-up. A reset may be asserted before its clock starts, or while the
+clock is stopped. The ports that the table gives for a reset take those
+values at the assertion, without a clock edge: ``in_ready`` and
+``out_valid`` low and ``out_i`` and ``out_q`` zero for ``core_rst_n``, and
+the idle symbol on ``ring_out_start`` and ``ring_out_data`` (start high,
+data 0x00) for ``ring_rst_n``. The core's status levels (``ENABLED``,
+``STREAMING``, ``FRAMING`` and ``UNDERFLOW`` low, ``CLEARING`` high) also
+take their reset values at the assertion, so that a running ring reads
+them 2 to 3 ring cycles later even while ``core_clk`` is stopped. The
+least length of 160 ns counts only while both clocks run.
+
+Test mode. While ``scan_mode`` is high, the two reset synchronizers pass
+their pins straight through, so each reset ends with its pin instead of
+at the second edge of its clock after it. The core is out of reset from
+the rise of ``core_rst_n``, and the node takes its first symbol at the
+first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. With
+``scan_en`` low, everything else works as in functional operation. Hold
+``scan_mode`` steady while either reset is released.
+
 Where requests meet
 -------------------
 
@@ -580,7 +604,7 @@ Where requests meet
    * - Status read while a core level changes
      - Old or new value, order free.
    * - ``IQ_*`` write while samples are in the correction stages
-     - Each sample uses the old or the new value of that register, order free. Samples completed 3 cycles after the core applies the write use the new value.
+     - The core loads the register at edge A. A sample whose ``out_valid`` edge comes at or after edge A + 3 uses the new ``IQ_GAIN``, ``IQ_PHASE`` or ``IQ_DC_I``, and one at or after edge A + 2 the new ``IQ_DC_Q``. Every earlier sample uses the old value.
    * - ``IQ_SWAP`` changed while samples flow (ECO revisions)
      - Each output sample is swapped whole or not at all. The change takes effect at one exact sample, as `I/Q swap`_ states.
    * - ``OFFSET_BINARY`` changed while samples flow (ECO 2 revisions)
