@@ -537,9 +537,9 @@ Resets
 
 Both resets are asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Both clocks must run while
-either reset is asserted. Each reset must be held low for at least 160
-ns, which is four ``ring_clk`` cycles and more than twelve ``core_clk``
-cycles: long enough for the other domain's two-flop synchronizer to see
+either reset is asserted. Each reset must be held low for at least four
+``ring_clk`` cycles and at least twelve ``core_clk`` cycles, which is 160
+ns at the nominal periods: long enough for the other domain's two-flop synchronizer to see
 it and for the bridge to return to idle.
 
 .. list-table::
