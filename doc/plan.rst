@@ -262,10 +262,24 @@ axis, west to east:
 Every macro keeps R0, R180, MX or MY, so its met4 supply straps run
 north-south under the top's horizontal met5. The lanes and the tap
 registers sit at the west end of the channel, beside the input pins and
-the coefficient RAM. The crossbar runs east along the channel, each bank
-unit sits at its own macro's write port, and the collector (with the
-final revision's correction) sits at the east end beside the output pins,
-where the shorter south row leaves a free corner.
+the coefficient RAM. The crossbar runs east along the channel, and each bank
+unit sits at its own macro's write port.
+
+The collector (with the final revision's correction) was planned at the
+east end beside the output pins, where the shorter south row leaves a
+free corner. No region holds it there, and the placer puts it where its
+nets pull it. Its inputs are the eight banks' completion registers, 31 to
+33 bits each, whose medians lie between x = 1,060 and 1,970 um, against 29
+output pins at the east edge (x = 2,659 um). The routed layouts of release
+2.0 therefore place the collector's ``sum`` register at about x = 1,840 um
+(base) and 1,790 um (final), and its output registers at a median x of
+2,055 um (base, 77% of the width) and 2,280 um (final, 86%, with the
+correction in between). The output nets run the remaining 380 to 600 um
+to the pins. The east outputs keep 3.36 ns (base) and 3.60 ns (final) of
+setup slack at ss_100C_1v60 against their 6.6 ns output delay, and 1.31
+ns of hold, in the port budgets of the release 2.0 sign-off run, so the
+placement stands as built. A region that moves the output registers to
+the east edge is left to a later layout.
 
 An earlier arrangement, two rows of four banks with the coefficient RAM
 in the channel between them, was dropped in review (doc/design_review.rst,
