@@ -826,3 +826,9 @@ reset-xcheck-fails:
 bench-4state:
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
+
+# Mutant draws of every revision at the seeds of the verification guide, outside the landing checks
+.PHONY: mutant-draws
+mutant-draws: eco-sources eco2-sources
+	@echo "Mutant draws"
+	$(PROJECT_DIR)/scripts/mutant_draws.py --jobs 3 --threads 4
