@@ -152,6 +152,7 @@ module limpet_sfb_tb;
         core_edge++;
         core_edge_ns = $realtime;
         core_rst_at_edge = core_rst_n;
+        bridge_core_edge();
     end
 
     // ------------------------------------------------------------------
@@ -444,6 +445,130 @@ module limpet_sfb_tb;
         iq_new_from = new_from;
     endfunction
 
+    // ------------------------------------------------------------------
+    // Edge A of a core-owned write
+
+    // The request rises at the first ring edge after symbol 3, and the core applies the write at
+    // the third core edge after that one. A core edge within BRIDGE_MARGIN_NS of the request edge
+    // leaves the write unplaced, because the first synchronizer flop may or may not take it
+    // there. The outputs of an unplaced write keep the window.
+    localparam real    BRIDGE_MARGIN_NS = 0.05;
+    localparam int     EDGE_HISTORY = 64;
+    localparam longint NEVER = 64'sd1 <<< 62;
+    localparam int     IQ_OLD_UNTIL = 5;
+    localparam int     IQ_NEW_FROM = 16;
+
+    real        core_edge_time [EDGE_HISTORY];
+    bit         bridge_waiting = 1'b0;
+    logic [7:0] bridge_addr;
+    real        bridge_sym3_ns;
+    real        bridge_request_ns;
+    longint     bridge_ref_edge;
+    longint     bridge_next_edge;
+    int         bridge_after;
+    int         bridge_followed = 0;
+    int         bridge_placed = 0;
+    int         bridge_offsets [longint];
+    bit         bridge_phases [int];
+    longint     iq_edge_a = -1;
+
+    // Writes whose effect on the outputs the bench checks at edge A
+    function automatic bit bridge_checked(logic [7:0] addr);
+        return is_iq(addr);
+    endfunction
+
+    function automatic bit is_iq(logic [7:0] addr);
+        return FINAL && addr >= R_IQ_GAIN && addr <= R_IQ_DC_Q;
+    endfunction
+
+    function automatic int iq_stages(logic [7:0] addr);
+        return (addr == R_IQ_DC_Q) ? 2 : 3;
+    endfunction
+
+    // Hold the old settings until edge A is placed
+    function automatic void bridge_hold();
+        if (is_iq(bridge_addr)) begin
+            iq_old_until = NEVER;
+            iq_new_from = NEVER;
+        end
+    endfunction
+
+    // Switch at A + the stages of the setting, or open the window when A is not placed
+    function automatic void bridge_settle(bit placed, longint a);
+        bridge_waiting = 1'b0;
+        if (placed && bridge_checked(bridge_addr)) begin
+            // Phase of the request edge after the last core edge before it, in 0.1 ns steps
+            int phase = int'((bridge_request_ns - core_edge_time[(a - 3) % EDGE_HISTORY]) * 10.0);
+            bridge_placed++;
+            if (!bridge_offsets.exists(a - bridge_ref_edge)) bridge_offsets[a - bridge_ref_edge] = 0;
+            bridge_offsets[a - bridge_ref_edge]++;
+            bridge_phases[phase] = 1'b1;
+        end
+        if (is_iq(bridge_addr)) begin
+            int stages = iq_stages(bridge_addr);
+            iq_old_until = placed ? a + stages - 1 : bridge_ref_edge + IQ_OLD_UNTIL;
+            iq_new_from = placed ? a + stages : bridge_ref_edge + IQ_NEW_FROM;
+            iq_edge_a = placed ? a : -1;
+        end
+    endfunction
+
+    // Count the core edges after the request edge
+    function automatic void bridge_advance();
+        if (!bridge_waiting || bridge_request_ns < 0.0) return;
+        for (longint n = bridge_next_edge; n <= core_edge; n++) begin
+            real te = core_edge_time[n % EDGE_HISTORY];
+            if (te > bridge_request_ns + BRIDGE_MARGIN_NS) begin
+                bridge_after++;
+                if (bridge_after == 3) begin
+                    bridge_settle(1'b1, n);
+                    return;
+                end
+            end else if (te > bridge_request_ns - BRIDGE_MARGIN_NS) begin
+                bridge_settle(1'b0, -1);
+                return;
+            end
+        end
+        bridge_next_edge = core_edge + 1;
+    endfunction
+
+    // Follow an accepted core-owned write from the ring edge of its symbol 3
+    function automatic void bridge_accept(logic [7:0] addr, real t, longint tc);
+        bridge_abandon();
+        bridge_waiting = 1'b1;
+        bridge_addr = addr;
+        bridge_sym3_ns = t;
+        bridge_request_ns = (ring_edge_ns > t + 0.001) ? ring_edge_ns : -1.0;
+        bridge_ref_edge = tc;
+        bridge_next_edge = (tc > 0) ? tc : 1;
+        bridge_after = 0;
+        if (bridge_checked(addr)) bridge_followed++;
+        bridge_hold();
+        bridge_advance();
+    endfunction
+
+    // A reset abandons the write or may let it through, so its outputs keep the window
+    function automatic void bridge_abandon();
+        if (bridge_waiting) bridge_settle(1'b0, -1);
+    endfunction
+
+    function automatic void bridge_core_edge();
+        core_edge_time[core_edge % EDGE_HISTORY] = $realtime;
+        bridge_advance();
+    endfunction
+
+    function automatic void bridge_ring_edge();
+        if (bridge_waiting && bridge_request_ns < 0.0 && $realtime > bridge_sym3_ns + 0.001) begin
+            bridge_request_ns = $realtime;
+            bridge_advance();
+        end
+    endfunction
+
+    function automatic string bridge_summary();
+        string text = $sformatf("%0d of %0d placed", bridge_placed, bridge_followed);
+        foreach (bridge_offsets[k]) text = {text, $sformatf(", A at +%0d for %0d", k, bridge_offsets[k])};
+        return {text, $sformatf(", %0d ring-to-core phases", bridge_phases.num())};
+    endfunction
+
     function automatic void core_enable_rise(real t, longint tc);
         rs = RS_WAIT;
         rs_t0 = tc;
@@ -484,6 +609,7 @@ module limpet_sfb_tb;
 
     function automatic void core_reset_assert();
         real t = $realtime;
+        bridge_abandon();
         core_rst_n = 1'b0;
         core_in_reset = 1'b1;
         exp_q.delete();
@@ -540,6 +666,7 @@ module limpet_sfb_tb;
 
     function automatic void ring_reset_assert();
         real t = $realtime;
+        bridge_abandon();
         ring_rst_n = 1'b0;
         ring_flags = '0;
         coef_addr = '0;
@@ -661,13 +788,22 @@ module limpet_sfb_tb;
         int zi;
         int zq;
         bit ok;
+        bit other = 1'b0;
         output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
         ok = (oi == yi[13:0]) && (oq == yq[13:0]);
         if (!ok && e > iq_old_until && e < iq_new_from) begin
             output_sample(x.sum_i, x.sum_q, FINAL, iq_before, zi, zq);
             ok = (oi == zi[13:0]) && (oq == zq[13:0]);
         end
-        if (!ok)
+        // Name an output that has the other I/Q correction next to edge A
+        if (!ok && iq_edge_a >= 0 && e <= iq_edge_a + IQ_NEW_FROM) begin
+            output_sample(x.sum_i, x.sum_q, FINAL, (e >= iq_new_from) ? iq_before : iq_now, zi, zq);
+            other = (oi == zi[13:0]) && (oq == zq[13:0]);
+        end
+        if (other)
+            fail($sformatf("output at core edge %0d has the %s I/Q correction, the new one is due from edge A + %0d (A = core edge %0d)",
+                           e, (e >= iq_new_from) ? "old" : "new", iq_new_from - iq_edge_a, iq_edge_a));
+        else if (!ok)
             fail($sformatf("output of position %0d (c=%0d, taken at core edge %0d): got I=%0d Q=%0d, expected I=%0d Q=%0d",
                            x.position, x.commutator, x.take_edge, $signed(oi), $signed(oq), yi, yq));
         if (yi == 8191 || yi == -8192 || yq == 8191 || yq == -8192) saturated_outputs++;
@@ -929,10 +1065,11 @@ module limpet_sfb_tb;
                             2: p.dc_i = signed16(data);
                             default: p.dc_q = signed16(data);
                         endcase
-                        if (core_rst_n === 1'b1) iq_change(p, tc + 5, tc + 16);
+                        if (core_rst_n === 1'b1) iq_change(p, tc + IQ_OLD_UNTIL, tc + IQ_NEW_FROM);
                     end
                     default: ;
                 endcase
+                if (is_core_owned(addr) && core_rst_n === 1'b1) bridge_accept(addr, t, tc);
             end
             default: ;
         endcase
@@ -1023,6 +1160,7 @@ module limpet_sfb_tb;
     always @(posedge ring_clk) begin
         ring_edge++;
         ring_edge_ns = $realtime;
+        bridge_ring_edge();
         if (!finished && model != null) begin
             if (ring_edge % 64 == 0) prune_tracks();
             exp_cur = exp_pending;
@@ -1544,6 +1682,7 @@ module limpet_sfb_tb;
         if (exp_q.size() != 0) fail($sformatf("%0d expected outputs never appeared", exp_q.size()));
         note($sformatf("%0d samples taken, %0d dropped, %0d outputs, %0d truncated packets, %0d packets passed on",
                        n_taken, n_dropped, n_outputs, truncated, passed_on));
+        if (bridge_followed > 0) note($sformatf("writes checked at edge A: %s", bridge_summary()));
         end_run();
     endfunction
 

@@ -756,6 +756,7 @@
     // I/Q registers: unmapped in the base revision, correction in the final one
     task automatic test_iq();
         logic [7:0] regs [4] = '{R_IQ_GAIN, R_IQ_PHASE, R_IQ_DC_I, R_IQ_DC_Q};
+        int placed_before;
 
         power_up(400.0);
         core_cycles(300);
@@ -787,6 +788,7 @@
         enable_block();
 
         note("I/Q registers changed while samples flow");
+        placed_before = bridge_placed;
         for (int f = 0; f < 12; f++) push_frame();
         for (int k = 0; k < 12; k++) begin
             logic [15:0] value;
@@ -800,6 +802,7 @@
         end
         source_drain();
         outputs_drain();
+        require("I/Q writes while streaming with edge A placed", bridge_placed - placed_before, 10);
         disable_block();
 
         note("a core reset returns the I/Q registers to reset values");
