@@ -1,8 +1,7 @@
-diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
-index 70bfa0b..0f830cd 100644
+diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 --- a/tb/limpet_sfb_tb.sv
 +++ b/tb/limpet_sfb_tb.sv
-@@ -16,6 +16,13 @@ module limpet_sfb_tb;
+@@ -16,6 +16,13 @@
      localparam logic [15:0] ID_VALUE = 16'h5FB0;
  `endif
  
@@ -16,7 +15,7 @@ index 70bfa0b..0f830cd 100644
      // Register map
      localparam logic [7:0] R_ID = 8'h00;
      localparam logic [7:0] R_CONTROL = 8'h01;
-@@ -384,6 +391,32 @@ module limpet_sfb_tb;
+@@ -385,6 +392,33 @@
      longint iq_old_until = -1;
      longint iq_new_from = -1;
  
@@ -44,13 +43,51 @@ index 70bfa0b..0f830cd 100644
 +    int     swapped_outputs = 0;
 +    int     plain_outputs = 0;
 +    int     order_sensitive = 0;
++    longint swap_edge_a = -1;
 +`endif
 +
      // Statistics and figures
      longint n_taken = 0;
      longint n_dropped = 0;
-@@ -444,6 +477,22 @@ module limpet_sfb_tb;
-         iq_new_from = new_from;
+@@ -474,6 +508,9 @@
+ 
+     // Writes whose effect on the outputs the bench checks at edge A
+     function automatic bit bridge_checked(logic [7:0] addr);
++`ifdef SFB_ECO1
++        if (addr == R_CONTROL) return 1'b1;
++`endif
+         return is_iq(addr);
+     endfunction
+ 
+@@ -491,6 +528,12 @@
+             iq_old_until = NEVER;
+             iq_new_from = NEVER;
+         end
++`ifdef SFB_ECO1
++        if (bridge_addr == R_CONTROL) begin
++            swap_old_until = NEVER;
++            swap_new_from = NEVER;
++        end
++`endif
+     endfunction
+ 
+     // Switch at A + the stages of the setting, or open the window when A is not placed
+@@ -510,6 +553,13 @@
+             iq_new_from = placed ? a + stages : bridge_ref_edge + IQ_NEW_FROM;
+             iq_edge_a = placed ? a : -1;
+         end
++`ifdef SFB_ECO1
++        if (bridge_addr == R_CONTROL) begin
++            swap_old_until = placed ? a + SWAP_STAGES - 1 : bridge_ref_edge + SWAP_OLD_BEFORE - 1;
++            swap_new_from = placed ? a + SWAP_STAGES : bridge_ref_edge + SWAP_NEW_FROM;
++            swap_edge_a = placed ? a : -1;
++        end
++`endif
+     endfunction
+ 
+     // Count the core edges after the request edge
+@@ -569,6 +619,29 @@
+         return {text, $sformatf(", %0d ring-to-core phases", bridge_phases.num())};
      endfunction
  
 +`ifdef SFB_ECO1
@@ -66,13 +103,20 @@ index 70bfa0b..0f830cd 100644
 +        swap_last_old_count = known ? swap_seen_count : -1;
 +        swap_first_new = -1;
 +        swap_first_new_count = -1;
++        swap_edge_a = -1;
++    endfunction
++
++    // Place of an output against edge A, where A is placed
++    function automatic string from_edge_a(longint e, longint a);
++        if (a < 0) return "";
++        return $sformatf(", edge A %s %0d", (e >= a) ? "+" : "-", (e >= a) ? e - a : a - e);
 +    endfunction
 +`endif
 +
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -496,6 +545,11 @@ module limpet_sfb_tb;
+@@ -622,6 +695,11 @@
          iq_before = iq_now;
          iq_old_until = -1;
          iq_new_from = -1;
@@ -84,7 +128,7 @@ index 70bfa0b..0f830cd 100644
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -567,6 +621,9 @@ module limpet_sfb_tb;
+@@ -694,6 +772,9 @@
          lv_streaming.set(0, t, vis_hi(t + 4.0 * core_period));
          for (int f = 0; f < 2; f++) flag_clear(f, t, core_edge, 4);
          if (FINAL) iq_change(iq_reset(), core_edge, core_edge + 4 + LATENCY);
@@ -94,7 +138,7 @@ index 70bfa0b..0f830cd 100644
      endfunction
  
      function automatic void ring_reset_release();
-@@ -655,18 +712,97 @@ module limpet_sfb_tb;
+@@ -782,6 +863,81 @@
          end
      endfunction
  
@@ -135,8 +179,8 @@ index 70bfa0b..0f830cd 100644
 +
 +        if (!hit) begin
 +            if (!swap_open) begin
-+                fail($sformatf("output at core edge %0d has IQ_SWAP %0d, expected %0d (%0d core cycles after the write or reset)",
-+                               e, !swap, swap, e - swap_ref_edge));
++                fail($sformatf("output at core edge %0d has IQ_SWAP %0d, expected %0d (%0d core cycles after the write or reset%s)",
++                               e, !swap, swap, e - swap_ref_edge, from_edge_a(e, swap_edge_a)));
 +                return 1'b0;
 +            end
 +            if (swap_first_new >= 0) begin
@@ -176,23 +220,25 @@ index 70bfa0b..0f830cd 100644
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-         int zi;
+@@ -789,6 +945,9 @@
          int zq;
          bit ok;
+         bit other = 1'b0;
 +`ifdef SFB_ECO1
 +        ok = swap_output_ok(x, e, oi, oq, yi, yq);
 +`else
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
          ok = (oi == yi[13:0]) && (oq == yq[13:0]);
          if (!ok && e > iq_old_until && e < iq_new_from) begin
-             output_sample(x.sum_i, x.sum_q, FINAL, iq_before, zi, zq);
-             ok = (oi == zi[13:0]) && (oq == zq[13:0]);
+@@ -800,6 +959,7 @@
+             output_sample(x.sum_i, x.sum_q, FINAL, (e >= iq_new_from) ? iq_before : iq_now, zi, zq);
+             other = (oi == zi[13:0]) && (oq == zq[13:0]);
          end
 +`endif
-         if (!ok)
-             fail($sformatf("output of position %0d (c=%0d, taken at core edge %0d): got I=%0d Q=%0d, expected I=%0d Q=%0d",
-                            x.position, x.commutator, x.take_edge, $signed(oi), $signed(oq), yi, yq));
-@@ -889,10 +1025,13 @@ module limpet_sfb_tb;
+         if (other)
+             fail($sformatf("output at core edge %0d has the %s I/Q correction, the new one is due from edge A + %0d (A = core edge %0d)",
+                            e, (e >= iq_new_from) ? "old" : "new", iq_new_from - iq_edge_a, iq_edge_a));
+@@ -1025,10 +1185,13 @@
                  case (addr)
                      R_CONTROL: begin
                          bit was = cp_control.latest()[0];
@@ -207,7 +253,7 @@ index 70bfa0b..0f830cd 100644
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1267,7 +1406,7 @@ module limpet_sfb_tb;
+@@ -1405,7 +1568,7 @@
              end
  
              OP_ENABLE: begin
@@ -216,7 +262,7 @@ index 70bfa0b..0f830cd 100644
                  check_value("status of the ENABLE write", status, ST_DONE);
                  for (int n = 0; n < 400 && rs == RS_WAIT; n++) @(posedge core_clk);
                  @(posedge core_clk);
-@@ -1408,6 +1547,14 @@ module limpet_sfb_tb;
+@@ -1546,6 +1709,14 @@
          op_sync();
      endtask
  
@@ -231,7 +277,7 @@ index 70bfa0b..0f830cd 100644
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1553,6 +1700,9 @@ module limpet_sfb_tb;
+@@ -1692,6 +1863,9 @@
          case (test_name)
              "workload", "impulse", "framing", "enable", "stalls", "saturation",
              "ring", "core_reset", "ring_reset", "both_resets", "iq": ;
@@ -241,7 +287,7 @@ index 70bfa0b..0f830cd 100644
              default: begin
                  fail($sformatf("unknown test '%s'", test_name));
                  end_run();
-@@ -1571,5 +1721,8 @@ module limpet_sfb_tb;
+@@ -1710,5 +1884,8 @@
      initial begin wait (started); if (test_name == "ring_reset") begin test_ring_reset(); finish_run(); end end
      initial begin wait (started); if (test_name == "both_resets") begin test_both_resets(); finish_run(); end end
      initial begin wait (started); if (test_name == "iq") begin test_iq(); finish_run(); end end
@@ -250,8 +296,7 @@ index 70bfa0b..0f830cd 100644
 +`endif
  
  endmodule
-diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
-index c54bd27..07748a6 100644
+diff -ruN a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 --- a/tb/limpet_sfb_tests.svh
 +++ b/tb/limpet_sfb_tests.svh
 @@ -345,13 +345,13 @@
@@ -279,7 +324,7 @@ index c54bd27..07748a6 100644
  
          note("responses, idles and stray symbols are passed on unchanged");
          for (int k = 0; k < 6; k++) begin
-@@ -807,3 +807,259 @@
+@@ -810,3 +810,263 @@
          ring_cycles(8);
          foreach (regs[k]) read_expect(regs[k], iq_reset_value(k), 16'hFFFF, "I/Q register after a core reset");
      endtask
@@ -294,8 +339,9 @@ index c54bd27..07748a6 100644
 +        if (swap_first_new < 0 || swap_last_old < 0) begin
 +            fail($sformatf("%s: the change of IQ_SWAP to %0d was not seen at the outputs", what, swap_now));
 +        end else begin
-+            note($sformatf("%s: last output with IQ_SWAP %0d at +%0d, first with %0d at +%0d core cycles from symbol 3",
-+                           what, swap_before, swap_last_old - swap_ref_edge, swap_now, swap_first_new - swap_ref_edge));
++            note($sformatf("%s: last output with IQ_SWAP %0d at +%0d, first with %0d at +%0d core cycles from symbol 3, %s",
++                           what, swap_before, swap_last_old - swap_ref_edge, swap_now, swap_first_new - swap_ref_edge,
++                           (swap_edge_a >= 0) ? $sformatf("edge A at +%0d", swap_edge_a - swap_ref_edge) : "edge A not placed"));
 +            check_value($sformatf("%s: outputs from the last old to the first new setting", what),
 +                        swap_first_new_count - swap_last_old_count, 1);
 +        end
@@ -327,6 +373,7 @@ index c54bd27..07748a6 100644
 +
 +    // I/Q swap: probe, read-back, changes while disabled, clearing and streaming, both resets
 +    task automatic test_iq_swap();
++        int     placed_before;
 +        int     id;
 +        int     id2;
 +        int     counted;
@@ -363,6 +410,7 @@ index c54bd27..07748a6 100644
 +        stream_frames(3, 1'b1, "stream after IQ_SWAP set while disabled");
 +
 +        note("IQ_SWAP cleared and set while streaming, by writes of 0x0001 and 0x0003");
++        placed_before = bridge_placed;
 +        taken_before = n_taken;
 +        outputs_before = n_outputs;
 +        dropped_before = n_dropped;
@@ -398,6 +446,7 @@ index c54bd27..07748a6 100644
 +        end
 +        src_gap_pct = 0;
 +        check_value("source still running after the changes", src_q.size() > 256, 1);
++        require("IQ_SWAP changes while streaming with edge A placed", bridge_placed - placed_before, 16);
 +
 +        note("0x0002 written while streaming disables the block and keeps the swap");
 +        write_expect(R_CONTROL, 16'h0002, ST_DONE, "IQ_SWAP alone while streaming");
@@ -539,11 +588,10 @@ index c54bd27..07748a6 100644
 +        disable_block();
 +    endtask
 +`endif
-diff --git a/tb/sfb_model.sv b/tb/sfb_model.sv
-index 91feb4b..5154051 100644
+diff -ruN a/tb/sfb_model.sv b/tb/sfb_model.sv
 --- a/tb/sfb_model.sv
 +++ b/tb/sfb_model.sv
-@@ -72,6 +72,15 @@ package sfb_model_pkg;
+@@ -72,6 +72,15 @@
          y_q = out14(corr_q);
      endfunction
  
