@@ -1,6 +1,6 @@
-diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
---- a/tb/limpet_sfb_tb.sv
-+++ b/tb/limpet_sfb_tb.sv
+diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
+--- b/tb/limpet_sfb_tb.sv
++++ c/tb/limpet_sfb_tb.sv
 @@ -17,7 +17,9 @@
  `endif
  
@@ -44,8 +44,8 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          if (errors == 0) $display("BENCH PASS");
          else $display("BENCH FAIL");
          $finish;
-@@ -417,6 +437,41 @@
-     int     order_sensitive = 0;
+@@ -419,6 +439,42 @@
+     longint swap_edge_a = -1;
  `endif
  
 +`ifdef SFB_ECO2
@@ -81,12 +81,40 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 +    bit     apply_swap_before = 1'b0;
 +    bit     apply_swap_now = 1'b0;
 +    int     apply_pinned = 0;
++    longint format_edge_a = -1;
 +`endif
 +
      // Statistics and figures
      longint n_taken = 0;
      longint n_dropped = 0;
-@@ -493,6 +548,31 @@
+@@ -534,6 +590,12 @@
+             swap_new_from = NEVER;
+         end
+ `endif
++`ifdef SFB_ECO2
++        if (bridge_addr == R_CONTROL) begin
++            format_old_until = NEVER;
++            format_new_from = NEVER;
++        end
++`endif
+     endfunction
+ 
+     // Switch at A + the stages of the setting, or open the window when A is not placed
+@@ -560,6 +622,13 @@
+             swap_edge_a = placed ? a : -1;
+         end
+ `endif
++`ifdef SFB_ECO2
++        if (bridge_addr == R_CONTROL) begin
++            format_old_until = placed ? a + FORMAT_STAGES - 1 : bridge_ref_edge + FORMAT_OLD_BEFORE - 1;
++            format_new_from = placed ? a + FORMAT_STAGES : bridge_ref_edge + FORMAT_NEW_FROM;
++            format_edge_a = placed ? a : -1;
++        end
++`endif
+     endfunction
+ 
+     // Count the core edges after the request edge
+@@ -642,6 +711,32 @@
      endfunction
  `endif
  
@@ -112,13 +140,14 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 +        format_last_old_count = known ? format_seen_count : -1;
 +        format_first_new = -1;
 +        format_first_new_count = -1;
++        format_edge_a = -1;
 +    endfunction
 +`endif
 +
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -550,6 +630,11 @@
+@@ -700,6 +795,11 @@
          swap_before = 1'b0;
          swap_seen_edge = -1;
  `endif
@@ -130,7 +159,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -624,6 +709,9 @@
+@@ -775,6 +875,9 @@
  `ifdef SFB_ECO1
          swap_change(1'b0, core_edge, core_edge, core_edge + 3 + SWAP_STAGES);
  `endif
@@ -140,7 +169,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      endfunction
  
      function automatic void ring_reset_release();
-@@ -787,13 +875,108 @@
+@@ -938,6 +1041,99 @@
      endfunction
  
  `endif
@@ -193,8 +222,8 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 +        end else if (twos != offset) begin
 +            used = offset;
 +            if (used != format && !format_open) begin
-+                fail($sformatf("output at core edge %0d is in %s, expected %s (%0d core cycles after the write or reset)",
-+                               e, format_name(used), format_name(format), e - format_ref_edge));
++                fail($sformatf("output at core edge %0d is in %s, expected %s (%0d core cycles after the write or reset%s)",
++                               e, format_name(used), format_name(format), e - format_ref_edge, from_edge_a(e, format_edge_a)));
 +                ok = 1'b0;
 +            end else if (used != format && format_first_new >= 0) begin
 +                fail($sformatf("output at core edge %0d is in the old format after the new one showed at edge %0d",
@@ -240,9 +269,10 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-         int zi;
+@@ -945,7 +1141,9 @@
          int zq;
          bit ok;
+         bit other = 1'b0;
 -`ifdef SFB_ECO1
 +`ifdef SFB_ECO2
 +        ok = format_output_ok(x, e, oi, oq, yi, yq);
@@ -250,7 +280,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          ok = swap_output_ok(x, e, oi, oq, yi, yq);
  `else
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
-@@ -1032,6 +1215,9 @@
+@@ -1192,6 +1390,9 @@
  `ifdef SFB_ECO1
                              swap_change(data[1], tc, tc + SWAP_OLD_BEFORE - 1, tc + SWAP_NEW_FROM);
  `endif
@@ -260,7 +290,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1555,6 +1741,14 @@
+@@ -1717,6 +1918,14 @@
      endtask
  `endif
  
@@ -275,7 +305,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1647,6 +1841,10 @@
+@@ -1809,6 +2018,10 @@
          if ($value$plusargs("test=%s", text)) test_name = text;
          if ($value$plusargs("seed=%d", seed)) ;
          if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
@@ -286,7 +316,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          rng = new(longint'(seed));
          model = new(FINAL);
          init_tracks();
-@@ -1668,6 +1866,11 @@
+@@ -1830,6 +2043,11 @@
          ring_rst_n = (test_name == "both_resets");
          note($sformatf("run %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns, revision %0d",
                         test_name, seed, core_period, ring_period, FINAL));
@@ -298,10 +328,10 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
  
          fork
              forever #(core_period / 2.0) core_clk = ~core_clk;
-@@ -1691,8 +1894,102 @@
-         if (exp_q.size() != 0) fail($sformatf("%0d expected outputs never appeared", exp_q.size()));
+@@ -1854,8 +2072,106 @@
          note($sformatf("%0d samples taken, %0d dropped, %0d outputs, %0d truncated packets, %0d packets passed on",
                         n_taken, n_dropped, n_outputs, truncated, passed_on));
+         if (bridge_followed > 0) note($sformatf("writes checked at edge A: %s", bridge_summary()));
 +`ifdef SFB_ECO2
 +        if (then_name != "") begin
 +            end_first_part();
@@ -364,6 +394,10 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 +        offset_outputs = 0;
 +        twos_outputs = 0;
 +        apply_pinned = 0;
++        bridge_followed = 0;
++        bridge_placed = 0;
++        bridge_offsets.delete();
++        bridge_phases.delete();
 +        format_seen_count = -1;
 +        format_seen_setting = 1'b0;
 +
@@ -401,7 +435,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
  
      // One process for each run, so that each compiles on its own
      initial begin
-@@ -1703,11 +2000,20 @@
+@@ -1866,11 +2182,20 @@
  `ifdef SFB_ECO1
              "iq_swap": ;
  `endif
@@ -422,7 +456,7 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      end
  
      initial begin wait (started); if (test_name == "workload") begin test_workload(); finish_run(); end end
-@@ -1724,5 +2030,9 @@
+@@ -1887,5 +2212,9 @@
  `ifdef SFB_ECO1
      initial begin wait (started); if (test_name == "iq_swap") begin test_iq_swap(); finish_run(); end end
  `endif
@@ -432,10 +466,10 @@ diff --git a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
 +`endif
  
  endmodule
-diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
---- a/tb/limpet_sfb_tests.svh
-+++ b/tb/limpet_sfb_tests.svh
-@@ -1063,3 +1063,269 @@
+diff -ruN b/tb/limpet_sfb_tests.svh c/tb/limpet_sfb_tests.svh
+--- b/tb/limpet_sfb_tests.svh
++++ c/tb/limpet_sfb_tests.svh
+@@ -1070,3 +1070,273 @@
          disable_block();
      endtask
  `endif
@@ -454,9 +488,10 @@ diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 +        end
 +        for (int k = 0; k <= APPLY_LAST - APPLY_FIRST; k++)
 +            if (apply_fit[k]) edges = {edges, $sformatf(" +%0d", APPLY_FIRST + k)};
-+        note($sformatf("%s: last output in %s at +%0d, first in %s at +%0d core cycles from symbol 3, edge A at%s",
++        note($sformatf("%s: last output in %s at +%0d, first in %s at +%0d core cycles from symbol 3, edge A at%s by the outputs, %s",
 +                       what, format_name(format_before), format_last_old - format_ref_edge, format_name(format_now),
-+                       format_first_new - format_ref_edge, edges));
++                       format_first_new - format_ref_edge, edges,
++                       (format_edge_a >= 0) ? $sformatf("at +%0d by the clocks", format_edge_a - format_ref_edge) : "not placed by the clocks"));
 +        check_value($sformatf("%s: outputs from the last old to the first new format", what),
 +                    format_first_new_count - format_last_old_count, 1);
 +        if ($countones(apply_fit) == 1) apply_pinned++;
@@ -490,6 +525,7 @@ diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 +
 +    // Offset binary: probe, read-back, changes while disabled, clearing and streaming, both resets
 +    task automatic test_offset_binary();
++        int          placed_before;
 +        int          id;
 +        int          counted;
 +        longint      taken_before;
@@ -532,6 +568,7 @@ diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 +        stream_format(3, 1'b1, "stream after OFFSET_BINARY set while disabled");
 +
 +        note("format changed while streaming, with IQ_SWAP changed by most of the writes");
++        placed_before = bridge_placed;
 +        taken_before = n_taken;
 +        outputs_before = n_outputs;
 +        dropped_before = n_dropped;
@@ -559,6 +596,7 @@ diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 +        src_gap_pct = 0;
 +        check_value("source still running after the changes", src_q.size() > 256, 1);
 +        require("writes whose edge A the outputs fix to one core cycle", apply_pinned, 8);
++        require("format changes while streaming with edge A placed", bridge_placed - placed_before, 20);
 +
 +        note("0x0004 written while streaming disables the block in offset binary");
 +        if (value != 16'h0005) begin
@@ -705,9 +743,9 @@ diff --git a/tb/limpet_sfb_tests.svh b/tb/limpet_sfb_tests.svh
 +        disable_block();
 +    endtask
 +`endif
-diff --git a/tb/sfb_model.sv b/tb/sfb_model.sv
---- a/tb/sfb_model.sv
-+++ b/tb/sfb_model.sv
+diff -ruN b/tb/sfb_model.sv c/tb/sfb_model.sv
+--- b/tb/sfb_model.sv
++++ c/tb/sfb_model.sv
 @@ -81,6 +81,18 @@
      endfunction
  `endif
