@@ -826,3 +826,19 @@ reset-xcheck-fails:
 bench-4state:
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
+
+# Hand-made mutants of the RTL, each of which must fail its bench run with the error listed for it
+HAND_MUTANTS = $(PROJECT_DIR)/tests/cases/mutants
+.PHONY: hand-mutants hand-mutants-fails
+hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES)
+	@echo "Hand mutants of the final and ECO revisions"
+	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/list.txt
+
+# The mutant check must refuse a copy that changes only a comment, since that copy survives
+hand-mutants-fails: $(ECO2_SOURCES)
+	@echo "Hand mutant that changes only a comment, which must fail the check"
+	@mkdir -p $(PROJECT_DIR)/build/hand_mutants
+	! BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/survivor.txt \
+		2>&1 | tee $(PROJECT_DIR)/build/hand_mutants/survivor.log
+	grep "^FAIL  comment_only on base_eco2 survived" $(PROJECT_DIR)/build/hand_mutants/survivor.log
+	@echo "Hand mutant check refused the surviving copy, as it must"

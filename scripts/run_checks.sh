@@ -79,6 +79,10 @@ start bench-4state-final-eco1 make --no-print-directory bench-4state REV=final_e
 start bench-4state-base-eco2 make --no-print-directory bench-4state REV=base_eco2
 start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_eco2
 
+# Hand mutants of the edge A checks, and the refusal of one that survives
+start hand-mutants make --no-print-directory hand-mutants
+start hand-mutants-fails make --no-print-directory hand-mutants-fails
+
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 
