@@ -103,7 +103,7 @@ accepts either value.
      - busy for 1 to 6 ring cycles after an accepted write, either value for 7 to 11
    * - Core reset seen by the ring
      - from 2 to 3 ring cycles after assertion until 2 to 4 ring cycles after release
-   * - ``IQ_*`` change in the final revision
+   * - ``IQ_*`` change in the final revision, where edge A is not placed (see `Edge A of a bridged write`_)
      - old value for outputs up to 5 core cycles after symbol 3, new value from 16 cycles on
    * - ``CLEARING`` during a core reset
      - not compared (the specification gives it as high, but no run reads ``STATUS`` while the core is held in reset)
@@ -268,8 +268,10 @@ How the bench predicts the bit
 The ring's copy of ``CONTROL`` holds bits 1 and 0. An accepted write sets
 both, and a write refused with any status changes neither. Every accepted
 ``CONTROL`` write also sets the core's bit, so the bench compares each output
-with the setting that the core holds at the output's ``out_valid`` edge. The
-specification places that edge in a window, which the bench allows as
+with the setting that the core holds at the output's ``out_valid`` edge. Where
+the bench places edge A from the clocks, the setting changes exactly at A + 2
+(A + 4 in ``final_eco1``), as `Edge A of a bridged write`_ describes. Otherwise
+the specification places that edge in a window, which the bench allows as
 follows.
 
 .. list-table::
@@ -563,18 +565,13 @@ copy, whose exchange after the correction comes at the cycle that
 ``output of position 168 (c=2, taken at core edge 35870): got I=-239 Q=175,
 expected I=-160 Q=16``.
 
+These errors were printed before the bench placed edge A. Where it places the
+write, the ``IQ_SWAP`` error now ends with the output's place against edge A,
+as in `Hand mutants`_.
+
 Limits of the run
 ~~~~~~~~~~~~~~~~~
 
-- The bench sees the core's edge A only through the outputs, and checks the
-  window seen from the ring. A design that changes the outputs a cycle
-  earlier or later than A + 2 (A + 4 in ``final_eco1``) mostly stays inside
-  that window and passes. The exchange done at the output registers in
-  ``base_eco1`` is such a design (in ``final_eco1`` it comes three cycles
-  early and fails). A change two cycles late fails only where an
-  output falls on the first cycle that must have the new setting, which
-  happened in ``base_eco1`` in the part with gaps and in ``final_eco1`` only
-  at the ring reset.
 - After a core reset, and after a ring reset while disabled, no output
   follows without a new ``CONTROL`` write, which sets the bit again. That the
   reset cleared the core's bit is then seen only through the read-back, and
@@ -606,16 +603,19 @@ How the bench predicts the bit
 Every accepted ``CONTROL`` write sets the core's bit together with
 ``IQ_SWAP``, and a refused write changes neither. The core applies the
 write at its edge A, 5 to 8 core cycles after the ring edge of symbol 3,
-and the outputs from edge A + 1 on use the new format. The bench checks
-each output whole, against the formats that the window allows, with bit
-13 restored before the swap, the correction and the value are compared.
-An output whose two halves differ in format is an error. For every write
-that changes the format, the bench keeps the set of edges A that the
-outputs seen so far allow, narrowed by the format and, where the same
-write changes ``IQ_SWAP``, by the swap setting of each output (from A + 2,
-or A + 4 in ``final_eco2``). A write whose outputs leave no edge A in 5 to
-8 fails. The run prints the edges that are left, and requires at least 8
-writes whose outputs fix A to a single core cycle.
+and the outputs from edge A + 1 on use the new format. Where the bench
+places edge A from the clocks (see `Edge A of a bridged write`_), every
+output before A + 1 must have the old format and every later one the new
+format. Otherwise the bench checks each output whole, against the formats
+that the window allows. In both cases bit 13 is restored before the swap,
+the correction and the value are compared, and an output whose two halves
+differ in format is an error. For every write that changes the format, the
+bench also keeps the set of edges A that the outputs seen so far allow,
+narrowed by the format and, where the same write changes ``IQ_SWAP``, by the
+swap setting of each output (from A + 2, or A + 4 in ``final_eco2``). A
+write whose outputs leave no edge A in 5 to 8 fails. The run prints the edges
+that are left beside the edge A placed from the clocks, and requires at least
+8 writes whose outputs fix A to a single core cycle.
 
 The offset_binary run
 ~~~~~~~~~~~~~~~~~~~~~
@@ -775,24 +775,176 @@ synchronizer. No better test was written for them.
 Limits of the run
 ~~~~~~~~~~~~~~~~~
 
-- The bench fixes edge A only from the outputs, inside the window of 5 to 8
-  cycles that the specification gives for the bridge. A design that changes
-  the format one cycle later than A + 1 moves the edge that the bench
-  infers by one cycle and stays inside the window: such a hand mutant of
-  the RTL (the XOR fed from a copy of the core's bit one cycle late) passed
-  every run. By reasoning, the ports can show it only through a write that
-  the core applies at A = 8, which would then look like A = 9, or through
-  outputs on two consecutive cycles around the change, which a stream of
-  one sample every two cycles never gives. The runs fixed A at 6 or 7 in
-  every write where the outputs fixed it at all, so the mutant is seen at
-  the ports as a design whose bridge takes one cycle more, inside the
-  specified window.
 - That the core's bit is 0 after a core reset is seen only through the
   read-back and the outputs at 0, since no stream follows without a
   ``CONTROL`` write, which sets the bit again.
 - The offset_binary part of the combined run follows the iq_swap part in
   one simulation, so its stimulus differs from a run of
   ``+test=offset_binary +seed=13`` alone.
+
+Edge A of a bridged write
+-------------------------
+
+The core applies an accepted write to a core-owned register at one
+``core_clk`` edge, edge A, which the interface specification (section
+Register bridge) derives from the two clocks. The request rises at the first
+``ring_clk`` edge after the one that takes symbol 3, the two synchronizer
+flops take it at the next two ``core_clk`` edges, and the core applies the
+write at the third. The bench records the time of every edge of both clocks
+and counts them for each accepted core-owned write, so it knows edge A as
+soon as that edge has passed. Until then every output must have the old
+setting, and the new setting starts at exactly the output edge that the table
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Setting
+     - Revisions
+     - First output with the new value
+   * - ``IQ_GAIN``, ``IQ_PHASE``, ``IQ_DC_I``
+     - ``final``, ``final_eco1``, ``final_eco2``
+     - A + 3
+   * - ``IQ_DC_Q``
+     - ``final``, ``final_eco1``, ``final_eco2``
+     - A + 2
+   * - ``IQ_SWAP``
+     - ``base_eco1``, ``base_eco2``
+     - A + 2
+   * - ``IQ_SWAP``
+     - ``final_eco1``, ``final_eco2``
+     - A + 4
+   * - ``OFFSET_BINARY``
+     - ``base_eco2``, ``final_eco2``
+     - A + 1
+
+A write is left unplaced when a core edge comes within 0.05 ns of the request
+edge on either side, because the first flop may take the request at that edge
+or at the next one, and when a reset is asserted before A. The outputs of an
+unplaced write are checked against the window that `Checks`_ or the section
+of its revision gives. At the end of each run the bench prints how many of
+these writes it placed, how many core cycles after the ring edge of symbol 3
+each edge A came, and in how many ring-to-core phases (the offset of the
+request edge from the core edge before it, in 0.1 ns steps). Each write of a
+run meets another phase, because the ring period is not a multiple of the core
+period, and the seed moves the phase of the whole run.
+
+The runs that change these settings while samples flow require most of their
+writes to be placed: 10 of the 12 ``IQ_*`` writes of the iq run, 16 of the 20
+``IQ_SWAP`` changes of the iq_swap run and 20 of the 24 format changes of the
+offset_binary run. The sign-off ``bench`` check (``signoff run
+signoff/limpet_sfb.toml -D variant=REV --only bench``) placed these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - Run
+     - Revision
+     - Writes placed
+     - A at +6, +7
+     - Phases
+   * - iq
+     - ``final``
+     - 20 of 20
+     - 18, 2
+     - 19
+   * - iq_swap
+     - ``base_eco1``
+     - 36 of 36
+     - 32, 4
+     - 33
+   * - iq_swap
+     - ``final_eco1``
+     - 44 of 45
+     - 39, 5
+     - 37
+   * - offset_binary part
+     - ``base_eco2``
+     - 40 of 41
+     - 37, 3
+     - 32
+   * - offset_binary part
+     - ``final_eco2``
+     - 54 of 55
+     - 44, 10
+     - 45
+
+Over all runs of the five revisions that have one of these registers, 510 of
+514 writes were placed. At the nominal periods edge A always came 6 or 7 core
+cycles after the ring edge of symbol 3, inside the 5 to 8 that the
+specification allows for any phase. Every run of all six revisions passes, in
+the sign-off ``bench`` check and in ``make bench-4state``, with one check
+more than before in each run that counts placed writes (iq 89,057 in
+``final``, iq_swap 112,687 and 128,663, offset_binary 114,843 and 133,017).
+
+Hand mutants
+~~~~~~~~~~~~
+
+``make hand-mutants`` applies each patch in ``tests/cases/mutants/`` to a copy
+of its revision's RTL in ``build/hand_mutants/``, runs the bench run that
+``tests/cases/mutants/list.txt`` names for it in the four-state simulator, and
+passes only when every run fails with the first error that the list gives.
+The unchanged RTL runs first and must pass. ``make hand-mutants-fails`` gives
+it a copy that changes only a comment, which survives, and passes only when
+the check refuses that copy. The combined run of the ECO 2 revisions is
+``+test=iq_swap +seed=12 +then=offset_binary +then_seed=13``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Mutant
+     - Revision
+     - Run
+     - First error
+   * - ``OFFSET_BINARY`` one cycle late, the output XOR fed from a copy of the core's bit delayed by one cycle
+     - ``base_eco2``
+     - combined
+     - [717003.9 ns] ``output at core edge 56457 is in offset binary, expected two's complement (8 core cycles after the write or reset, edge A + 1)``
+   * -
+     - ``final_eco2``
+     - combined
+     - [785799.8 ns] ``output at core edge 61874 is in offset binary, expected two's complement (7 core cycles after the write or reset, edge A + 1)``
+   * - ``OFFSET_BINARY`` one cycle early, the output XOR fed from the command bit in the cycle of the strobe
+     - ``base_eco2``
+     - combined
+     - [722388.7 ns] ``output at core edge 56881 is in two's complement, expected offset binary (6 core cycles after the write or reset, edge A + 0)``
+   * -
+     - ``final_eco2``
+     - combined
+     - [776986.0 ns] ``output at core edge 61180 is in two's complement, expected offset binary (6 core cycles after the write or reset, edge A + 0)``
+   * - ``IQ_SWAP`` one cycle late, the multiplexer fed from a copy of the core's bit delayed by one cycle
+     - ``base_eco1``
+     - iq_swap
+     - [285051.5 ns] ``output at core edge 22445 has IQ_SWAP 1, expected 0 (8 core cycles after the write or reset, edge A + 2)``
+   * -
+     - ``final_eco1``
+     - iq_swap
+     - [287159.7 ns] ``output at core edge 22611 has IQ_SWAP 0, expected 1 (10 core cycles after the write or reset, edge A + 4)``
+   * - ``IQ_SWAP`` one cycle early, the multiplexer fed from the command bit in the cycle of the strobe
+     - ``base_eco1``
+     - iq_swap
+     - [287362.9 ns] ``output at core edge 22627 has IQ_SWAP 1, expected 0 (7 core cycles after the write or reset, edge A + 1)``
+   * -
+     - ``final_eco1``
+     - iq_swap
+     - [284822.9 ns] ``output at core edge 22427 has IQ_SWAP 0, expected 1 (9 core cycles after the write or reset, edge A + 3)``
+   * - ``IQ_*`` write one cycle late, the correction registers loaded from a copy of the command delayed by one cycle
+     - ``final``
+     - iq
+     - [267284.2 ns] ``output at core edge 21046 has the old I/Q correction, the new one is due from edge A + 3 (A = core edge 21043)``
+
+An early mutant fails where an output falls on the cycle before the one that
+the table above gives, and a late one where an output falls on that cycle. At
+one output every two cycles about half of the placed writes show it, and each
+run has at least 12 such writes. The bench of release 2.0, which checked
+only the window, passed five of these nine runs (``make hand-mutants`` on a
+copy of commit f4c16c7): both ``IQ_SWAP`` early
+mutants, the late one in ``base_eco1``, ``OFFSET_BINARY`` late and early in
+``base_eco2``, and the late ``IQ_*`` write. It failed the other four only
+through its inferred edge A or a ring reset.
 
 What is not covered
 -------------------
@@ -819,8 +971,9 @@ What is not covered
   word, so the following stream checks that the block left the coefficient
   RAM alone. A design that does corrupt a word at such a reset is within the
   specification but fails these runs.
-- For an ``IQ_*`` write while samples flow, outputs 6 to 15 core cycles after
-  symbol 3 may use either value.
+- An ``IQ_*`` or ``CONTROL`` write whose edge A is not placed is checked only
+  against the window of the specification. In the sign-off runs that was 4 of
+  514 writes.
 - Power-up without any reset, long idle periods, and throughput below full
   rate over long stretches are not run.
 - A reset lost from the core's streaming state or from its ``UNDERFLOW``

@@ -171,6 +171,7 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
+| `make hand-mutants`, `make hand-mutants-fails` | five hand-made RTL mutants of the exact cycle of a control change, each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 
 ## Documents
 
