@@ -946,6 +946,11 @@ mutants, the late one in ``base_eco1``, ``OFFSET_BINARY`` late and early in
 ``base_eco2``, and the late ``IQ_*`` write. It failed the other four only
 through its inferred edge A or a ring reset.
 
+``make hand-mutants`` runs only the four-state simulator. The nine copies were
+also built once with the Verilator command of the sign-off ``bench`` check,
+and each ends with ``BENCH FAIL`` there with the same first error at the same
+time.
+
 What is not covered
 -------------------
 
