@@ -496,7 +496,10 @@ from the two clocks. The request rises at the next ``ring_clk`` edge, the
 two synchronizer flops take it at the first and second ``core_clk`` edges
 after that, and the core applies the write at the third. This ``core_clk``
 edge is called edge A below. A ``core_clk`` edge that coincides with the
-``ring_clk`` edge of the request may or may not count as the first. While the core is in
+``ring_clk`` edge of the request may or may not count as the first. A
+ring reset asserted before edge A may abandon the write or let it
+through, and the core then returns its core-owned registers to their
+reset values as the section Resets states. While the core is in
 reset, ``BRIDGE_BUSY`` stays low and core-owned writes are refused with
 status 1. A transfer that a core reset abandons ends within 3 ring
 cycles. A ``COEF_READ`` result is in
