@@ -1,5 +1,7 @@
 // Limpet-SFB testbench runs
 
+`include "limpet_sfb_probe_cases.svh"
+
     // Sustained full-rate stream of random data, with the figures
     task automatic test_workload();
         power_up(400.0);
@@ -148,6 +150,7 @@
 
         for (int n = 1; n < 256; n++) if (early_start_seen[n]) covered++;
         require("positions that saw an early start", covered, 255);
+        probe_sparse_runts();
         disable_block();
     endtask
 
@@ -532,6 +535,8 @@
         source_drain();
         outputs_drain();
         disable_block();
+        probe_cut_reads();
+        probe_wdata_low();
     endtask
 
     // Core reset in mid-traffic and in every ring cycle of a register transfer
@@ -611,6 +616,11 @@
         source_drain();
         outputs_drain();
         disable_block();
+        probe_abandoned_write();
+        for (int k = 0; k < 3; k++) begin
+            probe_reset_end(1'b0);
+            probe_reset_end(1'b1);
+        end
     endtask
 
     // Ring reset in mid-traffic and in every ring cycle of a register transfer
