@@ -770,7 +770,8 @@ that ECO 2 does not change, and they are open: a bank's ``write_valid``,
 coefficient store's command strobe, the ``COEF_WDATA_LO`` select stuck
 high, a bank's read collision stuck low, the ring node's symbol start
 stuck in the low-half test, and the test-mode arm of a bank's reset
-synchronizer. No better test was written for them.
+synchronizer. The probe cases catch four of them, and the others cannot
+show at the ports (section Probe cases for the extra draws).
 
 Limits of the run
 ~~~~~~~~~~~~~~~~~
@@ -793,6 +794,170 @@ Limits of the run
 - The offset_binary part of the combined run follows the iq_swap part in
   one simulation, so its stimulus differs from a run of
   ``+test=offset_binary +seed=13`` alone.
+
+Probe cases for the extra draws
+-------------------------------
+
+Extra draws of the sign-off mutant check (``signoff run
+signoff/limpet_sfb.toml -D variant=REV --only mutants --seed N``, seeds 2
+to 6) left survivors in logic that all six revisions share. The cases in
+``tb/limpet_sfb_probe_cases.svh`` aim at them. They run at the end of the
+framing, ring and core_reset runs, after the other stimulus of those runs,
+so every earlier check of those runs sees the same stimulus as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Run
+     - Stimulus and check
+   * - Cut reads
+     - ring
+     - Reads for this node of ``ID``, ``STATUS``, ``COEF_ADDR``, ``COEF_WDATA_LO`` and ``COEF_WDATA_HI``, each cut after the address by an idle, a response header or an idle with bits set. The cutting symbol must leave unchanged.
+   * - Writes beside ``COEF_WDATA_LO``
+     - ring
+     - ``COEF_WDATA_LO`` is read back after writes of ``COEF_ADDR``, ``RING_FLAGS``, ``ID``, an unmapped address, ``CORE_FLAGS``, ``CONTROL`` and ``COEF_READ``, and the word that ``COEF_WDATA_HI`` writes next must read back with that low half.
+   * - Sparse runts
+     - framing
+     - 160 one- and two-sample frames with gaps of 0 to 15 cycles, so that a bank goes idle between two updates of one position. Every output is compared with the model.
+   * - Abandoned coefficient write
+     - core_reset
+     - A ``COEF_WDATA_HI`` write of the inverted word with a core reset 5 ns after the ring edge that takes symbol 3. The write is acknowledged with status 0, and a ``COEF_READ`` after the reset must return the old word, because the core applies a write no earlier than its fifth edge after symbol 3 and the reset abandons the transfer before that.
+   * - End of a core reset
+     - core_reset
+     - Three pairs of core resets, each released half a core cycle before the core edge that precedes a chosen ring edge, so that this ring edge lies between the two core edges of the synchronizer, at least 2 ns from each. The core's reset ends at the second core edge after the pin, and the ring sees that end through its own two-flop synchronizer. A ``CORE_FLAGS`` write whose symbol 3 is taken at the first ring edge after the end must be refused with status 1, and one at the second ring edge accepted with status 0.
+
+With the cases, the framing, ring and core_reset runs make 319,327, 111,271
+and 91,367 checks in ``base`` (312,347, 108,210 and 88,836 without them),
+and every other run makes the same count as before. Every run of the six
+revisions passes in the sign-off ``bench`` check, with the random start
+below, and every run of ``base`` passes in ``make bench-4state``. The
+simulations of one revision take 2.4 to 3.8 s together.
+
+The draws were rerun on this bench with every run started from a random
+state (``+verilator+rand+reset+2 +verilator+seed+K`` added to each plusargs
+entry of the design files for these draws only, K = 1, 3, 5 to 14). The first failures below are from the
+draws on ``base_eco2``, with the seed of the draw. Line numbers are those of
+rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 14 10 26
+
+   * - Mutant
+     - Change
+     - Case
+     - Run
+     - First failure
+   * - ``sfb_ring_node.v:58``, ``!symbol_start`` stuck at 1 in ``take_low``
+     - A start symbol in the place of symbol 2 of a read for this node leaves with the register's low byte
+     - Cut reads
+     - ring
+     - 413,576.0 ns, ``ring_out_data b0, expected 00 mask ff (packet 0 symbol 0)`` (seed 4)
+   * - ``sfb_regs.v:208``, ``select_coef_wdata_low`` stuck at 1
+     - Every write to this node loads ``COEF_WDATA_LO``
+     - Writes beside ``COEF_WDATA_LO``
+     - ring
+     - 418,816.0 ns, ``ring_out_data 03, expected 51 mask ff (packet 1491 symbol 2)`` (seed 4)
+   * - ``sfb_bank.v:158``, bank 6 ``recent_valid`` stuck at 1
+     - An update takes the older write register although the bank wrote nothing at the edge before
+     - Sparse runts
+     - framing
+     - 1,196,098.7 ns, ``output of position 0 (c=6, taken at core edge 94173): got I=-3383 Q=4760, expected I=-3272 Q=4327`` (seed 3)
+   * - ``sfb_coef_store.v:27``, ``cmd_strobe`` stuck at 1 in ``load_write``
+     - The coefficient RAM writes the held command in every core cycle while its operation is a write, also during a core reset
+     - Abandoned coefficient write
+     - core_reset
+     - 342,656.0 ns, ``ring_out_data f0, expected 0f mask ff (packet 1145 symbol 2)`` (seed 2)
+   * - ``sfb_reset_sync.v:24``, the core synchronizer's ``scan_mode`` stuck at 1
+     - The core's reset ends with its pin
+     - End of a core reset
+     - core_reset
+     - 343,696.0 ns, ``status of a write whose symbol 3 comes at ring edge 1 after the core's reset ends: got 0x0, expected 0x1`` (seed 2)
+   * - ``sfb_reset_sync.v:13``, the core synchronizer's ``first_stage`` stuck at 1
+     - The core's reset ends one core edge early
+     - End of a core reset
+     - core_reset
+     - 343,696.0 ns, the same error as in the row above (seed 6)
+
+The draws on ``base_eco1`` catch the same mutants with the same first
+failures, except bank 6's ``recent_valid``, which the workload run there
+catches first (298,107.1 ns, an output of position 0 with c = 6). The
+draws on ``base`` and ``final`` at seed 6 catch the ``first_stage`` mutant
+at the same time with the same error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Draw
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - ``base_eco2``, seed 2
+     - 29 of 30
+     - 30 of 30
+     - 18 of 20
+     - 19 of 20
+   * - ``base_eco2``, seed 3
+     - 29 of 30
+     - 30 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``base_eco2``, seed 4
+     - 29 of 30
+     - 30 of 30
+     - 15 of 20
+     - 16 of 20
+   * - ``base_eco1``, seeds 2 to 4
+     - not kept
+     - 30 of 30 each
+     - not kept
+     - 19, 17 and 16 of 20
+   * - ``base``, ``base_eco2``, seed 5
+     - 28 of 30
+     - 28 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``base``, ``base_eco2``, ``final``, seed 6
+     - 29 of 30
+     - 29 of 30
+     - 17 of 20
+     - 18 of 20
+
+The figures before are from the earlier draws of the same seeds, on the
+bench without the probe cases and without the random start.
+
+Survivors that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following survivors change no port under any input that the
+specification allows, for the reasons given. They are left to a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no input shows it
+   * - A bank's ``write_valid``, ``update_valid`` or ``completion_valid``, or the collector's ``sum_valid``, never reset
+     - A flip-flop whose reset is lost loads its input at every edge of its clock during the reset. The bank's gated clock runs during a core reset, because the clear flag that enables it resets to 1, and the collector's clock runs while ``sum_valid`` is 1. Each input comes from a flip-flop that keeps its reset, so it is 0 from the assertion, and the bit is 0 by the third core edge in reset. A core reset must be held for at least twelve core cycles with both clocks running, and the specification gives no port value before the first reset.
+   * - A bank's ``read_enable`` stuck at 1, its ``read_select_n`` stuck at 0, or the position compare of ``read_collides`` stuck at 0
+     - These add reads of the bank RAM, whose data no output uses. A read outside a valid update reaches only an update stage that writes and completes nothing. A read that ``read_collides`` would skip belongs to an update whose position the older write register holds, so that register, or the newer one, is selected instead of the RAM word. The SRAM model makes only the read data unknown at a collision, never the word.
+   * - ``sfb_coef_store.v:28``, ``cmd_strobe`` inverted in ``load_read``
+     - Port 0 of the coefficient RAM reads the held command's word in every cycle while the held command is ``COEF_READ``, except the strobe cycle, and the read-back register follows it. No RAM write can occur while the held command is a read, and ``COEF_RDATA`` takes the word only at the acknowledge, when both designs hold the same word. The lanes use port 0 only for samples taken while enabled. ``COEF_READ`` is refused while ``ENABLE`` is 1, and after a disable or a reset the last sample's taps are read long before the next accepted core-owned write, so the held command is never a read while the lanes need the port.
+   * - ``sfb_reg_bridge.v:77``, ``request_pulse`` inverted, or ``cmd_addr[7]`` set by the hold input, in the logic of ``cmd_addr``
+     - ``cmd_addr`` differs only from the second ring edge after the one that takes symbol 3, 80 ns after it. The core reads ``cmd_addr`` only in its strobe cycle, at the third core edge after the request's ring edge, which is at most 40 + 3 x 12.7 = 78.1 ns after symbol 3. Only a core period above 13.33 ns, or a ring period below 38.1 ns, would let a strobe see the changed address, and both are outside the specified clocks. At a core period of 13.6 ns, copies of the RTL with either change fail the ring and workload runs, which the unchanged RTL passes.
+   * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted
+     - The response register then follows the read-back register one core cycle late, except at the count of 3. The read-back register changes only after a ``COEF_READ`` strobe and holds the new word from the second core edge after it, before the count reaches 3. The ring takes the response only at the synchronized acknowledge, when both designs hold the same word.
+
+A copy of the RTL in which only bank 0 takes the core reset's pin (the
+mutant as its survivor note names it, rather than the whole synchronizer
+output) passes every run. Bank 0 then leaves its reset two core edges
+early while the sequencer is still in reset, and only writes zero to word
+0, which the clear writes again.
 
 What is not covered
 -------------------

@@ -57,7 +57,7 @@
         rewrite_word(w + 1);
     endtask
 
-    // Updates of one position after the bank went idle, with gaps of every length
+    // Update one position again after its bank went idle, with gaps of every length
     task automatic probe_sparse_runts();
         note("one- and two-sample frames with gaps of 0 to 15 cycles");
         for (int gap = 0; gap < 16; gap++)
