@@ -764,13 +764,13 @@ synchronizer. The default draw holds no mutant in the logic of
 signoff/limpet_sfb.toml -D variant=base_eco2 --only mutants --seed N``, N
 = 2, 3, 4) reach it once, and the workload run catches it: the command
 bit that loads the core's register inverted. Their survivors lie in logic
-that ECO 2 does not change, and they are open: a bank's ``write_valid``,
+that ECO 2 does not change: a bank's ``write_valid``,
 ``completion_valid`` and ``update_valid`` never reset, a bank's
 ``recent_valid`` and ``read_enable`` stuck high, two faults of the
 coefficient store's command strobe, the ``COEF_WDATA_LO`` select stuck
 high, a bank's read collision stuck low, the ring node's symbol start
 stuck in the low-half test, and the test-mode arm of a bank's reset
-synchronizer. The probe cases catch four of them, and the others cannot
+synchronizer. The probe cases catch five of them, and the others cannot
 show at the ports (section Probe cases for the extra draws).
 
 Limits of the run
