@@ -106,7 +106,7 @@
     // its own two-flop synchronizer, so the write is refused at the first ring edge and accepted at the second.
     task automatic probe_reset_end(bit accept);
         int id;
-        real x;
+        real chosen;
         real first_edge;
         real pin;
 
@@ -117,9 +117,9 @@
         // Find a ring edge at least 2 ns from both core edges around it
         do begin
             @(ring_checked);
-            x = $realtime + (accept ? 2.5 : 3.5) * ring_period;
-            first_edge = core_edge_ns + $floor((x - core_edge_ns) / core_period) * core_period;
-        end while (x - first_edge < 2.0 || first_edge + core_period - x < 2.0);
+            chosen = $realtime + (accept ? 2.5 : 3.5) * ring_period;
+            first_edge = core_edge_ns + $floor((chosen - core_edge_ns) / core_period) * core_period;
+        end while (chosen - first_edge < 2.0 || first_edge + core_period - chosen < 2.0);
         pin = first_edge - 0.5 * core_period;
 
         // Symbol 3 is taken at the fifth rising edge from here
