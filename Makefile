@@ -826,3 +826,19 @@ reset-xcheck-fails:
 bench-4state:
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
+
+# Two-state runs of the testbench on the RTL of every revision at other clock periods, CORExRING in ns,
+# each built in build/bench_clocks/REV_CORExRING
+BENCH_CLOCK_RATIOS ?= 10x40 12.7x30
+BENCH_CLOCK_REVS ?= base final base_eco1 final_eco1 base_eco2 final_eco2
+BENCH_CLOCK_RUNS = $(foreach rev,$(BENCH_CLOCK_REVS),$(foreach ratio,$(BENCH_CLOCK_RATIOS),bench-clocks-$(rev)_$(ratio)))
+bench_clock_ratio = $(lastword $(subst _, ,$(1)))
+
+.PHONY: bench-clocks $(BENCH_CLOCK_RUNS)
+bench-clocks: $(BENCH_CLOCK_RUNS)
+	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
+
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources
+	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
+		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
+

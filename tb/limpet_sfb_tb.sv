@@ -2,17 +2,32 @@
 
 `timescale 1ns/1ps
 
+// Clock periods in ns and latency in core cycles, the release values unless the build gives others
+`ifndef SFB_CORE_PERIOD_NS
+`define SFB_CORE_PERIOD_NS 12.7
+`endif
+`ifndef SFB_RING_PERIOD_NS
+`define SFB_RING_PERIOD_NS 40.0
+`endif
+`ifndef SFB_LATENCY
+`ifdef SFB_FINAL
+`define SFB_LATENCY 10
+`else
+`define SFB_LATENCY 8
+`endif
+`endif
+
 module limpet_sfb_tb;
     import sfb_model_pkg::*;
     import sfb_tb_pkg::*;
 
 `ifdef SFB_FINAL
     localparam bit FINAL = 1'b1;
-    localparam int LATENCY = 10;
+    localparam int LATENCY = `SFB_LATENCY;
     localparam logic [15:0] ID_VALUE = 16'h5FB1;
 `else
     localparam bit FINAL = 1'b0;
-    localparam int LATENCY = 8;
+    localparam int LATENCY = `SFB_LATENCY;
     localparam logic [15:0] ID_VALUE = 16'h5FB0;
 `endif
 
@@ -47,11 +62,23 @@ module limpet_sfb_tb;
     localparam string TAPS_FULLSCALE = "tests/cases/taps_fullscale.hex";
     localparam string TAPS_DISTINCT = "tests/cases/taps_distinct.hex";
 
+    // Times and windows that follow from the two periods, set before the run starts
+    real   reset_ns = 160.0;
+    real   edge_gap_ns = 5.0;
+    real   release_gap_ns = 1.0;
+    real   settle_end_ns = 0.0;
+    int    apply_first = 5;
+    int    apply_last = 8;
+    int    busy_least = 7;
+    int    busy_most = 11;
+    int    ready_first = 258;
+    int    ready_last = 280;
+
     // Run settings
     string test_name = "workload";
     int    seed = 1;
-    real   core_period = 12.7;
-    real   ring_period = 40.0;
+    real   core_period = `SFB_CORE_PERIOD_NS;
+    real   ring_period = `SFB_RING_PERIOD_NS;
     real   ring_phase;
     real   watchdog_ns = 4.0e6;
     prng   rng;
@@ -59,8 +86,8 @@ module limpet_sfb_tb;
     // Device under test
     logic        core_clk = 1'b0;
     logic        ring_clk = 1'b0;
-    logic        core_rst_n;
-    logic        ring_rst_n;
+    logic        core_rst_n = 1'b1;
+    logic        ring_rst_n = 1'b1;
     logic        in_valid = 1'b0;
     logic        in_start = 1'b0;
     logic [15:0] in_i = '0;
@@ -152,6 +179,20 @@ module limpet_sfb_tb;
         core_edge++;
         core_edge_ns = $realtime;
         core_rst_at_edge = core_rst_n;
+    end
+
+    // Fail where an edge of one clock meets an edge of the other
+    real core_toggle_ns = -1.0;
+    real ring_toggle_ns = -2.0;
+
+    always @(core_clk) begin
+        core_toggle_ns = $realtime;
+        if (core_toggle_ns == ring_toggle_ns && $realtime > 0.0) fail("core_clk and ring_clk edges coincide");
+    end
+
+    always @(ring_clk) begin
+        ring_toggle_ns = $realtime;
+        if (ring_toggle_ns == core_toggle_ns && $realtime > 0.0) fail("core_clk and ring_clk edges coincide");
     end
 
     // ------------------------------------------------------------------
@@ -358,7 +399,7 @@ module limpet_sfb_tb;
     int     enable_to_ready_max = -1;
     int     enables_seen = 0;
     int     enable_to_ready_last = -1;
-    bit     early_start_seen[256];
+    bit     early_start_seen[256] = '{default: 1'b0};
 
     sample_t src_q[$];
     int     src_gap_pct = 0;
@@ -451,9 +492,9 @@ module limpet_sfb_tb;
         ready_rise_edge = -1;
         first_take_after_enable = -1;
         model.enable();
-        lv_enabled.set(1, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
-        lv_clearing.set(1, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
-        lv_streaming.set(0, t, vis_hi(t + 9.0 * core_period));
+        lv_enabled.set(1, vis_lo(t + (apply_first - 1) * core_period), vis_hi(t + (apply_last + 1) * core_period));
+        lv_clearing.set(1, vis_lo(t + (apply_first - 1) * core_period), vis_hi(t + (apply_last + 1) * core_period));
+        lv_streaming.set(0, t, vis_hi(t + (apply_last + 1) * core_period));
     endfunction
 
     function automatic void core_disable(real t, longint tc);
@@ -461,18 +502,18 @@ module limpet_sfb_tb;
             RS_ON: begin
                 rs = RS_DISABLING;
                 rs_t0 = tc;
-                rs_limit = 13;
+                rs_limit = apply_last + 5;
                 rs_dropped = 1'b0;
             end
             RS_WAIT: begin
                 rs = RS_OFF;
-                lv_clearing.set(0, vis_lo(enable_ns + 257.0 * core_period),
-                                vis_hi(enable_ns + 281.0 * core_period));
+                lv_clearing.set(0, vis_lo(enable_ns + (ready_first - 1) * core_period),
+                                vis_hi(enable_ns + (ready_last + 1) * core_period));
             end
             default: rs = RS_OFF;
         endcase
-        lv_enabled.set(0, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
-        lv_streaming.set(0, vis_lo(t + 4.0 * core_period), vis_hi(t + 9.0 * core_period));
+        lv_enabled.set(0, vis_lo(t + (apply_first - 1) * core_period), vis_hi(t + (apply_last + 1) * core_period));
+        lv_streaming.set(0, vis_lo(t + (apply_first - 1) * core_period), vis_hi(t + (apply_last + 1) * core_period));
     endfunction
 
     // ------------------------------------------------------------------
@@ -511,7 +552,7 @@ module limpet_sfb_tb;
         cp_control.set(0, t + ring_period, t + 4.0 * ring_period);
         for (int k = 0; k < 4; k++) cp_iq[k].set(iq_reset_value(k), t + ring_period, t + 4.0 * ring_period);
         lv_busy.set(0, t, t + 4.0 * ring_period);
-        if (t < coef_read_ns + 11.5 * ring_period) coef_read_abandoned(t);
+        if (t < coef_read_ns + (busy_most + 0.5) * ring_period) coef_read_abandoned(t);
     endfunction
 
     // Keep COEF_RDATA when a core reset meets a COEF_READ before the core applies
@@ -589,8 +630,9 @@ module limpet_sfb_tb;
             RS_OFF: if (ready !== 1'b0) fail("in_ready high while the block is disabled or clearing");
             RS_WAIT: begin
                 if (ready === 1'b1) begin
-                    if (n < 258 || n > 280)
-                        fail($sformatf("in_ready rose %0d core cycles after the enable, expected 258 to 280", n));
+                    if (n < ready_first || n > ready_last)
+                        fail($sformatf("in_ready rose %0d core cycles after the enable, expected %0d to %0d",
+                                       n, ready_first, ready_last));
                     if (n < enable_to_ready_min) enable_to_ready_min = int'(n);
                     if (n > enable_to_ready_max) enable_to_ready_max = int'(n);
                     enables_seen++;
@@ -599,8 +641,8 @@ module limpet_sfb_tb;
                     ready_rise_edge = e;
                     lv_clearing.set(0, vis_lo(core_edge_ns - 4.0 * core_period),
                                     vis_hi(core_edge_ns + 2.0 * core_period));
-                end else if (n > 280) begin
-                    fail("in_ready did not rise within 280 core cycles of the enable");
+                end else if (n > ready_last) begin
+                    fail($sformatf("in_ready did not rise within %0d core cycles of the enable", ready_last));
                     rs = RS_OFF;
                 end
             end
@@ -789,7 +831,7 @@ module limpet_sfb_tb;
     endfunction
 
     always @(negedge core_clk)
-        if (!finished && rng != null) core_cycle();
+        if (!finished && rng != null && $realtime > settle_end_ns) core_cycle();
 
     // ------------------------------------------------------------------
     // Ring controller and response predictor
@@ -883,7 +925,7 @@ module limpet_sfb_tb;
                         lv_busy.set(0, t, t + 6.0 * ring_period);
                     end else begin
                         lv_busy.set(1, t, t + 0.5 * ring_period);
-                        lv_busy.set(0, t + 6.5 * ring_period, t + 11.5 * ring_period);
+                        lv_busy.set(0, t + (busy_least - 0.5) * ring_period, t + (busy_most + 0.5) * ring_period);
                     end
                 end
                 case (addr)
@@ -898,7 +940,7 @@ module limpet_sfb_tb;
                     R_CORE_FLAGS:
                         if (core_rst_n === 1'b1)
                             for (int f = 0; f < 2; f++)
-                                if (data[f]) flag_clear(f, t, tc, 9);
+                                if (data[f]) flag_clear(f, t, tc, apply_last + 1);
                     R_RING_FLAGS: ring_flags &= ~data[2:0];
                     R_COEF_ADDR: coef_addr = data[8:0];
                     R_COEF_WDATA_LO: wdata_lo = data;
@@ -915,8 +957,8 @@ module limpet_sfb_tb;
                         rdata_hi_before = rdata_hi.latest();
                         coef_read_ns = t;
                         coef_read_core_edge = tc;
-                        rdata_lo.set(word[15:0], t, t + 11.5 * ring_period, known);
-                        rdata_hi.set(word[31:16], t, t + 11.5 * ring_period, known);
+                        rdata_lo.set(word[15:0], t, t + (busy_most + 0.5) * ring_period, known);
+                        rdata_hi.set(word[31:16], t, t + (busy_most + 0.5) * ring_period, known);
                         coef_addr = coef_addr + 9'd1;
                     end
                     R_IQ_GAIN, R_IQ_PHASE, R_IQ_DC_I, R_IQ_DC_Q: begin
@@ -1090,7 +1132,7 @@ module limpet_sfb_tb;
     endfunction
 
     always @(negedge ring_clk) begin
-        if (!finished && rng != null) begin
+        if (!finished && rng != null && $realtime > settle_end_ns) begin
             if (ring_checks_on) check_ring_output();
             if (tx_q.size() > 0) drv_sym = tx_q.pop_front();
             else drv_sym = idle_symbol();
@@ -1156,10 +1198,10 @@ module limpet_sfb_tb;
         if (!pkt_done.exists(id)) fail($sformatf("ring packet %0d never completed", id));
     endtask
 
-    // Leave twelve ring cycles between the symbols 3 of core-owned writes
+    // Leave the longest busy time and one ring cycle between the symbols 3 of core-owned writes
     task automatic bridge_spacing();
         ring_drain();
-        while (ring_edge + 4 < last_core_sym3_edge + 12) @(ring_checked);
+        while (ring_edge + 4 < last_core_sym3_edge + busy_most + 1) @(ring_checked);
     endtask
 
     // Register accesses and the longer register sequences run one at a time in
@@ -1245,7 +1287,7 @@ module limpet_sfb_tb;
                 for (int w = 0; w < 512; w++) begin
                     void'(queue_write(R_COEF_WDATA_LO, taps_file[w][15:0]));
                     void'(queue_write(R_COEF_WDATA_HI, taps_file[w][31:16]));
-                    queue_idles(4);
+                    queue_idles(busy_most - 7);
                 end
                 ring_drain();
                 run_access(1'b0, 1'b0, R_COEF_ADDR, 16'h0000, 0, status, value);
@@ -1278,7 +1320,7 @@ module limpet_sfb_tb;
             OP_DISABLE: begin
                 run_access(1'b1, 1'b1, R_CONTROL, 16'h0000, 0, status, value);
                 check_value("status of the disable write", status, ST_DONE);
-                repeat (14) @(posedge core_clk);
+                repeat (apply_last + 6) @(posedge core_clk);
                 while (exp_q.size() > 0) @(posedge core_clk);
             end
 
@@ -1421,27 +1463,41 @@ module limpet_sfb_tb;
         op_sync();
     endtask
 
-    // Both resets from time 0, released 1 ns after a falling ring edge
+    // Both resets from the start, released just after a falling ring edge
     task automatic power_up(real length);
+        // Release both resets at time 0 until each synchronizer has seen its clock, so that the
+        // assertion below is an edge at every register. From a random two-state start a synchronizer
+        // can already be low, and an asynchronous reset that never changes acts on no register of a
+        // gated clock in the simulator. The wait is a whole number of both periods, so the run then
+        // finds the clocks in the phase that it would find at time 0, and the source and the ring
+        // controller stay idle until then.
+        if ($realtime == 0.0) begin
+            real settle = common_period();
+            while (settle < ring_phase + 2.5 * ring_period + 2.5 * core_period) settle += common_period();
+            settle_end_ns = settle;
+            core_rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            #(settle);
+        end
         core_reset_assert();
         ring_reset_assert();
         core_checks_on = 1'b1;
         ring_checks_on = 1'b1;
         #(length);
         @(negedge ring_clk);
-        #1;
+        #(release_gap_ns);
         core_reset_release();
         ring_reset_release();
         note("resets released");
         ring_cycles(8);
     endtask
 
-    // Hold a reset for at least length, release it 1 ns after a falling ring edge
+    // Hold a reset for at least length, release it just after a falling ring edge
     task automatic ring_reset_pulse(real length);
         ring_reset_assert();
         #(length);
         @(negedge ring_clk);
-        #1;
+        #(release_gap_ns);
         ring_reset_release();
     endtask
 
@@ -1450,6 +1506,11 @@ module limpet_sfb_tb;
         #(length);
         core_reset_release();
     endtask
+
+    // Least reset length and up to two ring cycles more
+    function automatic real reset_length();
+        return reset_ns + real'(rng.range(0, 80)) * release_gap_ns;
+    endfunction
 
     task automatic wait_symbol(int id, int index);
         int waited = 0;
@@ -1514,8 +1575,12 @@ module limpet_sfb_tb;
             flag_clear_until[f] = -1;
         end
 
-        // Ring clock phase off the core grid, so that no two edges coincide
-        ring_phase = 3.0 + 1.3 * real'(rng.range(0, 20)) + 0.0137;
+        derive_timing();
+
+        // Ring clock phase in steps of 1.3 ns at the release core period, scaled with the core period.
+        // Every half period and every delay of the bench lies on a 10 ps grid, and the 13.7 ps keep
+        // the ring edges off it, so that no two edges coincide.
+        ring_phase = on_grid(core_period * (3.0 + 1.3 * real'(rng.range(0, 20))) / 12.7) + 0.0137;
         // Every run but both_resets holds both resets from time 0
         core_rst_n = (test_name == "both_resets");
         ring_rst_n = (test_name == "both_resets");
@@ -1535,8 +1600,50 @@ module limpet_sfb_tb;
             end
         join_none
 
-        started = 1'b1;
+        // Refuse a +period_ns other than the core period of the build
+        if (core_period > `SFB_CORE_PERIOD_NS + 0.0005 || core_period < `SFB_CORE_PERIOD_NS - 0.0005) begin
+            fail($sformatf("+period_ns=%0.4f differs from the core period of the build, %0.4f ns",
+                           core_period, `SFB_CORE_PERIOD_NS));
+            end_run();
+        end else begin
+            started = 1'b1;
+        end
     end
+
+    function automatic real on_grid(real t);
+        return $floor(t * 100.0 + 0.5) / 100.0;
+    endfunction
+
+    // Least time after which both clocks are back in their phase at time 0, in 10 ps steps
+    function automatic real common_period();
+        longint core_steps = longint'(on_grid(core_period) * 100.0);
+        longint ring_steps = longint'(on_grid(ring_period) * 100.0);
+        longint a = core_steps;
+        longint b = ring_steps;
+        while (b != 0) begin
+            longint r = a % b;
+            a = b;
+            b = r;
+        end
+        return real'(core_steps / a * ring_steps) / 100.0;
+    endfunction
+
+    // Windows at the build's periods, from the bridge's synchronizers and the least reset length
+    function automatic void derive_timing();
+        real ratio = ring_period / core_period;
+        reset_ns = (4.0 * ring_period > 12.0 * core_period) ? 4.0 * ring_period : 12.0 * core_period;
+        edge_gap_ns = on_grid(ring_period / 8.0);
+        release_gap_ns = on_grid(ring_period / 40.0);
+        apply_first = int'($floor(ratio + 1.0e-9)) + 2;
+        apply_last = int'($ceil(ratio - 1.0e-9)) + 4;
+        busy_least = 5 + 2 * int'($ceil(2.0 * core_period / ring_period - 1.0e-9));
+        busy_most = 9 + 2 * int'($ceil(3.0 * core_period / ring_period - 1.0e-9));
+        ready_first = apply_first + 253;
+        ready_last = apply_last + 272;
+        watchdog_ns = (1.0e5 * ring_period > 3.1e5 * core_period) ? 1.0e5 * ring_period : 3.1e5 * core_period;
+        note($sformatf("least reset %0.1f ns, edge A %0d to %0d core cycles after symbol 3, bridge busy %0d to %0d ring cycles",
+                       reset_ns, apply_first, apply_last, busy_least, busy_most));
+    endfunction
 
     // Close a run
     function automatic void finish_run();

@@ -2,7 +2,7 @@
 
     // Sustained full-rate stream of random data, with the figures
     task automatic test_workload();
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         core_cycles(300);
         check_power_up_registers();
         load_coefficients(TAPS_LOWPASS);
@@ -37,7 +37,7 @@
         logic [15:0] q_of[$];
         int frames = 17;
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_DISTINCT);
         enable_block();
 
@@ -87,7 +87,7 @@
         int covered = 0;
         longint dropped_before;
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_LOWPASS);
         enable_block();
 
@@ -155,7 +155,7 @@
     task automatic test_enable();
         longint dropped_before;
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_LOWPASS);
 
         note("enable while the source is in mid-frame");
@@ -239,7 +239,7 @@
 
     // Gaps in in_valid, decoys while in_ready is low, and the UNDERFLOW flag
     task automatic test_stalls();
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_LOWPASS);
         enable_block();
 
@@ -279,7 +279,7 @@
 
     // Full-scale taps and samples: product, sum, output and correction saturation
     task automatic test_saturation();
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_FULLSCALE);
         enable_block();
 
@@ -321,7 +321,7 @@
         logic [7:0] unmapped[$];
         int hops [6] = '{1, 2, 5, 31, 62, 63};
 
-        power_up(300.0);
+        power_up(reset_ns + 3.5 * ring_period);
         core_cycles(300);
         check_power_up_registers();
 
@@ -415,16 +415,16 @@
         read_expect(R_COEF_ADDR, 16'h0000, 16'hFFFF, "COEF_ADDR after truncated writes");
 
         note("core-owned writes at and below the bridge spacing");
-        for (int gap = 0; gap <= 8; gap++) begin
+        for (int gap = 0; gap <= busy_most - 3; gap++) begin
             bridge_spacing();
             id = queue_write(R_CORE_FLAGS, 16'h0000);
             queue_idles(gap);
             id2 = queue_write(R_CORE_FLAGS, 16'h0000);
             ring_drain();
             check_value($sformatf("first of two writes %0d cycles apart", gap + 4), pkt_status[id], ST_DONE);
-            if (gap + 4 < 7)
+            if (gap + 4 < busy_least)
                 check_value($sformatf("second of two writes %0d cycles apart", gap + 4), pkt_status[id2], ST_OVERRUN);
-            else if (gap + 4 >= 12)
+            else if (gap + 4 > busy_most)
                 check_value($sformatf("second of two writes %0d cycles apart", gap + 4), pkt_status[id2], ST_DONE);
             else
                 note($sformatf("writes %0d cycles apart: status %0d", gap + 4, pkt_status[id2]));
@@ -436,10 +436,11 @@
         bridge_spacing();
         id = queue_write(R_CORE_FLAGS, 16'h0000);
         id2 = queue_write(R_CORE_FLAGS, 16'h0000);
-        queue_idles(4);
+        queue_idles(busy_most - 7);
         void'(queue_write(R_CORE_FLAGS, 16'h0000));
         ring_drain();
-        check_value("write after a refused one, 12 cycles after the accepted one", pkt_status[next_id - 1], ST_DONE);
+        check_value($sformatf("write after a refused one, %0d cycles after the accepted one", busy_most + 1),
+                    pkt_status[next_id - 1], ST_DONE);
         write_expect(R_RING_FLAGS, 16'h0002, ST_DONE, "OVERRUN clear");
 
         note("a write refused for OVERRUN changes no register");
@@ -471,8 +472,8 @@
         ring_drain();
         check_value("BRIDGE_BUSY three cycles after a write", pkt_value[id][5], 1);
         check_value("ring-local write while busy", pkt_status[id2], ST_DONE);
-        ring_cycles(12);
-        read_expect(R_STATUS, 16'h0000, 16'h0020, "BRIDGE_BUSY after twelve cycles");
+        ring_cycles(busy_most + 1);
+        read_expect(R_STATUS, 16'h0000, 16'h0020, "BRIDGE_BUSY after the longest busy time");
         read_expect(R_RING_FLAGS, 16'h0000, 16'hFFFF, "RING_FLAGS");
 
         load_coefficients(TAPS_LOWPASS);
@@ -485,7 +486,7 @@
         foreach (words[k]) begin
             ring_write(R_COEF_ADDR, 16'(words[k]), status);
             write_expect(R_COEF_READ, rng.word(), ST_DONE, "COEF_READ");
-            ring_cycles(10);
+            ring_cycles(busy_most - 1);
             read_expect(R_COEF_RDATA_LO, taps_file[words[k]][15:0], 16'hFFFF, $sformatf("word %0d bits 15:0", words[k]));
             read_expect(R_COEF_RDATA_HI, taps_file[words[k]][31:16], 16'hFFFF, $sformatf("word %0d bits 31:16", words[k]));
             read_expect(R_COEF_ADDR, 16'((words[k] + 1) % 512), 16'hFFFF, "COEF_ADDR after COEF_READ");
@@ -504,7 +505,7 @@
         ring_write(R_COEF_ADDR, 16'd510, status);
         for (int k = 0; k < 3; k++) begin
             write_expect(R_COEF_READ, 16'h0000, ST_DONE, "COEF_READ");
-            ring_cycles(10);
+            ring_cycles(busy_most - 1);
             read_expect(R_COEF_RDATA_LO, taps_file[(510 + k) % 512][15:0], 16'hFFFF, "read-back across the wrap");
             read_expect(R_COEF_RDATA_HI, taps_file[(510 + k) % 512][31:16], 16'hFFFF, "read-back across the wrap");
         end
@@ -539,7 +540,7 @@
         int id;
         int status;
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_LOWPASS);
         enable_block();
 
@@ -556,7 +557,7 @@
         note("core reset in mid-traffic, during a register read");
         id = queue_read(R_STATUS);
         wait_symbol(id, 1);
-        #5;
+        #(edge_gap_ns);
         core_reset_assert();
         ring_drain();
         ring_cycles(4);
@@ -571,7 +572,7 @@
         bridge_spacing();
         id = queue_write(R_CORE_FLAGS, 16'h0000);
         wait_symbol(id, 2);
-        #5;
+        #(edge_gap_ns);
         core_reset_release();
         wait_packet(id);
         check_value("write whose symbol 3 comes in the first cycle after the reset", pkt_status[id], ST_REFUSED);
@@ -594,8 +595,8 @@
             id = queue_write(R_COEF_WDATA_HI, taps_file[w][31:16]);
             wait_symbol(id, (j < 3) ? j : 3);
             for (int k = 3; k < j; k++) @(posedge ring_clk);
-            #5;
-            core_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            #(edge_gap_ns);
+            core_reset_pulse(reset_length());
             ring_drain();
             ring_cycles(14);
             read_expect(R_STATUS, 16'h0010, 16'h0038, $sformatf("STATUS after a core reset at cycle %0d", j));
@@ -618,7 +619,7 @@
         int id;
         int status;
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         load_coefficients(TAPS_LOWPASS);
         enable_block();
         for (int f = 0; f < 6; f++) push_frame();
@@ -627,16 +628,16 @@
         note("ring reset in mid-traffic, during a register read");
         id = queue_read(R_CORE_FLAGS);
         wait_symbol(id, 2);
-        #5;
+        #(edge_gap_ns);
         ring_reset_assert();
-        #200;
+        #(reset_ns + ring_period);
         src_q.delete();
 
         note("a write in the first ring cycle after the ring reset");
         @(posedge ring_clk);
         void'(queue_write(R_COEF_ADDR, 16'h00AA));
         @(negedge ring_clk);
-        #1;
+        #(release_gap_ns);
         ring_reset_release();
         ring_drain();
         outputs_drain();
@@ -657,8 +658,8 @@
             id = queue_write(R_COEF_WDATA_HI, taps_file[w][31:16]);
             wait_symbol(id, (j < 3) ? j : 3);
             for (int k = 3; k < j; k++) @(posedge ring_clk);
-            #5;
-            ring_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            #(edge_gap_ns);
+            ring_reset_pulse(reset_length());
             ring_drain();
             ring_cycles(14);
             read_expect(R_STATUS, 16'h0010, 16'h003F, $sformatf("STATUS after a ring reset at cycle %0d", j));
@@ -675,7 +676,7 @@
             ring_cycles(12);
             read_expect(R_COEF_RDATA_LO, taps_file[a][15:0], 16'hFFFF, "COEF_RDATA_LO before the ring reset");
             read_expect(R_COEF_RDATA_HI, taps_file[a][31:16], 16'hFFFF, "COEF_RDATA_HI before the ring reset");
-            ring_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            ring_reset_pulse(reset_length());
             ring_drain();
             ring_cycles(4);
             read_expect(R_COEF_RDATA_LO, 16'h0000, 16'hFFFF, "COEF_RDATA_LO after the ring reset");
@@ -686,8 +687,8 @@
             bridge_spacing();
             id = queue_write(R_COEF_READ, 16'h0000);
             wait_symbol(id, 3);
-            #5;
-            core_reset_pulse(160.0 + real'(rng.range(0, 80)));
+            #(edge_gap_ns);
+            core_reset_pulse(reset_length());
             ring_drain();
             ring_cycles(14);
             check_value("status of the COEF_READ that the core reset met", pkt_status[id], ST_DONE);
@@ -706,15 +707,15 @@
         disable_block();
     endtask
 
-    // Both resets together for 160 ns, from a random start and in mid-traffic
+    // Both resets together for the least reset length, from a random start and in mid-traffic
     task automatic both_resets_pulse();
         @(negedge ring_clk);
-        #1;
+        #(release_gap_ns);
         core_reset_assert();
         ring_reset_assert();
         core_checks_on = 1'b1;
         ring_checks_on = 1'b1;
-        #160;
+        #(reset_ns);
         core_reset_release();
         ring_reset_release();
     endtask
@@ -723,9 +724,9 @@
         int id;
 
         note("no reset yet: the block starts from whatever state it powered up in");
-        #(100.0 + real'(rng.range(0, 200)));
+        #(2.5 * ring_period + real'(rng.range(0, 200)) * release_gap_ns);
         both_resets_pulse();
-        note("both resets held for 160 ns");
+        note($sformatf("both resets held for %0.1f ns", reset_ns));
         core_cycles(300);
         check_power_up_registers();
 
@@ -757,7 +758,7 @@
     task automatic test_iq();
         logic [7:0] regs [4] = '{R_IQ_GAIN, R_IQ_PHASE, R_IQ_DC_I, R_IQ_DC_Q};
 
-        power_up(400.0);
+        power_up(reset_ns + 6.0 * ring_period);
         core_cycles(300);
         if (!FINAL) begin
             note("I/Q addresses are unmapped in the base revision");
@@ -803,7 +804,7 @@
         disable_block();
 
         note("a core reset returns the I/Q registers to reset values");
-        core_reset_pulse(200.0);
+        core_reset_pulse(reset_ns + ring_period);
         ring_cycles(8);
         foreach (regs[k]) read_expect(regs[k], iq_reset_value(k), 16'hFFFF, "I/Q register after a core reset");
     endtask
