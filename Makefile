@@ -842,3 +842,21 @@ $(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
+# The SRAM models start from words drawn from the seed, and a read that meets a write of its word
+# returns another word drawn from the seed; SRAM_MODELS selects the models to check
+SRAM_MODELS ?= $(wildcard $(PROJECT_DIR)/tb/models/sky130_sram_*.v)
+SRAM_CHECK_DIR ?= $(PROJECT_DIR)/build/sram_models
+.PHONY: sram-models-check
+sram-models-check:
+	@echo "SRAM model check of $(notdir $(SRAM_MODELS))"
+	verilator --binary --timing -Wno-fatal --top-module sram_models_tb -j $(THREADS) --Mdir $(SRAM_CHECK_DIR) -o sim \
+		$(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv > $(SRAM_CHECK_DIR).build.log 2>&1
+	for seed in 1 2; do \
+		$(SRAM_CHECK_DIR)/sim +verilator+rand+reset+2 +verilator+seed+$$seed | tee $(SRAM_CHECK_DIR)/seed$$seed.log; \
+		grep -qx "SRAM CHECK PASS" $(SRAM_CHECK_DIR)/seed$$seed.log; \
+	done
+	for kind in START COLLIDE; do \
+		if [ "$$(grep "^$$kind " $(SRAM_CHECK_DIR)/seed1.log)" = "$$(grep "^$$kind " $(SRAM_CHECK_DIR)/seed2.log)" ]; then \
+			echo "FAIL: the $$kind words are the same for seeds 1 and 2"; exit 1; fi; \
+	done
+	@echo "SRAM models: start and collision words follow the seed"

@@ -64,17 +64,17 @@
     "defines": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=impulse +seed=2",
-      "+test=framing +seed=3",
-      "+test=enable +seed=4",
-      "+test=stalls +seed=5",
-      "+test=saturation +seed=6",
-      "+test=ring +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=ring_reset +seed=9",
-      "+test=both_resets +seed=10",
-      "+test=iq +seed=11"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=impulse +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=framing +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=enable +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=stalls +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=saturation +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=ring +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=ring_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=iq +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
