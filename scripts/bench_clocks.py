@@ -30,7 +30,7 @@ defines = design.get("defines", []) + bench.get("defines", [])
 defines += ["SFB_CORE_PERIOD_NS=%g" % options.core_ns, "SFB_RING_PERIOD_NS=%g" % options.ring_ns]
 command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", bench.get("timescale", "1ns/1ps"),
            "--top-module", bench["top"], "-j", str(options.threads), "--Mdir", os.path.join(work, "obj"), "-o", "sim",
-           "-DFUNCTIONAL", "-DUNIT_DELAY=", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+           "-DFUNCTIONAL", "-DUNIT_DELAY="]
 command += ["-D" + define for define in defines]
 command += ["-I" + os.path.join(root, folder) for folder in design.get("inc", []) + bench.get("inc", [])]
 command += [os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")]

@@ -171,6 +171,8 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
+| `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
+| `make sram-models-check` | the SRAM models' start and collision words against two seeds |
 
 ## Documents
 
