@@ -849,8 +849,9 @@ SRAM_CHECK_DIR ?= $(PROJECT_DIR)/build/sram_models
 .PHONY: sram-models-check
 sram-models-check:
 	@echo "SRAM model check of $(notdir $(SRAM_MODELS))"
+	mkdir -p $(SRAM_CHECK_DIR)
 	verilator --binary --timing -Wno-fatal --top-module sram_models_tb -j $(THREADS) --Mdir $(SRAM_CHECK_DIR) -o sim \
-		$(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv > $(SRAM_CHECK_DIR).build.log 2>&1
+		$(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv > $(SRAM_CHECK_DIR)/build.log 2>&1
 	for seed in 1 2; do \
 		$(SRAM_CHECK_DIR)/sim +verilator+rand+reset+2 +verilator+seed+$$seed | tee $(SRAM_CHECK_DIR)/seed$$seed.log; \
 		grep -qx "SRAM CHECK PASS" $(SRAM_CHECK_DIR)/seed$$seed.log; \
