@@ -578,6 +578,59 @@ first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. With
 ``scan_en`` low, everything else works as in functional operation. Hold
 ``scan_mode`` steady while either reset is released.
 
+At other clock periods
+----------------------
+
+The figures in this document are given at the nominal periods, 12.70 ns
+for ``core_clk`` and 40.0 ns for ``ring_clk``, and those figures stand.
+At other periods, with C the core period and R the ring period, the
+figures that depend on the ratio of the two clocks follow from the
+register bridge and from the least reset length, as the table gives. A
+figure that is counted in cycles of one clock alone, such as the 256
+cycles of a clear, does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 36 18
+
+   * - Figure
+     - At periods C and R
+     - Nominal
+   * - Least reset length
+     - the longer of 4 R and 12 C
+     - 160 ns
+   * - Edge A, in core cycles after the ``ring_clk`` edge that takes symbol 3
+     - floor(R/C) + 2 to ceil(R/C) + 4
+     - 5 to 8
+   * - First ``in_ready`` after a write that raises ``ENABLE``, in core cycles after that edge
+     - the first edge A + 253 to the last edge A + 272
+     - 258 to 280
+   * - ``BRIDGE_BUSY`` after an accepted write, in ring cycles after that edge
+     - at least 5 + 2 ceil(2C/R), at most 9 + 2 ceil(3C/R)
+     - 7 to 11
+   * - Least spacing of the symbols 3 of two core-owned writes
+     - the longest busy time and one ring cycle
+     - 12 ring cycles
+   * - Write always refused with ``OVERRUN``, symbols 3 closer than
+     - the least busy time
+     - 7 ring cycles
+   * - ``IQ_SWAP`` seen from the ring, in core cycles after that edge
+     - old before the first edge A + 2, new from the last edge A + 2 (A + 4 in ``final_eco1`` and ``final_eco2``)
+     - 7 and 10 (9 and 12)
+   * - ``OFFSET_BINARY`` seen from the ring, in core cycles after that edge
+     - old before the first edge A + 1, new from the last edge A + 1
+     - 6 and 9
+
+The request rises one ring cycle after symbol 3, and floor(R/C) or
+ceil(R/C) core edges pass in that cycle. The two synchronizer flops and
+edge A take three more. This gives 6 to 7 cycles at the nominal periods,
+and the window keeps the one core cycle of margin on each side that the
+nominal 5 to 8 allows. The window of the first ``in_ready`` moves with
+edge A. Each of the bridge's two crossings into the core takes two to
+three core cycles, which is ceil(2C/R) to ceil(3C/R) ring cycles (one at
+the nominal periods), and the rest of the busy time is counted in ring
+cycles.
+
 Where requests meet
 -------------------
 
