@@ -110,8 +110,9 @@ accepts either value.
    * - ``COEF_RDATA`` after a core reset that meets a ``COEF_READ``
      - unchanged if the reset comes before the fifth core edge after symbol 3, since the core cannot have read the word, otherwise either value
 
-Where the window gives a choice, such as a write 7 to 11 ring cycles after
-the last accepted one, the bench takes the status that the block returns and
+The table gives the windows at the nominal periods, and `Other clock
+periods`_ gives the rules for others. Where the window gives a choice, such
+as a write 7 to 11 ring cycles after the last accepted one, the bench takes the status that the block returns and
 follows it.
 
 Runs
@@ -158,7 +159,7 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept.
    * - both_resets
      - ``+test=both_resets +seed=10``
-     - Both resets held together for exactly 160 ns, first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each.
+     - Both resets held together for exactly the least reset length (160 ns), first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each.
    * - iq
      - ``+test=iq +seed=11``
      - Base revision: addresses 0x10 to 0x13 read zero and ignore writes. Final revision: ``IQ_*`` reset values and read-back, 12 writes of random and extreme values while samples flow, and their return to reset values at a core reset.
@@ -171,8 +172,10 @@ Figures
 -------
 
 The workload run prints the throughput and latency measured over its
-streaming window, from the first sample taken to the last output, with the
-core period from ``+period_ns``:
+streaming window, from the first sample taken to the last output. The
+throughput is the count of samples over the cycles of the window, times
+the core period of the build, and the latency is the largest count of
+cycles measured:
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +223,19 @@ their inputs at the rising edge, give read data 3 ns after the falling edge
 and hold it until 0.5 ns after the next rising edge, and make it unknown in
 between. A read of a word that port 0 writes at the same edge returns
 unknown data, and the contents start unknown. In a two-state simulator,
-unknown is random data. A design that reads its banks at the wrong time, or
-reads and writes one word in one cycle, therefore gives wrong outputs.
+unknown is a word drawn from the run's seed (``$urandom``, which
+``+verilator+seed`` seeds in Verilator). A design that reads its banks at
+the wrong time, or reads and writes one word in one cycle, therefore gives
+wrong outputs.
+
+``make sram-models-check`` builds both models with a small testbench of
+their own (``tb/models/sram_models_tb.sv``) and runs it with seeds 1 and 2.
+It fails if a read that meets a write of its word returns the old or the
+new word, if a word is wrong after the write, or if the start word or the
+colliding word is the same for both seeds. It was seen to fail on a copy
+of the models that ignores the collision (``bank read that meets a write:
+0x9abcdef0 is the old or the new word``, at 84 ns) and on one whose unknown
+word is a constant (``the START words are the same for seeds 1 and 2``).
 
 Running the bench
 -----------------
@@ -235,7 +249,7 @@ Run the bench from the project root. With Verilator, for the base revision:
        $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
        rtl/*.v tb/models/*.v tb/sfb_model.sv tb/sfb_tb_pkg.sv tb/limpet_sfb_tb.sv \
        --Mdir build/tb/base -o sim
-   build/tb/base/sim +test=workload +seed=1 +period_ns=12.7
+   build/tb/base/sim +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=12.7
 
 Add ``-DSFB_FINAL`` for the final revision. The cell library is needed only
 for the clock-gate cell that the RTL instantiates. The build takes under a
@@ -245,8 +259,176 @@ list and plusargs, and the landing checks run it for both revisions. Sign-off ru
 ``designs/base.json`` and ``designs/final.json``.
 
 To reproduce a failure, run the same plusargs again: the run is
-deterministic. Errors are printed as ``ERROR [time] text``, the first 40 in
+deterministic, its start state included. Errors are printed as ``ERROR [time] text``, the first 40 in
 full, and a run stops after 400.
+
+Start state
+-----------
+
+Every two-state run starts every flip-flop of the RTL, and every variable
+of the bench without an initial value, from a value drawn from its seed:
+each entry in the ``bench`` sections of ``designs/`` carries
+``+verilator+rand+reset+2 +verilator+seed+N``, with N the run's ``+seed``
+(the first seed for the combined run of the ECO 2 revisions). The SRAM
+models draw their contents from the same seed. The bench gives every
+variable that it reads an initial value. The four-state simulator starts
+every register and SRAM word at X, and the two plusargs have no effect
+there.
+
+A random start can hold a reset synchronizer low from the first instant.
+The simulator then sees no edge on the synchronized reset, and a register
+on a gated clock keeps its random value while its reset is asserted, which
+a register in silicon would not do. Every run but both_resets therefore
+releases both resets at time 0 and asserts them once each synchronizer has
+seen its clock, with the checks, the source and the ring controller idle
+until then. The wait is the least whole number of both periods that
+covers the ring clock's phase, 2.5 ring cycles and 2.5 core cycles (5080 ns
+at the nominal periods, 160 ns at 10 and 40 ns, 3810 ns at 12.7 and
+30 ns), so the run then finds the clocks in the phase that the seed gave
+them at time 0. Note that no run asserts a reset before its clock starts
+any more.
+
+The sign-off runs of ``base`` with this start, ``signoff run
+signoff/limpet_sfb.toml -D variant=base --only bench,coverage,mutants``,
+still reach 100% of lines and 99.45% of branches and catch 28 of 30
+mutants and 19 of 20 in control. The three survivors are the lost resets
+of the streaming state, of ``UNDERFLOW`` and of the sequencer's slot phase
+(`What is not covered`_), which the random start does not reveal either.
+
+The random start was seen to reach the RTL on a copy of ``base`` without
+the reset of ``out_i`` and ``out_q``. From a zero start, 8 of the 11 runs
+passed on it (only core_reset, ring_reset and both_resets, which reset the
+core in mid-stream, failed). From the random start every run failed at
+its first check in the power-up reset, the workload run with ``outputs
+not at reset values during core reset (valid 0, I 0cdc, Q 0f47)`` at
+5092.7 ns. In the four-state simulator the same copy failed the workload
+run at the first check after the assertion, at 5092.7 ns, with ``unknown
+value on a core output``. A copy without the reset of ``out_valid`` passed
+every run from both starts, because that register takes its input again at
+the first edge of its clock in the reset.
+
+Other clock periods
+-------------------
+
+The bench takes the two periods and the latency from defines, with the
+release values as defaults: ``SFB_CORE_PERIOD_NS`` (12.7),
+``SFB_RING_PERIOD_NS`` (40.0) and ``SFB_LATENCY`` (8, or 10 with
+``SFB_FINAL``, so the ECO revisions take their release revision's).
+Sign-off appends ``+period_ns=12.7`` to every run, and a run whose
+``+period_ns`` differs from ``SFB_CORE_PERIOD_NS`` by more than 0.5 ps
+fails at time 0 (``+period_ns=12.7000 differs from the core period of the
+build, 10.0000 ns``). Every time in the bench follows from the two
+periods, C and R, by the rules of the interface specification, section At
+other clock periods, and the bench prints the windows at the start of
+each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 36 18
+
+   * - Value
+     - Rule
+     - At 12.7 and 40 ns
+   * - Least reset length, and both resets of both_resets
+     - the longer of 4 R and 12 C
+     - 160 ns
+   * - Other reset lengths
+     - the least length and 0 to 80 steps of R/40, drawn from the seed
+     - 160 to 240 ns
+   * - Power-up hold
+     - the least length and 6 R (3.5 R in the ring run)
+     - 400 ns (300 ns)
+   * - Edge A, core cycles after symbol 3
+     - floor(R/C) + 2 to ceil(R/C) + 4
+     - 5 to 8
+   * - First ``in_ready`` after an enable, core cycles after symbol 3
+     - first A + 253 to last A + 272
+     - 258 to 280
+   * - ``in_ready`` low after a disable
+     - within last A + 5 core cycles
+     - 13
+   * - ``BRIDGE_BUSY``, ring cycles after symbol 3
+     - 5 + 2 ceil(2C/R) to 9 + 2 ceil(3C/R)
+     - 7 to 11
+   * - Spacing of core-owned writes, idles per word of a load
+     - longest busy time and one ring cycle, 7 fewer idles
+     - 12 cycles, 4 idles
+   * - Reset after the ring edge of a symbol, release after a falling ring edge
+     - R/8 and R/40, on a 10 ps grid
+     - 5 ns and 1 ns
+   * - Watchdog
+     - the longer of 100,000 R and 310,000 C
+     - 4 ms
+   * - Ring clock phase
+     - (3.0 + 1.3 k) C / 12.7 on a 10 ps grid, and 13.7 ps, with k from 0 to 20 drawn from the seed
+     - 3.014 to 29.014 ns
+
+For the periods run here every half period and every delay of the bench
+lies on the 10 ps grid, and the 13.7 ps keep every ring edge off it. No
+ring edge therefore meets a core edge, also at 10 ns against 40 ns, where
+the ratio is exactly 4 and the phase that the seed gives holds for the
+whole run. Choose periods whose halves are multiples of 10 ps. A run fails
+with ``core_clk and ring_clk edges coincide`` where an edge of one clock
+meets an edge of the other: a copy of the bench without the 13.7 ps failed
+so in the workload run of ``base`` at 533.4 ns, and 39 times more.
+
+The ``IQ_*`` window of the final revision (old value up to 5 core cycles
+after symbol 3, new from 16) and the windows and delays of the iq_swap and
+offset_binary runs keep their nominal figures. They are narrower than the
+rule where edge A may come at 4 core cycles (core 12.7 ns with ring
+30 ns), but wherever the outputs fixed edge A it came at 5 to 7 cycles,
+and every run passed with them.
+
+``make bench-clocks`` builds and runs the bench of every revision at core
+10 ns with ring 40 ns, and at core 12.7 ns with ring 30 ns, each in
+``build/bench_clocks/REV_CORExRING`` (``make bench-clocks-base_10x40``
+runs one). It runs every entry of the revision's ``bench`` section with
+``+period_ns`` set to the core period, and prints each run's result, its
+check count and the workload's figures. Other periods are given as
+``BENCH_CLOCK_RATIOS="8x32 12.7x40"``.
+
+All six revisions pass every run at both ratios, from the random start,
+in ``make bench-clocks THREADS=3`` on commit b6a7b76 from empty build
+folders: 138 runs in 12 builds, 8 minutes 49 seconds in all, of which the
+builds took 23 to 67 s each and the runs of a build 3 to 7 s. The two
+ratios are therefore not among the landing checks. At the nominal
+periods the sign-off ``bench`` check passes all six revisions with the
+same bench and designs (commit 5652032), and ``make bench-4state`` passes
+every run of all six in the four-state simulator. The
+workload run printed these figures, the same in both revisions of a pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Periods (core, ring), run
+     - ``in_msps``
+     - ``out_msps``
+     - ``latency_cycles``, base revisions
+     - ``latency_cycles``, final revisions
+   * - 12.7 ns, 40 ns, sign-off ``bench``
+     - 39.370
+     - 39.370
+     - 8
+     - 10
+   * - 10 ns, 40 ns, ``make bench-clocks``
+     - 50.000
+     - 50.000
+     - 8
+     - 10
+   * - 12.7 ns, 30 ns, ``make bench-clocks``
+     - 39.370
+     - 39.370
+     - 8
+     - 10
+
+The offset_binary runs fixed edge A at 6 or 7 core cycles after symbol 3
+at the nominal periods, at 7 at core 10 ns with ring 40 ns, and at 5 or 6
+at core 12.7 ns with ring 30 ns, which is the request's ring cycle and
+three core cycles in each case. At ring 30 ns the ring run saw writes 9
+ring cycles apart refused for ``OVERRUN``, where at 40 ns only those 7
+apart were, since the bridge's crossings into the core take more ring
+cycles there.
 
 I/Q swap in the ECO revisions
 -----------------------------
@@ -800,8 +982,14 @@ What is not covered
 - Scan: ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is not
   compared, since it is low only in the RTL and follows the chains in a
   stitched netlist.
-- Clock ratio: only the nominal periods are run. The seed moves the phase of
-  ``ring_clk`` against ``core_clk``, but not their ratio.
+- Clock ratio: besides the nominal periods, only core 10 ns with ring 40 ns
+  and core 12.7 ns with ring 30 ns are run, outside sign-off and the
+  landing checks (`Other clock periods`_). The seed moves the phase of
+  ``ring_clk`` against ``core_clk`` at each, but a ratio whose core
+  crossings take more ring cycles than these is not run.
+- Power-up with a reset asserted before its clock starts: every run
+  releases both resets first (`Start state`_), in the four-state simulator
+  as well.
 - A ``CORE_FLAGS`` clear in the very core cycle that sets the flag again is
   not aimed at, because the bench cannot place the clear's core cycle. Where
   it may happen, the flag is not compared until its next definite change. A
