@@ -848,3 +848,38 @@ hand-mutants-fails: $(ECO2_SOURCES)
 		2>&1 | tee $(PROJECT_DIR)/build/hand_mutants/survivor.log
 	grep "^FAIL  comment_only on base_eco2 survived" $(PROJECT_DIR)/build/hand_mutants/survivor.log
 	@echo "Hand mutant check refused the surviving copy, as it must"
+
+# Two-state runs of the testbench on the RTL of every revision at other clock periods, CORExRING in ns,
+# each built in build/bench_clocks/REV_CORExRING
+BENCH_CLOCK_RATIOS ?= 10x40 12.7x30
+BENCH_CLOCK_REVS ?= base final base_eco1 final_eco1 base_eco2 final_eco2
+BENCH_CLOCK_RUNS = $(foreach rev,$(BENCH_CLOCK_REVS),$(foreach ratio,$(BENCH_CLOCK_RATIOS),bench-clocks-$(rev)_$(ratio)))
+bench_clock_ratio = $(lastword $(subst _, ,$(1)))
+
+.PHONY: bench-clocks $(BENCH_CLOCK_RUNS)
+bench-clocks: $(BENCH_CLOCK_RUNS)
+	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
+
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources
+	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
+		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
+
+# The SRAM models start from words drawn from the seed, and a read that meets a write of its word
+# returns another word drawn from the seed; SRAM_MODELS selects the models to check
+SRAM_MODELS ?= $(wildcard $(PROJECT_DIR)/tb/models/sky130_sram_*.v)
+SRAM_CHECK_DIR ?= $(PROJECT_DIR)/build/sram_models
+.PHONY: sram-models-check
+sram-models-check:
+	@echo "SRAM model check of $(notdir $(SRAM_MODELS))"
+	mkdir -p $(SRAM_CHECK_DIR)
+	verilator --binary --timing -Wno-fatal --top-module sram_models_tb -j $(THREADS) --Mdir $(SRAM_CHECK_DIR) -o sim \
+		$(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv > $(SRAM_CHECK_DIR)/build.log 2>&1
+	for seed in 1 2; do \
+		$(SRAM_CHECK_DIR)/sim +verilator+rand+reset+2 +verilator+seed+$$seed | tee $(SRAM_CHECK_DIR)/seed$$seed.log; \
+		grep -qx "SRAM CHECK PASS" $(SRAM_CHECK_DIR)/seed$$seed.log; \
+	done
+	for kind in START COLLIDE; do \
+		if [ "$$(grep "^$$kind " $(SRAM_CHECK_DIR)/seed1.log)" = "$$(grep "^$$kind " $(SRAM_CHECK_DIR)/seed2.log)" ]; then \
+			echo "FAIL: the $$kind words are the same for seeds 1 and 2"; exit 1; fi; \
+	done
+	@echo "SRAM models: start and collision words follow the seed"

@@ -172,6 +172,8 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
 | `make hand-mutants`, `make hand-mutants-fails` | five hand-made RTL mutants of the exact cycle of a control change, each failing its bench run with its listed error, and the check's refusal of a copy that survives |
+| `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
+| `make sram-models-check` | the SRAM models' start and collision words against two seeds |
 
 ## Documents
 
