@@ -1421,8 +1421,12 @@ module limpet_sfb_tb;
         op_sync();
     endtask
 
-    // Both resets from time 0, released 1 ns after a falling ring edge
+    // Both resets, released 1 ns after a falling ring edge. They are asserted once each
+    // synchronizer has seen its clock with the pin high: a two-state random start can leave a
+    // synchronizer's output low, and the flip-flops behind it then see no reset edge.
     task automatic power_up(real length);
+        wait (core_edge >= 3 && ring_edge >= 3);
+        #1;
         core_reset_assert();
         ring_reset_assert();
         core_checks_on = 1'b1;
@@ -1516,9 +1520,9 @@ module limpet_sfb_tb;
 
         // Ring clock phase off the core grid, so that no two edges coincide
         ring_phase = 3.0 + 1.3 * real'(rng.range(0, 20)) + 0.0137;
-        // Every run but both_resets holds both resets from time 0
-        core_rst_n = (test_name == "both_resets");
-        ring_rst_n = (test_name == "both_resets");
+        // Every run starts with both resets released, from whatever state the block powered up in
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
         note($sformatf("run %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns, revision %0d",
                        test_name, seed, core_period, ring_period, FINAL));
 
