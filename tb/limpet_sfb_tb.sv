@@ -59,6 +59,8 @@ module limpet_sfb_tb;
     // Device under test
     logic        core_clk = 1'b0;
     logic        ring_clk = 1'b0;
+    bit          core_clock_run = 1'b1;
+    bit          ring_clock_run = 1'b1;
     logic        core_rst_n;
     logic        ring_rst_n;
     logic        in_valid = 1'b0;
@@ -554,6 +556,12 @@ module limpet_sfb_tb;
         lv_busy.force_value(0);
         ring_predictor_reset();
 
+        // A clear that an enable started may or may not have begun, and runs to its end if it has
+        if (rs == RS_WAIT) begin
+            lv_clearing.set(0, t, t, 16'h0000);
+            lv_clearing.set(0, vis_hi(enable_ns + 281.0 * core_period), vis_hi(enable_ns + 281.0 * core_period));
+        end
+
         // The core sees the ring reset within 3 core cycles, and in_ready then falls as after a disable
         if (rs == RS_ON || rs == RS_DISABLING) begin
             rs = RS_RINGRST;
@@ -933,6 +941,13 @@ module limpet_sfb_tb;
                     end
                     default: ;
                 endcase
+
+                // The ring undoes a write that it accepted just before it saw the core reset
+                if (core_rst_n !== 1'b1 && is_core_owned(addr)) begin
+                    cp_control.set(16'h0000, t, t + 3.0 * ring_period);
+                    for (int k = 0; k < 4; k++) cp_iq[k].set(iq_reset_value(k), t, t + 3.0 * ring_period);
+                    lv_stale.set(1, t, t + 3.0 * ring_period);
+                end
             end
             default: ;
         endcase
@@ -1030,8 +1045,8 @@ module limpet_sfb_tb;
                 exp_pending = idle_exp();
             end else begin
                 if (since_release < 1000) since_release++;
-                // The node takes its first symbol at the third edge after the ring reset
-                if (since_release <= 2) exp_pending = idle_exp();
+                // The node takes its first symbol at the third edge after the ring reset, the first in test mode
+                if (since_release <= (scan_mode ? 0 : 2)) exp_pending = idle_exp();
                 else exp_pending = process_symbol(drv_sym, ring_edge, $realtime, core_edge);
             end
         end
@@ -1527,10 +1542,10 @@ module limpet_sfb_tb;
                        test_name, seed, core_period, ring_period, FINAL));
 
         fork
-            forever #(core_period / 2.0) core_clk = ~core_clk;
+            forever #(core_period / 2.0) core_clk = ~core_clk & core_clock_run;
             begin
                 #(ring_phase);
-                forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+                forever #(ring_period / 2.0) ring_clk = ~ring_clk & ring_clock_run;
             end
             begin
                 #(watchdog_ns);
