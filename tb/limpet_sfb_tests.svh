@@ -1,5 +1,7 @@
 // Limpet-SFB testbench runs
 
+`include "limpet_sfb_reset_cases.svh"
+
     // Sustained full-rate stream of random data, with the figures
     task automatic test_workload();
         power_up(400.0);
@@ -611,6 +613,10 @@
         source_drain();
         outputs_drain();
         disable_block();
+
+        core_reset_stopped_clock();
+        transfer_phase_resets(1'b1, 1'b0);
+        bank_update_resets(1'b1, 1'b0);
     endtask
 
     // Ring reset in mid-traffic and in every ring cycle of a register transfer
@@ -618,7 +624,7 @@
         int id;
         int status;
 
-        power_up(400.0);
+        resets_alone_from_power_up();
         load_coefficients(TAPS_LOWPASS);
         enable_block();
         for (int f = 0; f < 6; f++) push_frame();
@@ -704,9 +710,13 @@
         source_drain();
         outputs_drain();
         disable_block();
+
+        ring_reset_stopped_clock();
+        transfer_phase_resets(1'b0, 1'b1);
+        bank_update_resets(1'b0, 1'b1);
     endtask
 
-    // Both resets together for 160 ns, from a random start and in mid-traffic
+    // Both resets together for the least length, from a random start and in mid-traffic
     task automatic both_resets_pulse();
         @(negedge ring_clk);
         #1;
@@ -714,7 +724,7 @@
         ring_reset_assert();
         core_checks_on = 1'b1;
         ring_checks_on = 1'b1;
-        #160;
+        #(least_reset());
         core_reset_release();
         ring_reset_release();
     endtask
@@ -725,7 +735,7 @@
         note("no reset yet: the block starts from whatever state it powered up in");
         #(100.0 + real'(rng.range(0, 200)));
         both_resets_pulse();
-        note("both resets held for 160 ns");
+        note($sformatf("both resets held for %0.1f ns", least_reset()));
         core_cycles(300);
         check_power_up_registers();
 
@@ -751,6 +761,11 @@
         source_drain();
         outputs_drain();
         disable_block();
+
+        both_resets_stopped_clocks();
+        transfer_phase_resets(1'b1, 1'b1);
+        bank_update_resets(1'b1, 1'b1);
+        test_mode_resets();
     endtask
 
     // I/Q registers: unmapped in the base revision, correction in the final one
