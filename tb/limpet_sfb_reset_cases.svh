@@ -18,6 +18,21 @@
         ring_clock_run = 1'b0;
     endtask
 
+    // Stop core_clk where in_ready is high, so that its reset value shows
+    task automatic stop_core_clock_ready();
+        do @(negedge core_clk); while (in_ready !== 1'b1);
+        core_clock_run = 1'b0;
+    endtask
+
+    // Stop ring_clk while ring_out carries the header of a packet for another node
+    task automatic stop_ring_clock_in_packet();
+        int id;
+        ring_drain();
+        id = queue_read(R_ID, 5);
+        wait_symbol(id, 1);
+        stop_ring_clock();
+    endtask
+
     function automatic void check_core_reset_ports(string when);
         checks++;
         if (in_ready !== 1'b0 || out_valid !== 1'b0 || out_i !== 14'd0 || out_q !== 14'd0)
@@ -103,7 +118,7 @@
         stream_with_flags("the core reset with core_clk stopped");
         write_expect(R_COEF_ADDR, 16'd511, ST_DONE, "COEF_ADDR");
         write_expect(R_COEF_WDATA_LO, taps_file[511][15:0], ST_DONE, "COEF_WDATA_LO");
-        stop_core_clock();
+        stop_core_clock_ready();
         #(core_period + real'(rng.range(0, 40)));
         core_reset_assert();
         #1;
@@ -148,7 +163,7 @@
         int id;
         note("ring reset asserted while ring_clk is stopped, in mid-stream");
         stream_with_flags("the ring reset with ring_clk stopped");
-        stop_ring_clock();
+        stop_ring_clock_in_packet();
         #(ring_period + real'(rng.range(0, 40)));
         ring_reset_assert();
         #1;
@@ -165,8 +180,9 @@
         check_ring_idle("ring reset after ring_clk restarted");
         #(least_reset());
 
-        // First packet at the first ring edge that the node takes
-        release_ring_with_packet(2, 1'b1, R_CORE_FLAGS, 16'h0003, id);
+        // First packet at the first ring edge that the node takes. The unused high byte is set
+        // so that the packet, passed on untaken, cannot pass for an acknowledge with status 0.
+        release_ring_with_packet(2, 1'b1, R_CORE_FLAGS, 16'h5A03, id);
         wait_packet(id);
         check_value("status of a CORE_FLAGS write taken at the first ring edge after the ring reset", pkt_status[id], ST_DONE);
         ring_cycles(12);
@@ -181,11 +197,9 @@
         int id;
         note("both resets asserted while both clocks are stopped, in mid-stream");
         stream_with_flags("both resets with the clocks stopped");
-        fork
-            stop_core_clock();
-            stop_ring_clock();
-        join
-        #(ring_period + real'(rng.range(0, 40)));
+        stop_ring_clock_in_packet();
+        stop_core_clock_ready();
+        #(real'(rng.range(1, 40)));
         core_reset_assert();
         ring_reset_assert();
         #1;
@@ -331,7 +345,7 @@
         #1;
         check_ring_idle("test mode: ring reset asserted");
         #(least_reset() - 1.0);
-        release_ring_with_packet(0, 1'b1, R_CORE_FLAGS, 16'h0003, id);
+        release_ring_with_packet(0, 1'b1, R_CORE_FLAGS, 16'h5A03, id);
         wait_packet(id);
         check_value("test mode: status of a write taken from the first ring edge after the ring reset", pkt_status[id], ST_DONE);
         ring_cycles(12);
