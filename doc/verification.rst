@@ -22,6 +22,8 @@ Files
      - Top module ``limpet_sfb_tb``: clocks, resets, the design as ``dut``, sample source, ring controller, response predictor and scoreboard.
    * - ``tb/limpet_sfb_tests.svh``
      - The runs, included by the top module.
+   * - ``tb/limpet_sfb_reset_cases.svh``
+     - The reset cases, included by the runs.
    * - ``tb/sfb_model.sv``
      - Package ``sfb_model_pkg``: arithmetic, frame table and bank model.
    * - ``tb/sfb_tb_pkg.sv``
@@ -78,7 +80,7 @@ the symbol taken one edge earlier: packets for other nodes with the hop count
 less one, responses, idles and stray symbols unchanged, truncated packets
 passed on as far as they came, the response header, the read data and the
 write status of packets for this node, and idle symbols during a ring reset
-and at the first two edges after it. Register reads are compared with the
+and at the first two edges after it (none in test mode). Register reads are compared with the
 bench's own copy of the register file.
 
 Some values are allowed a window because the specification gives one. The
@@ -106,7 +108,7 @@ accepts either value.
    * - ``IQ_*`` change in the final revision
      - old value for outputs up to 5 core cycles after symbol 3, new value from 16 cycles on
    * - ``CLEARING`` during a core reset
-     - not compared (the specification gives it as high, but no run reads ``STATUS`` while the core is held in reset)
+     - not compared by the predictor, because the clear that follows may already show. The reset cases read it as high while ``core_clk`` is stopped in a core reset
    * - ``COEF_RDATA`` after a core reset that meets a ``COEF_READ``
      - unchanged if the reset comes before the fifth core edge after symbol 3, since the core cannot have read the word, otherwise either value
 
@@ -152,13 +154,13 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - Register map, unused bits, unmapped and read-only addresses (status 4), ``ENABLE`` refused while ``COEF_STALE`` (status 3), packets for other nodes at hop counts 1 to 63, responses, idles and stray symbols, truncated packets of 1 to 3 symbols, core-owned writes 4 to 12 cycles apart (status 2 below 7), every core-owned register unchanged by a write refused for ``OVERRUN``, read-back of 58 words, busy before coefficient rule, a short stream.
    * - core_reset
      - ``+test=core_reset +seed=8``
-     - Core reset in mid-stream during a register read, writes refused during it (status 1), a write whose symbol 3 comes in the first ring cycle after it, the clear that follows, and a core reset in each of 15 ring cycles of a coefficient write. The block then streams again.
+     - Core reset in mid-stream during a register read, writes refused during it (status 1), a write whose symbol 3 comes in the first ring cycle after it, the clear that follows, and a core reset in each of 15 ring cycles of a coefficient write. The block then streams again. The run ends with the core reset's part of the reset cases below.
    * - ring_reset
      - ``+test=ring_reset +seed=9``
-     - Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept.
+     - Starts without a reset, then resets the ring and the core one after the other, each alone for exactly the least length. Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept. The run ends with the ring reset's part of the reset cases below.
    * - both_resets
      - ``+test=both_resets +seed=10``
-     - Both resets held together for exactly 160 ns, first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each.
+     - Both resets held together for exactly the least length, first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each. The run ends with the reset cases for both resets and with the test-mode part.
    * - iq
      - ``+test=iq +seed=11``
      - Base revision: addresses 0x10 to 0x13 read zero and ignore writes. Final revision: ``IQ_*`` reset values and read-back, 12 writes of random and extreme values while samples flow, and their return to reset values at a core reset.
@@ -166,6 +168,109 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
 The seed sets the stimulus and the ring clock's phase against the core
 clock. The bench uses its own random generator, so a seed gives the same
 stimulus in every simulator.
+
+Reset cases
+~~~~~~~~~~~
+
+The reset cases check the specification's section Resets and are kept in
+``tb/limpet_sfb_reset_cases.svh``. A reset is held for exactly its least
+length, the longer of four ring cycles and twelve core cycles (160 ns at the
+nominal periods), unless the table says otherwise. The bench stops a clock
+by holding it low from a falling edge and restarts it on its own grid, so
+no clock phase is ever shorter than half a period. Every run now starts with
+both resets released and asserts them once each reset synchronizer has seen
+three edges of its clock. From a two-state random start a synchronizer can
+come up with its output already low, and the flip-flops behind it then see
+no reset edge at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 13 69
+
+   * - Case
+     - Runs
+     - What is checked
+   * - Core reset with ``core_clk`` stopped
+     - core_reset
+     - In mid-stream, with ``STREAMING``, ``FRAMING`` and ``UNDERFLOW`` set, ``core_clk`` is stopped where ``in_ready`` is high and the core reset is asserted. ``in_ready``, ``out_valid``, ``out_i`` and ``out_q`` must be at their reset values 1 ns later, while the clock is still stopped, and after it restarts. With ``core_clk`` still stopped the ring reads ``STATUS`` = 0x001A (``CLEARING``, ``CORE_RESET``, ``COEF_STALE``), ``CORE_FLAGS`` = 0 and ``CONTROL`` = 0.
+   * - Ring reset with ``ring_clk`` stopped
+     - ring_reset
+     - In mid-stream, ``ring_clk`` is stopped while ``ring_out`` carries a packet header and the ring reset is asserted. ``ring_out`` must be idle at once and while the clock stays stopped, ``in_ready`` must fall as the core sees the ring reset, and the samples taken must complete. After the restart every register is read at its reset value.
+   * - Both resets with both clocks stopped
+     - both_resets
+     - As the two cases above, with both clocks stopped before both resets. Every port is checked at once, and every register after the release.
+   * - Least length, each reset alone
+     - ring_reset
+     - From the power-up state, the ring reset alone and then the core reset alone. ``ring_out`` must be idle and the core ports at their reset values at each assertion, and every register at its reset value after both.
+   * - Reset in each phase of a transfer
+     - all three
+     - The reset of the run in each of 5 ring cycles of a ``STATUS`` read (symbols 0 to 3 and the cycle after) and in each of 15 ring cycles of an ``ENABLE`` write (symbols 0 to 3 and the 11 cycles up to the bridge's acknowledge). Afterwards ``ENABLED``, ``CORE_RESET`` and ``BRIDGE_BUSY`` are low, ``COEF_STALE`` is set, ``CONTROL`` reads 0 and ``in_ready`` stays low. The predictor checks every acknowledge and read on the way.
+   * - Reset in each phase of a bank update
+     - all three
+     - The reset of the run at each core cycle from 0 to the latency after the edge that takes the sample at position 10 of the ninth 24-sample frame, which covers its two slots and the cycles up to its bank writes. After a core reset that sample gives no output. After a ring reset it and every sample before it complete. The stream after each reset (nine 24-sample frames and a full frame) shows what the banks kept.
+   * - First access after each reset
+     - all three
+     - A sample offered from before the release, so that ``in_valid`` is high at the first core edges after it, is not taken. After a ring reset, a packet whose symbol 0 comes at the third ring edge after the release is answered. After a core reset, a ``COEF_WDATA_HI`` write of word 511 whose symbol 3 comes at the first ring edge 2 core cycles and 4 ring cycles after the release is accepted with status 0.
+   * - Test mode
+     - both_resets
+     - With ``scan_mode`` high and ``scan_en`` low: a ring reset and a ``CORE_FLAGS`` write whose symbol 0 comes at the first ring edge after the release (status 0). A core reset released 1 ns after a falling edge of ``core_clk``, which then stays stopped, after which ``STATUS`` reads 0x0012 (``CORE_RESET`` low). A core reset with a ``COEF_WDATA_HI`` write whose symbol 3 comes 4 ring cycles after the release (status 0), a two-frame stream, and both resets with a read of ``ID`` from the first ring edge. ``scan_mode`` is then lowered again.
+
+Each new check was seen to fail on a copy of the RTL with one hand-made
+defect, run with ``+verilator+rand+reset+2`` and random seeds 1 and 2, which
+gave the same first failure. The table gives the first error of the new
+check. Where the ring predictor's own check fails first on the same packet,
+its error comes 40 ns earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Defect in the RTL copy
+     - Run
+     - First error of the new check
+   * - ``u_input.streaming`` not reset
+     - core_reset
+     - ``[357456.0 ns] STATUS in a core reset with core_clk stopped: register 0x02 reads 0x001e, expected 0x001a mask 0x003f``
+   * - ``u_sequencer.underflow`` not reset
+     - core_reset
+     - ``[357696.0 ns] CORE_FLAGS in a core reset with core_clk stopped: register 0x03 reads 0x0002, expected 0x0000 mask 0xffff``
+   * - ``in_ready`` reset only at a clock edge
+     - core_reset
+     - ``[357061.1 ns] core reset asserted with core_clk stopped: core ports not at reset values (in_ready 1, out_valid 0, out_i 0000, out_q 0000)``
+   * - ``ring_out`` reset only at a clock edge
+     - ring_reset
+     - ``[286.0 ns] ring reset asserted from the power-up state: ring_out 1/23, expected the idle symbol``, then ``[356148.2 ns] ring reset asserted with ring_clk stopped: ring_out 1/84, expected the idle symbol``
+   * - The same
+     - both_resets
+     - ``[310402.6 ns] both resets asserted with both clocks stopped: ring_out 1/84, expected the idle symbol``
+   * - Three-flop reset synchronizers
+     - both_resets
+     - ``[311109.0 ns] ID read from the first ring edge after both resets: got 0xdb66, expected 0x5fb0``
+   * - The ring sees the core's reset end 5 ring cycles late
+     - core_reset
+     - ``[358376.0 ns] status of a coefficient write in the first ring cycle allowed after the core reset: got 0x1, expected 0x0``
+   * - The bridge request kept through a core reset
+     - core_reset
+     - ``[408376.0 ns] STATUS after a core reset at cycle 2 of an ENABLE write: register 0x02 reads 0x0013, expected 0x0010 mask 0x0039``
+   * - Slot issue stopped when the core sees a ring reset
+     - ring_reset
+     - ``[483374.7 ns] out_valid low where position 11 completes (latency 8)``, in the bank-update case (the run fails first at 267690.6 ns)
+   * - ``ENABLE`` reset to 1 and ``CLEARING`` to 0
+     - both_resets
+     - ``[311181.8 ns] samples taken in the first core cycles after both resets: got 0x1, expected 0x0``
+   * - ``scan_mode`` at 0 in ``u_core_reset``
+     - both_resets
+     - ``[579629.0 ns] test mode: STATUS after a core reset that ended with core_clk stopped: register 0x02 reads 0x001a, expected 0x0012 mask 0x003f``
+   * - ``scan_mode`` at 0 in ``u_ring_reset``
+     - both_resets
+     - ``[577829.0 ns] test mode: status of a write taken from the first ring edge after the ring reset: got 0x5a, expected 0x0``
+
+The lost reset of ``u_sequencer.slot_phase`` passes every run, as it must
+(see `What is not covered`_). No defect was found that only the core-reset
+part of the bank-update case catches. The specification clears the banks at
+every enable, so a core reset can leave its mark at the ports only through
+the outputs and ``in_ready`` during and right after it, which the per-cycle
+checks already cover.
 
 Figures
 -------
@@ -244,8 +349,9 @@ bench in the four-state simulator of tools/README.rst, with the same file
 list and plusargs, and the landing checks run it for both revisions. Sign-off runs the bench from the ``bench`` section of
 ``designs/base.json`` and ``designs/final.json``.
 
-To reproduce a failure, run the same plusargs again: the run is
-deterministic. Errors are printed as ``ERROR [time] text``, the first 40 in
+To start a run from random register values, as sign-off does, add
+``+verilator+rand+reset+2 +verilator+seed+N``. To reproduce a failure, run the same plusargs again:
+the run is deterministic. Errors are printed as ``ERROR [time] text``, the first 40 in
 full, and a run stops after 400.
 
 I/Q swap in the ECO revisions
@@ -797,9 +903,9 @@ Limits of the run
 What is not covered
 -------------------
 
-- Scan: ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is not
-  compared, since it is low only in the RTL and follows the chains in a
-  stitched netlist.
+- Scan: ``scan_en`` is held low and ``scan_out`` is not compared, since it
+  is low only in the RTL and follows the chains in a stitched netlist.
+  ``scan_mode`` is high only in the test-mode part of both_resets.
 - Clock ratio: only the nominal periods are run. The seed moves the phase of
   ``ring_clk`` against ``core_clk``, but not their ratio.
 - A ``CORE_FLAGS`` clear in the very core cycle that sets the flag again is
@@ -810,9 +916,9 @@ What is not covered
 - A register read whose value changes between the edges of symbols 2 and 3
   is compared bit by bit against both values, so a response that mixes an
   old low byte with a new high byte is not caught.
-- ``CLEARING`` is not read while the core is held in reset, although the
-  specification gives it as high there, and the end of a clear
-  that a disable interrupted is compared only through ``in_ready``.
+- ``CLEARING`` is read during a core reset only while ``core_clk`` is
+  stopped, and the end of a clear that a disable interrupted is compared
+  only through ``in_ready``.
 - After a core reset, and after both resets, the runs rewrite only word 511
   (and the word whose write the reset met, with its own value) instead of all
   512 words that the specification asks for. The SRAM models never corrupt a
@@ -823,15 +929,18 @@ What is not covered
   symbol 3 may use either value.
 - Power-up without any reset, long idle periods, and throughput below full
   rate over long stretches are not run.
-- A reset lost from the core's streaming state or from its ``UNDERFLOW``
-  flag cannot be seen at the ports. The logic that feeds both holds them at
-  zero during a core reset, so they fall at the first core edge of the reset
-  anyway, less than one core cycle after its assertion. No core output uses
-  them in that cycle, and the ring samples them only at its own edges, so every
-  read from 3 ring cycles after the assertion on still returns the reset
-  value, as the specification requires. The core_reset run sets both flags,
-  resets the core in mid-stream and reads ``STATUS`` and ``CORE_FLAGS`` during
-  and after the reset, and passes with or without these resets.
-- A reset lost from the sequencer's slot phase changes no port. The phase
-  returns to zero at the first core edge of a core reset, and until then every
-  stage that reads it is held idle by the reset.
+- A reset lost from the sequencer's slot phase changes no port under any
+  input that the specification allows. Without its reset the phase keeps its
+  old value from the assertion to the first core edge, and loads zero at that
+  edge because the reset holds ``slot_valid`` low. Until then no port and no
+  level that the ring reads depends on it. The registers without reset that
+  load from it at that edge (a bank's completion tag and the forwarding value
+  behind it) are loaded again within four edges or overwritten by the clear
+  that follows the reset, and no bank write or output is issued meanwhile.
+  The specification lets a reset end only after twelve core cycles with
+  ``core_clk`` running, in test mode as well, so the first edge always comes
+  inside the reset.
+- The lost resets of the streaming state and of ``UNDERFLOW`` show only
+  while ``core_clk`` is stopped in a core reset. With the clock running,
+  the logic that feeds them clears both at the first core edge of the
+  reset, before the ring can read them.
