@@ -1436,17 +1436,19 @@ module limpet_sfb_tb;
         op_sync();
     endtask
 
-    // Both resets, released 1 ns after a falling ring edge. They are asserted once each
-    // synchronizer has seen its clock with the pin high: a two-state random start can leave a
-    // synchronizer's output low, and the flip-flops behind it then see no reset edge.
+    // Both resets, released 1 ns after the first falling ring edge length ns from the call. They
+    // are asserted once each synchronizer has seen its clock with the pin high: a two-state random
+    // start can leave a synchronizer's output low, and the flip-flops behind it then see no reset
+    // edge. The release does not move with the assertion, so that the stimulus stays the same.
     task automatic power_up(real length);
+        real release_from = $realtime + length;
         wait (core_edge >= 3 && ring_edge >= 3);
         #1;
         core_reset_assert();
         ring_reset_assert();
         core_checks_on = 1'b1;
         ring_checks_on = 1'b1;
-        #(length);
+        #(release_from - $realtime);
         @(negedge ring_clk);
         #1;
         core_reset_release();
