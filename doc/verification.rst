@@ -230,13 +230,13 @@ its error comes 40 ns earlier.
      - First error of the new check
    * - ``u_input.streaming`` not reset
      - core_reset
-     - ``[357456.0 ns] STATUS in a core reset with core_clk stopped: register 0x02 reads 0x001e, expected 0x001a mask 0x003f``
+     - ``[357976.0 ns] STATUS in a core reset with core_clk stopped: register 0x02 reads 0x001e, expected 0x001a mask 0x003f``
    * - ``u_sequencer.underflow`` not reset
      - core_reset
-     - ``[357696.0 ns] CORE_FLAGS in a core reset with core_clk stopped: register 0x03 reads 0x0002, expected 0x0000 mask 0xffff``
+     - ``[358216.0 ns] CORE_FLAGS in a core reset with core_clk stopped: register 0x03 reads 0x0002, expected 0x0000 mask 0xffff``
    * - ``in_ready`` reset only at a clock edge
      - core_reset
-     - ``[357061.1 ns] core reset asserted with core_clk stopped: core ports not at reset values (in_ready 1, out_valid 0, out_i 0000, out_q 0000)``
+     - ``[357598.9 ns] core reset asserted with core_clk stopped: core ports not at reset values (in_ready 1, out_valid 0, out_i 0000, out_q 0000)``
    * - ``ring_out`` reset only at a clock edge
      - ring_reset
      - ``[286.0 ns] ring reset asserted from the power-up state: ring_out 1/23, expected the idle symbol``, then ``[356148.2 ns] ring reset asserted with ring_clk stopped: ring_out 1/84, expected the idle symbol``
@@ -248,10 +248,10 @@ its error comes 40 ns earlier.
      - ``[311109.0 ns] ID read from the first ring edge after both resets: got 0xdb66, expected 0x5fb0``
    * - The ring sees the core's reset end 5 ring cycles late
      - core_reset
-     - ``[358376.0 ns] status of a coefficient write in the first ring cycle allowed after the core reset: got 0x1, expected 0x0``
+     - ``[358896.0 ns] status of a coefficient write in the first ring cycle allowed after the core reset: got 0x1, expected 0x0``
    * - The bridge request kept through a core reset
      - core_reset
-     - ``[408376.0 ns] STATUS after a core reset at cycle 2 of an ENABLE write: register 0x02 reads 0x0013, expected 0x0010 mask 0x0039``
+     - ``[408896.0 ns] STATUS after a core reset at cycle 2 of an ENABLE write: register 0x02 reads 0x0013, expected 0x0010 mask 0x0039``
    * - Slot issue stopped when the core sees a ring reset
      - ring_reset
      - ``[483374.7 ns] out_valid low where position 11 completes (latency 8)``, in the bank-update case (the run fails first at 267690.6 ns)
@@ -265,8 +265,14 @@ its error comes 40 ns earlier.
      - both_resets
      - ``[577829.0 ns] test mode: status of a write taken from the first ring edge after the ring reset: got 0x5a, expected 0x0``
 
-The lost reset of ``u_sequencer.slot_phase`` passes every run, as it must
-(see `What is not covered`_). No defect was found that only the core-reset
+The sign-off mutant check was run on all six revisions with the default
+draw and with ``+verilator+rand+reset+2 +verilator+seed+N`` (N equal to the
+run's ``+seed``) added to every bench entry for that check alone. Each
+revision caught 30 of 30 mutants (2 set aside) and 19 of 20 in control logic.
+The lost resets of the streaming state and of ``UNDERFLOW`` now fail the
+core_reset run with the two ``core_clk stopped`` errors above, at the same
+times. The lost reset of ``u_sequencer.slot_phase`` is the one survivor, in
+every revision, and passes every run as it must (see `What is not covered`_). No defect was found that only the core-reset
 part of the bank-update case catches. The specification clears the banks at
 every enable, so a core reset can leave its mark at the ports only through
 the outputs and ``in_ready`` during and right after it, which the per-cycle

@@ -94,7 +94,7 @@
         src_q.delete();
     endtask
 
-    // Stream with both flags set, stopped before a reset
+    // Start a stream and set both core flags
     task automatic stream_with_flags(string what);
         rewrite_word(511);
         enable_block();
@@ -142,7 +142,7 @@
         core_reset_release();
         t = $realtime;
 
-        // First core-owned write that the specification accepts
+        // Send the first core-owned write that the specification accepts
         write_from(R_COEF_WDATA_HI, taps_file[511][31:16], t + 2.0 * core_period + 4.0 * ring_period, id);
         wait_packet(id);
         check_value("status of a coefficient write in the first ring cycle allowed after the core reset", pkt_status[id], ST_DONE);
@@ -169,7 +169,7 @@
         #1;
         check_ring_idle("ring reset asserted with ring_clk stopped");
 
-        // The core sees the ring reset without a ring edge, and the samples taken drain
+        // Let the core see the ring reset without a ring edge, and the samples taken drain
         core_cycles(16);
         src_q.delete();
         outputs_drain();
@@ -180,7 +180,7 @@
         check_ring_idle("ring reset after ring_clk restarted");
         #(least_reset());
 
-        // First packet at the first ring edge that the node takes. The unused high byte is set
+        // Send a packet to the first ring edge that the node takes. The unused high byte is set
         // so that the packet, passed on untaken, cannot pass for an acknowledge with status 0.
         release_ring_with_packet(2, 1'b1, R_CORE_FLAGS, 16'h5A03, id);
         wait_packet(id);
@@ -316,7 +316,7 @@
             write_expect(R_RING_FLAGS, 16'h0007, ST_DONE, "RING_FLAGS clear");
         end
 
-        // The stream after the last reset shows what the banks kept
+        // Stream after the last reset, which shows what the banks kept
         rewrite_word(511);
         enable_block();
         for (int f = 0; f < 9; f++) push_frame(23);
@@ -358,7 +358,8 @@
         #1;
         check_core_reset_ports("test mode: core reset asserted");
         #(least_reset() - 1.0);
-        // Release in the low phase after the last edge, so that no core edge follows the pin
+        // Release in the low phase after the last edge and keep core_clk stopped, so that only
+        // the test-mode arm can end the reset
         stop_core_clock();
         #1;
         core_reset_release();
