@@ -271,7 +271,7 @@ run's ``+seed``) added to every bench entry for that check alone. Each
 revision caught 30 of 30 mutants (2 set aside) and 19 of 20 in control logic.
 The lost resets of the streaming state and of ``UNDERFLOW`` now fail the
 core_reset run with the two ``core_clk stopped`` errors above, at the same
-times. The lost reset of ``u_sequencer.slot_phase`` is the one survivor, in
+times in the base revisions and 40 ns later in the final ones. The lost reset of ``u_sequencer.slot_phase`` is the one survivor, in
 every revision, and passes every run as it must (see `What is not covered`_). No defect was found that only the core-reset
 part of the bank-update case catches. The specification clears the banks at
 every enable, so a core reset can leave its mark at the ports only through
