@@ -272,7 +272,10 @@ revision caught 30 of 30 mutants (2 set aside) and 19 of 20 in control logic.
 The lost resets of the streaming state and of ``UNDERFLOW`` now fail the
 core_reset run with the two ``core_clk stopped`` errors above, at the same
 times in the base revisions and 40 ns later in the final ones. The lost reset of ``u_sequencer.slot_phase`` is the one survivor, in
-every revision, and passes every run as it must (see `What is not covered`_). No defect was found that only the core-reset
+every revision, and passes every run as it must (see `What is not covered`_).
+The test-mode part also reaches the test-mode arm of the reset synchronizer,
+the one branch that the runs had missed: the sign-off coverage check of the
+base revision gives 345 of 345 lines and 181 of 181 branches. No defect was found that only the core-reset
 part of the bank-update case catches. The specification clears the banks at
 every enable, so a core reset can leave its mark at the ports only through
 the outputs and ``in_ready`` during and right after it, which the per-cycle
