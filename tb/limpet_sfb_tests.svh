@@ -1,6 +1,7 @@
 // Limpet-SFB testbench runs
 
 `include "limpet_sfb_probe_cases.svh"
+`include "limpet_sfb_reset_cases.svh"
 
     // Sustained full-rate stream of random data, with the figures
     task automatic test_workload();
@@ -622,6 +623,10 @@
             probe_reset_end(1'b0);
             probe_reset_end(1'b1);
         end
+
+        core_reset_stopped_clock();
+        transfer_phase_resets(1'b1, 1'b0);
+        bank_update_resets(1'b1, 1'b0);
     endtask
 
     // Ring reset in mid-traffic and in every ring cycle of a register transfer
@@ -629,7 +634,7 @@
         int id;
         int status;
 
-        power_up(reset_ns + 6.0 * ring_period);
+        resets_alone_from_power_up();
         load_coefficients(TAPS_LOWPASS);
         enable_block();
         for (int f = 0; f < 6; f++) push_frame();
@@ -715,6 +720,10 @@
         source_drain();
         outputs_drain();
         disable_block();
+
+        ring_reset_stopped_clock();
+        transfer_phase_resets(1'b0, 1'b1);
+        bank_update_resets(1'b0, 1'b1);
     endtask
 
     // Both resets together for the least reset length, from a random start and in mid-traffic
@@ -762,6 +771,11 @@
         source_drain();
         outputs_drain();
         disable_block();
+
+        both_resets_stopped_clocks();
+        transfer_phase_resets(1'b1, 1'b1);
+        bank_update_resets(1'b1, 1'b1);
+        test_mode_resets();
     endtask
 
     // I/Q registers: unmapped in the base revision, correction in the final one
