@@ -826,3 +826,5 @@ reset-xcheck-fails:
 bench-4state:
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
+
+include proofs/proofs.mk

@@ -1,0 +1,277 @@
+# Miter of the RTL and a mutated copy
+#
+# Run as: yosys -q -y miter.py, with the settings below in the environment.
+#   MITER_GOLDEN, MITER_MUTANT  folders of Verilog sources
+#   MITER_DEFINES               defines, separated by spaces
+#   MITER_RAMS                  macro instances read as memories, not cut
+#   MITER_CHECK                 names of wires compared at every settled point
+#   MITER_START                 fresh, release or steady (see rules.svh)
+#   MITER_OUT                   the RTLIL file written
+import os
+import re
+from pyosys import libyosys as ys
+
+here = os.path.dirname(os.path.abspath(__file__))
+golden = os.environ["MITER_GOLDEN"]
+mutant = os.environ["MITER_MUTANT"]
+defines = " ".join("-D" + name for name in os.environ.get("MITER_DEFINES", "").split())
+modelled = os.environ.get("MITER_RAMS", "").split()
+checked = os.environ.get("MITER_CHECK", "").split()
+out = os.environ["MITER_OUT"]
+start_mode = os.environ.get("MITER_START", "fresh")
+
+design = ys.Design()
+
+
+def run(command):
+    ys.run_pass(command, design)
+
+
+def sources(folder):
+    return " ".join(sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".v")))
+
+
+# Read each copy, flatten it and cut the remaining macros
+ports = {}
+for side, folder in (("golden", golden), ("mutant", mutant)):
+    run("design -reset")
+    run(f"read_verilog -lib {here}/boxes.v")
+    run(f"read_verilog {here}/models.v")
+    run(f"read_verilog {defines} {sources(folder)}")
+    run("hierarchy -top limpet_sfb; proc; flatten")
+    top = design.top_module()
+    for cell in list(top.cells_.values()):
+        name = cell.name.str().lstrip("\\")
+        if name in modelled:
+            cell.type = ys.IdString("\\" + cell.type.str().lstrip("\\") + "_model")
+    if modelled:
+        run(f"read_verilog -overwrite {here}/models.v")
+    run("hierarchy -top limpet_sfb; proc; flatten; memory -nomap; memory_map; opt_clean")
+    run("expose -evert t:sky130_sram_*; opt_clean")
+    run(f"rename limpet_sfb {side}")
+    top = design.top_module()
+    ports[side] = {w.name.str().lstrip("\\"): (w.width, w.port_input)
+                   for w in top.wires_.values() if w.port_input or w.port_output}
+    run(f"design -stash {side}")
+
+if ports["golden"] != ports["mutant"]:
+    raise SystemExit("the two copies have different ports")
+
+# Write the miter around the two copies
+inputs = {name: width for name, (width, is_input) in ports["golden"].items() if is_input}
+outputs = {name: width for name, (width, is_input) in ports["golden"].items() if not is_input}
+lines = ["module miter ("]
+lines += [f"    input [{width - 1}:0] \\{name} ," for name, width in sorted(inputs.items()) if name != "scan_en"]
+lines += ["    output agree", ");", ""]
+for side in ("golden", "mutant"):
+    for name, width in sorted(outputs.items()):
+        lines.append(f"    wire [{width - 1}:0] \\{side}.{name} ;")
+for side in ("golden", "mutant"):
+    connections = [f"        .\\{name} (\\{name} )" for name in sorted(inputs) if name != "scan_en"]
+    connections.append("        .scan_en (1'b0)")
+    connections += [f"        .\\{name} (\\{side}.{name} )" for name in sorted(outputs)]
+    lines += [f"    {side} u_{side} (", ",\n".join(connections), "    );", ""]
+compare = " && ".join(f"\\golden.{name} == \\mutant.{name} " for name in sorted(outputs))
+lines += [f"    assign agree = {compare};", ""]
+lines += [f"    `include \"{here}/rules.svh\"", "", "endmodule"]
+miter_file = os.path.join(os.path.dirname(out), "miter.sv")
+with open(miter_file, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+
+run("design -reset")
+run("design -copy-from golden -as golden golden")
+run("design -copy-from mutant -as mutant mutant")
+run(f"read_verilog -sv -formal -DSTART_{start_mode.upper()} {miter_file}")
+run("hierarchy -top miter; proc; flatten; opt_clean")
+
+def new_input(name, width):
+    port = design.top_module().addWire(ys.IdString(f"\\{name}"), width)
+    port.port_input = True
+    return ys.SigSpec(port)
+
+
+# Cut each product out of both copies. Both copies take one free value, and
+# the factors of the two copies must agree, which is asserted.
+top = design.top_module()
+products = {}
+for cell in list(top.cells_.values()):
+    if cell.type.str() != "$mul":
+        continue
+    factors = (ys.log_signal(cell.getPort(ys.IdString("\\A"))), ys.log_signal(cell.getPort(ys.IdString("\\B"))))
+    side = "golden" if all("u_golden." in factor for factor in factors) else "mutant"
+    key = tuple(factor.replace(f"u_{side}.", "") for factor in factors)
+    if any("$" in factor for factor in key):
+        raise SystemExit(f"a product without named factors: {factors}")
+    products.setdefault(key, {})[side] = cell
+
+factors_agree = []
+for index, (key, sides) in enumerate(sorted(products.items())):
+    if len(sides) != 2:
+        raise SystemExit(f"a product in one copy only: {key}")
+    golden_cell, mutant_cell = sides["golden"], sides["mutant"]
+    width = golden_cell.getPort(ys.IdString("\\Y")).size()
+    value = new_input(f"product.{index}", width)
+    for port in ("A", "B"):
+        factors_agree.append(top.Eq(ys.IdString(f"$product_{index}_{port}"),
+                                    golden_cell.getPort(ys.IdString(f"\\{port}")),
+                                    mutant_cell.getPort(ys.IdString(f"\\{port}"))))
+    for cell in (golden_cell, mutant_cell):
+        top.connect(cell.getPort(ys.IdString("\\Y")), value)
+        top.remove(cell)
+if factors_agree:
+    agreed = factors_agree[0]
+    for index, term in enumerate(factors_agree[1:]):
+        agreed = top.And(ys.IdString(f"$products_agree_{index}"), agreed, term)
+    top.addAssert(ys.IdString("$products_agree"), agreed, ys.SigSpec(ys.State.S1, 1))
+top.fixup_ports()
+print(f"miter: {len(products)} products cut")
+
+# Step every clock, latch and asynchronous clear on one global clock. Each
+# new flip-flop is named after the register that it replaces, so that the
+# two copies can be paired by name.
+top = design.top_module()
+
+
+def signal_name(signal):
+    if signal.has_const():
+        raise SystemExit("a register drives a constant")
+    return re.sub(r"[\\ ]", "", ys.log_signal(signal))
+
+
+def new_flop(name, data):
+    output = top.addWire(ys.IdString(f"\\{name}"), data.size())
+    top.addFf(ys.IdString(f"\\{name}#ff"), data, ys.SigSpec(output))
+    return ys.SigSpec(output)
+
+
+def parameter(cell, name):
+    return cell.getParam(ys.IdString(f"\\{name}")).as_int()
+
+
+clock_past = {}
+
+
+def rising(clock, polarity):
+    key = (signal_name(clock), polarity)
+    if key not in clock_past:
+        past = new_flop(f"{key[0]}#past", clock)
+        now = clock if polarity else top.Not(ys.IdString(f"$clock_now_{len(clock_past)}"), clock)
+        before = top.Not(ys.IdString(f"$clock_before_{len(clock_past)}"), past) if polarity else past
+        clock_past[key] = top.And(ys.IdString(f"$clock_edge_{len(clock_past)}"), now, before)
+    return clock_past[key]
+
+
+registers = [cell for cell in top.cells_.values() if cell.type.str() in ("$dff", "$adff", "$dlatch")]
+for index, cell in enumerate(registers):
+    kind = cell.type.str()
+    data = cell.getPort(ys.IdString("\\D"))
+    output = cell.getPort(ys.IdString("\\Q"))
+    name = signal_name(output)
+    state = top.addWire(ys.IdString(f"\\{name}#state"), output.size())
+    if kind == "$dlatch":
+        enable = cell.getPort(ys.IdString("\\EN"))
+        if not parameter(cell, "EN_POLARITY"):
+            enable = top.Not(ys.IdString(f"$latch_enable_{index}"), enable)
+        # A latch follows its input one step late, which breaks the loop through a
+        # clock gate and holds the enable that was seen during the low phase
+        sampled_enable = new_flop(f"{name}#enable", enable)
+        sampled = new_flop(f"{name}#data", data)
+        value = top.Mux(ys.IdString(f"$latch_{index}"), ys.SigSpec(state), sampled, sampled_enable)
+    else:
+        edge = rising(cell.getPort(ys.IdString("\\CLK")), parameter(cell, "CLK_POLARITY"))
+        sampled = new_flop(f"{name}#data", data)
+        value = top.Mux(ys.IdString(f"$edge_{index}"), ys.SigSpec(state), sampled, edge)
+        if kind == "$adff":
+            clear = cell.getPort(ys.IdString("\\ARST"))
+            if not parameter(cell, "ARST_POLARITY"):
+                clear = top.Not(ys.IdString(f"$clear_{index}"), clear)
+            reset_value = ys.SigSpec(cell.getParam(ys.IdString("\\ARST_VALUE")))
+            value = top.Mux(ys.IdString(f"$cleared_{index}"), value, reset_value, clear)
+    top.addFf(ys.IdString(f"\\{name}#state_ff"), value, ys.SigSpec(state))
+    top.remove(cell)
+    top.connect(output, value)
+
+run("opt_clean")
+
+# Pair the flip-flops of the two copies by name
+top = design.top_module()
+flops = {}
+for cell in top.cells_.values():
+    if cell.type.str() != "$ff":
+        continue
+    name = cell.name.str().lstrip("\\")
+    match = re.match(r"u_(golden|mutant)\.(.*)", name)
+    if match:
+        flops.setdefault(match.group(2), {})[match.group(1)] = cell
+
+initstate = top.Initstate(ys.IdString("$pair_initstate"))
+
+
+def state_word(pairs):
+    golden_bits = ys.SigSpec()
+    mutant_bits = ys.SigSpec()
+    for q_golden, q_mutant in pairs:
+        golden_bits.append(q_golden)
+        mutant_bits.append(q_mutant)
+    return golden_bits, mutant_bits
+
+
+def wire(name):
+    found = top.wire(ys.IdString("\\" + name))
+    if found is None:
+        raise SystemExit(f"no wire {name} in the miter")
+    return ys.SigSpec(found)
+
+
+flop_pairs = []
+for name, sides in sorted(flops.items()):
+    if len(sides) != 2 or any(name.startswith(f"{wire_name}[") for wire_name in checked):
+        continue
+    q_golden = sides["golden"].getPort(ys.IdString("\\Q"))
+    q_mutant = sides["mutant"].getPort(ys.IdString("\\Q"))
+    if q_golden.size() == q_mutant.size():
+        flop_pairs.append((q_golden, q_mutant))
+checked_pairs = [(wire(f"u_golden.{name}"), wire(f"u_mutant.{name}")) for name in checked]
+
+flop_golden, flop_mutant = state_word(flop_pairs)
+unpaired = sorted(name for name, sides in flops.items() if len(sides) != 2)
+print(f"miter: {len(flop_pairs)} paired flip-flops of {flop_golden.size()} bits, "
+      f"{len(unpaired)} without a partner, {len(checked_pairs)} mutated wires compared")
+for name in unpaired:
+    print(f"miter: without a partner: {name}")
+
+# Start both copies in one state: each pair of flip-flops reads one input at
+# the first step. Their logic then stays one and the same, so the solver sees
+# only the cone of the mutation twice.
+for index, (name, sides) in enumerate(sorted(flops.items())):
+    mutated = any(name.startswith(f"{wire_name}[") for wire_name in checked)
+    if len(sides) != 2 or (mutated and start_mode == "fresh"):
+        continue
+    width = sides["golden"].getPort(ys.IdString("\\Q")).size()
+    start = new_input(f"start.{name}", width)
+    for side, cell in sorted(sides.items()):
+        output = cell.getPort(ys.IdString("\\Q"))
+        held = top.addWire(ys.IdString(f"$held_{side}_{index}"), width)
+        cell.setPort(ys.IdString("\\Q"), ys.SigSpec(held))
+        top.connect(output, top.Mux(ys.IdString(f"$start_{side}_{index}"), ys.SigSpec(held), start, initstate))
+
+# A mutated register may differ at the first step only at a fresh reset
+same_checked = ys.SigSpec(ys.State.S1, 1)
+if checked_pairs:
+    checked_golden, checked_mutant = state_word(checked_pairs)
+    same_checked = top.Eq(ys.IdString("$pair_same_checked"), checked_golden, checked_mutant)
+    start_checked = top.Or(ys.IdString("$pair_start_checked"), same_checked, wire("fresh"))
+    later = top.Not(ys.IdString("$pair_later"), initstate)
+    top.addAssume(ys.IdString("$pair_assume"), top.Or(ys.IdString("$pair_start"), later, start_checked),
+                  ys.SigSpec(ys.State.S1, 1))
+
+# Drive the probes that the rules read
+same_flops = top.Eq(ys.IdString("$pair_same_flops"), flop_golden, flop_mutant)
+top.connect(wire("state_same"), top.And(ys.IdString("$pair_state_same"), same_flops, same_checked))
+top.connect(wire("core_reset_settled"),
+            top.And(ys.IdString("$pair_settled"), wire("u_golden.u_core_reset.first_stage"),
+                    wire("u_golden.u_core_reset.second_stage")))
+top.fixup_ports()
+
+run("opt_clean")
+run(f"write_rtlil {out}")
