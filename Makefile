@@ -883,3 +883,6 @@ sram-models-check:
 			echo "FAIL: the $$kind words are the same for seeds 1 and 2"; exit 1; fi; \
 	done
 	@echo "SRAM models: start and collision words follow the seed"
+
+# Bounded proofs of mutants from reset
+include $(PROJECT_DIR)/proofs/proofs.mk
