@@ -83,6 +83,9 @@ start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_e
 start hand-mutants make --no-print-directory hand-mutants
 start hand-mutants-fails make --no-print-directory hand-mutants-fails
 
+# SRAM models: start and collision words drawn from the seed
+start sram-models-check make --no-print-directory sram-models-check THREADS=2
+
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 

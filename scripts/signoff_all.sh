@@ -86,6 +86,15 @@ step "outline-attempts-fails@base" make --no-print-directory outline-attempts-fa
 step "region-usage@base" make --no-print-directory region-usage REV=base
 step "region-usage-fails@base" make --no-print-directory region-usage-fails REV=base
 
+# Bench checks beyond sign-off: four-state runs, other clock periods, hand mutants and the SRAM models
+for revision in base final base_eco1 final_eco1 base_eco2 final_eco2; do
+    step "bench-4state@$revision" make --no-print-directory bench-4state REV=$revision
+done
+step "bench-clocks" make --no-print-directory bench-clocks THREADS="$threads"
+step "hand-mutants" make --no-print-directory hand-mutants
+step "hand-mutants-fails" make --no-print-directory hand-mutants-fails
+step "sram-models-check" make --no-print-directory sram-models-check THREADS="$threads"
+
 echo "$opened open findings listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
