@@ -837,7 +837,7 @@ mutant-draws: eco-sources eco2-sources
 HAND_MUTANTS = $(PROJECT_DIR)/tests/cases/mutants
 .PHONY: hand-mutants hand-mutants-fails
 hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES)
-	@echo "Hand mutants of the final and ECO revisions"
+	@echo "Hand mutants of the RTL"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/list.txt
 
 # The mutant check must refuse a copy that changes only a comment, since that copy survives

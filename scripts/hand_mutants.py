@@ -46,10 +46,12 @@ def rtl_copy(design, folder, patch):
 
 
 # Write the file list of the bench on the given RTL, as the four-state bench does
-def file_list(design, rtl_files, path):
+def file_list(design, rtl_files, path, clocks):
     bench = design["bench"]
     lines = ["--timescale 1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY="]
     lines += ["-D" + define for define in design.get("defines", []) + bench.get("defines", [])]
+    if clocks:
+        lines += ["-DSFB_CORE_PERIOD_NS=%g" % clocks[0], "-DSFB_RING_PERIOD_NS=%g" % clocks[1]]
     lines += ["-I" + os.path.join(root, folder) for folder in design.get("inc", []) + bench.get("inc", [])]
     lines += [os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")]
     lines += rtl_files + [os.path.join(root, name) for name in bench["files"]]
@@ -58,10 +60,10 @@ def file_list(design, rtl_files, path):
 
 
 # Run one bench entry and return its verdict, first error and time
-def run(design, files, plusargs, log):
+def run(design, files, plusargs, log, clocks):
     entries = [entry.split() for entry in design["bench"]["plusargs"]]
     number = entries.index(plusargs) + 1 if plusargs in entries else 1
-    period = design["clocks"][0]["period_ns"]
+    period = clocks[0] if clocks else design["clocks"][0]["period_ns"]
     with open(log, "w") as handle:
         subprocess.run([simulate, files, str(number)] + plusargs + ["+period_ns=%g" % period],
                        cwd=root, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
@@ -79,8 +81,12 @@ designs = {}
 references = {}
 passed = 0
 failed = 0
-for name, revision, plusargs, expected in read_list(listing):
+for name, target, plusargs, expected in read_list(listing):
     started = time.time()
+
+    # A revision may carry other clock periods as REVISION@CORExRING, in ns
+    revision, _, ratio = target.partition("@")
+    clocks = tuple(float(value) for value in ratio.split("x")) if ratio else None
     if revision not in designs:
         with open(os.path.join(root, "designs", revision + ".json")) as handle:
             designs[revision] = json.load(handle)
@@ -88,26 +94,26 @@ for name, revision, plusargs, expected in read_list(listing):
     run_name = ",".join(argument.lstrip("+") for argument in plusargs)
 
     # Run the unchanged RTL once for each revision and run, which must pass
-    key = (revision, run_name)
+    key = (target, run_name)
     if key not in references:
-        folder = os.path.join(work, "reference." + revision)
+        folder = os.path.join(work, "reference." + target)
         files = os.path.join(folder, "files.f")
-        if not any(done == revision for done, _ in references):
-            file_list(design, rtl_copy(design, folder, None), files)
-        references[key] = run(design, files, plusargs, os.path.join(folder, "run.%s.log" % run_name))[0]
-        print("%s  unchanged %s, %s" % ("PASS" if references[key] else "FAIL", revision, run_name), flush=True)
+        if not any(done == target for done, _ in references):
+            file_list(design, rtl_copy(design, folder, None), files, clocks)
+        references[key] = run(design, files, plusargs, os.path.join(folder, "run.%s.log" % run_name), clocks)[0]
+        print("%s  unchanged %s, %s" % ("PASS" if references[key] else "FAIL", target, run_name), flush=True)
     if not references[key]:
-        print("FAIL  %s on %s: the unchanged RTL fails %s, so the mutant tells nothing" % (name, revision, run_name))
+        print("FAIL  %s on %s: the unchanged RTL fails %s, so the mutant tells nothing" % (name, target, run_name))
         failed += 1
         continue
 
     # Run the mutant, which must fail with the listed first error
-    folder = os.path.join(work, "%s.%s" % (name, revision))
+    folder = os.path.join(work, "%s.%s" % (name, target))
     files = os.path.join(folder, "files.f")
     log = os.path.join(folder, "run.%s.log" % run_name)
     rtl = rtl_copy(design, folder, os.path.join(os.path.dirname(listing), name + ".patch"))
-    file_list(design, rtl, files)
-    bench_passed, when, error = run(design, files, plusargs, log)
+    file_list(design, rtl, files, clocks)
+    bench_passed, when, error = run(design, files, plusargs, log, clocks)
     if bench_passed or error is None:
         verdict = "survived: %s passes" % run_name
     elif not re.search(expected, error):
@@ -116,11 +122,11 @@ for name, revision, plusargs, expected in read_list(listing):
         verdict = None
     if verdict:
         failed += 1
-        print("FAIL  %s on %s %s (%.1f s), see %s" % (name, revision, verdict, time.time() - started, log), flush=True)
+        print("FAIL  %s on %s %s (%.1f s), see %s" % (name, target, verdict, time.time() - started, log), flush=True)
     else:
         passed += 1
         print("PASS  %s on %s caught by %s (%.1f s)\n      first error at %s: %s"
-              % (name, revision, run_name, time.time() - started, when, error), flush=True)
+              % (name, target, run_name, time.time() - started, when, error), flush=True)
 
 print("hand mutants: %d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed or not passed else 0)

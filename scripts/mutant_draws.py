@@ -24,6 +24,7 @@ parser.add_argument("--out", default=os.path.join(root, "build", "mutant_draws")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--table-only", action="store_true", help="read the reports of an earlier run")
+parser.add_argument("--before", help="folder of earlier draws of the same seeds, for a column of their counts")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
@@ -55,45 +56,62 @@ if not arguments.table_only:
                 failed.append(draw)
 
 # Read each report; a missing or unread report fails the run
-rows = []
-for draw in arguments.draws:
+def read_counts(folder, draw):
     revision, seed = draw.split(":")
-    report = os.path.join(folder_of(draw), "report.json")
+    report = os.path.join(folder, "%s_s%s" % (revision, seed), "report.json")
     try:
         with open(report) as handle:
             check = json.load(handle)["checks"]["mutants"]
     except (OSError, KeyError, ValueError) as error:
-        print("draw %s: no mutants report (%s)" % (draw, error))
-        failed.append(draw)
-        continue
+        return None, "no mutants report (%s)" % error
     counts = {}
     for item in check["items"]:
         found = re.search(r"(\d+) of (\d+) caught", item["text"])
         if not found:
-            print("draw %s: unread item text: %s" % (draw, item["text"]))
-            failed.append(draw)
-            continue
+            return None, "unread item text: %s" % item["text"]
         proved = re.search(r"(\d+) others proved equivalent", item["text"])
         aside = re.search(r"(\d+) set aside", item["text"])
         counts[item["name"]] = found.groups() + (proved.group(1) if proved else "0", aside.group(1) if aside else "0")
     survivors = [re.sub(r"^survivor \d+ \((\w+)\): (\S+/)?", r"(\1) ", note) for note in check.get("notes", [])
                  if note.startswith("survivor ")]
-    rows.append((revision, seed, check["status"], counts, survivors))
+    return (check["status"], counts, survivors), None
+
+
+def cell(counts, name):
+    if counts is None:
+        return "not kept"
+    if name not in counts:
+        return "not read"
+    caught, drawn, proved, aside = counts[name]
+    return ("%s of %s" % (caught, drawn) + (", %s proved" % proved if proved != "0" else "")
+            + (", %s set aside" % aside if aside != "0" else ""))
+
+
+rows = []
+for draw in arguments.draws:
+    revision, seed = draw.split(":")
+    result, error = read_counts(arguments.out, draw)
+    if error:
+        print("draw %s: %s" % (draw, error))
+        failed.append(draw)
+        continue
+    before = read_counts(arguments.before, draw)[0] if arguments.before else None
+    rows.append((revision, seed, result, before))
 
 # Print the table as reStructuredText
-lines = [".. list-table::", "   :header-rows: 1", "   :widths: 14 8 13 13 52", "",
-         "   * - Revision", "     - Seed", "     - All", "     - Control", "     - Survivors"]
-for revision, seed, status, counts, survivors in rows:
+headers = ["Revision", "Seed"] + (["All, before", "All", "Control, before", "Control"] if arguments.before
+                                  else ["All", "Control"]) + ["Survivors"]
+widths = "14 8 " + ("10 10 10 10 " if arguments.before else "13 13 ") + ("38" if arguments.before else "52")
+lines = [".. list-table::", "   :header-rows: 1", "   :widths: " + widths, ""]
+lines += ["   * - " + headers[0]] + ["     - " + header for header in headers[1:]]
+for revision, seed, (status, counts, survivors), before in rows:
     cells = []
     for name in ("all", "control"):
-        if name in counts:
-            caught, drawn, proved, aside = counts[name]
-            cells.append("%s of %s" % (caught, drawn) + (", %s proved" % proved if proved != "0" else "")
-                         + (", %s set aside" % aside if aside != "0" else ""))
-        else:
-            cells.append("not read")
-    lines += ["   * - ``%s``" % revision, "     - %s" % seed, "     - %s" % cells[0], "     - %s" % cells[1],
-              "     - %s" % ("; ".join("``%s``" % text for text in survivors) if survivors else "none")]
+        if arguments.before:
+            cells.append(cell(before[1] if before else None, name))
+        cells.append(cell(counts, name))
+    lines += ["   * - ``%s``" % revision, "     - %s" % seed] + ["     - %s" % text for text in cells]
+    lines += ["     - %s" % ("; ".join("``%s``" % text for text in survivors) if survivors else "none")]
 table = os.path.join(arguments.out, "draws.rst")
 with open(table, "w") as handle:
     handle.write("\n".join(lines) + "\n")
