@@ -1340,48 +1340,7 @@ catches first (298,107.1 ns, an output of position 0 with c = 6). The
 draws on ``base`` and ``final`` at seed 6 catch the ``first_stage`` mutant
 at the same time with the same error.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Draw
-     - All, before
-     - All, after
-     - Control, before
-     - Control, after
-   * - ``base_eco2``, seed 2
-     - 29 of 30
-     - 30 of 30
-     - 18 of 20
-     - 19 of 20
-   * - ``base_eco2``, seed 3
-     - 29 of 30
-     - 30 of 30
-     - 17 of 20
-     - 17 of 20
-   * - ``base_eco2``, seed 4
-     - 29 of 30
-     - 30 of 30
-     - 15 of 20
-     - 16 of 20
-   * - ``base_eco1``, seeds 2 to 4
-     - not kept
-     - 30 of 30 each
-     - not kept
-     - 19, 17 and 16 of 20
-   * - ``base``, ``base_eco2``, seed 5
-     - 28 of 30
-     - 28 of 30
-     - 18 of 20
-     - 18 of 20
-   * - ``base``, ``base_eco2``, ``final``, seed 6
-     - 29 of 30
-     - 29 of 30
-     - 17 of 20
-     - 18 of 20
-
-The figures before are from the earlier draws of the same seeds, on the
-bench without the probe cases and without the random start.
+Every draw's counts before and after are in `Mutant draws`_.
 
 Survivors that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1411,6 +1370,324 @@ mutant as its survivor note names it, rather than the whole synchronizer
 output) passes every run. Bank 0 then leaves its reset two core edges
 early while the sequencer is still in reset, and only writes zero to word
 0, which the clear writes again.
+
+Mutant draws
+------------
+
+The table gives every draw of the sign-off mutant check on record for this
+bench: the default draw of each revision, seeds 2 to 6 on ``base``,
+``final``, ``base_eco1`` and ``base_eco2``, and seeds 5 and 6 on
+``final_eco1`` and ``final_eco2``. ``make mutant-draws`` runs them (each
+``signoff run signoff/limpet_sfb.toml -D variant=REV --only mutants --seed
+N`` with its own ``--out``, three at a time on 3 threads each) and
+``scripts/mutant_draws.py`` prints the table. The counts after are from
+that run on commit 3e81627, whose bench is the one of this release. The
+counts before are from the same draws on the release 2.0 bench (commit
+f21c94c, zero start), and for the default draws from the release 2.0
+sign-off run. A survivor's text is the one that sign-off prints, with the
+file's folder dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 10 10 10 38
+
+   * - Revision
+     - Seed
+     - All, before
+     - All
+     - Control, before
+     - Control
+     - Survivors
+   * - ``base``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:78: u_sequencer.slot_phase is never reset``
+   * - ``final``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:78: u_sequencer.slot_phase is never reset``
+   * - ``base_eco1``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:90: u_sequencer.slot_phase is never reset``
+   * - ``final_eco1``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:90: u_sequencer.slot_phase is never reset``
+   * - ``base_eco2``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:101: u_sequencer.slot_phase is never reset``
+   * - ``final_eco2``
+     - default
+     - 28 of 30, 2 set aside
+     - 30 of 30, 2 set aside
+     - 19 of 20
+     - 19 of 20
+     - ``(control) sfb_sequencer.v:101: u_sequencer.slot_phase is never reset``
+   * - ``base``
+     - 2
+     - 29 of 30, 2 proved
+     - 30 of 30, 2 proved
+     - 18 of 20, 2 proved, 1 set aside
+     - 19 of 20, 2 proved, 1 set aside
+     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+   * - ``base``
+     - 3
+     - 29 of 30, 1 set aside
+     - 30 of 30, 1 set aside
+     - 17 of 20, 1 set aside
+     - 17 of 20, 1 set aside
+     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+   * - ``base``
+     - 4
+     - 29 of 30, 1 proved, 1 set aside
+     - 30 of 30, 1 proved, 1 set aside
+     - 15 of 20, 1 proved
+     - 16 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+   * - ``base``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
+   * - ``base``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+   * - ``final``
+     - 2
+     - 29 of 30, 2 proved
+     - 30 of 30, 2 proved
+     - 18 of 20, 2 proved, 1 set aside
+     - 19 of 20, 2 proved, 1 set aside
+     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+   * - ``final``
+     - 3
+     - 30 of 30, 1 set aside
+     - 30 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``
+   * - ``final``
+     - 4
+     - 29 of 30, 1 proved, 1 set aside
+     - 30 of 30, 1 proved, 1 set aside
+     - 15 of 20, 1 proved
+     - 16 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+   * - ``final``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
+   * - ``final``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+   * - ``base_eco1``
+     - 2
+     - 29 of 30, 2 proved
+     - 30 of 30, 2 proved
+     - 18 of 20, 2 proved, 1 set aside
+     - 19 of 20, 2 proved, 1 set aside
+     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+   * - ``base_eco1``
+     - 3
+     - 29 of 30, 1 set aside
+     - 30 of 30, 1 set aside
+     - 17 of 20, 1 set aside
+     - 17 of 20, 1 set aside
+     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+   * - ``base_eco1``
+     - 4
+     - 29 of 30, 1 proved, 1 set aside
+     - 30 of 30, 1 proved, 1 set aside
+     - 15 of 20, 1 proved
+     - 16 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+   * - ``base_eco1``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
+   * - ``base_eco1``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+   * - ``base_eco2``
+     - 2
+     - 29 of 30, 2 proved
+     - 30 of 30, 2 proved
+     - 18 of 20, 2 proved, 1 set aside
+     - 19 of 20, 2 proved, 1 set aside
+     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+   * - ``base_eco2``
+     - 3
+     - 29 of 30, 1 set aside
+     - 30 of 30, 1 set aside
+     - 17 of 20, 1 set aside
+     - 17 of 20, 1 set aside
+     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+   * - ``base_eco2``
+     - 4
+     - 29 of 30, 1 proved, 1 set aside
+     - 30 of 30, 1 proved, 1 set aside
+     - 15 of 20, 1 proved
+     - 16 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+   * - ``base_eco2``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
+   * - ``base_eco2``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+   * - ``final_eco1``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
+   * - ``final_eco1``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+   * - ``final_eco2``
+     - 5
+     - 28 of 30, 1 set aside
+     - 28 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
+   * - ``final_eco2``
+     - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 29 of 30, 1 proved, 1 set aside
+     - 17 of 20, 2 set aside
+     - 18 of 20, 2 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+
+What became of each survivor
+----------------------------
+
+Every mutant that survived a draw on record, and every hand mutant, is
+listed once below with the check that now catches it. The first failure
+is the first error of the run that the draw names, in the draw of the
+named revision and seed (two-state, random start). Where a survivor
+appears in several revisions, the same RTL line is mutated in each and the
+rows give ``base``. The hand mutants and their first errors are in `Hand
+mutants`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Mutant
+     - Draws
+     - Check, run
+     - First failure, or status
+   * - ``sfb_input.v:87``, ``streaming`` never reset
+     - default, all six
+     - STATUS with ``core_clk`` stopped, core_reset
+     - 371,376.0 ns, ``ring_out_data 1e, expected 18 mask fd (packet 1167 symbol 2)`` (``base``, default)
+   * - ``sfb_sequencer.v:64``, ``underflow`` never reset
+     - default, all six
+     - CORE_FLAGS with ``core_clk`` stopped, core_reset
+     - 371,616.0 ns, ``ring_out_data 02, expected 00 mask ff (packet 1168 symbol 2)`` (``base``, default)
+   * - ``sfb_reset_sync.v:24``, ``scan_mode`` stuck at 1 in the core synchronizer
+     - seed 2
+     - End of a core reset, core_reset
+     - 347,136.0 ns, ``status of a write whose symbol 3 comes at ring edge 1 after the core's reset ends: got 0x0, expected 0x1`` (``base``, seed 2)
+   * - ``sfb_reset_sync.v:13``, ``first_stage`` stuck at 1 in the core synchronizer
+     - seed 6
+     - End of a core reset, core_reset
+     - 347,136.0 ns, the same error (``base``, seed 6)
+   * - ``sfb_coef_store.v:27``, ``cmd_strobe`` stuck at 1 in ``load_write``
+     - seed 2
+     - Abandoned coefficient write, core_reset
+     - 346,136.0 ns, ``ring_out_data da, expected 25 mask ff (packet 1145 symbol 2)`` (``base``, seed 2)
+   * - ``sfb_bank.v:158``, ``recent_valid`` stuck at 1
+     - seed 3
+     - Sparse runts, framing
+     - 1,201,178.7 ns, ``output of position 0 (c=6, taken at core edge 94573): got I=-3383 Q=4760, expected I=-3272 Q=4327`` (``base``, seed 3)
+   * - ``sfb_ring_node.v:58``, ``!symbol_start`` stuck at 1 in ``take_low``
+     - seed 4
+     - Cut reads, ring
+     - 418,656.0 ns, ``ring_out_data b0, expected 00 mask ff (packet 0 symbol 0)`` (``base``, seed 4)
+   * - ``sfb_regs.v:208``, ``select_coef_wdata_low`` stuck at 1
+     - seed 4
+     - Writes beside ``COEF_WDATA_LO``, ring
+     - 423,896.0 ns, ``ring_out_data 03, expected 51 mask ff (packet 1491 symbol 2)`` (``base``, seed 4)
+   * - ``sfb_reg_bridge.v:77``, ``request_pulse`` inverted in the logic of ``cmd_addr``
+     - seeds 5, 6
+     - Output values, workload at core 12.7 ns and ring 30 ns (``make hand-mutants``, ``make bench-clocks``)
+     - 230,746.3 ns, ``output of position 0 (c=0, taken at core edge 18161): got I=405 Q=56, expected I=18 Q=3``. Survives at the nominal clocks, where no input shows it (`Survivors that the ports cannot show`_), so the draws still list it.
+   * - ``sfb_reg_bridge.v:77``, ``cmd_addr[7]`` stuck at 1 on the hold input
+     - seed 6
+     - Output values, workload at core 12.7 ns and ring 30 ns
+     - 230,746.3 ns, ``got I=-3185 Q=-439, expected I=18 Q=3`` in two-state, ``unknown value on a core output`` in four-state. Survives at the nominal clocks, as above.
+   * - ``sfb_sequencer.v:78``, ``slot_phase`` never reset
+     - default, all six
+     - none
+     - Open. No input that the specification allows shows it (reset runs, section above). The bounded proof from reset is undecided (proofs/README.rst).
+   * - ``sfb_bank.v``, ``write_valid``, ``update_valid`` or ``completion_valid`` never reset; ``sfb_collect.v``, ``sum_valid`` never reset
+     - seeds 2, 3, 4, 5
+     - none
+     - Open, argued in `Survivors that the ports cannot show`_, no proof.
+   * - ``sfb_bank_ram.v:18`` ``read_enable`` stuck at 1 or ``read_select_n`` stuck at 0, ``sfb_bank.v:75`` ``read_enable`` stuck at 1, ``sfb_bank.v:73`` position compare of ``read_collides`` stuck at 0
+     - seeds 3, 4, 5, 6
+     - none
+     - Open, argued, no proof.
+   * - ``sfb_coef_store.v:28``, ``cmd_strobe`` inverted in ``load_read``
+     - seed 3
+     - none
+     - Open, argued, no proof.
+   * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted
+     - seed 5
+     - none
+     - Open, argued, no proof. A copy of the RTL with this change passes every run at both other clock ratios as well.
 
 What is not covered
 -------------------
@@ -1463,3 +1740,13 @@ What is not covered
   while ``core_clk`` is stopped in a core reset. With the clock running,
   the logic that feeds them clears both at the first core edge of the
   reset, before the ring can read them.
+- Mutants: slot_phase and eleven more drawn survivors (lost resets of a
+  bank's and the collector's valid bits, extra bank RAM reads, a repeated
+  coefficient read, the response register's load condition) stay open with
+  an argument and no proof (`What became of each survivor`_). The two
+  command-address survivors are caught only at core 12.7 ns with ring 30
+  ns, not at the nominal clocks that the sign-off draws use.
+- The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the
+  outputs depends on where the 40% gaps of the source fall. Over 40 bench
+  seeds it failed the unchanged RTL at 2, so other seeds of that run can
+  fail without a fault. The committed seed passes.
