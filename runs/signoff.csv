@@ -2,8 +2,8 @@ name,figure,value
 limpet_sfb-base,bench_in_msps,39.37
 limpet_sfb-base,bench_latency_cycles,8
 limpet_sfb-base,bench_out_msps,39.37
-limpet_sfb-base,bench_stream_end_ns,337090
-limpet_sfb-base,bench_stream_start_ns,258985
+limpet_sfb-base,bench_stream_end_ns,342170
+limpet_sfb-base,bench_stream_start_ns,264065
 limpet_sfb-base,cell_area_um2,186200
 limpet_sfb-base,core_area_um2,2.66309e+06
 limpet_sfb-base,die_area_um2,2.74138e+06
@@ -20,8 +20,8 @@ limpet_sfb-base,wire_length_um,1.3317e+06
 limpet_sfb-base_eco1,bench_in_msps,39.37
 limpet_sfb-base_eco1,bench_latency_cycles,8
 limpet_sfb-base_eco1,bench_out_msps,39.37
-limpet_sfb-base_eco1,bench_stream_end_ns,337090
-limpet_sfb-base_eco1,bench_stream_start_ns,258985
+limpet_sfb-base_eco1,bench_stream_end_ns,342170
+limpet_sfb-base_eco1,bench_stream_start_ns,264065
 limpet_sfb-base_eco1,cell_area_um2,187102
 limpet_sfb-base_eco1,core_area_um2,2.66309e+06
 limpet_sfb-base_eco1,die_area_um2,2.74138e+06
@@ -38,8 +38,8 @@ limpet_sfb-base_eco1,wire_length_um,1.34195e+06
 limpet_sfb-base_eco2,bench_in_msps,39.37
 limpet_sfb-base_eco2,bench_latency_cycles,8
 limpet_sfb-base_eco2,bench_out_msps,39.37
-limpet_sfb-base_eco2,bench_stream_end_ns,337090
-limpet_sfb-base_eco2,bench_stream_start_ns,258985
+limpet_sfb-base_eco2,bench_stream_end_ns,342170
+limpet_sfb-base_eco2,bench_stream_start_ns,264065
 limpet_sfb-base_eco2,cell_area_um2,187102
 limpet_sfb-base_eco2,core_area_um2,2.66309e+06
 limpet_sfb-base_eco2,die_area_um2,2.74138e+06
@@ -56,8 +56,8 @@ limpet_sfb-base_eco2,wire_length_um,1.34789e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
-limpet_sfb-final,bench_stream_end_ns,339198
-limpet_sfb-final,bench_stream_start_ns,261068
+limpet_sfb-final,bench_stream_end_ns,344278
+limpet_sfb-final,bench_stream_start_ns,266148
 limpet_sfb-final,cell_area_um2,208580
 limpet_sfb-final,core_area_um2,2.66309e+06
 limpet_sfb-final,die_area_um2,2.74138e+06
@@ -74,8 +74,8 @@ limpet_sfb-final,wire_length_um,1.42661e+06
 limpet_sfb-final_eco1,bench_in_msps,39.37
 limpet_sfb-final_eco1,bench_latency_cycles,10
 limpet_sfb-final_eco1,bench_out_msps,39.37
-limpet_sfb-final_eco1,bench_stream_end_ns,339198
-limpet_sfb-final_eco1,bench_stream_start_ns,261068
+limpet_sfb-final_eco1,bench_stream_end_ns,344278
+limpet_sfb-final_eco1,bench_stream_start_ns,266148
 limpet_sfb-final_eco1,cell_area_um2,209503
 limpet_sfb-final_eco1,core_area_um2,2.66309e+06
 limpet_sfb-final_eco1,die_area_um2,2.74138e+06
@@ -92,8 +92,8 @@ limpet_sfb-final_eco1,wire_length_um,1.43638e+06
 limpet_sfb-final_eco2,bench_in_msps,39.37
 limpet_sfb-final_eco2,bench_latency_cycles,10
 limpet_sfb-final_eco2,bench_out_msps,39.37
-limpet_sfb-final_eco2,bench_stream_end_ns,339198
-limpet_sfb-final_eco2,bench_stream_start_ns,261068
+limpet_sfb-final_eco2,bench_stream_end_ns,344278
+limpet_sfb-final_eco2,bench_stream_start_ns,266148
 limpet_sfb-final_eco2,cell_area_um2,209503
 limpet_sfb-final_eco2,core_area_um2,2.66309e+06
 limpet_sfb-final_eco2,die_area_um2,2.74138e+06
