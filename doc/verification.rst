@@ -1740,7 +1740,7 @@ What is not covered
   while ``core_clk`` is stopped in a core reset. With the clock running,
   the logic that feeds them clears both at the first core edge of the
   reset, before the ring can read them.
-- Mutants: slot_phase and ten more kinds of drawn survivor (lost resets of a
+- Mutants: slot_phase and nine more kinds of drawn survivor (lost resets of a
   bank's and the collector's valid bits, extra bank RAM reads, a repeated
   coefficient read, the response register's load condition) stay open with
   an argument and no proof (`What became of each survivor`_). The two

@@ -2,24 +2,32 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 2.0, from
-commit 4bc4127 (doc/release.rst). It holds six revisions: `base` and
-`final`, now with 42 clusters of spare cells in every layout; the ECO 1
+flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 2.1, from
+commit a4cfa87 (doc/release.rst), which closes the verification of
+release 2.0 and changes no layout. It holds six revisions: `base` and
+`final`, with 42 clusters of spare cells in every layout; the ECO 1
 revisions `base_eco1` and `final_eco1`, which add an I/Q swap control
 (`CONTROL.IQ_SWAP`) as a scripted functional ECO on those layouts; and
 the ECO 2 revisions `base_eco2` and `final_eco2`, which add a DAC format
 select (`CONTROL.OFFSET_BINARY`) to the ECO 1 layouts in metal and vias
-alone, made of the spare cells. All six pass the sign-off command
-(SIGNOFF PASS) in a `make signoff` from a clean clone that builds the
-two release revisions from the RTL, makes both ECOs of each and signs
-off all six, and again with its release bars on that run's layouts
-(runs/release_2_0_signoff.rst); every check of the project's own passes.
-The block is **not signed off** as a whole: two of the requirements'
-floorplan targets, the starting utilization (20.4% against 44%) and the
-aspect ratio (2.62:1 against about 2:1), are missed by every one of three
+alone, made of the spare cells. The bench now starts every run from a
+random state drawn from its seed, resets the block with stopped clocks,
+at the least length and in every phase of a transfer, runs it in test
+mode, places the exact core cycle of every control change, and takes its
+clock periods from the build (doc/verification.rst). Every run passes,
+and so do the runs at two other clock ratios, in all six revisions.
+Coverage is 100% of lines and branches, and 30 of 30 and 19 of 20
+control mutants are caught in every revision's default draw. Of the
+kinds of survivor that 30 mutant draws left, ten are caught by the new
+checks (two only at another clock ratio) and ten stay open with an
+argument but no proof. The one default-draw survivor, a lost reset of
+the sequencer's slot phase, is among the open ones (doc/verification.rst,
+section What became of each survivor). The block
+is **not signed off** as a whole: two of the requirements' floorplan
+targets, the starting utilization (20.4% against 44%) and the aspect
+ratio (2.62:1 against about 2:1), are missed by every one of three
 computed outlines and stay open in `signoff/pending`
-(runs/base_outline_attempts.rst). The spares and the ECOs keep that
-floorplan, so they leave both as they were.
+(runs/base_outline_attempts.rst).
 
 The block takes 256-point complex frames from the channelizer's IFFT,
 multiplies each sample by the eight taps of its branch of a 2,048-tap
@@ -83,8 +91,8 @@ second the four ECO revisions.
 | Power (workload) | | 114.1 mW | 114.3 mW | sign-off `power` |
 | `core_clk` skew at the registers, ff | within the sign-off window | 0.198 ns | 0.150 ns | `make clock-report` |
 | DRC with the density rules, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100%, 99.5% | sign-off `coverage` |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | 100%, 100% | sign-off `coverage` |
 | Outputs after reset | none unknown | none | none | reset X check |
 | Hand-off views | read as integration reads them | every port with its arcs, insertion delay equal to the clock report | same | `make view-check`, `make wrapper-timing` |
 
@@ -109,8 +117,8 @@ second the four ECO revisions.
 | Full scan | every flip-flop on a chain | 2,459 on 9 chains | 2,716 on 9 chains | 2,461 on 9 chains | 2,718 on 9 chains | scan shift simulation |
 | Power (workload) | | 114.2 mW | 114.4 mW | 114.2 mW | 114.4 mW | sign-off `power` |
 | DRC with the density rules, LVS, antennas | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% | 100%, 99.6% | sign-off `coverage` |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Outputs after reset | none unknown | none | none | none | none | reset X check |
 | Hand-off views | read as integration reads them | as for `base` | same | same | same | `make view-check`, `make wrapper-timing` |
 
@@ -137,13 +145,14 @@ It runs the lock check (the RTL and the limits against the locked
 copies), the bench, coverage and design rules of all six revisions, the
 ECO revisions' on the patched copies of the RTL (`make eco-sources`,
 `make eco2-sources`), the mutants of `base`, `base_eco1` and `base_eco2`,
-the bench of all six in the four-state simulator, the flow of the base
+the bench of all six in the four-state simulator, the hand mutants, the
+SRAM model check, the flow of the base
 revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 3 minutes 17 seconds on a clean clone
-of commit 1c650e4 at 8 threads, with an empty home folder.
+line `N passed, N failed`, and took 3 minutes 53 seconds on a clean clone
+of commit a4cfa87 at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
@@ -171,7 +180,9 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
-| `make hand-mutants`, `make hand-mutants-fails` | five hand-made RTL mutants of the exact cycle of a control change, each failing its bench run with its listed error, and the check's refusal of a copy that survives |
+| `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
+| `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
+| `make mutant-proofs`, `make mutant-proofs-fail` | bounded proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proof failing on a mutant that does |
 | `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
 | `make sram-models-check` | the SRAM models' start and collision words against two seeds |
 
@@ -186,9 +197,11 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 2.0, 1.1 and 1.0 hold, their sign-off
+- doc/release.rst: what releases 2.1, 2.0, 1.1 and 1.0 hold, their sign-off
   verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy.
+- proofs/: the bounded proofs of drawn mutants from reset, and their
+  results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
