@@ -2,20 +2,51 @@
 
 PROOFS_DIR = $(PROJECT_DIR)/build/proofs
 PROVE = $(PROJECT_DIR)/proofs/formal/prove.sh
-SLOT_PHASE = MITER_CHECK=u_sequencer.slot_phase $(PROVE) $(PROOFS_DIR)/slot_phase \
-	$(PROJECT_DIR)/rtl $(PROJECT_DIR)/proofs/mutants/slot_phase_unreset.patch
-BANK0_RESET = MITER_RAMS=gen_bank[0].u_bank.u_ram.u_macro $(PROVE) $(PROOFS_DIR)/bank0_reset \
-	$(ECO2_DIR)/rtl $(PROJECT_DIR)/proofs/mutants/bank0_reset_pin.patch
+MUTANTS = $(PROJECT_DIR)/proofs/mutants
+COLLECT_SPARE = MITER_SPARE=u_collect.sum:u_collect.sum_valid
 
-.PHONY: mutant-proofs mutant-proofs-fail
-mutant-proofs: $(ECO2_SOURCES)
-	$(SLOT_PHASE) fresh 18
-	$(SLOT_PHASE) steady 3
-	$(SLOT_PHASE) release 40
-	$(BANK0_RESET) fresh 18
-	$(BANK0_RESET) steady 3
-	$(BANK0_RESET) release 40
+# Mutant, its settings and its patch
+SLOT_PHASE = MITER_CHECK=u_sequencer.slot_phase
+SLOT_PHASE_PATCH = slot_phase_unreset
+SUM_VALID = MITER_CHECK=u_collect.sum_valid $(COLLECT_SPARE)
+SUM_VALID_PATCH = sum_valid_unreset
+BANK0_UPDATE_VALID = MITER_CHECK=gen_bank[0].u_bank.update_valid
+BANK0_UPDATE_VALID_PATCH = bank0_update_valid_unreset
+BANK3_COMPLETION_VALID = MITER_CHECK=gen_bank[3].u_bank.completion_valid $(COLLECT_SPARE)
+BANK3_COMPLETION_VALID_PATCH = bank3_completion_valid_unreset
+BANK6_WRITE_VALID = MITER_CHECK=gen_bank[6].u_bank.write_valid
+BANK6_WRITE_VALID_PATCH = bank6_write_valid_unreset
+BANK0_RESET = MITER_RAMS=gen_bank[0].u_bank.u_ram.u_macro
+BANK0_RESET_PATCH = bank0_reset_pin
 
-# The same proof must fail on a mutant that changes the ports
+PROVED = SLOT_PHASE SUM_VALID BANK0_UPDATE_VALID BANK3_COMPLETION_VALID
+
+# Each proof is a fresh start of 17 steps and a hold start of 2 steps, in a
+# target named after the patch
+define mutant_proof
+.PHONY: mutant-proof-$$($(1)_PATCH)
+mutant-proof-$$($(1)_PATCH): $(3)
+	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/fresh $(2) $$(MUTANTS)/$$($(1)_PATCH).patch fresh 17
+	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $(2) $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
+endef
+
+$(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(PROJECT_DIR)/rtl,)))
+$(eval $(call mutant_proof,BANK0_RESET,$(ECO2_DIR)/rtl,$(ECO2_SOURCES)))
+
+.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fail
+mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
+
+# Not proved, see the section Results of the proofs' guide
+mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH)
+
+# Each start must fail, not stay undecided, on a mutant that changes the
+# ports: the fresh start where a reset value changes, the hold start where a
+# register keeps counting through a held reset. A fresh start that asks for
+# agreement too early must fail deep in the reset.
 mutant-proofs-fail:
-	! $(PROVE) $(PROOFS_DIR)/out_i_reset $(PROJECT_DIR)/rtl $(PROJECT_DIR)/proofs/mutants/out_i_reset_bit0.patch fresh 18
+	status=0; $(PROVE) $(PROOFS_DIR)/out_i_reset/fresh $(PROJECT_DIR)/rtl $(MUTANTS)/out_i_reset_bit0.patch \
+		fresh 17 || status=$$?; test $$status -eq 1
+	status=0; MITER_CHECK=u_sequencer.clear_address $(PROVE) $(PROOFS_DIR)/clear_address/hold $(PROJECT_DIR)/rtl \
+		$(MUTANTS)/clear_address_unreset.patch hold 2 || status=$$?; test $$status -eq 1
+	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(PROJECT_DIR)/rtl \
+		$(MUTANTS)/slot_phase_unreset.patch fresh 17 || status=$$?; test $$status -eq 1

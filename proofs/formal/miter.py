@@ -4,8 +4,10 @@
 #   MITER_GOLDEN, MITER_MUTANT  folders of Verilog sources
 #   MITER_DEFINES               defines, separated by spaces
 #   MITER_RAMS                  macro instances read as memories, not cut
-#   MITER_CHECK                 names of wires compared at every settled point
-#   MITER_START                 fresh, release or steady (see rules.svh)
+#   MITER_CHECK                 the mutated registers
+#   MITER_SPARE                 REGISTER:GUARD pairs, registers that may differ while GUARD is low
+#   MITER_START                 fresh or hold (see rules.svh)
+#   MITER_SETTLE                core edges of a fresh reset before the state agrees
 #   MITER_OUT                   the RTLIL file written
 import os
 import re
@@ -17,6 +19,7 @@ mutant = os.environ["MITER_MUTANT"]
 defines = " ".join("-D" + name for name in os.environ.get("MITER_DEFINES", "").split())
 modelled = os.environ.get("MITER_RAMS", "").split()
 checked = os.environ.get("MITER_CHECK", "").split()
+spares = dict(entry.split(":") for entry in os.environ.get("MITER_SPARE", "").split())
 out = os.environ["MITER_OUT"]
 start_mode = os.environ.get("MITER_START", "fresh")
 
@@ -60,9 +63,15 @@ if ports["golden"] != ports["mutant"]:
 # Write the miter around the two copies
 inputs = {name: width for name, (width, is_input) in ports["golden"].items() if is_input}
 outputs = {name: width for name, (width, is_input) in ports["golden"].items() if not is_input}
+# Hold the core reset pin low from the second step of a fresh start on. The
+# reset rules keep it low for the whole depth of that proof.
+tied = {"core_rst_n": "$initstate ? core_rst_first : 1'b0"} if start_mode == "fresh" else {}
 lines = ["module miter ("]
-lines += [f"    input [{width - 1}:0] \\{name} ," for name, width in sorted(inputs.items()) if name != "scan_en"]
+lines += [f"    input [{width - 1}:0] \\{name} ," for name, width in sorted(inputs.items())
+          if name != "scan_en" and name not in tied]
+lines += ["    input core_rst_first ," if tied else ""]
 lines += ["    output agree", ");", ""]
+lines += [f"    wire \\{name} = {value};" for name, value in sorted(tied.items())]
 for side in ("golden", "mutant"):
     for name, width in sorted(outputs.items()):
         lines.append(f"    wire [{width - 1}:0] \\{side}.{name} ;")
@@ -81,7 +90,8 @@ with open(miter_file, "w") as handle:
 run("design -reset")
 run("design -copy-from golden -as golden golden")
 run("design -copy-from mutant -as mutant mutant")
-run(f"read_verilog -sv -formal -DSTART_{start_mode.upper()} {miter_file}")
+settle = os.environ.get("MITER_SETTLE", "8")
+run(f"read_verilog -sv -formal -DSTART_{start_mode.upper()} -DSETTLE_EDGES={settle} {miter_file}")
 run("hierarchy -top miter; proc; flatten; opt_clean")
 
 def new_input(name, width):
@@ -207,15 +217,6 @@ for cell in top.cells_.values():
 initstate = top.Initstate(ys.IdString("$pair_initstate"))
 
 
-def state_word(pairs):
-    golden_bits = ys.SigSpec()
-    mutant_bits = ys.SigSpec()
-    for q_golden, q_mutant in pairs:
-        golden_bits.append(q_golden)
-        mutant_bits.append(q_mutant)
-    return golden_bits, mutant_bits
-
-
 def wire(name):
     found = top.wire(ys.IdString("\\" + name))
     if found is None:
@@ -223,54 +224,89 @@ def wire(name):
     return ys.SigSpec(found)
 
 
-flop_pairs = []
+# Pair the register values of the two copies. Each value is the input of
+# its state flip-flop, so it is the register as the logic reads it.
+values = {}
 for name, sides in sorted(flops.items()):
-    if len(sides) != 2 or any(name.startswith(f"{wire_name}[") for wire_name in checked):
-        continue
-    q_golden = sides["golden"].getPort(ys.IdString("\\Q"))
-    q_mutant = sides["mutant"].getPort(ys.IdString("\\Q"))
-    if q_golden.size() == q_mutant.size():
-        flop_pairs.append((q_golden, q_mutant))
-checked_pairs = [(wire(f"u_golden.{name}"), wire(f"u_mutant.{name}")) for name in checked]
-
-flop_golden, flop_mutant = state_word(flop_pairs)
+    if len(sides) == 2 and name.endswith("#state_ff"):
+        values[name[:-len("#state_ff")]] = [sides[side].getPort(ys.IdString("\\D")) for side in ("golden", "mutant")]
 unpaired = sorted(name for name, sides in flops.items() if len(sides) != 2)
-print(f"miter: {len(flop_pairs)} paired flip-flops of {flop_golden.size()} bits, "
-      f"{len(unpaired)} without a partner, {len(checked_pairs)} mutated wires compared")
+print(f"miter: {len(values)} paired registers, {len(unpaired)} unpaired flip-flops")
 for name in unpaired:
-    print(f"miter: without a partner: {name}")
+    print(f"miter: unpaired: {name}")
+
+
+def covers(names, register):
+    return any(register == name or register.startswith(name + "[") for name in names)
+
+
+def guard_of(register):
+    for name, guard in spares.items():
+        if register == name or register.startswith(name + "["):
+            return guard
+    return None
+
+
+for name in list(checked) + list(spares):
+    if not any(covers([name], register) for register in values):
+        raise SystemExit(f"no register {name} in the miter")
 
 # Start both copies in one state: each pair of flip-flops reads one input at
 # the first step. Their logic then stays one and the same, so the solver sees
-# only the cone of the mutation twice.
+# only the cone of the mutation twice. A spare register starts free in the
+# mutated copy.
 for index, (name, sides) in enumerate(sorted(flops.items())):
-    mutated = any(name.startswith(f"{wire_name}[") for wire_name in checked)
-    if len(sides) != 2 or (mutated and start_mode == "fresh"):
+    if len(sides) != 2:
         continue
+    spare = guard_of(re.sub(r"#.*", "", name)) is not None
     width = sides["golden"].getPort(ys.IdString("\\Q")).size()
     start = new_input(f"start.{name}", width)
     for side, cell in sorted(sides.items()):
+        if spare and side == "mutant":
+            start = new_input(f"start.mutant.{name}", width)
         output = cell.getPort(ys.IdString("\\Q"))
         held = top.addWire(ys.IdString(f"$held_{side}_{index}"), width)
         cell.setPort(ys.IdString("\\Q"), ys.SigSpec(held))
         top.connect(output, top.Mux(ys.IdString(f"$start_{side}_{index}"), ys.SigSpec(held), start, initstate))
 
-# A mutated register may differ at the first step only at a fresh reset
-same_checked = ys.SigSpec(ys.State.S1, 1)
-if checked_pairs:
-    checked_golden, checked_mutant = state_word(checked_pairs)
-    same_checked = top.Eq(ys.IdString("$pair_same_checked"), checked_golden, checked_mutant)
-    start_checked = top.Or(ys.IdString("$pair_start_checked"), same_checked, wire("fresh"))
-    later = top.Not(ys.IdString("$pair_later"), initstate)
-    top.addAssume(ys.IdString("$pair_assume"), top.Or(ys.IdString("$pair_start"), later, start_checked),
-                  ys.SigSpec(ys.State.S1, 1))
+
+# The copies agree when every register value agrees, except that a spare
+# register may differ while its guard is low in the RTL copy
+def agreement(label, skipped):
+    terms = []
+    for index, (register, (golden_value, mutant_value)) in enumerate(sorted(values.items())):
+        if covers(skipped, register):
+            continue
+        term = top.Eq(ys.IdString(f"${label}_eq_{index}"), golden_value, mutant_value)
+        guard = guard_of(register)
+        if guard is not None:
+            term = top.Or(ys.IdString(f"${label}_spare_{index}"), term,
+                          top.Not(ys.IdString(f"${label}_guard_{index}"), wire(f"u_golden.{guard}")))
+        terms.append(term)
+    agreed = ys.SigSpec(ys.State.S1, 1)
+    for index, term in enumerate(terms):
+        agreed = top.And(ys.IdString(f"${label}_and_{index}"), agreed, term)
+    return agreed
+
+
+state_same = agreement("agreed", [])
+top.connect(wire("state_same"), state_same)
+
+# Start from agreeing copies. A fresh start with the reset pin already low
+# takes the mutated register as the RTL copy holds it, before the clear.
+start_same = state_same
+if start_mode == "fresh" and checked:
+    start_same = top.Or(ys.IdString("$start_same"), state_same,
+                        top.And(ys.IdString("$start_same_reset"), agreement("start", checked),
+                                top.Not(ys.IdString("$start_pin_low"), wire("core_rst_n"))))
+later = top.Not(ys.IdString("$pair_later"), initstate)
+top.addAssume(ys.IdString("$pair_assume"), top.Or(ys.IdString("$pair_start"), later, start_same),
+              ys.SigSpec(ys.State.S1, 1))
 
 # Drive the probes that the rules read
-same_flops = top.Eq(ys.IdString("$pair_same_flops"), flop_golden, flop_mutant)
-top.connect(wire("state_same"), top.And(ys.IdString("$pair_state_same"), same_flops, same_checked))
-top.connect(wire("core_reset_settled"),
-            top.And(ys.IdString("$pair_settled"), wire("u_golden.u_core_reset.first_stage"),
-                    wire("u_golden.u_core_reset.second_stage")))
+top.connect(wire("core_sync_ordered"),
+            top.Or(ys.IdString("$pair_ordered"), wire("u_golden.u_core_reset.first_stage"),
+                   top.Not(ys.IdString("$pair_second_low"), wire("u_golden.u_core_reset.second_stage"))))
 top.fixup_ports()
 
 run("opt_clean")

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Bounded proof of a mutated copy against the RTL from one start
+# Proof of a mutated copy against the RTL from one start
 set -euo pipefail
 
 work=$1 sources=$2 patch=$3 start=$4 depth=$5
+mutant=$(basename "$3" .patch)
 shift 5
 here=$(cd "$(dirname "$0")" && pwd)
 sources=$(realpath "$sources")
@@ -21,25 +22,43 @@ patch -s -p1 -d mutant < "$patch"
 
 echo "Building the miter ($start start)"
 MITER_GOLDEN=golden/rtl MITER_MUTANT=mutant/rtl MITER_START=$start MITER_OUT=$work/miter_$start.il \
-    "$@" yosys -q -l miter_$start.log -y "$here/miter.py" | grep '^miter:' | grep -v 'without a partner' || true
+    "$@" yosys -q -l miter_$start.log -y "$here/miter.py" | grep '^miter:' | grep -v 'unpaired:' || true
 
 # Map to an and-inverter graph without restructuring, so that the two copies stay alike
 yosys -q -l aiger_$start.log -p "read_rtlil miter_$start.il; hierarchy -top miter; delete -output; \
     async2sync; dffunmap; setundef -zero; techmap; opt -fast; aigmap; opt_clean; \
-    write_aiger -zinit -map miter_$start.aim miter_$start.aig"
+    write_aiger -zinit -ywmap miter_$start.json -map miter_$start.aim miter_$start.aig"
 
+# Merge the registers that agree in every reachable state before a deep
+# unrolling. A hold start is two steps deep and is unrolled at once.
+sweep="scorr -v; print_stats;"
+if [ "$start" = hold ]; then
+    sweep=""
+fi
 echo "Checking $depth steps"
 started=$(date +%s)
-yosys-abc -c "read_aiger miter_$start.aig; fold; strash; bmc3 -F $depth -v; write_cex -a cex_$start.aiw" \
-    > bmc_$start.log 2>&1 || true
+yosys-abc -c "read_aiger miter_$start.aig; fold; strash; print_stats; $sweep \
+    bmc3 -F $depth -v; write_cex -a cex_$start.aiw" > bmc_$start.log 2>&1 || true
 seconds=$(( $(date +%s) - started ))
 tail -3 bmc_$start.log
 if grep -q "No output asserted in $depth frames" bmc_$start.log; then
-    echo "PROOF PASS: $start, $depth steps, ${seconds} s"
+    echo "PROOF PASS: $mutant $start, $depth steps, ${seconds} s"
 elif grep -q "was asserted in frame" bmc_$start.log; then
-    echo "PROOF FAIL: $start, $(grep -o 'asserted in frame [0-9]*' bmc_$start.log), ${seconds} s"
+    echo "PROOF FAIL: $mutant $start, $(grep -o 'asserted in frame [0-9]*' bmc_$start.log), ${seconds} s"
+    # Name the failing assertion and its source line
+    output=$(grep -o 'Output [0-9]*' bmc_$start.log | head -1 | cut -d' ' -f2)
+    python3 - "miter_$start.json" "$output" <<'NAME'
+import json, re, sys
+name = json.load(open(sys.argv[1]))["asserts"][int(sys.argv[2])][0]
+where = re.match(r"\$assert\$(.*):(\d+)\$", name)
+if where:
+    line = open(where.group(1)).read().splitlines()[int(where.group(2)) - 1].strip()
+    print(f"failing assertion: {where.group(1).split('/')[-1]}:{where.group(2)} {line}")
+else:
+    print(f"failing assertion: {name}")
+NAME
     exit 1
 else
-    echo "PROOF UNDECIDED: $start, ${seconds} s"
+    echo "PROOF UNDECIDED: $mutant $start, ${seconds} s"
     exit 2
 fi

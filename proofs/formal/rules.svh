@@ -1,9 +1,10 @@
     // Reset and clock rules of the interface
-    localparam SETTLE_EDGES = 8;
+`ifndef SETTLE_EDGES
+`define SETTLE_EDGES 8
+`endif
 
     (* keep *) wire state_same;
-    (* keep *) wire core_reset_settled;
-    (* keep *) wire fresh;
+    (* keep *) wire core_sync_ordered;
 
     reg       core_clk_past;
     reg       ring_clk_past;
@@ -14,7 +15,6 @@
     reg [3:0] core_low_ring_edges;
     reg [3:0] ring_low_core_edges;
     reg [3:0] ring_low_ring_edges;
-    reg [3:0] core_high_core_edges;
 
     wire core_rise = core_clk && !core_clk_past;
     wire ring_rise = ring_clk && !ring_clk_past;
@@ -36,24 +36,16 @@
         core_low_ring_edges <= core_rst_n ? 4'd0 : count(core_low_ring_edges, ring_rise);
         ring_low_core_edges <= ring_rst_n ? 4'd0 : count(ring_low_core_edges, core_rise);
         ring_low_ring_edges <= ring_rst_n ? 4'd0 : count(ring_low_ring_edges, ring_rise);
-        core_high_core_edges <= core_rst_n ? count(core_high_core_edges, core_rise) : 4'd0;
     end
 
-    // Start at a low phase of both clocks: at the assertion of a core reset
-    // (fresh), late in one (release), or with the reset pin held (steady)
-    assign fresh = !core_rst_n && core_low_core_edges == 4'd0 && core_low_ring_edges == 4'd0;
-
+    // Start from agreeing copies. A fresh start asserts the core reset at the
+    // first or the second step, and a hold start takes one step without a new
+    // assertion.
     always @* begin
         if ($initstate) begin
-            assume (!core_clk && !ring_clk);
+            assume (core_sync_ordered);
 `ifdef START_FRESH
-            assume (fresh);
-`elsif START_RELEASE
-            assume (!core_rst_n && core_low_core_edges >= 4'd12 && core_low_ring_edges >= 4'd4);
-`else
-            assume (!fresh);
-            if (core_rst_n)
-                assume (core_high_core_edges >= SETTLE_EDGES && (scan_mode || core_reset_settled));
+            assume (core_low_core_edges == 4'd0 && core_low_ring_edges == 4'd0);
 `endif
         end else begin
             assume (core_clk != core_clk_past);
@@ -62,8 +54,8 @@
                 assume (core_low_core_edges >= 4'd12 && core_low_ring_edges >= 4'd4);
             if (ring_rst_n && !ring_rst_past)
                 assume (ring_low_core_edges >= 4'd12 && ring_low_ring_edges >= 4'd4);
-`ifdef START_STEADY
-            assume (core_rst_n == core_rst_past);
+`ifdef START_HOLD
+            assume (core_rst_n || !core_rst_past);
 `endif
         end
     end
@@ -71,13 +63,13 @@
     // Ports and RAM pins agree at every step, and the whole state once settled
     always @* begin
         assert (agree);
-`ifdef START_STEADY
+        if (!$initstate)
+            assert (core_sync_ordered);
+`ifdef START_HOLD
         if (!$initstate)
             assert (state_same);
 `else
-        if (!core_rst_n && core_low_core_edges >= 4'd8)
-            assert (state_same);
-        if (core_rst_n && core_high_core_edges >= SETTLE_EDGES)
+        if (core_low_core_edges >= `SETTLE_EDGES)
             assert (state_same);
 `endif
     end
