@@ -21,12 +21,12 @@ BANK0_RESET_PATCH = bank0_reset_pin
 
 PROVED = SLOT_PHASE SUM_VALID BANK0_UPDATE_VALID BANK3_COMPLETION_VALID
 
-# Each proof is a fresh start of 17 steps and a hold start of 2 steps, in a
+# Each proof is a fresh start of 18 steps and a hold start of 2 steps, in a
 # target named after the patch
 define mutant_proof
 .PHONY: mutant-proof-$$($(1)_PATCH)
 mutant-proof-$$($(1)_PATCH): $(3)
-	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/fresh $(2) $$(MUTANTS)/$$($(1)_PATCH).patch fresh 17
+	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/fresh $(2) $$(MUTANTS)/$$($(1)_PATCH).patch fresh 18
 	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $(2) $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
 endef
 
@@ -45,8 +45,8 @@ mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0
 # agreement too early must fail deep in the reset.
 mutant-proofs-fail:
 	status=0; $(PROVE) $(PROOFS_DIR)/out_i_reset/fresh $(PROJECT_DIR)/rtl $(MUTANTS)/out_i_reset_bit0.patch \
-		fresh 17 || status=$$?; test $$status -eq 1
+		fresh 18 || status=$$?; test $$status -eq 1
 	status=0; MITER_CHECK=u_sequencer.clear_address $(PROVE) $(PROOFS_DIR)/clear_address/hold $(PROJECT_DIR)/rtl \
 		$(MUTANTS)/clear_address_unreset.patch hold 2 || status=$$?; test $$status -eq 1
 	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(PROJECT_DIR)/rtl \
-		$(MUTANTS)/slot_phase_unreset.patch fresh 17 || status=$$?; test $$status -eq 1
+		$(MUTANTS)/slot_phase_unreset.patch fresh 18 || status=$$?; test $$status -eq 1
