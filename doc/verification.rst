@@ -1346,7 +1346,10 @@ Survivors that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The following survivors change no port under any input that the
-specification allows, for the reasons given. They are left to a proof.
+specification allows, for the reasons given. The lost resets of
+``update_valid``, ``completion_valid`` and ``sum_valid`` were then proved
+equivalent from reset where `What became of each survivor`_ says so; the
+others rest on these arguments alone.
 
 .. list-table::
    :header-rows: 1
@@ -1670,12 +1673,20 @@ mutants`_.
      - 230,746.3 ns, ``got I=-3185 Q=-439, expected I=18 Q=3`` in two-state, ``unknown value on a core output`` in four-state. Survives at the nominal clocks, as above.
    * - ``sfb_sequencer.v:78``, ``slot_phase`` never reset
      - default, all six
+     - proof from reset
+     - Equivalent at the ports in all six revisions: fresh start (18 steps) and hold start (2 steps) pass (``make mutant-proofs``, ``make mutant-proofs-eco``, proofs/README.rst).
+   * - ``sfb_bank.v:92``, a bank's ``update_valid`` never reset
+     - seed 4
+     - proof from reset
+     - Equivalent at the ports in all six revisions, as above.
+   * - ``sfb_collect.v:45``, ``sum_valid`` never reset; ``sfb_bank.v:173``, a bank's ``completion_valid`` never reset
+     - seeds 3, 4, 5
+     - proof from reset
+     - Equivalent at the ports in ``base``, ``base_eco1`` and ``base_eco2``, with the collector's ``sum`` register allowed to differ while ``sum_valid`` is low. Open in the three final revisions, where the correction multiplies ``sum`` whatever ``sum_valid`` holds and the proof fails at its first step on the multipliers' factors; argued in `Survivors that the ports cannot show`_.
+   * - ``sfb_bank.v:117``, a bank's ``write_valid`` never reset
+     - seed 2
      - none
-     - Open. No input that the specification allows shows it (reset runs, section above). The bounded proof from reset is undecided (proofs/README.rst).
-   * - ``sfb_bank.v``, ``write_valid``, ``update_valid`` or ``completion_valid`` never reset; ``sfb_collect.v``, ``sum_valid`` never reset
-     - seeds 2, 3, 4, 5
-     - none
-     - Open, argued in `Survivors that the ports cannot show`_, no proof.
+     - Open. The proof fails at its first step because the bank RAM's write pins differ in the reset (one word may be written, which the clear after the reset writes again); a proof needs that RAM modelled word by word. Argued in `Survivors that the ports cannot show`_.
    * - ``sfb_bank_ram.v:18`` ``read_enable`` stuck at 1 or ``read_select_n`` stuck at 0, ``sfb_bank.v:75`` ``read_enable`` stuck at 1, ``sfb_bank.v:73`` position compare of ``read_collides`` stuck at 0
      - seeds 3, 4, 5, 6
      - none
@@ -1740,10 +1751,14 @@ What is not covered
   while ``core_clk`` is stopped in a core reset. With the clock running,
   the logic that feeds them clears both at the first core edge of the
   reset, before the ring can read them.
-- Mutants: slot_phase and nine more kinds of drawn survivor (lost resets of a
-  bank's and the collector's valid bits, extra bank RAM reads, a repeated
-  coefficient read, the response register's load condition) stay open with
-  an argument and no proof (`What became of each survivor`_). The two
+- Mutants: six kinds of drawn survivor (a bank's lost ``write_valid``
+  reset, three kinds of extra bank RAM read, a repeated coefficient read,
+  the response register's load condition) stay open with an argument and
+  no proof, and so do the lost resets of ``sum_valid`` and
+  ``completion_valid`` in the final revisions (`What became of each
+  survivor`_). The proofs from reset model the two clocks in half core
+  cycles with ring edges only on them, and do not model a stopped
+  ``core_clk`` (proofs/README.rst). The two
   command-address survivors are caught only at core 12.7 ns with ring 30
   ns, not at the nominal clocks that the sign-off draws use.
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the

@@ -33,8 +33,29 @@ endef
 $(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(PROJECT_DIR)/rtl,)))
 $(eval $(call mutant_proof,BANK0_RESET,$(ECO2_DIR)/rtl,$(ECO2_SOURCES)))
 
-.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fail
+# The same proofs on the patched copies of the ECO revisions: the lost resets of slot_phase and of
+# a bank's update_valid in all four, those of the collector in the two base ones, where no
+# correction multiplies the sum register
+ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_eco1:eco1:SUM_VALID \
+	base_eco1:eco1:BANK3_COMPLETION_VALID final_eco1:eco1:SLOT_PHASE final_eco1:eco1:BANK0_UPDATE_VALID \
+	base_eco2:eco2:SLOT_PHASE base_eco2:eco2:BANK0_UPDATE_VALID base_eco2:eco2:SUM_VALID \
+	base_eco2:eco2:BANK3_COMPLETION_VALID final_eco2:eco2:SLOT_PHASE final_eco2:eco2:BANK0_UPDATE_VALID
+
+define eco_proof
+.PHONY: mutant-proof-$(1)-$$($(3)_PATCH)
+mutant-proof-$(1)-$$($(3)_PATCH): $$(ECO_SOURCES) $$(ECO2_SOURCES)
+	$$($(3)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/fresh $$(PROJECT_DIR)/build/$(2)/rtl $$(MUTANTS)/$$($(3)_PATCH).patch fresh 18
+	$$($(3)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/hold $$(PROJECT_DIR)/build/$(2)/rtl $$(MUTANTS)/$$($(3)_PATCH).patch hold 2
+endef
+
+$(foreach proof,$(ECO_PROOFS),$(eval $(call eco_proof,$(word 1,$(subst :, ,$(proof))),$(word 2,$(subst :, ,$(proof))),$(word 3,$(subst :, ,$(proof))))))
+
+.PHONY: mutant-proofs mutant-proofs-eco mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
+
+mutant-proofs-eco: $(foreach proof,$(ECO_PROOFS),mutant-proof-$(word 1,$(subst :, ,$(proof)))-$($(word 3,$(subst :, ,$(proof)))_PATCH))
 
 # Not proved, see the section Results of the proofs' guide
 mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH)

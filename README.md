@@ -19,10 +19,11 @@ and so do the runs at two other clock ratios, in all six revisions.
 Coverage is 100% of lines and branches, and 30 of 30 and 19 of 20
 control mutants are caught in every revision's default draw. Of the
 kinds of survivor that 30 mutant draws left, ten are caught by the new
-checks (two only at another clock ratio) and ten stay open with an
-argument but no proof. The one default-draw survivor, a lost reset of
-the sequencer's slot phase, is among the open ones (doc/verification.rst,
-section What became of each survivor). The block
+checks (two only at another clock ratio), four lost resets are proved
+equivalent at the ports from reset (proofs/; two of them in the base
+revisions only), among them the one default-draw survivor, and six stay
+open with an argument but no proof
+(doc/verification.rst, section What became of each survivor). The block
 is **not signed off** as a whole: two of the requirements' floorplan
 targets, the starting utilization (20.4% against 44%) and the aspect
 ratio (2.62:1 against about 2:1), are missed by every one of three
