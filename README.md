@@ -147,13 +147,14 @@ copies), the bench, coverage and design rules of all six revisions, the
 ECO revisions' on the patched copies of the RTL (`make eco-sources`,
 `make eco2-sources`), the mutants of `base`, `base_eco1` and `base_eco2`,
 the bench of all six in the four-state simulator, the hand mutants, the
-SRAM model check, the flow of the base
+SRAM model check, the proofs of mutants from reset, the flow of the base
 revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 3 minutes 53 seconds on a clean clone
-of commit a4cfa87 at 8 threads, with an empty home folder.
+line `N passed, N failed`, and took 4 minutes 32 seconds on a clean clone
+of commit c134d2a at 4 threads, with an empty home folder, while another
+run used 8 of the machine's 15 cores.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
