@@ -1,6 +1,101 @@
 Limpet-SFB releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 closes the verification of release 2.0 and changes no
+layout: rtl/, the flow, the ECO scripts and the views are those of
+release 2.0, and a clean build gives the same layouts: every routed DEF
+is equal by SHA-256 to release 2.0's, and every GDS apart from its date
+fields (runs/release_2_1_signoff.rst). The testbench, its SRAM models, the specification's timing rules and the
+project's checks change. The release commit is a4cfa87. All six
+revisions pass the sign-off command in full and with its release bars.
+As before, the block is **not signed off** as a whole: the starting
+utilization and the aspect ratio stay open in signoff/pending with their
+best figures.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Start state
+     - Every run starts every flip-flop and every SRAM word from a value drawn from its seed (``+verilator+rand+reset+2 +verilator+seed+N``), and from X in the four-state simulator. The SRAM models return a word drawn from the seed on a read that meets a write of the same word.
+   * - Resets
+     - Each reset asserted with its clock stopped, with the ports checked before the first edge and the status levels read by a running ring; resets in every ring cycle of a transfer and every core cycle of a bank update; the least reset length alone and together from a random start; an access in the first cycle after each reset; a run in test mode (``scan_mode`` high).
+   * - Exact cycle
+     - The bench places edge A of every accepted core-owned write from the two clocks' edges and checks the first output that takes the new ``IQ_*``, ``IQ_SWAP`` or ``OFFSET_BINARY`` exactly (510 of 514 writes placed in the sign-off runs).
+   * - Clocks
+     - The core and ring periods and the latency come from the build, every time of the bench is derived from them, and the bench passes at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (``make bench-clocks``).
+   * - Survivors
+     - Probe cases for the survivors of extra draws, seven hand mutants (``make hand-mutants``), two faults planted by sign-off, 30 mutant draws (``make mutant-draws``) and proofs from reset of four lost resets (``make mutant-proofs``, proofs/).
+   * - Specification
+     - doc/interface.rst places edge A, the exact output of an ``IQ_*`` change, resets with a stopped clock and in test mode, and the least reset length in cycles of both clocks, and gives the ratio-dependent figures at other periods.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` was run on a fresh clone of commit a4cfa87 with an empty
+build folder, at 8 threads (runs/release_2_1_signoff.rst): 104 steps
+passed and none failed, in 1 hour 33 minutes and at most 4.59 GB. All six
+revisions end SIGNOFF PASS, ``base`` and ``final`` now with sign-off's
+``faults`` check, and again with the release bars in a checkout of the
+same commit on that run's build folder, where the lock check passed.
+Setup, hold, IR drop and the port budgets are release 2.0's, since the
+layouts are the same.
+
+Bench figures
+~~~~~~~~~~~~~
+
+============================================== ========================= =========================
+Figure                                         Release 2.0               Release 2.1
+============================================== ========================= =========================
+Start state of a two-state run                 zero                      drawn from the seed
+Coverage, lines and branches                   100%, 99.4 to 99.6%       100%, 100%
+Default mutant draw, all and control           28 of 30, 19 of 20        30 of 30, 19 of 20
+Survivors of 30 draws (kinds)                  20                        6 open, 4 proved, 10 caught
+Hand mutants that pass the bench               5 of 9 runs               0 of 11 runs
+Control writes placed exactly at edge A        none (window only)        510 of 514
+Clock ratios run                               nominal                   nominal, 10/40 ns, 12.7/30 ns
+============================================== ========================= =========================
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two floorplan targets stay open as before (starting utilization
+20.4% against 44% in the base, aspect ratio 2.62:1 against about 2:1).
+No new check found a fault of the RTL, so no RTL fault is listed for a
+later ECO and rtl/ is unchanged. Release 2.1 leaves these open:
+
+- Six kinds of drawn survivor stay open with an argument and no proof: a
+  bank's lost ``write_valid`` reset, three kinds of extra bank RAM read,
+  a repeated coefficient read and the response register's load
+  condition. The lost resets of ``sum_valid`` and ``completion_valid``
+  are proved only in the three base revisions (doc/verification.rst,
+  section What became of each survivor).
+- Two command-address survivors are caught only by the bench at core
+  12.7 ns with ring 30 ns (``make hand-mutants``), not at the nominal
+  clocks of the sign-off draws.
+- The proofs from reset were added after the release commit. They model
+  the clocks in half core cycles, with ring edges only on those steps,
+  and no stopped ``core_clk`` (proofs/README.rst).
+- The iq_swap run's check that an ``IQ_SWAP`` change shows at the outputs
+  fails the unchanged RTL at about 1 seed in 20 of that run; the committed
+  seed passes.
+- No run asserts a reset before its clock has ever run: every run first
+  releases both resets until each synchronizer has seen its clock, and the
+  stopped-clock cases stop a clock that has run.
+- The weaknesses of release 2.0 that this release does not close stay as
+  listed there: antenna repair with spare diodes is not scripted, the 100
+  um group rule is measured rather than built into the spare step, and
+  sign-off's ``rtl`` check rests on random cycles for a few hundred
+  compare points of the lanes.
+
 Release 2.0
 -----------
 

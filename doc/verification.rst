@@ -503,7 +503,7 @@ check count and the workload's figures. Other periods are given as
 
 All six revisions pass every run at both ratios, from the random start,
 in ``make bench-clocks THREADS=3`` on commit b6a7b76 from empty build
-folders: 138 runs in 12 builds, 8 minutes 49 seconds in all, of which the
+folders: 140 runs in 12 builds, 8 minutes 49 seconds in all, of which the
 builds took 23 to 67 s each and the runs of a build 3 to 7 s. The two
 ratios are therefore not among the landing checks. At the nominal
 periods the sign-off ``bench`` check passes all six revisions with the
@@ -1373,6 +1373,121 @@ mutant as its survivor note names it, rather than the whole synchronizer
 output) passes every run. Bank 0 then leaves its reset two core edges
 early while the sequencer is still in reset, and only writes zero to word
 0, which the clear writes again.
+
+Results of release 2.1
+----------------------
+
+Every run of the six revisions passed in the release 2.1 run (``make
+signoff`` on a clean clone of commit a4cfa87, runs/release_2_1_signoff.rst),
+in the sign-off ``bench`` check (two-state, random start) and in ``make
+bench-4state`` (four-state, X start). The table gives each run's check
+count, read from the sign-off bench logs of that run. The last row of the
+ECO revisions is the iq_swap run, followed in the ECO 2 revisions by the
+offset_binary part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Run
+     - ``base``
+     - ``final``
+     - ``base_eco1``
+     - ``final_eco1``
+     - ``base_eco2``
+     - ``final_eco2``
+   * - workload
+     - 88,487
+     - 89,045
+     - 88,487
+     - 89,045
+     - 88,487
+     - 89,045
+   * - impulse
+     - 99,062
+     - 99,062
+     - 99,062
+     - 99,062
+     - 99,062
+     - 99,062
+   * - framing
+     - 319,328
+     - 319,358
+     - 319,328
+     - 319,358
+     - 319,328
+     - 319,358
+   * - enable
+     - 99,291
+     - 99,354
+     - 99,291
+     - 99,354
+     - 99,291
+     - 99,354
+   * - stalls
+     - 94,759
+     - 94,759
+     - 94,759
+     - 94,759
+     - 94,759
+     - 94,759
+   * - saturation
+     - 84,513
+     - 94,670
+     - 84,513
+     - 94,670
+     - 84,513
+     - 94,670
+   * - ring
+     - 111,272
+     - 112,112
+     - 111,272
+     - 112,112
+     - 111,272
+     - 112,112
+   * - core_reset
+     - 169,174
+     - 176,641
+     - 169,174
+     - 176,641
+     - 169,174
+     - 176,641
+   * - ring_reset
+     - 161,306
+     - 168,464
+     - 161,306
+     - 168,464
+     - 161,306
+     - 168,464
+   * - both_resets
+     - 160,221
+     - 167,820
+     - 160,221
+     - 167,820
+     - 160,221
+     - 167,820
+   * - iq
+     - 74,380
+     - 89,058
+     - 74,380
+     - 89,058
+     - 74,380
+     - 89,058
+   * - iq_swap, offset_binary
+     - no such run
+     - no such run
+     - 112,688
+     - 128,664
+     - 227,531
+     - 261,681
+
+In the same run, ``make bench-clocks`` passed every run of the six
+revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30
+ns (12 builds, 140 runs), ``make hand-mutants`` caught every hand mutant
+with its listed first error, and sign-off's ``faults`` check saw the bench
+fail on both planted faults. Coverage is 100% of lines and branches in
+every revision, and the default draw catches 30 of 30 mutants and 19 of 20
+in control in every revision.
 
 Mutant draws
 ------------

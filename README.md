@@ -16,14 +16,17 @@ at the least length and in every phase of a transfer, runs it in test
 mode, places the exact core cycle of every control change, and takes its
 clock periods from the build (doc/verification.rst). Every run passes,
 and so do the runs at two other clock ratios, in all six revisions.
-Coverage is 100% of lines and branches, and 30 of 30 and 19 of 20
-control mutants are caught in every revision's default draw. Of the
+Coverage is 100% of lines and branches, and every revision's default
+mutant draw catches 30 of 30 mutants and 19 of 20 in control logic. Of the
 kinds of survivor that 30 mutant draws left, ten are caught by the new
 checks (two only at another clock ratio), four lost resets are proved
 equivalent at the ports from reset (proofs/; two of them in the base
 revisions only), among them the one default-draw survivor, and six stay
-open with an argument but no proof
-(doc/verification.rst, section What became of each survivor). The block
+open with an argument but no proof (doc/verification.rst, section What
+became of each survivor). All six
+revisions pass the sign-off command (SIGNOFF PASS) in a `make signoff`
+from a clean clone, and again with its release bars, and every check of
+the project's own passes (runs/release_2_1_signoff.rst). The block
 is **not signed off** as a whole: two of the requirements' floorplan
 targets, the starting utilization (20.4% against 44%) and the aspect
 ratio (2.62:1 against about 2:1), are missed by every one of three
@@ -58,9 +61,10 @@ folder for each revision (doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the release 2.0 run, `make signoff` on a clean clone of
-commit 4bc4127 at 8 threads (runs/release_2_0_signoff.rst), unless the
-last column names another source. Port slacks are the worst over the
+Figures come from the release 2.1 run, `make signoff` on a clean clone of
+commit a4cfa87 at 8 threads (runs/release_2_1_signoff.rst), unless the
+last column names another source. Its layouts are those of release 2.0,
+so every layout figure is the same as in that release. Port slacks are the worst over the
 three corners, read from that run's timing tables by `make port-budgets`,
 and give setup, then hold. The first table holds `base` and `final`, the
 second the four ECO revisions.
@@ -116,7 +120,7 @@ second the four ECO revisions.
 | Die, core and pins | release 1.0's | kept | kept | kept | kept | sign-off `frozen`; `make abstract-compare` |
 | Static IR drop | at most 3% per rail | 0.81% | 0.80% | 0.81% | 0.80% | sign-off `ir` |
 | Full scan | every flip-flop on a chain | 2,459 on 9 chains | 2,716 on 9 chains | 2,461 on 9 chains | 2,718 on 9 chains | scan shift simulation |
-| Power (workload) | | 114.2 mW | 114.4 mW | 114.2 mW | 114.4 mW | sign-off `power` |
+| Power (workload) | | 114.1 mW | 114.3 mW | 114.2 mW | 114.3 mW | sign-off `power` |
 | DRC with the density rules, LVS, antennas | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Mutants caught, default draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
