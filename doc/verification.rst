@@ -1789,7 +1789,7 @@ mutants`_.
    * - ``sfb_sequencer.v:78``, ``slot_phase`` never reset
      - default, all six
      - proof from reset
-     - Equivalent at the ports in all six revisions: fresh start (18 steps) and hold start (2 steps) pass (``make mutant-proofs``, ``make mutant-proofs-eco``, proofs/README.rst).
+     - Equivalent at the ports in all six revisions: fresh start (18 steps) and hold start (2 steps) pass (``make mutant-proofs``, ``make mutant-proofs-final``, ``make mutant-proofs-eco``, proofs/README.rst).
    * - ``sfb_bank.v:92``, a bank's ``update_valid`` never reset
      - seed 4
      - proof from reset
@@ -1797,7 +1797,7 @@ mutants`_.
    * - ``sfb_collect.v:45``, ``sum_valid`` never reset; ``sfb_bank.v:173``, a bank's ``completion_valid`` never reset
      - seeds 3, 4, 5
      - proof from reset
-     - Equivalent at the ports in ``base``, ``base_eco1`` and ``base_eco2``, with the collector's ``sum`` register allowed to differ while ``sum_valid`` is low. Open in the three final revisions, where the correction multiplies ``sum`` whatever ``sum_valid`` holds and the proof fails at its first step on the multipliers' factors; argued in `Survivors that the ports cannot show`_.
+     - Equivalent at the ports in all six revisions, with the collector's ``sum`` register allowed to differ while ``sum_valid`` is low. The correction of the three final revisions multiplies ``sum`` whatever ``sum_valid`` holds, so there the products' factors and the correction's stage registers may also differ while their own valid flag is low.
    * - ``sfb_bank.v:117``, a bank's ``write_valid`` never reset
      - seed 2
      - none
@@ -1869,11 +1869,9 @@ What is not covered
 - Mutants: six kinds of drawn survivor (a bank's lost ``write_valid``
   reset, three kinds of extra bank RAM read, a repeated coefficient read,
   the response register's load condition) stay open with an argument and
-  no proof, and so do the lost resets of ``sum_valid`` and
-  ``completion_valid`` in the final revisions (`What became of each
-  survivor`_). The proofs from reset model the two clocks in half core
-  cycles with ring edges only on them, and do not model a stopped
-  ``core_clk`` (proofs/README.rst). The two
+  no proof (`What became of each survivor`_). The proofs from reset model
+  the two clocks in half core cycles with ring edges only on them, and do
+  not model a stopped ``core_clk`` (proofs/README.rst). The two
   command-address survivors are caught only at core 12.7 ns with ring 30
   ns, not at the nominal clocks that the sign-off draws use.
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the

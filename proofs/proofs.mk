@@ -5,6 +5,13 @@ PROVE = $(PROJECT_DIR)/proofs/formal/prove.sh
 MUTANTS = $(PROJECT_DIR)/proofs/mutants
 COLLECT_SPARE = MITER_SPARE=u_collect.sum:u_collect.sum_valid
 
+# The correction's stages load the sum whatever sum_valid holds, so in the
+# final revisions each stage register is spare while its own valid flag is low
+CORRECT_SPARE = MITER_SPARE="u_collect.sum:u_collect.sum_valid \
+	u_correct.gain_product:u_correct.products_valid u_correct.phase_product:u_correct.products_valid \
+	u_correct.corrected_i:u_correct.products_valid u_correct.corrected_q:u_correct.result_valid \
+	u_correct.result_i:u_correct.result_valid"
+
 # Mutant, its settings and its patch
 SLOT_PHASE = MITER_CHECK=u_sequencer.slot_phase
 SLOT_PHASE_PATCH = slot_phase_unreset
@@ -14,6 +21,10 @@ BANK0_UPDATE_VALID = MITER_CHECK=gen_bank[0].u_bank.update_valid
 BANK0_UPDATE_VALID_PATCH = bank0_update_valid_unreset
 BANK3_COMPLETION_VALID = MITER_CHECK=gen_bank[3].u_bank.completion_valid $(COLLECT_SPARE)
 BANK3_COMPLETION_VALID_PATCH = bank3_completion_valid_unreset
+SLOT_PHASE_FINAL = $(SLOT_PHASE)
+BANK0_UPDATE_VALID_FINAL = $(BANK0_UPDATE_VALID)
+SUM_VALID_FINAL = MITER_CHECK=u_collect.sum_valid $(CORRECT_SPARE)
+BANK3_COMPLETION_VALID_FINAL = MITER_CHECK=gen_bank[3].u_bank.completion_valid $(CORRECT_SPARE)
 BANK6_WRITE_VALID = MITER_CHECK=gen_bank[6].u_bank.write_valid
 BANK6_WRITE_VALID_PATCH = bank6_write_valid_unreset
 BANK0_RESET = MITER_RAMS=gen_bank[0].u_bank.u_ram.u_macro
@@ -33,27 +44,33 @@ endef
 $(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(PROJECT_DIR)/rtl,)))
 $(eval $(call mutant_proof,BANK0_RESET,$(ECO2_DIR)/rtl,$(ECO2_SOURCES)))
 
-# The same proofs on the patched copies of the ECO revisions: the lost resets of slot_phase and of
-# a bank's update_valid in all four, those of the collector in the two base ones, where no
-# correction multiplies the sum register
+# The same proofs on the final revision and on the patched copies of the ECO revisions. A final
+# revision takes the settings named with _FINAL.
+FINAL_PROOFS = SLOT_PHASE BANK0_UPDATE_VALID SUM_VALID BANK3_COMPLETION_VALID
 ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_eco1:eco1:SUM_VALID \
 	base_eco1:eco1:BANK3_COMPLETION_VALID final_eco1:eco1:SLOT_PHASE final_eco1:eco1:BANK0_UPDATE_VALID \
+	final_eco1:eco1:SUM_VALID final_eco1:eco1:BANK3_COMPLETION_VALID \
 	base_eco2:eco2:SLOT_PHASE base_eco2:eco2:BANK0_UPDATE_VALID base_eco2:eco2:SUM_VALID \
-	base_eco2:eco2:BANK3_COMPLETION_VALID final_eco2:eco2:SLOT_PHASE final_eco2:eco2:BANK0_UPDATE_VALID
+	base_eco2:eco2:BANK3_COMPLETION_VALID final_eco2:eco2:SLOT_PHASE final_eco2:eco2:BANK0_UPDATE_VALID \
+	final_eco2:eco2:SUM_VALID final_eco2:eco2:BANK3_COMPLETION_VALID
 
-define eco_proof
+define revision_proof
 .PHONY: mutant-proof-$(1)-$$($(3)_PATCH)
-mutant-proof-$(1)-$$($(3)_PATCH): $$(ECO_SOURCES) $$(ECO2_SOURCES)
-	$$($(3)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
-		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/fresh $$(PROJECT_DIR)/build/$(2)/rtl $$(MUTANTS)/$$($(3)_PATCH).patch fresh 18
-	$$($(3)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
-		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/hold $$(PROJECT_DIR)/build/$(2)/rtl $$(MUTANTS)/$$($(3)_PATCH).patch hold 2
+mutant-proof-$(1)-$$($(3)_PATCH): $(4)
+	$$($(3)$(if $(findstring final,$(1)),_FINAL)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/fresh $(2) $$(MUTANTS)/$$($(3)_PATCH).patch fresh 18
+	$$($(3)$(if $(findstring final,$(1)),_FINAL)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/hold $(2) $$(MUTANTS)/$$($(3)_PATCH).patch hold 2
 endef
 
-$(foreach proof,$(ECO_PROOFS),$(eval $(call eco_proof,$(word 1,$(subst :, ,$(proof))),$(word 2,$(subst :, ,$(proof))),$(word 3,$(subst :, ,$(proof))))))
+$(foreach mutant,$(FINAL_PROOFS),$(eval $(call revision_proof,final,$(PROJECT_DIR)/rtl,$(mutant),)))
+$(foreach proof,$(ECO_PROOFS),$(eval $(call revision_proof,$(word 1,$(subst :, ,$(proof))),\
+	$(PROJECT_DIR)/build/$(word 2,$(subst :, ,$(proof)))/rtl,$(word 3,$(subst :, ,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
 
-.PHONY: mutant-proofs mutant-proofs-eco mutant-proofs-open mutant-proofs-fail
+.PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
+
+mutant-proofs-final: $(foreach mutant,$(FINAL_PROOFS),mutant-proof-final-$($(mutant)_PATCH))
 
 mutant-proofs-eco: $(foreach proof,$(ECO_PROOFS),mutant-proof-$(word 1,$(subst :, ,$(proof)))-$($(word 3,$(subst :, ,$(proof)))_PATCH))
 
@@ -63,7 +80,9 @@ mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0
 # Each start must fail, not stay undecided, on a mutant that changes the
 # ports: the fresh start where a reset value changes, the hold start where a
 # register keeps counting through a held reset. A fresh start that asks for
-# agreement too early must fail deep in the reset.
+# agreement too early must fail deep in the reset. With the final settings,
+# the hold start must fail where the sum, a correction stage or the result
+# changes while its valid flag is high.
 mutant-proofs-fail:
 	status=0; $(PROVE) $(PROOFS_DIR)/out_i_reset/fresh $(PROJECT_DIR)/rtl $(MUTANTS)/out_i_reset_bit0.patch \
 		fresh 18 || status=$$?; test $$status -eq 1
@@ -71,3 +90,7 @@ mutant-proofs-fail:
 		$(MUTANTS)/clear_address_unreset.patch hold 2 || status=$$?; test $$status -eq 1
 	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(PROJECT_DIR)/rtl \
 		$(MUTANTS)/slot_phase_unreset.patch fresh 18 || status=$$?; test $$status -eq 1
+	for mutant in collect_sum_flipped iq_offset_i_dropped iq_result_i_flipped; do \
+		status=0; $(CORRECT_SPARE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/final/$$mutant/hold $(PROJECT_DIR)/rtl \
+			$(MUTANTS)/$$mutant.patch hold 2 || status=$$?; test $$status -eq 1 || exit 1; \
+	done

@@ -88,7 +88,7 @@ start sram-models-check make --no-print-directory sram-models-check THREADS=2
 
 # Proofs from reset of the drawn mutants that the ports cannot show, and the same proof failing on
 # mutants that change the ports
-start mutant-proofs make --no-print-directory -j3 mutant-proofs
+start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final
 start mutant-proofs-fail make --no-print-directory mutant-proofs-fail
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules

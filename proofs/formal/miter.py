@@ -5,7 +5,8 @@
 #   MITER_DEFINES               defines, separated by spaces
 #   MITER_RAMS                  macro instances read as memories, not cut
 #   MITER_CHECK                 the mutated registers
-#   MITER_SPARE                 REGISTER:GUARD pairs, registers that may differ while GUARD is low
+#   MITER_SPARE                 REGISTER:GUARD pairs, registers (and the product factors that they
+#                               feed) that may differ while GUARD is low
 #   MITER_START                 fresh or hold (see rules.svh)
 #   MITER_SETTLE                core edges of a fresh reset before the state agrees
 #   MITER_OUT                   the RTLIL file written
@@ -100,8 +101,10 @@ def new_input(name, width):
     return ys.SigSpec(port)
 
 
-# Cut each product out of both copies. Both copies take one free value, and
-# the factors of the two copies must agree, which is asserted.
+# Cut each product out of both copies. Both copies take one free value
+# while their factors agree, and the mutated copy takes a second free value
+# otherwise. The factors must agree, which is asserted, except that a factor
+# named in MITER_SPARE may differ while its guard is low in the RTL copy.
 top = design.top_module()
 products = {}
 for cell in list(top.cells_.values()):
@@ -114,6 +117,14 @@ for cell in list(top.cells_.values()):
         raise SystemExit(f"a product without named factors: {factors}")
     products.setdefault(key, {})[side] = cell
 
+def factor_guard(factor):
+    for name, guard in spares.items():
+        if factor == name or factor.startswith(name + " ") or factor.startswith(name + "["):
+            return guard
+    return None
+
+
+spare_factors = set()
 factors_agree = []
 for index, (key, sides) in enumerate(sorted(products.items())):
     if len(sides) != 2:
@@ -121,12 +132,25 @@ for index, (key, sides) in enumerate(sorted(products.items())):
     golden_cell, mutant_cell = sides["golden"], sides["mutant"]
     width = golden_cell.getPort(ys.IdString("\\Y")).size()
     value = new_input(f"product.{index}", width)
-    for port in ("A", "B"):
-        factors_agree.append(top.Eq(ys.IdString(f"$product_{index}_{port}"),
-                                    golden_cell.getPort(ys.IdString(f"\\{port}")),
-                                    mutant_cell.getPort(ys.IdString(f"\\{port}"))))
+    same = []
+    for port, factor in zip(("A", "B"), key):
+        term = top.Eq(ys.IdString(f"$product_{index}_{port}"),
+                      golden_cell.getPort(ys.IdString(f"\\{port}")),
+                      mutant_cell.getPort(ys.IdString(f"\\{port}")))
+        same.append(term)
+        guard = factor_guard(factor.lstrip("\\"))
+        if guard is not None:
+            spare_factors.add(factor.lstrip("\\"))
+            low = top.Not(ys.IdString(f"$product_{index}_{port}_guard"),
+                          ys.SigSpec(top.wire(ys.IdString(f"\\u_golden.{guard}"))))
+            term = top.Or(ys.IdString(f"$product_{index}_{port}_spare"), term, low)
+        factors_agree.append(term)
+    both_same = top.And(ys.IdString(f"$product_{index}_same"), same[0], same[1])
+    other = new_input(f"product.mutant.{index}", width)
+    top.connect(golden_cell.getPort(ys.IdString("\\Y")), value)
+    top.connect(mutant_cell.getPort(ys.IdString("\\Y")),
+                top.Mux(ys.IdString(f"$product_{index}_value"), other, value, both_same))
     for cell in (golden_cell, mutant_cell):
-        top.connect(cell.getPort(ys.IdString("\\Y")), value)
         top.remove(cell)
 if factors_agree:
     agreed = factors_agree[0]
@@ -134,7 +158,7 @@ if factors_agree:
         agreed = top.And(ys.IdString(f"$products_agree_{index}"), agreed, term)
     top.addAssert(ys.IdString("$products_agree"), agreed, ys.SigSpec(ys.State.S1, 1))
 top.fixup_ports()
-print(f"miter: {len(products)} products cut")
+print(f"miter: {len(products)} products cut, {len(spare_factors)} spare factors")
 
 # Step every clock, latch and asynchronous clear on one global clock. Each
 # new flip-flop is named after the register that it replaces, so that the
@@ -247,7 +271,7 @@ def guard_of(register):
     return None
 
 
-for name in list(checked) + list(spares):
+for name in list(checked) + [name for name in spares if name not in spare_factors]:
     if not any(covers([name], register) for register in values):
         raise SystemExit(f"no register {name} in the miter")
 
