@@ -32,6 +32,21 @@ BANK0_RESET_PATCH = bank0_reset_pin
 
 PROVED = SLOT_PHASE SUM_VALID BANK0_UPDATE_VALID BANK3_COMPLETION_VALID
 
+# Extra reads of one bank's RAM, read as a memory. The read word and what it
+# feeds are spare while the RTL copy cannot use them.
+bank_read_spare = MITER_RAMS=gen_bank[$(1)].u_bank.u_ram.u_macro MITER_SPARE="$(2) \
+	gen_bank[$(1)].u_bank.u_ram.u_macro.read1:gen_bank[$(1)].u_bank.update_valid&!gen_bank[$(1)].u_bank.match_recent&!gen_bank[$(1)].u_bank.match_older \
+	gen_bank[$(1)].u_bank.read_data:gen_bank[$(1)].u_bank.select_memory&gen_bank[$(1)].u_bank.write_valid \
+	gen_bank[$(1)].u_bank.recent_value:gen_bank[$(1)].u_bank.recent_valid|gen_bank[$(1)].u_bank.select_recent \
+	gen_bank[$(1)].u_bank.older_value:gen_bank[$(1)].u_bank.select_older"
+BANK7_READ_ENABLE = $(call bank_read_spare,7,)
+BANK7_READ_ENABLE_PATCH = bank7_read_enable_stuck
+BANK5_READ_SELECT = $(call bank_read_spare,5,)
+BANK5_READ_SELECT_PATCH = bank5_read_select_forced
+BANK2_READ_COLLIDES = $(call bank_read_spare,2,gen_bank[2].u_bank.read_enable:gen_bank[2].u_bank.read_enable)
+BANK2_READ_COLLIDES_PATCH = bank2_read_collides_position
+BANK_READS = BANK7_READ_ENABLE BANK5_READ_SELECT BANK2_READ_COLLIDES
+
 # Each proof is a fresh start of 18 steps and a hold start of 2 steps, in a
 # target named after the patch
 define mutant_proof
@@ -43,6 +58,15 @@ endef
 
 $(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(PROJECT_DIR)/rtl,)))
 $(eval $(call mutant_proof,BANK0_RESET,$(ECO2_DIR)/rtl,$(ECO2_SOURCES)))
+
+# The hold start alone, which does not pass yet
+define hold_proof
+.PHONY: mutant-proof-hold-$$($(1)_PATCH)
+mutant-proof-hold-$$($(1)_PATCH):
+	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $$(PROJECT_DIR)/rtl $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
+endef
+
+$(foreach mutant,$(BANK_READS),$(eval $(call hold_proof,$(mutant))))
 
 # The same proofs on the final revision and on the patched copies of the ECO revisions. A final
 # revision takes the settings named with _FINAL.
@@ -75,7 +99,8 @@ mutant-proofs-final: $(foreach mutant,$(FINAL_PROOFS),mutant-proof-final-$($(mut
 mutant-proofs-eco: $(foreach proof,$(ECO_PROOFS),mutant-proof-$(word 1,$(subst :, ,$(proof)))-$($(word 3,$(subst :, ,$(proof)))_PATCH))
 
 # Not proved, see the section Results of the proofs' guide
-mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH)
+mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH) \
+	$(foreach mutant,$(BANK_READS),mutant-proof-hold-$($(mutant)_PATCH))
 
 # Each start must fail, not stay undecided, on a mutant that changes the
 # ports: the fresh start where a reset value changes, the hold start where a

@@ -6,7 +6,8 @@
 #   MITER_RAMS                  macro instances read as memories, not cut
 #   MITER_CHECK                 the mutated registers
 #   MITER_SPARE                 REGISTER:GUARD pairs, registers (and the product factors that they
-#                               feed) that may differ while GUARD is low
+#                               feed) that may differ while GUARD is low, GUARD being wires joined
+#                               by & and | with ! for a low one
 #   MITER_START                 fresh or hold (see rules.svh)
 #   MITER_SETTLE                core edges of a fresh reset before the state agrees
 #   MITER_OUT                   the RTLIL file written
@@ -117,6 +118,24 @@ for cell in list(top.cells_.values()):
         raise SystemExit(f"a product without named factors: {factors}")
     products.setdefault(key, {})[side] = cell
 
+# A guard is a wire of the RTL copy, or several joined by & and | (& first)
+# with ! for a low one
+def guard_signal(guard, label):
+    value = ys.SigSpec(ys.State.S0, 1)
+    for alternative, product in enumerate(guard.split("|")):
+        factor = ys.SigSpec(ys.State.S1, 1)
+        for index, term in enumerate(product.split("&")):
+            found = top.wire(ys.IdString("\\u_golden." + term.lstrip("!")))
+            if found is None:
+                raise SystemExit(f"no wire u_golden.{term.lstrip('!')} in the miter")
+            signal = ys.SigSpec(found)
+            if term.startswith("!"):
+                signal = top.Not(ys.IdString(f"{label}_not_{alternative}_{index}"), signal)
+            factor = top.And(ys.IdString(f"{label}_and_{alternative}_{index}"), factor, signal)
+        value = top.Or(ys.IdString(f"{label}_or_{alternative}"), value, factor)
+    return value
+
+
 def factor_guard(factor):
     for name, guard in spares.items():
         if factor == name or factor.startswith(name + " ") or factor.startswith(name + "["):
@@ -142,7 +161,7 @@ for index, (key, sides) in enumerate(sorted(products.items())):
         if guard is not None:
             spare_factors.add(factor.lstrip("\\"))
             low = top.Not(ys.IdString(f"$product_{index}_{port}_guard"),
-                          ys.SigSpec(top.wire(ys.IdString(f"\\u_golden.{guard}"))))
+                          guard_signal(guard, f"$product_{index}_{port}_guard"))
             term = top.Or(ys.IdString(f"$product_{index}_{port}_spare"), term, low)
         factors_agree.append(term)
     both_same = top.And(ys.IdString(f"$product_{index}_same"), same[0], same[1])
@@ -305,7 +324,8 @@ def agreement(label, skipped):
         guard = guard_of(register)
         if guard is not None:
             term = top.Or(ys.IdString(f"${label}_spare_{index}"), term,
-                          top.Not(ys.IdString(f"${label}_guard_{index}"), wire(f"u_golden.{guard}")))
+                          top.Not(ys.IdString(f"${label}_guard_{index}"),
+                                  guard_signal(guard, f"${label}_guard_{index}")))
         terms.append(term)
     agreed = ys.SigSpec(ys.State.S1, 1)
     for index, term in enumerate(terms):

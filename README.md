@@ -188,7 +188,7 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make bench-4state` | the bench's runs in the four-state simulator |
 | `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
-| `make mutant-proofs`, `make mutant-proofs-fail` | bounded proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proof failing on a mutant that does |
+| `make mutant-proofs`, `make mutant-proofs-final`, `make mutant-proofs-eco`, `make mutant-proofs-fail` | bounded proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proof failing on a mutant that does |
 | `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
 | `make sram-models-check` | the SRAM models' start and collision words against two seeds |
 
