@@ -75,9 +75,11 @@ later ECO and rtl/ is unchanged. Release 2.1 leaves these open:
 - Six kinds of drawn survivor stay open with an argument and no proof: a
   bank's lost ``write_valid`` reset, three kinds of extra bank RAM read,
   a repeated coefficient read and the response register's load
-  condition. The lost resets of ``sum_valid`` and ``completion_valid``
-  are proved only in the three base revisions (doc/verification.rst,
-  section What became of each survivor).
+  condition (doc/verification.rst, section What became of each
+  survivor). For the extra reads, a proof with the bank RAM modelled
+  fails its hold start from states that the block cannot reach, and needs
+  an invariant of the RTL that the proofs cannot yet state
+  (proofs/README.rst).
 - Two command-address survivors are caught only by the bench at core
   12.7 ns with ring 30 ns (``make hand-mutants``), not at the nominal
   clocks of the sign-off draws.

@@ -20,8 +20,8 @@ Coverage is 100% of lines and branches, and every revision's default
 mutant draw catches 30 of 30 mutants and 19 of 20 in control logic. Of the
 kinds of survivor that 30 mutant draws left, ten are caught by the new
 checks (two only at another clock ratio), four lost resets are proved
-equivalent at the ports from reset (proofs/; two of them in the base
-revisions only), among them the one default-draw survivor, and six stay
+equivalent at the ports from reset in all six revisions (proofs/),
+among them the one default-draw survivor, and six stay
 open with an argument but no proof (doc/verification.rst, section What
 became of each survivor). All six
 revisions pass the sign-off command (SIGNOFF PASS) in a `make signoff`
