@@ -91,4 +91,5 @@ Not run
 The 30 mutant draws of doc/verification.rst were run on commit 3e81627
 (``make mutant-draws``), whose bench is this release's, not in this run.
 The proofs from reset (``make mutant-proofs``, ``make mutant-proofs-eco``)
-came after the release commit and ran on commits 2a2a6f2 and c5c7eb1.
+came after the release commit and ran on commits 2a2a6f2, c5c7eb1 and
+18a81de.

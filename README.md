@@ -156,9 +156,8 @@ revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 4 minutes 32 seconds on a clean clone
-of commit c134d2a at 4 threads, with an empty home folder, while another
-run used 8 of the machine's 15 cores.
+line `N passed, N failed`, and took 5 minutes 14 seconds on a clean clone
+of commit bdd16cd at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
