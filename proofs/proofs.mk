@@ -68,6 +68,33 @@ endef
 
 $(foreach mutant,$(BANK_READS),$(eval $(call hold_proof,$(mutant))))
 
+# Mutants proved from power-up, where the search for an invariant is limited in seconds. The
+# response register follows the read-back word one core cycle late, and the ring takes it only
+# at the acknowledge.
+REACH_SECONDS = 1800
+RESPONSE_HOLD_PATCH = response_hold_inverted
+REACH_PROOFS = base:$(PROJECT_DIR)/rtl: final:$(PROJECT_DIR)/rtl:SFB_FINAL
+REACH_ECO_PROOFS = base_eco1:$(PROJECT_DIR)/build/eco1/rtl: final_eco1:$(PROJECT_DIR)/build/eco1/rtl:SFB_FINAL \
+	base_eco2:$(PROJECT_DIR)/build/eco2/rtl: final_eco2:$(PROJECT_DIR)/build/eco2/rtl:SFB_FINAL
+
+define reach_proof
+.PHONY: mutant-proof-reach-$(1)-$$($(2)_PATCH)
+mutant-proof-reach-$(1)-$$($(2)_PATCH): $(5)
+	$$($(2)) MITER_DEFINES=$(4) $$(PROVE) $$(PROOFS_DIR)/$(1)/$$($(2)_PATCH)/reach $(3) \
+		$$(MUTANTS)/$$($(2)_PATCH).patch reach $$(REACH_SECONDS)
+endef
+
+reach_words = $(subst :, ,$(1))
+$(foreach proof,$(REACH_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_words,$(proof))),RESPONSE_HOLD,\
+	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),)))
+$(foreach proof,$(REACH_ECO_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_words,$(proof))),RESPONSE_HOLD,\
+	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
+
+.PHONY: mutant-proofs-reach mutant-proofs-reach-eco
+mutant-proofs-reach: $(foreach proof,$(REACH_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
+
+mutant-proofs-reach-eco: $(foreach proof,$(REACH_ECO_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
+
 # The same proofs on the final revision and on the patched copies of the ECO revisions. A final
 # revision takes the settings named with _FINAL.
 FINAL_PROOFS = SLOT_PHASE BANK0_UPDATE_VALID SUM_VALID BANK3_COMPLETION_VALID
@@ -115,6 +142,8 @@ mutant-proofs-fail:
 		$(MUTANTS)/clear_address_unreset.patch hold 2 || status=$$?; test $$status -eq 1
 	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(PROJECT_DIR)/rtl \
 		$(MUTANTS)/slot_phase_unreset.patch fresh 18 || status=$$?; test $$status -eq 1
+	status=0; $(PROVE) $(PROOFS_DIR)/response_hold_flipped/reach $(PROJECT_DIR)/rtl \
+		$(MUTANTS)/response_hold_bit0_flipped.patch reach $(REACH_SECONDS) || status=$$?; test $$status -eq 1
 	for mutant in collect_sum_flipped iq_offset_i_dropped iq_result_i_flipped; do \
 		status=0; $(CORRECT_SPARE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/final/$$mutant/hold $(PROJECT_DIR)/rtl \
 			$(MUTANTS)/$$mutant.patch hold 2 || status=$$?; test $$status -eq 1 || exit 1; \

@@ -86,9 +86,9 @@ start hand-mutants-fails make --no-print-directory hand-mutants-fails
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2
 
-# Proofs from reset of the drawn mutants that the ports cannot show, and the same proof failing on
-# mutants that change the ports
-start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final
+# Proofs from reset and from power-up of the drawn mutants that the ports cannot show, and the same
+# proofs failing on mutants that change the ports
+start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final mutant-proofs-reach
 start mutant-proofs-fail make --no-print-directory mutant-proofs-fail
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules

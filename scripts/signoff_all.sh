@@ -94,7 +94,8 @@ step "bench-clocks" make --no-print-directory bench-clocks THREADS="$threads"
 step "hand-mutants" make --no-print-directory hand-mutants
 step "hand-mutants-fails" make --no-print-directory hand-mutants-fails
 step "sram-models-check" make --no-print-directory sram-models-check THREADS="$threads"
-step "mutant-proofs" make --no-print-directory -j4 mutant-proofs mutant-proofs-final mutant-proofs-eco
+step "mutant-proofs" make --no-print-directory -j4 mutant-proofs mutant-proofs-final mutant-proofs-eco \
+    mutant-proofs-reach mutant-proofs-reach-eco
 step "mutant-proofs-fail" make --no-print-directory mutant-proofs-fail
 
 echo "$opened open findings listed in signoff/pending"

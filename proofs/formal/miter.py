@@ -4,11 +4,12 @@
 #   MITER_GOLDEN, MITER_MUTANT  folders of Verilog sources
 #   MITER_DEFINES               defines, separated by spaces
 #   MITER_RAMS                  macro instances read as memories, not cut
+#   MITER_READS                 macro instances whose reads are cut, and whose write pins are compared
 #   MITER_CHECK                 the mutated registers
 #   MITER_SPARE                 REGISTER:GUARD pairs, registers (and the product factors that they
 #                               feed) that may differ while GUARD is low, GUARD being wires joined
 #                               by & and | with ! for a low one
-#   MITER_START                 fresh or hold (see rules.svh)
+#   MITER_START                 fresh, hold or reach (see rules.svh)
 #   MITER_SETTLE                core edges of a fresh reset before the state agrees
 #   MITER_OUT                   the RTLIL file written
 import os
@@ -20,6 +21,7 @@ golden = os.environ["MITER_GOLDEN"]
 mutant = os.environ["MITER_MUTANT"]
 defines = " ".join("-D" + name for name in os.environ.get("MITER_DEFINES", "").split())
 modelled = os.environ.get("MITER_RAMS", "").split()
+read_cut = os.environ.get("MITER_READS", "").split()
 checked = os.environ.get("MITER_CHECK", "").split()
 spares = dict(entry.split(":") for entry in os.environ.get("MITER_SPARE", "").split())
 out = os.environ["MITER_OUT"]
@@ -49,7 +51,9 @@ for side, folder in (("golden", golden), ("mutant", mutant)):
         name = cell.name.str().lstrip("\\")
         if name in modelled:
             cell.type = ys.IdString("\\" + cell.type.str().lstrip("\\") + "_model")
-    if modelled:
+        elif name in read_cut:
+            cell.type = ys.IdString("\\" + cell.type.str().lstrip("\\") + "_reads")
+    if modelled or read_cut:
         run(f"read_verilog -overwrite {here}/models.v")
     run("hierarchy -top limpet_sfb; proc; flatten; memory -nomap; memory_map; opt_clean")
     run("expose -evert t:sky130_sram_*; opt_clean")
@@ -178,6 +182,35 @@ if factors_agree:
     top.addAssert(ys.IdString("$products_agree"), agreed, ys.SigSpec(ys.State.S1, 1))
 top.fixup_ports()
 print(f"miter: {len(products)} products cut, {len(spare_factors)} spare factors")
+
+# Cut each read of a macro named in MITER_READS. Both copies read one free
+# word while their addresses agree, and the mutated copy reads a second free
+# word otherwise. The write pins are compared at every step, so the two
+# memories hold the same words, and a read of one address at one step gives
+# one word.
+reads = {}
+for cell in list(top.cells_.values()):
+    if cell.type.str() != "\\sfb_read_box":
+        continue
+    match = re.match(r"\\u_(golden|mutant)\.(.*)", cell.name.str())
+    reads.setdefault(match.group(2), {})[match.group(1)] = cell
+for index, (name, sides) in enumerate(sorted(reads.items())):
+    if len(sides) != 2:
+        raise SystemExit(f"a read in one copy only: {name}")
+    golden_cell, mutant_cell = sides["golden"], sides["mutant"]
+    width = golden_cell.getPort(ys.IdString("\\word")).size()
+    value = new_input(f"read.{index}", width)
+    other = new_input(f"read.mutant.{index}", width)
+    same = top.Eq(ys.IdString(f"$read_{index}_same"), golden_cell.getPort(ys.IdString("\\address")),
+                  mutant_cell.getPort(ys.IdString("\\address")))
+    top.connect(golden_cell.getPort(ys.IdString("\\word")), value)
+    top.connect(mutant_cell.getPort(ys.IdString("\\word")),
+                top.Mux(ys.IdString(f"$read_{index}_value"), other, value, same))
+    for cell in (golden_cell, mutant_cell):
+        top.remove(cell)
+top.fixup_ports()
+if read_cut:
+    print(f"miter: {len(reads)} macro reads cut")
 
 # Step every clock, latch and asynchronous clear on one global clock. Each
 # new flip-flop is named after the register that it replaces, so that the

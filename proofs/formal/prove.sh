@@ -24,24 +24,37 @@ echo "Building the miter ($start start)"
 MITER_GOLDEN=golden/rtl MITER_MUTANT=mutant/rtl MITER_START=$start MITER_OUT=$work/miter_$start.il \
     "$@" yosys -q -l miter_$start.log -y "$here/miter.py" | grep '^miter:' | grep -v 'unpaired:' || true
 
-# Map to an and-inverter graph without restructuring, so that the two copies stay alike
+# Map to an and-inverter graph without restructuring, so that the two copies stay alike. The
+# writer's notes on free inputs, which it reads as free at every step, stay in the log.
 yosys -q -l aiger_$start.log -p "read_rtlil miter_$start.il; hierarchy -top miter; delete -output; \
     async2sync; dffunmap; setundef -zero; techmap; opt -fast; aigmap; opt_clean; \
-    write_aiger -zinit -ywmap miter_$start.json -map miter_$start.aim miter_$start.aig"
+    write_aiger -zinit -ywmap miter_$start.json -map miter_$start.aim miter_$start.aig" 2>&1 \
+    | { grep -v 'like \$anyseq' || true; }
 
 # Merge the registers that agree in every reachable state before a deep
 # unrolling. A hold start is two steps deep and is unrolled at once.
 sweep="scorr -v; print_stats;"
+engine="bmc3 -F $depth -v"
 if [ "$start" = hold ]; then
     sweep=""
 fi
-echo "Checking $depth steps"
+
+# A reach start looks for an inductive invariant by property-directed
+# reachability, where the depth is a limit in seconds
+if [ "$start" = reach ]; then
+    engine="pdr -v -T $depth"
+    echo "Searching for an invariant for up to $depth s"
+else
+    echo "Checking $depth steps"
+fi
 started=$(date +%s)
 yosys-abc -c "read_aiger miter_$start.aig; fold; strash; print_stats; $sweep \
-    bmc3 -F $depth -v; write_cex -a cex_$start.aiw" > bmc_$start.log 2>&1 || true
+    $engine; write_cex -a cex_$start.aiw" > bmc_$start.log 2>&1 || true
 seconds=$(( $(date +%s) - started ))
 tail -3 bmc_$start.log
-if grep -q "No output asserted in $depth frames" bmc_$start.log; then
+if [ "$start" = reach ] && grep -q "^Property proved" bmc_$start.log; then
+    echo "PROOF PASS: $mutant $start, invariant found, ${seconds} s"
+elif [ "$start" != reach ] && grep -q "No output asserted in $depth frames" bmc_$start.log; then
     echo "PROOF PASS: $mutant $start, $depth steps, ${seconds} s"
 elif grep -q "was asserted in frame" bmc_$start.log; then
     echo "PROOF FAIL: $mutant $start, $(grep -o 'asserted in frame [0-9]*' bmc_$start.log), ${seconds} s"

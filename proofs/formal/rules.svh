@@ -40,12 +40,17 @@
 
     // Start from agreeing copies. A fresh start asserts the core reset at the
     // first or the second step, and a hold start takes one step without a new
-    // assertion.
+    // assertion. A reach start is power-up, with both resets asserted.
     always @* begin
         if ($initstate) begin
             assume (core_sync_ordered);
 `ifdef START_FRESH
             assume (core_low_core_edges == 4'd0 && core_low_ring_edges == 4'd0);
+`endif
+`ifdef START_REACH
+            assume (!core_rst_n && !ring_rst_n);
+            assume (core_low_core_edges == 4'd0 && core_low_ring_edges == 4'd0);
+            assume (ring_low_core_edges == 4'd0 && ring_low_ring_edges == 4'd0);
 `endif
         end else begin
             assume (core_clk != core_clk_past);
@@ -68,7 +73,7 @@
 `ifdef START_HOLD
         if (!$initstate)
             assert (state_same);
-`else
+`elsif START_FRESH
         if (core_low_core_edges >= `SETTLE_EDGES)
             assert (state_same);
 `endif
