@@ -137,7 +137,7 @@ $(CELL_LEF): $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(PROJECT_DIR)/scrip
 eco-sources: $(ECO_SOURCES)
 $(ECO_DIR)/inputs.stamp: FORCE
 	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
-		$(PROJECT_DIR)/tb/models/*.v)) $(ECO_PATCHES),patched copy)
+		$(PROJECT_DIR)/tb/models/*.v $(PROJECT_DIR)/tb/models/*.sv)) $(ECO_PATCHES),patched copy)
 $(ECO_SOURCES): $(ECO_DIR)/inputs.stamp
 	@echo "Patched copy of the RTL and the bench in $(ECO_DIR)"
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
@@ -150,7 +150,7 @@ $(ECO_SOURCES): $(ECO_DIR)/inputs.stamp
 eco2-sources: $(ECO2_SOURCES)
 $(ECO2_DIR)/inputs.stamp: FORCE
 	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
-		$(PROJECT_DIR)/tb/models/*.v)) $(ECO2_PATCHES),patched copy of ECO 2)
+		$(PROJECT_DIR)/tb/models/*.v $(PROJECT_DIR)/tb/models/*.sv)) $(ECO2_PATCHES),patched copy of ECO 2)
 $(ECO2_SOURCES): $(ECO2_DIR)/inputs.stamp
 	@echo "Patched copy of the RTL and the bench for ECO 2 in $(ECO2_DIR)"
 	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb
@@ -873,7 +873,8 @@ sram-models-check:
 	@echo "SRAM model check of $(notdir $(SRAM_MODELS))"
 	mkdir -p $(SRAM_CHECK_DIR)
 	verilator --binary --timing -Wno-fatal --top-module sram_models_tb -j $(THREADS) --Mdir $(SRAM_CHECK_DIR) -o sim \
-		$(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv > $(SRAM_CHECK_DIR)/build.log 2>&1
+		$(PROJECT_DIR)/tb/models/sfb_sram_rules_pkg.sv $(SRAM_MODELS) $(PROJECT_DIR)/tb/models/sram_models_tb.sv \
+		> $(SRAM_CHECK_DIR)/build.log 2>&1
 	for seed in 1 2; do \
 		$(SRAM_CHECK_DIR)/sim +verilator+rand+reset+2 +verilator+seed+$$seed | tee $(SRAM_CHECK_DIR)/seed$$seed.log; \
 		grep -qx "SRAM CHECK PASS" $(SRAM_CHECK_DIR)/seed$$seed.log; \

@@ -48,6 +48,7 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
+      "tb/models/sfb_sram_rules_pkg.sv",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/sfb_model.sv",

@@ -48,6 +48,7 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
+      "build/eco2/tb/models/sfb_sram_rules_pkg.sv",
       "build/eco2/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "build/eco2/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "build/eco2/tb/sfb_model.sv",

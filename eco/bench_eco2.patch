@@ -29,9 +29,9 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
  
      // Device under test
      logic        core_clk = 1'b0;
-@@ -164,6 +176,14 @@
-         if (finished) return;
-         finished = 1'b1;
+@@ -166,6 +178,14 @@
+         $display("[%s] %s", now_ns(), sfb_sram_rules_pkg::summary());
+         errors += sfb_sram_rules_pkg::errors;
          $display("[%s] run %s seed %0d: %0d checks, %0d errors", now_ns(), test_name, seed, checks, errors);
 +`ifdef SFB_ECO2
 +        if (first_ended) begin
@@ -44,7 +44,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          if (errors == 0) $display("BENCH PASS");
          else $display("BENCH FAIL");
          $finish;
-@@ -462,6 +482,42 @@
+@@ -465,6 +485,42 @@
      longint swap_edge_a = -1;
  `endif
  
@@ -87,7 +87,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      // Statistics and figures
      longint n_taken = 0;
      longint n_dropped = 0;
-@@ -577,6 +633,12 @@
+@@ -580,6 +636,12 @@
              swap_new_from = NEVER;
          end
  `endif
@@ -100,7 +100,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      // Switch at A + the stages of the setting, or open the window when A is not placed
-@@ -603,6 +665,13 @@
+@@ -606,6 +668,13 @@
              swap_edge_a = placed ? a : -1;
          end
  `endif
@@ -114,7 +114,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      // Count the core edges after the request edge
-@@ -685,6 +754,32 @@
+@@ -688,6 +757,32 @@
      endfunction
  `endif
  
@@ -147,7 +147,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -743,6 +838,11 @@
+@@ -780,6 +875,11 @@
          swap_before = 1'b0;
          swap_seen_edge = -1;
  `endif
@@ -159,7 +159,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -824,6 +924,9 @@
+@@ -863,6 +963,9 @@
  `ifdef SFB_ECO1
          swap_change(1'b0, core_edge, core_edge, core_edge + 3 + SWAP_STAGES);
  `endif
@@ -169,7 +169,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      function automatic void ring_reset_release();
-@@ -988,6 +1091,99 @@
+@@ -1027,6 +1130,99 @@
      endfunction
  
  `endif
@@ -269,7 +269,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-@@ -995,7 +1191,9 @@
+@@ -1034,7 +1230,9 @@
          int zq;
          bit ok;
          bit other = 1'b0;
@@ -280,7 +280,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          ok = swap_output_ok(x, e, oi, oq, yi, yq);
  `else
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
-@@ -1242,6 +1440,9 @@
+@@ -1281,6 +1479,9 @@
  `ifdef SFB_ECO1
                              swap_change(data[1], tc, tc + SWAP_OLD_BEFORE - 1, tc + SWAP_NEW_FROM);
  `endif
@@ -290,7 +290,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1774,6 +1975,14 @@
+@@ -1816,6 +2017,14 @@
      endtask
  `endif
  
@@ -305,7 +305,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1885,6 +2094,10 @@
+@@ -1927,6 +2136,10 @@
          if ($value$plusargs("test=%s", text)) test_name = text;
          if ($value$plusargs("seed=%d", seed)) ;
          if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
@@ -316,7 +316,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          rng = new(longint'(seed));
          model = new(FINAL);
          init_tracks();
-@@ -1910,6 +2123,11 @@
+@@ -1952,6 +2165,11 @@
          ring_rst_n = 1'b1;
          note($sformatf("run %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns, revision %0d",
                         test_name, seed, core_period, ring_period, FINAL));
@@ -328,7 +328,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
  
          fork
              forever #(core_period / 2.0) core_clk = ~core_clk & core_clock_run;
-@@ -1976,8 +2194,106 @@
+@@ -2018,8 +2236,106 @@
          note($sformatf("%0d samples taken, %0d dropped, %0d outputs, %0d truncated packets, %0d packets passed on",
                         n_taken, n_dropped, n_outputs, truncated, passed_on));
          if (bridge_followed > 0) note($sformatf("writes checked at edge A: %s", bridge_summary()));
@@ -435,7 +435,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
  
      // One process for each run, so that each compiles on its own
      initial begin
-@@ -1988,11 +2304,20 @@
+@@ -2030,11 +2346,20 @@
  `ifdef SFB_ECO1
              "iq_swap": ;
  `endif
@@ -456,7 +456,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      end
  
      initial begin wait (started); if (test_name == "workload") begin test_workload(); finish_run(); end end
-@@ -2009,5 +2334,9 @@
+@@ -2051,5 +2376,9 @@
  `ifdef SFB_ECO1
      initial begin wait (started); if (test_name == "iq_swap") begin test_iq_swap(); finish_run(); end end
  `endif

@@ -156,6 +156,8 @@ module limpet_sfb_tb;
     function automatic void end_run();
         if (finished) return;
         finished = 1'b1;
+        $display("[%s] %s", now_ns(), sfb_sram_rules_pkg::summary());
+        errors += sfb_sram_rules_pkg::errors;
         $display("[%s] run %s seed %0d: %0d checks, %0d errors", now_ns(), test_name, seed, checks, errors);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL");
@@ -182,6 +184,7 @@ module limpet_sfb_tb;
         core_edge_ns = $realtime;
         core_rst_at_edge = core_rst_n;
         bridge_core_edge();
+        if (core_rst_n === 1'b1 && in_valid === 1'b1 && in_ready === 1'b1) sram_busy(core_edge + LATENCY + 4);
     end
 
     // Fail where an edge of one clock meets an edge of the other
@@ -644,6 +647,39 @@ module limpet_sfb_tb;
     endfunction
 
     // ------------------------------------------------------------------
+    // SRAM usage rules
+
+    // The SRAM models check the rules at every rising edge of their clock and read the block's
+    // state from sfb_sram_rules_pkg. The windows below follow the interface specification, not
+    // the RTL's pipeline, so that they hold for any design that meets it: the updates of a sample
+    // end with its output LATENCY edges after the take, a command reaches the core by the last
+    // edge A, a clear after an enable ends before the last edge at which in_ready may first
+    // rise, and a clear after a core reset takes 256 edges after the synchronizer releases it.
+    localparam int SRAM_TAKE_EDGES = LATENCY + 4;
+    localparam int SRAM_RESET_CLEAR_EDGES = 256 + 16;
+    localparam int SRAM_COMMAND_MARGIN = 8;
+
+    longint sram_busy_until = 0;
+
+    function automatic void sram_rules_update();
+        sfb_sram_rules_pkg::core_reset = (core_rst_n !== 1'b1);
+        sfb_sram_rules_pkg::idle = (core_rst_n === 1'b1) && (core_edge + 1 > sram_busy_until);
+    endfunction
+
+    function automatic void sram_busy(longint last_edge);
+        if (last_edge > sram_busy_until) sram_busy_until = last_edge;
+        sram_rules_update();
+    endfunction
+
+    // Symbol 3 of a core-owned write for this node, at the ring edge that takes it
+    function automatic void sram_command(logic [7:0] addr, longint tc);
+        sram_busy(tc + ((addr == R_CONTROL) ? ready_last : apply_last + SRAM_COMMAND_MARGIN));
+    endfunction
+
+    // Decide at the falling edge whether the block is idle at the next rising edge
+    always @(negedge core_clk) sram_rules_update();
+
+    // ------------------------------------------------------------------
     // Resets
 
     bit  core_in_reset = 1'b1;
@@ -655,6 +691,7 @@ module limpet_sfb_tb;
         bridge_abandon();
         core_rst_n = 1'b0;
         core_in_reset = 1'b1;
+        sram_rules_update();
         exp_q.delete();
         take_edges.delete();
         last_i = '0;
@@ -702,6 +739,8 @@ module limpet_sfb_tb;
         real t = $realtime;
         core_rst_n = 1'b1;
         core_in_reset = 1'b0;
+        sfb_sram_rules_pkg::armed = 1'b1;
+        sram_busy(core_edge + SRAM_RESET_CLEAR_EDGES);
         lv_core_reset.set(0, t + ring_period, t + 4.0 * ring_period);
         lv_clearing.set(1, vis_lo(t), vis_hi(t + 4.0 * core_period));
         lv_clearing.set(0, vis_lo(t + 256.0 * core_period), vis_hi(t + 264.0 * core_period));
@@ -1190,7 +1229,10 @@ module limpet_sfb_tb;
                     end else if (rp_kind == K_WRITE) begin
                         logic [15:0] data = {s.data, rp_low};
                         logic [4:0] allowed = write_statuses(rp_addr, data, t);
-                        if (is_core_owned(rp_addr)) last_core_sym3_edge = k;
+                        if (is_core_owned(rp_addr)) begin
+                            last_core_sym3_edge = k;
+                            sram_command(rp_addr, tc);
+                        end
                         x.statuses = allowed;
                         x.w_addr = rp_addr;
                         x.w_data = data;

@@ -70,6 +70,34 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         write0_addr = {AW{1'b0}};
     end
 
+    // Usage rules, armed by the testbench once its first core reset has ended
+    function automatic string pins(input dummy);
+        return $sformatf("csb0 %b web0 %b addr0 %h csb1 %b addr1 %h", csb0, web0, addr0, csb1, addr1);
+    endfunction
+
+    always @(posedge clk0) begin
+        if (sfb_sram_rules_pkg::armed) begin
+            if (sfb_sram_rules_pkg::core_reset) begin
+                sfb_sram_rules_pkg::reset_edges++;
+                if (csb0 !== 1'b1 || csb1 !== 1'b1)
+                    sfb_sram_rules_pkg::violation($realtime, $sformatf("%m"), "SRAM rule reset, port selected while core_rst_n is low", pins(0));
+            end
+
+            sfb_sram_rules_pkg::collision_edges++;
+            if (csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0) begin
+                sfb_sram_rules_pkg::write_read_edges++;
+                if ((addr0 == addr1) !== 1'b0)
+                    sfb_sram_rules_pkg::violation($realtime, $sformatf("%m"), "SRAM rule collision, port 1 reads the word that port 0 writes", pins(0));
+            end
+
+            if (sfb_sram_rules_pkg::idle) begin
+                sfb_sram_rules_pkg::idle_edges++;
+                if (csb0 !== 1'b1 || csb1 !== 1'b1)
+                    sfb_sram_rules_pkg::violation($realtime, $sformatf("%m"), "SRAM rule idle, port selected while the block is idle", pins(0));
+            end
+        end
+    end
+
     // Port 0: read or masked write, inputs taken at the rising edge
     always @(posedge clk0) begin
         read0 = (csb0 === 1'b0) && (web0 === 1'b1);

@@ -61,6 +61,13 @@ module sram_models_tb;
         end
     endtask
 
+    task automatic expect_rule_errors(string what, int want);
+        if (sfb_sram_rules_pkg::errors != want) begin
+            errors++;
+            $display("ERROR [%0t] %s: %0d rule violations in all, expected %0d", $time, what, sfb_sram_rules_pkg::errors, want);
+        end
+    endtask
+
     initial begin
         // Start contents
         cycle(1'b0, 9'd0, 32'd0, 1'b1, 9'd5);
@@ -78,6 +85,26 @@ module sram_models_tb;
         cycle(1'b0, 9'd0, 32'd0, 1'b1, 9'd7);
         expect_word("bank word 7 after the collision", bank_dout1, NEW_WORD);
         expect_word("coefficient word 7 after the collision", coef_dout1, NEW_WORD);
+
+        // Usage rules: each bad access must be reported once by each macro, and a good one not at all
+        $display("Usage rules, with six violations to come");
+        sfb_sram_rules_pkg::armed = 1'b1;
+        sfb_sram_rules_pkg::core_reset = 1'b1;
+        cycle(1'b0, 9'd0, 32'd0, 1'b1, 9'd3);
+        expect_rule_errors("read during core reset", 2);
+        sfb_sram_rules_pkg::core_reset = 1'b0;
+        cycle(1'b1, 9'd9, NEW_WORD, 1'b1, 9'd10);
+        expect_rule_errors("write and read of two words", 2);
+        cycle(1'b1, 9'd9, OLD_WORD, 1'b1, 9'd9);
+        expect_rule_errors("read that meets a write", 4);
+        sfb_sram_rules_pkg::idle = 1'b1;
+        cycle(1'b0, 9'd0, 32'd0, 1'b0, 9'd0);
+        expect_rule_errors("no access while idle", 4);
+        cycle(1'b1, 9'd12, NEW_WORD, 1'b0, 9'd0);
+        expect_rule_errors("write while idle", 6);
+        sfb_sram_rules_pkg::idle = 1'b0;
+        sfb_sram_rules_pkg::armed = 1'b0;
+        $display("%s", sfb_sram_rules_pkg::summary());
 
         $display("%s", errors == 0 ? "SRAM CHECK PASS" : "SRAM CHECK FAIL");
         $finish;
