@@ -666,14 +666,15 @@ module limpet_sfb_tb;
         sfb_sram_rules_pkg::idle = (core_rst_n === 1'b1) && (core_edge + 1 > sram_busy_until);
     endfunction
 
+    // Extend the busy window only, because the models read the idle flag at this same rising edge
     function automatic void sram_busy(longint last_edge);
         if (last_edge > sram_busy_until) sram_busy_until = last_edge;
-        sram_rules_update();
     endfunction
 
     // Symbol 3 of a core-owned write for this node, at the ring edge that takes it
     function automatic void sram_command(logic [7:0] addr, longint tc);
         sram_busy(tc + ((addr == R_CONTROL) ? ready_last : apply_last + SRAM_COMMAND_MARGIN));
+        sram_rules_update();
     endfunction
 
     // Decide at the falling edge whether the block is idle at the next rising edge
@@ -741,6 +742,7 @@ module limpet_sfb_tb;
         core_in_reset = 1'b0;
         sfb_sram_rules_pkg::armed = 1'b1;
         sram_busy(core_edge + SRAM_RESET_CLEAR_EDGES);
+        sram_rules_update();
         lv_core_reset.set(0, t + ring_period, t + 4.0 * ring_period);
         lv_clearing.set(1, vis_lo(t), vis_hi(t + 4.0 * core_period));
         lv_clearing.set(0, vis_lo(t + 256.0 * core_period), vis_hi(t + 264.0 * core_period));
