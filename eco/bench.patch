@@ -116,7 +116,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -703,6 +776,11 @@
+@@ -704,6 +777,11 @@
          iq_before = iq_now;
          iq_old_until = -1;
          iq_new_from = -1;
@@ -128,7 +128,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -784,6 +862,9 @@
+@@ -785,6 +863,9 @@
          lv_streaming.set(0, t, vis_hi(t + 4.0 * core_period));
          for (int f = 0; f < 2; f++) flag_clear(f, t, core_edge, 4);
          if (FINAL) iq_change(iq_reset(), core_edge, core_edge + 4 + LATENCY);
@@ -138,7 +138,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      endfunction
  
      function automatic void ring_reset_release();
-@@ -873,6 +954,81 @@
+@@ -874,6 +955,81 @@
          end
      endfunction
  
@@ -220,7 +220,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-@@ -880,6 +1036,9 @@
+@@ -881,6 +1037,9 @@
          int zq;
          bit ok;
          bit other = 1'b0;
@@ -230,7 +230,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
          ok = (oi == yi[13:0]) && (oq == yq[13:0]);
          if (!ok && e > iq_old_until && e < iq_new_from) begin
-@@ -891,6 +1050,7 @@
+@@ -892,6 +1051,7 @@
              output_sample(x.sum_i, x.sum_q, FINAL, (e >= iq_new_from) ? iq_before : iq_now, zi, zq);
              other = (oi == zi[13:0]) && (oq == zq[13:0]);
          end
@@ -238,7 +238,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          if (other)
              fail($sformatf("output at core edge %0d has the %s I/Q correction, the new one is due from edge A + %0d (A = core edge %0d)",
                             e, (e >= iq_new_from) ? "old" : "new", iq_new_from - iq_edge_a, iq_edge_a));
-@@ -1116,10 +1276,13 @@
+@@ -1117,10 +1277,13 @@
                  case (addr)
                      R_CONTROL: begin
                          bit was = cp_control.latest()[0];
@@ -253,7 +253,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1506,7 +1669,7 @@
+@@ -1507,7 +1670,7 @@
              end
  
              OP_ENABLE: begin
@@ -262,7 +262,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
                  check_value("status of the ENABLE write", status, ST_DONE);
                  for (int n = 0; n < 400 && rs == RS_WAIT; n++) @(posedge core_clk);
                  @(posedge core_clk);
-@@ -1647,6 +1810,14 @@
+@@ -1648,6 +1811,14 @@
          op_sync();
      endtask
  
@@ -277,7 +277,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1858,6 +2029,9 @@
+@@ -1859,6 +2030,9 @@
          case (test_name)
              "workload", "impulse", "framing", "enable", "stalls", "saturation",
              "ring", "core_reset", "ring_reset", "both_resets", "iq": ;
@@ -287,7 +287,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
              default: begin
                  fail($sformatf("unknown test '%s'", test_name));
                  end_run();
-@@ -1876,5 +2050,8 @@
+@@ -1877,5 +2051,8 @@
      initial begin wait (started); if (test_name == "ring_reset") begin test_ring_reset(); finish_run(); end end
      initial begin wait (started); if (test_name == "both_resets") begin test_both_resets(); finish_run(); end end
      initial begin wait (started); if (test_name == "iq") begin test_iq(); finish_run(); end end

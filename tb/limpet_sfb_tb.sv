@@ -692,6 +692,7 @@ module limpet_sfb_tb;
         bridge_abandon();
         core_rst_n = 1'b0;
         core_in_reset = 1'b1;
+        sfb_sram_rules_pkg::core_reset_ns = $realtime;
         sram_rules_update();
         exp_q.delete();
         take_edges.delete();

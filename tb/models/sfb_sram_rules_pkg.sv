@@ -3,9 +3,10 @@
 package sfb_sram_rules_pkg;
 
     // Block state, set by the testbench
-    bit armed = 1'b0;
-    bit core_reset = 1'b0;
-    bit idle = 1'b0;
+    bit  armed = 1'b0;
+    bit  core_reset = 1'b0;
+    real core_reset_ns = 0.0;
+    bit  idle = 1'b0;
 
     // Macro edges at which each rule was checked
     longint reset_edges = 0;

@@ -77,7 +77,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
     always @(posedge clk0) begin
         if (sfb_sram_rules_pkg::armed) begin
-            if (sfb_sram_rules_pkg::core_reset) begin
+            // An edge at the instant of the assertion still sees the pins from before it
+            if (sfb_sram_rules_pkg::core_reset && $realtime > sfb_sram_rules_pkg::core_reset_ns) begin
                 sfb_sram_rules_pkg::reset_edges++;
                 if (csb0 !== 1'b1 || csb1 !== 1'b1)
                     sfb_sram_rules_pkg::violation($realtime, $sformatf("%m"), "SRAM rule reset, port selected while core_rst_n is low", pins(0));
