@@ -194,6 +194,12 @@ its top edge. The address pins are on the sides. The supply straps are
 met4 on the west and east sides and can only be reached by via4 from
 met5.
 
+A macro is selected only for an access that the block needs. Every port
+stays deselected while the core is in reset and while the block is idle,
+with no sample, bank clear or register command in progress, because a
+selected macro draws its active power (8 mW, section Power) and a reset
+that meets an access can corrupt a word.
+
 Clocks, resets and crossings
 ----------------------------
 

@@ -29,7 +29,9 @@ Files
    * - ``tb/sfb_tb_pkg.sv``
      - Package ``sfb_tb_pkg``: the register timeline used for late-seen values, and the random generator.
    * - ``tb/models/sky130_sram_*.v``
-     - Behavioural models of the two SRAM macros, also used for the gate-level runs.
+     - Behavioural models of the two SRAM macros with their usage rules, also used for the gate-level runs.
+   * - ``tb/models/sfb_sram_rules_pkg.sv``
+     - Package ``sfb_sram_rules_pkg``: the block state that the bench gives the usage rules, and their counts. It comes first in every file list that holds the models.
    * - ``scripts/gen_taps.py``
      - Generator of the prototype tap sets.
    * - ``tests/cases/taps_*.hex``
@@ -82,6 +84,65 @@ passed on as far as they came, the response header, the read data and the
 write status of packets for this node, and idle symbols during a ring reset
 and at the first two edges after it (none in test mode). Register reads are compared with the
 bench's own copy of the register file.
+
+SRAM side, at every rising edge of the macro clock once the run's first
+core reset has ended. No port shows how the block uses its nine macros, so
+the SRAM models check three usage rules themselves. The bench cannot reach
+inside ``dut``, and it gives the models the core reset, the idle flag and
+the arming through the package ``sfb_sram_rules_pkg``, which the gate-level
+runs share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Rule
+     - Fails where
+   * - Reset
+     - A port is selected (``csb0`` or ``csb1`` low) while ``core_rst_n`` is low. The edge at the instant of the assertion is left out, since the macro still takes the pins from before it.
+   * - Collision
+     - Port 1 reads the word that port 0 writes at the same edge (``csb0``, ``web0`` and ``csb1`` low, ``addr0`` equal to ``addr1`` or unknown). The forwarding rule of the specification forbids it for the banks, and the coefficient RAM is written only while the block is disabled.
+   * - Idle
+     - A port is selected while the bench knows the block to be idle.
+
+The block is idle when the core is out of reset and none of the windows
+below is open. They come from the specification rather than from the RTL's
+pipeline: the updates of a sample end with its output, a command reaches
+the core at edge A, and a clear ends before ``in_ready`` may first rise.
+Each window follows the periods and the latency of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Event
+     - Core edges of the window
+     - At 12.7 and 40 ns
+   * - Sample taken at the west port
+     - ``LATENCY`` + 4 after its edge
+     - 12 (14 in final)
+   * - End of a core reset
+     - 256 + 16 after the release
+     - 272
+   * - Symbol 3 of a ``CONTROL`` write
+     - last edge A + 272 after its ring edge
+     - 280
+   * - Symbol 3 of any other core-owned write
+     - last edge A + 8 after its ring edge
+     - 16
+
+Every write for the node opens its window, refused or not. A violation
+prints ``ERROR`` with the time, the macro instance, the rule and the pins,
+and counts as an error of the run. Each run then prints a line of its own
+before its closing line, such as ``SRAM rules: reset 9666 edges, collision
+458037 edges (34187 with a write and a read), idle 147618 edges, 0
+violations`` (core_reset in ``base``), with the edges of all nine macros
+added up. The ``checks`` figure leaves these edges out, so it stays
+comparable with earlier runs. The reset rule acts only in the runs that
+reset the core after the power-up reset (core_reset, ring_reset,
+both_resets and the combined run of the ECO 2 revisions). The rules catch
+extra bank RAM reads, a bank's lost ``write_valid`` reset and a repeated
+coefficient read (`Hand mutants`_), none of which changes a port.
 
 Some values are allowed a window because the specification gives one. The
 bench compares a bit only when a single value is possible, and otherwise
@@ -336,7 +397,8 @@ SRAM models
 their inputs at the rising edge, give read data 3 ns after the falling edge
 and hold it until 0.5 ns after the next rising edge, and make it unknown in
 between. A read of a word that port 0 writes at the same edge returns
-unknown data, and the contents start unknown. In a two-state simulator,
+unknown data, and the contents start unknown. The models also check the
+usage rules of `Checks`_. In a two-state simulator,
 unknown is a word drawn from the run's seed (``$urandom``, which
 ``+verilator+seed`` seeds in Verilator). A design that reads its banks at
 the wrong time, or reads and writes one word in one cycle, therefore gives
@@ -346,7 +408,10 @@ wrong outputs.
 their own (``tb/models/sram_models_tb.sv``) and runs it with seeds 1 and 2.
 It fails if a read that meets a write of its word returns the old or the
 new word, if a word is wrong after the write, or if the start word or the
-colliding word is the same for both seeds. It was seen to fail on a copy
+colliding word is the same for both seeds, and it arms the usage rules
+and requires each macro to report a read during a core reset, a read that
+meets a write of its word and a write while idle exactly once, and a write
+and a read of two words not at all. It was seen to fail on a copy
 of the models that ignores the collision (``bank read that meets a write:
 0x9abcdef0 is the old or the new word``, at 84 ns) and on one whose unknown
 word is a constant (``the START words are the same for seeds 1 and 2``).
@@ -361,7 +426,7 @@ Run the bench from the project root. With Verilator, for the base revision:
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb --top-module limpet_sfb_tb \
        -DFUNCTIONAL -DUNIT_DELAY= $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
        $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-       rtl/*.v tb/models/*.v tb/sfb_model.sv tb/sfb_tb_pkg.sv tb/limpet_sfb_tb.sv \
+       rtl/*.v tb/models/sfb_sram_rules_pkg.sv tb/models/*.v tb/sfb_model.sv tb/sfb_tb_pkg.sv tb/limpet_sfb_tb.sv \
        --Mdir build/tb/base -o sim
    build/tb/base/sim +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=12.7
 
@@ -1232,6 +1297,34 @@ the check refuses that copy. The combined run of the ECO 2 revisions is
      - ``final``
      - iq
      - [267284.2 ns] ``output at core edge 21046 has the old I/Q correction, the new one is due from edge A + 3 (A = core edge 21043)``
+   * - Bank 6's ``write_valid`` without its asynchronous reset, still clocked and loaded
+     - ``base``
+     - core_reset
+     - [269005.0 ns] ``limpet_sfb_tb.dut.gen_bank[6].u_bank.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 0 addr0 54 csb1 1 addr1 55)``
+   * -
+     - ``base``
+     - both_resets
+     - [267316.0 ns] the same rule and macro (``addr0 69``)
+   * - Bank 7's ``read_enable`` stuck at 1
+     - ``base``
+     - workload
+     - [5543.6 ns] ``limpet_sfb_tb.dut.gen_bank[7].u_bank.u_ram.u_macro: SRAM rule collision, port 1 reads the word that port 0 writes (csb0 0 web0 0 addr0 00 csb1 0 addr1 xx)``
+   * - ``read_enable`` at 1 in the logic of bank 5's ``read_select_n``
+     - ``base``
+     - stalls
+     - [5543.6 ns] the same rule in ``gen_bank[5]``
+   * - Bank 2's ``read_select_n`` stuck at 0
+     - ``base``
+     - impulse
+     - [5530.9 ns] the same rule in ``gen_bank[2]``
+   * - The position compare of bank 2's ``read_collides`` stuck at 0
+     - ``base``
+     - framing
+     - [263544.0 ns] ``limpet_sfb_tb.dut.gen_bank[2].u_bank.u_ram.u_macro: SRAM rule collision, port 1 reads the word that port 0 writes (csb0 0 web0 0 addr0 00 csb1 0 addr1 00)``
+   * - ``cmd_strobe`` inverted in the coefficient store's ``load_read``
+     - ``base``
+     - core_reset
+     - [346424.2 ns] ``limpet_sfb_tb.dut.u_coef.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 1 addr0 168 csb1 1 addr1 1ff)``
 
 An early mutant fails where an output falls on the cycle before the one that
 the table above gives, and a late one where an output falls on that cycle. At
@@ -1247,6 +1340,18 @@ through its inferred edge A or a ring reset.
 also built once with the Verilator command of the sign-off ``bench`` check,
 and each ends with ``BENCH FAIL`` there with the same first error at the same
 time.
+
+The last seven rows follow drawn survivors that change only how the block
+uses its SRAMs (`Checks`_), each written as the drawn netlist behaves. A
+stuck read enable fails first in the clear after the power-up reset, where
+the read port is selected while the clear writes word 0, and in four states
+its address is still unknown there. With the Verilator command of the
+sign-off ``bench`` check the three stuck read enables fail the same rule
+with a known address (8,502.6 ns, 8,134.4 ns and 6,127.8 ns), and the other
+four copies give the same first error at the same time. In the two-state
+ring run the ``load_read`` copy fails the idle rule first (300,971.0 ns,
+``csb0 0 web0 1 addr0 000``), once the window of a ``COEF_READ`` write has
+closed.
 
 Probe cases for the extra draws
 -------------------------------
