@@ -15,7 +15,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      // Register map
      localparam logic [7:0] R_ID = 8'h00;
      localparam logic [7:0] R_CONTROL = 8'h01;
-@@ -431,6 +438,33 @@
+@@ -430,6 +437,33 @@
      longint iq_old_until = -1;
      longint iq_new_from = -1;
  
@@ -49,7 +49,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      // Statistics and figures
      longint n_taken = 0;
      longint n_dropped = 0;
-@@ -520,6 +554,9 @@
+@@ -519,6 +553,9 @@
  
      // Writes whose effect on the outputs the bench checks at edge A
      function automatic bit bridge_checked(logic [7:0] addr);
@@ -59,7 +59,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          return is_iq(addr);
      endfunction
  
-@@ -537,6 +574,12 @@
+@@ -536,6 +573,12 @@
              iq_old_until = NEVER;
              iq_new_from = NEVER;
          end
@@ -72,7 +72,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      endfunction
  
      // Switch at A + the stages of the setting, or open the window when A is not placed
-@@ -556,6 +599,13 @@
+@@ -555,6 +598,13 @@
              iq_new_from = placed ? a + stages : bridge_ref_edge + IQ_NEW_FROM;
              iq_edge_a = placed ? a : -1;
          end
@@ -86,7 +86,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      endfunction
  
      // Count the core edges after the request edge
-@@ -615,6 +665,29 @@
+@@ -614,6 +664,29 @@
          return {text, $sformatf(", %0d ring-to-core phases", bridge_phases.num())};
      endfunction
  
@@ -116,7 +116,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -704,6 +777,11 @@
+@@ -708,6 +781,11 @@
          iq_before = iq_now;
          iq_old_until = -1;
          iq_new_from = -1;
@@ -128,7 +128,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -785,6 +863,9 @@
+@@ -789,6 +867,9 @@
          lv_streaming.set(0, t, vis_hi(t + 4.0 * core_period));
          for (int f = 0; f < 2; f++) flag_clear(f, t, core_edge, 4);
          if (FINAL) iq_change(iq_reset(), core_edge, core_edge + 4 + LATENCY);
@@ -138,7 +138,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      endfunction
  
      function automatic void ring_reset_release();
-@@ -874,6 +955,81 @@
+@@ -878,6 +959,81 @@
          end
      endfunction
  
@@ -220,7 +220,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-@@ -881,6 +1037,9 @@
+@@ -885,6 +1041,9 @@
          int zq;
          bit ok;
          bit other = 1'b0;
@@ -230,7 +230,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
          ok = (oi == yi[13:0]) && (oq == yq[13:0]);
          if (!ok && e > iq_old_until && e < iq_new_from) begin
-@@ -892,6 +1051,7 @@
+@@ -896,6 +1055,7 @@
              output_sample(x.sum_i, x.sum_q, FINAL, (e >= iq_new_from) ? iq_before : iq_now, zi, zq);
              other = (oi == zi[13:0]) && (oq == zq[13:0]);
          end
@@ -238,7 +238,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
          if (other)
              fail($sformatf("output at core edge %0d has the %s I/Q correction, the new one is due from edge A + %0d (A = core edge %0d)",
                             e, (e >= iq_new_from) ? "old" : "new", iq_new_from - iq_edge_a, iq_edge_a));
-@@ -1117,10 +1277,13 @@
+@@ -1121,10 +1281,13 @@
                  case (addr)
                      R_CONTROL: begin
                          bit was = cp_control.latest()[0];
@@ -253,7 +253,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1507,7 +1670,7 @@
+@@ -1511,7 +1674,7 @@
              end
  
              OP_ENABLE: begin
@@ -262,7 +262,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
                  check_value("status of the ENABLE write", status, ST_DONE);
                  for (int n = 0; n < 400 && rs == RS_WAIT; n++) @(posedge core_clk);
                  @(posedge core_clk);
-@@ -1648,6 +1811,14 @@
+@@ -1652,6 +1815,14 @@
          op_sync();
      endtask
  
@@ -277,7 +277,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1859,6 +2030,9 @@
+@@ -1863,6 +2034,9 @@
          case (test_name)
              "workload", "impulse", "framing", "enable", "stalls", "saturation",
              "ring", "core_reset", "ring_reset", "both_resets", "iq": ;
@@ -287,7 +287,7 @@ diff -ruN a/tb/limpet_sfb_tb.sv b/tb/limpet_sfb_tb.sv
              default: begin
                  fail($sformatf("unknown test '%s'", test_name));
                  end_run();
-@@ -1877,5 +2051,8 @@
+@@ -1881,5 +2055,8 @@
      initial begin wait (started); if (test_name == "ring_reset") begin test_ring_reset(); finish_run(); end end
      initial begin wait (started); if (test_name == "both_resets") begin test_both_resets(); finish_run(); end end
      initial begin wait (started); if (test_name == "iq") begin test_iq(); finish_run(); end end

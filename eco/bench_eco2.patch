@@ -44,7 +44,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          if (errors == 0) $display("BENCH PASS");
          else $display("BENCH FAIL");
          $finish;
-@@ -465,6 +485,42 @@
+@@ -464,6 +484,42 @@
      longint swap_edge_a = -1;
  `endif
  
@@ -87,7 +87,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      // Statistics and figures
      longint n_taken = 0;
      longint n_dropped = 0;
-@@ -580,6 +636,12 @@
+@@ -579,6 +635,12 @@
              swap_new_from = NEVER;
          end
  `endif
@@ -100,7 +100,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      // Switch at A + the stages of the setting, or open the window when A is not placed
-@@ -606,6 +668,13 @@
+@@ -605,6 +667,13 @@
              swap_edge_a = placed ? a : -1;
          end
  `endif
@@ -114,7 +114,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      // Count the core edges after the request edge
-@@ -688,6 +757,32 @@
+@@ -687,6 +756,32 @@
      endfunction
  `endif
  
@@ -147,7 +147,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      function automatic void core_enable_rise(real t, longint tc);
          rs = RS_WAIT;
          rs_t0 = tc;
-@@ -782,6 +877,11 @@
+@@ -786,6 +881,11 @@
          swap_before = 1'b0;
          swap_seen_edge = -1;
  `endif
@@ -159,7 +159,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          for (int f = 0; f < 2; f++) begin
              flag_now[f] = 1'b0;
              flag_known[f] = 1'b1;
-@@ -866,6 +966,9 @@
+@@ -870,6 +970,9 @@
  `ifdef SFB_ECO1
          swap_change(1'b0, core_edge, core_edge, core_edge + 3 + SWAP_STAGES);
  `endif
@@ -169,7 +169,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      endfunction
  
      function automatic void ring_reset_release();
-@@ -1030,6 +1133,99 @@
+@@ -1034,6 +1137,99 @@
      endfunction
  
  `endif
@@ -269,7 +269,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      function automatic void compare_output(expect_t x, longint e, logic [13:0] oi, logic [13:0] oq);
          int yi;
          int yq;
-@@ -1037,7 +1233,9 @@
+@@ -1041,7 +1237,9 @@
          int zq;
          bit ok;
          bit other = 1'b0;
@@ -280,7 +280,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          ok = swap_output_ok(x, e, oi, oq, yi, yq);
  `else
          output_sample(x.sum_i, x.sum_q, FINAL, (e <= iq_old_until) ? iq_before : iq_now, yi, yq);
-@@ -1284,6 +1482,9 @@
+@@ -1288,6 +1486,9 @@
  `ifdef SFB_ECO1
                              swap_change(data[1], tc, tc + SWAP_OLD_BEFORE - 1, tc + SWAP_NEW_FROM);
  `endif
@@ -290,7 +290,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
                          end
                      end
                      R_CORE_FLAGS:
-@@ -1819,6 +2020,14 @@
+@@ -1823,6 +2024,14 @@
      endtask
  `endif
  
@@ -305,7 +305,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      task automatic program_iq(logic [15:0] gain, logic [15:0] phase, logic [15:0] dc_i, logic [15:0] dc_q);
          post_op(OP_WRITE, R_IQ_GAIN, gain, ST_DONE, 16'h0000, "IQ_GAIN");
          post_op(OP_WRITE, R_IQ_PHASE, phase, ST_DONE, 16'h0000, "IQ_PHASE");
-@@ -1930,6 +2139,10 @@
+@@ -1934,6 +2143,10 @@
          if ($value$plusargs("test=%s", text)) test_name = text;
          if ($value$plusargs("seed=%d", seed)) ;
          if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
@@ -316,7 +316,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
          rng = new(longint'(seed));
          model = new(FINAL);
          init_tracks();
-@@ -1955,6 +2168,11 @@
+@@ -1959,6 +2172,11 @@
          ring_rst_n = 1'b1;
          note($sformatf("run %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns, revision %0d",
                         test_name, seed, core_period, ring_period, FINAL));
@@ -328,7 +328,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
  
          fork
              forever #(core_period / 2.0) core_clk = ~core_clk & core_clock_run;
-@@ -2021,8 +2239,106 @@
+@@ -2025,8 +2243,106 @@
          note($sformatf("%0d samples taken, %0d dropped, %0d outputs, %0d truncated packets, %0d packets passed on",
                         n_taken, n_dropped, n_outputs, truncated, passed_on));
          if (bridge_followed > 0) note($sformatf("writes checked at edge A: %s", bridge_summary()));
@@ -435,7 +435,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
  
      // One process for each run, so that each compiles on its own
      initial begin
-@@ -2033,11 +2349,20 @@
+@@ -2037,11 +2353,20 @@
  `ifdef SFB_ECO1
              "iq_swap": ;
  `endif
@@ -456,7 +456,7 @@ diff -ruN b/tb/limpet_sfb_tb.sv c/tb/limpet_sfb_tb.sv
      end
  
      initial begin wait (started); if (test_name == "workload") begin test_workload(); finish_run(); end end
-@@ -2054,5 +2379,9 @@
+@@ -2058,5 +2383,9 @@
  `ifdef SFB_ECO1
      initial begin wait (started); if (test_name == "iq_swap") begin test_iq_swap(); finish_run(); end end
  `endif

@@ -184,7 +184,6 @@ module limpet_sfb_tb;
         core_edge_ns = $realtime;
         core_rst_at_edge = core_rst_n;
         bridge_core_edge();
-        if (core_rst_n === 1'b1 && in_valid === 1'b1 && in_ready === 1'b1) sram_busy(core_edge + LATENCY + 4);
     end
 
     // Fail where an edge of one clock meets an edge of the other
@@ -649,17 +648,16 @@ module limpet_sfb_tb;
     // ------------------------------------------------------------------
     // SRAM usage rules
 
-    // The SRAM models check the rules at every rising edge of their clock and read the block's
-    // state from sfb_sram_rules_pkg. The windows below follow the interface specification, not
-    // the RTL's pipeline, so that they hold for any design that meets it: the updates of a sample
-    // end with its output LATENCY edges after the take, a command reaches the core by the last
-    // edge A, a clear after an enable ends before the last edge at which in_ready may first
-    // rise, and a clear after a core reset takes 256 edges after the synchronizer releases it.
+    // The SRAM models check the rules and read the block's state from sfb_sram_rules_pkg. The
+    // windows come from the interface specification, not from the RTL's pipeline: a sample's
+    // updates end with its output, a command reaches the core by the last edge A, and a clear
+    // ends before in_ready may first rise after an enable, or 256 edges after a core reset.
     localparam int SRAM_TAKE_EDGES = LATENCY + 4;
     localparam int SRAM_RESET_CLEAR_EDGES = 256 + 16;
     localparam int SRAM_COMMAND_MARGIN = 8;
 
     longint sram_busy_until = 0;
+    bit     sram_take_seen = 1'b0;
 
     function automatic void sram_rules_update();
         sfb_sram_rules_pkg::core_reset = (core_rst_n !== 1'b1);
@@ -677,8 +675,14 @@ module limpet_sfb_tb;
         sram_rules_update();
     endfunction
 
+    always @(posedge core_clk) sram_take_seen = (core_rst_n === 1'b1 && in_valid === 1'b1 && in_ready === 1'b1);
+
     // Decide at the falling edge whether the block is idle at the next rising edge
-    always @(negedge core_clk) sram_rules_update();
+    always @(negedge core_clk) begin
+        if (sram_take_seen) sram_busy(core_edge + SRAM_TAKE_EDGES);
+        sram_take_seen = 1'b0;
+        sram_rules_update();
+    end
 
     // ------------------------------------------------------------------
     // Resets
