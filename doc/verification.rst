@@ -413,8 +413,10 @@ and requires each macro to report a read during a core reset, a read that
 meets a write of its word and a write while idle exactly once, and a write
 and a read of two words not at all. It was seen to fail on a copy
 of the models that ignores the collision (``bank read that meets a write:
-0x9abcdef0 is the old or the new word``, at 84 ns) and on one whose unknown
-word is a constant (``the START words are the same for seeds 1 and 2``).
+0x9abcdef0 is the old or the new word``, at 84 ns), on one whose unknown
+word is a constant (``the START words are the same for seeds 1 and 2``),
+and on one without the idle rule (``write while idle: 4 rule violations in
+all, expected 6``, at 204 ns).
 
 Running the bench
 -----------------
