@@ -33,7 +33,9 @@ What changed
    * - Clocks
      - The core and ring periods and the latency come from the build, every time of the bench is derived from them, and the bench passes at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (``make bench-clocks``).
    * - Survivors
-     - Probe cases for the survivors of extra draws, seven hand mutants (``make hand-mutants``), two faults planted by sign-off, 30 mutant draws (``make mutant-draws``) and proofs from reset of four lost resets (``make mutant-proofs``, proofs/).
+     - Probe cases for the survivors of extra draws, 13 hand mutants (``make hand-mutants``), two faults planted by sign-off, 30 mutant draws (``make mutant-draws``), proofs from reset of four lost resets (``make mutant-proofs``) and a proof from power-up of the response register's load condition (``make mutant-proofs-reach``, proofs/).
+   * - SRAM use
+     - The SRAM models check three usage rules at the macro pins: no port selected while the core is in reset, no read of the word that the other port writes at the same edge, and no port selected while the bench knows the block to be idle (doc/verification.rst, section Checks).
    * - Specification
      - doc/interface.rst places edge A, the exact output of an ``IQ_*`` change, resets with a stopped clock and in test mode, and the least reset length in cycles of both clocks, and gives the ratio-dependent figures at other periods.
 
@@ -58,8 +60,8 @@ Figure                                         Release 2.0               Release
 Start state of a two-state run                 zero                      drawn from the seed
 Coverage, lines and branches                   100%, 99.4 to 99.6%       100%, 100%
 Default mutant draw, all and control           28 of 30, 19 of 20        30 of 30, 19 of 20
-Survivors of 30 draws (kinds)                  20                        6 open, 4 proved, 10 caught
-Hand mutants that pass the bench               5 of 9 runs               0 of 11 runs
+Survivors of 30 draws (kinds)                  20                        0 open, 5 proved, 15 caught
+Hand mutants that pass the bench               5 of 9 runs               0 of 18 runs
 Control writes placed exactly at edge A        none (window only)        510 of 514
 Clock ratios run                               nominal                   nominal, 10/40 ns, 12.7/30 ns
 ============================================== ========================= =========================
@@ -72,20 +74,19 @@ The two floorplan targets stay open as before (starting utilization
 No new check found a fault of the RTL, so no RTL fault is listed for a
 later ECO and rtl/ is unchanged. Release 2.1 leaves these open:
 
-- Six kinds of drawn survivor stay open with an argument and no proof: a
-  bank's lost ``write_valid`` reset, three kinds of extra bank RAM read,
-  a repeated coefficient read and the response register's load
-  condition (doc/verification.rst, section What became of each
-  survivor). For the extra reads, a proof with the bank RAM modelled
-  fails its hold start from states that the block cannot reach, and needs
-  an invariant of the RTL that the proofs cannot yet state
-  (proofs/README.rst).
+- Five kinds of drawn survivor (a bank's lost ``write_valid`` reset,
+  three kinds of extra bank RAM read and a repeated coefficient read) are
+  caught only by the SRAM usage rules, at the macro pins, and not proved
+  equivalent at the ports. Their proofs stay undecided or fail from the
+  cut of the RAM (proofs/README.rst). The idle rule sees only the core
+  edges outside its windows, and the reset rule acts only in the runs that
+  reset the core after power-up.
 - Two command-address survivors are caught only by the bench at core
   12.7 ns with ring 30 ns (``make hand-mutants``), not at the nominal
   clocks of the sign-off draws.
-- The proofs from reset were added after the release commit. They model
-  the clocks in half core cycles, with ring edges only on those steps,
-  and no stopped ``core_clk`` (proofs/README.rst).
+- The proofs model the clocks in half core cycles, with ring edges only
+  on those steps, hold ``scan_en`` low and model no stopped ``core_clk``
+  (proofs/README.rst).
 - The iq_swap run's check that an ``IQ_SWAP`` change shows at the outputs
   fails the unchanged RTL at about 1 seed in 20 of that run; the committed
   seed passes.

@@ -1455,8 +1455,11 @@ Survivors that the ports cannot show
 The following survivors change no port under any input that the
 specification allows, for the reasons given. The lost resets of
 ``update_valid``, ``completion_valid`` and ``sum_valid`` were then proved
-equivalent from reset where `What became of each survivor`_ says so; the
-others rest on these arguments alone.
+equivalent from reset, and the response register's load condition from
+power-up. The lost ``write_valid`` reset, the extra bank RAM reads and the
+repeated coefficient read are caught by the SRAM usage rules (`Checks`_),
+and the command-address faults at another clock ratio (`What became of
+each survivor`_).
 
 .. list-table::
    :header-rows: 1
@@ -1604,13 +1607,18 @@ bench: the default draw of each revision, seeds 2 to 6 on ``base``,
 ``final``, ``base_eco1`` and ``base_eco2``, and seeds 5 and 6 on
 ``final_eco1`` and ``final_eco2``. ``make mutant-draws`` runs them (each
 ``signoff run signoff/limpet_sfb.toml -D variant=REV --only mutants --seed
-N`` with its own ``--out``, three at a time on 3 threads each) and
-``scripts/mutant_draws.py`` prints the table. The counts after are from
-that run on commit 3e81627, whose bench is the one of this release. The
-counts before are from the same draws on the release 2.0 bench (commit
-f21c94c, zero start), and for the default draws from the release 2.0
-sign-off run. A survivor's text is the one that sign-off prints, with the
-file's folder dropped.
+N`` with its own ``--out``, three at a time on 4 threads each, 16 minutes
+in all) and ``scripts/mutant_draws.py`` prints the table. The counts after
+are from that run on commit 6534847, whose bench has the SRAM usage rules
+and is the one of this release. The counts before are from the same draws
+on the release 2.0 bench (commit f21c94c, zero start), and for the default
+draws from the release 2.0 sign-off run. A survivor's text is the one that
+sign-off prints, with the file's folder dropped. The sign-off command
+(version 1.6d) sets aside, and draws again, a mutant that survives and
+changes only a RAM's idle pins, reads that no output uses, the order of
+words or scan mode, so a draw may hold other mutants than an earlier draw
+of the same seed. Every survivor after is proved equivalent at the ports
+or caught at another clock ratio (`What became of each survivor`_).
 
 .. list-table::
    :header-rows: 1
@@ -1670,169 +1678,170 @@ file's folder dropped.
      - 29 of 30, 2 proved
      - 30 of 30, 2 proved
      - 18 of 20, 2 proved, 1 set aside
-     - 19 of 20, 2 proved, 1 set aside
-     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+     - 20 of 20, 2 proved, 1 set aside
+     - none
    * - ``base``
      - 3
      - 29 of 30, 1 set aside
      - 30 of 30, 1 set aside
      - 17 of 20, 1 set aside
-     - 17 of 20, 1 set aside
-     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+     - 19 of 20, 1 set aside
+     - ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
    * - ``base``
      - 4
      - 29 of 30, 1 proved, 1 set aside
      - 30 of 30, 1 proved, 1 set aside
      - 15 of 20, 1 proved
-     - 16 of 20, 1 proved
-     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+     - 18 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``
    * - ``base``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
    * - ``base``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
    * - ``final``
      - 2
      - 29 of 30, 2 proved
      - 30 of 30, 2 proved
      - 18 of 20, 2 proved, 1 set aside
-     - 19 of 20, 2 proved, 1 set aside
-     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+     - 20 of 20, 2 proved, 1 set aside
+     - none
    * - ``final``
      - 3
      - 30 of 30, 1 set aside
      - 30 of 30, 1 set aside
      - 18 of 20, 1 set aside
-     - 18 of 20, 1 set aside
-     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``
+     - 20 of 20, 1 set aside
+     - none
    * - ``final``
      - 4
      - 29 of 30, 1 proved, 1 set aside
      - 30 of 30, 1 proved, 1 set aside
      - 15 of 20, 1 proved
-     - 16 of 20, 1 proved
-     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+     - 18 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``
    * - ``final``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:45: u_collect.sum_valid is never reset``
    * - ``final``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
    * - ``base_eco1``
      - 2
      - 29 of 30, 2 proved
      - 30 of 30, 2 proved
      - 18 of 20, 2 proved, 1 set aside
-     - 19 of 20, 2 proved, 1 set aside
-     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+     - 20 of 20, 2 proved, 1 set aside
+     - none
    * - ``base_eco1``
      - 3
      - 29 of 30, 1 set aside
      - 30 of 30, 1 set aside
      - 17 of 20, 1 set aside
-     - 17 of 20, 1 set aside
-     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+     - 19 of 20, 1 set aside
+     - ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
    * - ``base_eco1``
      - 4
      - 29 of 30, 1 proved, 1 set aside
      - 30 of 30, 1 proved, 1 set aside
      - 15 of 20, 1 proved
-     - 16 of 20, 1 proved
-     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+     - 18 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``
    * - ``base_eco1``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
    * - ``base_eco1``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
    * - ``base_eco2``
      - 2
      - 29 of 30, 2 proved
      - 30 of 30, 2 proved
      - 18 of 20, 2 proved, 1 set aside
-     - 19 of 20, 2 proved, 1 set aside
-     - ``(control) sfb_bank.v:117: gen_bank[6].u_bank.write_valid is never reset``
+     - 20 of 20, 2 proved, 1 set aside
+     - none
    * - ``base_eco2``
      - 3
      - 29 of 30, 1 set aside
      - 30 of 30, 1 set aside
      - 17 of 20, 1 set aside
-     - 17 of 20, 1 set aside
-     - ``(control) sfb_bank_ram.v:18: gen_bank[4].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[4].u_bank.u_ram.read_select_n``; ``(control) sfb_coef_store.v:28: u_bridge.cmd_strobe inverted in 'cmd_strobe & (cmd_op == OP_READ)', in the logic of u_coef.load_read``; ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
+     - 19 of 20, 1 set aside
+     - ``(control) sfb_bank.v:173: gen_bank[3].u_bank.completion_valid is never reset``
    * - ``base_eco2``
      - 4
      - 29 of 30, 1 proved, 1 set aside
      - 30 of 30, 1 proved, 1 set aside
      - 15 of 20, 1 proved
-     - 16 of 20, 1 proved
-     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``; ``(control) sfb_bank.v:73: 'update_position == slot_position' stuck at 0 in 'update_valid & (update_position == slot_position)', in the logic of gen_bank[2].u_bank.read_collides``; ``(control) sfb_bank.v:75: gen_bank[7].u_bank.read_enable stuck at 1``
+     - 18 of 20, 1 proved
+     - ``(control) sfb_bank.v:173: gen_bank[4].u_bank.completion_valid is never reset``; ``(control) sfb_bank.v:92: gen_bank[0].u_bank.update_valid is never reset``
    * - ``base_eco2``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
    * - ``base_eco2``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
    * - ``final_eco1``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:46: u_collect.sum_valid is never reset``
    * - ``final_eco1``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
    * - ``final_eco2``
      - 5
      - 28 of 30, 1 set aside
-     - 28 of 30, 1 set aside
+     - 29 of 30, 1 set aside
      - 18 of 20, 1 set aside
      - 18 of 20, 1 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(all) sfb_bank_ram.v:18: gen_bank[5].u_bank.read_enable stuck at 1 in '~read_enable', in the logic of gen_bank[5].u_bank.u_ram.read_select_n``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``; ``(control) sfb_reg_bridge.v:147: 'answer_count == ANSWER_COUNT' inverted as the condition of 'response_hold <= coef_rdata;', in the logic of u_bridge.response_hold``; ``(control) sfb_collect.v:47: u_collect.sum_valid is never reset``
    * - ``final_eco2``
      - 6
      - 29 of 30, 1 proved, 1 set aside
      - 29 of 30, 1 proved, 1 set aside
      - 17 of 20, 2 set aside
-     - 18 of 20, 2 set aside
-     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_bank_ram.v:18: gen_bank[2].u_bank.u_ram.read_select_n stuck at 0``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+     - 19 of 20, 1 set aside
+     - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
+30 draws, 0 failed or unread
 
 What became of each survivor
 ----------------------------
@@ -1904,23 +1913,35 @@ mutants`_.
    * - ``sfb_collect.v:45``, ``sum_valid`` never reset; ``sfb_bank.v:173``, a bank's ``completion_valid`` never reset
      - seeds 3, 4, 5
      - proof from reset
-     - Equivalent at the ports in all six revisions, with the collector's ``sum`` register allowed to differ while ``sum_valid`` is low. The correction of the three final revisions multiplies ``sum`` whatever ``sum_valid`` holds, so there the products' factors and the correction's stage registers may also differ while their own valid flag is low.
+     - Equivalent at the ports in all six revisions (``completion_valid`` of banks 3 and 4, the banks that the draws name), with the collector's ``sum`` register allowed to differ while ``sum_valid`` is low. The correction of the three final revisions multiplies ``sum`` whatever ``sum_valid`` holds, so there the products' factors and the correction's stage registers may also differ while their own valid flag is low.
    * - ``sfb_bank.v:117``, a bank's ``write_valid`` never reset
      - seed 2
-     - none
-     - Open. The proof fails at its first step because the bank RAM's write pins differ in the reset (one word may be written, which the clear after the reset writes again); a proof needs that RAM modelled word by word. Argued in `Survivors that the ports cannot show`_.
-   * - ``sfb_bank_ram.v:18`` ``read_enable`` stuck at 1 or ``read_select_n`` stuck at 0, ``sfb_bank.v:75`` ``read_enable`` stuck at 1, ``sfb_bank.v:73`` position compare of ``read_collides`` stuck at 0
-     - seeds 3, 4, 5, 6
-     - none
-     - Open, argued, no proof.
+     - SRAM reset rule, both_resets
+     - 267,316.0 ns, ``limpet_sfb_tb.dut.gen_bank[6].u_bank.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 0 addr0 69 csb1 1 addr1 6a)`` (``base``, seed 2). The write port stays selected at the first core edge of the reset.
+   * - ``sfb_bank_ram.v:18``, ``read_enable`` stuck at 1 in ``~read_enable``
+     - seeds 3, 5
+     - SRAM collision rule, iq
+     - 7,448.6 ns, ``limpet_sfb_tb.dut.gen_bank[4].u_bank.u_ram.u_macro: SRAM rule collision, port 1 reads the word that port 0 writes (csb0 0 web0 0 addr0 95 csb1 0 addr1 95)`` (``base``, seed 3), in the clear after the power-up reset. Bank 5 at seed 5 fails the same way at the same time.
+   * - ``sfb_bank_ram.v:18``, ``read_select_n`` stuck at 0
+     - seed 6
+     - SRAM collision rule, workload
+     - 7,804.1 ns, the same rule in bank 2 (``base``, seed 6).
+   * - ``sfb_bank.v:75``, ``read_enable`` stuck at 1
+     - seed 4
+     - SRAM collision rule, iq
+     - 7,448.6 ns, the same rule in bank 7 (``base``, seed 4).
+   * - ``sfb_bank.v:73``, position compare of ``read_collides`` stuck at 0
+     - seed 4
+     - SRAM collision rule, framing
+     - 263,544.0 ns, the same rule in bank 2 (``base``, seed 4), where two updates of one position follow each other.
    * - ``sfb_coef_store.v:28``, ``cmd_strobe`` inverted in ``load_read``
      - seed 3
-     - none
-     - Open, argued, no proof.
+     - SRAM idle rule, workload
+     - 8,959.9 ns, ``limpet_sfb_tb.dut.u_coef.u_ram.u_macro: SRAM rule idle, port selected while the block is idle (csb0 0 web0 1 addr0 1c7 csb1 1 addr1 1ff)`` (``base``, seed 3), once the window of a ``COEF_READ`` write has closed.
    * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted
      - seed 5
-     - none
-     - Open, argued, no proof. A copy of the RTL with this change passes every run at both other clock ratios as well.
+     - proof from power-up
+     - Equivalent at the ports in all six revisions: ABC's ``pdr`` finds an invariant from power-up, with ``scorr`` before it, in 42 s to 71 s (``make mutant-proofs-reach``, ``make mutant-proofs-reach-eco``, proofs/README.rst). A copy of the RTL with this change also passes every run at both other clock ratios.
 
 What is not covered
 -------------------
@@ -1973,14 +1994,17 @@ What is not covered
   while ``core_clk`` is stopped in a core reset. With the clock running,
   the logic that feeds them clears both at the first core edge of the
   reset, before the ring can read them.
-- Mutants: six kinds of drawn survivor (a bank's lost ``write_valid``
-  reset, three kinds of extra bank RAM read, a repeated coefficient read,
-  the response register's load condition) stay open with an argument and
-  no proof (`What became of each survivor`_). The proofs from reset model
-  the two clocks in half core cycles with ring edges only on them, and do
-  not model a stopped ``core_clk`` (proofs/README.rst). The two
-  command-address survivors are caught only at core 12.7 ns with ring 30
-  ns, not at the nominal clocks that the sign-off draws use.
+- Mutants: the extra bank RAM reads, the repeated coefficient read and a
+  bank's lost ``write_valid`` reset are caught by the SRAM usage rules
+  alone, which read the macro pins and not a port. The idle rule checks
+  only the edges outside its windows (11,000 to 24,000 core edges a run),
+  and an extra access inside a window is not seen. The reset rule acts
+  only in the runs that reset the core after power-up. The proofs from
+  reset and from power-up model the two clocks in half core cycles with
+  ring edges only on them, hold ``scan_en`` low, and do not model a
+  stopped ``core_clk`` (proofs/README.rst). The two command-address
+  survivors are caught only at core 12.7 ns with ring 30 ns, not at the
+  nominal clocks that the sign-off draws use.
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the
   outputs depends on where the 40% gaps of the source fall. Over 40 bench
   seeds it failed the unchanged RTL at 2, so other seeds of that run can

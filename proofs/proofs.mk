@@ -21,16 +21,19 @@ BANK0_UPDATE_VALID = MITER_CHECK=gen_bank[0].u_bank.update_valid
 BANK0_UPDATE_VALID_PATCH = bank0_update_valid_unreset
 BANK3_COMPLETION_VALID = MITER_CHECK=gen_bank[3].u_bank.completion_valid $(COLLECT_SPARE)
 BANK3_COMPLETION_VALID_PATCH = bank3_completion_valid_unreset
+BANK4_COMPLETION_VALID = MITER_CHECK=gen_bank[4].u_bank.completion_valid $(COLLECT_SPARE)
+BANK4_COMPLETION_VALID_PATCH = bank4_completion_valid_unreset
 SLOT_PHASE_FINAL = $(SLOT_PHASE)
 BANK0_UPDATE_VALID_FINAL = $(BANK0_UPDATE_VALID)
 SUM_VALID_FINAL = MITER_CHECK=u_collect.sum_valid $(CORRECT_SPARE)
 BANK3_COMPLETION_VALID_FINAL = MITER_CHECK=gen_bank[3].u_bank.completion_valid $(CORRECT_SPARE)
+BANK4_COMPLETION_VALID_FINAL = MITER_CHECK=gen_bank[4].u_bank.completion_valid $(CORRECT_SPARE)
 BANK6_WRITE_VALID = MITER_CHECK=gen_bank[6].u_bank.write_valid
 BANK6_WRITE_VALID_PATCH = bank6_write_valid_unreset
 BANK0_RESET = MITER_RAMS=gen_bank[0].u_bank.u_ram.u_macro
 BANK0_RESET_PATCH = bank0_reset_pin
 
-PROVED = SLOT_PHASE SUM_VALID BANK0_UPDATE_VALID BANK3_COMPLETION_VALID
+PROVED = SLOT_PHASE SUM_VALID BANK0_UPDATE_VALID BANK3_COMPLETION_VALID BANK4_COMPLETION_VALID
 
 # Extra reads of one bank's RAM, read as a memory. The read word and what it
 # feeds are spare while the RTL copy cannot use them.
@@ -97,13 +100,15 @@ mutant-proofs-reach-eco: $(foreach proof,$(REACH_ECO_PROOFS),mutant-proof-reach-
 
 # The same proofs on the final revision and on the patched copies of the ECO revisions. A final
 # revision takes the settings named with _FINAL.
-FINAL_PROOFS = SLOT_PHASE BANK0_UPDATE_VALID SUM_VALID BANK3_COMPLETION_VALID
+FINAL_PROOFS = SLOT_PHASE BANK0_UPDATE_VALID SUM_VALID BANK3_COMPLETION_VALID BANK4_COMPLETION_VALID
 ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_eco1:eco1:SUM_VALID \
 	base_eco1:eco1:BANK3_COMPLETION_VALID final_eco1:eco1:SLOT_PHASE final_eco1:eco1:BANK0_UPDATE_VALID \
 	final_eco1:eco1:SUM_VALID final_eco1:eco1:BANK3_COMPLETION_VALID \
 	base_eco2:eco2:SLOT_PHASE base_eco2:eco2:BANK0_UPDATE_VALID base_eco2:eco2:SUM_VALID \
 	base_eco2:eco2:BANK3_COMPLETION_VALID final_eco2:eco2:SLOT_PHASE final_eco2:eco2:BANK0_UPDATE_VALID \
-	final_eco2:eco2:SUM_VALID final_eco2:eco2:BANK3_COMPLETION_VALID
+	final_eco2:eco2:SUM_VALID final_eco2:eco2:BANK3_COMPLETION_VALID \
+	base_eco1:eco1:BANK4_COMPLETION_VALID final_eco1:eco1:BANK4_COMPLETION_VALID \
+	base_eco2:eco2:BANK4_COMPLETION_VALID final_eco2:eco2:BANK4_COMPLETION_VALID
 
 define revision_proof
 .PHONY: mutant-proof-$(1)-$$($(3)_PATCH)

@@ -18,12 +18,13 @@ clock periods from the build (doc/verification.rst). Every run passes,
 and so do the runs at two other clock ratios, in all six revisions.
 Coverage is 100% of lines and branches, and every revision's default
 mutant draw catches 30 of 30 mutants and 19 of 20 in control logic. Of the
-kinds of survivor that 30 mutant draws left, ten are caught by the new
-checks (two only at another clock ratio), four lost resets are proved
-equivalent at the ports from reset in all six revisions (proofs/),
-among them the one default-draw survivor, and six stay
-open with an argument but no proof (doc/verification.rst, section What
-became of each survivor). All six
+20 kinds of survivor that 30 mutant draws left on the release 2.0 bench,
+15 are now caught by the bench (two only at another clock ratio, five by
+usage rules that the SRAM models check at the macro pins), and five are
+proved equivalent at the ports in all six revisions (proofs/): four lost
+resets from reset, among them the one default-draw survivor, and the
+response register's load condition from power-up. None stays open
+(doc/verification.rst, section What became of each survivor). All six
 revisions pass the sign-off command (SIGNOFF PASS) in a `make signoff`
 from a clean clone, and again with its release bars, and every check of
 the project's own passes (runs/release_2_1_signoff.rst). The block
@@ -151,7 +152,7 @@ copies), the bench, coverage and design rules of all six revisions, the
 ECO revisions' on the patched copies of the RTL (`make eco-sources`,
 `make eco2-sources`), the mutants of `base`, `base_eco1` and `base_eco2`,
 the bench of all six in the four-state simulator, the hand mutants, the
-SRAM model check, the proofs of mutants from reset, the flow of the base
+SRAM model check, the proofs of mutants from reset and from power-up, the flow of the base
 revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
@@ -185,11 +186,12 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make bench-4state` | the bench's runs in the four-state simulator |
-| `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
+| `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks, six of the block's SRAM use), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
-| `make mutant-proofs`, `make mutant-proofs-final`, `make mutant-proofs-eco`, `make mutant-proofs-fail` | bounded proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proof failing on a mutant that does |
+| `make mutant-proofs`, `make mutant-proofs-final`, `make mutant-proofs-eco`, `make mutant-proofs-fail` | proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proofs failing on a mutant that does |
+| `make mutant-proofs-reach`, `make mutant-proofs-reach-eco` | the proof from power-up of the response register's load condition, in `base` and `final`, and in the ECO revisions |
 | `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
-| `make sram-models-check` | the SRAM models' start and collision words against two seeds |
+| `make sram-models-check` | the SRAM models' start and collision words against two seeds, and their usage rules |
 
 ## Documents
 
@@ -206,7 +208,7 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
   verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy.
-- proofs/: the bounded proofs of drawn mutants from reset, and their
-  results.
+- proofs/: the proofs of drawn mutants from reset and from power-up, and
+  their results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
