@@ -9,7 +9,7 @@ layout: rtl/, the flow, the ECO scripts and the views are those of
 release 2.0, and a clean build gives the same layouts: every routed DEF
 is equal by SHA-256 to release 2.0's, and every GDS apart from its date
 fields (runs/release_2_1_signoff.rst). The testbench, its SRAM models, the specification's timing rules and the
-project's checks change. The release commit is a4cfa87. All six
+project's checks change. The release commit is ba63069. All six
 revisions pass the sign-off command in full and with its release bars.
 As before, the block is **not signed off** as a whole: the starting
 utilization and the aspect ratio stay open in signoff/pending with their
@@ -42,14 +42,17 @@ What changed
 Release run
 ~~~~~~~~~~~
 
-``make signoff`` was run on a fresh clone of commit a4cfa87 with an empty
-build folder, at 8 threads (runs/release_2_1_signoff.rst): 104 steps
-passed and none failed, in 1 hour 33 minutes and at most 4.59 GB. All six
+``make signoff`` was run on a fresh clone of commit ba63069 with an empty
+build folder, at 8 threads (runs/release_2_1_signoff.rst): 106 steps
+passed and none failed, in 1 hour 22 minutes and at most 4.59 GB. All six
 revisions end SIGNOFF PASS, ``base`` and ``final`` now with sign-off's
-``faults`` check, and again with the release bars in a checkout of the
-same commit on that run's build folder, where the lock check passed.
-Setup, hold, IR drop and the port budgets are release 2.0's, since the
-layouts are the same.
+``faults`` check, and again with the release bars in the project's
+workspace at the same commit on that run's build folder, where the lock
+check passed. The SRAM usage rules reported no violation in any bench
+run of sign-off, on the RTL or the netlists. Setup, hold, IR drop and the
+port budgets are release 2.0's, since the layouts are the same. A first
+release run of commit a4cfa87, before the SRAM usage rules and the
+proofs, passed its 104 steps in the same way.
 
 Bench figures
 ~~~~~~~~~~~~~

@@ -1488,7 +1488,7 @@ Results of release 2.1
 ----------------------
 
 Every run of the six revisions passed in the release 2.1 run (``make
-signoff`` on a clean clone of commit a4cfa87, runs/release_2_1_signoff.rst),
+signoff`` on a clean clone of commit ba63069, runs/release_2_1_signoff.rst),
 in the sign-off ``bench`` check (two-state, random start) and in ``make
 bench-4state`` (four-state, X start). The table gives each run's check
 count, read from the sign-off bench logs of that run. The last row of the
@@ -1597,7 +1597,10 @@ ns (12 builds, 140 runs), ``make hand-mutants`` caught every hand mutant
 with its listed first error, and sign-off's ``faults`` check saw the bench
 fail on both planted faults. Coverage is 100% of lines and branches in
 every revision, and the default draw catches 30 of 30 mutants and 19 of 20
-in control in every revision.
+in control in every revision. The SRAM usage rules reported no violation
+in any of these runs, nor in the gate-level runs of sign-off. The check
+counts are those of the first release run, of commit a4cfa87, whose bench
+had no usage rules, because the rules keep their edges out of the count.
 
 Mutant draws
 ------------

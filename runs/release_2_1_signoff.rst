@@ -1,5 +1,69 @@
-Release 2.1 run of commit a4cfa87
+Release 2.1 run of commit ba63069
 =================================
+
+``make signoff THREADS=8`` was run on a fresh clone of commit ba63069 with
+an empty build folder, on 2026-12-24 from 07:43:17 to 09:05:00 UTC. This
+commit adds three SRAM usage rules to the bench's SRAM models, the proofs
+of the collector's lost resets in every revision, and the proof from
+power-up of the response register's load condition to the release
+commit a4cfa87 of the first run below. rtl/, the flow and the views are
+unchanged. The run built ``base`` and ``final`` from the RTL to GDS and
+hand-off views, made both ECO 1 and both ECO 2 layouts, ran the sign-off
+command on all six revisions and every check of the project's own, the
+bench checks beyond sign-off and all proofs of mutants. It took 1 hour 21
+minutes 43 seconds of wall time and at most 4.59 GB of memory
+(``/usr/bin/time -v``). Exit status 0.
+
+::
+
+    [07:45:17] signoff@base          SIGNOFF PASS limpet_sfb-base: 31 passed; not applicable: lock, frozen, levels
+    [07:55:01] signoff@final         SIGNOFF PASS limpet_sfb-final: 32 passed; not applicable: lock, levels
+    [08:05:36] signoff@base_eco1     SIGNOFF PASS limpet_sfb-base_eco1: 31 passed; not applicable: lock, levels, faults
+    [08:15:26] signoff@final_eco1    SIGNOFF PASS limpet_sfb-final_eco1: 31 passed; not applicable: lock, levels, faults
+    [08:25:23] signoff@base_eco2     SIGNOFF PASS limpet_sfb-base_eco2: 31 passed; not applicable: lock, levels, faults
+    [08:36:10] signoff@final_eco2    SIGNOFF PASS limpet_sfb-final_eco2: 31 passed; not applicable: lock, levels, faults
+    [08:46:45] bench-clocks          PASS  Bench at other clock periods: 12 builds passed
+    [08:54:35] hand-mutants          PASS  hand mutants: 18 passed, 0 failed
+    [08:55:07] mutant-proofs         PASS  66 proofs passed, none failed or undecided
+    [09:02:56] mutant-proofs-fail    PASS
+    9 open findings listed in signoff/pending
+    106 passed, 0 failed
+
+Every one of the 106 steps passed, the 104 of the first run and the two
+proof steps. The ``mutant-proofs`` step now holds the proofs from reset
+of all six revisions (bank 4's ``completion_valid`` among them) and the
+proofs from power-up of the response register in all six. In every bench
+run of sign-off (the ``bench``, ``gatesim`` and ``faults`` checks) the
+SRAM usage rules reported 0 violations, and each run's check count is the
+same as in the first run. Coverage is 100% of lines and branches, the
+default mutant draw catches 30 of 30 and 19 of 20 in control in every
+revision, and the ``record`` check passed against runs/signoff.csv
+without a new record.
+
+The release bars were then run on each revision (``signoff run
+signoff/limpet_sfb.toml -D variant=REV --release``) in the project's
+workspace at the same commit, on this run's build folder, with the lock
+check present:
+
+::
+
+    SIGNOFF PASS limpet_sfb-base: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS limpet_sfb-final: 33 passed; not applicable: levels
+    SIGNOFF PASS limpet_sfb-base_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-base_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS limpet_sfb-final_eco2: 32 passed; not applicable: levels, faults
+
+Every routed DEF has the SHA-256 of release 2.0's, and every GDS the same
+hash once its date fields are cleared (compared by hand, as below). Setup,
+hold, power and area are the first run's to the last digit shown in its
+table below.
+
+The 30 mutant draws of doc/verification.rst were run on commit 6534847,
+whose bench is this one, and not in this run.
+
+First run, of commit a4cfa87
+----------------------------
 
 ``make signoff THREADS=8`` was run on a fresh clone of commit a4cfa87 with
 an empty build folder, on 2026-12-24 from 03:41:24 to 05:14:58 UTC. It
@@ -51,7 +115,7 @@ the lock check present:
     SIGNOFF PASS limpet_sfb-final_eco2: 32 passed; not applicable: levels, faults
 
 Same layouts as release 2.0
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed DEF of every revision (``build/flow/REV/final.def``) is byte
 for byte the one of the release 2.0 run (commit 4bc4127), by SHA-256. The
@@ -74,7 +138,7 @@ Revision       Setup, ss (ns)   Hold, worst (ns) Power (mW)
 ============== ================ ================ =============
 
 Bench figures
--------------
+~~~~~~~~~~~~~
 
 Coverage is 100% of lines and branches in every revision (345 and 181 in
 ``base``, 429 and 229 in ``final_eco2``), against 100% and 99.4 to 99.6%
@@ -86,7 +150,7 @@ equivalent at the ports from reset (proofs/README.rst), by proofs that
 were added after the release commit and are not part of this run.
 
 Not run
--------
+~~~~~~~
 
 The 30 mutant draws of doc/verification.rst were run on commit 3e81627
 (``make mutant-draws``), whose bench is this release's, not in this run.

@@ -42,3 +42,9 @@ release_2_1_signoff_base_eco1,a4cfa87,signed off,0.782,0.000,0.115,,0,187102
 release_2_1_signoff_final_eco1,a4cfa87,signed off,0.808,0.000,0.130,,0,209503
 release_2_1_signoff_base_eco2,a4cfa87,signed off,0.853,0.000,0.114,,0,187102
 release_2_1_signoff_final_eco2,a4cfa87,signed off,0.805,0.000,0.131,,0,209503
+release_2_1_signoff_base,ba63069,signed off,0.775,0.000,0.122,0,0,186200
+release_2_1_signoff_final,ba63069,signed off,0.802,0.000,0.132,0,0,208580
+release_2_1_signoff_base_eco1,ba63069,signed off,0.782,0.000,0.115,,0,187102
+release_2_1_signoff_final_eco1,ba63069,signed off,0.808,0.000,0.130,,0,209503
+release_2_1_signoff_base_eco2,ba63069,signed off,0.853,0.000,0.114,,0,187102
+release_2_1_signoff_final_eco2,ba63069,signed off,0.805,0.000,0.131,,0,209503

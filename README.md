@@ -3,7 +3,7 @@
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
 flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 2.1, from
-commit a4cfa87 (doc/release.rst), which closes the verification of
+commit ba63069 (doc/release.rst), which closes the verification of
 release 2.0 and changes no layout. It holds six revisions: `base` and
 `final`, with 42 clusters of spare cells in every layout; the ECO 1
 revisions `base_eco1` and `final_eco1`, which add an I/Q swap control
@@ -63,7 +63,7 @@ folder for each revision (doc/integration.rst).
 ## Targets and results
 
 Figures come from the release 2.1 run, `make signoff` on a clean clone of
-commit a4cfa87 at 8 threads (runs/release_2_1_signoff.rst), unless the
+commit ba63069 at 8 threads (runs/release_2_1_signoff.rst), unless the
 last column names another source. Its layouts are those of release 2.0,
 so every layout figure is the same as in that release. Port slacks are the worst over the
 three corners, read from that run's timing tables by `make port-budgets`,
@@ -157,8 +157,8 @@ revision through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlist, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 5 minutes 14 seconds on a clean clone
-of commit bdd16cd at 8 threads, with an empty home folder.
+line `N passed, N failed`, and took 5 minutes 19 seconds on a clean clone
+of commit ba63069 at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
