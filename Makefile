@@ -68,6 +68,25 @@ CHECK_PLACEMENT_DEF = $(FLOW_BUILD_DIR)/final.def
 COPY_SOURCES = $(ECO2_SOURCES)
 endif
 
+# Fast grade: the function of final_eco2 with core_clk at 100 MHz, laid out from its own netlist in
+# the base outline. Its RTL is the ECO 2 copy with the grade's own patch (fast/rtl.patch) applied
+# last, in a copy under build/fast/; its constraints are in constraints/fast/. FAST_RTL_PATCH= builds
+# the unchanged final_eco2 function with the fast constraints, the grade's trial.
+FAST_REVS = fast
+FAST_DIR ?= $(PROJECT_DIR)/build/fast
+FAST_RTL_PATCH ?= $(PROJECT_DIR)/fast/rtl.patch
+FAST_PATCHES = $(ECO2_PATCHES) $(FAST_RTL_PATCH)
+FAST_SOURCES = $(FAST_DIR)/sources.stamp
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+SIGNOFF_CONFIG = signoff/limpet_sfb.toml -D variant=$(REV)
+ifneq ($(filter $(REV),$(FAST_REVS)),)
+RTL_FILES := $(patsubst $(PROJECT_DIR)/rtl/%,$(FAST_DIR)/rtl/%,$(RTL_FILES))
+DEFINES_$(REV) = SFB_FINAL
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/fast
+COPY_SOURCES = $(FAST_SOURCES)
+SIGNOFF_CONFIG = signoff/limpet_sfb_fast.toml
+endif
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -82,7 +101,8 @@ DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_h
 FLOW_CONFIG ?= $(PROJECT_DIR)/flow/$(REV)/config.mk
 # Stage scripts and settings, whose change reruns the flow from the floorplan
 FLOW_REPORTS = $(addprefix $(PROJECT_DIR)/flow/,checks.tcl handoff.tcl timing_report.tcl)
-FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
+FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG) \
+	$(wildcard $(dir $(FLOW_CONFIG))*.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
@@ -158,9 +178,22 @@ $(ECO2_SOURCES): $(ECO2_DIR)/inputs.stamp
 	$(foreach patch,$(ECO2_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(ECO2_DIR) < $(patch);)
 	cp $< $@
 
+# Copy for the fast grade, with its own patch applied after ECO 2's
+.PHONY: fast-sources
+fast-sources: $(FAST_SOURCES)
+$(FAST_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
+		$(PROJECT_DIR)/tb/models/*.v $(PROJECT_DIR)/tb/models/*.sv)) $(FAST_PATCHES),patched copy of the fast grade)
+$(FAST_SOURCES): $(FAST_DIR)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench for the fast grade in $(FAST_DIR)"
+	rm -rf $(FAST_DIR)/rtl $(FAST_DIR)/tb
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(FAST_DIR)/
+	$(foreach patch,$(FAST_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(FAST_DIR) < $(patch);)
+	cp $< $@
+
 # Synthesis
-$(FLOW_BUILD_DIR)/synth.stamp: FORCE $(if $(RELEASE_REV),$(COPY_SOURCES) $(FLOW_BUILD_DIR)/release_choices.txt)
-	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/constraints/flow.sdc \
+$(FLOW_BUILD_DIR)/synth.stamp: FORCE $(COPY_SOURCES) $(if $(RELEASE_REV),$(FLOW_BUILD_DIR)/release_choices.txt)
+	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(CONSTRAINTS_DIR)/flow.sdc \
 		$(SYNTH_STAMP_EXTRA),$(DEFINES_$(REV)) $(SYNTHESIS_VERSION))
 
 $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
@@ -169,7 +202,7 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	SYNTH_TOP=limpet_sfb SYNTH_OUT=$@.new SYNTH_THREADS=$(THREADS) \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LIBS="$(SLOW_LIB)" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="$(DEFINES_$(REV))" \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(CONSTRAINTS_DIR)/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$(FLOW_BUILD_DIR)/stages SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/registers.tsv $(SYNTH_EXTRA) \
 	$(SYNTHESIS) 2>&1 | tee $(FLOW_BUILD_DIR)/synth.log
 	mv $@.new $@
@@ -183,7 +216,7 @@ $(FLOW_BUILD_DIR)/release_choices.txt: $(RELEASE_BUILD_DIR)/synth.v $(PROJECT_DI
 	SYNTH_TOP=limpet_sfb SYNTH_OUT=$(FLOW_BUILD_DIR)/release_again/synth.v SYNTH_THREADS=$(THREADS) \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LIBS="$(SLOW_LIB)" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="$(DEFINES_$(REV))" \
-	SYNTH_FILES="$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))" SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc \
+	SYNTH_FILES="$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))" SYNTH_SDC=$(CONSTRAINTS_DIR)/flow.sdc \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(FLOW_BUILD_DIR)/release_again/stages \
 	SYNTH_REGISTERS=$(FLOW_BUILD_DIR)/release_again/registers.tsv SYNTH_LIKE= SYNTH_CHOICES=$@.new \
 	$(SYNTHESIS) > $(FLOW_BUILD_DIR)/release_again/synth.log 2>&1
@@ -236,13 +269,13 @@ $(PROJECT_DIR)/doc/images/outline_%.png: $(FLOW_BUILD_DIR)/outline_attempts.rpt 
 ifeq ($(RELEASE_REV),)
 # Floorplan, scan replacement, macros, taps and power grid
 $(FLOW_BUILD_DIR)/floorplan.stamp: FORCE
-	$(call stamp,$(FLOW_SCRIPTS) $(OUTLINE) $(PNR_HOOKS) $(PROJECT_DIR)/constraints/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) $(OUTLINE) $(PNR_HOOKS) $(CONSTRAINTS_DIR)/flow.sdc,$(PNR_EXE) $(PNR_ORFS_VARS))
 
 $(FLOW_BUILD_DIR)/floorplan.def: $(FLOW_BUILD_DIR)/synth.v $(FLOW_BUILD_DIR)/floorplan.stamp $(SRAM_LEFS) $(CELL_LEF)
 	@echo "Floorplan of $(REV)"
 	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(PROJECT_DIR)/constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(CONSTRAINTS_DIR)/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 		do-2_floorplan do-2_floorplan.sdc
 	STAGE_ODB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
@@ -302,8 +335,20 @@ endif
 timing-report: $(FLOW_BUILD_DIR)/timing.rpt
 $(FLOW_BUILD_DIR)/timing.rpt: $(FLOW_BUILD_DIR)/placed.def $(PROJECT_DIR)/flow/timing_report.tcl
 	REPORT_LEFS="$(FLOW_LEFS)" REPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" REPORT_DEF=$< REPORT_PATHS=20 \
-		REPORT_SDC=$(PROJECT_DIR)/constraints/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		REPORT_SDC=$(CONSTRAINTS_DIR)/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) $(PROJECT_DIR)/flow/timing_report.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $@
+
+# Worst setup path of each class at the slow corner: at placement with estimated wires and ideal
+# clocks, or on the final layout with the last sign-off run's parasitics. The DEF is taken as it
+# stands, so this target never starts the flow.
+CLASS_STAGE ?= placed
+.PHONY: path-classes
+path-classes:
+	CLASS_LEFS="$(FLOW_LEFS)" CLASS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CLASS_DEF=$(FLOW_BUILD_DIR)/$(CLASS_STAGE).def \
+		CLASS_SDC=$(CONSTRAINTS_DIR)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)/parasitics/ss_100C_1v60.spef) \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/path_classes.tcl 2>&1 | grep -v '^\[INFO ODB\|^\[WARNING STA-1173' \
+		| tee $(FLOW_BUILD_DIR)/classes_$(CLASS_STAGE).rpt
 
 # Clock skew and insertion delay at each sign-off corner, SRAM clock pins included. Routed stages
 # are extracted with the corner's rules, earlier ones estimated from the placement.
@@ -316,12 +361,12 @@ RC_ff_n40C_1v95 = min
 # insertion delays start at the block's pins
 CLOCK_STAGE ?= final
 clock-report: $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt
-$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: REPORT_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+$(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt: REPORT_SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt: REPORT_SDC_FILE = $(FLOW_BUILD_DIR)/func_undriven.sdc
 $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE)_undriven.rpt: \
-		$(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def $(PROJECT_DIR)/scripts/clock_report.tcl $(PROJECT_DIR)/constraints/func.sdc
+		$(FLOW_BUILD_DIR)/$(CLOCK_STAGE).def $(PROJECT_DIR)/scripts/clock_report.tcl $(CONSTRAINTS_DIR)/func.sdc
 	@rm -f $@.new $@.failed
-	sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/func.sdc > $(FLOW_BUILD_DIR)/func_undriven.sdc
+	sed '/set_driving_cell/d' $(CONSTRAINTS_DIR)/func.sdc > $(FLOW_BUILD_DIR)/func_undriven.sdc
 	@$(foreach corner,$(SIGNOFF_CORNERS),REPORT_LEFS="$(FLOW_LEFS)" REPORT_DEF=$< REPORT_CORNER=$(corner) \
 		REPORT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" REPORT_SDC=$(REPORT_SDC_FILE) \
 		REPORT_RC_RULES=$(if $(filter final routed filled,$(CLOCK_STAGE)),$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(corner)).calibre) \
@@ -360,7 +405,7 @@ handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/
 	@echo "Hand-off views of $(REV)"
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_BUILD_DIR)/final.gds $(HANDOFF_DIR)/limpet_sfb.gds
-	$(foreach mode,func shift,sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/$(mode).sdc > $(HANDOFF_DIR)/$(mode)_undriven.sdc;)
+	$(foreach mode,func shift,sed '/set_driving_cell/d' $(CONSTRAINTS_DIR)/$(mode).sdc > $(HANDOFF_DIR)/$(mode)_undriven.sdc;)
 	$(HANDOFF) HANDOFF_VIEW=abstract HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" $(PNR) $(PROJECT_DIR)/flow/handoff.tcl
 	$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF) HANDOFF_VIEW=corner HANDOFF_CORNER=$(corner) \
 		HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
@@ -370,7 +415,7 @@ handoff: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds $(PROJECT_DIR)/
 		HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
 		HANDOFF_SDC=$(HANDOFF_DIR)/shift_undriven.sdc $(OPENROAD) $(PROJECT_DIR)/flow/handoff.tcl;)
 	$(foreach mode,func shift,$(HANDOFF) HANDOFF_VIEW=mode HANDOFF_MODE=$(mode) \
-		HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
+		HANDOFF_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" HANDOFF_SDC=$(CONSTRAINTS_DIR)/$(mode).sdc \
 		$(PNR) $(PROJECT_DIR)/flow/handoff.tcl;)
 	$(PNR_UNSTAMP) $(HANDOFF_DIR)/limpet_sfb.lef $(HANDOFF_DIR)/limpet_sfb.v $(HANDOFF_DIR)/limpet_sfb_func.sdc $(HANDOFF_DIR)/limpet_sfb_shift.sdc
 	rm $(HANDOFF_DIR)/func_undriven.sdc $(HANDOFF_DIR)/shift_undriven.sdc
@@ -416,7 +461,7 @@ ECO_PATH_CHECKS = ss_100C_1v60:setup ff_n40C_1v95:hold
 eco-paths:
 	@rm -f $(FLOW_BUILD_DIR)/eco_paths.rpt $(FLOW_BUILD_DIR)/eco_paths.failed
 	@$(foreach item,$(ECO_PATH_CHECKS),$(foreach side,$(PATHS_BEFORE_REV) $(REV),\
-		PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_ROOT)/$(side)/final.def PATHS_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_ROOT)/$(side)/final.def PATHS_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 		PATHS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(word 1,$(subst :, ,$(item))).lib $(SRAM_LIBS)" \
 		PATHS_SPEF=$(PROJECT_DIR)/build/signoff/limpet_sfb-$(side)/parasitics/$(word 1,$(subst :, ,$(item))).spef \
 		PATHS_CORNER=$(word 1,$(subst :, ,$(item))) PATHS_CHECK=$(word 2,$(subst :, ,$(item))) \
@@ -430,7 +475,7 @@ eco-paths:
 .PHONY: eco-paths-fails
 eco-paths-fails:
 	@echo "ECO paths at a $(PATHS_FAIL_PERIOD) ns core clock, which must fail"
-	sed 's/-name core_clk -period 12.70/-name core_clk -period $(PATHS_FAIL_PERIOD)/' $(PROJECT_DIR)/constraints/func.sdc \
+	sed 's/-name core_clk -period 12.70/-name core_clk -period $(PATHS_FAIL_PERIOD)/' $(CONSTRAINTS_DIR)/func.sdc \
 		> $(FLOW_BUILD_DIR)/func_fast_clock.sdc
 	grep -q 'period $(PATHS_FAIL_PERIOD)' $(FLOW_BUILD_DIR)/func_fast_clock.sdc
 	! PATHS_LEFS="$(FLOW_LEFS)" PATHS_DEF=$(FLOW_BUILD_DIR)/final.def PATHS_SDC=$(FLOW_BUILD_DIR)/func_fast_clock.sdc \
@@ -495,7 +540,7 @@ wrapper-timing:
 	rm -rf $(WRAPPER_DIR) && mkdir -p $(WRAPPER_DIR)
 	@rm -f $(WRAPPER_DIR)/failed
 	@$(foreach mode,func shift,$(foreach corner,$(WRAPPER_CORNERS),$(WRAPPER) WRAP_MODE=$(mode) WRAP_CORNER=$(corner) \
-		WRAP_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc $(OPENROAD) \
+		WRAP_SDC=$(CONSTRAINTS_DIR)/$(mode).sdc $(OPENROAD) \
 		$(PROJECT_DIR)/scripts/wrapper_timing.tcl 2>&1 | grep -v '^\[INFO' > $(WRAPPER_DIR)/$(mode)_$(corner).log \
 		|| touch $(WRAPPER_DIR)/failed; grep -v '^ \|^-\|^$$\|^Startpoint\|^Endpoint\|^Path' $(WRAPPER_DIR)/$(mode)_$(corner).log;))
 	@$(WRAPPER) WRAP_MODE=table WRAP_CORNER= WRAP_SDC= $(OPENROAD) $(PROJECT_DIR)/scripts/wrapper_timing.tcl
@@ -507,7 +552,7 @@ wrapper-timing-fails:
 	@echo "Wrapper timing of $(VIEWS_DIR) without the arcs of out_valid, which must fail"
 	$(call views_without_arc,$(FAULTY_VIEWS)/no_arc)
 	! $(WRAPPER) WRAP_VIEWS=$(FAULTY_VIEWS)/no_arc WRAP_WORK=$(FAULTY_VIEWS)/wrapper WRAP_MODE=func \
-		WRAP_CORNER=ss_100C_1v60 WRAP_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		WRAP_CORNER=ss_100C_1v60 WRAP_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/wrapper_timing.tcl \
 		> $(FAULTY_VIEWS)/wrapper.log 2>&1
 	grep "FAIL: block output out_valid has no setup path" $(FAULTY_VIEWS)/wrapper.log
@@ -518,7 +563,7 @@ wrapper-timing-fails:
 flow-checks: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
 	@echo "Stage checks of $(REV)"
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_DEF=$< \
-		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl
+		CHECK_SDC=$(CONSTRAINTS_DIR)/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl
 
 # The stage checks must refuse a placement whose spare flip-flop takes its clock from in_valid
 flow-checks-fails: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
@@ -528,7 +573,7 @@ flow-checks-fails: $(FLOW_BUILD_DIR)/place_gp.def $(SRAM_LIBS)
 		inside && $$1 == "-" && $$2 == "in_valid" {sub(/- in_valid /, "- in_valid ( spare_00_sdfrtp_0 CLK ) "); given++} \
 		{print} END {if (taken != 1 || given != 1) exit 1}' $< > $(FLOW_BUILD_DIR)/clocked_spare.def
 	! CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_DEF=$(FLOW_BUILD_DIR)/clocked_spare.def \
-		CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl \
+		CHECK_SDC=$(CONSTRAINTS_DIR)/flow.sdc $(OPENROAD) $(PROJECT_DIR)/flow/checks.tcl \
 		> $(FLOW_BUILD_DIR)/clocked_spare.log 2>&1
 	grep "FAIL: timing setup: .*unclocked.* spare_00_sdfrtp_0/CLK" $(FLOW_BUILD_DIR)/clocked_spare.log
 	@echo "Stage checks refused the spare clocked by a data input, as they must"
@@ -542,7 +587,7 @@ equivalence: $(FLOW_BUILD_DIR)/place_gp.def
 # Early sign-off of the constraints and taps
 early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Early sign-off of $(REV)"
-	signoff run signoff/limpet_sfb.toml -D variant=$(REV) -j $(THREADS) --early $< --out $(FLOW_BUILD_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(FLOW_BUILD_DIR)/early
 
 # Floorplan and scan targets on the floorplan and the placement. A release revision is read from
 # the stage's database, because only that keeps dont_touch; an ECO revision from its DEF, since
