@@ -26,7 +26,8 @@ with open(os.path.join(root, "designs", options.revision + ".json")) as handle:
 bench = design["bench"]
 
 # Build with the periods as defines, the rest as sign-off builds the bench
-defines = design.get("defines", []) + bench.get("defines", [])
+defines = [define for define in design.get("defines", []) + bench.get("defines", [])
+           if not define.startswith(("SFB_CORE_PERIOD_NS=", "SFB_RING_PERIOD_NS="))]
 defines += ["SFB_CORE_PERIOD_NS=%g" % options.core_ns, "SFB_RING_PERIOD_NS=%g" % options.ring_ns]
 command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", bench.get("timescale", "1ns/1ps"),
            "--top-module", bench["top"], "-j", str(options.threads), "--Mdir", os.path.join(work, "obj"), "-o", "sim",

@@ -1,5 +1,5 @@
-# Limpet-SFB sign-off, both revisions
-include = ["signoff/limpet_sfb.limits.toml", "signoff/$variant.toml"]
+# Limpet-SFB sign-off of the six revisions at 78.75 MHz
+include = ["signoff/limpet_sfb.limits.toml", "signoff/limpet_sfb_block.toml", "signoff/$variant.toml"]
 name = "limpet_sfb-$variant"
 design = "designs/$variant.json"
 
@@ -12,10 +12,6 @@ flow = "build/flow"
 synth = "$flow/$variant/synth.v"
 def = "$flow/$variant/final.def"
 gds = "$flow/$variant/final.gds"
-
-# The kit's density rules as well as its other rules
-[decks]
-density = true
 
 # Released views, committed in views/ and written again by every layout build
 [[rebuilt]]
@@ -38,89 +34,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Memories, with the bench's models that give X on a read that meets a write, and the flow's
-# copies of their abstracts, which add a gate area to every input for antenna repair
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "$flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name = ["*.u_ram.u_macro/addr0", "*.u_ram.u_macro/addr1", "*.u_ram.u_macro/wmask0"]
-reason = "The SRAM views give their address and mask inputs a 0.04 ns slew limit, the end of their characterization table, which no cell meets; these pins are held to the SDC's 0.75 ns instead"
-
-# Supply: the top's horizontal met5 straps run on through the block's met5 pins, so each strap
-# is fed at both ends, on the west and east die edges
-[power]
-sources.VDD = [
-    ["met5", 1.0, 67.5], ["met5", 2658.26, 67.5], ["met5", 1.0, 157.5], ["met5", 2658.26, 157.5],
-    ["met5", 1.0, 247.5], ["met5", 2658.26, 247.5], ["met5", 1.0, 337.5], ["met5", 2658.26, 337.5],
-    ["met5", 1.0, 427.5], ["met5", 2658.26, 427.5], ["met5", 1.0, 517.5], ["met5", 2658.26, 517.5],
-    ["met5", 1.0, 607.5], ["met5", 2658.26, 607.5], ["met5", 1.0, 697.5], ["met5", 2658.26, 697.5],
-    ["met5", 1.0, 787.5], ["met5", 2658.26, 787.5], ["met5", 1.0, 877.5], ["met5", 2658.26, 877.5],
-    ["met5", 1.0, 967.5], ["met5", 2658.26, 967.5],
-]
-sources.VSS = [
-    ["met5", 1.0, 22.5], ["met5", 2658.26, 22.5], ["met5", 1.0, 112.5], ["met5", 2658.26, 112.5],
-    ["met5", 1.0, 202.5], ["met5", 2658.26, 202.5], ["met5", 1.0, 292.5], ["met5", 2658.26, 292.5],
-    ["met5", 1.0, 382.5], ["met5", 2658.26, 382.5], ["met5", 1.0, 472.5], ["met5", 2658.26, 472.5],
-    ["met5", 1.0, 562.5], ["met5", 2658.26, 562.5], ["met5", 1.0, 652.5], ["met5", 2658.26, 652.5],
-    ["met5", 1.0, 742.5], ["met5", 2658.26, 742.5], ["met5", 1.0, 832.5], ["met5", 2658.26, 832.5],
-    ["met5", 1.0, 922.5], ["met5", 2658.26, 922.5], ["met5", 1.0, 1012.5], ["met5", 2658.26, 1012.5],
-]
-
-# Spare cells (spare_*) have every input tied low by their cluster's tie cell and every output
-# open. They need no [[allow]]: structure reports no constant output for them, and an entry that
-# names them fails as matching no finding.
-
-# Scan, stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Flip-flops are replaced by scan flip-flops after the floorplan and stitched into chains after the first placement; the RTL ties scan_out low"
-
-# Crossings between core_clk and ring_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge"]
-reason = "Bridge request and acknowledge, four-phase levels that each side holds until the other has seen them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
-reason = "Each domain's internal reset level, seen by the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sequencer.enabled", "u_sequencer.clearing", "u_input.streaming", "u_sequencer.framing", "u_sequencer.underflow"]
-reason = "Core status levels read by the ring; they change slowly and a read that meets a change may see either value"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.cmd_op", "u_bridge.cmd_addr", "u_bridge.cmd_data"]
-reason = "Command held by the ring while the request is high, read by the core only once the synchronized request has risen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.response_hold"]
-reason = "Read-back word held by the core with the acknowledge, taken by the ring only once the synchronized acknowledge has risen"
-
-# Resets: asserted at once, released through a two-flop synchronizer in each domain
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "Outside reset pins, released through sfb_reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in test, so that the tester drives every reset directly from its pin"
