@@ -20,6 +20,9 @@ PNR_ORFS_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" PNR_ROUTE_HOO
 # -max_slew holds at 160 ps at the slow corner (sign-off allows 150 ps at the typical one).
 PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.16
 
+# Routed ECO of the fast grade: laypnr's repair of a routed design, on extracted wires
+ROUTE_ECO_SCRIPT = $(PROJECT_DIR)/tools/route_eco.tcl
+
 # Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
 EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
 
