@@ -305,17 +305,44 @@ $(FLOW_BUILD_DIR)/grt.def: $(FLOW_BUILD_DIR)/cts.def
 	$(ORFS) do-5_1_grt
 	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
 
+ifeq ($(filter $(REV),$(FAST_REVS)),)
 # Detailed route and filler
+ROUTED_DEF = $(FLOW_BUILD_DIR)/routed.def
 $(FLOW_BUILD_DIR)/routed.def: $(FLOW_BUILD_DIR)/grt.def
 	@echo "Detailed route of $(REV)"
 	$(ORFS) do-5_2_route
 	STAGE_ODB=$(ORFS_RESULTS)/5_2_route.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$(FLOW_BUILD_DIR)/filled.def $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+else
+# Detailed route, kept unrepaired as the start of the routed ECO
+ROUTED_DEF = $(FLOW_BUILD_DIR)/route_eco.def
+$(FLOW_BUILD_DIR)/routed.def: $(FLOW_BUILD_DIR)/grt.def
+	@echo "Detailed route of $(REV)"
+	$(ORFS) do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_unrepaired.odb
+	STAGE_ODB=$(ORFS_RESULTS)/5_2_route.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+
+# Routed ECO: slew, setup, hold and the resets' scan bypass repaired on extracted wires, then filler
+.PHONY: route-eco
+route-eco: $(FLOW_BUILD_DIR)/route_eco.def
+$(FLOW_BUILD_DIR)/route_eco.def: $(FLOW_BUILD_DIR)/routed.def $(ROUTE_ECO_SCRIPT) $(CONSTRAINTS_DIR)/func.sdc \
+		$(PROJECT_DIR)/flow/global_route.tcl $(PNR_HOOKS)
+	@echo "Routed ECO of $(REV)"
+	env $(FLOW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CELL_LEF=$(CELL_LEF) ECO_MACRO_LEFS="$(SRAM_LEFS)" \
+	ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	ECO_SDC=$(CONSTRAINTS_DIR)/func.sdc ECO_ROUTE_SETTINGS=$(PROJECT_DIR)/flow/global_route.tcl PNR_ROUTE_HOOK=$(PNR_HOOKS) \
+	ECO_DONT_USE="$(DONT_USE)" ECO_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	ECO_DB_IN=$(ORFS_RESULTS)/5_2_route_unrepaired.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_2_route.odb \
+		$(PNR) $(ROUTE_ECO_SCRIPT) 2>&1 | tee $(FLOW_BUILD_DIR)/route_eco.log
+	STAGE_ODB=$(ORFS_RESULTS)/5_2_route.odb STAGE_DEF=$@ $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$(FLOW_BUILD_DIR)/filled.def $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
+endif
 
 # Final database, netlist and GDS, with the pin shapes copied to the drawing datatype. OpenROAD's
 # antenna check must pass first: the layout tool's own check credits diffusion that OpenROAD's does not.
-$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/routed.def $(PROJECT_DIR)/scripts/gds_pins.py \
+$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(ROUTED_DEF) $(PROJECT_DIR)/scripts/gds_pins.py \
 		$(PROJECT_DIR)/scripts/antenna_check.tcl
 	@echo "Final layout of $(REV)"
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -172,6 +172,43 @@ foreach clock [all_clocks] {
     }
 }
 
+# Bank loop: its launch registers against the clock pin of the RAM's write port, which takes din0.
+# A launch later than the RAM pin costs the loop setup slack.
+puts ""
+puts "Bank loop launch registers against the write port's clock pin:"
+set ram_pins [lmap pin [get_pins -quiet *u_bank.u_ram.u_macro/clk0] { list [get_full_name $pin] $pin }]
+if {[llength $ram_pins] == 0} {
+    puts "  FAIL: no bank RAM clock pin found"
+    incr failures
+}
+foreach entry [lsort -index 0 $ram_pins] {
+    lassign $entry ram_name ram_pin
+    regexp {^(gen_bank\[(\d+)\]\.u_bank)\.} $ram_name -> bank index
+    set ram_value [latency $ram_pin]
+    set launch {}
+    set low [expr {$index * 32}]
+    foreach pin [all_registers -clock_pins] {
+        set instance [get_full_name [$pin instance]]
+        set rest [expr {[string first "$bank." $instance] == 0 ? [string range $instance [string length "$bank."] end] : ""}]
+        if {[regexp {^(select_|read_data|recent_value|older_value)} $rest]
+                || ([regexp {^u_crossbar\.bank_products\[(\d+)\]} $instance -> bit] && $bit >= $low && $bit < $low + 32)} {
+            set value [latency $pin]
+            if {$value ne ""} {
+                lappend launch $value
+            }
+        }
+    }
+    if {$ram_value eq "" || [llength $launch] == 0} {
+        puts "  $bank: FAIL: no launch register or no RAM clock arrival found"
+        incr failures
+        continue
+    }
+    set early [tcl::mathfunc::min {*}$launch]
+    set late [tcl::mathfunc::max {*}$launch]
+    puts [format "  %-22s %3d launch registers %.3f to %.3f ns, RAM clk0 %.3f ns, latest launch %+.3f ns from the RAM pin" \
+              $bank [llength $launch] $early $late $ram_value [expr {$late - $ram_value}]]
+}
+
 puts ""
 if {$failures > 0} {
     puts "Clock report at $corner: $failures sinks outside the window of the mean"

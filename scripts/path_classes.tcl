@@ -7,12 +7,17 @@ foreach lib $::env(CLASS_LIBS) {
     read_liberty $lib
 }
 read_def $::env(CLASS_DEF)
-read_sdc $::env(CLASS_SDC)
+
+# Read the routed layout's parasitics before the constraints, so the port delays count from the
+# tree's mean arrival
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-    set_propagated_clock [all_clocks]
     read_spef $::env(CLASS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(CLASS_SDC)
+    set_propagated_clock [all_clocks]
     set source "sign-off parasitics, propagated clocks"
 } else {
+    read_sdc $::env(CLASS_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     set source "placement parasitics, ideal clocks"
