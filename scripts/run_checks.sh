@@ -23,6 +23,7 @@ start() {
 # Keys of the project's own open items in the sign-off pending list
 pending_keys=$(sed -n 's/^\([A-Za-z0-9_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null)
 opened=0
+open_keys=""
 
 # Wait for every check and count the results; a failed check whose key is pending stays open
 collect() {
@@ -36,6 +37,7 @@ collect() {
             echo "PASS  $name"
             grep -h '^OPEN: ' "$out/$name.log" | sort -u | sed 's/^/      /'
             opened=$((opened + $(grep -h '^OPEN: ' "$out/$name.log" | sort -u | wc -l)))
+        open_keys+=" $(grep -ho '^OPEN: .*(listed in signoff/pending as [A-Za-z0-9_:*-]*)' "$out/$name.log" | sed 's/.* as \(.*\))$/\1/' | sort -u)"
         elif grep -qx "$key" <<< "$pending_keys"; then
             opened=$((opened + 1))
             echo "OPEN  $name (listed in signoff/pending as $key; log: $out/$name.log)"
@@ -63,6 +65,13 @@ if ! make --no-print-directory eco2-sources > "$out/eco2-sources.log" 2>&1; then
     failed=$((failed + 1))
 fi
 
+# Copy of the RTL and the bench patched for the fast grade
+if ! make --no-print-directory fast-sources > "$out/fast-sources.log" 2>&1; then
+    echo "FAIL  fast-sources (log: $out/fast-sources.log)"
+    tail -n 25 "$out/fast-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
@@ -70,6 +79,7 @@ start function-base-eco1 signoff run signoff/limpet_sfb.toml -D variant=base_eco
 start function-final-eco1 signoff run signoff/limpet_sfb.toml -D variant=final_eco1 --only design,bench,coverage --out build/checks/signoff-final_eco1
 start function-base-eco2 signoff run signoff/limpet_sfb.toml -D variant=base_eco2 --only design,bench,coverage,mutants --out build/checks/signoff-base_eco2
 start function-final-eco2 signoff run signoff/limpet_sfb.toml -D variant=final_eco2 --only design,bench,coverage --out build/checks/signoff-final_eco2
+start function-fast signoff run signoff/limpet_sfb_fast.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-fast
 
 # Four-state runs of the bench on the RTL of both revisions
 start bench-4state-base make --no-print-directory bench-4state REV=base
@@ -93,6 +103,7 @@ start mutant-proofs-fail make --no-print-directory mutant-proofs-fail
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
+start flow-fast make --no-print-directory ci-flow REV=fast THREADS="$threads"
 
 collect
 
@@ -110,8 +121,18 @@ else
     echo "FAIL  netlist checks: $placed was not built"
     failed=$((failed + 1))
 fi
+
+# Scan shift through every chain of the fast grade's globally placed netlist
+placed=build/flow/fast/place_gp.def
+if [ -f "$placed" ]; then
+    start scan-sim-fast make --no-print-directory scan-sim REV=fast SIM_NETLIST="$placed"
+else
+    echo "FAIL  netlist checks of the fast grade: $placed was not built"
+    failed=$((failed + 1))
+fi
 collect
 
-echo "$opened open findings listed in signoff/pending"
+keys=$(tr ' ' '\n' <<< "$open_keys" | sed '/^$/d' | sort -u)
+echo "$opened open results over the steps, under $(sed '/^$/d' <<< "$keys" | wc -l) of the $(grep -c . <<< "$pending_keys") rows of signoff/pending:" $keys
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -11,6 +11,7 @@ pending_keys=$(sed -n 's/^\([A-Za-z0-9_]*\)[[:space:]].*/\1/p' signoff/pending 2
 passed=0
 failed=0
 opened=0
+open_keys=""
 
 # Run one step in the foreground, its output in its own log, and count it
 step() {
@@ -24,8 +25,10 @@ step() {
         echo "PASS  $name"
         grep -h '^OPEN: ' "$out/$name.log" | sort -u | sed 's/^/      /'
         opened=$((opened + $(grep -h '^OPEN: ' "$out/$name.log" | sort -u | wc -l)))
+        open_keys+=" $(grep -ho '^OPEN: .*(listed in signoff/pending as [A-Za-z0-9_:*-]*)' "$out/$name.log" | sed 's/.* as \(.*\))$/\1/' | sort -u)"
     elif grep -qx "$key" <<< "$pending_keys"; then
         opened=$((opened + 1))
+        open_keys+=" $key"
         echo "OPEN  $name (listed in signoff/pending as $key)"
     else
         failed=$((failed + 1))
@@ -36,9 +39,11 @@ step() {
 
 # Sign off a built layout, and run the project's own checks on it
 sign_off() {
-    local revision=$1 flow=build/flow/$1
-    step "signoff@$revision" signoff run signoff/limpet_sfb.toml -D variant=$revision -j "$threads" \
-        --out build/signoff/limpet_sfb-$revision
+    local revision=$1 flow=build/flow/$1 config="signoff/limpet_sfb.toml -D variant=$1"
+    if [ "$revision" = fast ]; then
+        config=signoff/limpet_sfb_fast.toml
+    fi
+    step "signoff@$revision" signoff run $config -j "$threads" --out build/signoff/limpet_sfb-$revision
     step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
     step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
     step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
@@ -80,6 +85,13 @@ for revision in base_eco2 final_eco2; do
     step "eco-paths-fails@$revision" make --no-print-directory eco-paths-fails REV=$revision THREADS="$threads"
 done
 
+# Lay out the fast grade from its netlist in the base outline, with its routed ECO, and sign it off
+step "layout@fast" make --no-print-directory final handoff REV=fast THREADS="$threads"
+sign_off fast
+step "check-floorplan@fast" make --no-print-directory check-floorplan REV=fast
+step "check-spares-fails@fast" make --no-print-directory check-spares-fails REV=fast
+step "path-classes@fast" make --no-print-directory path-classes REV=fast CLASS_STAGE=final
+
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
 step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
 step "outline-attempts-fails@base" make --no-print-directory outline-attempts-fails REV=base THREADS="$threads"
@@ -87,7 +99,7 @@ step "region-usage@base" make --no-print-directory region-usage REV=base
 step "region-usage-fails@base" make --no-print-directory region-usage-fails REV=base
 
 # Bench checks beyond sign-off: four-state runs, other clock periods, hand mutants and the SRAM models
-for revision in base final base_eco1 final_eco1 base_eco2 final_eco2; do
+for revision in base final base_eco1 final_eco1 base_eco2 final_eco2 fast; do
     step "bench-4state@$revision" make --no-print-directory bench-4state REV=$revision
 done
 step "bench-clocks" make --no-print-directory bench-clocks THREADS="$threads"
@@ -98,6 +110,7 @@ step "mutant-proofs" make --no-print-directory -j4 mutant-proofs mutant-proofs-f
     mutant-proofs-reach mutant-proofs-reach-eco
 step "mutant-proofs-fail" make --no-print-directory mutant-proofs-fail
 
-echo "$opened open findings listed in signoff/pending"
+keys=$(tr ' ' '\n' <<< "$open_keys" | sed '/^$/d' | sort -u)
+echo "$opened open results over the steps, under $(sed '/^$/d' <<< "$keys" | wc -l) of the $(grep -c . <<< "$pending_keys") rows of signoff/pending:" $keys
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
