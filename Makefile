@@ -350,6 +350,48 @@ path-classes:
 		$(OPENROAD) $(PROJECT_DIR)/scripts/path_classes.tcl 2>&1 | grep -v '^\[INFO ODB\|^\[WARNING STA-1173' \
 		| tee $(FLOW_BUILD_DIR)/classes_$(CLASS_STAGE).rpt
 
+# Half-cycle SRAM reads on the routed layout with the last sign-off run's parasitics at ss: each
+# macro's worst read, its clock-to-dout1 delay and the access time that the read tolerates, here
+# and at the other grade's period. The DEF is taken as it stands.
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)
+READS_OTHER_PERIOD = $(if $(filter $(REV),$(FAST_REVS)),12.70,10.00)
+READS_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
+READS = READS_LEFS="$(FLOW_LEFS)" READS_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	READS_OTHER_PERIOD=$(READS_OTHER_PERIOD) READS_MACROS=9 $(OPENROAD) $(PROJECT_DIR)/scripts/sram_reads.tcl
+READS_FAULTS = $(FLOW_BUILD_DIR)/sram_reads_faults
+.PHONY: sram-reads sram-reads-fails
+sram-reads: $(FLOW_LEFS) $(SRAM_LIBS)
+	READS_DEF=$(FLOW_BUILD_DIR)/final.def READS_LIBS="$(READS_LIBS)" READS_SDC=$(CONSTRAINTS_DIR)/func.sdc $(READS) 2>&1 \
+		| grep -v '^\[INFO ODB\|^\[WARNING STA-1173' | tee $(FLOW_BUILD_DIR)/sram_reads.rpt
+
+# The read table must refuse a layout whose coefficient RAM drives none of its read data, a
+# coefficient RAM view whose read data follow the rising edge, and a core_clk that is not high
+# for half its period, where the window at the other period no longer follows from this one
+sram-reads-fails: $(FLOW_LEFS) $(SRAM_LIBS)
+	@mkdir -p $(READS_FAULTS)
+	@echo "SRAM reads on a copy without the coefficient RAM's dout1 connections, which must fail"
+	sed 's/ ( u_coef\.u_ram\.u_macro dout1\[[0-9]*\] )//' $(FLOW_BUILD_DIR)/final.def > $(READS_FAULTS)/no_coef_reads.def
+	! grep -q 'u_coef\.u_ram\.u_macro dout1' $(READS_FAULTS)/no_coef_reads.def
+	! READS_DEF=$(READS_FAULTS)/no_coef_reads.def READS_LIBS="$(READS_LIBS)" READS_SDC=$(CONSTRAINTS_DIR)/func.sdc \
+		$(READS) > $(READS_FAULTS)/no_coef_reads.log 2>&1
+	grep "FAIL: u_coef.u_ram.u_macro: no timed read path" $(READS_FAULTS)/no_coef_reads.log
+	@echo "SRAM reads with the coefficient RAM's read data on the rising edge, which must fail"
+	sed 's/timing_type : falling_edge;/timing_type : rising_edge;/' $(RUNTIME_LIB_DIR)/$(lastword $(SRAM_MACROS))_TT_1p8V_25C.lib \
+		> $(READS_FAULTS)/$(lastword $(SRAM_MACROS))_TT_1p8V_25C.lib
+	! grep -q falling_edge $(READS_FAULTS)/$(lastword $(SRAM_MACROS))_TT_1p8V_25C.lib
+	! READS_DEF=$(FLOW_BUILD_DIR)/final.def READS_SDC=$(CONSTRAINTS_DIR)/func.sdc \
+		READS_LIBS="$(SLOW_LIB) $(firstword $(SRAM_LIBS)) $(READS_FAULTS)/$(lastword $(SRAM_MACROS))_TT_1p8V_25C.lib" \
+		$(READS) > $(READS_FAULTS)/rising_reads.log 2>&1
+	grep -m 3 "FAIL: u_coef.u_ram.u_macro: .* launched at the rise edge" $(READS_FAULTS)/rising_reads.log
+	@echo "SRAM reads with core_clk high for 40% of its period, which must fail"
+	sed 's/\(-name core_clk -period \([0-9.]*\)\)/\1 -waveform [list 0 [expr {0.4 * \2}]]/' $(CONSTRAINTS_DIR)/func.sdc \
+		> $(READS_FAULTS)/short_high.sdc
+	grep -q 'core_clk .* -waveform' $(READS_FAULTS)/short_high.sdc
+	! READS_DEF=$(FLOW_BUILD_DIR)/final.def READS_LIBS="$(READS_LIBS)" READS_SDC=$(READS_FAULTS)/short_high.sdc \
+		$(READS) > $(READS_FAULTS)/short_high.log 2>&1
+	grep -m 3 "FAIL: .*: slack at $(READS_OTHER_PERIOD) ns is .* not the derived" $(READS_FAULTS)/short_high.log
+	@echo "SRAM reads refused all three, as they must"
+
 # Clock skew and insertion delay at each sign-off corner, SRAM clock pins included. Routed stages
 # are extracted with the corner's rules, earlier ones estimated from the placement.
 SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
