@@ -571,3 +571,265 @@ alone.
    * - Layout
      - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, on met1 to met4; an antenna fault would stop the stage, since no diode may be added (the clusters' spare diodes are there for it).
 
+
+Fast grade
+----------
+
+Release 3.0 adds the fast grade ``fast``, which runs ``core_clk`` at
+100 MHz (10.00 ns) at ss_100C_1v60 for transmit chains at 50 Msps. Its
+function is that of ``final_eco2``, with every port and register, ``ID``
+included, as in that revision. The RTL is the ECO 2 copy with one further
+patch (fast/rtl.patch), applied last to a copy in build/fast/, and the
+patch changes timing only: the 16-bit saturating add of each half of the
+bank word becomes ``sfb_saturating_add``, a Kogge-Stone prefix adder that
+saturates from the sign bits of its operands and of its sum. The loop
+stays in one cycle and no register moves, so the latency stays at 10
+cycles. The grade is laid out from its own netlist, not by ECO, with its
+own constraints (constraints/fast/) and flow settings
+(flow/fast/config.mk).
+
+``core_clk`` runs at 10.00 ns in functional mode, with 380 ps setup and
+50 ps hold uncertainty and 5% on-chip variation, and ``ring_clk`` at
+40 ns, asynchronous to it. Both run at 40 ns in shift mode. Hold is
+timed at ss and ff as for the other revisions. Crossings and resets are
+bounded by ``set_max_delay`` of one core period, 10.0 ns.
+
+The neighbours set the port times, which do not shrink with the clock.
+The block keeps the period less the outside time and the setup
+uncertainty:
+
+.. list-table:: Port budgets at 10 ns
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Ports
+     - Outside the block
+     - Inside the block
+   * - West inputs
+     - input delay 5.1 ns
+     - 10 - 5.1 - 0.38 = 4.52 ns from the pin to its register
+   * - ``in_ready``
+     - output delay 5.1 ns
+     - 4.52 ns from the register to the pin
+   * - East outputs
+     - output delay 6.6 ns
+     - 10 - 6.6 - 0.38 = 3.02 ns from the output register to its pin
+   * - Ring ports
+     - 18 ns at 40 ns
+     - 21.62 ns, as before
+
+Timing plan
+~~~~~~~~~~~
+
+The table gives the worst setup slack of each class of path at
+ss_100C_1v60 (``make path-classes REV=fast``). The trial is the unchanged
+``final_eco2`` function synthesized and placed at 10 ns (14,679 cells,
+built with ``FAST_RTL_PATCH=``), the placed column the fast grade (14,967
+cells). Both are timed with placement parasitics and ideal clocks. The
+routed column is the fast layout with the sign-off run's parasitics and
+propagated clocks (``CLASS_STAGE=final``); its port rows come from ``make
+port-budgets REV=fast`` instead, because the class report does not move
+the port delays to the clock arrival of a built tree. All figures are
+from this release's runs.
+
+.. list-table:: Worst setup slack by path class at 10 ns (ns)
+   :header-rows: 1
+   :widths: 30 11 11 11 37
+
+   * - Class
+     - Trial
+     - Placed
+     - Routed
+     - Measure at 10 ns
+   * - Bank loop, into ``din0``
+     - +0.707
+     - +0.816
+     - +0.174
+     - Prefix adder. The read word is not registered again, since the routed path closes.
+   * - Bank loop, into ``recent_value``
+     - +0.761
+     - +0.795
+     - +0.701
+     - Prefix adder
+   * - Bank loop, into ``completion_sum``
+     - +0.664
+     - +1.297
+     - +0.976
+     - Prefix adder
+   * - SRAM reads, bank ``dout1``
+     - +2.291
+     - +2.088
+     - +2.390
+     - None (see the read table below)
+   * - SRAM reads, coefficient ``dout1``
+     - +3.207
+     - +3.257
+     - +3.180
+     - None
+   * - SRAM inputs
+     - +2.678
+     - +1.910
+     - +1.661
+     - Sizing and repeaters
+   * - Lanes
+     - +0.673
+     - +0.613
+     - +0.628
+     - Sizing. The stage boundary stays where it is.
+   * - Correction
+     - +0.682
+     - +0.643
+     - +0.800
+     - Sizing
+   * - Crossbar
+     - +4.926
+     - +5.653
+     - +4.563
+     - Repeaters along the channel
+   * - Collection, into ``u_collect``
+     - +1.413
+     - +3.362
+     - +2.328
+     - The output registers' region (see below)
+   * - East outputs
+     - +0.667
+     - +1.733
+     - +0.924
+     - The output registers' region
+   * - West inputs
+     - +2.525
+     - +2.693
+     - +2.142
+     - None
+   * - ``in_ready``
+     - +2.475
+     - +2.210
+     - +2.156
+     - None
+   * - Ring crossings, core to ring
+     - +5.795
+     - +5.326
+     - +5.091
+     - None
+   * - Ring crossings, ring to core
+     - +4.595
+     - +3.584
+     - +2.459
+     - None
+   * - Ring ports
+     - +19.760
+     - +19.770
+     - +19.326
+     - None
+
+The unchanged function already meets 10 ns at placement (+0.664 ns).
+With the prefix adder the placed loop gains 0.03 to 0.63 ns on its three
+endpoints, far less than the ripple chain's cost at 12.7 ns suggested. On
+the routed layout the bank loop into ``din0`` is the worst functional
+path of the block (+0.174 ns, bank 5), with the wire from the read-data
+register around the macro in the same cycle. It closes without the
+extra stage, so the latency stays at 10 cycles.
+
+Half-cycle SRAM reads
+~~~~~~~~~~~~~~~~~~~~~
+
+The read data of every macro leave after the falling edge of
+``core_clk`` and are taken at the next rising edge, so a read has half a
+period, 5.0 ns at 10 ns against 6.35 ns at 12.7 ns. ``make sram-reads
+REV=fast`` times every ``dout1`` bit to its register on the routed layout
+with the sign-off run's parasitics at ss and the fast constraints. Every
+one of the 288 reads is launched by the falling edge at 5.00 ns and
+captured at the rising edge at 10.00 ns. The access time that a read
+tolerates is the macro's clock-to-``dout1`` delay plus the slack, and
+the table gives the least over each macro's 32 reads. Only the window
+depends on the period, since the clock arrivals, the uncertainty, the
+setup time and the derates do not, so the tolerance at 12.7 ns is 1.35
+ns more. The script also times each macro's worst read again with the
+clock at 12.70 ns and fails if the two differ.
+
+.. list-table:: SRAM reads of the fast layout at ss_100C_1v60 (ns, estimates)
+   :header-rows: 1
+   :widths: 22 16 18 22 22
+
+   * - Macro
+     - Worst slack
+     - Clock to ``dout1``, derated
+     - Tolerated access at 10 ns
+     - Tolerated access at 12.7 ns
+   * - Bank 0
+     - +2.693
+     - 0.386
+     - 3.079
+     - 4.429
+   * - Bank 1
+     - +3.246
+     - 0.437
+     - 3.648
+     - 4.998
+   * - Bank 2
+     - +3.023
+     - 0.404
+     - 3.427
+     - 4.777
+   * - Bank 3
+     - +2.390
+     - 0.400
+     - 2.790
+     - 4.140
+   * - Bank 4
+     - +2.829
+     - 0.414
+     - 3.243
+     - 4.593
+   * - Bank 5
+     - +3.186
+     - 0.402
+     - 3.588
+     - 4.938
+   * - Bank 6
+     - +2.919
+     - 0.407
+     - 3.326
+     - 4.676
+   * - Bank 7
+     - +2.866
+     - 0.401
+     - 3.267
+     - 4.617
+   * - Coefficient RAM
+     - +3.180
+     - 0.503
+     - 3.673
+     - 5.023
+
+The delay is that of the worst read with the 1.10 late derate on the
+typical view. For bank 1 and the coefficient RAM the least tolerance
+comes from another bit than the worst slack. The tolerance holds the
+rest of the path as it is, so a slower macro output edge would take a
+little more. The PDK's only 100 C view, of an older 32 x 256 macro, gives
+5.9 to 7.8 ns, which would fail even at 12.7 ns, but it disagrees
+twelvefold with the same macro's views at 0 C, 25 C and ss (0.45 to 0.6
+ns) and is not used. Every figure in the table therefore stays an
+estimate.
+
+Fast floorplan
+~~~~~~~~~~~~~~
+
+The grade keeps the base layout's die, core, pins and pin order, its
+macro placement and orientations, its power grid and its spare clusters.
+Only the collector's 29 output registers (``out_valid``, ``out_i`` and
+``out_q``) are placed differently: a region (flow/fast/output_region.tcl)
+fences them into a strip 40 um wide at the east core edge, spanning the
+``out_*`` pins' y range and 40 um beyond it on each side (x = 2,609.14 to
+2,649.14 um, y = 221.99 to 378.45 um). The collection wire then lies
+inside the cycle that has the full period, and the east outputs rise from
++0.667 ns (trial) to +1.733 ns at placement and +0.924 ns routed against
+the 3.02 ns that the port leaves.
+
+This release's sign-off run of the routed fast layout gives SIGNOFF
+FAIL. It passes the bench (50.000 Msps in and out, latency 10 cycles),
+coverage, mutants, equivalence and the layout checks, and fails two
+checks, which stay open. In shift mode at ss the reset ``core_rst_n`` reaches 18 of 409
+reset pins late against its bound of 10.0 ns (worst -0.241 ns, at
+``u_correct.offset_q[1]``), and at ss 17 pins exceed the 0.75 ns slew
+limit (worst 1.045 ns).
