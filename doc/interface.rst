@@ -38,6 +38,11 @@ functional port and register of an ECO 2 revision behaves as in its ECO 1
 revision. ``ID`` is again unchanged, and `Offset binary`_ gives the probe
 for the new bit.
 
+Release 3.0 adds the fast grade ``fast``: ``final_eco2`` with ``core_clk``
+at 100 MHz. Every port and register, ``ID`` included, behaves as in
+``final_eco2``, and only the clock period and the rate that follows from
+it differ (see `Fast grade`_).
+
 Ports
 -----
 
@@ -856,3 +861,39 @@ while ``ENABLE`` is 0 and read ``CONTROL`` back: an ECO 2 revision reads
 accepted whatever ``COEF_STALE`` holds, since it does not set ``ENABLE``,
 and it leaves ``out_i`` and ``out_q`` as they are. Write 0x0000 afterwards
 to return to two's complement.
+
+Fast grade
+----------
+
+``fast`` only. ``core_clk`` runs at 100 MHz (10.00 ns) instead of
+78.75 MHz, and ``ring_clk`` stays at 25 MHz (40.0 ns), asynchronous to
+it. Both run at 25 MHz in scan shift as before. Everything else that this
+document says of ``final_eco2`` holds unchanged: the ports and their
+edges, the register map with ``ID`` (0x5FB1), ``IQ_SWAP`` and
+``OFFSET_BINARY``, the correction, the latency of 10 ``core_clk`` cycles
+and the rate of 0.5 samples per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``final_eco2``
+     - ``fast``
+   * - ``core_clk``
+     - 78.75 MHz (12.70 ns)
+     - 100 MHz (10.00 ns)
+   * - Latency, sample taken to ``out_valid``
+     - 10 cycles (127.0 ns)
+     - 10 cycles (100.0 ns)
+   * - Input and output rate, ``in_valid`` held high
+     - 39.375 Msps
+     - 50.000 Msps
+
+The output has no backpressure, so a source must deliver a sample in
+every slot that ``in_ready`` offers, and a lost slot sets ``UNDERFLOW``
+as in every revision. The figures that depend on the ratio of the two
+clocks follow from `At other clock periods`_ with C = 10.00 ns and R =
+40.0 ns. Edge A, for example, comes 6 to 8 core cycles after the
+``ring_clk`` edge that takes symbol 3, and the least reset length stays
+160 ns.
