@@ -538,6 +538,122 @@ ECO 2 revision's clock insertion delays and port slacks are those of the
 tables above, and its timing models differ from its ECO 1 revision's only
 by the changed paths.
 
+Fast grade
+----------
+
+Release 3.0 adds ``fast``, the function of ``final_eco2`` with
+``core_clk`` at 100 MHz (10.00 ns, doc/interface.rst, section Fast
+grade). It drops into the same slot: its die, core, signal pins, pin
+order and met5 supply pins are those of the base layout, held by
+sign-off's ``frozen`` check, and its power grid, macro placement and
+spare clusters are the base layout's too. It is laid out from its own
+netlist, so its abstract's obstructions, its timing models and its
+constraints are its own. Take them from ``views/fast/``, which hold the
+same files as the other folders (abstract, Liberty of both modes at the
+three corners, SDC of both modes), and build them again with ``make
+handoff REV=fast``.
+
+Run ``core_clk`` at 10.00 ns in functional mode and keep ``ring_clk`` at
+40 ns. Scan shift stays at 25 MHz on both clocks. The budgets outside the
+block are those of `Timing budgets at the ports`_, unchanged, and they
+leave the block 4.52 ns from a west pin to its register and 3.02 ns from
+an output register to its east pin. The collector's output registers
+stand in a strip at the east edge beside their pins to meet the latter.
+The worst port slacks over the three corners, setup then hold, are:
+
+.. list-table:: Worst port slack of ``fast`` (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Setup
+     - Hold
+   * - West inputs
+     - 5.1 ns
+     - +2.142
+     - +0.195
+   * - ``in_ready``
+     - 5.1 ns
+     - +2.156
+     - +0.635
+   * - East outputs
+     - 6.6 ns
+     - +0.924
+     - +0.326
+   * - Ring inputs
+     - 18 ns
+     - +19.326
+     - +0.158
+   * - Ring outputs
+     - 18 ns
+     - +18.837
+     - +0.469
+
+The clock trees are this layout's own, and ``core_clk`` arrives 0.3 to
+0.9 ns later than in ``final_eco2``, so balance your tree to this
+revision. From the pin driven ideally, the insertion delays are:
+
+.. list-table:: Clock insertion delay of ``fast``, register mean and range of all sinks (ns)
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``core_clk``
+     - 3.855 (3.634 to 3.978)
+     - 2.121 (2.003 to 2.186)
+     - 1.381 (1.307 to 1.417)
+   * - ``ring_clk``
+     - 2.397 (2.375 to 2.436)
+     - 1.313 (1.288 to 1.353)
+     - 0.850 (0.829 to 0.882)
+
+The SRAM clock pins and the port registers lie within the sign-off
+window of the mean at every corner. The scan chains hold 309 or 310
+flip-flops on ``core_clk`` (chains 1, 3 and 6 hold 310) and 243 on
+``ring_clk``, 2,718 in all, stitched on this layout, so generate the
+patterns from ``build/flow/fast/scan_chains.txt``. On the workload run
+at 50 Msps the block draws 126.2 mW at tt_025C_1v80, of which 108.5 mW
+is in the SRAMs, and its static drop is at most 0.88% (15.8 mV, on
+``VSS``).
+
+SRAM access times. The SRAMs have typical Liberty only, so every figure
+through them is an estimate, timed with a 10% derate. Their read data
+leave after the falling edge of ``core_clk`` and are taken at the next
+rising edge, which leaves half a period. The table gives the
+clock-to-``dout1`` delay that each macro's reads tolerate on the fast
+layout at ss_100C_1v60 (doc/plan.rst, section Half-cycle SRAM reads), at
+10 ns and, for comparison, at 12.7 ns. A slow-corner characterization of
+the macros must give a clock-to-``dout1`` delay within these figures
+when it is timed without the derate, or within the figures divided by
+1.10 if the derate is kept. The typical view gives 0.39 to 0.50 ns with
+the derate.
+
+.. list-table:: Access time that the reads tolerate (ns, estimates)
+   :header-rows: 1
+
+   * - Macro
+     - At 10 ns
+     - At 12.7 ns
+   * - Banks 0 to 7 (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+     - 3.079, 3.648, 3.427, 2.790, 3.243, 3.588, 3.326, 3.267
+     - 4.429, 4.998, 4.777, 4.140, 4.593, 4.938, 4.676, 4.617
+   * - Coefficient RAM (``sky130_sram_2kbyte_1rw1r_32x512_8``)
+     - 3.673
+     - 5.023
+
+The least figure, 2.790 ns for bank 3 at 10 ns, is the one that a single
+characterization of the bank macro must meet.
+
+The figures of this section come from this release's sign-off run of the
+routed fast layout (``signoff run signoff/limpet_sfb_fast.toml``),
+``make port-budgets REV=fast``, ``make clock-report REV=fast`` and
+``make sram-reads REV=fast`` on that layout, and its own scan chain
+file. That sign-off run gives SIGNOFF FAIL on two checks that are still
+open, the reset recovery in shift mode and the slew of 17 pins at ss
+(doc/plan.rst, section Fast floorplan).
+
 Differences between the revisions
 ---------------------------------
 
