@@ -23,6 +23,14 @@ PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.16
 # Equivalence: eqcheck proves the placed netlist against gatesyn's reference of the RTL
 EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
 
+# Equivalence of two copies of the RTL: eqcheck proves the second, lowered to Yosys's gate cells,
+# against gatesyn's reference of the first, register by register
+RTL_EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/rtl_equivalence.sh
+
+# The checker's verdict on a copy that differs names the first point that differs. It gives no
+# answer (exit 2) rather than exit 1, since the lowered copy's registers pair only by behaviour.
+rtl_equivalence_differs = Verdict: [A-Z-]* \(exit [12]\): .*$(1) differs
+
 # Gate-level simulation: poppy runs a netlist with the kit's cell models, in four states from X
 GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
 
