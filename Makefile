@@ -584,6 +584,26 @@ equivalence: $(FLOW_BUILD_DIR)/place_gp.def
 	$(EQUIVALENCE) $(FLOW_BUILD_DIR)/equivalence $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD_DIR)/stages \
 		"$(SLOW_LIB) $(SRAM_LIBS)" "$(DEFINES_$(REV))" $(RTL_FILES)
 
+# Equivalence of the fast grade's RTL and the final_eco2 RTL, whole block, register by register
+FAST_RTL_EQ_DIR = $(PROJECT_DIR)/build/fast_rtl_equivalence
+.PHONY: fast-rtl-equivalence fast-rtl-equivalence-fails
+fast-rtl-equivalence: $(ECO2_SOURCES) $(FAST_SOURCES) $(SRAM_LIBS)
+	@echo "Equivalence of the fast grade's RTL and the final_eco2 RTL"
+	$(RTL_EQUIVALENCE) $(FAST_RTL_EQ_DIR)/proof $(ECO2_DIR)/rtl $(FAST_DIR)/rtl "$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL
+
+# The proof must refuse a bank whose saturating add tests bit 14 of the augend for overflow
+fast-rtl-equivalence-fails: $(ECO2_SOURCES) $(FAST_SOURCES) $(SRAM_LIBS)
+	@echo "Equivalence of a fast RTL copy with a faulty saturating add, which must fail"
+	rm -rf $(FAST_RTL_EQ_DIR)/bad_adder && mkdir -p $(FAST_RTL_EQ_DIR)/bad_adder
+	cp -r $(FAST_DIR)/rtl $(FAST_RTL_EQ_DIR)/bad_adder/rtl
+	sed -i '/^    wire overflow = /s/augend\[15\]/augend[14]/g' $(FAST_RTL_EQ_DIR)/bad_adder/rtl/sfb_bank.v
+	grep -x '    wire overflow = (augend\[14\] == addend\[15\]) & (wrapped\[15\] != augend\[14\]);' \
+		$(FAST_RTL_EQ_DIR)/bad_adder/rtl/sfb_bank.v
+	! $(RTL_EQUIVALENCE) $(FAST_RTL_EQ_DIR)/bad_adder/proof $(ECO2_DIR)/rtl $(FAST_RTL_EQ_DIR)/bad_adder/rtl \
+		"$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL 2>&1 | tee $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
+	grep -E '$(call rtl_equivalence_differs,gen_bank\[[0-7]\]\.u_bank\.[^ ]*)' $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
+	@echo "Equivalence refused the faulty saturating add, as it must"
+
 # Early sign-off of the constraints and taps
 early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Early sign-off of $(REV)"

@@ -185,6 +185,7 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make clock-report`, `make port-budgets` | clock insertion delay per corner, and the port slacks of the last sign-off run |
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
+| `make fast-rtl-equivalence`, `make fast-rtl-equivalence-fails` | proof that the fast grade's RTL equals the final_eco2 RTL, register by register, and its refusal of a fast copy whose saturating add tests the wrong augend bit for overflow |
 | `make bench-4state` | the bench's runs in the four-state simulator |
 | `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks, six of the block's SRAM use), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
