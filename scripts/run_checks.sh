@@ -93,6 +93,10 @@ start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_e
 start hand-mutants make --no-print-directory hand-mutants
 start hand-mutants-fails make --no-print-directory hand-mutants-fails
 
+# Equivalence of the fast grade's RTL and the final_eco2 RTL, and its refusal of a faulty adder
+start fast-rtl-equivalence make --no-print-directory fast-rtl-equivalence THREADS=2
+start fast-rtl-equivalence-fails make --no-print-directory fast-rtl-equivalence-fails THREADS=2
+
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2
 

@@ -91,6 +91,10 @@ sign_off fast
 step "check-floorplan@fast" make --no-print-directory check-floorplan REV=fast
 step "check-spares-fails@fast" make --no-print-directory check-spares-fails REV=fast
 step "path-classes@fast" make --no-print-directory path-classes REV=fast CLASS_STAGE=final
+step "sram-reads@fast" make --no-print-directory sram-reads REV=fast
+step "sram-reads-fails@fast" make --no-print-directory sram-reads-fails REV=fast
+step "fast-rtl-equivalence" make --no-print-directory fast-rtl-equivalence THREADS="$threads"
+step "fast-rtl-equivalence-fails" make --no-print-directory fast-rtl-equivalence-fails THREADS="$threads"
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
 step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
