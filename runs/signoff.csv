@@ -53,6 +53,24 @@ limpet_sfb-base_eco2,setup_slack_ns,0.85342
 limpet_sfb-base_eco2,synth_cells,11066
 limpet_sfb-base_eco2,timed_endpoints,12222
 limpet_sfb-base_eco2,wire_length_um,1.34789e+06
+limpet_sfb-fast,bench_in_msps,50
+limpet_sfb-fast,bench_latency_cycles,10
+limpet_sfb-fast,bench_out_msps,50
+limpet_sfb-fast,bench_stream_end_ns,321145
+limpet_sfb-fast,bench_stream_start_ns,259625
+limpet_sfb-fast,cell_area_um2,238604
+limpet_sfb-fast,core_area_um2,2.66309e+06
+limpet_sfb-fast,die_area_um2,2.74138e+06
+limpet_sfb-fast,excepted_endpoints,1484
+limpet_sfb-fast,exceptions,16
+limpet_sfb-fast,hold_slack_ns,0.11351
+limpet_sfb-fast,max_delays_ns,10
+limpet_sfb-fast,period_ns,10
+limpet_sfb-fast,power_mw,125.286
+limpet_sfb-fast,setup_slack_ns,0.406221
+limpet_sfb-fast,synth_cells,14958
+limpet_sfb-fast,timed_endpoints,13544
+limpet_sfb-fast,wire_length_um,1.71071e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
