@@ -23,8 +23,9 @@ export OUTPUT_REGION_WIDTH = 40.0
 export OUTPUT_REGION_MARGIN = 40.0
 export OUTPUT_REGISTERS = 29
 
-# Placement and global route repair keep a fifth of each slew limit in hand: with none, 17 pins
-# read up to 1.045 ns against the limit of 0.75 once routed
+# Placement and global route repair keep a fifth of each slew limit in hand. With none, 17 pins read
+# up to 1.045 ns against the limit of 0.75 once routed; with it, 65 pins still did (1.662 ns), so the
+# routed ECO below is what meets the limit.
 export SLEW_MARGIN = 20
 
 # Global route: the correction stage adds logic to the channel, so no layer keeps a reserve
