@@ -106,6 +106,24 @@ sequencer's `slot_commutator[2]` to the enable of bank 0's clock gate
 +0.424 ns, so the loop stays in one cycle without the plan's fallback
 stage.
 
+Output register region
+----------------------
+
+To measure the region, the same flow (f2323f9, routed ECO included) was run
+once more with the region's hook left out (`PRE_GLOBAL_PLACE_SKIP_IO_TCL=`
+given to the flow's make on the command line, in a build folder of its own)
+and judged with `--only slack,electrical`. Without the region the output
+registers stood up to 847 um from their pins.
+
+==================================== ============== ==============
+East outputs, worst setup at ss      Without region With region
+==================================== ============== ==============
+Placed, ideal clocks                 +0.742 ns      +1.503 ns
+Routed, sign-off parasitics          +0.835 ns      +1.487 ns
+Wire on the worst output path        847 um         102 um
+Worst setup of the layout            +0.403 ns      +0.406 ns
+==================================== ============== ==============
+
 Clock tree
 ----------
 

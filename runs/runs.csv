@@ -48,3 +48,9 @@ release_2_1_signoff_base_eco1,ba63069,signed off,0.782,0.000,0.115,,0,187102
 release_2_1_signoff_final_eco1,ba63069,signed off,0.808,0.000,0.130,,0,209503
 release_2_1_signoff_base_eco2,ba63069,signed off,0.853,0.000,0.114,,0,187102
 release_2_1_signoff_final_eco2,ba63069,signed off,0.805,0.000,0.131,,0,209503
+fast_trial,b63f6c0,detailed placement,0.664,0.000,0.349,,,211990
+fast_placement_first,b63f6c0,detailed placement,0.613,0.000,0.377,,,
+fast_routed_first,9e541a8,signed off (failed),0.174,0.000,0.119,,0,245180
+fast_placement,f2323f9,detailed placement,0.946,0.000,0.350,,,218909
+fast_routed,f2323f9,routed before the ECO,0.441,0.000,0.116,,,
+fast_route_eco,f2323f9,signed off,0.406,0.000,0.114,,0,238600
