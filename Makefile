@@ -895,17 +895,20 @@ hand-mutants-fails: $(ECO2_SOURCES)
 	@echo "Hand mutant check refused the surviving copy, as it must"
 
 # Two-state runs of the testbench on the RTL of every revision at other clock periods, CORExRING in ns,
-# each built in build/bench_clocks/REV_CORExRING
+# each built in build/bench_clocks/REV_CORExRING. The fast grade runs at the released core period
+# with its own ring period.
 BENCH_CLOCK_RATIOS ?= 10x40 12.7x30
 BENCH_CLOCK_REVS ?= base final base_eco1 final_eco1 base_eco2 final_eco2
-BENCH_CLOCK_RUNS = $(foreach rev,$(BENCH_CLOCK_REVS),$(foreach ratio,$(BENCH_CLOCK_RATIOS),bench-clocks-$(rev)_$(ratio)))
+BENCH_CLOCK_FAST_RATIOS ?= 12.7x40
+BENCH_CLOCK_RUNS = $(foreach rev,$(BENCH_CLOCK_REVS),$(foreach ratio,$(BENCH_CLOCK_RATIOS),bench-clocks-$(rev)_$(ratio))) \
+	$(foreach ratio,$(BENCH_CLOCK_FAST_RATIOS),bench-clocks-fast_$(ratio))
 bench_clock_ratio = $(lastword $(subst _, ,$(1)))
 
 .PHONY: bench-clocks $(BENCH_CLOCK_RUNS)
 bench-clocks: $(BENCH_CLOCK_RUNS)
 	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
 
-$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
