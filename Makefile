@@ -874,7 +874,7 @@ bench-4state:
 
 # Mutant draws of every revision at the seeds of the verification guide, outside the landing checks
 .PHONY: mutant-draws
-mutant-draws: eco-sources eco2-sources
+mutant-draws: eco-sources eco2-sources fast-sources
 	@echo "Mutant draws"
 	$(PROJECT_DIR)/scripts/mutant_draws.py --jobs 3 --threads 4
 

@@ -11,12 +11,13 @@ import time
 
 root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
-# Default set: seeds 2 to 6 on base and final, 2 to 6 on the ECO revisions
+# Default set: seeds 2 to 6 on base and final, 2 to 6 on the ECO revisions and on the fast grade
 DEFAULT_DRAWS = ["base:default", "final:default", "base_eco1:default", "final_eco1:default",
                  "base_eco2:default", "final_eco2:default"]
 DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("base", "final") for seed in range(2, 7)]
 DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("base_eco1", "base_eco2") for seed in range(2, 7)]
 DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("final_eco1", "final_eco2") for seed in (5, 6)]
+DEFAULT_DRAWS += ["fast:default"] + ["fast:%d" % seed for seed in range(2, 7)]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("draws", nargs="*", default=DEFAULT_DRAWS, help="REVISION:SEED, or REVISION:default")
@@ -37,8 +38,12 @@ def folder_of(draw):
 # Run one draw in its own folder
 def run_draw(draw):
     revision, seed = draw.split(":")
-    command = ["signoff", "run", "signoff/limpet_sfb.toml", "-D", "variant=" + revision,
-               "--only", "mutants", "-j", str(arguments.threads), "--out", folder_of(draw)]
+    # Run the fast grade from its own configuration, which takes no variant
+    if revision == "fast":
+        command = ["signoff", "run", "signoff/limpet_sfb_fast.toml"]
+    else:
+        command = ["signoff", "run", "signoff/limpet_sfb.toml", "-D", "variant=" + revision]
+    command += ["--only", "mutants", "-j", str(arguments.threads), "--out", folder_of(draw)]
     if seed != "default":
         command += ["--seed", seed]
     started = time.time()
