@@ -50,6 +50,21 @@ BANK2_READ_COLLIDES = $(call bank_read_spare,2,gen_bank[2].u_bank.read_enable:ge
 BANK2_READ_COLLIDES_PATCH = bank2_read_collides_position
 BANK_READS = BANK7_READ_ENABLE BANK5_READ_SELECT BANK2_READ_COLLIDES
 
+# A bank's completion flag taken whatever the slot phase. The flag differs only in a slot that does
+# not hit the bank, and it travels beside the valid flags, so each copy of it is spare while its
+# stage is not valid, as are the forwarding words that a write without enable leaves behind.
+complete_spare = MITER_SPARE="gen_bank[$(1)].u_bank.read_complete:gen_bank[$(1)].u_bank.read_valid \
+	gen_bank[$(1)].u_bank.update_complete:gen_bank[$(1)].u_bank.update_valid \
+	gen_bank[$(1)].u_bank.write_complete:gen_bank[$(1)].u_bank.write_valid \
+	gen_bank[$(1)].u_bank.recent_value:gen_bank[$(1)].u_bank.recent_valid|gen_bank[$(1)].u_bank.select_recent \
+	gen_bank[$(1)].u_bank.older_value:gen_bank[$(1)].u_bank.select_older"
+BANK7_COMPLETE = $(call complete_spare,7)
+BANK7_COMPLETE_FINAL = $(BANK7_COMPLETE)
+BANK7_COMPLETE_PATCH = bank7_complete_phase_ignored
+BANK3_COMPLETE = $(call complete_spare,3)
+BANK3_COMPLETE_FINAL = $(BANK3_COMPLETE)
+BANK3_COMPLETE_PATCH = bank3_complete_phase_ignored
+
 # Each proof is a fresh start of 18 steps and a hold start of 2 steps, in a
 # target named after the patch
 define mutant_proof
@@ -93,10 +108,14 @@ $(foreach proof,$(REACH_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_
 $(foreach proof,$(REACH_ECO_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_words,$(proof))),RESPONSE_HOLD,\
 	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
 
-.PHONY: mutant-proofs-reach mutant-proofs-reach-eco
+$(eval $(call reach_proof,fast,RESPONSE_HOLD,$(FAST_DIR)/rtl,SFB_FINAL,$$(FAST_SOURCES)))
+
+.PHONY: mutant-proofs-reach mutant-proofs-reach-eco mutant-proofs-reach-fast
 mutant-proofs-reach: $(foreach proof,$(REACH_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
 
 mutant-proofs-reach-eco: $(foreach proof,$(REACH_ECO_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
+
+mutant-proofs-reach-fast: mutant-proof-reach-fast-$(RESPONSE_HOLD_PATCH)
 
 # The same proofs on the final revision and on the patched copies of the ECO revisions. A final
 # revision takes the settings named with _FINAL.
@@ -110,12 +129,15 @@ ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_ec
 	base_eco1:eco1:BANK4_COMPLETION_VALID final_eco1:eco1:BANK4_COMPLETION_VALID \
 	base_eco2:eco2:BANK4_COMPLETION_VALID final_eco2:eco2:BANK4_COMPLETION_VALID
 
+# The fast grade holds the final revisions' correction, so it takes their settings too
+final_like = $(findstring final,$(1))$(filter fast,$(1))
+
 define revision_proof
 .PHONY: mutant-proof-$(1)-$$($(3)_PATCH)
 mutant-proof-$(1)-$$($(3)_PATCH): $(4)
-	$$($(3)$(if $(findstring final,$(1)),_FINAL)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+	$$($(3)$(if $(call final_like,$(1)),_FINAL)) MITER_DEFINES=$(if $(call final_like,$(1)),SFB_FINAL) $$(PROVE) \
 		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/fresh $(2) $$(MUTANTS)/$$($(3)_PATCH).patch fresh 18
-	$$($(3)$(if $(findstring final,$(1)),_FINAL)) MITER_DEFINES=$(if $(findstring final,$(1)),SFB_FINAL) $$(PROVE) \
+	$$($(3)$(if $(call final_like,$(1)),_FINAL)) MITER_DEFINES=$(if $(call final_like,$(1)),SFB_FINAL) $$(PROVE) \
 		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/hold $(2) $$(MUTANTS)/$$($(3)_PATCH).patch hold 2
 endef
 
@@ -123,12 +145,18 @@ $(foreach mutant,$(FINAL_PROOFS),$(eval $(call revision_proof,final,$(PROJECT_DI
 $(foreach proof,$(ECO_PROOFS),$(eval $(call revision_proof,$(word 1,$(subst :, ,$(proof))),\
 	$(PROJECT_DIR)/build/$(word 2,$(subst :, ,$(proof)))/rtl,$(word 3,$(subst :, ,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
 
-.PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-open mutant-proofs-fail
+# The same five on the fast grade's copy, and the completion flags that its draws name
+FAST_PROOFS = $(FINAL_PROOFS) BANK7_COMPLETE BANK3_COMPLETE
+$(foreach mutant,$(FAST_PROOFS),$(eval $(call revision_proof,fast,$(FAST_DIR)/rtl,$(mutant),$$(FAST_SOURCES))))
+
+.PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-fast mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
 
 mutant-proofs-final: $(foreach mutant,$(FINAL_PROOFS),mutant-proof-final-$($(mutant)_PATCH))
 
 mutant-proofs-eco: $(foreach proof,$(ECO_PROOFS),mutant-proof-$(word 1,$(subst :, ,$(proof)))-$($(word 3,$(subst :, ,$(proof)))_PATCH))
+
+mutant-proofs-fast: $(foreach mutant,$(FAST_PROOFS),mutant-proof-fast-$($(mutant)_PATCH))
 
 # Not proved, see the section Results of the proofs' guide
 mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH) \
@@ -153,3 +181,10 @@ mutant-proofs-fail:
 		status=0; $(CORRECT_SPARE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/final/$$mutant/hold $(PROJECT_DIR)/rtl \
 			$(MUTANTS)/$$mutant.patch hold 2 || status=$$?; test $$status -eq 1 || exit 1; \
 	done
+
+# The completion flag's settings must not hide a flag that a hit changes: bank 7 completing at
+# offset 1 must fail the hold start on the fast grade's copy
+.PHONY: mutant-proofs-fast-fail
+mutant-proofs-fast-fail: $(FAST_SOURCES)
+	status=0; $(BANK7_COMPLETE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/fast/bank7_complete_offset_one/hold \
+		$(FAST_DIR)/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
