@@ -563,10 +563,13 @@ and every run passed with them.
 ``make bench-clocks`` builds and runs the bench of every revision at core
 10 ns with ring 40 ns, and at core 12.7 ns with ring 30 ns, each in
 ``build/bench_clocks/REV_CORExRING`` (``make bench-clocks-base_10x40``
-runs one). It runs every entry of the revision's ``bench`` section with
-``+period_ns`` set to the core period, and prints each run's result, its
-check count and the workload's figures. Other periods are given as
-``BENCH_CLOCK_RATIOS="8x32 12.7x40"``.
+runs one). It also runs the fast grade at core 12.7 ns with ring 40 ns
+(``make bench-clocks-fast_12.7x40``, `The fast grade`_). It runs every
+entry of the revision's ``bench`` section with ``+period_ns`` set to the
+core period, and prints each run's result, its check count and the
+workload's figures. Other periods are given as
+``BENCH_CLOCK_RATIOS="8x32 12.7x40"``, and for the fast grade as
+``BENCH_CLOCK_FAST_RATIOS``.
 
 All six revisions pass every run at both ratios, from the random start,
 in ``make bench-clocks THREADS=3`` on commit b6a7b76 from empty build
@@ -1327,6 +1330,14 @@ the check refuses that copy. The combined run of the ECO 2 revisions is
      - ``base``
      - core_reset
      - [346424.2 ns] ``limpet_sfb_tb.dut.u_coef.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 1 addr0 168 csb1 1 addr1 1ff)``
+   * - The overflow test of the fast grade's saturating add reading ``augend[14]`` for the sign, in both places
+     - ``fast``
+     - saturation
+     - [256040.0 ns] ``output of position 0 (c=1, taken at core edge 25594): got I=1 Q=0, expected I=-8192 Q=0``
+   * - The last prefix level of the fast grade's saturating add dropped, ``generate_4`` equal to ``generate_3`` in every bit
+     - ``fast``
+     - saturation
+     - [256040.0 ns] ``output of position 0 (c=1, taken at core edge 25594): got I=-8192 Q=-128, expected I=-8192 Q=0``
 
 An early mutant fails where an output falls on the cycle before the one that
 the table above gives, and a late one where an output falls on that cycle. At
@@ -1342,6 +1353,12 @@ through its inferred edge A or a ring reset.
 also built once with the Verilator command of the sign-off ``bench`` check,
 and each ends with ``BENCH FAIL`` there with the same first error at the same
 time.
+
+The two rows of the fast grade change its prefix adder in every bank. Both
+give their first error where the saturation run's first clipped sum leaves
+the block. Built with the sign-off bench's Verilator command and defines
+(two-state, random start), both copies end with ``BENCH FAIL`` with the same
+first error at the same time.
 
 The last seven rows follow drawn survivors that change only how the block
 uses its SRAMs (`Checks`_), each written as the drawn netlist behaves. A
@@ -1621,7 +1638,9 @@ sign-off prints, with the file's folder dropped. The sign-off command
 changes only a RAM's idle pins, reads that no output uses, the order of
 words or scan mode, so a draw may hold other mutants than an earlier draw
 of the same seed. Every survivor after is proved equivalent at the ports
-or caught at another clock ratio (`What became of each survivor`_).
+or caught at another clock ratio (`What became of each survivor`_). ``make
+mutant-draws`` also runs the fast grade's default draw and seeds 2 to 6, from
+signoff/limpet_sfb_fast.toml without a variant (`The fast grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -1946,6 +1965,137 @@ mutants`_.
      - proof from power-up
      - Equivalent at the ports in all six revisions: ABC's ``pdr`` finds an invariant from power-up, with ``scorr`` before it, in 42 s to 71 s (``make mutant-proofs-reach``, ``make mutant-proofs-reach-eco``, proofs/README.rst). A copy of the RTL with this change also passes every run at both other clock ratios.
 
+The fast grade
+--------------
+
+The fast grade runs the bench of ``final_eco2`` on its own copy of the RTL
+(``make fast-sources``, build/fast/), with the core clock at 10 ns and the
+ring clock at 40 ns as defines from its design file. You run its sign-off
+checks of the function with ``signoff run signoff/limpet_sfb_fast.toml
+--only lock,design,bench,coverage,mutants``, its four-state runs with
+``make bench-4state REV=fast`` and its runs at the released core period
+with ``make bench-clocks-fast_12.7x40``.
+
+Every run passes in all three. The sign-off run at 4 threads passed lock,
+design, bench, coverage and mutants in 3 minutes. The workload run gives
+``in_msps`` and ``out_msps`` of 50.000 and a latency of 10 cycles at 10 ns,
+and 39.370 Msps at 12.7 ns. Coverage is 428 of 428 lines and 227 of 227
+branches. The four-state runs give the same check counts as the two-state
+runs at 10 ns. The last row is the iq_swap run followed by its
+offset_binary part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Core 10 ns, ring 40 ns
+     - Core 12.7 ns, ring 40 ns
+   * - workload
+     - 104,852
+     - 89,045
+   * - impulse
+     - 114,292
+     - 99,062
+   * - framing
+     - 330,160
+     - 319,358
+   * - enable
+     - 114,935
+     - 99,354
+   * - stalls
+     - 109,767
+     - 94,759
+   * - saturation
+     - 110,294
+     - 94,670
+   * - ring
+     - 137,974
+     - 112,112
+   * - core_reset
+     - 199,331
+     - 176,641
+   * - ring_reset
+     - 190,919
+     - 168,464
+   * - both_resets
+     - 188,337
+     - 167,820
+   * - iq
+     - 104,865
+     - 89,058
+   * - iq_swap, offset_binary
+     - 146,024 and 151,251
+     - 128,664 and 133,017
+
+The default draw and seeds 2 to 6 of the mutant check
+(``scripts/mutant_draws.py fast:default fast:2 fast:3 fast:4 fast:5
+fast:6``, three at a time on 2 threads each, 7 minutes in all) catch every
+mutant outside the survivors below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Seed
+     - All
+     - Control
+     - Survivors
+   * - default
+     - 29 of 30, 1 set aside
+     - 19 of 20
+     - bank 7 completion flag, ``slot_phase`` never reset
+   * - 2
+     - 30 of 30, 2 proved
+     - 19 of 20, 2 proved
+     - bank 3 completion flag
+   * - 3
+     - 30 of 30, 1 set aside
+     - 20 of 20, 1 set aside
+     - none
+   * - 4
+     - 30 of 30, 1 proved, 1 set aside
+     - 18 of 20, 1 proved
+     - bank 4 ``completion_valid``, bank 0 ``update_valid``
+   * - 5
+     - 29 of 30, 1 set aside
+     - 18 of 20, 1 set aside
+     - ``request_pulse`` in ``cmd_addr``, ``response_hold``, ``sum_valid``
+   * - 6
+     - 29 of 30, 1 proved, 1 set aside
+     - 19 of 20, 1 set aside
+     - ``cmd_addr[7]`` on the hold input, ``request_pulse`` in ``cmd_addr``
+
+Every survivor but the completion flag is a kind of the released revisions
+(`What became of each survivor`_), and each is handled there in the same way
+on the fast copy. The line numbers are those of build/fast/rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Disposition on the fast grade
+   * - ``sfb_sequencer.v:101``, ``slot_phase`` never reset; ``sfb_bank.v:92``, bank 0's ``update_valid`` never reset; ``sfb_bank.v:180``, bank 4's ``completion_valid`` never reset; ``sfb_collect.v:47``, ``sum_valid`` never reset
+     - Proved equivalent from reset with the final settings, fresh and hold start (``make mutant-proofs-fast``, proofs/README.rst).
+   * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted
+     - Proved equivalent from power-up (``make mutant-proofs-reach-fast``).
+   * - ``sfb_reg_bridge.v:77``, ``request_pulse`` inverted, or ``cmd_addr[7]`` stuck at 1 on the hold input
+     - Caught at core 12.7 ns with ring 30 ns, where the drawn mutants of seeds 5 and 6 fail the workload run at 232,575.1 ns (``output of position 0 (c=0, taken at core edge 18303): got I=-310 Q=-23, expected I=8 Q=20``, and ``got I=-4509 Q=-606`` for bit 7) and the ring run at 262,456.0 ns. Both survive every run at 12.7 ns with ring 40 ns, as they do at 10 ns, because the strobe comes at most 40 + 3 x 12.7 = 78.1 ns after symbol 3 (`Survivors that the ports cannot show`_).
+   * - ``sfb_bank.v:29``, the completion flag of bank 7 with ``slot_phase`` stuck at 0 in ``~slot_phase``, or of bank 3 with ``~slot_phase`` stuck at 1
+     - A new kind. The flag then ignores the slot phase, and differs only in a slot that does not hit the bank, which no valid stage carries. Both mutants pass the workload run at 12.7 ns with ring 40 ns, and bank 3's the framing run too. Proved equivalent from reset, fresh and hold start, with the flag spare while its stage is not valid (``make mutant-proof-fast-bank7_complete_phase_ignored`` and ``bank3_complete_phase_ignored``).
+
+No survivor lies in the prefix adder. Every adder mutant drawn was caught,
+and the two hand mutants of the adder fail the saturation run (`Hand
+mutants`_).
+
+To rerun a drawn mutant at other clock periods, build the draw's mutated
+bench again from the Verilator command in its ``mutants/bench0/build.log.cmd``
+with the period defines changed, and run it with ``+period_ns`` and
+``+signoff_mutant=N``. The same rebuild at 12.7 ns with ring 40 ns fails the
+saturation run on a caught adder mutant (number 0 of the default draw,
+289,394.9 ns) and passes it on the unchanged design.
+
 What is not covered
 -------------------
 
@@ -1953,8 +2103,9 @@ What is not covered
   is low only in the RTL and follows the chains in a stitched netlist.
   ``scan_mode`` is high only in the test-mode part of both_resets.
 - Clock ratio: besides the nominal periods, only core 10 ns with ring 40 ns
-  and core 12.7 ns with ring 30 ns are run, outside sign-off and the
-  landing checks (`Other clock periods`_). The seed moves the phase of
+  and core 12.7 ns with ring 30 ns are run, and core 12.7 ns with ring 40 ns
+  on the fast grade, outside sign-off and the landing checks (`Other clock
+  periods`_). The seed moves the phase of
   ``ring_clk`` against ``core_clk`` at each, but a ratio whose core
   crossings take more ring cycles than these is not run.
 - A reset asserted before its clock has ever run: every run releases both
@@ -2007,7 +2158,10 @@ What is not covered
   ring edges only on them, hold ``scan_en`` low, and do not model a
   stopped ``core_clk`` (proofs/README.rst). The two command-address
   survivors are caught only at core 12.7 ns with ring 30 ns, not at the
-  nominal clocks that the sign-off draws use.
+  nominal clocks that the sign-off draws use. On the fast grade that ratio
+  is run only on a rebuild of the draw's own bench, since ``make
+  bench-clocks`` runs the fast grade at ring 40 ns alone, where both
+  survive.
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the
   outputs depends on where the 40% gaps of the source fall. Over 40 bench
   seeds it failed the unchanged RTL at 2, so other seeds of that run can
