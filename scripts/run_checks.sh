@@ -88,6 +88,7 @@ start bench-4state-base-eco1 make --no-print-directory bench-4state REV=base_eco
 start bench-4state-final-eco1 make --no-print-directory bench-4state REV=final_eco1
 start bench-4state-base-eco2 make --no-print-directory bench-4state REV=base_eco2
 start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_eco2
+start bench-4state-fast make --no-print-directory bench-4state REV=fast
 
 # Hand mutants of the edge A checks, and the refusal of one that survives
 start hand-mutants make --no-print-directory hand-mutants
@@ -104,6 +105,8 @@ start sram-models-check make --no-print-directory sram-models-check THREADS=2
 # proofs failing on mutants that change the ports
 start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final mutant-proofs-reach
 start mutant-proofs-fail make --no-print-directory mutant-proofs-fail
+start mutant-proofs-fast make --no-print-directory -j2 mutant-proofs-fast mutant-proofs-reach-fast
+start mutant-proofs-fast-fail make --no-print-directory mutant-proofs-fast-fail
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"

@@ -113,6 +113,8 @@ step "sram-models-check" make --no-print-directory sram-models-check THREADS="$t
 step "mutant-proofs" make --no-print-directory -j4 mutant-proofs mutant-proofs-final mutant-proofs-eco \
     mutant-proofs-reach mutant-proofs-reach-eco
 step "mutant-proofs-fail" make --no-print-directory mutant-proofs-fail
+step "mutant-proofs-fast" make --no-print-directory -j4 mutant-proofs-fast mutant-proofs-reach-fast
+step "mutant-proofs-fast-fail" make --no-print-directory mutant-proofs-fast-fail
 
 keys=$(tr ' ' '\n' <<< "$open_keys" | sed '/^$/d' | sort -u)
 echo "$opened open results over the steps, under $(sed '/^$/d' <<< "$keys" | wc -l) of the $(grep -c . <<< "$pending_keys") rows of signoff/pending:" $keys
