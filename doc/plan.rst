@@ -624,13 +624,15 @@ Timing plan
 The table gives the worst setup slack of each class of path at
 ss_100C_1v60 (``make path-classes REV=fast``). The trial is the unchanged
 ``final_eco2`` function synthesized and placed at 10 ns (14,679 cells,
-built with ``FAST_RTL_PATCH=``), the placed column the fast grade (14,967
-cells). Both are timed with placement parasitics and ideal clocks. The
-routed column is the fast layout with the sign-off run's parasitics and
-propagated clocks (``CLASS_STAGE=final``); its port rows come from ``make
-port-budgets REV=fast`` instead, because the class report does not move
-the port delays to the clock arrival of a built tree. All figures are
-from this release's runs.
+built with ``FAST_RTL_PATCH=``). The placed column is the fast grade
+placed with the final flow settings, those of the routed layout. Both
+are timed with placement parasitics and ideal clocks. The routed column
+is the final layout, after the routed ECO stage, with the sign-off run's
+parasitics and propagated clocks (``CLASS_STAGE=final``). The class
+report reads those parasitics before the constraints, so the port delays
+count from the clock tree's mean arrival, and its port rows agree with
+``make port-budgets REV=fast`` to within 4 ps. All figures are from this
+release's runs.
 
 .. list-table:: Worst setup slack by path class at 10 ns (ns)
    :header-rows: 1
@@ -643,92 +645,103 @@ from this release's runs.
      - Measure at 10 ns
    * - Bank loop, into ``din0``
      - +0.707
-     - +0.816
-     - +0.174
+     - +1.162
+     - +0.424
      - Prefix adder. The read word is not registered again, since the routed path closes.
    * - Bank loop, into ``recent_value``
      - +0.761
-     - +0.795
-     - +0.701
+     - +1.373
+     - +0.511
      - Prefix adder
    * - Bank loop, into ``completion_sum``
      - +0.664
-     - +1.297
-     - +0.976
+     - +1.388
+     - +1.079
      - Prefix adder
    * - SRAM reads, bank ``dout1``
      - +2.291
-     - +2.088
-     - +2.390
+     - +2.667
+     - +2.796
      - None (see the read table below)
    * - SRAM reads, coefficient ``dout1``
      - +3.207
-     - +3.257
-     - +3.180
+     - +3.255
+     - +3.064
      - None
    * - SRAM inputs
      - +2.678
-     - +1.910
-     - +1.661
+     - +2.053
+     - +1.449
      - Sizing and repeaters
    * - Lanes
      - +0.673
-     - +0.613
-     - +0.628
+     - +0.946
+     - +0.539
      - Sizing. The stage boundary stays where it is.
    * - Correction
      - +0.682
-     - +0.643
-     - +0.800
+     - +0.972
+     - +0.751
      - Sizing
    * - Crossbar
      - +4.926
-     - +5.653
-     - +4.563
+     - +5.886
+     - +3.503
      - Repeaters along the channel
    * - Collection, into ``u_collect``
      - +1.413
-     - +3.362
-     - +2.328
+     - +3.168
+     - +2.084
      - The output registers' region (see below)
    * - East outputs
      - +0.667
-     - +1.733
-     - +0.924
+     - +1.503
+     - +1.487
      - The output registers' region
    * - West inputs
      - +2.525
-     - +2.693
-     - +2.142
+     - +2.748
+     - +2.256
      - None
    * - ``in_ready``
      - +2.475
-     - +2.210
-     - +2.156
+     - +2.623
+     - +2.523
      - None
    * - Ring crossings, core to ring
      - +5.795
-     - +5.326
-     - +5.091
+     - +5.363
+     - +4.838
      - None
    * - Ring crossings, ring to core
      - +4.595
-     - +3.584
-     - +2.459
+     - +3.597
+     - +2.805
      - None
    * - Ring ports
      - +19.760
      - +19.770
-     - +19.326
+     - +19.260
      - None
+   * - Every path
+     - +0.664
+     - +0.946
+     - +0.406
+     - None. Routed, the worst path is a clock gating check.
 
-The unchanged function already meets 10 ns at placement (+0.664 ns).
-With the prefix adder the placed loop gains 0.03 to 0.63 ns on its three
-endpoints, far less than the ripple chain's cost at 12.7 ns suggested. On
-the routed layout the bank loop into ``din0`` is the worst functional
-path of the block (+0.174 ns, bank 5), with the wire from the read-data
-register around the macro in the same cycle. It closes without the
-extra stage, so the latency stays at 10 cycles.
+The unchanged function already meets 10 ns at placement (+0.664 ns). At
+the first placement of the fast grade, with the prefix adder and the
+output registers' region but no slew margin, the loop gained 0.03 to 0.63
+ns on its three endpoints (runs/fast_trial.rst), far less than the ripple
+chain's cost at 12.7 ns suggested. On the routed layout the worst path of
+the block is the clock gating check from the sequencer's
+``slot_commutator[2]`` to the enable of bank 0's clock gate (+0.406 ns).
+The bank loop into ``din0`` follows with +0.424 ns in bank 0, with the
+wire from the read-data register around the macro in the same cycle. The
+loop's launch registers in bank 0 are clocked up to 0.207 ns after its
+RAM's write clock at ss (``make clock-report REV=fast``), and a late
+launch costs the loop that much. It closes without the extra stage, so
+the latency stays at 10 cycles.
 
 Half-cycle SRAM reads
 ~~~~~~~~~~~~~~~~~~~~~
@@ -757,60 +770,60 @@ clock at 12.70 ns and fails if the two differ.
      - Tolerated access at 10 ns
      - Tolerated access at 12.7 ns
    * - Bank 0
-     - +2.693
-     - 0.386
-     - 3.079
-     - 4.429
+     - +2.843
+     - 0.445
+     - 3.288
+     - 4.638
    * - Bank 1
-     - +3.246
-     - 0.437
-     - 3.648
-     - 4.998
+     - +3.084
+     - 0.460
+     - 3.500
+     - 4.850
    * - Bank 2
-     - +3.023
-     - 0.404
-     - 3.427
-     - 4.777
+     - +3.044
+     - 0.403
+     - 3.447
+     - 4.797
    * - Bank 3
-     - +2.390
-     - 0.400
-     - 2.790
-     - 4.140
+     - +2.855
+     - 0.451
+     - 3.306
+     - 4.656
    * - Bank 4
-     - +2.829
-     - 0.414
-     - 3.243
-     - 4.593
+     - +2.863
+     - 0.445
+     - 3.308
+     - 4.658
    * - Bank 5
-     - +3.186
-     - 0.402
-     - 3.588
-     - 4.938
+     - +3.191
+     - 0.432
+     - 3.623
+     - 4.973
    * - Bank 6
-     - +2.919
-     - 0.407
-     - 3.326
-     - 4.676
+     - +2.995
+     - 0.410
+     - 3.405
+     - 4.755
    * - Bank 7
-     - +2.866
-     - 0.401
-     - 3.267
-     - 4.617
+     - +2.796
+     - 0.408
+     - 3.204
+     - 4.554
    * - Coefficient RAM
-     - +3.180
-     - 0.503
-     - 3.673
-     - 5.023
+     - +3.064
+     - 0.487
+     - 3.551
+     - 4.901
 
 The delay is that of the worst read with the 1.10 late derate on the
-typical view. For bank 1 and the coefficient RAM the least tolerance
-comes from another bit than the worst slack. The tolerance holds the
-rest of the path as it is, so a slower macro output edge would take a
-little more. The PDK's only 100 C view, of an older 32 x 256 macro, gives
-5.9 to 7.8 ns, which would fail even at 12.7 ns, but it disagrees
-twelvefold with the same macro's views at 0 C, 25 C and ss (0.45 to 0.6
-ns) and is not used. Every figure in the table therefore stays an
-estimate.
+typical view. For bank 1 the least tolerance comes from another bit than
+the worst slack. The least of all, 3.204 ns at 10 ns, is bank 7's. The
+tolerance holds the rest of the path as it is, so a slower macro output
+edge would take a little more. The PDK's only 100 C view, of an older 32
+x 256 macro, gives 5.9 to 7.8 ns, which would fail even at 12.7 ns, but
+it disagrees twelvefold with the same macro's views at 0 C, 25 C and ss
+(0.45 to 0.6 ns) and is not used. Every figure in the table therefore
+stays an estimate.
 
 Fast floorplan
 ~~~~~~~~~~~~~~
@@ -822,14 +835,41 @@ Only the collector's 29 output registers (``out_valid``, ``out_i`` and
 fences them into a strip 40 um wide at the east core edge, spanning the
 ``out_*`` pins' y range and 40 um beyond it on each side (x = 2,609.14 to
 2,649.14 um, y = 221.99 to 378.45 um). The collection wire then lies
-inside the cycle that has the full period, and the east outputs rise from
-+0.667 ns (trial) to +1.733 ns at placement and +0.924 ns routed against
-the 3.02 ns that the port leaves.
+inside the cycle that has the full period. On the final layout the worst
+east output has 102 um of wire and +1.487 ns of slack against the 3.02
+ns that the port leaves (+1.503 ns at placement). The same flow without
+the region left the output registers up to 847 um from their pins and
+gave +0.835 ns routed (+0.742 ns at placement), against +0.667 ns in the
+trial (runs/fast_routed.rst).
 
-This release's sign-off run of the routed fast layout gives SIGNOFF
-FAIL. It passes the bench (50.000 Msps in and out, latency 10 cycles),
-coverage, mutants, equivalence and the layout checks, and fails two
-checks, which stay open. In shift mode at ss the reset ``core_rst_n`` reaches 18 of 409
-reset pins late against its bound of 10.0 ns (worst -0.241 ns, at
-``u_correct.offset_q[1]``), and at ss 17 pins exceed the 0.75 ns slew
-limit (worst 1.045 ns).
+Routed ECO
+~~~~~~~~~~
+
+The first routed layout missed two sign-off checks at ss: 17 pins over
+the 0.75 ns slew limit (1.045 ns worst), and the resets' scan bypass in
+shift mode by 0.241 ns. The clock tree stage now repairs the bypass to
+10.00 - 2.5 = 7.5 ns, placement and global route keep 20% of each slew
+limit in hand, and the fast grade adds a routed ECO stage
+(``make route-eco``) between the detailed route and the filler. It
+starts from the unrepaired detailed route, extracts the routed wires
+with the slow corner's rules, repairs slew with 10% of the limit in
+hand, capacitance, setup and hold, routing again after each round, and
+then repairs the bypass, timed with ``scan_mode`` at 1, to 0.3 ns of
+slack. On the final layout it took the 65 pins over the slew limit
+(1.662 ns worst) to none, with 87 added instances and about 30 resized
+drivers, for 0.035 ns of setup slack (+0.441 to +0.406 ns,
+runs/fast_routed.rst).
+
+Fast sign-off
+~~~~~~~~~~~~~
+
+This release's sign-off run of the final fast layout gives SIGNOFF PASS
+with 32 checks passed. Setup closes with +0.406 ns at ss and hold with
++0.114 ns. The bench runs at 50.000 Msps in and out with a latency of 10
+cycles, coverage is 100% of lines and branches, and the default mutant
+draw catches 29 of 30 mutants and 19 of 20 in control logic.
+Equivalence, the crossings (9 of 9), DRC, LVS and the antenna check
+pass, and the outline, pins and pin order equal the base layout's. Synthesis
+gives 14,958 cells. The workload draws 125.3 mW at tt, against 114.3 mW
+for ``final_eco2``, and the static IR drop is 0.59% on ``VDD`` and 0.87%
+on ``VSS``, against 0.80% for ``final_eco2``.
