@@ -570,27 +570,28 @@ The worst port slacks over the three corners, setup then hold, are:
      - Hold
    * - West inputs
      - 5.1 ns
-     - +2.142
-     - +0.195
+     - +2.256
+     - +0.173
    * - ``in_ready``
      - 5.1 ns
-     - +2.156
-     - +0.635
+     - +2.523
+     - +0.507
    * - East outputs
      - 6.6 ns
-     - +0.924
-     - +0.326
+     - +1.487
+     - +0.302
    * - Ring inputs
      - 18 ns
-     - +19.326
-     - +0.158
+     - +19.264
+     - +0.172
    * - Ring outputs
      - 18 ns
-     - +18.837
-     - +0.469
+     - +19.308
+     - +0.408
 
-The clock trees are this layout's own, and ``core_clk`` arrives 0.3 to
-0.9 ns later than in ``final_eco2``, so balance your tree to this
+The clock trees are this layout's own. Their register means lie within
+0.05 ns of those of ``final_eco2`` on ``core_clk`` and within 0.08 ns on
+``ring_clk``, but the ranges differ, so balance your tree to this
 revision. From the pin driven ideally, the insertion delays are:
 
 .. list-table:: Clock insertion delay of ``fast``, register mean and range of all sinks (ns)
@@ -601,22 +602,23 @@ revision. From the pin driven ideally, the insertion delays are:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.855 (3.634 to 3.978)
-     - 2.121 (2.003 to 2.186)
-     - 1.381 (1.307 to 1.417)
+     - 2.904 (2.748 to 3.036)
+     - 1.624 (1.526 to 1.676)
+     - 1.086 (1.012 to 1.117)
    * - ``ring_clk``
-     - 2.397 (2.375 to 2.436)
-     - 1.313 (1.288 to 1.353)
-     - 0.850 (0.829 to 0.882)
+     - 2.099 (2.071 to 2.150)
+     - 1.161 (1.143 to 1.197)
+     - 0.767 (0.755 to 0.786)
 
 The SRAM clock pins and the port registers lie within the sign-off
 window of the mean at every corner. The scan chains hold 309 or 310
 flip-flops on ``core_clk`` (chains 1, 3 and 6 hold 310) and 243 on
 ``ring_clk``, 2,718 in all, stitched on this layout, so generate the
 patterns from ``build/flow/fast/scan_chains.txt``. On the workload run
-at 50 Msps the block draws 126.2 mW at tt_025C_1v80, of which 108.5 mW
-is in the SRAMs, and its static drop is at most 0.88% (15.8 mV, on
-``VSS``).
+at 50 Msps the block draws 125.3 mW at tt_025C_1v80, against 114.3 mW
+for ``final_eco2``. Its static drop is at most 0.87% of the supply (on
+``VSS``, 0.59% on ``VDD``), against 0.80% for ``final_eco2``, and it is
+the block's share of the 3% limit as in the other revisions.
 
 SRAM access times. The SRAMs have typical Liberty only, so every figure
 through them is an estimate, timed with a 10% derate. Their read data
@@ -627,8 +629,8 @@ layout at ss_100C_1v60 (doc/plan.rst, section Half-cycle SRAM reads), at
 10 ns and, for comparison, at 12.7 ns. A slow-corner characterization of
 the macros must give a clock-to-``dout1`` delay within these figures
 when it is timed without the derate, or within the figures divided by
-1.10 if the derate is kept. The typical view gives 0.39 to 0.50 ns with
-the derate.
+1.10 if the derate is kept. The typical view gives 0.40 to 0.49 ns with
+the derate on each macro's worst read.
 
 .. list-table:: Access time that the reads tolerate (ns, estimates)
    :header-rows: 1
@@ -637,22 +639,21 @@ the derate.
      - At 10 ns
      - At 12.7 ns
    * - Banks 0 to 7 (``sky130_sram_1kbyte_1rw1r_32x256_8``)
-     - 3.079, 3.648, 3.427, 2.790, 3.243, 3.588, 3.326, 3.267
-     - 4.429, 4.998, 4.777, 4.140, 4.593, 4.938, 4.676, 4.617
+     - 3.288, 3.500, 3.447, 3.306, 3.308, 3.623, 3.405, 3.204
+     - 4.638, 4.850, 4.797, 4.656, 4.658, 4.973, 4.755, 4.554
    * - Coefficient RAM (``sky130_sram_2kbyte_1rw1r_32x512_8``)
-     - 3.673
-     - 5.023
+     - 3.551
+     - 4.901
 
-The least figure, 2.790 ns for bank 3 at 10 ns, is the one that a single
+The least figure, 3.204 ns for bank 7 at 10 ns, is the one that a single
 characterization of the bank macro must meet.
 
 The figures of this section come from this release's sign-off run of the
 routed fast layout (``signoff run signoff/limpet_sfb_fast.toml``),
 ``make port-budgets REV=fast``, ``make clock-report REV=fast`` and
 ``make sram-reads REV=fast`` on that layout, and its own scan chain
-file. That sign-off run gives SIGNOFF FAIL on two checks that are still
-open, the reset recovery in shift mode and the slew of 17 pins at ss
-(doc/plan.rst, section Fast floorplan).
+file. That sign-off run gives SIGNOFF PASS with 32 checks passed
+(doc/plan.rst, section Fast sign-off).
 
 Differences between the revisions
 ---------------------------------
