@@ -278,17 +278,17 @@ was built. The runs named below are this release's.
      - A throughput goal of 49.95 Msps leaves 0.1% below 50.0 Msps. A block that drops one cycle in every two frames (512 samples in 1,025 cycles) would reach 49.951 Msps and pass, yet the chain has no backpressure at exactly 50 Msps, so the DAC would run dry.
      - medium
      - The testbench counts whole cycles and reports exactly 50.000 Msps, so the locked goals for input and output are 49.999 Msps and a single lost cycle in the sustained run fails them.
-     - Sign-off ``goals`` of ``fast``: 50.000 Msps in and out against 49.999, latency 10 of at most 14 cycles (sign-off run of the fast grade)
+     - Sign-off ``goals`` of ``fast``: 50.000 Msps in and out against 49.999, latency 10 of at most 14 cycles (sign-off run of the final fast layout, SIGNOFF PASS)
    * - F2
      - The fallback planned for the bank loop, adding the product to the RAM word and to each forwarded value in parallel and choosing after the adders, kept a multiplexer and an adder in series, since the forwarding select already comes from a register, and cost about 4,800 cells. It also missed the longest part of the loop, the wire from the read-data register at port 1 around the macro to the adder and ``din0``, up to about 880 um in the same cycle.
      - medium
      - Each half of the bank word takes a parallel-prefix adder (``sfb_saturating_add``) with saturation from the sign bits, and no stage is added. Registering the read word again at the bank unit, with a latency of 11 cycles, was kept for a placed path that failed, and none did.
-     - ``make path-classes REV=fast`` at placement (bank loop +0.795 ns at worst) and on the routed layout with sign-off parasitics (+0.174 ns into ``din0``), the bench's forwarding cases (``framing``) and the latency goal
+     - ``make path-classes REV=fast`` at placement with the final flow settings (bank loop +1.162 ns at worst) and on the final routed layout with sign-off parasitics (+0.424 ns into ``din0``), the bench's forwarding cases (``framing``) and the latency goal
    * - F3
      - The half-cycle SRAM reads were missing from the timing plan. At 10 ns the window from the falling to the rising edge is 5.0 ns, 1.35 ns less than at 12.7 ns. The typical view leaves a wide margin, but the PDK's only 100 C view, of an older macro, gives 5.9 to 7.8 ns, which would fail even at 12.7 ns. That view disagrees twelvefold with the same macro's other views, so it is not used.
      - medium, estimate
      - The plan gives every macro's reads with the access time that they tolerate at 10 ns and at 12.7 ns, which a slow-corner characterization must meet, and every figure through the macros is marked as an estimate.
-     - ``make sram-reads REV=fast`` (least tolerance 2.790 ns at 10 ns, every read launched by the falling edge), ``make sram-reads-fails``, the integration notes, section Fast grade
+     - ``make sram-reads REV=fast`` on the final layout (least tolerance 3.204 ns at 10 ns, bank 7, every read launched by the falling edge), ``make sram-reads-fails``, the integration notes, section Fast grade
    * - F4
      - With the testbench locked, a bench check that failed on the fast grade could be neither changed nor written down as open.
      - minor
@@ -298,4 +298,4 @@ was built. The runs named below are this release's.
      - A unit whose registers move, such as a lane with its stage boundary inside the multiplier, has no register map to the old unit, so a proof against ``final_eco2`` fails or stays undecided.
      - minor
      - The RTL proof against the ``final_eco2`` copy covers units that keep their registers. A unit whose registers move or that gains a stage is covered by the bench and by sign-off's RTL-to-netlist equivalence alone. The fast grade keeps every register, so the proof covers the whole block.
-     - ``make fast-rtl-equivalence`` (fast RTL against the ``final_eco2`` copy), sign-off ``equiv`` of ``fast``
+     - ``make fast-rtl-equivalence`` (the whole fast RTL proved equal to the ``final_eco2`` copy register by register, runs/fast_rtl_equivalence.rst), ``make fast-rtl-equivalence-fails`` (a faulty overflow test refused), sign-off ``equiv`` of ``fast``
