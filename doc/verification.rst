@@ -1863,7 +1863,8 @@ signoff/limpet_sfb_fast.toml without a variant (`The fast grade`_).
      - 17 of 20, 2 set aside
      - 19 of 20, 1 set aside
      - ``(all) sfb_reg_bridge.v:77: u_bridge.cmd_addr[7] stuck at 1 in 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr (Yosys's $mux, pin A, bit 7 of 9)``; ``(control) sfb_reg_bridge.v:77: u_bridge.request_pulse inverted as the condition of 'if (request_pulse) begin', in the logic of u_bridge.cmd_addr``
-30 draws, 0 failed or unread
+
+The script closed that run with ``30 draws, 0 failed or unread``.
 
 What became of each survivor
 ----------------------------
