@@ -272,6 +272,43 @@ equivalence, so ``synthesis-compare`` runs for ECO 1 alone.
 
        For the ECO 2 revisions the groups are bit 13 of ``out_i`` and ``out_q`` and the paths from and into the spare flip-flops, on the ECO 1 layout and on the ECO 2 layout. On the ECO 1 layout the spare flip-flops are tied, so their groups read ``untimed`` there. ``eco-paths-fails`` times the ECO 2 layout at a 2 ns core clock and must see the path into ``out_i[13]`` fail.
 
+Fast grade targets
+------------------
+
+The fast grade ``fast`` is laid out from its own netlist, and every check
+above runs on it with ``REV=fast``. The targets below were added for it.
+The report targets take the DEF as it stands and never start the flow,
+and ``path-classes`` and ``sram-reads`` also serve the other revisions.
+The proof targets work on the copies of the RTL that ``make fast-sources``
+and ``make eco2-sources`` write, and build them first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``path-classes``
+     - Reports the worst setup path of each class (bank loop, SRAM reads and inputs, lanes, correction, crossbar, collection, the ports, the ring crossings and every path) at ss_100C_1v60 with the functional constraints, with its slack, logic depth and wire. ``CLASS_STAGE=placed`` (the default) times ``placed.def`` with placement parasitics and ideal clocks, and ``CLASS_STAGE=final`` times ``final.def`` with the last sign-off run's parasitics and propagated clocks, read before the constraints so that the port delays count from the tree's mean arrival. It fails on a class without a pin or a timed path. The report goes to ``build/flow/<rev>/classes_<stage>.rpt``.
+   * - ``sram-reads``
+     - Times every ``dout1`` bit of the nine macros to its register on ``final.def`` with the last sign-off run's parasitics at ss, and gives each macro's worst slack, its clock-to-``dout1`` delay and the access time that its reads tolerate, at the revision's period and at the other grade's (12.70 ns for ``fast``, 10.00 ns otherwise). It fails on a macro without a timed read, on a read not launched by the falling edge, and when the worst read timed again at the other period differs from the derived figure. The report goes to ``build/flow/<rev>/sram_reads.rpt``.
+   * - ``sram-reads-fails``
+     - Runs the read table on three faulty inputs: a DEF without the coefficient RAM's ``dout1`` connections, a coefficient RAM view whose read data follow the rising edge, and constraints with ``core_clk`` high for 40% of its period. The target passes only if each run fails with its own message.
+   * - ``route-eco``
+     - ``fast`` only. The routed ECO stage between the detailed route and the filler: it extracts the unrepaired detailed route with the slow corner's rules, repairs slew, capacitance, setup and hold and routes each round again, then repairs the resets' scan bypass with ``scan_mode`` at 1, and adds the filler. This is a flow stage and builds the earlier stages that it needs. The log goes to ``build/flow/fast/route_eco.log``.
+   * - ``fast-rtl-equivalence``
+     - Proves the fast RTL equal to the ``final_eco2`` copy for the whole block, register by register, with both copies read under ``SFB_FINAL`` and ``scan_en`` held low. Only an exit code of 0 passes. Work files go to ``build/fast_rtl_equivalence/proof/``.
+   * - ``fast-rtl-equivalence-fails``
+     - Changes the overflow test of ``sfb_saturating_add`` to read bit 14 of the augend in a copy of the fast RTL. The target passes only if the proof fails and its verdict names a point inside a bank.
+   * - ``mutant-proofs-fast``
+     - Proves seven mutants equivalent from reset on the fast copy with the final revisions' settings, each with a fresh start of 18 steps and a hold start of 2: the lost resets proved on the released revisions (``slot_phase``, bank 0's ``update_valid``, ``sum_valid`` and the ``completion_valid`` of banks 3 and 4), and the completion flags of banks 7 and 3 taken whatever the slot phase, which the fast grade's draws name. Each has its own target, ``mutant-proof-fast-<patch>``.
+   * - ``mutant-proofs-reach-fast``
+     - Proves the inverted load condition of the response register equivalent from power-up on the fast copy, with the search bounded at 1,800 s.
+   * - ``mutant-proofs-fast-fail``
+     - Moves bank 7's completion flag to offset 1 on the fast copy. The hold start with the completion flag's settings must fail, not stay undecided, so those settings cannot hide a flag that a hit changes.
+   * - ``bench-clocks-fast_12.7x40``
+     - Builds the fast grade's bench at core 12.7 ns with ring 40 ns in ``build/bench_clocks/fast_12.7x40`` and runs every entry of its ``bench`` section with ``+period_ns=12.7``. Every run must pass. ``make bench-clocks`` includes it.
+
 What the checks leave out
 -------------------------
 
