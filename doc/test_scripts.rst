@@ -275,8 +275,10 @@ equivalence, so ``synthesis-compare`` runs for ECO 1 alone.
 Fast grade targets
 ------------------
 
-The fast grade ``fast`` is laid out from its own netlist, and every check
-above runs on it with ``REV=fast``. The targets below were added for it.
+The fast grade ``fast`` is laid out from its own netlist. The scan,
+reset, equivalence, four-state and view checks above run on it with
+``REV=fast``, and the ECO checks do not apply. The targets below were
+added for it.
 The report targets take the DEF as it stands and never start the flow,
 and ``path-classes`` and ``sram-reads`` also serve the other revisions.
 The proof targets work on the copies of the RTL that ``make fast-sources``
