@@ -584,9 +584,9 @@ patch changes timing only: the 16-bit saturating add of each half of the
 bank word becomes ``sfb_saturating_add``, a Kogge-Stone prefix adder that
 saturates from the sign bits of its operands and of its sum. The loop
 stays in one cycle and no register moves, so the latency stays at 10
-cycles. The grade is laid out from its own netlist, not by ECO, with its
-own constraints (constraints/fast/) and flow settings
-(flow/fast/config.mk).
+cycles. The grade is laid out from its own netlist, not as an ECO of
+another revision's layout, with its own constraints (constraints/fast/)
+and flow settings (flow/fast/config.mk).
 
 ``core_clk`` runs at 10.00 ns in functional mode, with 380 ps setup and
 50 ps hold uncertainty and 5% on-chip variation, and ``ring_clk`` at
