@@ -1001,6 +1001,12 @@ $(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
+# The iq_swap run of the fast grade at seeds 1 to 40, whose check that a change of IQ_SWAP shows at
+# the outputs depends on where the source's gaps fall
+.PHONY: iq-swap-seeds
+iq-swap-seeds: fast-sources
+	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast iq_swap 1 40 --threads $(THREADS)
+
 # The SRAM models start from words drawn from the seed, and a read that meets a write of its word
 # returns another word drawn from the seed; SRAM_MODELS selects the models to check
 SRAM_MODELS ?= $(wildcard $(PROJECT_DIR)/tb/models/sky130_sram_*.v)

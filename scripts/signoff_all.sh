@@ -93,6 +93,7 @@ step "check-spares-fails@fast" make --no-print-directory check-spares-fails REV=
 step "path-classes@fast" make --no-print-directory path-classes REV=fast CLASS_STAGE=final
 step "sram-reads@fast" make --no-print-directory sram-reads REV=fast
 step "sram-reads-fails@fast" make --no-print-directory sram-reads-fails REV=fast
+step "iq-swap-seeds@fast" make --no-print-directory iq-swap-seeds THREADS="$threads"
 step "fast-rtl-equivalence" make --no-print-directory fast-rtl-equivalence THREADS="$threads"
 step "fast-rtl-equivalence-fails" make --no-print-directory fast-rtl-equivalence-fails THREADS="$threads"
 
