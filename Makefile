@@ -498,11 +498,13 @@ views: handoff
 	mkdir -p $(PROJECT_DIR)/views/$(REV)
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(PROJECT_DIR)/views/$(REV)/
 
-ifneq ($(RELEASE_REV),)
-# An ECO revision's abstract against its release revision's: size and pins equal, obstructions counted
+# An ECO revision's abstract against its release revision's, and the fast grade's against the base
+# revision's: size and pins equal, obstructions counted
+ABSTRACT_REFERENCE_REV = $(if $(filter $(REV),$(FAST_REVS)),base,$(RELEASE_REV))
+ifneq ($(ABSTRACT_REFERENCE_REV),)
 .PHONY: abstract-compare abstract-compare-fails
 abstract-compare:
-	$(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
+	$(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(ABSTRACT_REFERENCE_REV)/limpet_sfb.lef \
 		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef | tee $(FLOW_BUILD_DIR)/abstract_compare.rpt
 
 # The comparison must refuse a copy whose first VDD strap is moved up by 0.1 um
@@ -510,11 +512,13 @@ abstract-compare-fails:
 	@echo "Abstract comparison with a moved supply strap, which must fail"
 	awk '/^  PIN VDD/ {inside = 1} inside && /^ *RECT / && !done {$$3 += 0.1; $$5 += 0.1; done = 1} {print}' \
 		$(PROJECT_DIR)/views/$(REV)/limpet_sfb.lef > $(FLOW_BUILD_DIR)/moved_strap.lef
-	! $(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(RELEASE_REV)/limpet_sfb.lef \
+	! $(PROJECT_DIR)/scripts/abstract_compare.py $(PROJECT_DIR)/views/$(ABSTRACT_REFERENCE_REV)/limpet_sfb.lef \
 		$(FLOW_BUILD_DIR)/moved_strap.lef > $(FLOW_BUILD_DIR)/moved_strap.log 2>&1
 	grep "FAIL: pin VDD differs in 2 shapes" $(FLOW_BUILD_DIR)/moved_strap.log
 	@echo "Abstract comparison refused the moved strap, as it must"
+endif
 
+ifneq ($(RELEASE_REV),)
 # The change's groups of paths: ECO 1's against its release layout, ECO 2's against its ECO 1
 # layout, where the spare flip-flops are tied and so untimed
 PATHS_BEFORE_REV = $(if $(ECO1_REV),$(ECO1_REV),$(RELEASE_REV))

@@ -91,6 +91,8 @@ sign_off fast
 step "check-floorplan@fast" make --no-print-directory check-floorplan REV=fast
 step "check-spares-fails@fast" make --no-print-directory check-spares-fails REV=fast
 step "path-classes@fast" make --no-print-directory path-classes REV=fast CLASS_STAGE=final
+step "abstract-compare@fast" make --no-print-directory abstract-compare REV=fast
+step "abstract-compare-fails@fast" make --no-print-directory abstract-compare-fails REV=fast
 step "sram-reads@fast" make --no-print-directory sram-reads REV=fast
 step "sram-reads-fails@fast" make --no-print-directory sram-reads-fails REV=fast
 step "iq-swap-seeds@fast" make --no-print-directory iq-swap-seeds THREADS="$threads"
