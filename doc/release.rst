@@ -1,6 +1,94 @@
 Limpet-SFB releases
 ===================
 
+Release 3.0
+-----------
+
+Release 3.0 adds a seventh revision, the fast grade ``fast``: the function
+of ``final_eco2`` with ``core_clk`` at 100 MHz (10.00 ns) at ss_100C_1v60,
+for transmit chains at 50 Msps, in the base layout's outline, pins and pin
+order (doc/plan.rst, section Fast grade). Every port and register,
+``ID`` included, is as in ``final_eco2``, and the latency stays at 10
+cycles. The six released revisions are unchanged: rtl/, eco/, their flow
+and their views are those of release 2.1, and a clean build gives their
+routed DEFs byte for byte (RELEASE_RUN_DEFS). The release commit is
+RELEASE_COMMIT. All seven revisions pass the sign-off command, and
+``fast`` again with its release bars. As before, the block is **not signed
+off** as a whole: the starting utilization and the aspect ratio stay open
+in signoff/pending, and they apply to the fast grade as they stand.
+
+What the fast grade adds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - The ECO 2 copy of the RTL with one patch of the grade's own (fast/rtl.patch), applied last to a copy in build/fast/. It replaces each half's 17-bit saturating add in the bank with a Kogge-Stone prefix adder (``sfb_saturating_add``). No register moves, and ``make fast-rtl-equivalence`` proves the fast RTL equal to the ``final_eco2`` RTL register by register (runs/fast_rtl_equivalence.rst).
+   * - Constraints
+     - constraints/fast/: ``core_clk`` 10.00 ns, the same port delays as at 12.7 ns (4.52 ns left from a west pin, 3.02 ns to an east pin), crossings and resets bounded by 10.0 ns.
+   * - Layout
+     - Laid out from its own netlist (flow/fast/config.mk) with the base layout's macros, power grid, spare clusters and pins. The collector's 29 output registers are fenced at the east edge beside their pins, and a routed ECO stage (``make route-eco``) repairs slew, setup, hold and the resets' scan bypass on the routed database before the filler (runs/fast_trial.rst, runs/fast_routed.rst).
+   * - Views
+     - views/fast/: abstract, timing models of both modes at three corners and the written constraints (doc/integration.rst, section Fast grade).
+   * - Verification
+     - The ``final_eco2`` bench compiled with the 10 ns and 40 ns periods; four-state run; the bench at core 12.7 ns with ring 40 ns; six mutant draws and proofs of their survivors (``make mutant-proofs-fast``); two hand mutants of the prefix adder (doc/verification.rst, section The fast grade).
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN_TEXT
+
+Figures of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ =================== ===================
+Figure                                           ``final_eco2``      ``fast``
+================================================ =================== ===================
+``core_clk`` period                              12.70 ns            10.00 ns
+Setup at ss, hold at ss, tt and ff               +0.805, +0.131 ns   +0.406, +0.114 ns
+East outputs, setup and hold                     +3.598, +0.414 ns   +1.487, +0.302 ns
+Throughput in and out                            39.37 Msps          50.000 Msps
+Latency                                          10 cycles           10 cycles
+Cells after synthesis                            13,036              14,958
+Power at the workload (tt)                       114.3 mW            125.3 mW
+Static IR drop, worst rail                       0.80%               0.87%
+Mutants, default draw (all, control)             30 of 30, 19 of 20  29 of 30, 19 of 20
+Coverage, lines and branches                     100%, 100%          100%, 100%
+================================================ =================== ===================
+
+The ``final_eco2`` column is release 2.1's run and the ``fast`` column
+RELEASE_FIGURES_SOURCE.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two floorplan targets stay open (starting utilization 20.4% against
+  44% in the base, aspect ratio 2.62:1 against about 2:1), and apply to the
+  fast grade as they stand.
+- The iq_swap run's check that a change of ``IQ_SWAP`` shows at the
+  outputs fails the fast grade at seeds 9, 14, 18, 20 and 33 of 1 to 40
+  (``make iq-swap-seeds``), where the source's gaps hide the change. The
+  bench is locked, so the miss is listed in signoff/pending with its seeds
+  and run. The committed seed passes.
+- Every figure through an SRAM rests on its typical-only Liberty with a
+  10% derate, so it is an estimate. The half-cycle reads leave at least
+  3.204 ns of access time at 10 ns (doc/integration.rst), the figure that
+  a slow-corner characterization of the macros must meet.
+- The proof of the fast RTL fails on a faulty adder with no answer rather
+  than a counterexample, and leaves glitches and the crossings unchecked
+  (runs/fast_rtl_equivalence.rst).
+- The two command-address survivors are caught at core 12.7 ns with ring
+  30 ns; ``make bench-clocks`` runs the fast grade at ring 40 ns alone,
+  where both survive, so on the fast grade they were caught only on a
+  rebuild of the draw's own bench (doc/verification.rst).
+- The slew margin of the fast grade's placement did not meet the slew
+  limit on the routed wires; the routed ECO stage does (runs/fast_routed.rst).
+- The weaknesses of release 2.1 stay as listed there.
+
 Release 2.1
 -----------
 

@@ -2,46 +2,45 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd at 78.75 MHz with nine SRAMs. This is release 2.1, from
-commit ba63069 (doc/release.rst), which closes the verification of
-release 2.0 and changes no layout. It holds six revisions: `base` and
-`final`, with 42 clusters of spare cells in every layout; the ECO 1
-revisions `base_eco1` and `final_eco1`, which add an I/Q swap control
-(`CONTROL.IQ_SWAP`) as a scripted functional ECO on those layouts; and
-the ECO 2 revisions `base_eco2` and `final_eco2`, which add a DAC format
-select (`CONTROL.OFFSET_BINARY`) to the ECO 1 layouts in metal and vias
-alone, made of the spare cells. The bench now starts every run from a
-random state drawn from its seed, resets the block with stopped clocks,
-at the least length and in every phase of a transfer, runs it in test
-mode, places the exact core cycle of every control change, and takes its
-clock periods from the build (doc/verification.rst). Every run passes,
-and so do the runs at two other clock ratios, in all six revisions.
-Coverage is 100% of lines and branches, and every revision's default
-mutant draw catches 30 of 30 mutants and 19 of 20 in control logic. Of the
-20 kinds of survivor that 30 mutant draws left on the release 2.0 bench,
-15 are now caught by the bench (two only at another clock ratio, five by
-usage rules that the SRAM models check at the macro pins), and five are
-proved equivalent at the ports in all six revisions (proofs/): four lost
-resets from reset, among them the one default-draw survivor, and the
-response register's load condition from power-up. None stays open
-(doc/verification.rst, section What became of each survivor). All six
-revisions pass the sign-off command (SIGNOFF PASS) in a `make signoff`
-from a clean clone, and again with its release bars, and every check of
-the project's own passes (runs/release_2_1_signoff.rst). The block
-is **not signed off** as a whole: two of the requirements' floorplan
-targets, the starting utilization (20.4% against 44%) and the aspect
-ratio (2.62:1 against about 2:1), are missed by every one of three
-computed outlines and stay open in `signoff/pending`
-(runs/base_outline_attempts.rst).
+flat in sky130hd with nine SRAMs. This is release 3.0, from commit
+RELEASE_COMMIT (doc/release.rst). It adds a seventh revision, the fast
+grade `fast`: the function of `final_eco2` with `core_clk` at 100 MHz
+(10.00 ns) for transmit chains at 50 Msps, laid out from its own netlist
+in the base layout's outline, pins and pin order. Its RTL is the ECO 2
+copy with one patch of its own (fast/rtl.patch), which replaces each
+bank's saturating adds with prefix adders and keeps every register and
+the latency of 10 cycles; it is proved equal to the `final_eco2` RTL
+register by register (`make fast-rtl-equivalence`). The six revisions
+of release 2.1 are unchanged at 78.75 MHz: `base` and `final`, with 42
+clusters of spare cells in every layout; the ECO 1 revisions `base_eco1`
+and `final_eco1`, which add an I/Q swap control (`CONTROL.IQ_SWAP`) as a
+scripted functional ECO on those layouts; and the ECO 2 revisions
+`base_eco2` and `final_eco2`, which add a DAC format select
+(`CONTROL.OFFSET_BINARY`) to the ECO 1 layouts in metal and vias alone,
+made of the spare cells. A clean build gives their routed DEFs byte for
+byte. All seven revisions pass the sign-off command (SIGNOFF PASS) in a
+`make signoff` from a clean clone, and every check of the project's own
+passes but one, which is listed (RELEASE_RUN_FILE). The fast grade
+passes again with the release bars. Its bench measures 50.000 Msps in
+and out with a latency of 10 cycles. The iq_swap run's check that an
+`IQ_SWAP` change shows at the outputs fails the fast grade at 5 of 40
+seeds (9, 14, 18, 20 and 33), where the gaps of the source hide the
+change; the committed seed passes, the bench is locked, and the miss is
+listed in `signoff/pending`. The block is **not signed off** as a whole:
+two of the requirements' floorplan targets, the starting utilization
+(20.4% against 44%) and the aspect ratio (2.62:1 against about 2:1), are
+missed by every one of three computed outlines and stay open in
+`signoff/pending` (runs/base_outline_attempts.rst). They apply to the
+fast grade as they stand.
 
 The block takes 256-point complex frames from the channelizer's IFFT,
 multiplies each sample by the eight taps of its branch of a 2,048-tap
 symmetric prototype in four MAC lanes, accumulates the products in eight
 256 x 32 SRAM banks through a commutating crossbar, and sends the
 completed sums to the DAC interface as rounded 14-bit I/Q samples at
-39.375 Msps. A daisy-chained 8-bit register ring on its own 25 MHz clock
+39.375 Msps (50 Msps in the fast grade). A daisy-chained 8-bit register ring on its own 25 MHz clock
 controls it and loads the prototype into a 512 x 32 coefficient SRAM. The
-two revisions share one outline and pin placement, and `final` adds I/Q
+revisions share one outline and pin placement, and `final` adds I/Q
 gain-phase and DC pre-correction on the output path. The ECO 1 revisions
 can exchange the I and Q of each completed sample before the output path
 (doc/interface.rst, section I/Q swap), and the ECO 2 revisions can send
@@ -49,26 +48,31 @@ the samples in offset binary (section Offset binary).
 
 ![Routed base revision](doc/images/routed_base.png)
 
+![Routed fast grade](doc/images/routed_fast.png)
+
 The netlist is a third of the 35,000 cells that the requirements
 estimate, and the nine SRAMs alone set a larger outline than 44% allows
 (doc/plan.rst, section Floorplan). The RTL is frozen from commit
 0f06635, with the outline: a die of 2,659.26 x 1,030.88 um and a core of
-2,639.02 x 1,009.12 um (2.62:1), in flow/outline.mk for both revisions.
+2,639.02 x 1,009.12 um (2.62:1), in flow/outline.mk for every revision.
 The ECO revisions leave rtl/ as it is: each change is a patch in eco/,
 applied to a copy, and the ECO's layout stages in flow/eco1/ and
 flow/eco2/ edit the layouts (doc/plan.rst, sections ECO 1: I/Q swap and
-ECO 2: offset binary). The views for chip integration are in views/, one
+ECO 2: offset binary). The fast grade's patch is applied after ECO 2's,
+and its constraints and flow settings are in constraints/fast/ and
+flow/fast/ (doc/plan.rst, section Fast grade). The views for chip integration are in views/, one
 folder for each revision (doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the release 2.1 run, `make signoff` on a clean clone of
-commit ba63069 at 8 threads (runs/release_2_1_signoff.rst), unless the
-last column names another source. Its layouts are those of release 2.0,
-so every layout figure is the same as in that release. Port slacks are the worst over the
-three corners, read from that run's timing tables by `make port-budgets`,
-and give setup, then hold. The first table holds `base` and `final`, the
-second the four ECO revisions.
+Figures come from the release 3.0 run, `make signoff` on a clean clone of
+commit RELEASE_COMMIT at 8 threads (RELEASE_RUN_FILE), unless the last
+column names another source. The six released layouts are those of
+release 2.0 and 2.1, so their layout figures are the same as in those
+releases. Port slacks are the worst over the three corners, read from
+that run's timing tables by `make port-budgets`, and give setup, then
+hold. The first table holds `base` and `final`, the second the four ECO
+revisions, the third the fast grade.
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
@@ -128,6 +132,33 @@ second the four ECO revisions.
 | Outputs after reset | none unknown | none | none | none | none | reset X check |
 | Hand-off views | read as integration reads them | as for `base` | same | same | same | `make view-check`, `make wrapper-timing` |
 
+| Target | Required | Fast | From |
+|---|---|---|---|
+| Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.406 ns (a clock gate's enable; the bank loop into `din0` +0.424 ns) | sign-off `slack`, `make path-classes` |
+| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.114 ns | sign-off `slack` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| Scan shift at 25 MHz on both clocks | no negative slack | setup +2.806 ns, hold +0.114 ns | sign-off `slack`, shift mode |
+| West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +2.256 ns, +0.173 ns | `make port-budgets` |
+| `in_ready`, output delay 5.1 ns | no negative slack | +2.523 ns, +0.507 ns | `make port-budgets` |
+| East outputs, output delay 6.6 ns (3.02 ns inside) | no negative slack | +1.487 ns, +0.302 ns (+0.835 ns without the output register region) | `make port-budgets`, runs/fast_routed.rst |
+| Ring inputs and outputs, 18 ns | no negative slack | +19.264 ns, +0.172 ns; +19.308 ns, +0.408 ns | `make port-budgets` |
+| Throughput in and out | at least 49.999 Msps (locked goal) | 50.000 / 50.000 Msps | bench run `workload`, sign-off `goals` |
+| Latency | at most 14 cycles | 10 cycles | bench, every run |
+| Size | at most 30,000 cells (locked ceiling) | 14,958 cells | sign-off `size` |
+| Function | that of `final_eco2` | RTL proved equal register by register | `make fast-rtl-equivalence` |
+| Outline, pins and pin order | the base layout's | equal | sign-off `frozen` |
+| Die area (locked goal) | at most 2,741,400 um2 | 2,741,378 um2 | sign-off `goals` |
+| Static IR drop | at most 3% per rail | 0.87% (`final_eco2` 0.80%) | sign-off `ir` |
+| Power (workload) | | 125.3 mW (`final_eco2` 114.3 mW) | sign-off `power` |
+| Full scan | every flip-flop on a chain | 2,718 on 9 chains | scan shift simulation |
+| `core_clk` skew at ff | within the sign-off window | 0.073 ns at the registers, 0.104 ns with the RAM pins; bank loop launch at most 0.207 ns after its RAM's write clock (ss) | `make clock-report` |
+| SRAM reads, half a period | estimate | at least 3.204 ns of access time tolerated at 10 ns | `make sram-reads` |
+| DRC with the density rules, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
+| Outputs after reset | none unknown | none | reset X check |
+| Hand-off views | read as integration reads them | as for `base` | `make view-check`, `make wrapper-timing` |
+
 The setup, hold, shift, power and IR-drop rows rest on the SRAMs'
 typical-only Liberty (timed with a 10% derate) and on the 8 mW per SRAM
 that the limits give, so they are estimates; no port budget path passes
@@ -147,22 +178,26 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the lock check (the RTL and the limits against the locked
-copies), the bench, coverage and design rules of all six revisions, the
-ECO revisions' on the patched copies of the RTL (`make eco-sources`,
-`make eco2-sources`), the mutants of `base`, `base_eco1` and `base_eco2`,
-the bench of all six in the four-state simulator, the hand mutants, the
-SRAM model check, the proofs of mutants from reset and from power-up, the flow of the base
-revision through global placement with its stage checks, the equivalence
+It runs the lock check (the RTL, the testbench and the limits against
+the locked copies), the bench, coverage and design rules of all seven
+revisions, the ECO revisions' and the fast grade's on the patched copies
+of the RTL (`make eco-sources`, `make eco2-sources`, `make
+fast-sources`), the mutants of `base`, `base_eco1`, `base_eco2` and
+`fast`, the bench of all seven in the four-state simulator, the hand
+mutants, the SRAM model check, the proofs of mutants from reset and from
+power-up (the fast grade's among them), the equivalence of the fast RTL
+and the `final_eco2` RTL, the flow of the base revision and of the fast
+grade through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
-reset checks of the placed netlist, and the placement check with the
+reset checks of the placed netlists, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 5 minutes 19 seconds on a clean clone
-of commit ba63069 at 8 threads, with an empty home folder.
+line `N passed, N failed`, and took CI_TIME on a clean clone of commit
+CI_COMMIT at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
-revisions `REV=base_eco1` or `REV=final_eco1`, and those of the ECO 2
-revisions `REV=base_eco2` or `REV=final_eco2`:
+revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
+revisions `REV=base_eco2` or `REV=final_eco2`, and the flow, layout and
+netlist targets also `REV=fast`:
 
 | Target | Result |
 |---|---|
@@ -171,7 +206,10 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, through the sign-off command and the project's own checks |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade from its netlist, through the sign-off command and the project's own checks |
+| `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
+| `make path-classes`, `make sram-reads` | the worst path of each class at placement or on the final layout, and the access time that each SRAM's half-cycle reads tolerate |
+| `make iq-swap-seeds` | the fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
 | `make check-spares-fails`, `make picture-spares` | the spare checks on eight faulty copies of the placement, and a picture with the spare clusters highlighted |
@@ -191,7 +229,8 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
 | `make mutant-proofs`, `make mutant-proofs-final`, `make mutant-proofs-eco`, `make mutant-proofs-fail` | proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proofs failing on a mutant that does |
 | `make mutant-proofs-reach`, `make mutant-proofs-reach-eco` | the proof from power-up of the response register's load condition, in `base` and `final`, and in the ECO revisions |
-| `make bench-clocks` | the bench's runs of all six revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns (build/bench_clocks/) |
+| `make bench-clocks` | the bench's runs of the six released revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns, and of the fast grade at core 12.7 ns with ring 40 ns (build/bench_clocks/) |
+| `make mutant-proofs-fast`, `make mutant-proofs-reach-fast`, `make mutant-proofs-fast-fail` | the proofs of the fast grade's drawn survivors on its RTL copy, and their refusal of a completion flag that a hit changes |
 | `make sram-models-check` | the SRAM models' start and collision words against two seeds, and their usage rules |
 
 ## Documents
@@ -205,10 +244,11 @@ revisions `REV=base_eco2` or `REV=final_eco2`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 2.1, 2.0, 1.1 and 1.0 hold, their sign-off
-  verdicts and their open items.
+- doc/release.rst: what releases 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
+  sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
-  that make applies to a copy.
+  that make applies to a copy; fast/: the fast grade's patch, applied
+  after them.
 - proofs/: the proofs of drawn mutants from reset and from power-up, and
   their results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
