@@ -30,9 +30,11 @@ EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
 # against gatesyn's reference of the first, register by register
 RTL_EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/rtl_equivalence.sh
 
-# The checker's verdict on a copy that differs names the first point that differs. It gives no
-# answer (exit 2) rather than exit 1, since the lowered copy's registers pair only by behaviour.
-rtl_equivalence_differs = Verdict: [A-Z-]* \(exit [12]\): .*$(1) differs
+# On a copy that differs the checker gives no answer (exit 2) rather than exit 1, since the lowered
+# copy's registers pair only by behaviour, and the text of its verdict changes with the thread
+# count. Its diagnosis lists the points that differ.
+rtl_equivalence_refused = Verdict: [A-Z-]* \(exit [12]\)
+rtl_equivalence_differs = diagnosis: points that differ[^:]*: $(1)
 
 # Gate-level simulation: poppy runs a netlist with the kit's cell models, in four states from X
 GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
