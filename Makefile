@@ -675,7 +675,7 @@ fast-rtl-equivalence-fails: $(ECO2_SOURCES) $(FAST_SOURCES) $(SRAM_LIBS)
 	! $(RTL_EQUIVALENCE) $(FAST_RTL_EQ_DIR)/bad_adder/proof $(ECO2_DIR)/rtl $(FAST_RTL_EQ_DIR)/bad_adder/rtl \
 		"$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL 2>&1 | tee $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
 	grep -E '$(rtl_equivalence_refused)' $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
-	grep -E '$(call rtl_equivalence_differs,gen_bank\[[0-7]\]\.u_bank\.[^ ,]*)' $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
+	grep -E '$(call rtl_equivalence_differs,gen_bank\[[0-7]\]\.u_bank\.[^ ]*)' $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
 	@echo "Equivalence refused the faulty saturating add, as it must"
 
 # Early sign-off of the constraints and taps
