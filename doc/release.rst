@@ -11,8 +11,8 @@ order (doc/plan.rst, section Fast grade). Every port and register,
 ``ID`` included, is as in ``final_eco2``, and the latency stays at 10
 cycles. The six released revisions are unchanged: rtl/, eco/, their flow
 and their views are those of release 2.1, and a clean build gives their
-routed DEFs byte for byte (RELEASE_RUN_DEFS). The release commit is
-RELEASE_COMMIT. All seven revisions pass the sign-off command, and
+routed DEFs byte for byte (runs/release_3_0_signoff.rst). The release commit is
+b43cfdc. All seven revisions pass the sign-off command, and
 ``fast`` again with its release bars. As before, the block is **not signed
 off** as a whole: the starting utilization and the aspect ratio stay open
 in signoff/pending, and they apply to the fast grade as they stand.
@@ -40,7 +40,16 @@ What the fast grade adds
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_TEXT
+``make signoff`` was run on a fresh clone of commit b43cfdc with an empty
+build folder, at 8 threads (runs/release_3_0_signoff.rst): 128 steps
+passed in 2 hours 15 minutes and at most 4.83 GB. All seven revisions end
+SIGNOFF PASS, and the fast grade again with the release bars (33 checks)
+in a work tree beside the lock, on that run's build. The iq_swap seeds of
+the fast grade stayed open, as listed. One step failed, the refusal of a
+faulty adder by the RTL equivalence, because the checker's verdict at 8
+threads named unmatched registers where the step looked for the
+differing write data; the pattern now takes the verdict's exit code and
+the diagnosis, and the step passed on the same build.
 
 Figures of the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +70,7 @@ Coverage, lines and branches                     100%, 100%          100%, 100%
 ================================================ =================== ===================
 
 The ``final_eco2`` column is release 2.1's run and the ``fast`` column
-RELEASE_FIGURES_SOURCE.
+the release 3.0 run, whose figures equal the committed record of the fast grade.
 
 Open items and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
 flat in sky130hd with nine SRAMs. This is release 3.0, from commit
-RELEASE_COMMIT (doc/release.rst). It adds a seventh revision, the fast
+b43cfdc (doc/release.rst). It adds a seventh revision, the fast
 grade `fast`: the function of `final_eco2` with `core_clk` at 100 MHz
 (10.00 ns) for transmit chains at 50 Msps, laid out from its own netlist
 in the base layout's outline, pins and pin order. Its RTL is the ECO 2
@@ -19,8 +19,10 @@ scripted functional ECO on those layouts; and the ECO 2 revisions
 (`CONTROL.OFFSET_BINARY`) to the ECO 1 layouts in metal and vias alone,
 made of the spare cells. A clean build gives their routed DEFs byte for
 byte. All seven revisions pass the sign-off command (SIGNOFF PASS) in a
-`make signoff` from a clean clone, and every check of the project's own
-passes but one, which is listed (RELEASE_RUN_FILE). The fast grade
+`make signoff` from a clean clone (runs/release_3_0_signoff.rst). Of the
+project's own checks in that run, one stayed open and is listed (below),
+and one failed on the wording of a tool's verdict; its pattern was mended
+and the step passed on the same build. The fast grade
 passes again with the release bars. Its bench measures 50.000 Msps in
 and out with a latency of 10 cycles. The iq_swap run's check that an
 `IQ_SWAP` change shows at the outputs fails the fast grade at 5 of 40
@@ -66,7 +68,7 @@ folder for each revision (doc/integration.rst).
 ## Targets and results
 
 Figures come from the release 3.0 run, `make signoff` on a clean clone of
-commit RELEASE_COMMIT at 8 threads (RELEASE_RUN_FILE), unless the last
+commit b43cfdc at 8 threads (runs/release_3_0_signoff.rst), unless the last
 column names another source. The six released layouts are those of
 release 2.0 and 2.1, so their layout figures are the same as in those
 releases. Port slacks are the worst over the three corners, read from
@@ -191,8 +193,8 @@ grade through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlists, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took CI_TIME on a clean clone of commit
-CI_COMMIT at 8 threads, with an empty home folder.
+line `N passed, N failed`, and took 6 minutes 56 seconds on a clean clone of commit
+515a453 at 8 threads, before the fast grade's proofs and four-state run were added,, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
