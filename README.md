@@ -193,8 +193,8 @@ grade through global placement with its stage checks, the equivalence
 proof, the early sign-off run and the floorplan check, the scan shift and
 reset checks of the placed netlists, and the placement check with the
 spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took 6 minutes 56 seconds on a clean clone of commit
-515a453 at 8 threads, before the fast grade's proofs and four-state run were added,, with an empty home folder.
+line `N passed, N failed`, and took about 10 minutes (31 passed, 0 failed)
+on a clean clone of commit 09d164d at 8 threads, with an empty home folder.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
