@@ -72,19 +72,37 @@ endif
 # the base outline. Its RTL is the ECO 2 copy with the grade's own patch (fast/rtl.patch) applied
 # last, in a copy under build/fast/; its constraints are in constraints/fast/. FAST_RTL_PATCH= builds
 # the unchanged final_eco2 function with the fast constraints, the grade's trial.
-FAST_REVS = fast
+FAST_REVS = fast fast_lp
 FAST_DIR ?= $(PROJECT_DIR)/build/fast
 FAST_RTL_PATCH ?= $(PROJECT_DIR)/fast/rtl.patch
 FAST_PATCHES = $(ECO2_PATCHES) $(FAST_RTL_PATCH)
 FAST_SOURCES = $(FAST_DIR)/sources.stamp
 CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 SIGNOFF_CONFIG = signoff/limpet_sfb.toml -D variant=$(REV)
-ifneq ($(filter $(REV),$(FAST_REVS)),)
+ifeq ($(REV),fast)
 RTL_FILES := $(patsubst $(PROJECT_DIR)/rtl/%,$(FAST_DIR)/rtl/%,$(RTL_FILES))
-DEFINES_$(REV) = SFB_FINAL
-CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/fast
 COPY_SOURCES = $(FAST_SOURCES)
 SIGNOFF_CONFIG = signoff/limpet_sfb_fast.toml
+endif
+
+# Low-power fast grade: the fast grade with each SRAM's clock gated to the cycles in which one of
+# its ports is selected. Its own patch (fast_lp/rtl.patch) is applied after the fast grade's, in a
+# copy under build/fast_lp/, and moves the prefix adder into a file of its own.
+FAST_LP_DIR ?= $(PROJECT_DIR)/build/fast_lp
+FAST_LP_RTL_PATCH ?= $(PROJECT_DIR)/fast_lp/rtl.patch
+FAST_LP_PATCHES = $(FAST_PATCHES) $(FAST_LP_RTL_PATCH)
+FAST_LP_SOURCES = $(FAST_LP_DIR)/sources.stamp
+FAST_LP_NEW_FILES = sfb_saturating_add.v
+ifeq ($(REV),fast_lp)
+RTL_FILES := $(sort $(patsubst $(PROJECT_DIR)/rtl/%,$(FAST_LP_DIR)/rtl/%,$(RTL_FILES)) \
+	$(addprefix $(FAST_LP_DIR)/rtl/,$(FAST_LP_NEW_FILES)))
+COPY_SOURCES = $(FAST_LP_SOURCES)
+SIGNOFF_CONFIG = signoff/limpet_sfb_fast_lp.toml
+endif
+
+ifneq ($(filter $(REV),$(FAST_REVS)),)
+DEFINES_$(REV) = SFB_FINAL
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/fast
 endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
@@ -102,7 +120,8 @@ FLOW_CONFIG ?= $(PROJECT_DIR)/flow/$(REV)/config.mk
 # Stage scripts and settings, whose change reruns the flow from the floorplan
 FLOW_REPORTS = $(addprefix $(PROJECT_DIR)/flow/,checks.tcl handoff.tcl timing_report.tcl)
 FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG) \
-	$(wildcard $(dir $(FLOW_CONFIG))*.tcl)
+	$(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(FLOW_SCRIPTS_$(REV))
+FLOW_SCRIPTS_fast_lp = $(PROJECT_DIR)/flow/fast/output_region.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
@@ -189,6 +208,19 @@ $(FAST_SOURCES): $(FAST_DIR)/inputs.stamp
 	rm -rf $(FAST_DIR)/rtl $(FAST_DIR)/tb
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(FAST_DIR)/
 	$(foreach patch,$(FAST_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(FAST_DIR) < $(patch);)
+	cp $< $@
+
+# Copy for the low-power fast grade, with its own patch applied after the fast grade's
+.PHONY: fast-lp-sources
+fast-lp-sources: $(FAST_LP_SOURCES)
+$(FAST_LP_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
+		$(PROJECT_DIR)/tb/models/*.v $(PROJECT_DIR)/tb/models/*.sv)) $(FAST_LP_PATCHES),patched copy of the low-power fast grade)
+$(FAST_LP_SOURCES): $(FAST_LP_DIR)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench for the low-power fast grade in $(FAST_LP_DIR)"
+	rm -rf $(FAST_LP_DIR)/rtl $(FAST_LP_DIR)/tb
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(FAST_LP_DIR)/
+	$(foreach patch,$(FAST_LP_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(FAST_LP_DIR) < $(patch);)
 	cp $< $@
 
 # Synthesis
