@@ -591,6 +591,18 @@ eco-paths-fails:
 	@echo "ECO paths refused the $(PATHS_FAIL_PERIOD) ns clock, as it must"
 endif
 
+# Power of the placement at the typical corner on the workload's activity, from an activity file
+# that a sign-off run of the placed netlist leaves in its activity folder (POWER_ACTIVITY); the run
+# itself stops at extraction, which needs wires. The DEF is taken as it stands.
+POWER_ACTIVITY ?= $(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV).placed/activity/activity.tcl
+.PHONY: placed-power
+placed-power:
+	POWER_LEFS="$(FLOW_LEFS)" POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	POWER_DEF=$(FLOW_BUILD_DIR)/placed.def POWER_SDC=$(CONSTRAINTS_DIR)/func.sdc POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	POWER_PERIOD_NS=$$(sed -n 's/^create_clock -name core_clk -period \([0-9.]*\).*/\1/p' $(CONSTRAINTS_DIR)/func.sdc) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(PROJECT_DIR)/scripts/placed_power.tcl 2>&1 \
+		| grep -v '^\[INFO ODB\|^\[WARNING STA-1173\|^\[WARNING STA-0310' | tee $(FLOW_BUILD_DIR)/placed_power.rpt
+
 # Worst slack at each group of ports, read from the last sign-off run of the revision
 port-budgets:
 	$(PROJECT_DIR)/scripts/port_budgets.py build/signoff/limpet_sfb-$(REV) func | tee $(FLOW_BUILD_DIR)/port_budgets.rpt
