@@ -595,6 +595,33 @@ endif
 port-budgets:
 	$(PROJECT_DIR)/scripts/port_budgets.py build/signoff/limpet_sfb-$(REV) func | tee $(FLOW_BUILD_DIR)/port_budgets.rpt
 
+# Power of the last sign-off run of the revision by class and by unit
+.PHONY: power-breakdown power-breakdown-fails
+POWER_RUN ?= build/signoff/limpet_sfb-$(REV)
+POWER_LIMITS ?= $(firstword $(wildcard signoff/limpet_sfb_$(REV).limits.toml) signoff/limpet_sfb.limits.toml)
+POWER_BREAKDOWN = $(PROJECT_DIR)/scripts/power_breakdown.py --limits $(POWER_LIMITS)
+POWER_CUT = build/power_breakdown_cut
+power-breakdown:
+	mkdir -p $(FLOW_BUILD_DIR)
+	$(POWER_BREAKDOWN) $(POWER_RUN) | tee $(FLOW_BUILD_DIR)/power_breakdown.rpt
+
+# Copy of the run with the instance table cut in the middle of a line, which must fail
+power-breakdown-fails:
+	@echo "Power breakdown of $(POWER_CUT), instance table cut short"
+	rm -rf $(POWER_CUT) && mkdir -p $(POWER_CUT)/power $(POWER_CUT)/layout $(POWER_CUT)/activity
+	ln -s $(abspath $(POWER_RUN))/report.json $(POWER_CUT)/report.json
+	ln -s $(abspath $(POWER_RUN))/power/power.tcl $(POWER_CUT)/power/power.tcl
+	ln -s $(abspath $(POWER_RUN))/layout/final.v $(POWER_CUT)/layout/final.v
+	ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $(POWER_CUT)/activity/activity.tcl
+	head -n 50000 $(POWER_RUN)/power/instances.tsv > $(POWER_CUT)/power/instances.tsv
+	sed -n 50001p $(POWER_RUN)/power/instances.tsv | cut -f1-3 >> $(POWER_CUT)/power/instances.tsv
+	! $(POWER_BREAKDOWN) $(POWER_CUT) > $(POWER_CUT)/power_breakdown.log
+	grep "FAIL: .*instances.tsv:50001: unparsed line" $(POWER_CUT)/power_breakdown.log
+	head -n 50000 $(POWER_RUN)/power/instances.tsv > $(POWER_CUT)/power/instances.tsv
+	! $(POWER_BREAKDOWN) $(POWER_CUT) > $(POWER_CUT)/power_breakdown_short.log
+	grep "FAIL: parts add up to" $(POWER_CUT)/power_breakdown_short.log
+	@echo "Power breakdown refused both cut tables, as it must"
+
 # Hand-off views as chip integration reads them: ports, arcs, corner order and the insertion
 # delay against the clock report. The released views hold no netlist, so the hand-off's is read.
 .PHONY: port-budgets view-check view-check-fails wrapper-timing wrapper-timing-fails
