@@ -9,12 +9,17 @@ import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+# Class patterns
+# The clock network is every instance the clock tree builder named clkbuf_*, whatever its cell,
+# and every dlclkp or sdlclkp gate. Cells of the clkbuf and clkinv kinds with other names are
+# repair buffers on data nets, so they count as combinational.
 STD_PREFIX = "sky130_fd_sc_hd__"
 SEQUENTIAL_CELLS = re.compile(r"(df|edf|sdf|sedf|dlx|dlr|srdl|srsdf)")
 CLOCK_GATE_CELLS = re.compile(r"s?dlclkp")
 PHYSICAL_CELLS = re.compile(r"(fill|decap|tapvpwrvgnd|tap|diode|conb)")
 CLOCK_TREE_NAMES = re.compile(r"(clkbuf|clkload|cts)_")
 REPAIR_NAMES = re.compile(r"(rebuffer|load_slew|max_cap|antbuf|hold|input|output|wire|split)\d")
+# The netlist gives no pin directions, so outputs are known by name
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 CLASSES = [
     ("sram_fixed", "SRAM fixed"),
