@@ -873,3 +873,185 @@ pass, and the outline, pins and pin order equal the base layout's. Synthesis
 gives 14,958 cells. The workload draws 125.3 mW at tt, against 114.3 mW
 for ``final_eco2``, and the static IR drop is 0.59% on ``VDD`` and 0.87%
 on ``VSS``, against 0.80% for ``final_eco2``.
+
+Power recovery
+--------------
+
+Release 4.0 adds ``fast_lp``, the fast grade with the clock of every SRAM
+gated to the cycles in which the block accesses it. Its function, ports,
+registers, clocks and latency are those of ``fast``, and its power on the
+workload must stay within 100.0 mW at tt_025C_1v80, 20% below the fast
+grade's 125.3 mW. The RTL is the fast grade's copy with one further patch
+(fast_lp/rtl.patch), applied after fast/rtl.patch to a copy in
+build/fast_lp/. It shares the fast grade's constraints (constraints/fast/)
+and has its own flow settings (flow/fast_lp/config.mk). The fast grade's
+patch and the seven released revisions stay as released.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table splits the power that the release 3.0 sign-off runs read on the
+workload at tt_025C_1v80 by part, from the instance figures of their
+``power`` check.
+
+.. list-table:: Power on the workload by part (mW)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Part
+     - ``fast`` (100 MHz)
+     - ``final`` (78.75 MHz)
+     - Scales with
+   * - SRAM fixed power
+     - 72.0
+     - 72.0
+     - Nothing. The limits add 8 mW for each of the nine macros whatever their activity.
+   * - SRAM clock pins
+     - 36.6
+     - 28.8
+     - The clock edges that reach the macros
+   * - Standard cells (clock tree, registers, logic)
+     - 16.7
+     - 13.5
+     - Activity of the cells
+   * - Total
+     - 125.3
+     - 114.3
+     -
+
+The macros' typical Liberty charges 9.59 pJ on a bank macro and 13.81 pJ
+on the coefficient macro for every rise and every fall of ``clk0`` and
+``clk1``, whether or not the port is selected. Every macro of the
+released revisions is clocked on every cycle, which at 100 MHz gives 3.87
+mW for each bank macro and 5.60 mW for the coefficient macro. The clock
+pins are therefore the part that can be recovered. The fixed power stays,
+and most registers already stand behind the clock gates of their units.
+
+Most of those edges are wasted on the workload. The run loads the
+coefficients over the ring for about 81% of its length and streams only
+from 259,625 to 321,145 ns of its 322,691 ns (at 10 ns), so the banks are
+idle most of the time. While streaming, each bank is updated on
+alternate cycles, and its read (port 1) and write (port 0) fall on the
+same edges, so a bank macro needs an edge on half the cycles. The
+completing bank needs one more edge at each frame boundary, because its
+zero write and the first read of the new segment fall on different edges.
+The coefficient RAM reads on both ports in every streaming cycle.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``sfb_bank_ram`` in each of the eight banks and
+``sfb_coef_ram`` in the coefficient store) contains one ``sfb_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), whose gated clock drives both ``clk0`` and
+``clk1`` of its macro. Its enable is the OR of the two ports' selects,
+taken from the nets that drive ``csb0`` and ``csb1``, so a macro sees a
+rising edge exactly in the cycles in which a port is selected at its
+pins.
+
+.. list-table:: Enables of the SRAM clock gates
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Wrapper
+     - Enable
+     - Selects come from
+   * - ``sfb_bank_ram``
+     - ``~(write_select_n & read_select_n)``
+     - ``write_valid`` and ``write_clear`` (port 0), ``read_enable`` (port 1)
+   * - ``sfb_coef_ram``
+     - ``~(port0_select_n & port1_select_n)``
+     - ``tap_read`` and the load access (port 0), ``tap_read`` (port 1)
+
+Every select is decoded from registers in a few gates, so the enable
+settles early in the cycle. The test enable is ``scan_en``, as for every other gate. In shift
+the macro is clocked with both ports deselected, as before, and the clock
+reaches every macro pin in both modes.
+
+One gate drives both pins, rather than one gate for each port, because of
+the testbench's SRAM model. It checks its usage rules (a port selected
+during reset or while idle, a read of the word being written) on the
+rising edges of ``clk0`` only. With one gate for both pins, every edge on
+which a port is selected still reaches the model, while a gate on
+``clk0`` alone would hide a spurious read on port 1. A second gate would
+also save nothing while streaming, since both ports of a bank are
+selected on the same edges there.
+
+The same patch moves the prefix adder ``sfb_saturating_add`` into a file
+of its own in the copy. The fast grade keeps its two modules in one file,
+because changing fast/rtl.patch would change a released revision.
+
+Each gate is placed in a fence 30 um long and 15 um deep, just outside the
+halo of its macro's edge nearest the ``clk0`` pin (flow/fast_lp/regions.tcl),
+so the gated clock has only a short wire to both pins.
+
+Timing of the gated macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin moves from the root of the ``core_clk`` tree to below
+a gate, which adds 0.30 to 0.37 ns at ss and 0.08 to 0.11 ns at ff. The
+clock tree must balance each macro's gated pins with the bank loop's
+launch registers, which already stand behind the bank's own gate, and
+with the registers that take ``dout1`` after the falling edge. ``make
+clock-report REV=fast_lp`` gives each macro's pins against them.
+
+A macro clock that arrives late gives the setup into ``din0`` more time,
+but it takes the same time from the half-cycle read window (section
+Half-cycle SRAM reads) and from hold at every macro input at ff
+(``addr0``, ``addr1``, ``csb0``, ``csb1``, ``web0``, ``wmask0`` and
+``din0``). The worst case is a register beside a macro pin, an
+``sdfrtp_1`` with about 0.17 ns from clock to output. With 0.11 ns of gate
+delay left unbalanced, it would keep only about +0.08 ns of hold against
+the derated typical view of the macro. ``make sram-reads REV=fast_lp``
+gives the read window on the routed layout, and sign-off's hold check at
+ff covers the macro inputs.
+
+The gates add nine clock gating checks. A bank gate's enable is launched
+by the bank's own registers and has nearly a full cycle to reach it. The
+coefficient gate's enable passes a few more gates, from the input unit's
+``keep`` and ``kept`` and from the bridge's command strobe.
+
+Parasitic correlation
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimates before routing used the platform's stock layer values. For
+``fast_lp`` they are correlated with the extraction of the routed fast
+layout, per layer and, for the nets over the slew limit, net by net. If
+the layer values turn out to be the cause of the difference, corrected
+values are set in the flow settings of ``fast_lp`` alone, so the released
+revisions keep their own. The run record of the fast grade's parasitic
+correlation gives the comparison and the values chosen.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The estimate below counts the edges that the workload needs at the
+Liberty energies above, and takes the cells from the fast grade's
+release 3.0 sign-off run with the nine gates added. Every figure through
+the macros rests on their typical views only, so all of it is an
+estimate.
+
+.. list-table:: Estimated power of ``fast_lp`` at tt_025C_1v80 (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Workload run
+     - Continuous streaming
+   * - SRAM fixed power
+     - 72.0
+     - 72.0
+   * - SRAM clock pins
+     - about 4.4
+     - about 21
+   * - Standard cells, the nine gates included
+     - about 17
+     -
+   * - Total
+     - about 93
+     -
+
+In continuous streaming the gated macro pins still draw about 21 mW (each
+bank macro on half the cycles, the coefficient macro on every cycle), so
+the limit of 100.0 mW is met through the workload's idle time rather than
+in streaming. The measured figures of ``fast_lp`` come from its sign-off
+run, ``signoff run signoff/limpet_sfb_fast_lp.toml``, on its routed layout.
