@@ -43,6 +43,11 @@ at 100 MHz. Every port and register, ``ID`` included, behaves as in
 ``final_eco2``, and only the clock period and the rate that follows from
 it differ (see `Fast grade`_).
 
+Release 4.0 adds ``fast_lp``, the fast grade with the clock of each SRAM
+gated to the cycles in which one of its ports is selected. Nothing that
+this document specifies changes: every port and register of ``fast_lp``,
+``ID`` included, behaves as in ``fast`` (see `Low-power fast grade`_).
+
 Ports
 -----
 
@@ -897,3 +902,34 @@ clocks follow from `At other clock periods`_ with C = 10.00 ns and R =
 40.0 ns. Edge A, for example, comes 6 to 8 core cycles after the
 ``ring_clk`` edge that takes symbol 3, and the least reset length stays
 160 ns.
+
+Low-power fast grade
+--------------------
+
+``fast_lp`` is ``fast`` with one clock gate in front of each of the nine
+SRAMs, opened only in the cycles in which the block selects a port of
+that SRAM. The gates lie wholly inside the block and change only its
+power. Everything that `Fast grade`_ says of ``fast`` holds unchanged for
+``fast_lp``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - ``fast_lp``
+   * - Ports, their edges and their timing
+     - As ``fast``
+   * - Register map, ``ID`` (0x5FB1), ``IQ_SWAP``, ``OFFSET_BINARY``
+     - As ``fast``
+   * - ``core_clk``, ``ring_clk``
+     - 100 MHz (10.00 ns) and 25 MHz (40.0 ns), asynchronous, 25 MHz on both in scan shift
+   * - Latency, sample taken to ``out_valid``
+     - 10 cycles (100.0 ns)
+   * - Input and output rate, ``in_valid`` held high
+     - 50.000 Msps
+
+No sequence at the ports or in the registers tells ``fast_lp`` from
+``fast``, so software and the neighbours need no change. In scan shift
+the gates are transparent, so the SRAMs are clocked with both ports
+deselected as in every other revision.
