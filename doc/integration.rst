@@ -655,6 +655,58 @@ routed fast layout (``signoff run signoff/limpet_sfb_fast.toml``),
 file. That sign-off run gives SIGNOFF PASS with 32 checks passed
 (doc/plan.rst, section Fast sign-off).
 
+Low-power fast grade
+--------------------
+
+Release 4.0 adds ``fast_lp``, the fast grade with the clock of each SRAM
+gated inside the block (the interface specification, section Low-power
+fast grade, and the design plan, section Power recovery). Its ports, registers, clocks,
+port budgets, latency and rate are those of ``fast``, so you integrate it
+as `Fast grade`_ describes: ``core_clk`` at 10.00 ns, ``ring_clk`` at 40
+ns, and the budgets of `Timing budgets at the ports`_ unchanged. Its die,
+core, signal pins and pin order are those of the base layout, held by
+sign-off's ``frozen`` check. It is laid out from its own netlist, so its
+views, clock insertion delays and scan chain lengths are its own. Take
+the views from ``views/fast_lp/`` once they are committed, build them
+again with ``make handoff REV=fast_lp``, and generate the shift patterns
+from ``build/flow/fast_lp/scan_chains.txt``. The clock gates are not on
+any scan chain.
+
+The gates change only the power. Every SRAM is clocked only in the
+cycles in which one of its ports is selected, so the SRAM clock pins,
+about 36.6 mW in ``fast`` on every cycle, draw power in proportion to
+the accesses. The figures below for ``fast_lp`` are estimates from the
+typical Liberty of the macros and the 8 mW for each SRAM that the
+requirements give.
+
+.. list-table:: Power of ``fast_lp`` at tt_025C_1v80 (mW)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Condition
+     - ``fast``, release 3.0
+     - ``fast_lp``, estimate
+     - ``fast_lp``, measured
+   * - Workload run, whole block
+     - 125.3
+     - about 93
+     - Given by the sign-off run of the routed layout, ``signoff run signoff/limpet_sfb_fast_lp.toml`` (limit 100.0)
+   * - SRAM clock pins on the workload run
+     - 36.6
+     - about 4.4
+     - Not split by the sign-off run
+   * - SRAM clock pins in continuous streaming at 50 Msps
+     - 36.6
+     - about 21
+     - Not measured
+
+In continuous streaming each bank SRAM is still clocked on half the
+cycles and the coefficient SRAM on every cycle, so the saving there is
+about 16 mW of the 36.6 mW. The workload figure is lower because its run
+loads the coefficients over the ring for about 81% of its length, while
+the banks are idle. If your chain streams without pause, budget from the
+streaming figure.
+
 Differences between the revisions
 ---------------------------------
 
