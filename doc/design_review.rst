@@ -299,3 +299,37 @@ was built. The runs named below are this release's.
      - minor
      - The RTL proof against the ``final_eco2`` copy covers units that keep their registers. A unit whose registers move or that gains a stage is covered by the bench and by sign-off's RTL-to-netlist equivalence alone. The fast grade keeps every register, so the proof covers the whole block.
      - ``make fast-rtl-equivalence`` (the whole fast RTL proved equal to the ``final_eco2`` copy register by register, runs/fast_rtl_equivalence.rst), ``make fast-rtl-equivalence-fails`` (a faulty overflow test refused), sign-off ``equiv`` of ``fast``
+
+Release 4.0 review
+------------------
+
+The plan's section Power recovery was reviewed against the requirements,
+the released design, the locked bench and the locked limits. Its three
+findings (P1 to P3) changed the plan and the checks of ``fast_lp``. The
+table gives each failing case, its severity, the fix and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Two faulty gate enables pass every run of the locked bench. With the enable held at 1 every macro is clocked on every cycle, as in ``fast``, and the bench's SRAM model cannot tell an edge with both ports deselected from none. Without its port 1 term, the coefficient RAM's enable still opens whenever port 1 is selected, because ``tap_read`` selects port 0 too, so no simulation of the whole block can see it. It is a fault of the wrapper that a later change of the coefficient store would expose.
+     - medium
+     - A proof of each SRAM wrapper that its macro gets a rising clock edge exactly in the cycles in which a port is selected at its pins. Copies with faulty enables must be refused by it. Both run in CI and in ``make signoff``.
+     - ``make fast-lp-enable-proof``, ``make fast-lp-enable-proof-fails``, the mutant draws of ``fast_lp``
+   * - P2
+     - The plan's hazard for a late macro clock named the wrong paths. Below a gate (0.30 to 0.37 ns at ss, 0.08 to 0.11 ns at ff) the macro clock gives the setup into ``din0`` more time, but takes it from the half-cycle read window and from hold at every macro input at ff (``addr0``, ``addr1``, ``csb0``, ``csb1``, ``web0``, ``wmask0``, ``din0``). A register beside a macro pin (``sdfrtp_1``, about 0.17 ns from clock to output) with 0.11 ns of gate delay unbalanced keeps only about +0.08 ns of hold against the derated typical view.
+     - minor
+     - The plan names the read window and the macro-input hold at ff. The clock tree balances each macro's gated pins with the bank loop's launch registers and with the ``dout1`` registers, and the clock report and the SRAM read table give both on the routed layout.
+     - ``make clock-report REV=fast_lp``, ``make sram-reads REV=fast_lp``, sign-off's hold check at ff of ``fast_lp``
+   * - P3
+     - Moving ``sfb_saturating_add`` into a file of its own in fast/rtl.patch would change the sources and the file list of a released revision, so the fast grade would no longer be built from what was released.
+     - minor
+     - The split is made in fast_lp/rtl.patch only. The fast grade keeps both modules in one file, a known deviation.
+     - The byte comparison of the released routed DEFs in the release run
