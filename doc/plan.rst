@@ -922,14 +922,15 @@ workload at tt_025C_1v80 by part, from the instance figures of their
 The macros' typical Liberty charges 9.59 pJ on a bank macro and 13.81 pJ
 on the coefficient macro for every rise and every fall of ``clk0`` and
 ``clk1``, whether or not the port is selected. Every macro of the
-released revisions is clocked on every cycle, which at 100 MHz gives 3.87
-mW for each bank macro and 5.60 mW for the coefficient macro. The clock
+released revisions is clocked on every cycle, which in the fast grade's
+run gives 3.87 mW for each bank macro and 5.60 mW for the coefficient
+macro. The clock
 pins are therefore the part that can be recovered. The fixed power stays,
 and most registers already stand behind the clock gates of their units.
 
 Most of those edges are wasted on the workload. The run loads the
 coefficients over the ring for about 81% of its length and streams only
-from 259,625 to 321,145 ns of its 322,691 ns (at 10 ns), so the banks are
+from 259,625 to 321,145 ns of its 322,691 ns at 10 ns, so the banks are
 idle most of the time. While streaming, each bank is updated on
 alternate cycles, and its read (port 1) and write (port 0) fall on the
 same edges, so a bank macro needs an edge on half the cycles. The
@@ -963,9 +964,9 @@ pins.
      - ``tap_read`` and the load access (port 0), ``tap_read`` (port 1)
 
 Every select is decoded from registers in a few gates, so the enable
-settles early in the cycle. The test enable is ``scan_en``, as for every other gate. In shift
-the macro is clocked with both ports deselected, as before, and the clock
-reaches every macro pin in both modes.
+settles early in the cycle. The test enable is ``scan_en``, as for every
+other gate. In shift the macro is clocked with both ports deselected, as
+before, and the clock reaches every macro pin in both modes.
 
 One gate drives both pins, rather than one gate for each port, because of
 the testbench's SRAM model. It checks its usage rules (a port selected
@@ -1013,8 +1014,9 @@ coefficient gate's enable passes a few more gates, from the input unit's
 Parasitic correlation
 ~~~~~~~~~~~~~~~~~~~~~
 
-The estimates before routing used the platform's stock layer values. For
-``fast_lp`` they are correlated with the extraction of the routed fast
+Placement and global route estimate the wire parasitics from the
+platform's stock layer values. For ``fast_lp`` these estimates are
+correlated with the extraction of the routed fast
 layout, per layer and, for the nets over the slew limit, net by net. If
 the layer values turn out to be the cause of the difference, corrected
 values are set in the flow settings of ``fast_lp`` alone, so the released
@@ -1045,10 +1047,10 @@ estimate.
      - about 21
    * - Standard cells, the nine gates included
      - about 17
-     -
+     - not estimated
    * - Total
      - about 93
-     -
+     - not estimated
 
 In continuous streaming the gated macro pins still draw about 21 mW (each
 bank macro on half the cycles, the coefficient macro on every cycle), so
