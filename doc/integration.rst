@@ -667,8 +667,8 @@ ns, and the budgets of `Timing budgets at the ports`_ unchanged. Its die,
 core, signal pins and pin order are those of the base layout, held by
 sign-off's ``frozen`` check. It is laid out from its own netlist, so its
 views, clock insertion delays and scan chain lengths are its own. Take
-the views from ``views/fast_lp/`` once they are committed, build them
-again with ``make handoff REV=fast_lp``, and generate the shift patterns
+the views from ``views/fast_lp/``, build them again with ``make handoff
+REV=fast_lp``, and generate the shift patterns
 from ``build/flow/fast_lp/scan_chains.txt``. The clock gates are not on
 any scan chain.
 
