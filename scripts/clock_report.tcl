@@ -209,6 +209,96 @@ foreach entry [lsort -index 0 $ram_pins] {
               $bank [llength $launch] $early $late $ram_value [expr {$late - $ram_value}]]
 }
 
+# Read ports: the registers that take dout1 launch nothing here, but a read port clock later than
+# theirs shortens the half-cycle read window by the difference.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+# Registers whose data inputs a net reaches through at most a few cells
+proc register_takers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_register $inst]} {
+            lappend found [sta_name $inst]
+        } elseif {$depth > 0} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[register_takers [$out getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set register_latency [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        set value [latency $pin]
+        if {$value ne ""} {
+            dict set register_latency [get_full_name [$pin instance]] $value
+        }
+    }
+}
+
+puts ""
+puts "Read port clock pins against the registers that take dout1:"
+foreach macro [lsort $macros] {
+    set clock_pin [get_pins -quiet [escaped $macro]/clk1]
+    set takers {}
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $macro]]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach instance [register_takers [$iterm getNet] 4] {
+            if {[dict exists $register_latency $instance]} {
+                lappend takers [dict get $register_latency $instance]
+            }
+        }
+    }
+    set clock_value [expr {[llength $clock_pin] ? [latency $clock_pin] : ""}]
+    if {$clock_value eq "" || [llength $takers] == 0} {
+        puts "  $macro: FAIL: no clk1 arrival or no register taking dout1 found"
+        incr failures
+        continue
+    }
+    set early [tcl::mathfunc::min {*}$takers]
+    set late [tcl::mathfunc::max {*}$takers]
+    puts [format "  %-36s clk1 %.3f ns, registers taking dout1 %.3f to %.3f ns, clk1 %+.3f ns from the earliest" \
+              $macro $clock_value $early $late [expr {$clock_value - $early}]]
+}
+
+# Hold at every macro input, worst path into each group of pins
+puts ""
+puts "Hold slack at the macro inputs:"
+foreach macro [lsort $macros] {
+    set line [format "  %-36s" $macro]
+    set worst ""
+    foreach group {addr0 addr1 csb0 csb1 web0 wmask0 din0} {
+        set pins [get_pins -quiet [escaped $macro]/$group*]
+        if {[llength $pins] == 0} continue
+        set ends [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+        if {[llength $ends] == 0} {
+            append line [format " %s untimed" $group]
+            continue
+        }
+        set slack [get_property [lindex $ends 0] slack]
+        append line [format " %s %+.3f" $group $slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        puts "$line FAIL: no timed input"
+        incr failures
+        continue
+    }
+    puts [format "%s, worst %+.3f ns" $line $worst]
+}
+
 puts ""
 if {$failures > 0} {
     puts "Clock report at $corner: $failures sinks outside the window of the mean"
