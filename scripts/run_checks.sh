@@ -72,6 +72,13 @@ if ! make --no-print-directory fast-sources > "$out/fast-sources.log" 2>&1; then
     failed=$((failed + 1))
 fi
 
+# Copy of the RTL and the bench patched for the low-power fast grade
+if ! make --no-print-directory fast-lp-sources > "$out/fast-lp-sources.log" 2>&1; then
+    echo "FAIL  fast-lp-sources (log: $out/fast-lp-sources.log)"
+    tail -n 25 "$out/fast-lp-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
@@ -80,6 +87,7 @@ start function-final-eco1 signoff run signoff/limpet_sfb.toml -D variant=final_e
 start function-base-eco2 signoff run signoff/limpet_sfb.toml -D variant=base_eco2 --only design,bench,coverage,mutants --out build/checks/signoff-base_eco2
 start function-final-eco2 signoff run signoff/limpet_sfb.toml -D variant=final_eco2 --only design,bench,coverage --out build/checks/signoff-final_eco2
 start function-fast signoff run signoff/limpet_sfb_fast.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-fast
+start function-fast-lp signoff run signoff/limpet_sfb_fast_lp.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-fast_lp
 
 # Four-state runs of the bench on the RTL of both revisions
 start bench-4state-base make --no-print-directory bench-4state REV=base
@@ -98,6 +106,10 @@ start hand-mutants-fails make --no-print-directory hand-mutants-fails
 start fast-rtl-equivalence make --no-print-directory fast-rtl-equivalence THREADS=2
 start fast-rtl-equivalence-fails make --no-print-directory fast-rtl-equivalence-fails THREADS=2
 
+# Each SRAM gate's enable proved equal to the OR of its macro's selects, and two faulty enables refused
+start fast-lp-enable-proof make --no-print-directory fast-lp-enable-proof THREADS=2
+start fast-lp-enable-proof-fails make --no-print-directory fast-lp-enable-proof-fails THREADS=2
+
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2
 
@@ -111,6 +123,7 @@ start mutant-proofs-fast-fail make --no-print-directory mutant-proofs-fast-fail
 # Flow through global placement, equivalence, early sign-off and floorplan rules
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 start flow-fast make --no-print-directory ci-flow REV=fast THREADS="$threads"
+start flow-fast-lp make --no-print-directory ci-flow REV=fast_lp THREADS="$threads"
 
 collect
 
@@ -135,6 +148,15 @@ if [ -f "$placed" ]; then
     start scan-sim-fast make --no-print-directory scan-sim REV=fast SIM_NETLIST="$placed"
 else
     echo "FAIL  netlist checks of the fast grade: $placed was not built"
+    failed=$((failed + 1))
+fi
+
+# The same for the low-power fast grade
+placed=build/flow/fast_lp/place_gp.def
+if [ -f "$placed" ]; then
+    start scan-sim-fast-lp make --no-print-directory scan-sim REV=fast_lp SIM_NETLIST="$placed"
+else
+    echo "FAIL  netlist checks of the low-power fast grade: $placed was not built"
     failed=$((failed + 1))
 fi
 collect

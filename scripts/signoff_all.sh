@@ -40,8 +40,8 @@ step() {
 # Sign off a built layout, and run the project's own checks on it
 sign_off() {
     local revision=$1 flow=build/flow/$1 config="signoff/limpet_sfb.toml -D variant=$1"
-    if [ "$revision" = fast ]; then
-        config=signoff/limpet_sfb_fast.toml
+    if [ "$revision" = fast ] || [ "$revision" = fast_lp ]; then
+        config=signoff/limpet_sfb_$revision.toml
     fi
     step "signoff@$revision" signoff run $config -j "$threads" --out build/signoff/limpet_sfb-$revision
     step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
@@ -99,6 +99,23 @@ step "iq-swap-seeds@fast" make --no-print-directory iq-swap-seeds THREADS="$thre
 step "fast-rtl-equivalence" make --no-print-directory fast-rtl-equivalence THREADS="$threads"
 step "fast-rtl-equivalence-fails" make --no-print-directory fast-rtl-equivalence-fails THREADS="$threads"
 
+# Lay out the low-power fast grade in the same way, and sign it off against its power goal
+step "layout@fast_lp" make --no-print-directory final handoff REV=fast_lp THREADS="$threads"
+sign_off fast_lp
+step "check-floorplan@fast_lp" make --no-print-directory check-floorplan REV=fast_lp
+step "check-spares-fails@fast_lp" make --no-print-directory check-spares-fails REV=fast_lp
+step "path-classes@fast_lp" make --no-print-directory path-classes REV=fast_lp CLASS_STAGE=final
+step "abstract-compare@fast_lp" make --no-print-directory abstract-compare REV=fast_lp
+step "abstract-compare-fails@fast_lp" make --no-print-directory abstract-compare-fails REV=fast_lp
+step "sram-reads@fast_lp" make --no-print-directory sram-reads REV=fast_lp
+step "sram-reads-fails@fast_lp" make --no-print-directory sram-reads-fails REV=fast_lp
+step "power-breakdown@fast" make --no-print-directory power-breakdown REV=fast
+step "power-breakdown@fast_lp" make --no-print-directory power-breakdown REV=fast_lp
+step "power-breakdown-fails@fast_lp" make --no-print-directory power-breakdown-fails REV=fast_lp
+step "fast-lp-rtl-equivalence" make --no-print-directory fast-lp-rtl-equivalence THREADS="$threads"
+step "fast-lp-enable-proof" make --no-print-directory fast-lp-enable-proof THREADS="$threads"
+step "fast-lp-enable-proof-fails" make --no-print-directory fast-lp-enable-proof-fails THREADS="$threads"
+
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
 step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
 step "outline-attempts-fails@base" make --no-print-directory outline-attempts-fails REV=base THREADS="$threads"
@@ -106,7 +123,7 @@ step "region-usage@base" make --no-print-directory region-usage REV=base
 step "region-usage-fails@base" make --no-print-directory region-usage-fails REV=base
 
 # Bench checks beyond sign-off: four-state runs, other clock periods, hand mutants and the SRAM models
-for revision in base final base_eco1 final_eco1 base_eco2 final_eco2 fast; do
+for revision in base final base_eco1 final_eco1 base_eco2 final_eco2 fast fast_lp; do
     step "bench-4state@$revision" make --no-print-directory bench-4state REV=$revision
 done
 step "bench-clocks" make --no-print-directory bench-clocks THREADS="$threads"
