@@ -29,9 +29,27 @@ gatesyn ref --top limpet_sfb "${lib_args[@]}" "${define_args[@]}" --remove-port 
 # The checker takes word cells and x only in the golden design. The candidate's reference is
 # therefore lowered to Yosys's gate cells, each x tied to 0, and every flip-flop is kept, unread
 # ones too, so that both designs hold the same registers.
+#
+# With SRAM_GATES=N the N clock gates that drive the SRAM clock pins are read as their open latch,
+# GCLK = CLK & (GATE | SCE), because the checker keeps each gate's latch as a store of its own that
+# no register of the golden pairs with, and it cannot show that the latch holds 1 from power-up.
+gate_model=
+if [ -n "${SRAM_GATES:-}" ]; then
+    echo "Reading the $SRAM_GATES clock gates of the SRAM clock pins as open latches"
+    cat > lower/sram_gate_open.v <<'MODEL'
+module sram_gate_open (input CLK, input GATE, input SCE, output GCLK);
+    assign GCLK = CLK & (GATE | SCE);
+endmodule
+MODEL
+    gate_model="select -set sram_gates t:sky130_sram_* %ci1:+[clk0,clk1] %ci1:+[GCLK] t:sky130_fd_sc_hd__sdlclkp_* %i; \
+        select -assert-count $SRAM_GATES @sram_gates; select -list @sram_gates; \
+        read_verilog lower/sram_gate_open.v; chtype -set sram_gate_open @sram_gates; \
+        flatten; hierarchy -top limpet_sfb; \
+        select -assert-none t:sky130_sram_* %ci1:+[clk0,clk1] %ci1:+[GCLK] t:sky130_fd_sc_hd__sdlclkp_* %i;"
+fi
 echo "Lowering the candidate's reference to gate cells"
 yosys -q -l lower/yosys.log -p "read_liberty -lib $libs; read_json lower/candidate_ref.json; \
-    hierarchy -top limpet_sfb; techmap; setundef -zero; setattr -set keep 1 t:\$_DFF_*; opt_clean; \
+    hierarchy -top limpet_sfb; $gate_model techmap; setundef -zero; setattr -set keep 1 t:\$_DFF_*; opt_clean; \
     write_verilog -noattr -noexpr in/candidate.v"
 
 # Pair the registers one to one, and let no x of the golden take a value that suits

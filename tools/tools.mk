@@ -30,6 +30,15 @@ EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/eqcheck.sh
 # against gatesyn's reference of the first, register by register
 RTL_EQUIVALENCE = THREADS=$(THREADS) $(PROJECT_DIR)/tools/rtl_equivalence.sh
 
+# The same proof with the clock gates of the SRAM clock pins read as open latches, which the low-power
+# fast grade needs: the checker keeps each gate's latch as a store that nothing in the golden pairs with
+RTL_EQUIVALENCE_GATED = SRAM_GATES=$(FAST_LP_SRAM_GATES) $(RTL_EQUIVALENCE)
+
+# Enables of the SRAM clock gates: eqcheck compares two copies of gatesyn's reference, one with each
+# gate's enable at an output and one with its macro's selects, ~(csb0 & csb1), register by register
+ENABLE_PROOF = THREADS=$(THREADS) $(PROJECT_DIR)/tools/enable_proof.sh
+enable_proof_refused = Verdict: NOT-EQUIVALENT \(exit 1\)
+
 # On a copy that differs the checker gives no answer (exit 2) rather than exit 1, since the lowered
 # copy's registers pair only by behaviour, and the text of its verdict changes with the thread
 # count. Its diagnosis lists the points that differ.
