@@ -710,6 +710,59 @@ fast-rtl-equivalence-fails: $(ECO2_SOURCES) $(FAST_SOURCES) $(SRAM_LIBS)
 	grep -E '$(call rtl_equivalence_differs,gen_bank\[[0-7]\]\.u_bank\.[^ ]*)' $(FAST_RTL_EQ_DIR)/bad_adder/proof.log
 	@echo "Equivalence refused the faulty saturating add, as it must"
 
+# Low-power fast grade against the fast grade, with the enable of every SRAM clock gate tied high
+FAST_LP_EQ_DIR = $(PROJECT_DIR)/build/fast_lp_equivalence
+FAST_LP_SRAM_GATES = 9
+FAST_LP_WRAPPERS = sfb_bank_ram.v sfb_coef_ram.v
+fast_lp_enable_line = ^ *\.enable *(~($(1)_select_n & $(2)_select_n)),$$
+
+.PHONY: fast-lp-rtl-equivalence fast-lp-enable-proof fast-lp-enable-proof-fails
+fast-lp-rtl-equivalence: $(FAST_SOURCES) $(FAST_LP_SOURCES) $(SRAM_LIBS)
+	@echo "Equivalence of the fast_lp RTL with its SRAM clock gates enabled and the fast RTL"
+	rm -rf $(FAST_LP_EQ_DIR)/enabled && mkdir -p $(FAST_LP_EQ_DIR)/enabled
+	cp -r $(FAST_LP_DIR)/rtl $(FAST_LP_EQ_DIR)/enabled/rtl
+	sed -i '/sfb_clock_gate u_gate (/,/);/s/^\( *\.enable *\)(.*),$$/\1(1'\''b1),/' \
+		$(addprefix $(FAST_LP_EQ_DIR)/enabled/rtl/,$(FAST_LP_WRAPPERS))
+	for wrapper in $(FAST_LP_WRAPPERS); do \
+		test "$$(grep -c '\.enable ' $(FAST_LP_EQ_DIR)/enabled/rtl/$$wrapper)" = 1; \
+		grep -x " *\.enable *(1'b1)," $(FAST_LP_EQ_DIR)/enabled/rtl/$$wrapper; \
+	done
+	$(RTL_EQUIVALENCE_GATED) $(FAST_LP_EQ_DIR)/enabled/proof $(FAST_DIR)/rtl $(FAST_LP_EQ_DIR)/enabled/rtl \
+		"$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL
+
+# Enable of each SRAM clock gate against the selects of the macro that it clocks
+fast-lp-enable-proof: $(FAST_LP_SOURCES) $(SRAM_LIBS)
+	@echo "Enables of the fast_lp SRAM clock gates against their macros' selects"
+	$(ENABLE_PROOF) $(FAST_LP_EQ_DIR)/enables $(FAST_LP_DIR)/rtl "$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL $(FAST_LP_SRAM_GATES)
+
+# The enable proof must refuse the bank wrapper's gate held open and the coefficient RAM's gate
+# without its port 1 term
+fast-lp-enable-proof-fails: $(FAST_LP_SOURCES) $(SRAM_LIBS)
+	@echo "Enable proofs of two faulty fast_lp copies, which must fail"
+	rm -rf $(FAST_LP_EQ_DIR)/bank_open $(FAST_LP_EQ_DIR)/coef_port0
+	mkdir -p $(FAST_LP_EQ_DIR)/bank_open $(FAST_LP_EQ_DIR)/coef_port0
+	cp -r $(FAST_LP_DIR)/rtl $(FAST_LP_EQ_DIR)/bank_open/rtl
+	cp -r $(FAST_LP_DIR)/rtl $(FAST_LP_EQ_DIR)/coef_port0/rtl
+	sed -i 's/$(call fast_lp_enable_line,write,read)/        .enable      (1'\''b1),/' $(FAST_LP_EQ_DIR)/bank_open/rtl/sfb_bank_ram.v
+	sed -i 's/$(call fast_lp_enable_line,port0,port1)/        .enable      (~port0_select_n),/' \
+		$(FAST_LP_EQ_DIR)/coef_port0/rtl/sfb_coef_ram.v
+	grep -x "        \.enable      (1'b1)," $(FAST_LP_EQ_DIR)/bank_open/rtl/sfb_bank_ram.v
+	grep -x '        \.enable      (~port0_select_n),' $(FAST_LP_EQ_DIR)/coef_port0/rtl/sfb_coef_ram.v
+
+	@echo "Bank wrapper with its gate held open"
+	! $(ENABLE_PROOF) $(FAST_LP_EQ_DIR)/bank_open/proof $(FAST_LP_EQ_DIR)/bank_open/rtl "$(SLOW_LIB) $(SRAM_LIBS)" \
+		SFB_FINAL $(FAST_LP_SRAM_GATES) 2>&1 | tee $(FAST_LP_EQ_DIR)/bank_open/proof.log
+	grep -E '$(enable_proof_refused)' $(FAST_LP_EQ_DIR)/bank_open/proof.log
+	grep -E '$(call rtl_equivalence_differs,sram_enable_gen_bank_0_u_bank_u_ram_u_macro)' $(FAST_LP_EQ_DIR)/bank_open/proof.log
+	grep -E 'diagnosis: points that differ[^:]*\(8\): ' $(FAST_LP_EQ_DIR)/bank_open/proof.log
+
+	@echo "Coefficient RAM with its gate enabled by port 0 alone"
+	! $(ENABLE_PROOF) $(FAST_LP_EQ_DIR)/coef_port0/proof $(FAST_LP_EQ_DIR)/coef_port0/rtl "$(SLOW_LIB) $(SRAM_LIBS)" \
+		SFB_FINAL $(FAST_LP_SRAM_GATES) 2>&1 | tee $(FAST_LP_EQ_DIR)/coef_port0/proof.log
+	grep -E '$(enable_proof_refused)' $(FAST_LP_EQ_DIR)/coef_port0/proof.log
+	grep -E '$(call rtl_equivalence_differs,sram_enable_u_coef_u_ram_u_macro)$$' $(FAST_LP_EQ_DIR)/coef_port0/proof.log
+	@echo "The enable proof refused both faulty gates, as it must"
+
 # Early sign-off of the constraints and taps
 early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Early sign-off of $(REV)"

@@ -302,6 +302,12 @@ and ``make eco2-sources`` write, and build them first.
      - Proves the fast RTL equal to the ``final_eco2`` copy for the whole block, register by register, with both copies read under ``SFB_FINAL`` and ``scan_en`` held low. Only an exit code of 0 passes. Work files go to ``build/fast_rtl_equivalence/proof/``.
    * - ``fast-rtl-equivalence-fails``
      - Changes the overflow test of ``sfb_saturating_add`` to read bit 14 of the augend in a copy of the fast RTL. The target passes only if the proof fails and its verdict names a point inside a bank.
+   * - ``fast-lp-rtl-equivalence``
+     - Ties the enable of the clock gate in both SRAM wrappers high in a copy of the ``fast_lp`` RTL and proves that copy equal to the fast RTL register by register and at every macro pin, ``clk0`` and ``clk1`` included, with ``scan_en`` held low. The nine gates of the SRAM clock pins are read as open latches, and the target stops unless it finds nine. Work files go to ``build/fast_lp_equivalence/enabled/``.
+   * - ``fast-lp-enable-proof``
+     - Proves on the ``fast_lp`` RTL that the enable of each SRAM clock gate equals ``~(csb0 & csb1)`` of the macro that it clocks, for every input, register state and select value. The gates and macros are paired by connection, and the target fails unless it finds nine pairs. Work files go to ``build/fast_lp_equivalence/enables/``.
+   * - ``fast-lp-enable-proof-fails``
+     - Runs the enable proof on two faulty copies: the bank RAM wrapper's gate enable tied high, and the coefficient RAM's gate enabled by ``~port0_select_n`` alone. The target passes only if both are refused, the first at the eight bank enables and the second at the coefficient RAM's.
    * - ``mutant-proofs-fast``
      - Proves seven mutants equivalent from reset on the fast copy with the final revisions' settings, each with a fresh start of 18 steps and a hold start of 2: the lost resets proved on the released revisions (``slot_phase``, bank 0's ``update_valid``, ``sum_valid`` and the ``completion_valid`` of banks 3 and 4), and the completion flags of banks 7 and 3 taken whatever the slot phase, which the fast grade's draws name. Each has its own target, ``mutant-proof-fast-<patch>``.
    * - ``mutant-proofs-reach-fast``

@@ -72,6 +72,13 @@ if ! make --no-print-directory fast-sources > "$out/fast-sources.log" 2>&1; then
     failed=$((failed + 1))
 fi
 
+# Copy of the RTL patched for the low-power fast grade
+if ! make --no-print-directory fast-lp-sources > "$out/fast-lp-sources.log" 2>&1; then
+    echo "FAIL  fast-lp-sources (log: $out/fast-lp-sources.log)"
+    tail -n 25 "$out/fast-lp-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
@@ -97,6 +104,12 @@ start hand-mutants-fails make --no-print-directory hand-mutants-fails
 # Equivalence of the fast grade's RTL and the final_eco2 RTL, and its refusal of a faulty adder
 start fast-rtl-equivalence make --no-print-directory fast-rtl-equivalence THREADS=2
 start fast-rtl-equivalence-fails make --no-print-directory fast-rtl-equivalence-fails THREADS=2
+
+# The low-power fast grade with its SRAM clock gates enabled against the fast grade, the enable of
+# each SRAM gate against its macro's selects, and the refusal of two faulty enables
+start fast-lp-rtl-equivalence make --no-print-directory fast-lp-rtl-equivalence THREADS=2
+start fast-lp-enable-proof make --no-print-directory fast-lp-enable-proof THREADS=2
+start fast-lp-enable-proof-fails make --no-print-directory fast-lp-enable-proof-fails THREADS=2
 
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2

@@ -226,6 +226,7 @@ netlist targets also `REV=fast`:
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make fast-rtl-equivalence`, `make fast-rtl-equivalence-fails` | proof that the fast grade's RTL equals the final_eco2 RTL, register by register, and its refusal of a fast copy whose saturating add tests the wrong augend bit for overflow |
+| `make fast-lp-rtl-equivalence`, `make fast-lp-enable-proof`, `make fast-lp-enable-proof-fails` | proof that the fast_lp RTL with its SRAM clock gates enabled equals the fast RTL, proof that each SRAM gate is enabled by the OR of its macro's selects, and the refusal of two faulty gate enables |
 | `make bench-4state` | the bench's runs in the four-state simulator |
 | `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks, six of the block's SRAM use), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
