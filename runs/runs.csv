@@ -54,3 +54,6 @@ fast_routed_first,9e541a8,signed off (failed),0.174,0.000,0.119,,0,245180
 fast_placement,f2323f9,detailed placement,0.946,0.000,0.350,,,218909
 fast_routed,f2323f9,routed before the ECO,0.441,0.000,0.116,,,
 fast_route_eco,f2323f9,signed off,0.406,0.000,0.114,,0,238600
+fast_lp_rtl_equivalence,db57ac6,RTL equivalence (EQUIVALENT),,,,,,
+fast_lp_enable_proof,db57ac6,enable proof (EQUIVALENT),,,,,,
+fast_lp_enable_proof_fails,db57ac6,enable proof of two faulty copies (both refused),,,,,,
