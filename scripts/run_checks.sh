@@ -72,7 +72,7 @@ if ! make --no-print-directory fast-sources > "$out/fast-sources.log" 2>&1; then
     failed=$((failed + 1))
 fi
 
-# Copy of the RTL and the bench patched for the low-power fast grade
+# Copy of the RTL patched for the low-power fast grade
 if ! make --no-print-directory fast-lp-sources > "$out/fast-lp-sources.log" 2>&1; then
     echo "FAIL  fast-lp-sources (log: $out/fast-lp-sources.log)"
     tail -n 25 "$out/fast-lp-sources.log" | sed 's/^/      /'
@@ -106,7 +106,9 @@ start hand-mutants-fails make --no-print-directory hand-mutants-fails
 start fast-rtl-equivalence make --no-print-directory fast-rtl-equivalence THREADS=2
 start fast-rtl-equivalence-fails make --no-print-directory fast-rtl-equivalence-fails THREADS=2
 
-# Each SRAM gate's enable proved equal to the OR of its macro's selects, and two faulty enables refused
+# The low-power fast grade with its SRAM clock gates enabled against the fast grade, the enable of
+# each SRAM gate against its macro's selects, and the refusal of two faulty enables
+start fast-lp-rtl-equivalence make --no-print-directory fast-lp-rtl-equivalence THREADS=2
 start fast-lp-enable-proof make --no-print-directory fast-lp-enable-proof THREADS=2
 start fast-lp-enable-proof-fails make --no-print-directory fast-lp-enable-proof-fails THREADS=2
 
