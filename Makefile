@@ -477,6 +477,43 @@ $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE
 	@if [ -e $@.failed ]; then rm $@.failed; mv $@.new $@.failed-report; echo "Clock report failed"; exit 1; fi
 	mv $@.new $@
 
+# Layer parasitics against extraction at ss. The routed DEF is extracted with the max rules and the
+# cut resistances of sign-off, the layer values are fitted to the sign-off extraction of the final
+# layout, and the global route database is estimated with the platform's values and the fitted ones.
+# The layouts are taken as they stand, so this target never starts the flow; FLOW_ROOT and
+# SIGNOFF_OUT may name another build.
+RC_DIR ?= $(PROJECT_DIR)/build/rc/$(REV)
+RC_CUT_RES = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+RC_ESTIMATES = stock:$(PLATFORM_DIR)/setRC.tcl fitted:$(RC_DIR)/layer_rc_fitted.tcl
+RC_RUN = RC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" RC_PINS=$(RC_DIR)/$(1)_pins.tsv RC_OUT=$(RC_DIR)/$(1)_nets.tsv
+.PHONY: rc-correlation
+rc-correlation:
+	@mkdir -p $(RC_DIR)
+	@rm -f $(RC_DIR)/estimates.log
+	$(call RC_RUN,routed) RC_LEFS="$(FLOW_LEFS)" RC_DEF=$(FLOW_BUILD_DIR)/routed.def RC_SDC=$(CONSTRAINTS_DIR)/func.sdc \
+		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre RC_CUT_RES="$(RC_CUT_RES)" RC_SPEF=$(RC_DIR)/routed_ss.spef \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/rc_nets.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1173' | tee $(RC_DIR)/routed.log
+	tail -n +2 $(RC_DIR)/routed_nets.tsv | cut -f1 > $(RC_DIR)/nets_over.txt
+	python3 $(PROJECT_DIR)/scripts/layer_rc_fit.py fit --def $(FLOW_BUILD_DIR)/final.def \
+		--spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --stock $(PLATFORM_DIR)/setRC.tcl \
+		--label "the final layout of $(REV)" --write-tcl $(RC_DIR)/layer_rc_fitted.tcl | tee $(RC_DIR)/fit.rpt
+	@$(foreach estimate,$(RC_ESTIMATES),$(foreach wires,global_routing placement,\
+		$(call RC_RUN,$(firstword $(subst :, ,$(estimate)))_$(wires)) RC_NETS=$(RC_DIR)/nets_over.txt \
+		RC_DB=$(ORFS_RESULTS)/5_1_grt.odb RC_SDC=$(ORFS_RESULTS)/5_1_grt.sdc RC_ESTIMATE=$(wires) \
+		RC_LAYER_FILE=$(lastword $(subst :, ,$(estimate))) RC_GRT_LENGTHS=$(RC_DIR)/grt_lengths.csv \
+		$(PNR) $(PROJECT_DIR)/scripts/rc_nets.tcl 2>&1 | grep '^Wire\|pins over' | tee -a $(RC_DIR)/estimates.log;))
+	python3 $(PROJECT_DIR)/scripts/layer_rc_fit.py nets --def $(FLOW_BUILD_DIR)/routed.def \
+		--extracted $(RC_DIR)/routed_nets.tsv --grt-lengths $(RC_DIR)/grt_lengths.csv \
+		$(foreach estimate,$(RC_ESTIMATES),$(foreach wires,global_routing placement,\
+		--estimate $(firstword $(subst :, ,$(estimate)))_$(wires)=$(RC_DIR)/$(firstword $(subst :, ,$(estimate)))_$(wires)_nets.tsv)) \
+		| tee $(RC_DIR)/nets.tsv
+	env $(FLOW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) RC_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+		RC_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+		RC_DB=$(ORFS_RESULTS)/4_cts.odb RC_SDC=$(ORFS_RESULTS)/4_cts.sdc RC_ROUTE_SETTINGS=$(PROJECT_DIR)/flow/global_route.tcl \
+		PNR_ROUTE_HOOK=$(PNR_HOOKS) RC_NETS=$(RC_DIR)/nets_over.txt RC_SLEW_LIMIT=0.75 RC_REPLAY_DIR=$(RC_DIR) \
+		$(PNR) $(PROJECT_DIR)/scripts/grt_repair_replay.tcl > $(RC_DIR)/replay.log 2>&1
+	grep '^Stage' $(RC_DIR)/replay.log
+
 # Routed length per layer against track capacity, and cell area, in each strip, gap and channel.
 # The DEF is taken as it stands, so this target never starts the flow.
 REGION_DEF ?= $(FLOW_BUILD_DIR)/final.def
