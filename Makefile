@@ -513,6 +513,13 @@ rc-correlation:
 		PNR_ROUTE_HOOK=$(PNR_HOOKS) RC_NETS=$(RC_DIR)/nets_over.txt RC_SLEW_LIMIT=0.75 RC_REPLAY_DIR=$(RC_DIR) \
 		$(PNR) $(PROJECT_DIR)/scripts/grt_repair_replay.tcl > $(RC_DIR)/replay.log 2>&1
 	grep '^Stage' $(RC_DIR)/replay.log
+	env $(FLOW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) RC_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+		RC_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+		RC_DB=$(ORFS_RESULTS)/4_cts.odb RC_SDC=$(ORFS_RESULTS)/4_cts.sdc RC_ROUTE_SETTINGS=$(PROJECT_DIR)/flow/global_route.tcl \
+		PNR_ROUTE_HOOK=$(PNR_HOOKS) RC_NETS=$(RC_DIR)/nets_over.txt RC_SLEW_LIMIT=0.75 RC_REPLAY_DIR=$(RC_DIR) \
+		RC_LAYER_FILE=$(RC_DIR)/layer_rc_fitted.tcl \
+		$(PNR) $(PROJECT_DIR)/scripts/grt_repair_replay.tcl > $(RC_DIR)/replay_fitted.log 2>&1
+	grep '^Stage' $(RC_DIR)/replay_fitted.log
 
 # Routed length per layer against track capacity, and cell area, in each strip, gap and channel.
 # The DEF is taken as it stands, so this target never starts the flow.

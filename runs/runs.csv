@@ -58,3 +58,4 @@ fast_power,b43cfdc,signed off (power by class and unit),0.406,0.000,0.114,,0,238
 fast_lp_rtl_equivalence,db57ac6,RTL equivalence (EQUIVALENT),,,,,,
 fast_lp_enable_proof,db57ac6,enable proof (EQUIVALENT),,,,,,
 fast_lp_enable_proof_fails,db57ac6,enable proof of two faulty copies (both refused),,,,,,
+fast_parasitics,b43cfdc,global route estimate,,,,,,

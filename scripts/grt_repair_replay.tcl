@@ -9,7 +9,10 @@ foreach lib $::env(RC_FAST_LIBS) {
 }
 read_db $::env(RC_DB)
 read_sdc $::env(RC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set platform_file $::env(PLATFORM_DIR)/setRC.tcl
+set layer_file [expr {[info exists ::env(RC_LAYER_FILE)] && $::env(RC_LAYER_FILE) ne "" ? $::env(RC_LAYER_FILE) : $platform_file}]
+source $layer_file
+puts "Layer values of $layer_file"
 source $::env(RC_ROUTE_SETTINGS)
 
 set in [open $::env(RC_NETS)]
@@ -68,9 +71,15 @@ detailed_placement
 global_route -end_incremental
 report_stage after_repair_timing
 
-# Repair slew once more, which the stage does not
-repair_design -slew_margin $::env(SLEW_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-report_stage second_repair_design
+# Count with the platform's values where the repairs used others, or else repair slew once more,
+# which the stage does not
+if {$layer_file ne $platform_file} {
+    source $platform_file
+    report_stage platform_values
+} else {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    report_stage second_repair_design
+}
