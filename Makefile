@@ -478,22 +478,24 @@ $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE).rpt $(FLOW_BUILD_DIR)/clock_$(CLOCK_STAGE
 	mv $@.new $@
 
 # Layer parasitics against extraction at ss. The routed DEF is extracted with the max rules and the
-# cut resistances of sign-off, the layer values are fitted to the sign-off extraction of the final
-# layout, and the global route database is estimated with the platform's values and the fitted ones.
-# The layouts are taken as they stand, so this target never starts the flow; FLOW_ROOT and
-# SIGNOFF_OUT may name another build.
+# cut resistances of sign-off (rc-routed does this alone), the layer values are fitted to the
+# sign-off extraction of the final layout, and the global route database is estimated with the
+# platform's values and the fitted ones. The layouts are taken as they stand, so these targets never
+# start the flow; FLOW_ROOT and SIGNOFF_OUT may name another build.
 RC_DIR ?= $(PROJECT_DIR)/build/rc/$(REV)
 RC_CUT_RES = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 RC_ESTIMATES = stock:$(PLATFORM_DIR)/setRC.tcl fitted:$(RC_DIR)/layer_rc_fitted.tcl
 RC_RUN = RC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" RC_PINS=$(RC_DIR)/$(1)_pins.tsv RC_OUT=$(RC_DIR)/$(1)_nets.tsv
-.PHONY: rc-correlation
-rc-correlation:
+.PHONY: rc-routed rc-correlation
+rc-routed:
 	@mkdir -p $(RC_DIR)
-	@rm -f $(RC_DIR)/estimates.log
 	$(call RC_RUN,routed) RC_LEFS="$(FLOW_LEFS)" RC_DEF=$(FLOW_BUILD_DIR)/routed.def RC_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre RC_CUT_RES="$(RC_CUT_RES)" RC_SPEF=$(RC_DIR)/routed_ss.spef \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/rc_nets.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1173' | tee $(RC_DIR)/routed.log
 	tail -n +2 $(RC_DIR)/routed_nets.tsv | cut -f1 > $(RC_DIR)/nets_over.txt
+
+rc-correlation: rc-routed
+	@rm -f $(RC_DIR)/estimates.log
 	python3 $(PROJECT_DIR)/scripts/layer_rc_fit.py fit --def $(FLOW_BUILD_DIR)/final.def \
 		--spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --stock $(PLATFORM_DIR)/setRC.tcl \
 		--label "the final layout of $(REV)" --write-tcl $(RC_DIR)/layer_rc_fitted.tcl | tee $(RC_DIR)/fit.rpt

@@ -10,7 +10,7 @@ with other layer values.
 
 The comparison was made with ``make rc-correlation REV=fast THREADS=3``,
 with ``FLOW_ROOT`` and ``SIGNOFF_OUT`` naming the release 3.0 build of fast
-(1 min 39 s). It extracts the detailed route before the routed ECO with the
+(1 min 25 s). It extracts the detailed route before the routed ECO with the
 max rules and sign-off's cut resistances, which gives the same count of 65
 pins as sign-off did (worst 1.660 ns, where sign-off read 1.662 ns). It fits the
 layer values to sign-off's own ss extraction of the final layout, estimates
@@ -147,6 +147,34 @@ Replayed with the fitted values, the repair finds 333 slews and adds 323
 buffers, and 104 pins are still over the limit at the end by the stock
 estimate, against 84 in the replay with the stock values throughout.
 
+Flow run with the fitted values
+-------------------------------
+
+The fast grade was laid out twice from its netlist to the detailed route in
+this worktree (``make route REV=fast THREADS=3``), once as it stands and once
+with ``LAYER_PARASITICS_FILE`` naming the fitted values in the environment
+and a build folder of its own. The flow reads that file wherever it would
+read the platform's layer values, and again after detailed placement, whose
+stage reads the platform's values after its first hook. Each detailed route was extracted with
+``make rc-routed`` as above. The first reproduced the release 3.0 build's
+detailed route exactly (the DEF differs only in the tool's stamp line).
+
+==================================== ============== ==============
+Figure after the detailed route      Stock values   Fitted values
+==================================== ============== ==============
+Pins over 0.75 ns at ss (worst)      65 (1.660 ns)  75 (2.830 ns)
+Slews found at placement repair      517            707
+Buffers added at placement repair    366            517
+Slews found at global route repair   109            156
+Buffers added at global route repair 105            173
+Nets                                 25,670         26,951
+Wire capacitance, extracted          354.7 pF       363.4 pF
+Wire length                          1,710,615 um   1,744,948 um
+==================================== ============== ==============
+
+The fitted values make every repair before routing find and buffer more,
+and the detailed route still leaves more pins over the limit.
+
 Cause and decision
 ------------------
 
@@ -154,16 +182,16 @@ Detours dominate. They come from congestion in the incremental global routes
 that follow the last slew repair of the global route stage. The layer values
 are not a material part of it, because the global route estimate with the
 stock values already overstates these nets' capacitance and gets their
-slews about right. The fitted values make it more pessimistic still and
-clear no more of the slews. `fast_lp` therefore keeps the platform's layer
+slews about right. The fitted values make it more pessimistic still, and in
+a flow run they left 75 pins over the limit where the stock values left 65. `fast_lp` therefore keeps the platform's layer
 values, and no layer parasitics file is written for it.
 
 Not checked
 -----------
 
-- No flow run with the fitted values through the detailed route, and no
-  sign-off run. The replay leaves out the stage's power recovery and
-  antenna repair.
+- No sign-off run, and no routed ECO or setup and hold figures for the flow
+  run with the fitted values. The flow runs are of `fast`, not `fast_lp`.
+  The replay leaves out the stage's power recovery and antenna repair.
 - The net table compares the global route database with the detailed route
   that followed it, which the route stage changed slightly (25,669 nets
   against 25,670). The fit uses the final layout after the routed ECO.

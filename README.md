@@ -223,7 +223,7 @@ netlist targets also `REV=fast`:
 | `make views` | hand-off views copied into views/<rev>/, where sign-off compares them with each build |
 | `make view-check`, `make wrapper-timing` | the views read as integration reads them, and timed in a registered wrapper |
 | `make clock-report`, `make port-budgets` | clock insertion delay per corner, and the port slacks of the last sign-off run |
-| `make rc-correlation` | the layer parasitics fitted to the sign-off extraction at ss, and the estimates before routing against the extraction of the detailed route, net by net for the nets over the slew limit (build/rc/<rev>/, runs/fast_parasitics.rst) |
+| `make rc-correlation`, `make rc-routed` | the layer parasitics fitted to the sign-off extraction at ss, and the estimates before routing against the extraction of the detailed route, net by net for the nets over the slew limit, or the extraction of the detailed route alone (build/rc/<rev>/, runs/fast_parasitics.rst) |
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make fast-rtl-equivalence`, `make fast-rtl-equivalence-fails` | proof that the fast grade's RTL equals the final_eco2 RTL, register by register, and its refusal of a fast copy whose saturating add tests the wrong augend bit for overflow |
