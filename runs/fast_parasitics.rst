@@ -12,8 +12,9 @@ The comparison was made with ``make rc-correlation REV=fast THREADS=3``,
 with ``FLOW_ROOT`` and ``SIGNOFF_OUT`` naming the release 3.0 build of fast
 (1 min 25 s). It extracts the detailed route before the routed ECO with the
 max rules and sign-off's cut resistances, which gives the same count of 65
-pins as sign-off did (worst 1.660 ns, where sign-off read 1.662 ns). It fits the
-layer values to sign-off's own ss extraction of the final layout, estimates
+pins as sign-off did (worst 1.660 ns, where sign-off read 1.662 ns). It
+fits the layer values to sign-off's own ss extraction of the final layout,
+estimates
 the saved global route database with the platform's values and with the
 fitted ones, and replays the repairs of the global route stage from the
 clock tree database. The results are in build/rc/fast/.
@@ -142,8 +143,7 @@ follows sends the changed nets round the congested area (10% of the die is
 asked for more than the detailed router can fill), and the setup repair's
 reroute does the same. No slew repair comes after these reroutes. A second
 slew repair clears most of the listed nets but leaves 77 pins over the
-limit, 7 of them on the listed nets.
-Replayed with the fitted values, the repair finds 333 slews and adds 323
+limit, 7 of them on the listed nets. Replayed with the fitted values, the repair finds 333 slews and adds 323
 buffers, and 104 pins are still over the limit at the end by the stock
 estimate, against 84 in the replay with the stock values throughout.
 
@@ -155,16 +155,16 @@ this worktree (``make route REV=fast THREADS=3``), once as it stands and once
 with ``LAYER_PARASITICS_FILE`` naming the fitted values in the environment
 and a build folder of its own. The flow reads that file wherever it would
 read the platform's layer values, and again after detailed placement, whose
-stage reads the platform's values after its first hook. Each detailed route was extracted with
-``make rc-routed`` as above. The first reproduced the release 3.0 build's
+stage reads the platform's values after its first hook. Each detailed route
+was extracted with ``make rc-routed`` as above. The first reproduced the release 3.0 build's
 detailed route exactly (the DEF differs only in the tool's stamp line).
 
 ==================================== ============== ==============
 Figure after the detailed route      Stock values   Fitted values
 ==================================== ============== ==============
 Pins over 0.75 ns at ss (worst)      65 (1.660 ns)  75 (2.830 ns)
-Slews found at placement repair      517            707
-Buffers added at placement repair    366            517
+Slews found at placement resizing    517            707
+Buffers added at placement resizing  366            517
 Slews found at global route repair   109            156
 Buffers added at global route repair 105            173
 Nets                                 25,670         26,951
@@ -183,8 +183,11 @@ that follow the last slew repair of the global route stage. The layer values
 are not a material part of it, because the global route estimate with the
 stock values already overstates these nets' capacitance and gets their
 slews about right. The fitted values make it more pessimistic still, and in
-a flow run they left 75 pins over the limit where the stock values left 65. `fast_lp` therefore keeps the platform's layer
-values, and no layer parasitics file is written for it.
+a flow run they left 75 pins over the limit where the stock values left 65.
+`fast_lp` therefore keeps the platform's layer values, and no layer
+parasitics file is written for it. A slew repair after the last incremental
+global route, or less congestion where these nets run, is the direction to
+try, and neither was tried here.
 
 Not checked
 -----------
@@ -197,8 +200,9 @@ Not checked
   against 25,670). The fit uses the final layout after the routed ECO.
 - The detailed route was extracted with OpenROAD's extractor and the
   sign-off rules, not by the sign-off command.
-- The global router's layer assignment changes with the layer values, so
-  the first route of the fitted replay differs from the stock one.
+- The first global route itself changes with the layer values (15,510 um
+  on the listed nets with the stock values, 19,671 um with the fitted
+  ones), so the two replays do not start from the same routes.
 - The route hook sets the global variables ``block``, ``nets`` and
   ``layers`` in any script that sources the global route settings, so a
   caller's variable of the same name is overwritten.
