@@ -153,9 +153,11 @@ Flow run with the fitted values
 The fast grade was laid out twice from its netlist to the detailed route in
 this worktree (``make route REV=fast THREADS=3``), once as it stands and once
 with ``LAYER_PARASITICS_FILE`` naming the fitted values in the environment
-and a build folder of its own. The flow reads that file wherever it would
-read the platform's layer values, and again after detailed placement, whose
-stage reads the platform's values after its first hook. Each detailed route
+and a build folder of its own. For this run only, the flow and its
+reports were changed to read that file wherever they would read the
+platform's layer values, and again after detailed placement, whose stage
+reads the platform's values after its first hook. That change was not kept,
+since the values stay. Each detailed route
 was extracted with ``make rc-routed`` as above. The first reproduced the release 3.0 build's
 detailed route exactly (the DEF differs only in the tool's stamp line).
 
@@ -188,6 +190,28 @@ a flow run they left 75 pins over the limit where the stock values left 65.
 parasitics file is written for it. A slew repair after the last incremental
 global route, or less congestion where these nets run, is the direction to
 try, and neither was tried here.
+
+The low-power fast grade
+------------------------
+
+`fast_lp` was laid out with the platform's values, as decided above
+(``make final REV=fast_lp THREADS=8`` on commit cc011dc). Its detailed
+route, extracted with ``make rc-routed REV=fast_lp`` as for `fast`, has no
+pin over the slew limit. Its routed ECO found one slew with its tenth of the
+limit in hand, and most of its work was on nets that switching neighbours
+could flip (route_eco.log, ``RSZ-9970``).
+
+============================================ ============== ==============
+Figure                                       `fast`         `fast_lp`
+============================================ ============== ==============
+Pins over 0.75 ns at ss after detailed route 65 (1.660 ns)  0
+Slews found by the routed ECO (10% margin)   37             1
+Cells resized by the routed ECO              37             22
+Buffers inserted by the routed ECO           61 in 40 nets  27 in 22 nets
+============================================ ============== ==============
+
+The difference comes from where the congested detours fall in each
+placement, not from the layer values, which are the same in both runs.
 
 Not checked
 -----------
