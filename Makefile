@@ -994,20 +994,20 @@ reset-xcheck-fails:
 
 # Four-state runs of the testbench on the RTL
 .PHONY: bench-4state
-bench-4state:
+bench-4state: $(if $(filter $(REV),$(FAST_REVS)),$(COPY_SOURCES))
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
 
 # Mutant draws of every revision at the seeds of the verification guide, outside the landing checks
 .PHONY: mutant-draws
-mutant-draws: eco-sources eco2-sources fast-sources
+mutant-draws: eco-sources eco2-sources fast-sources fast-lp-sources
 	@echo "Mutant draws"
 	$(PROJECT_DIR)/scripts/mutant_draws.py --jobs 3 --threads 4
 
 # Hand-made mutants of the RTL, each of which must fail its bench run with the error listed for it
 HAND_MUTANTS = $(PROJECT_DIR)/tests/cases/mutants
 .PHONY: hand-mutants hand-mutants-fails
-hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES) $(FAST_SOURCES)
+hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES) $(FAST_SOURCES) $(FAST_LP_SOURCES)
 	@echo "Hand mutants of the RTL"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/list.txt
 
@@ -1021,20 +1021,20 @@ hand-mutants-fails: $(ECO2_SOURCES)
 	@echo "Hand mutant check refused the surviving copy, as it must"
 
 # Two-state runs of the testbench on the RTL of every revision at other clock periods, CORExRING in ns,
-# each built in build/bench_clocks/REV_CORExRING. The fast grade runs at the released core period
-# with its own ring period.
+# each built in build/bench_clocks/REV_CORExRING. The fast grades run at the released core period
+# with their own ring period.
 BENCH_CLOCK_RATIOS ?= 10x40 12.7x30
 BENCH_CLOCK_REVS ?= base final base_eco1 final_eco1 base_eco2 final_eco2
 BENCH_CLOCK_FAST_RATIOS ?= 12.7x40
 BENCH_CLOCK_RUNS = $(foreach rev,$(BENCH_CLOCK_REVS),$(foreach ratio,$(BENCH_CLOCK_RATIOS),bench-clocks-$(rev)_$(ratio))) \
-	$(foreach ratio,$(BENCH_CLOCK_FAST_RATIOS),bench-clocks-fast_$(ratio))
+	$(foreach rev,$(FAST_REVS),$(foreach ratio,$(BENCH_CLOCK_FAST_RATIOS),bench-clocks-$(rev)_$(ratio)))
 bench_clock_ratio = $(lastword $(subst _, ,$(1)))
 
 .PHONY: bench-clocks $(BENCH_CLOCK_RUNS)
 bench-clocks: $(BENCH_CLOCK_RUNS)
 	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
 
-$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources fast-lp-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
@@ -1043,6 +1043,11 @@ $(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources
 .PHONY: iq-swap-seeds
 iq-swap-seeds: fast-sources
 	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast iq_swap 1 40 --threads $(THREADS)
+
+# The same seeds on the low-power fast grade
+.PHONY: iq-swap-seeds-fast-lp
+iq-swap-seeds-fast-lp: fast-lp-sources
+	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast_lp iq_swap 1 40 --threads $(THREADS)
 
 # The SRAM models start from words drawn from the seed, and a read that meets a write of its word
 # returns another word drawn from the seed; SRAM_MODELS selects the models to check
