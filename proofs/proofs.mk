@@ -109,13 +109,27 @@ $(foreach proof,$(REACH_ECO_PROOFS),$(eval $(call reach_proof,$(word 1,$(call re
 	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
 
 $(eval $(call reach_proof,fast,RESPONSE_HOLD,$(FAST_DIR)/rtl,SFB_FINAL,$$(FAST_SOURCES)))
+$(eval $(call reach_proof,fast_lp,RESPONSE_HOLD,$(FAST_LP_DIR)/rtl,SFB_FINAL,$$(FAST_LP_SOURCES)))
 
-.PHONY: mutant-proofs-reach mutant-proofs-reach-eco mutant-proofs-reach-fast
+# The read-back register loaded at every core edge. The gated coefficient RAM of the low-power fast
+# grade keeps its read word until its next access, so that RAM's reads are cut, and each cut read is
+# held until the next one.
+READBACK_PENDING = MITER_READS=u_coef.u_ram.u_macro
+READBACK_PENDING_PATCH = readback_pending_stuck
+$(eval $(call reach_proof,fast_lp,READBACK_PENDING,$(FAST_LP_DIR)/rtl,SFB_FINAL,$$(FAST_LP_SOURCES)))
+
+.PHONY: mutant-proofs-reach mutant-proofs-reach-eco mutant-proofs-reach-fast mutant-proofs-reach-fast-lp
 mutant-proofs-reach: $(foreach proof,$(REACH_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
 
 mutant-proofs-reach-eco: $(foreach proof,$(REACH_ECO_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
 
 mutant-proofs-reach-fast: mutant-proof-reach-fast-$(RESPONSE_HOLD_PATCH)
+
+mutant-proofs-reach-fast-lp: mutant-proof-reach-fast_lp-$(RESPONSE_HOLD_PATCH)
+
+# Not proved on the low-power fast grade, see the section Results of the proofs' guide
+.PHONY: mutant-proofs-open-fast-lp
+mutant-proofs-open-fast-lp: mutant-proof-reach-fast_lp-$(READBACK_PENDING_PATCH)
 
 # The same proofs on the final revision and on the patched copies of the ECO revisions. A final
 # revision takes the settings named with _FINAL.
@@ -129,8 +143,8 @@ ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_ec
 	base_eco1:eco1:BANK4_COMPLETION_VALID final_eco1:eco1:BANK4_COMPLETION_VALID \
 	base_eco2:eco2:BANK4_COMPLETION_VALID final_eco2:eco2:BANK4_COMPLETION_VALID
 
-# The fast grade holds the final revisions' correction, so it takes their settings too
-final_like = $(findstring final,$(1))$(filter fast,$(1))
+# The fast grades hold the final revisions' correction, so they take their settings too
+final_like = $(findstring final,$(1))$(filter fast fast_lp,$(1))
 
 define revision_proof
 .PHONY: mutant-proof-$(1)-$$($(3)_PATCH)
@@ -149,6 +163,11 @@ $(foreach proof,$(ECO_PROOFS),$(eval $(call revision_proof,$(word 1,$(subst :, ,
 FAST_PROOFS = $(FINAL_PROOFS) BANK7_COMPLETE BANK3_COMPLETE
 $(foreach mutant,$(FAST_PROOFS),$(eval $(call revision_proof,fast,$(FAST_DIR)/rtl,$(mutant),$$(FAST_SOURCES))))
 
+# The same on the low-power fast grade's copy. The proof's own RAM wrappers replace the gated ones,
+# so these proofs leave the clock gates out and rest on the enable proof for them.
+FAST_LP_PROOFS = $(FAST_PROOFS)
+$(foreach mutant,$(FAST_LP_PROOFS),$(eval $(call revision_proof,fast_lp,$(FAST_LP_DIR)/rtl,$(mutant),$$(FAST_LP_SOURCES))))
+
 .PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-fast mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
 
@@ -157,6 +176,9 @@ mutant-proofs-final: $(foreach mutant,$(FINAL_PROOFS),mutant-proof-final-$($(mut
 mutant-proofs-eco: $(foreach proof,$(ECO_PROOFS),mutant-proof-$(word 1,$(subst :, ,$(proof)))-$($(word 3,$(subst :, ,$(proof)))_PATCH))
 
 mutant-proofs-fast: $(foreach mutant,$(FAST_PROOFS),mutant-proof-fast-$($(mutant)_PATCH))
+
+.PHONY: mutant-proofs-fast-lp
+mutant-proofs-fast-lp: $(foreach mutant,$(FAST_LP_PROOFS),mutant-proof-fast_lp-$($(mutant)_PATCH))
 
 # Not proved, see the section Results of the proofs' guide
 mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0_RESET_PATCH) \
@@ -188,3 +210,9 @@ mutant-proofs-fail:
 mutant-proofs-fast-fail: $(FAST_SOURCES)
 	status=0; $(BANK7_COMPLETE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/fast/bank7_complete_offset_one/hold \
 		$(FAST_DIR)/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
+
+# The same on the low-power fast grade's copy
+.PHONY: mutant-proofs-fast-lp-fail
+mutant-proofs-fast-lp-fail: $(FAST_LP_SOURCES)
+	status=0; $(BANK7_COMPLETE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/fast_lp/bank7_complete_offset_one/hold \
+		$(FAST_LP_DIR)/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
