@@ -563,12 +563,14 @@ and every run passed with them.
 ``make bench-clocks`` builds and runs the bench of every revision at core
 10 ns with ring 40 ns, and at core 12.7 ns with ring 30 ns, each in
 ``build/bench_clocks/REV_CORExRING`` (``make bench-clocks-base_10x40``
-runs one). It also runs the fast grade at core 12.7 ns with ring 40 ns
-(``make bench-clocks-fast_12.7x40``, `The fast grade`_). It runs every
+runs one). It also runs both fast grades at core 12.7 ns with ring 40 ns
+(``make bench-clocks-fast_12.7x40`` and ``make
+bench-clocks-fast_lp_12.7x40``, `The fast grade`_ and `The low-power fast
+grade`_). It runs every
 entry of the revision's ``bench`` section with ``+period_ns`` set to the
 core period, and prints each run's result, its check count and the
 workload's figures. Other periods are given as
-``BENCH_CLOCK_RATIOS="8x32 12.7x40"``, and for the fast grade as
+``BENCH_CLOCK_RATIOS="8x32 12.7x40"``, and for the fast grades as
 ``BENCH_CLOCK_FAST_RATIOS``.
 
 All six revisions pass every run at both ratios, from the random start,
@@ -1639,8 +1641,9 @@ changes only a RAM's idle pins, reads that no output uses, the order of
 words or scan mode, so a draw may hold other mutants than an earlier draw
 of the same seed. Every survivor after is proved equivalent at the ports
 or caught at another clock ratio (`What became of each survivor`_). ``make
-mutant-draws`` also runs the fast grade's default draw and seeds 2 to 6, from
-signoff/limpet_sfb_fast.toml without a variant (`The fast grade`_).
+mutant-draws`` also runs the default draw and seeds 2 to 6 of both fast
+grades, from signoff/limpet_sfb_fast.toml and signoff/limpet_sfb_fast_lp.toml
+without a variant (`The fast grade`_, `The low-power fast grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -2097,6 +2100,243 @@ with the period defines changed, and run it with ``+period_ns`` and
 saturation run on a caught adder mutant (number 0 of the default draw,
 289,394.9 ns) and passes it on the unchanged design.
 
+The low-power fast grade
+------------------------
+
+The low-power fast grade ``fast_lp`` is the fast grade with one clock gate
+in each SRAM wrapper, so that a macro gets a clock edge only in a core cycle
+in which one of its ports is selected at its pins. It runs the fast grade's
+bench with the same defines on its own copy of the RTL (``make
+fast-lp-sources``, build/fast_lp/). You run its sign-off checks of the
+function with ``signoff run signoff/limpet_sfb_fast_lp.toml --only
+lock,design,bench,coverage,mutants,faults``, its four-state runs with ``make
+bench-4state REV=fast_lp``, its runs at the released core period with
+``make bench-clocks-fast_lp_12.7x40``, and the iq_swap run at seeds 1 to 40
+with ``make iq-swap-seeds-fast-lp``.
+
+Results of the low-power fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from these runs on the RTL and bench of commit
+cc011dc: the sign-off run above at 4 threads
+(build/signoff_lp), ``make bench-4state REV=fast_lp``, ``make
+bench-clocks-fast_lp_12.7x40 THREADS=2`` and ``make iq-swap-seeds-fast-lp
+THREADS=2``. The lock check had no reference copy to compare against on
+that clone and reported itself not applicable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Check or run
+     - Result
+     - Figure
+   * - Sign-off design, bench, coverage, mutants, faults
+     - pass
+     - 12 bench runs, 8.9 s of run time together. ``in_msps`` and ``out_msps`` 50.000, latency 10 cycles (workload)
+   * - Sign-off coverage
+     - pass
+     - 428 of 428 lines, 227 of 227 branches
+   * - Sign-off faults
+     - pass, 2 of 2 caught
+     - see the table of faults below
+   * - Bench at core 10 ns, ring 40 ns (sign-off, two-state)
+     - 12 of 12 pass
+     - every check count equals the fast grade's (`The fast grade`_), 104,852 for the workload
+   * - Four-state bench
+     - 12 of 12 pass
+     - the same check counts as the two-state runs
+   * - Bench at core 12.7 ns, ring 40 ns
+     - 12 of 12 pass
+     - 39.370 Msps in and out, latency 10 cycles. Every check count equals the fast grade's at that period
+   * - iq_swap, seeds 1 to 40
+     - 35 of 40 pass
+     - fails seeds 9, 14, 18, 20 and 33, the seeds that fail the fast grade, each with ``the change of IQ_SWAP to 0 (or 1) was not seen at the outputs`` (306,530.0 ns at seed 9)
+   * - Hand mutants of the SRAM usage survivors
+     - 7 of 7 caught
+     - see the table of hand mutants below
+
+The SRAM usage rules count far fewer edges, because a gated macro gets no
+edge in a reset or while the block is idle. The edges with a write and a
+read are the same in both grades. In a passing run of ``fast_lp`` the reset
+and idle rules therefore check no edge at all. They can still fail, because
+the gate passes an edge exactly when a port is selected, and a selected port
+at such an edge is what both rules refuse. The counts are from the
+``SRAM rules`` line of the sign-off runs (release 3.0 run for ``fast``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 14 20
+
+   * - Run
+     - Grade
+     - Reset edges
+     - Collision edges (write and read)
+     - Idle edges
+     - Violations
+   * - workload
+     - ``fast``
+     - 0
+     - 289,908 (24,546)
+     - 154,566
+     - 0
+   * -
+     - ``fast_lp``
+     - 0
+     - 35,358 (24,546)
+     - 0
+     - 0
+   * - both_resets
+     - ``fast``
+     - 5,193
+     - 520,821 (35,928)
+     - 221,976
+     - 0
+   * -
+     - ``fast_lp``
+     - 0
+     - 154,717 (35,928)
+     - 0
+     - 0
+
+The sign-off configuration holds two faults, which the bench must fail.
+Both do. The first error is that of the named run in the sign-off run's
+copy of the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Fault
+     - Run
+     - First error
+   * - ``IQ_*`` write applied one core cycle late (iq_write_late_fast_lp)
+     - iq (also iq_swap)
+     - [277,730.0 ns] ``output at core edge 27773 has one half in offset binary and the other not``, then the value errors of that output. The fast grade's own fault fails with the same error at the same time.
+   * - Bank gate opened for writes only (bank_gate_write_only_fast_lp)
+     - every run
+     - [259,730.0 ns] ``output of position 0 (c=0, taken at core edge 25963): got I=7304 Q=4290, expected I=49 Q=-38`` (workload), the first output of its stream. No SRAM rule fires, because a read without an edge is not seen at the macro.
+
+Note that the late ``IQ_*`` write is caught by the offset binary check of the
+output halves and by the output values, not by the check of the correction's
+edge that the final revision's hand mutant meets.
+
+Mutants of the low-power fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw and seeds 2 to 6 of the mutant check
+(``scripts/mutant_draws.py fast_lp:default fast_lp:2 fast_lp:3 fast_lp:4
+fast_lp:5 fast_lp:6 --jobs 2 --threads 2``, 10 minutes in all) catch every
+mutant outside the survivors below. The default draw of the sign-off run
+above is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Seed
+     - All
+     - Control
+     - Survivors
+   * - default
+     - 29 of 30, 1 set aside
+     - 19 of 20
+     - bank 7 completion flag, ``slot_phase`` never reset
+   * - 2
+     - 30 of 30, 2 proved
+     - 19 of 20, 2 proved
+     - bank 3 completion flag
+   * - 3
+     - 30 of 30, 1 set aside
+     - 20 of 20, 1 set aside
+     - none
+   * - 4
+     - 30 of 30, 1 set aside
+     - 18 of 20, 1 proved
+     - bank 4 ``completion_valid``, bank 0 ``update_valid``
+   * - 5
+     - 29 of 30, 1 set aside
+     - 17 of 20, 1 set aside
+     - ``request_pulse`` in ``cmd_addr``, ``readback_pending`` stuck at 1, ``response_hold``, ``sum_valid``
+   * - 6
+     - 29 of 30, 2 proved, 1 set aside
+     - 19 of 20, 1 set aside
+     - ``cmd_addr[7]`` on the hold input, ``request_pulse`` in ``cmd_addr``
+
+Every survivor but ``readback_pending`` is a kind of the fast grade, handled
+in the same way on the ``fast_lp`` copy. The line numbers are those of build/fast_lp/rtl/.
+The proofs replace both RAM wrappers with their own ungated ones
+(proofs/README.rst), so they leave the clock gates out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Disposition on the low-power fast grade
+   * - ``sfb_sequencer.v:101``, ``slot_phase`` never reset; ``sfb_bank.v:92``, bank 0's ``update_valid`` never reset; ``sfb_bank.v:180``, bank 4's ``completion_valid`` never reset; ``sfb_collect.v:47``, ``sum_valid`` never reset; ``sfb_bank.v:29``, the completion flag of bank 7 or bank 3 whatever the slot phase
+     - Proved equivalent from reset with the final settings, fresh and hold start (``make mutant-proofs-fast-lp``, 14 starts in 5 minutes, 11 s to 46 s each). With bank 7 completing at offset 1 the hold start fails at step 1, as on the fast grade (``make mutant-proofs-fast-lp-fail``).
+   * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted
+     - Proved equivalent from power-up (``make mutant-proofs-reach-fast-lp``, invariant found in 64 s).
+   * - ``sfb_reg_bridge.v:77``, ``request_pulse`` inverted, or ``cmd_addr[7]`` stuck at 1 on the hold input
+     - Caught at core 12.7 ns with ring 30 ns on a rebuild of the draw's own bench, with the fast grade's errors at the fast grade's times. The workload run fails at 232,575.1 ns (``output of position 0 (c=0, taken at core edge 18303): got I=-310 Q=-23, expected I=8 Q=20`` for number 2 of seed 5 and number 106 of seed 6, and ``got I=-4509 Q=-606`` for number 11 of seed 6) and the ring run at 262,456.0 ns. The unchanged design passes all 12 runs of that rebuild.
+   * - ``sfb_coef_store.v:50``, ``readback_pending`` stuck at 1
+     - Not proved, listed as a survivor. A new kind, which only the gated coefficient RAM lets survive. The read-back register then loads ``port0_data`` at every core edge rather than only at the edge after a ``COEF_READ``. The gated macro gets no edge while its ports are deselected, so its read word stays until the next access. A ``COEF_READ`` is refused while ``ENABLE`` is 1 and while the bridge is busy, so no tap read or load reaches port 0 between the read and the bridge's answer. A copy with this change passes all 12 runs in four states, and the draw's bench rebuilt at core 12.7 ns with ring 30 ns passes all 12 runs on it. The same copy of the fast grade fails the ring run at 298,852.6 ns (``unknown value on ring_out``), because there the read data is unknown after every deselected edge. The proof from power-up with the coefficient RAM's reads cut and held was undecided after 1,200 s (``make mutant-proofs-open-fast-lp``). The argument rests on the macro holding its read data while its clock is stopped, as the SRAM model does.
+
+Two kinds of mutant leave the ports alone by design and are answered by
+the proof of the gate enables (``make fast-lp-enable-proof``), not by the
+bench. A gate whose enable is held at 1 clocks its macro at every core edge
+with both ports deselected, which no port and no usage rule can see. A copy
+with that change in every bank wrapper passes all 12 runs in four states.
+No draw above holds one. The coefficient RAM's gate enable without its
+port 1 term drops nothing, because port 1 is selected only for a tap read,
+which selects port 0 as well. Seed 6 drew it, and the sign-off's own proof
+found it equivalent.
+
+SRAM usage survivors on the low-power fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six survivor kinds of the released revisions that only the SRAM usage
+rules catch (`What became of each survivor`_) are applied by hand to the
+``fast_lp`` copy and listed in ``tests/cases/mutants/list.txt``. The two that
+change the bank wrapper are rewritten for the gated one
+(``*_fast_lp.patch``), where the stuck select also holds the gate open. All
+seven entries fail their run with the listed error (``make hand-mutants``,
+four-state).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Mutant
+     - Run
+     - First error
+   * - ``sfb_bank.v``, bank 6's ``write_valid`` never reset
+     - core_reset
+     - [261,165.0 ns] ``gen_bank[6].u_bank.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 0 addr0 6d csb1 1 addr1 6e)``
+   * -
+     - both_resets
+     - [417,380.0 ns] the same rule in bank 6 (``addr0 07``)
+   * - ``sfb_bank.v``, bank 7's ``read_enable`` stuck at 1
+     - workload
+     - [605.0 ns] ``gen_bank[7].u_bank.u_ram.u_macro: SRAM rule collision, port 1 reads the word that port 0 writes (csb0 0 web0 0 addr0 00 csb1 0 addr1 xx)``
+   * - ``sfb_bank_ram.v``, ``read_enable`` stuck at 1 in ``~read_enable`` (bank 5)
+     - stalls
+     - [615.0 ns] the same rule in bank 5
+   * - ``sfb_bank_ram.v``, ``read_select_n`` stuck at 0 (bank 2)
+     - impulse
+     - [605.0 ns] the same rule in bank 2
+   * - ``sfb_bank.v``, position compare of ``read_collides`` stuck at 0 (bank 2)
+     - framing
+     - [256,445.0 ns] the same rule in bank 2 (``addr0 00 csb1 0 addr1 00``)
+   * - ``sfb_coef_store.v``, ``cmd_strobe`` inverted in ``load_read``
+     - core_reset
+     - [331,975.0 ns] ``u_coef.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 1 addr0 125 csb1 1 addr1 1ff)``
+
+The stuck read enables fail in the clear after the power-up reset (605 ns
+and 615 ns), where the read port is selected while word 0 is written and
+its address is still unknown in four states.
+
 What is not covered
 -------------------
 
@@ -2163,6 +2403,11 @@ What is not covered
   is run only on a rebuild of the draw's own bench, since ``make
   bench-clocks`` runs the fast grade at ring 40 ns alone, where both
   survive.
+- On the low-power fast grade a macro clocked while both its ports are
+  deselected shows at no port and breaks no usage rule, and the reset and
+  idle rules check no edge in a passing run. The gates are left to the
+  enable proof, and the read-back register loaded at every edge stays a
+  survivor (`The low-power fast grade`_).
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the
   outputs depends on where the 40% gaps of the source fall. Over 40 bench
   seeds it failed the unchanged RTL at 2, so other seeds of that run can
