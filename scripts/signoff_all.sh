@@ -115,6 +115,7 @@ step "power-breakdown-fails@fast_lp" make --no-print-directory power-breakdown-f
 step "fast-lp-rtl-equivalence" make --no-print-directory fast-lp-rtl-equivalence THREADS="$threads"
 step "fast-lp-enable-proof" make --no-print-directory fast-lp-enable-proof THREADS="$threads"
 step "fast-lp-enable-proof-fails" make --no-print-directory fast-lp-enable-proof-fails THREADS="$threads"
+step "iq-swap-seeds-fast-lp" make --no-print-directory iq-swap-seeds-fast-lp THREADS="$threads"
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
 step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
@@ -135,6 +136,8 @@ step "mutant-proofs" make --no-print-directory -j4 mutant-proofs mutant-proofs-f
 step "mutant-proofs-fail" make --no-print-directory mutant-proofs-fail
 step "mutant-proofs-fast" make --no-print-directory -j4 mutant-proofs-fast mutant-proofs-reach-fast
 step "mutant-proofs-fast-fail" make --no-print-directory mutant-proofs-fast-fail
+step "mutant-proofs-fast-lp" make --no-print-directory -j4 mutant-proofs-fast-lp mutant-proofs-reach-fast-lp
+step "mutant-proofs-fast-lp-fail" make --no-print-directory mutant-proofs-fast-lp-fail
 
 keys=$(tr ' ' '\n' <<< "$open_keys" | sed '/^$/d' | sort -u)
 echo "$opened open results over the steps, under $(sed '/^$/d' <<< "$keys" | wc -l) of the $(grep -c . <<< "$pending_keys") rows of signoff/pending:" $keys
