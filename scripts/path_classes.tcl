@@ -62,8 +62,14 @@ set classes [list \
     "in_ready" [list -to [get_ports in_ready]] \
     "ring crossings, core to ring" [list -from [get_clocks core_clk] -to [get_clocks ring_clk]] \
     "ring crossings, ring to core" [list -from [get_clocks ring_clk] -to [get_clocks core_clk]] \
-    "ring ports" [list -from [get_ports {ring_in_data[*] ring_in_start}]] \
-    "every path" {}]
+    "ring ports" [list -from [get_ports {ring_in_data[*] ring_in_start}]]]
+
+# SRAM clock gates, where a layout has them
+set sram_gates [pins_like */GATE {*u_ram.u_gate*/GATE}]
+if {[llength $sram_gates]} {
+    lappend classes "SRAM clock gate enables" [list -to $sram_gates]
+}
+lappend classes "every path" {}
 
 # Report each class's worst path, its logic depth and its wire
 package require json
