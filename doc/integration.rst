@@ -674,38 +674,52 @@ any scan chain.
 
 The gates change only the power. Every SRAM is clocked only in the
 cycles in which one of its ports is selected, so the SRAM clock pins,
-about 36.6 mW in ``fast`` on every cycle, draw power in proportion to
-the accesses. The figures below for ``fast_lp`` are estimates from the
-typical Liberty of the macros and the 8 mW for each SRAM that the
-requirements give.
+36.2 mW in ``fast`` on every cycle, draw power in proportion to the
+accesses. The estimates below come from the typical Liberty of the macros
+and the 8 mW for each SRAM that the requirements give. The measured
+figures come from the sign-off run of the routed layout (``signoff run
+signoff/limpet_sfb_fast_lp.toml``) and ``make power-breakdown
+REV=fast_lp`` on it (runs/fast_lp_layout.rst). They rest on the same
+typical views, so they are estimates too.
 
 .. list-table:: Power of ``fast_lp`` at tt_025C_1v80 (mW)
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 34 18 18 30
 
    * - Condition
      - ``fast``, release 3.0
-     - ``fast_lp``, estimate
-     - ``fast_lp``, measured
+     - ``fast_lp``, plan
+     - ``fast_lp``, sign-off run
    * - Workload run, whole block
      - 125.3
      - about 93
-     - Given by the sign-off run of the routed layout, ``signoff run signoff/limpet_sfb_fast_lp.toml`` (limit 100.0)
+     - 90.5 (limit 100.0)
    * - SRAM clock pins on the workload run
-     - 36.6
+     - 36.2
      - about 4.4
-     - Not split by the sign-off run
+     - 4.6
+   * - Standard cells on the workload run
+     - 16.7
+     - about 17
+     - 13.8
    * - SRAM clock pins in continuous streaming at 50 Msps
-     - 36.6
+     - 36.2
      - about 21
-     - Not measured
+     - not run, about 20.9 from the Liberty energies
+   * - Whole block in continuous streaming
+     - not run
+     - not estimated
+     - not run, about 107 or more
 
 In continuous streaming each bank SRAM is still clocked on half the
 cycles and the coefficient SRAM on every cycle, so the saving there is
-about 16 mW of the 36.6 mW. The workload figure is lower because its run
+about 15 mW of the 36.2 mW. The workload figure is lower because its run
 loads the coefficients over the ring for about 81% of its length, while
-the banks are idle. If your chain streams without pause, budget from the
-streaming figure.
+the banks are idle. The streaming total adds the fixed 72 mW, the 20.9 mW
+of clock pins and the standard cells at their workload average of 13.8 mW,
+which understates them while every lane works, so it is a lower bound. If
+your chain streams without pause, budget from the streaming figure, which
+exceeds the 100 mW that the workload meets.
 
 Differences between the revisions
 ---------------------------------

@@ -1006,6 +1006,14 @@ the derated typical view of the macro. ``make sram-reads REV=fast_lp``
 gives the read window on the routed layout, and sign-off's hold check at
 ff covers the macro inputs.
 
+On the routed layout the tree did not balance the gated pins fully. The
+macro clocks arrive up to 0.358 ns later than the bank loop's launch
+registers at ss and 0.097 ns at ff, and ``clk1`` up to 0.425 ns later than
+the registers that take ``dout1`` at ss. The bank loop gains 0.35 ns into
+``din0``, the least tolerated read access falls from 3.204 to 3.155 ns,
+and the least hold at a macro input at ff is +0.169 ns (runs/
+fast_lp_layout.rst). The gate enables meet setup with +2.037 ns at worst.
+
 The gates add nine clock gating checks. A bank gate's enable is launched
 by the bank's own registers and has nearly a full cycle to reach it. The
 coefficient gate's enable passes a few more gates, from the input unit's
@@ -1020,8 +1028,14 @@ correlated with the extraction of the routed fast
 layout, per layer and, for the nets over the slew limit, net by net. If
 the layer values turn out to be the cause of the difference, corrected
 values are set in the flow settings of ``fast_lp`` alone, so the released
-revisions keep their own. The run record of the fast grade's parasitic
-correlation gives the comparison and the values chosen.
+revisions keep their own. The correlation (runs/fast_parasitics.rst)
+found that the stock values underestimate the extracted capacitance by
+18% over the routed lengths, but that the nets over the slew limit were
+detours of the incremental global routes after the last slew repair, for
+which the global route estimate with the stock values was already
+pessimistic. A flow run of the fast grade with the fitted values left 75
+pins over the limit where the stock values left 65, so ``fast_lp`` keeps
+the platform's values. Its own detailed route left none over the limit.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -1055,5 +1069,7 @@ estimate.
 In continuous streaming the gated macro pins still draw about 21 mW (each
 bank macro on half the cycles, the coefficient macro on every cycle), so
 the limit of 100.0 mW is met through the workload's idle time rather than
-in streaming. The measured figures of ``fast_lp`` come from its sign-off
-run, ``signoff run signoff/limpet_sfb_fast_lp.toml``, on its routed layout.
+in streaming. The sign-off run of the routed layout (``signoff run
+signoff/limpet_sfb_fast_lp.toml``) gives 90.5 mW on the workload, with
+4.6 mW at the SRAM clock pins and 13.8 mW in the standard cells
+(runs/fast_lp_layout.rst).
