@@ -2,38 +2,45 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd with nine SRAMs. This is release 3.0, from commit
-b43cfdc (doc/release.rst). It adds a seventh revision, the fast
-grade `fast`: the function of `final_eco2` with `core_clk` at 100 MHz
-(10.00 ns) for transmit chains at 50 Msps, laid out from its own netlist
-in the base layout's outline, pins and pin order. Its RTL is the ECO 2
-copy with one patch of its own (fast/rtl.patch), which replaces each
-bank's saturating adds with prefix adders and keeps every register and
-the latency of 10 cycles; it is proved equal to the `final_eco2` RTL
-register by register (`make fast-rtl-equivalence`). The six revisions
-of release 2.1 are unchanged at 78.75 MHz: `base` and `final`, with 42
-clusters of spare cells in every layout; the ECO 1 revisions `base_eco1`
-and `final_eco1`, which add an I/Q swap control (`CONTROL.IQ_SWAP`) as a
-scripted functional ECO on those layouts; and the ECO 2 revisions
-`base_eco2` and `final_eco2`, which add a DAC format select
-(`CONTROL.OFFSET_BINARY`) to the ECO 1 layouts in metal and vias alone,
-made of the spare cells. A clean build gives their routed DEFs byte for
-byte. All seven revisions pass the sign-off command (SIGNOFF PASS) in a
-`make signoff` from a clean clone (runs/release_3_0_signoff.rst). Of the
-project's own checks in that run, one stayed open and is listed (below),
-and one failed on the wording of a tool's verdict; its pattern was mended
-and the step passed on the same build. The fast grade
-passes again with the release bars. Its bench measures 50.000 Msps in
-and out with a latency of 10 cycles. The iq_swap run's check that an
-`IQ_SWAP` change shows at the outputs fails the fast grade at 5 of 40
-seeds (9, 14, 18, 20 and 33), where the gaps of the source hide the
-change; the committed seed passes, the bench is locked, and the miss is
-listed in `signoff/pending`. The block is **not signed off** as a whole:
+flat in sky130hd with nine SRAMs. This is release 4.0 (doc/release.rst).
+It adds an eighth revision, `fast_lp`: the fast grade with the clock of
+each SRAM gated to the cycles in which one of its ports is selected, and
+the same function, clocks, ports, outline, pins and latency. Its patch
+(fast_lp/rtl.patch, applied after the fast grade's) puts one clock gate in
+each SRAM wrapper, enabled by the OR of the nets that drive the macro's
+port selects, and moves the prefix adder into a file of its own. On the
+sustained workload it draws 90.5 mW against the fast grade's 125.3 mW and
+the locked goal of 100.0 mW: the SRAM clock pins fall from 36.2 to 4.6 mW
+(runs/fast_lp_layout.rst). With its gates held open it is proved equal to
+the fast RTL register by register and at every macro pin, and each gate's
+enable is proved equal to the OR of its macro's selects (`make
+fast-lp-rtl-equivalence`, `make fast-lp-enable-proof`). Its sign-off run
+gives SIGNOFF PASS, again with the release bars. In continuous streaming
+it draws about 107 mW or more, an estimate (doc/integration.rst).
+
+The seven earlier revisions are unchanged: the fast grade `fast` of
+release 3.0, the function of `final_eco2` with `core_clk` at 100 MHz
+(10.00 ns), and the six revisions of release 2.1 at 78.75 MHz, `base`
+and `final`, the ECO 1 revisions `base_eco1` and `final_eco1`, which add
+an I/Q swap control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on
+those layouts, and the ECO 2 revisions `base_eco2` and `final_eco2`,
+which add a DAC format select (`CONTROL.OFFSET_BINARY`) in metal and
+vias alone, made of the spare cells.
+Their routed DEFs are those of releases 2.1 and 3.0 (doc/release.rst).
+
+The iq_swap run's check that an `IQ_SWAP` change shows at the outputs
+fails both fast grades at 5 of 40 seeds (9, 14, 18, 20 and 33), where the
+gaps of the source hide the change. The committed seed passes, the bench
+is locked, and the miss is listed in `signoff/pending`. One drawn mutant
+of `fast_lp` (the coefficient store's read-back load held on) passes every
+bench run and its proof was undecided, because a gated macro keeps its
+read word where the ungated one took a new word from the SRAM model at
+every edge. It is listed too. The block is **not signed off** as a whole:
 two of the requirements' floorplan targets, the starting utilization
 (20.4% against 44%) and the aspect ratio (2.62:1 against about 2:1), are
 missed by every one of three computed outlines and stay open in
-`signoff/pending` (runs/base_outline_attempts.rst). They apply to the
-fast grade as they stand.
+`signoff/pending` (runs/base_outline_attempts.rst). They apply to both
+fast grades as they stand.
 
 The block takes 256-point complex frames from the channelizer's IFFT,
 multiplies each sample by the eight taps of its branch of a 2,048-tap
@@ -52,6 +59,8 @@ the samples in offset binary (section Offset binary).
 
 ![Routed fast grade](doc/images/routed_fast.png)
 
+![Routed low-power fast grade](doc/images/routed_fast_lp.png)
+
 The netlist is a third of the 35,000 cells that the requirements
 estimate, and the nine SRAMs alone set a larger outline than 44% allows
 (doc/plan.rst, section Floorplan). The RTL is frozen from commit
@@ -62,7 +71,9 @@ applied to a copy, and the ECO's layout stages in flow/eco1/ and
 flow/eco2/ edit the layouts (doc/plan.rst, sections ECO 1: I/Q swap and
 ECO 2: offset binary). The fast grade's patch is applied after ECO 2's,
 and its constraints and flow settings are in constraints/fast/ and
-flow/fast/ (doc/plan.rst, section Fast grade). The views for chip integration are in views/, one
+flow/fast/ (doc/plan.rst, section Fast grade). The low-power grade's patch
+follows the fast grade's, it shares the fast constraints, and its flow
+settings are in flow/fast_lp/ (doc/plan.rst, section Power recovery). The views for chip integration are in views/, one
 folder for each revision (doc/integration.rst).
 
 ## Targets and results
@@ -74,7 +85,9 @@ release 2.0 and 2.1, so their layout figures are the same as in those
 releases. Port slacks are the worst over the three corners, read from
 that run's timing tables by `make port-budgets`, and give setup, then
 hold. The first table holds `base` and `final`, the second the four ECO
-revisions, the third the fast grade.
+revisions, the third the fast grade. The fourth holds `fast_lp`, from its
+sign-off run with `--record` on commit 6c6f419 and the project's checks on
+that layout (runs/fast_lp_layout.rst).
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
@@ -161,6 +174,35 @@ revisions, the third the fast grade.
 | Outputs after reset | none unknown | none | reset X check |
 | Hand-off views | read as integration reads them | as for `base` | `make view-check`, `make wrapper-timing` |
 
+| Target | Required | Low-power fast | From |
+|---|---|---|---|
+| Power (workload, tt_025C_1v80) | at most 100.0 mW (locked goal) | 90.5 mW: SRAM fixed 72.0, SRAM clock pins 4.6, other SRAM 0.1, cells 13.8 (`fast` 125.3 mW: 72.0, 36.2, 0.3, 16.7) | sign-off `power`, `make power-breakdown` |
+| Power, continuous streaming | | about 107 mW or more, estimate | doc/integration.rst |
+| Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.559 ns (lanes; the bank loop into `din0` +0.770 ns, the SRAM gate enables +2.037 ns) | sign-off `slack`, `make path-classes` |
+| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.133 ns; at the macro inputs at least +0.169 ns at ff | sign-off `slack`, `make clock-report` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| Scan shift at 25 MHz on both clocks | no negative slack | setup +2.254 ns, hold +0.133 ns | sign-off `slack`, shift mode |
+| West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +2.382 ns, +0.164 ns | `make port-budgets` |
+| `in_ready`, output delay 5.1 ns | no negative slack | +2.393 ns, +0.564 ns | `make port-budgets` |
+| East outputs, output delay 6.6 ns (3.02 ns inside) | no negative slack | +1.631 ns, +0.264 ns | `make port-budgets` |
+| Ring inputs and outputs, 18 ns | no negative slack | +19.562 ns, +0.159 ns; +19.479 ns, +0.276 ns | `make port-budgets` |
+| Throughput in and out | at least 49.999 Msps (locked goal) | 50.000 / 50.000 Msps | bench run `workload`, sign-off `goals` |
+| Latency | at most 14 cycles | 10 cycles | bench, every run |
+| Size | at most 30,000 cells (locked ceiling) | 14,778 cells | sign-off `size` |
+| Function | that of `fast` | RTL with the gates held open proved equal register by register and at every macro pin; each gate's enable proved equal to its macro's selects | `make fast-lp-rtl-equivalence`, `make fast-lp-enable-proof` |
+| Outline, pins and pin order | the base layout's | equal | sign-off `frozen` |
+| Die area (locked goal) | at most 2,741,400 um2 | 2,741,378 um2 | sign-off `goals` |
+| Static IR drop | at most 3% per rail | 0.63% (`fast` 0.87%) | sign-off `ir` |
+| Full scan | every flip-flop on a chain | 2,718 on 9 chains | scan shift simulation |
+| `core_clk` skew at ff | within the sign-off window | 0.087 ns at the registers, 0.170 ns with the RAM pins; the gated RAM clocks up to 0.358 ns after the bank loop's launch (ss) | `make clock-report` |
+| SRAM reads, half a period | estimate | at least 3.155 ns of access time tolerated at 10 ns | `make sram-reads` |
+| Slew after detailed route | | no pin over 0.75 ns (`fast`: 65) | `make rc-routed`, runs/fast_parasitics.rst |
+| DRC with the density rules, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
+| Outputs after reset | none unknown | none | reset X check |
+| Hand-off views | read as integration reads them | as for `base` | `make view-check`, `make wrapper-timing` |
+
 The setup, hold, shift, power and IR-drop rows rest on the SRAMs'
 typical-only Liberty (timed with a 10% derate) and on the 8 mW per SRAM
 that the limits give, so they are estimates; no port budget path passes
@@ -181,25 +223,28 @@ The test command, which CI runs, is:
     make test
 
 It runs the lock check (the RTL, the testbench and the limits against
-the locked copies), the bench, coverage and design rules of all seven
-revisions, the ECO revisions' and the fast grade's on the patched copies
-of the RTL (`make eco-sources`, `make eco2-sources`, `make
-fast-sources`), the mutants of `base`, `base_eco1`, `base_eco2` and
-`fast`, the bench of all seven in the four-state simulator, the hand
-mutants, the SRAM model check, the proofs of mutants from reset and from
-power-up (the fast grade's among them), the equivalence of the fast RTL
-and the `final_eco2` RTL, the flow of the base revision and of the fast
-grade through global placement with its stage checks, the equivalence
-proof, the early sign-off run and the floorplan check, the scan shift and
-reset checks of the placed netlists, and the placement check with the
-spare checks' faulty copies on the detailed placement. It ends with a
-line `N passed, N failed`, and took about 10 minutes (31 passed, 0 failed)
-on a clean clone of commit 09d164d at 8 threads, with an empty home folder.
+the locked copies), the bench, coverage and design rules of all eight
+revisions, the ECO revisions' and both fast grades' on the patched copies
+of the RTL (`make eco-sources`, `make eco2-sources`, `make fast-sources`,
+`make fast-lp-sources`), the mutants of `base`, `base_eco1`, `base_eco2`,
+`fast` and `fast_lp`, the bench of the seven earlier revisions in the
+four-state simulator, the hand mutants, the SRAM model check, the proofs
+of mutants from reset and from power-up (the fast grade's among them), the
+equivalence of the fast RTL and the `final_eco2` RTL, the equivalence of
+the `fast_lp` RTL with its SRAM gates held open and the fast RTL, the
+proof of each SRAM gate's enable with its two faulty copies, the flow of
+the base revision and of both fast grades through global placement with
+its stage checks, the equivalence proof, the early sign-off run and the
+floorplan check, the scan shift and reset checks of the placed netlists,
+and the placement check with the spare checks' faulty copies on the
+detailed placement. It ends with a line `N passed, N failed`, and took 11
+minutes (37 passed, 0 failed) on a clean clone of commit 2821a12 at 8
+threads, with an empty home folder, beside a sign-off run of `fast_lp`.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
 revisions `REV=base_eco2` or `REV=final_eco2`, and the flow, layout and
-netlist targets also `REV=fast`:
+netlist targets also `REV=fast` or `REV=fast_lp`:
 
 | Target | Result |
 |---|---|
@@ -208,8 +253,12 @@ netlist targets also `REV=fast`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade from its netlist, through the sign-off command and the project's own checks |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade and the low-power fast grade from their netlists, through the sign-off command and the project's own checks |
 | `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
+| `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
+| `make placed-power`, `make power-breakdown`, `make power-breakdown-fails` | the power of a placement on the workload's activity, the sign-off power by class and by unit, and the breakdown's refusal of two cut instance tables |
+| `make iq-swap-seeds-fast-lp` | the low-power fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
+| `make mutant-proofs-fast-lp`, `make mutant-proofs-reach-fast-lp`, `make mutant-proofs-fast-lp-fail`, `make mutant-proofs-open-fast-lp` | the proofs of the low-power fast grade's drawn survivors, their refusal of a changed completion flag, and the proof of the read-back survivor, which stays undecided |
 | `make path-classes`, `make sram-reads` | the worst path of each class at placement or on the final layout, and the access time that each SRAM's half-cycle reads tolerate |
 | `make iq-swap-seeds` | the fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
