@@ -103,7 +103,12 @@ proc latency {pin} {
     if {$early eq "" || $late eq ""} {
         return ""
     }
-    expr {($early + $late) / 2.0}
+
+    # Give no latency to a pin that no clock reaches, whose arrivals are infinite
+    if {[catch {expr {($early + $late) / 2.0}} value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
 }
 
 set window_share 0.03
@@ -208,6 +213,36 @@ foreach entry [lsort -index 0 $ram_pins] {
     puts [format "  %-22s %3d launch registers %.3f to %.3f ns, RAM clk0 %.3f ns, latest launch %+.3f ns from the RAM pin" \
               $bank [llength $launch] $early $late $ram_value [expr {$late - $ram_value}]]
 }
+
+# Sinks that stay clocked with scan_en and scan_mode at 1, as the shift mode holds them. The timer
+# takes a clock gate whose enable is held at 0 as closed, though its test enable is 1, so in shift it
+# carries no clock to the pins behind the SRAM gates, which are deselected there.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+puts ""
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set values {}
+    set register_values {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set value [latency $pin]
+        if {$value eq "" || [string match *sdlclkp* [get_property [$pin instance] ref_name]]} continue
+        lappend values $value
+        if {[get_full_name [$pin instance]] ni $macros} {
+            lappend register_values $value
+        }
+    }
+    if {[llength $register_values] == 0} {
+        puts "$name in shift: FAIL: no clocked register"
+        incr failures
+        continue
+    }
+    puts [format "%s in shift: sinks at %.3f to %.3f ns, register mean %.3f ns, %d of them macro clock pins" $name \
+              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+              [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}] \
+              [expr {[llength $values] - [llength $register_values]}]]
+}
+set_case_analysis 0 [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 
 # Read ports: the registers that take dout1 launch nothing here, but a read port clock later than
 # theirs shortens the half-cycle read window by the difference.

@@ -309,7 +309,10 @@ def clock_report_means(path):
             continue
         figures = re.search(r"insertion delay ([\d.]+) to ([\d.]+) ns, register mean ([\d.]+) ns", line)
         if figures and corner:
-            means[(corner, name)] = tuple(float(value) for value in figures.groups())
+            means[("func", corner, name)] = tuple(float(value) for value in figures.groups())
+        shifted = re.match(r"(\w+) in shift: sinks at ([\d.]+) to ([\d.]+) ns, register mean ([\d.]+) ns", line)
+        if shifted and corner:
+            means[("shift", corner, shifted.group(1))] = tuple(float(value) for value in shifted.groups()[1:])
     return means
 
 
@@ -479,10 +482,10 @@ def check_insertion(views, func, means, report_path):
             low, high = clock_tree(view, port, CLOCK_SLEW)
             if low is None or high is None:
                 continue
-            if (corner, clock) not in means:
-                report("FAIL", f"{func.name} {corner}: {report_path} gives no insertion delay of {clock}")
+            if (func.name, corner, clock) not in means:
+                report("FAIL", f"{func.name} {corner}: {report_path} gives no insertion delay of {clock} in {func.name} mode")
                 continue
-            first, last, mean = means[(corner, clock)]
+            first, last, mean = means[(func.name, corner, clock)]
             gaps = (low - first, high - last)
             inside = low - INSERTION_TOLERANCE <= mean <= high + INSERTION_TOLERANCE
             good = inside and max(abs(gap) for gap in gaps) <= INSERTION_TOLERANCE
