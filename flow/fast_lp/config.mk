@@ -25,6 +25,12 @@ export OUTPUT_REGISTERS = 29
 export SRAM_GATES = 9
 export SRAM_GATE_REGION = 30.0 15.0
 
+# Global placement is followed by a move of the ring output registers to the spare cluster
+# nearest their pins, a step apart, for detailed placement to legalize
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fast_lp/ring_outputs.tcl
+export RING_OUTPUT_STEP = 6.0
+export RING_OUTPUT_REGISTERS = 9
+
 # Placement and global route repair keep a fifth of each slew limit in hand
 export SLEW_MARGIN = 20
 
