@@ -76,19 +76,19 @@ limpet_sfb-fast_lp,bench_latency_cycles,10
 limpet_sfb-fast_lp,bench_out_msps,50
 limpet_sfb-fast_lp,bench_stream_end_ns,321145
 limpet_sfb-fast_lp,bench_stream_start_ns,259625
-limpet_sfb-fast_lp,cell_area_um2,232766
+limpet_sfb-fast_lp,cell_area_um2,232743
 limpet_sfb-fast_lp,core_area_um2,2.66309e+06
 limpet_sfb-fast_lp,die_area_um2,2.74138e+06
 limpet_sfb-fast_lp,excepted_endpoints,1402
 limpet_sfb-fast_lp,exceptions,16
-limpet_sfb-fast_lp,hold_slack_ns,0.133037
+limpet_sfb-fast_lp,hold_slack_ns,0.124888
 limpet_sfb-fast_lp,max_delays_ns,10
 limpet_sfb-fast_lp,period_ns,10
-limpet_sfb-fast_lp,power_mw,90.4893
-limpet_sfb-fast_lp,setup_slack_ns,0.558533
+limpet_sfb-fast_lp,power_mw,90.491
+limpet_sfb-fast_lp,setup_slack_ns,0.470903
 limpet_sfb-fast_lp,synth_cells,14778
 limpet_sfb-fast_lp,timed_endpoints,12767
-limpet_sfb-fast_lp,wire_length_um,1.55102e+06
+limpet_sfb-fast_lp,wire_length_um,1.5506e+06
 limpet_sfb-final,bench_in_msps,39.37
 limpet_sfb-final,bench_latency_cycles,10
 limpet_sfb-final,bench_out_msps,39.37
