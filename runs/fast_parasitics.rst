@@ -194,24 +194,25 @@ try, and neither was tried here.
 The low-power fast grade
 ------------------------
 
-`fast_lp` was laid out with the platform's values, as decided above
-(``make final REV=fast_lp THREADS=8`` on commit cc011dc). Its detailed
-route, extracted with ``make rc-routed REV=fast_lp`` as for `fast`, has no
-pin over the slew limit. Its routed ECO found one slew with its tenth of the
-limit in hand, and most of its work was on nets that switching neighbours
-could flip (route_eco.log, ``RSZ-9970``).
+`fast_lp` was laid out with the platform's values, as decided above, twice
+(runs/fast_lp_layout.rst). The detailed route of each, extracted with
+``make rc-routed REV=fast_lp`` as for `fast`, has no pin over the slew
+limit. The routed ECO found one or two slews with its tenth of the limit in
+hand, and most of its work was on nets that switching neighbours could
+flip (route_eco.log, ``RSZ-9970``).
 
-============================================ ============== ==============
-Figure                                       `fast`         `fast_lp`
-============================================ ============== ==============
-Pins over 0.75 ns at ss after detailed route 65 (1.660 ns)  0
-Slews found by the routed ECO (10% margin)   37             1
-Cells resized by the routed ECO              37             22
-Buffers inserted by the routed ECO           61 in 40 nets  27 in 22 nets
-============================================ ============== ==============
+============================================ ============== ============== ==============
+Figure                                       `fast`         `fast_lp`,     `fast_lp`,
+                                                            first layout   released
+============================================ ============== ============== ==============
+Pins over 0.75 ns at ss after detailed route 65 (1.660 ns)  0              0
+Slews found by the routed ECO (10% margin)   37             1              2
+Cells resized by the routed ECO              37             22             31
+Buffers inserted by the routed ECO           61 in 40 nets  27 in 22 nets  37 in 31 nets
+============================================ ============== ============== ==============
 
 The difference comes from where the congested detours fall in each
-placement, not from the layer values, which are the same in both runs.
+placement, not from the layer values, which are the same in every run.
 
 Not checked
 -----------

@@ -60,6 +60,8 @@ fast_lp_enable_proof,db57ac6,enable proof (EQUIVALENT),,,,,,
 fast_lp_enable_proof_fails,db57ac6,enable proof of two faulty copies (both refused),,,,,,
 fast_parasitics,b43cfdc,global route estimate,,,,,,
 fast_lp_placement,cc011dc,detailed placement,0.70,0.00,,,,
-fast_lp_route_eco,cc011dc,signed off,0.559,0.000,0.133,,0,232766
-fast_lp_power,6c6f419,signed off (power by class and unit),0.559,0.000,0.133,,0,232766
+fast_lp_route_eco,cc011dc,signed off (ring outputs 110.8 um from a spare),0.559,0.000,0.133,,0,232766
 fast_lp_balance_levels,cc011dc,clock tree with -balance_levels (same arrivals; not kept),,,,,,
+fast_lp_ring_fence,fae4530,global route (congestion; fence dropped),,,,282%,,
+fast_lp_released,9b26e6e,signed off,0.471,0.000,0.125,,0,232743
+fast_lp_power,9b26e6e,signed off (power by class and unit),0.471,0.000,0.125,,0,232743
