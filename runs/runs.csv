@@ -62,6 +62,6 @@ fast_parasitics,b43cfdc,global route estimate,,,,,,
 fast_lp_placement,cc011dc,detailed placement,0.70,0.00,,,,
 fast_lp_route_eco,cc011dc,signed off (ring outputs 110.8 um from a spare),0.559,0.000,0.133,,0,232766
 fast_lp_balance_levels,cc011dc,clock tree with -balance_levels (same arrivals; not kept),,,,,,
-fast_lp_ring_fence,fae4530,global route (congestion; fence dropped),,,,282%,,
+fast_lp_ring_fence,84c346c,global route with a ring output fence not committed (congestion),,,,282%,,
 fast_lp_released,9b26e6e,signed off,0.471,0.000,0.125,,0,232743
 fast_lp_power,9b26e6e,signed off (power by class and unit),0.471,0.000,0.125,,0,232743
