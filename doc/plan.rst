@@ -1007,12 +1007,13 @@ gives the read window on the routed layout, and sign-off's hold check at
 ff covers the macro inputs.
 
 On the routed layout the tree did not balance the gated pins fully. The
-macro clocks arrive up to 0.358 ns later than the bank loop's launch
-registers at ss and 0.097 ns at ff, and ``clk1`` up to 0.425 ns later than
-the registers that take ``dout1`` at ss. The bank loop gains 0.35 ns into
-``din0``, the least tolerated read access falls from 3.204 to 3.155 ns,
-and the least hold at a macro input at ff is +0.169 ns (runs/
-fast_lp_layout.rst). The gate enables meet setup with +2.037 ns at worst.
+macro clocks arrive up to 0.425 ns later than the bank loop's launch
+registers at ss and 0.124 ns at ff, and ``clk1`` up to 0.450 ns later than
+the registers that take ``dout1`` at ss. The bank loop into ``din0`` keeps
++0.635 ns (the fast grade +0.424 ns), the least tolerated read access is
+3.192 ns (3.204 ns), and the least hold at a macro input at ff is
++0.168 ns (runs/fast_lp_layout.rst). The gate enables meet setup with
++2.409 ns at worst.
 
 The gates add nine clock gating checks. A bank gate's enable is launched
 by the bank's own registers and has nearly a full cycle to reach it. The

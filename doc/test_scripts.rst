@@ -219,6 +219,16 @@ Liberty's range. On both revisions they agree to the picosecond. A view
 from another layout or another extraction is caught: views written with
 the layout tool's own extraction were 0.08 to 0.34 ns early and failed.
 
+Each mode's views are compared with the sinks that are clocked in that
+mode. The clock report also gives the sinks with ``scan_en`` and
+``scan_mode`` at 1, as the shift mode holds them. In ``fast_lp`` the timer
+takes each SRAM gate as closed in shift, because its enable is held at 0
+(its test enable at 1 opens it in silicon), so the shift models end at the
+registers while the functional models reach the gated macro pins, which
+arrive up to 0.3 ns later. Compared with the functional range, the first
+layout's shift models failed by 0.323 ns at ss. In every other revision
+the macro pins are clocked in both modes and the two ranges are the same.
+
 Wrapper timing
 ~~~~~~~~~~~~~~
 

@@ -86,7 +86,7 @@ releases. Port slacks are the worst over the three corners, read from
 that run's timing tables by `make port-budgets`, and give setup, then
 hold. The first table holds `base` and `final`, the second the four ECO
 revisions, the third the fast grade. The fourth holds `fast_lp`, from its
-sign-off run with `--record` on commit 6c6f419 and the project's checks on
+sign-off run with `--record` on commit 9b26e6e and the project's checks on
 that layout (runs/fast_lp_layout.rst).
 
 | Target | Required | Base | Final | From |
@@ -178,14 +178,14 @@ that layout (runs/fast_lp_layout.rst).
 |---|---|---|---|
 | Power (workload, tt_025C_1v80) | at most 100.0 mW (locked goal) | 90.5 mW: SRAM fixed 72.0, SRAM clock pins 4.6, other SRAM 0.1, cells 13.8 (`fast` 125.3 mW: 72.0, 36.2, 0.3, 16.7) | sign-off `power`, `make power-breakdown` |
 | Power, continuous streaming | | about 107 mW or more, estimate | doc/integration.rst |
-| Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.559 ns (lanes; the bank loop into `din0` +0.770 ns, the SRAM gate enables +2.037 ns) | sign-off `slack`, `make path-classes` |
-| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.133 ns; at the macro inputs at least +0.169 ns at ff | sign-off `slack`, `make clock-report` |
+| Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.471 ns (correction; the bank loop into `din0` +0.635 ns, the SRAM gate enables +2.409 ns) | sign-off `slack`, `make path-classes` |
+| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.125 ns; at the macro inputs at least +0.168 ns at ff | sign-off `slack`, `make clock-report` |
 | `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
-| Scan shift at 25 MHz on both clocks | no negative slack | setup +2.254 ns, hold +0.133 ns | sign-off `slack`, shift mode |
-| West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +2.382 ns, +0.164 ns | `make port-budgets` |
-| `in_ready`, output delay 5.1 ns | no negative slack | +2.393 ns, +0.564 ns | `make port-budgets` |
-| East outputs, output delay 6.6 ns (3.02 ns inside) | no negative slack | +1.631 ns, +0.264 ns | `make port-budgets` |
-| Ring inputs and outputs, 18 ns | no negative slack | +19.562 ns, +0.159 ns; +19.479 ns, +0.276 ns | `make port-budgets` |
+| Scan shift at 25 MHz on both clocks | no negative slack | setup +2.196 ns, hold +0.125 ns | sign-off `slack`, shift mode |
+| West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +1.880 ns, +0.181 ns | `make port-budgets` |
+| `in_ready`, output delay 5.1 ns | no negative slack | +2.604 ns, +0.511 ns | `make port-budgets` |
+| East outputs, output delay 6.6 ns (3.02 ns inside) | no negative slack | +1.510 ns, +0.273 ns | `make port-budgets` |
+| Ring inputs and outputs, 18 ns | no negative slack | +19.259 ns, +0.161 ns; +18.500 ns, +0.310 ns | `make port-budgets` |
 | Throughput in and out | at least 49.999 Msps (locked goal) | 50.000 / 50.000 Msps | bench run `workload`, sign-off `goals` |
 | Latency | at most 14 cycles | 10 cycles | bench, every run |
 | Size | at most 30,000 cells (locked ceiling) | 14,778 cells | sign-off `size` |
@@ -194,8 +194,8 @@ that layout (runs/fast_lp_layout.rst).
 | Die area (locked goal) | at most 2,741,400 um2 | 2,741,378 um2 | sign-off `goals` |
 | Static IR drop | at most 3% per rail | 0.63% (`fast` 0.87%) | sign-off `ir` |
 | Full scan | every flip-flop on a chain | 2,718 on 9 chains | scan shift simulation |
-| `core_clk` skew at ff | within the sign-off window | 0.087 ns at the registers, 0.170 ns with the RAM pins; the gated RAM clocks up to 0.358 ns after the bank loop's launch (ss) | `make clock-report` |
-| SRAM reads, half a period | estimate | at least 3.155 ns of access time tolerated at 10 ns | `make sram-reads` |
+| `core_clk` skew at ff | within the sign-off window | 0.101 ns at the registers, 0.204 ns with the RAM pins; the gated RAM clocks up to 0.425 ns after the bank loop's launch (ss) | `make clock-report` |
+| SRAM reads, half a period | estimate | at least 3.192 ns of access time tolerated at 10 ns | `make sram-reads` |
 | Slew after detailed route | | no pin over 0.75 ns (`fast`: 65) | `make rc-routed`, runs/fast_parasitics.rst |
 | DRC with the density rules, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Mutants caught, default draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
