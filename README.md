@@ -237,9 +237,9 @@ the base revision and of both fast grades through global placement with
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
-detailed placement. It ends with a line `N passed, N failed`, and took 11
-minutes (37 passed, 0 failed) on a clean clone of commit 2821a12 at 8
-threads, with an empty home folder, beside a sign-off run of `fast_lp`.
+detailed placement. It ends with a line `N passed, N failed`, and took 10
+minutes (37 passed, 0 failed) on a clean clone of commit 9b64e2b at 8
+threads, with an empty home folder, beside the release run.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
