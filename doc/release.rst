@@ -1,6 +1,119 @@
 Limpet-SFB releases
 ===================
 
+Release 4.0
+-----------
+
+Release 4.0 adds an eighth revision, ``fast_lp``: the fast grade with the
+clock of each SRAM gated to the cycles in which one of its ports is
+selected, and the function, clocks, ports, outline, pins and latency of
+``fast`` (doc/plan.rst, section Power recovery). On the sustained workload
+it draws 90.5 mW against the fast grade's 125.3 mW and the locked goal of
+100.0 mW. The seven earlier revisions are unchanged: rtl/, eco/,
+fast/rtl.patch, their flow and their views are those of release 3.0, and
+a clean build gives their routed DEFs byte for byte
+(runs/release_4_0_signoff.rst). The release commit is b6aa60e. All eight
+revisions pass the sign-off command, and ``fast_lp`` again with its
+release bars. As before, the block is **not signed off** as a whole: the
+starting utilization and the aspect ratio stay open in signoff/pending,
+and they apply to ``fast_lp`` as they stand.
+
+What the low-power fast grade adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - The fast copy of the RTL with one patch of its own (fast_lp/rtl.patch), applied last to a copy in build/fast_lp/. One clock gate (``sfb_clock_gate``, test enable ``scan_en``) in each SRAM wrapper drives both clock pins of its macro, enabled by the OR of the nets that drive ``csb0`` and ``csb1``. The patch also moves the prefix adder into a file of its own. The fast grade keeps its released patch, whose bank file holds two modules, a known deviation.
+   * - Proofs
+     - With the nine gates held open, the RTL is proved equal to the fast RTL register by register and at every macro pin (``make fast-lp-rtl-equivalence``), under the stated assumption that each gate's latch holds its input. Each gate's enable is proved equal to the OR of its macro's selects, and a gate held open and a coefficient gate without its port 1 term are refused (``make fast-lp-enable-proof``, ``make fast-lp-enable-proof-fails``, runs/fast_lp_equivalence.rst).
+   * - Layout
+     - Laid out from its own netlist (flow/fast_lp/config.mk) with the fast grade's outline, pins, macros, grid, spare clusters, output register region and routed ECO. Each SRAM gate is fenced beside its macro's ``clk0`` pin, and the ring output registers are moved to the spare cluster nearest their pins after global placement (runs/fast_lp_layout.rst).
+   * - Parasitics
+     - The estimates before routing were correlated with the fast layout's extraction. The nets over the slew limit were detours of the global route, not a matter of layer values, and fitted values made the routed slews worse, so the platform's values stay (runs/fast_parasitics.rst).
+   * - Power
+     - ``make power-breakdown`` splits the sign-off power by class and by unit (runs/fast_power.rst, runs/fast_lp_layout.rst), and ``make placed-power`` read the saving on the first placement.
+   * - Views
+     - views/fast_lp/ (doc/integration.rst, section Low-power fast grade).
+   * - Verification
+     - The fast grade's bench unchanged, with two planted faults of its own, the four-state run, the bench at core 12.7 ns with ring 40 ns, six mutant draws with proofs of their survivors, and hand mutants of the survivor kinds that only the SRAM usage rules catch (doc/verification.rst, section The low-power fast grade).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` was run on a fresh clone of commit b6aa60e with an empty
+build folder, at 8 threads (runs/release_4_0_signoff.rst): 156 steps
+passed and none failed in 2 hours 41 minutes and at most 4.83 GB. All
+eight revisions end SIGNOFF PASS, and ``fast_lp`` again with the release
+bars (33 checks) in a work tree beside the lock, on that run's build. The
+iq_swap seeds of both fast grades stayed open, as listed. The routed DEFs
+of the seven earlier revisions equal release 3.0's byte for byte, and their
+GDS files once the date fields are cleared.
+
+Figures of the low-power fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ =================== ===================
+Figure                                           ``fast``            ``fast_lp``
+================================================ =================== ===================
+Power at the workload (tt)                       125.3 mW            90.5 mW
+SRAM clock pins at the workload                  36.2 mW             4.6 mW
+Standard cells at the workload                   16.7 mW             13.8 mW
+Static IR drop, worst rail                       0.87%               0.63%
+Setup at ss, hold at ss, tt and ff               +0.406, +0.114 ns   +0.471, +0.125 ns
+East outputs, setup and hold                     +1.487, +0.302 ns   +1.510, +0.273 ns
+Throughput in and out                            50.000 Msps         50.000 Msps
+Latency                                          10 cycles           10 cycles
+Cells after synthesis                            14,958              14,778
+Least tolerated SRAM read access at 10 ns        3.204 ns            3.192 ns
+Mutants, default draw (all, control)             29 of 30, 19 of 20  29 of 30, 19 of 20
+Coverage, lines and branches                     100%, 100%          100%, 100%
+================================================ =================== ===================
+
+The ``fast`` column is the release 3.0 run and the ``fast_lp`` column
+this release's run, whose figures equal the committed record.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two floorplan targets stay open (starting utilization 20.4% against
+  44% in the base, aspect ratio 2.62:1 against about 2:1), and apply to
+  both fast grades as they stand.
+- The iq_swap run's check that a change of ``IQ_SWAP`` shows at the
+  outputs fails ``fast_lp`` at the same seeds as ``fast``, 9, 14, 18, 20
+  and 33 of 1 to 40 (``make iq-swap-seeds-fast-lp``). Both are listed in
+  signoff/pending, and the committed seed passes.
+- The drawn mutant that holds the coefficient store's read-back load on
+  (seed 5) passes every run of ``fast_lp`` and its proof from power-up was
+  undecided after 1,200 s. The fast grade's bench catches it only through
+  the SRAM model's new word after every edge, which a gated macro does not
+  get, and the locked bench cannot gain a test. It is listed in
+  signoff/pending.
+- The power rests on the macros' typical Liberty and the fixed 8 mW, so it
+  is an estimate. Part of the saving in the standard cells (repair buffers
+  on the read data, 2.40 to 0.56 mW) comes from the SRAM model's new word
+  after every edge, which the real macro may not show. In continuous
+  streaming the block draws about 107 mW or more, an estimate, above the
+  100 mW that the workload meets.
+- The gated macro clocks arrive up to 0.425 ns later than the bank's
+  registers at ss, and the tree builder's level balancing changed nothing.
+  The margins that this takes are reported (hold at a macro input at
+  least +0.168 ns at ff, read access 3.192 ns).
+- The timer takes an SRAM gate as closed in shift mode, so sign-off's
+  shift timing does not reach the macro clock pins. The macros are
+  deselected in shift.
+- The RTL proof holds each gate's latch to its input by assumption, and
+  the enable proof cuts the select nets to free inputs, so an enable
+  rebuilt from the wrapper's inputs would be refused.
+- In a passing run of ``fast_lp`` the SRAM reset and idle rules check no
+  edge, since the gates pass none; they still fire on a selected port, as
+  the hand mutants show.
+- The weaknesses of release 3.0 stay as listed there.
+
 Release 3.0
 -----------
 

@@ -65,3 +65,5 @@ fast_lp_balance_levels,cc011dc,clock tree with -balance_levels (same arrivals; n
 fast_lp_ring_fence,84c346c,global route with a ring output fence not committed (congestion),,,,282%,,
 fast_lp_released,9b26e6e,signed off,0.471,0.000,0.125,,0,232743
 fast_lp_power,9b26e6e,signed off (power by class and unit),0.471,0.000,0.125,,0,232743
+release_4_0_signoff_fast,b6aa60e,signed off,0.406,0.000,0.114,,0,238604
+release_4_0_signoff_fast_lp,b6aa60e,signed off,0.471,0.000,0.125,,0,232743

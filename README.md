@@ -25,8 +25,11 @@ and `final`, the ECO 1 revisions `base_eco1` and `final_eco1`, which add
 an I/Q swap control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on
 those layouts, and the ECO 2 revisions `base_eco2` and `final_eco2`,
 which add a DAC format select (`CONTROL.OFFSET_BINARY`) in metal and
-vias alone, made of the spare cells.
-Their routed DEFs are those of releases 2.1 and 3.0 (doc/release.rst).
+vias alone, made of the spare cells. All eight revisions pass the
+sign-off command (SIGNOFF PASS) in a `make signoff` from a clean clone of
+the release commit b6aa60e, 156 steps passed and none failed, and the seven
+earlier revisions' routed DEFs equal release 3.0's byte for byte
+(runs/release_4_0_signoff.rst).
 
 The iq_swap run's check that an `IQ_SWAP` change shows at the outputs
 fails both fast grades at 5 of 40 seeds (9, 14, 18, 20 and 33), where the
@@ -80,7 +83,8 @@ folder for each revision (doc/integration.rst).
 
 Figures come from the release 3.0 run, `make signoff` on a clean clone of
 commit b43cfdc at 8 threads (runs/release_3_0_signoff.rst), unless the last
-column names another source. The six released layouts are those of
+column names another source. The release 4.0 run gave the same layouts
+(runs/release_4_0_signoff.rst). The six released layouts are those of
 release 2.0 and 2.1, so their layout figures are the same as in those
 releases. Port slacks are the worst over the three corners, read from
 that run's timing tables by `make port-budgets`, and give setup, then
@@ -297,11 +301,11 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
   sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy; fast/: the fast grade's patch, applied
-  after them.
+  after them; fast_lp/: the low-power grade's patch, applied last.
 - proofs/: the proofs of drawn mutants from reset and from power-up, and
   their results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
