@@ -72,7 +72,7 @@ endif
 # the base outline. Its RTL is the ECO 2 copy with the grade's own patch (fast/rtl.patch) applied
 # last, in a copy under build/fast/; its constraints are in constraints/fast/. FAST_RTL_PATCH= builds
 # the unchanged final_eco2 function with the fast constraints, the grade's trial.
-FAST_REVS = fast fast_lp
+FAST_REVS = fast fast_lp compact
 FAST_DIR ?= $(PROJECT_DIR)/build/fast
 FAST_RTL_PATCH ?= $(PROJECT_DIR)/fast/rtl.patch
 FAST_PATCHES = $(ECO2_PATCHES) $(FAST_RTL_PATCH)
@@ -98,6 +98,24 @@ RTL_FILES := $(sort $(patsubst $(PROJECT_DIR)/rtl/%,$(FAST_LP_DIR)/rtl/%,$(RTL_F
 	$(addprefix $(FAST_LP_DIR)/rtl/,$(FAST_LP_NEW_FILES)))
 COPY_SOURCES = $(FAST_LP_SOURCES)
 SIGNOFF_CONFIG = signoff/limpet_sfb_fast_lp.toml
+endif
+
+# Compact derivative: the low-power fast grade with logical banks b and b + 4 sharing one 512-word
+# SRAM, a logical bank clear and an outline of its own. Its patch (compact/rtl.patch) is applied
+# after the low-power fast grade's, in a copy under build/compact/; it replaces the bank unit and its
+# RAM wrapper by the bank pair unit and its wrapper.
+COMPACT_DIR ?= $(PROJECT_DIR)/build/compact
+COMPACT_RTL_PATCH ?= $(PROJECT_DIR)/compact/rtl.patch
+COMPACT_PATCHES = $(FAST_LP_PATCHES) $(COMPACT_RTL_PATCH)
+COMPACT_SOURCES = $(COMPACT_DIR)/sources.stamp
+COMPACT_NEW_FILES = sfb_bank_pair.v sfb_pair_ram.v
+COMPACT_REMOVED_FILES = sfb_bank.v sfb_bank_ram.v
+ifeq ($(REV),compact)
+RTL_FILES := $(sort $(filter-out $(addprefix $(COMPACT_DIR)/rtl/,$(COMPACT_REMOVED_FILES)), \
+	$(patsubst $(PROJECT_DIR)/rtl/%,$(COMPACT_DIR)/rtl/%,$(RTL_FILES))) \
+	$(addprefix $(COMPACT_DIR)/rtl/,$(FAST_LP_NEW_FILES) $(COMPACT_NEW_FILES)))
+COPY_SOURCES = $(COMPACT_SOURCES)
+SIGNOFF_CONFIG = signoff/limpet_sfb_compact.toml
 endif
 
 ifneq ($(filter $(REV),$(FAST_REVS)),)
@@ -221,6 +239,19 @@ $(FAST_LP_SOURCES): $(FAST_LP_DIR)/inputs.stamp
 	rm -rf $(FAST_LP_DIR)/rtl $(FAST_LP_DIR)/tb
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(FAST_LP_DIR)/
 	$(foreach patch,$(FAST_LP_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(FAST_LP_DIR) < $(patch);)
+	cp $< $@
+
+# Copy for the compact derivative, with its own patch applied after the low-power fast grade's
+.PHONY: compact-sources
+compact-sources: $(COMPACT_SOURCES)
+$(COMPACT_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.svh \
+		$(PROJECT_DIR)/tb/models/*.v $(PROJECT_DIR)/tb/models/*.sv)) $(COMPACT_PATCHES),patched copy of the compact derivative)
+$(COMPACT_SOURCES): $(COMPACT_DIR)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench for the compact derivative in $(COMPACT_DIR)"
+	rm -rf $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(COMPACT_DIR)/
+	$(foreach patch,$(COMPACT_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(COMPACT_DIR) < $(patch);)
 	cp $< $@
 
 # Synthesis

@@ -1074,3 +1074,159 @@ in streaming. The sign-off run of the routed layout (``signoff run
 signoff/limpet_sfb_fast_lp.toml``) gives 90.5 mW on the workload, with
 4.6 mW at the SRAM clock pins and 13.8 mW in the standard cells
 (runs/fast_lp_layout.rst).
+
+Compact derivative
+------------------
+
+Release 5.0 adds ``compact``, a derivative with the function, clocks,
+ports, registers and latency of ``fast_lp`` in five SRAMs instead of nine
+and in an outline of its own. Logical banks b and b + 4 share one
+``sky130_sram_2kbyte_1rw1r_32x512_8``: four bank pair RAMs and the
+coefficient RAM. The clear of the banks becomes logical. The RTL is the
+``fast_lp`` copy with one further patch (compact/rtl.patch), applied after
+fast_lp/rtl.patch to a copy in build/compact/. It replaces ``sfb_bank`` and
+``sfb_bank_ram`` by the bank pair unit ``sfb_bank_pair`` and its wrapper
+``sfb_pair_ram`` (one file each) and changes the top. Every other unit is
+the ``fast_lp`` file, byte for byte: the crossbar and the collector are
+the same modules with their ``BANKS`` parameter at 4, and the sequencer
+still counts the 256 cycles of a clear. The eight released revisions stay
+as released. The derivative shares the fast grade's constraints
+(constraints/fast/) and has its own flow settings (flow/compact/).
+
+Pairing
+~~~~~~~
+
+Pair p (0 to 3) holds logical bank p at words 0 to 255 and bank p + 4 at
+words 256 to 511: the word address is {b div 4, position}. In each slot
+the lanes update four consecutive banks mod 8, f to f + 3 in phase A and
+f + 4 to f + 7 in phase B (f the commutator), and four consecutive banks
+never hold both banks of a pair. So each pair takes exactly one update in
+every slot, one read on port 1 and, from an earlier update, one write on
+port 0, as one bank does in ``fast_lp``. Each write follows its own read
+by two edges, so a pair never takes two writes in a cycle either, also at
+a frame boundary, where pair f mod 4 takes bank f in slot c, bank f + 4 in
+slots c + 1 and c + 2 and bank f in slot c + 3.
+
+In phase A lane l feeds pair (f + l) mod 4 and in phase B pair
+(f + 3 - l) mod 4. Phase B reverses the order, so the crossbar is not a
+rotation (design review C4): each pair decodes its lane from the slot tag
+as each bank does today, and drives a one-hot select of four lanes into
+the crossbar, whose input register for that pair takes the selected
+product. Only tap 0 completes, in phase A, so at most one pair completes
+in a cycle, and the collector merges four completion registers.
+
+Bank pair unit
+~~~~~~~~~~~~~~
+
+``sfb_bank_pair`` (parameter ``INDEX``, the pair p) has the ports of
+``sfb_bank`` with the bank clear replaced by the ``clearing`` level:
+
+.. list-table:: Ports of ``sfb_bank_pair``
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clock``, ``reset_n``, ``scan_en``
+     - in
+     - ``core_clk``, the core's reset (asynchronous assertion, low
+       active) and the scan enable, the test enable of the unit's clock
+       gates
+   * - ``slot_valid``, ``slot_phase``, ``slot_position[7:0]``,
+       ``slot_commutator[2:0]``
+     - in
+     - The slot tag of the sequencer: a valid slot carries phase A (0) or
+       B (1) of the sample at that frame position, with commutator f
+   * - ``clearing``
+     - in
+     - The sequencer's ``CLEARING`` level, high for 256 cycles from a
+       clear's start and from reset. No slot is valid while it is high
+   * - ``lane_select[3:0]``
+     - out
+     - One-hot lane whose product the crossbar registers for this pair,
+       two cycles after the slot (zero otherwise)
+   * - ``product[31:0]``
+     - in
+     - The crossbar's registered product for this pair, Q in the upper
+       half, I in the lower, each 16-bit two's complement, three cycles
+       after the slot
+   * - ``completion_valid``, ``completion_sum[31:0]``
+     - out
+     - A completed sum, valid for one cycle four cycles after the phase A
+       slot that carries tap 0 (the bank equal to f); the sum is held
+       until the next completion
+
+For a valid slot in cycle c with tag (phase, position n, commutator f),
+the bank of the pair that the slot updates is the one of p and p + 4 whose
+offset b - f mod 8 lies in 0 to 3 in phase A and 4 to 7 in phase B. The
+offset is the tap of the update. Lane l carries tap l in phase A and tap
+7 - l in phase B, so the lane is the offset's low two bits in phase A and
+their complement in phase B. The unit adds the product to the word {b div 4, n}
+and writes the sum back, saturating I and Q each at 16 bits; when the
+offset is 0 (tap 0, phase A) the update completes: the sum goes to
+``completion_sum`` and the word is written with zero. Every slot of a
+frame adds into the accumulation of the eight banks at its position, so
+each bank's words hold the partial sums of the frames still open.
+
+The pipeline is that of ``sfb_bank``: edge 1 after the slot registers the
+read (``read_valid``, the port 1 select and address), edge 2 is the RAM's
+read and registers the lane select, edge 3 registers the write stage and
+the data read, and the macro takes the write at edge 4. Forwarding covers
+the two writes that the RAM takes at the read's edge and the one after, on
+the whole 9-bit word address, and a read of the word that the RAM writes
+at the same edge is not selected. One completion register serves both
+banks of the pair.
+
+In simulation the unit reports an error if both banks of the pair decode a
+hit in one cycle, which the schedule excludes; the hit of each bank is
+decoded from its own offset, as in ``sfb_bank``, and the assertion holds
+the schedule at every frame boundary of every bench run.
+
+Logical clear
+~~~~~~~~~~~~~
+
+One write port clears 512 words in 512 cycles, not 256, so the clear is
+logical and ``CLEARING``, ``in_ready`` and every port keep the timing of
+``fast_lp``. Each logical bank has a high-water mark from 0 to 256. A
+frame's positions are taken in order from 0, and an early start restarts
+at 0, so the positions written since a clear always form a prefix of the
+bank, and the mark is its length.
+
+* The marks are 0 after reset and are held at 0 for as long as
+  ``clearing`` is high. A write still in flight when a clear starts (the
+  block lowers ``in_ready`` and stops its slots first, so at most the four
+  cycles of the pipeline) lands while its mark is held and advances
+  nothing (design review C5). Its forwarding registers have emptied long
+  before the clear ends, and the update's own completion, if any, is
+  emitted with the sum from before the clear.
+* A mark advances by one when the write of the position equal to it is
+  issued, that is at the edge that registers the write stage, one cycle
+  before the RAM takes the write (design review C1). The port 1 select is
+  registered from the mark one cycle before the RAM reads, so the select
+  of a read latched at edge E counts exactly the writes that reach the RAM
+  before E, and forwarding covers those at E and later.
+* A read at or above its bank's mark does not select port 1. Its value is
+  zero unless forwarding supplies a newer one. The RAM keeps whatever it
+  held before the clear, which is never read again until it is written.
+
+A mark that advanced only when the RAM took the write would leave a read
+three cycles after an update's read seen neither by the RAM select nor by
+forwarding. Two-sample frames straight after a clear give that case: the
+second frame's read of position 0 is latched one cycle after the first
+frame's write of it lands (design review C1).
+
+The pair wrapper ``sfb_pair_ram`` is ``sfb_bank_ram`` with 9-bit addresses
+and the 512-word macro, and keeps the SRAM clock gate of ``fast_lp``: one
+``sfb_clock_gate`` drives ``clk0`` and ``clk1``, enabled by the OR of the
+two ports' selects, with ``scan_en`` as test enable.
+
+Checks of the pair unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs unchanged on ``compact`` with the defines of
+``fast_lp``. A unit bench of ``sfb_bank_pair`` in tests/ checks it against
+two independent banks of a reference model of its own, with the macro
+model filled with nonzero words before each clear, and must refuse two
+faulty copies: a mark that advances when the RAM takes the write, and a
+mark that writes in flight at a clear still advance.

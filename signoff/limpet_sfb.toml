@@ -1,5 +1,5 @@
 # Limpet-SFB sign-off of the six revisions at 78.75 MHz
-include = ["signoff/limpet_sfb.limits.toml", "signoff/limpet_sfb_block.toml", "signoff/$variant.toml"]
+include = ["signoff/limpet_sfb.limits.toml", "signoff/limpet_sfb_block.toml", "signoff/limpet_sfb_supply.toml", "signoff/$variant.toml"]
 name = "limpet_sfb-$variant"
 design = "designs/$variant.json"
 

@@ -20,26 +20,6 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*.u_ram.u_macro/addr0", "*.u_ram.u_macro/addr1", "*.u_ram.u_macro/wmask0"]
 reason = "The SRAM views give their address and mask inputs a 0.04 ns slew limit, the end of their characterization table, which no cell meets; these pins are held to the SDC's 0.75 ns instead"
 
-# Supply: the top's horizontal met5 straps run on through the block's met5 pins, so each strap
-# is fed at both ends, on the west and east die edges
-[power]
-sources.VDD = [
-    ["met5", 1.0, 67.5], ["met5", 2658.26, 67.5], ["met5", 1.0, 157.5], ["met5", 2658.26, 157.5],
-    ["met5", 1.0, 247.5], ["met5", 2658.26, 247.5], ["met5", 1.0, 337.5], ["met5", 2658.26, 337.5],
-    ["met5", 1.0, 427.5], ["met5", 2658.26, 427.5], ["met5", 1.0, 517.5], ["met5", 2658.26, 517.5],
-    ["met5", 1.0, 607.5], ["met5", 2658.26, 607.5], ["met5", 1.0, 697.5], ["met5", 2658.26, 697.5],
-    ["met5", 1.0, 787.5], ["met5", 2658.26, 787.5], ["met5", 1.0, 877.5], ["met5", 2658.26, 877.5],
-    ["met5", 1.0, 967.5], ["met5", 2658.26, 967.5],
-]
-sources.VSS = [
-    ["met5", 1.0, 22.5], ["met5", 2658.26, 22.5], ["met5", 1.0, 112.5], ["met5", 2658.26, 112.5],
-    ["met5", 1.0, 202.5], ["met5", 2658.26, 202.5], ["met5", 1.0, 292.5], ["met5", 2658.26, 292.5],
-    ["met5", 1.0, 382.5], ["met5", 2658.26, 382.5], ["met5", 1.0, 472.5], ["met5", 2658.26, 472.5],
-    ["met5", 1.0, 562.5], ["met5", 2658.26, 562.5], ["met5", 1.0, 652.5], ["met5", 2658.26, 652.5],
-    ["met5", 1.0, 742.5], ["met5", 2658.26, 742.5], ["met5", 1.0, 832.5], ["met5", 2658.26, 832.5],
-    ["met5", 1.0, 922.5], ["met5", 2658.26, 922.5], ["met5", 1.0, 1012.5], ["met5", 2658.26, 1012.5],
-]
-
 # Spare cells (spare_*) have every input tied low by their cluster's tie cell and every output
 # open. They need no [[allow]]: structure reports no constant output for them, and an entry that
 # names them fails as matching no finding.

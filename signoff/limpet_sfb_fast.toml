@@ -1,5 +1,5 @@
 # Limpet-SFB sign-off of the fast grade at 100 MHz
-include = ["signoff/limpet_sfb_fast.limits.toml", "signoff/limpet_sfb_block.toml"]
+include = ["signoff/limpet_sfb_fast.limits.toml", "signoff/limpet_sfb_block.toml", "signoff/limpet_sfb_supply.toml"]
 name = "limpet_sfb-fast"
 design = "designs/fast.json"
 

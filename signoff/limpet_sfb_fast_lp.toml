@@ -1,5 +1,5 @@
 # Limpet-SFB sign-off of the low-power fast grade
-include = ["signoff/limpet_sfb_fast_lp.limits.toml", "signoff/limpet_sfb_block.toml"]
+include = ["signoff/limpet_sfb_fast_lp.limits.toml", "signoff/limpet_sfb_block.toml", "signoff/limpet_sfb_supply.toml"]
 name = "limpet_sfb-fast_lp"
 design = "designs/fast_lp.json"
 
