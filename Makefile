@@ -879,6 +879,30 @@ fast-lp-enable-proof-fails: $(FAST_LP_SOURCES) $(SRAM_LIBS)
 	grep -E '$(call rtl_equivalence_differs,sram_enable_u_coef_u_ram_u_macro)$$' $(FAST_LP_EQ_DIR)/coef_port0/proof.log
 	@echo "The enable proof refused both faulty gates, as it must"
 
+# Enable of each SRAM clock gate of the compact derivative against its macro's selects
+COMPACT_EQ_DIR = $(PROJECT_DIR)/build/compact_equivalence
+COMPACT_SRAM_GATES = 5
+
+.PHONY: compact-enable-proof compact-enable-proof-fails
+compact-enable-proof: $(COMPACT_SOURCES) $(SRAM_LIBS)
+	@echo "Enables of the compact SRAM clock gates against their macros' selects"
+	$(ENABLE_PROOF) $(COMPACT_EQ_DIR)/enables $(COMPACT_DIR)/rtl "$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL $(COMPACT_SRAM_GATES)
+
+# The enable proof must refuse a pair wrapper whose gate opens for writes only
+compact-enable-proof-fails: $(COMPACT_SOURCES) $(SRAM_LIBS)
+	@echo "Enable proof of a compact copy whose pair gates open for writes only, which must fail"
+	rm -rf $(COMPACT_EQ_DIR)/pair_write_only && mkdir -p $(COMPACT_EQ_DIR)/pair_write_only
+	cp -r $(COMPACT_DIR)/rtl $(COMPACT_EQ_DIR)/pair_write_only/rtl
+	sed -i 's/$(call fast_lp_enable_line,write,read)/        .enable      (~write_select_n),/' \
+		$(COMPACT_EQ_DIR)/pair_write_only/rtl/sfb_pair_ram.v
+	grep -x '        \.enable      (~write_select_n),' $(COMPACT_EQ_DIR)/pair_write_only/rtl/sfb_pair_ram.v
+	! $(ENABLE_PROOF) $(COMPACT_EQ_DIR)/pair_write_only/proof $(COMPACT_EQ_DIR)/pair_write_only/rtl \
+		"$(SLOW_LIB) $(SRAM_LIBS)" SFB_FINAL $(COMPACT_SRAM_GATES) 2>&1 | tee $(COMPACT_EQ_DIR)/pair_write_only/proof.log
+	grep -E '$(enable_proof_refused)' $(COMPACT_EQ_DIR)/pair_write_only/proof.log
+	grep -E '$(call rtl_equivalence_differs,sram_enable_gen_pair_0_u_pair_u_ram_u_macro)' $(COMPACT_EQ_DIR)/pair_write_only/proof.log
+	grep -E 'diagnosis: points that differ[^:]*\(4\): ' $(COMPACT_EQ_DIR)/pair_write_only/proof.log
+	@echo "Enable proof refused the pair gates that open for writes only, as it must"
+
 # Early sign-off of the constraints and taps
 early-signoff: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Early sign-off of $(REV)"

@@ -333,3 +333,57 @@ covers it.
      - minor
      - The split is made in fast_lp/rtl.patch only. The fast grade keeps both modules in one file, a known deviation.
      - The byte comparison of the released routed DEFs in the release run
+
+Release 5.0 review
+------------------
+
+The plan's section on the compact derivative was reviewed against the
+requirements, the released design and the SRAM abstracts and typical
+Liberty, by working cases through it: streaming across a frame boundary,
+frames cut short by an early ``in_start``, clears, and re-enabling over
+stale words. The pairing held: every cycle carries one phase of one
+sample, the four lanes reach four different pairs, and each write follows
+its own read by two edges, so no pair takes more than one read and one
+write in a cycle. The five findings (C1 to C5) changed the plan before
+the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The port 1 select comes from a register, so a read latched at edge R decides from the mark as it stood two edges before R. With the mark advancing when the RAM takes a write, a clear followed by two two-sample frames loses the tap-4 product of the first sample: the second frame's read of position 0 in bank 4 is not selected, and forwarding no longer holds the write that landed one edge before it.
+     - serious
+     - The mark advances when the write of its position is issued, one edge before the RAM takes it, so a read's select counts exactly the writes that reach the RAM before its edge and forwarding covers the rest.
+     - ``make pair-bench`` (two-sample and one-sample frames straight after a clear, with and without a gap), ``make pair-bench-fails`` (a mark that advances when the RAM takes the write is refused), the locked bench on ``compact``
+   * - C2
+     - The bank loop's wire around the 32 x 512 macro was understated. From the abstract the worst ``dout1`` to ``din0`` path is 1,096 um with the better side free, 1,243 um around the west side alone and 1,523 um around the east side alone. Pair 0 in R0 at the north-west corner leans its data pins toward the core edge and must route every bit east, against +0.424 ns of loop slack in ``fast``.
+     - medium
+     - Each pair's loop is derived from the abstract and its orientation, pair 0 is placed in MY so that its pins lean toward its open side, and the read-data register is placed where the slack is.
+     - The placed and routed path reports of each pair's loop (runs/compact_layout.rst)
+   * - C3
+     - The fallback for a loop that cannot close (the read word registered again at the write port) makes the latency 11, while the locked bench with the defines of ``fast_lp`` measures 10.
+     - minor
+     - The bench takes the latency define 11 only if the fallback is taken, and the specification then states it.
+     - The bench's latency figure on ``compact`` (10 cycles, the fallback not taken)
+   * - C4
+     - With f = 0, phase A sends lanes 0 to 3 to pairs 0 to 3 and phase B to pairs 3 to 0, so a crossbar rotated by f alone would send tap 7 to the wrong pair.
+     - minor
+     - Each pair decodes its lane from the slot tag and selects one of four lanes at its crossbar input.
+     - The locked bench on ``compact``, ``make pair-bench``
+   * - C5
+     - An update of position 0 issued just before a clear lands after the clear has set the marks to 0. A mark that any write of its position advances would then count the stale word as cleared, and its sum would enter the next segment.
+     - medium
+     - The marks are held at 0 for as long as ``CLEARING`` is high, so writes in flight at a clear's start advance nothing.
+     - ``make pair-bench`` (a clear started with writes in flight), ``make pair-bench-fails`` (marks that in-flight writes advance are refused)
+
+The review left out timing slack and wire delay, the channel density at
+the east end, the clock tree and the gate placement, IR drop, scan and
+spare placement, and the least spacing of ring writes against the
+pipeline's drain. The layout runs cover the first five
+(runs/compact_layout.rst).

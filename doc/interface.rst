@@ -48,6 +48,11 @@ gated to the cycles in which one of its ports is selected. Nothing that
 this document specifies changes: every port and register of ``fast_lp``,
 ``ID`` included, behaves as in ``fast`` (see `Low-power fast grade`_).
 
+Release 5.0 adds ``compact``, a derivative of ``fast_lp`` in which two
+banks share each SRAM and the bank clear is logical. Again nothing that
+this document specifies changes: every port and register of ``compact``
+behaves as in ``fast_lp`` (see `Compact derivative`_).
+
 Ports
 -----
 
@@ -933,3 +938,44 @@ No sequence at the ports or in the registers tells ``fast_lp`` from
 ``fast``, so software and the neighbours need no change. In scan shift
 the gates are transparent, so the SRAMs are clocked with both ports
 deselected as in every other revision.
+
+Compact derivative
+------------------
+
+``compact`` holds the function of ``fast_lp`` in five SRAMs instead of
+nine: banks b and b + 4 share one 512-word SRAM, and the coefficient RAM
+is unchanged. It has an outline and pin positions of its own (see the
+integration guide), but the same ports on the same sides in the same
+order. Inside, two things differ:
+
+* The eight banks are four pairs. In every cycle the four lanes update
+  four consecutive banks, which never hold both banks of a pair, so each
+  SRAM still takes one read and one write a cycle at most.
+* The bank clear is logical. No zero is written; each bank instead
+  counts how far it has been written since the clear, and reads beyond
+  that point as zero. The clear still takes 256 cycles from reset and
+  from every rise of ``ENABLE``, with ``in_ready`` low and
+  ``STATUS.CLEARING`` high, as `Bank clear`_ specifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - ``compact``
+   * - Ports, their edges and their timing
+     - As ``fast_lp``
+   * - Register map, ``ID`` (0x5FB1), ``IQ_SWAP``, ``OFFSET_BINARY``
+     - As ``fast_lp``
+   * - ``core_clk``, ``ring_clk``
+     - 100 MHz (10.00 ns) and 25 MHz (40.0 ns), as ``fast_lp``
+   * - Latency, sample taken to ``out_valid``
+     - 10 cycles (100.0 ns)
+   * - Input and output rate, ``in_valid`` held high
+     - 50.000 Msps
+   * - Bank contents after a clear
+     - Read as zero, as in every revision; the SRAM words keep their old
+       values until written
+
+No sequence at the ports or in the registers tells ``compact`` from
+``fast_lp``. Only power and the outline change.

@@ -143,8 +143,9 @@ ECO_PROOFS = base_eco1:eco1:SLOT_PHASE base_eco1:eco1:BANK0_UPDATE_VALID base_ec
 	base_eco1:eco1:BANK4_COMPLETION_VALID final_eco1:eco1:BANK4_COMPLETION_VALID \
 	base_eco2:eco2:BANK4_COMPLETION_VALID final_eco2:eco2:BANK4_COMPLETION_VALID
 
-# The fast grades hold the final revisions' correction, so they take their settings too
-final_like = $(findstring final,$(1))$(filter fast fast_lp,$(1))
+# The fast grades and the compact derivative hold the final revisions' correction, so they take
+# their settings too
+final_like = $(findstring final,$(1))$(filter fast fast_lp compact,$(1))
 
 define revision_proof
 .PHONY: mutant-proof-$(1)-$$($(3)_PATCH)
@@ -167,6 +168,18 @@ $(foreach mutant,$(FAST_PROOFS),$(eval $(call revision_proof,fast,$(FAST_DIR)/rt
 # so these proofs leave the clock gates out and rest on the enable proof for them.
 FAST_LP_PROOFS = $(FAST_PROOFS)
 $(foreach mutant,$(FAST_LP_PROOFS),$(eval $(call revision_proof,fast_lp,$(FAST_LP_DIR)/rtl,$(mutant),$$(FAST_LP_SOURCES))))
+
+# The compact derivative: the sequencer's and collector's proofs, and a pair's update and completion
+# flags. The proof's own pair wrapper replaces the gated one, as for the low-power fast grade.
+PAIR0_UPDATE_VALID_FINAL = MITER_CHECK=gen_pair[0].u_pair.update_valid
+PAIR0_UPDATE_VALID_PATCH = pair0_update_valid_unreset
+PAIR3_COMPLETION_VALID_FINAL = MITER_CHECK=gen_pair[3].u_pair.completion_valid $(CORRECT_SPARE)
+PAIR3_COMPLETION_VALID_PATCH = pair3_completion_valid_unreset
+COMPACT_PROOFS = SLOT_PHASE SUM_VALID PAIR0_UPDATE_VALID PAIR3_COMPLETION_VALID
+$(foreach mutant,$(COMPACT_PROOFS),$(eval $(call revision_proof,compact,$(COMPACT_DIR)/rtl,$(mutant),$$(COMPACT_SOURCES))))
+
+.PHONY: mutant-proofs-compact
+mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH))
 
 .PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-fast mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))

@@ -11,7 +11,8 @@ import time
 
 root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
-# Default set: seeds 2 to 6 on base and final, 2 to 6 on the ECO revisions and on both fast grades
+# Default set: seeds 2 to 6 on base and final, 2 to 6 on the ECO revisions, both fast grades and
+# the compact derivative
 DEFAULT_DRAWS = ["base:default", "final:default", "base_eco1:default", "final_eco1:default",
                  "base_eco2:default", "final_eco2:default"]
 DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("base", "final") for seed in range(2, 7)]
@@ -19,6 +20,7 @@ DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("base_eco1", "base
 DEFAULT_DRAWS += ["%s:%d" % (revision, seed) for revision in ("final_eco1", "final_eco2") for seed in (5, 6)]
 DEFAULT_DRAWS += ["fast:default"] + ["fast:%d" % seed for seed in range(2, 7)]
 DEFAULT_DRAWS += ["fast_lp:default"] + ["fast_lp:%d" % seed for seed in range(2, 7)]
+DEFAULT_DRAWS += ["compact:default"] + ["compact:%d" % seed for seed in range(2, 7)]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("draws", nargs="*", default=DEFAULT_DRAWS, help="REVISION:SEED, or REVISION:default")
@@ -39,8 +41,8 @@ def folder_of(draw):
 # Run one draw in its own folder
 def run_draw(draw):
     revision, seed = draw.split(":")
-    # Run the fast grades from their own configurations, which take no variant
-    if revision in ("fast", "fast_lp"):
+    # Run the fast grades and the compact derivative from their own configurations, which take no variant
+    if revision in ("fast", "fast_lp", "compact"):
         command = ["signoff", "run", "signoff/limpet_sfb_%s.toml" % revision]
     else:
         command = ["signoff", "run", "signoff/limpet_sfb.toml", "-D", "variant=" + revision]
