@@ -51,5 +51,8 @@ GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
 # Four-state simulation of the testbench on the RTL
 BENCH_SIMULATION = $(PROJECT_DIR)/tools/bench_sim.sh
 
+# Four-state simulation of a unit bench: file list, top, seed, then parameters and plusargs
+UNIT_SIMULATION = $(PROJECT_DIR)/tools/unit_sim.sh
+
 # Equivalence of a mutated copy of the RTL: eqcheck in its reset mode
 MUTANT_EQ = THREADS=$(THREADS) $(PROJECT_DIR)/tools/mutant_eq.sh
