@@ -54,13 +54,13 @@ module pair_tb;
         return int'(draw() % limit);
     endfunction
 
-    // Products lean to full scale, so that saturation is reached often
+    // Mostly small products, so that a wrong addend is rarely hidden by saturation, and some at full scale
     function automatic logic [15:0] half_word();
-        case (below(8))
+        case (below(16))
             0: return 16'h7fff - 16'(below(64));
             1: return 16'h8000 + 16'(below(64));
-            2: return 16'(below(16)) - 16'd8;
-            default: return 16'(draw());
+            2: return 16'(draw());
+            default: return 16'(below(4096)) - 16'd2048;
         endcase
     endfunction
 
@@ -310,17 +310,19 @@ module pair_tb;
         finish_clear();
     endtask
 
-    task automatic begin_case(string name);
-        case_name = name;
+    task automatic begin_group(string name);
         case_completions = 0;
-        $display("[%0t] case %s", $realtime, name);
+        $display("[%0t] %s", $realtime, name);
+    endtask
+
+    task automatic end_group();
+        $display("[%0t]   %0d completions checked, %0d errors so far", $realtime, case_completions, errors);
     endtask
 
     // Flush with eight frames over every position written, so that each update reaches a completion
     task automatic end_case();
         if (reach > 0) repeat (8) frame(reach);
         idle(8);
-        $display("[%0t]   %0d completions checked, %0d errors so far", $realtime, case_completions, errors);
     endtask
 
     // Random stream: early starts, full frames and gaps
@@ -357,81 +359,97 @@ module pair_tb;
         $display("Bank pair bench: INDEX %0d (banks %0d and %0d), seed %0d", INDEX, LOW, HIGH, seed);
         reset_block(3'(draw()));
 
-        begin_case("streaming, alternating halves");
+        begin_group("streaming, alternating halves");
+        case_name = "streaming";
         repeat (10) frame(256);
         end_case();
+        end_group();
 
-        begin_case("back-to-back updates of one word at frame boundaries");
+        begin_group("two-sample and one-sample frames straight after a clear, gap 0 and 1, each commutator (C1)");
+        for (int length = 2; length >= 1; length--) begin
+            for (int gap = 0; gap <= 1; gap++) begin
+                for (int first = 0; first < 8; first++) begin
+                    case_name = $sformatf("C1, %0d-sample frames, gap %0d, commutator %0d", length, gap, first);
+                    clear(3'(first));
+                    repeat (6) frame(length, gap);
+                    end_case();
+                end
+            end
+        end
+        end_group();
+
+        begin_group("back-to-back updates of one word at frame boundaries");
+        case_name = "frame boundaries";
         clear(3'(draw()));
         repeat (20) frame(1);
         repeat (12) frame(2);
         repeat (12) frame(3);
         end_case();
-
-        begin_case("frames of one to three samples");
+        case_name = "frames of one to three samples";
         repeat (150) frame(1 + below(3), below(3) == 0 ? 1 : 0);
         end_case();
+        end_group();
 
-        for (int length = 2; length >= 1; length--) begin
-            for (int gap = 0; gap <= 1; gap++) begin
-                begin_case($sformatf("%0d-sample frames straight after a clear, gap %0d (C1)", length, gap));
-                clear(3'(draw()));
-                repeat (10) frame(length, gap);
-                end_case();
-            end
+        begin_group("marks at 256, 255 and 0");
+        for (int first = 0; first < 8; first += 3) begin
+            case_name = $sformatf("mark 256, commutator %0d", first);
+            clear(3'(first));
+            frame(256);
+            frame(256);
+            frame(3);
+            end_case();
+
+            case_name = $sformatf("mark 255, commutator %0d", first);
+            clear(3'(first));
+            frame(255);
+            frame(256);
+            frame(256);
+            frame(2);
+            end_case();
+
+            case_name = $sformatf("mark 0, commutator %0d", first);
+            clear(3'(first));
+            repeat (3) frame(1, 1);
+            end_case();
         end
+        end_group();
 
-        begin_case("mark at 256: full frame, then reads at 255 and at the wrap");
-        clear(3'(draw()));
-        frame(256);
-        frame(256);
-        frame(3);
-        end_case();
-
-        begin_case("mark at 255: reads at the mark, then below it");
-        clear(3'(draw()));
-        frame(255);
-        frame(256);
-        frame(256);
-        frame(2);
-        end_case();
-
-        begin_case("mark at 0: one-sample frames after a clear");
-        clear(3'(draw()));
-        repeat (9) frame(1, 1);
-        end_case();
-
+        begin_group("reads at the mark around the write that advances it, gaps 0 to 6, each commutator");
         for (int length = 1; length <= 3; length++) begin
             for (int gap = 0; gap <= 6; gap++) begin
-                begin_case($sformatf("read at the mark: %0d-sample frame, gap %0d", length, gap));
-                clear(3'(draw()));
-                frame(length);
-                idle(gap);
-                frame(length + 1);
-                idle(gap);
-                frame(length + 2);
-                repeat (8) frame(1 + below(4));
-                end_case();
+                for (int first = 0; first < 8; first++) begin
+                    case_name = $sformatf("read at the mark, %0d-sample frames, gap %0d, commutator %0d", length, gap, first);
+                    clear(3'(first));
+                    frame(length);
+                    idle(gap);
+                    frame(length + 1);
+                    idle(gap);
+                    frame(length + 2);
+                    end_case();
+                end
             end
         end
+        end_group();
 
-        begin_case("clear in mid-stream");
+        begin_group("clear in mid-stream");
+        case_name = "clear in mid-stream";
         random_stream(6);
         idle(1 + below(3));
         start_clear(3'(draw()));
         finish_clear();
         random_stream(12);
         end_case();
+        end_group();
 
-        begin_case("reset in mid-stream");
+        begin_group("reset in mid-stream, after phase A and after phase B");
+        case_name = "reset after phase A";
         frame(40);
         frame_start();
         tick(1'b1, 1'b0);
         reset_block(3'(draw()));
         random_stream(12);
         end_case();
-
-        begin_case("reset with a phase B slot");
+        case_name = "reset after phase B";
         frame(2);
         frame_start();
         tick(1'b1, 1'b0);
@@ -439,21 +457,27 @@ module pair_tb;
         reset_block(3'(draw()));
         random_stream(12);
         end_case();
+        end_group();
 
+        begin_group("clear with writes in flight, 0 to 4 idle cycles before it, each commutator (C5)");
         for (int delay = 0; delay <= 4; delay++) begin
-            begin_case($sformatf("clear with writes in flight, %0d idle cycles before it (C5)", delay));
-            random_stream(3);
-            frame(1);
-            idle(delay);
-            start_clear(3'(draw()));
-            finish_clear();
-            repeat (10) frame(1 + below(3));
-            frame(20);
-            end_case();
+            for (int first = 0; first < 8; first++) begin
+                case_name = $sformatf("C5, %0d idle cycles before the clear, last commutator %0d", delay, (first + 1) % 8);
+                clear(3'(first));
+                frame(1 + below(8));
+                frame(1);
+                idle(delay);
+                start_clear(3'(draw()));
+                finish_clear();
+                repeat (4) frame(1 + below(3));
+                end_case();
+            end
         end
+        end_group();
 
+        begin_group("random streams with early starts, gaps and clears");
         for (int run = 0; run < 4; run++) begin
-            begin_case($sformatf("random stream %0d", run));
+            case_name = $sformatf("random stream %0d", run);
             clear(3'(draw()));
             random_stream(30);
             frame_start();
@@ -464,6 +488,7 @@ module pair_tb;
             random_stream(30);
             end_case();
         end
+        end_group();
 
         $display("%s", sfb_sram_rules_pkg::summary());
         $display("Bank pair bench: %0d slots, %0d completions, %0d checks, %0d errors", slots, completions, checks, errors);
