@@ -1241,3 +1241,6 @@ sram-models-check:
 
 # Bounded proofs of mutants from reset
 include $(PROJECT_DIR)/proofs/proofs.mk
+
+# Unit benches of the bank pair unit and the coefficient store
+include $(PROJECT_DIR)/tests/unit.mk

@@ -1,0 +1,107 @@
+# Unit benches
+
+UNIT_DIR = $(PROJECT_DIR)/build/unit
+UNIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+UNIT_MODELS = -DFUNCTIONAL -DUNIT_DELAY= $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v \
+	$(PROJECT_DIR)/tb/models/sfb_sram_rules_pkg.sv $(PROJECT_DIR)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+PAIR_UNITS = sfb_clock_gate.v sfb_saturating_add.v sfb_pair_ram.v sfb_bank_pair.v
+PAIR_BENCH = $(PROJECT_DIR)/tests/pair/pair_tb.sv
+PAIR_INDEXES ?= 0 1 2 3
+PAIR_SEEDS ?= 1 2 3
+
+COEF_UNITS = sfb_clock_gate.v sfb_coef_ram.v sfb_coef_store.v
+COEF_BENCH = $(PROJECT_DIR)/tests/coef/coef_tb.sv
+COEF_SEEDS ?= 1 2 3
+COEF_COPIES = fast_lp:$(FAST_LP_DIR) compact:$(COMPACT_DIR)
+
+# Write a file list: $(call unit_list,LIST,RTL_DIR,UNITS,BENCH)
+unit_list = mkdir -p $(dir $(1)) && printf '%s\n' $(UNIT_MODELS) $(addprefix $(2)/,$(3)) $(4) > $(1)
+
+# Run one bench and print its verdict: $(call unit_run,LIST,TOP,SEED,LOG,ARGUMENTS,NAME)
+unit_run = $(UNIT_SIMULATION) $(1) $(2) $(3) +seed=$(3) $(5) > $(4) 2>&1 || true; echo "$(6): $$(tail -1 $(4))"
+
+# A run passes on the simulator's exit code 0 with the verdict as its last line
+unit_passes = $(UNIT_SIMULATION) $(1) $(2) $(3) +seed=$(3) $(5) > $(4) 2>&1 && [ "$$(tail -1 $(4))" = "$(6)" ]
+
+# Bank pair bench on the compact copy, every pair index and seed
+.PHONY: pair-bench
+pair-bench: $(COMPACT_SOURCES)
+	@echo "Bank pair bench on $(COMPACT_DIR)/rtl"
+	$(call unit_list,$(UNIT_DIR)/pair/files.f,$(COMPACT_DIR)/rtl,$(PAIR_UNITS),$(PAIR_BENCH))
+	@failed=0; \
+	for index in $(PAIR_INDEXES); do for seed in $(PAIR_SEEDS); do \
+		log=$(UNIT_DIR)/pair/index$$index.seed$$seed.log; \
+		if $(call unit_passes,$(UNIT_DIR)/pair/files.f,pair_tb,$$seed,$$log,-G INDEX=$$index,PAIR BENCH PASS); then \
+			echo "PASS  INDEX $$index seed $$seed: $$(grep '^Bank pair bench:' $$log | tail -1)"; \
+		else \
+			echo "FAIL  INDEX $$index seed $$seed: $$(tail -1 $$log), see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; done; \
+	echo "bank pair bench: $$(( $(words $(PAIR_INDEXES)) * $(words $(PAIR_SEEDS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Faulty copies of the pair unit, each of which the bench must refuse in its own case
+PAIR_FAULTS = late_mark clear_once_mark unmarked_read
+pair_fault_late_mark = PAIR BENCH FAIL: case C1,
+pair_fault_clear_once_mark = PAIR BENCH FAIL: case C5,
+pair_fault_unmarked_read = PAIR BENCH FAIL: case streaming,
+
+define pair_fault
+	@echo "Faulty copy $(1): $$(head -1 $(PROJECT_DIR)/tests/pair/$(1).patch)"
+	rm -rf $(UNIT_DIR)/pair_fails/$(1) && mkdir -p $(UNIT_DIR)/pair_fails/$(1)
+	cp -r $(COMPACT_DIR)/rtl $(UNIT_DIR)/pair_fails/$(1)/
+	patch -s -p1 --no-backup-if-mismatch -d $(UNIT_DIR)/pair_fails/$(1) < $(PROJECT_DIR)/tests/pair/$(1).patch
+	$(call unit_list,$(UNIT_DIR)/pair_fails/$(1)/files.f,$(UNIT_DIR)/pair_fails/$(1)/rtl,$(PAIR_UNITS),$(PAIR_BENCH))
+	@for index in 0 3; do \
+		log=$(UNIT_DIR)/pair_fails/$(1)/index$$index.log; \
+		$(call unit_run,$(UNIT_DIR)/pair_fails/$(1)/files.f,pair_tb,1,$$log,-G INDEX=$$index,$(1) at INDEX $$index); \
+		grep -q "^$(pair_fault_$(1))" $$log || { echo "FAIL  $(1) at INDEX $$index: no '$(pair_fault_$(1))' line"; exit 1; }; \
+	done
+
+endef
+
+.PHONY: pair-bench-fails
+pair-bench-fails: $(COMPACT_SOURCES)
+	$(foreach fault,$(PAIR_FAULTS),$(call pair_fault,$(fault)))
+	@echo "Bank pair bench refused the $(words $(PAIR_FAULTS)) faulty copies, as it must"
+
+# Coefficient store test on both copies
+define coef_copy
+	$(call unit_list,$(UNIT_DIR)/coef/$(1)/files.f,$(2)/rtl,$(COEF_UNITS),$(COEF_BENCH))
+	@for seed in $(COEF_SEEDS); do \
+		log=$(UNIT_DIR)/coef/$(1)/seed$$seed.log; \
+		if $(call unit_passes,$(UNIT_DIR)/coef/$(1)/files.f,coef_tb,$$seed,$$log,,COEF STORE TEST PASS); then \
+			echo "PASS  $(1) seed $$seed: $$(grep '^Coefficient store test:' $$log | tail -1)"; \
+		else \
+			echo "FAIL  $(1) seed $$seed: $$(tail -1 $$log), see $$log"; exit 1; \
+		fi; \
+	done
+
+endef
+
+.PHONY: coef-store-test
+coef-store-test: $(FAST_LP_SOURCES) $(COMPACT_SOURCES)
+	@echo "Coefficient store test on the fast_lp and compact copies"
+	$(foreach copy,$(COEF_COPIES),$(call coef_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy)))))
+	@echo "coefficient store test: $(words $(COEF_COPIES)) copies passed"
+
+# The drawn survivor with the read-back load held on, which the test must refuse on both copies
+COEF_MUTANT = $(PROJECT_DIR)/tests/coef/readback_pending_stuck.patch
+coef_mutant_message = COEF STORE TEST FAIL: .*: readback [0-9]* cycles after the READ of word
+
+define coef_mutant
+	rm -rf $(UNIT_DIR)/coef_fails/$(1) && mkdir -p $(UNIT_DIR)/coef_fails/$(1)
+	cp -r $(2)/rtl $(UNIT_DIR)/coef_fails/$(1)/
+	patch -s -p1 --no-backup-if-mismatch -d $(UNIT_DIR)/coef_fails/$(1) < $(COEF_MUTANT)
+	$(call unit_list,$(UNIT_DIR)/coef_fails/$(1)/files.f,$(UNIT_DIR)/coef_fails/$(1)/rtl,$(COEF_UNITS),$(COEF_BENCH))
+	$(call unit_run,$(UNIT_DIR)/coef_fails/$(1)/files.f,coef_tb,1,$(UNIT_DIR)/coef_fails/$(1)/seed1.log,,mutant on $(1))
+	grep -q "^$(coef_mutant_message)" $(UNIT_DIR)/coef_fails/$(1)/seed1.log
+
+endef
+
+.PHONY: coef-store-test-fails
+coef-store-test-fails: $(FAST_LP_SOURCES) $(COMPACT_SOURCES)
+	@echo "Coefficient store test on the read-back mutant: $$(head -1 $(COEF_MUTANT))"
+	$(foreach copy,$(COEF_COPIES),$(call coef_mutant,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy)))))
+	@echo "Coefficient store test refused the mutant on both copies, as it must"
