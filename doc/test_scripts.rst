@@ -327,6 +327,30 @@ and ``make eco2-sources`` write, and build them first.
    * - ``bench-clocks-fast_12.7x40``
      - Builds the fast grade's bench at core 12.7 ns with ring 40 ns in ``build/bench_clocks/fast_12.7x40`` and runs every entry of its ``bench`` section with ``+period_ns=12.7``. Every run must pass. ``make bench-clocks`` includes it.
 
+Unit bench targets
+------------------
+
+Two units have benches of their own in tests/, run in the four-state
+simulator on the RTL copies that ``make fast-lp-sources`` and ``make
+compact-sources`` write, which the targets build first. They need no
+layout and take no ``REV``. The verification guide (Limpet-SFB verification,
+section Unit benches) describes their cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``pair-bench``
+     - Runs the bank pair unit bench on the compact copy at ``INDEX`` 0 to 3 and seeds 1 to 3, and fails unless every run ends with ``PAIR BENCH PASS`` and exit code 0. Logs go to ``build/unit/pair/``.
+   * - ``pair-bench-fails``
+     - Runs the bench at ``INDEX`` 0 and 3 on three faulty copies of the pair unit (``tests/pair/*.patch``): a mark that advances when the RAM takes the write, marks reset at a clear's first cycle only, and a read select without the mark. The target passes only if each fails in its own case, C1, C5 and streaming.
+   * - ``coef-store-test``
+     - Runs the coefficient store read-back test on the ``fast_lp`` and compact copies at seeds 1 to 3, and fails unless every run ends with ``COEF STORE TEST PASS`` and exit code 0. Logs go to ``build/unit/coef/``.
+   * - ``coef-store-test-fails``
+     - Holds the read-back register's load on (``readback_pending`` stuck at 1) in both copies. The target passes only if the test fails on each with a read-back mismatch.
+
 What the checks leave out
 -------------------------
 

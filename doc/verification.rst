@@ -2337,6 +2337,143 @@ The stuck read enables fail in the clear after the power-up reset (605 ns
 and 615 ns), where the read port is selected while word 0 is written and
 its address is still unknown in four states.
 
+Unit benches
+------------
+
+Two units of the compact derivative and of ``fast_lp`` have benches of
+their own in tests/, because the block's ports cannot show what they get
+wrong. Both run in the four-state simulator on a patched copy of the RTL,
+with the SRAM model and its usage rules from tb/models/ and the kit's
+model of the clock gate cell. You run them with the targets below, which
+build the copies first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``pair-bench``
+     - Runs the bank pair bench on the compact copy at ``INDEX`` 0 to 3 and seeds 1 to 3 (``PAIR_INDEXES``, ``PAIR_SEEDS``). A run passes on exit code 0 with ``PAIR BENCH PASS`` as its last line. Logs go to ``build/unit/pair/``.
+   * - ``pair-bench-fails``
+     - Applies each faulty copy in tests/pair/ to a copy of the compact RTL and runs the bench at ``INDEX`` 0 and 3. The target passes only if every run fails in the case listed for its copy below.
+   * - ``coef-store-test``
+     - Runs the coefficient store test on the ``fast_lp`` and compact copies at seeds 1 to 3. A run passes on exit code 0 with ``COEF STORE TEST PASS`` as its last line. Logs go to ``build/unit/coef/``.
+   * - ``coef-store-test-fails``
+     - Applies the read-back mutant to both copies. The target passes only if the test fails on each with a read-back mismatch.
+
+Bank pair bench
+~~~~~~~~~~~~~~~
+
+``tests/pair/pair_tb.sv`` drives one ``sfb_bank_pair`` with its wrapper
+and macro as the sequencer and crossbar of the block do. Each kept sample
+gives a phase A slot and then a phase B slot, positions run in order from
+0 within a frame, and the commutator advances at each frame start. The
+crossbar model registers the product of the lane that ``lane_select``
+names one cycle after the select, and drives a random word when no lane
+is selected. ``clearing`` is high during a reset and for 256 cycles after
+it, and for 256 cycles from a clear's start, with no valid slot.
+
+The reference holds the two logical banks of the pair, 256 words each. It
+applies every update at its slot, in slot order, with the saturating add
+of I and Q, and a tap 0 update gives the completed sum and leaves zero.
+A clear or a reset zeroes both banks, and a reset also drops every update
+in flight. In every cycle the bench compares ``lane_select`` with the
+one-hot lane due two cycles after a slot (zero otherwise), and
+``completion_valid`` and ``completion_sum`` with the completion due four
+cycles after a tap 0 slot. A completion that the model does not expect
+fails, and so does a change of ``completion_sum`` between completions.
+Seven cycles into each clear and reset, once the writes in flight have
+landed, the bench fills all 512 words of the macro with random words whose
+halves are both nonzero, so that a read above a mark that returned RAM
+data would show. Most products are within plus or minus 2,048, and one in
+eight is at full scale, so that saturation is reached but rarely hides a
+wrong addend. After each case eight frames over every position written
+since the clear bring each update to a completion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Stimulus
+   * - Streaming
+     - Ten full frames after the power-up reset, so that the slots alternate between the two banks of the pair.
+   * - C1
+     - Two-sample and one-sample frames straight after a clear, with no gap and with one idle cycle after each sample, at each of the eight first commutators.
+   * - Frame boundaries
+     - One-sample, two-sample and three-sample frames back to back, which update one word in consecutive slots, then 150 frames of one to three samples.
+   * - Marks
+     - A full frame and then reads at 255 and at the wrap (mark 256), a 255-sample frame and then reads at and below the mark (mark 255), and one-sample frames (mark 0).
+   * - Reads at the mark
+     - Frames of 1 to 3 samples, then of one and two samples more, with 0 to 6 idle cycles between them and each first commutator, so that a read of the word at the mark falls in each cycle around the write that advances it.
+   * - Mid-stream
+     - A clear between random frames, and a reset (``reset_n`` low between edges) with a phase A slot and with a phase B slot in flight.
+   * - C5
+     - A one-sample frame whose phase B slot comes 1 to 5 cycles before ``clearing`` rises, at each commutator, then short frames that read position 0 after the clear.
+   * - Random
+     - Four streams of 30 frames of random length (early starts, full frames, 255 and 256 samples) with random gaps, and a clear started with a sample in flight between them.
+
+The bench also counts the SRAM usage rules of the macro model. The block is
+taken as idle out of reset and clear when no slot came in the last five
+cycles. The unit's own error for both banks of the pair hit in one cycle
+ends the run with exit code 1. Its condition cannot hold for any slot tag,
+since the offsets of the two banks always differ in bit 2, so it was never
+seen to fire.
+
+Three faulty copies of ``sfb_bank_pair.v`` are kept as patches in
+tests/pair/, each with a first line that says what it breaks. A run of
+``make pair-bench-fails`` on commit 200977f gave these first failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - First failure (``INDEX`` 0, seed 1)
+   * - ``late_mark.patch``, the mark advances when the RAM takes the write
+     - Case C1, two-sample frames without a gap, commutator 0, at 97,690 ns: ``completion_sum of the slot in cycle 9765 expected 80e505fc got 00c208fc``. At ``INDEX`` 3 the same case fails at 107,290 ns.
+   * - ``clear_once_mark.patch``, the marks are reset at a clear's first cycle only
+     - Case C5, no idle cycle before the clear, last commutator 1, at 1,365,660 ns: ``completion_sum of the slot in cycle 136562 expected ff11f17a got c9ddd033``. The phase B write in flight advances its bank's mark to 1, and the first read of position 0 after the clear takes the macro's word.
+   * - ``unmarked_read.patch``, the read select ignores the mark (the ``fast_lp`` behaviour)
+     - Case streaming, at 7,850 ns: ``completion_sum of the slot in cycle 781 expected 7fbdfdf8 got 7fd223f1``, the first completion after the power-up clear that read a filled word.
+
+The other checks were each seen to fail once on a copy of the compact RTL
+in the build folder, at ``INDEX`` 0 and seed 1: a lane one off in some
+phase A slots (``lane_select expected 1000 got 0100`` at 12,950 ns), an
+extra completion at position 77 (``completion_valid expected 0`` at 4,270
+ns), a completion sum loaded at every write (``completion_sum held`` at
+7,860 ns), and a port 1 select held on while nothing is in flight (``SRAM
+rule idle`` at 94,895 ns, and the reset rule 22 times in the same run).
+
+The run of ``make pair-bench`` on commit 200977f passed all 12 runs in 7.9
+s. Each run checked 443,242 to 462,948 outputs over 126,497 to 133,837
+slots, with 15,258 to 17,989 completions, and counted no SRAM rule
+violation.
+
+Coefficient store test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/coef/coef_tb.sv`` drives ``sfb_coef_store`` with its wrapper and
+macro through the command inputs and the tap inputs. It loads all 512
+words with WRITE commands (``cmd_op`` 2) and then runs 300 rounds. Each
+round issues a READ (``cmd_op`` 3) of a random word, then a stream of kept
+samples (``keep`` with its position, then ``kept``) in three rounds out
+of four, and up to four WRITE commands, a third of them to the word just
+read. The test ends with READ commands 1 to 4 cycles apart. In every cycle
+from the second edge after a READ's strobe until the next READ's,
+``readback`` must hold the word that the READ addressed, as it was at the
+READ.
+
+The drawn survivor ``readback_pending`` stuck at 1 is kept as
+tests/coef/readback_pending_stuck.patch. On commit 200977f, ``make
+coef-store-test`` passed 3 seeds on each copy (380 reads, 1,005 to 1,027
+writes, 8,578 to 9,366 tap reads and 14,258 to 15,352 checks a run), and
+``make coef-store-test-fails`` refused the mutant on both copies at 10,320
+ns, three cycles after the first READ (``readback ... expected c3f1302c got
+9f9cf969``), where the round's first tap read had moved the macro's read
+word.
+
 What is not covered
 -------------------
 
@@ -2407,7 +2544,8 @@ What is not covered
   deselected shows at no port and breaks no usage rule, and the reset and
   idle rules check no edge in a passing run. The gates are left to the
   enable proof, and the read-back register loaded at every edge stays a
-  survivor (`The low-power fast grade`_).
+  survivor of the bench (`The low-power fast grade`_). The coefficient
+  store test catches it (`Unit benches`_).
 - The iq_swap run's check that a change of ``IQ_SWAP`` is seen at the
   outputs depends on where the 40% gaps of the source fall. Over 40 bench
   seeds it failed the unchanged RTL at 2, so other seeds of that run can
