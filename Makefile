@@ -1200,7 +1200,7 @@ mutant-draws: eco-sources eco2-sources fast-sources fast-lp-sources
 # Hand-made mutants of the RTL, each of which must fail its bench run with the error listed for it
 HAND_MUTANTS = $(PROJECT_DIR)/tests/cases/mutants
 .PHONY: hand-mutants hand-mutants-fails
-hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES) $(FAST_SOURCES) $(FAST_LP_SOURCES)
+hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES) $(FAST_SOURCES) $(FAST_LP_SOURCES) $(COMPACT_SOURCES)
 	@echo "Hand mutants of the RTL"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/list.txt
 

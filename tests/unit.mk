@@ -42,11 +42,13 @@ pair-bench: $(COMPACT_SOURCES)
 	[ $$failed -eq 0 ]
 
 # Faulty copies of the pair unit, each of which the bench must refuse in its own case
-PAIR_FAULTS = late_mark clear_once_mark unmarked_read both_banks_hit
+PAIR_FAULTS = late_mark clear_once_mark unmarked_read both_banks_hit slot_mark_bit1_stuck mark_low_on_upper_writes
 pair_fault_late_mark = PAIR BENCH FAIL: case C1,
 pair_fault_clear_once_mark = PAIR BENCH FAIL: case C5,
 pair_fault_unmarked_read = PAIR BENCH FAIL: case streaming,
 pair_fault_both_banks_hit = .*both banks of the pair updated in one cycle
+pair_fault_slot_mark_bit1_stuck = PAIR BENCH FAIL: case C1,
+pair_fault_mark_low_on_upper_writes = PAIR BENCH FAIL: case 
 
 define pair_fault
 	@echo "Faulty copy $(1): $$(head -1 $(PROJECT_DIR)/tests/pair/$(1).patch)"
