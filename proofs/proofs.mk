@@ -110,6 +110,7 @@ $(foreach proof,$(REACH_ECO_PROOFS),$(eval $(call reach_proof,$(word 1,$(call re
 
 $(eval $(call reach_proof,fast,RESPONSE_HOLD,$(FAST_DIR)/rtl,SFB_FINAL,$$(FAST_SOURCES)))
 $(eval $(call reach_proof,fast_lp,RESPONSE_HOLD,$(FAST_LP_DIR)/rtl,SFB_FINAL,$$(FAST_LP_SOURCES)))
+$(eval $(call reach_proof,compact,RESPONSE_HOLD,$(COMPACT_DIR)/rtl,SFB_FINAL,$$(COMPACT_SOURCES)))
 
 # The read-back register loaded at every core edge. The gated coefficient RAM of the low-power fast
 # grade keeps its read word until its next access, so that RAM's reads are cut, and each cut read is
@@ -179,7 +180,8 @@ COMPACT_PROOFS = SLOT_PHASE SUM_VALID PAIR0_UPDATE_VALID PAIR3_COMPLETION_VALID
 $(foreach mutant,$(COMPACT_PROOFS),$(eval $(call revision_proof,compact,$(COMPACT_DIR)/rtl,$(mutant),$$(COMPACT_SOURCES))))
 
 .PHONY: mutant-proofs-compact
-mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH))
+mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH)) \
+	mutant-proof-reach-compact-$(RESPONSE_HOLD_PATCH)
 
 .PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-fast mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))
