@@ -1,0 +1,7 @@
+# Limpet-SFB compact derivative, power over the workload's stream window
+include = ["signoff/limpet_sfb_compact.toml"]
+
+# Activity of the continuous stream alone, between the times that the workload run prints
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
