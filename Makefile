@@ -711,6 +711,78 @@ power-breakdown-fails:
 	grep "FAIL: parts add up to" $(POWER_CUT)/power_breakdown_short.log
 	@echo "Power breakdown refused both cut tables, as it must"
 
+# Power over the workload's stream window at the typical corner. A sign-off run of the revision's
+# stream configuration counts the activity between the stream figures that the workload run prints
+# (STREAM_OUT). The layout, parasitics, SRAM views and port loads are read from the sign-off run of
+# the whole workload (SIGNOFF_OUT), and its activity is computed again as a cross-check.
+# STREAM_FLOW names the flow folder whose final DEF the window run reads.
+.PHONY: stream-power stream-power-fails
+STREAM_CONFIG ?= signoff/limpet_sfb_$(REV)_stream.toml
+STREAM_OUT ?= $(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV).stream
+STREAM_FLOW ?= $(FLOW_ROOT)
+STREAM_LIMITS ?= signoff/limpet_sfb_$(REV).limits.toml
+STREAM_FAULTS = $(FLOW_BUILD_DIR)/stream_power_faults
+STREAM_TABLES = --stream-table $(FLOW_BUILD_DIR)/stream_instances.tsv --workload-table $(FLOW_BUILD_DIR)/workload_instances.tsv
+STREAM_POWER = POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $$(ls $(SIGNOFF_OUT)/power/macro*.lib)" \
+	POWER_ODB=$(SIGNOFF_OUT)/layout/final.odb POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+	POWER_PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc $(OPENROAD) $(PROJECT_DIR)/scripts/stream_power.tcl 2>&1 \
+	| grep -v '^\[INFO ODB'
+STREAM_SPLIT = $(PROJECT_DIR)/scripts/stream_power.py --limits $(STREAM_LIMITS)
+
+$(STREAM_OUT)/report.json: | $(COPY_SOURCES)
+	@echo "Activity of $(REV) over the stream window"
+	signoff run $(STREAM_CONFIG) -D flow=$(STREAM_FLOW) --only power --out $(STREAM_OUT) -j $(THREADS)
+
+stream-power: $(STREAM_OUT)/report.json
+	mkdir -p $(FLOW_BUILD_DIR)
+	@echo "Power of $(REV) on the whole workload's activity"
+	POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl POWER_TABLE=$(FLOW_BUILD_DIR)/workload_instances.tsv \
+		$(STREAM_POWER) | tee $(FLOW_BUILD_DIR)/workload_power.log
+	@echo "Power of $(REV) over the stream window"
+	POWER_ACTIVITY=$(STREAM_OUT)/activity/activity.tcl POWER_TABLE=$(FLOW_BUILD_DIR)/stream_instances.tsv \
+		$(STREAM_POWER) | tee $(FLOW_BUILD_DIR)/stream_power.rpt
+	$(STREAM_SPLIT) $(STREAM_OUT) $(SIGNOFF_OUT) $(STREAM_TABLES) | tee -a $(FLOW_BUILD_DIR)/stream_power.rpt
+
+# Refusals: an activity file cut to half its pins, the whole run's activity in place of the
+# window's, an empty window, a window off the stream figures, another netlist, and the window's
+# table given as the whole workload's
+stream-power-fails: stream-power
+	rm -rf $(STREAM_FAULTS) && mkdir -p $(STREAM_FAULTS)
+	@echo "Stream power on an activity file cut to half its lines"
+	head -n $$(( $$(wc -l < $(STREAM_OUT)/activity/activity.tcl) / 2 )) $(STREAM_OUT)/activity/activity.tcl \
+		> $(STREAM_FAULTS)/activity_half.tcl
+	! POWER_ACTIVITY=$(STREAM_FAULTS)/activity_half.tcl POWER_TABLE=$(STREAM_FAULTS)/half.tsv \
+		$(STREAM_POWER) > $(STREAM_FAULTS)/half.log
+	grep "FAIL: activity covers .* under 95%" $(STREAM_FAULTS)/half.log
+	@echo "Stream power with the whole workload's run as the window run"
+	! $(STREAM_SPLIT) $(SIGNOFF_OUT) $(SIGNOFF_OUT) $(STREAM_TABLES) > $(STREAM_FAULTS)/whole.log
+	grep "FAIL: .*no +so_from_ns, so the activity covers the whole run" $(STREAM_FAULTS)/whole.log
+	for fault in empty shifted netlist; do \
+		mkdir -p $(STREAM_FAULTS)/$$fault/activity $(STREAM_FAULTS)/$$fault/layout; \
+		ln -s $(STREAM_OUT)/report.json $(STREAM_FAULTS)/$$fault/report.json; \
+		ln -s $(STREAM_OUT)/activity/run.log $(STREAM_FAULTS)/$$fault/activity/run.log; \
+		cp $(STREAM_OUT)/activity/run.log.cmd $(STREAM_FAULTS)/$$fault/activity/run.log.cmd; \
+		cp $(STREAM_OUT)/layout/final.v $(STREAM_FAULTS)/$$fault/layout/final.v; \
+	done
+	@echo "Stream power on a window that ends where it starts"
+	sed -i 's/+so_to_ns=\S*//; s/+so_from_ns=\(\S*\)/+so_from_ns=\1 +so_to_ns=\1/' $(STREAM_FAULTS)/empty/activity/run.log.cmd
+	! $(STREAM_SPLIT) $(STREAM_FAULTS)/empty $(SIGNOFF_OUT) $(STREAM_TABLES) > $(STREAM_FAULTS)/empty.log
+	grep "FAIL: the window from .* is empty" $(STREAM_FAULTS)/empty.log
+	@echo "Stream power on a window that starts 1 us before the stream"
+	from=$$(sed -n 's/.*+so_from_ns=\([0-9.]*\).*/\1/p' $(STREAM_OUT)/activity/run.log.cmd); \
+		sed -i "s/+so_from_ns=$$from/+so_from_ns=$$(awk "BEGIN {print $$from - 1000}")/" $(STREAM_FAULTS)/shifted/activity/run.log.cmd
+	! $(STREAM_SPLIT) $(STREAM_FAULTS)/shifted $(SIGNOFF_OUT) $(STREAM_TABLES) > $(STREAM_FAULTS)/shifted.log
+	grep "FAIL: the window counted is not the stream window" $(STREAM_FAULTS)/shifted.log
+	@echo "Stream power with the window run's netlist cut by one line"
+	sed -i '$$d' $(STREAM_FAULTS)/netlist/layout/final.v
+	! $(STREAM_SPLIT) $(STREAM_FAULTS)/netlist $(SIGNOFF_OUT) $(STREAM_TABLES) > $(STREAM_FAULTS)/netlist.log
+	grep "FAIL: the window run's layout/final.v differs" $(STREAM_FAULTS)/netlist.log
+	@echo "Stream power with the window's table given as the whole workload's"
+	! $(STREAM_SPLIT) $(STREAM_OUT) $(SIGNOFF_OUT) --stream-table $(FLOW_BUILD_DIR)/stream_instances.tsv \
+		--workload-table $(FLOW_BUILD_DIR)/stream_instances.tsv > $(STREAM_FAULTS)/tables.log
+	grep "FAIL: whole workload: .* differs from sign-off's" $(STREAM_FAULTS)/tables.log
+	@echo "Stream power refused all six inputs, as it must"
+
 # Hand-off views as chip integration reads them: ports, arcs, corner order and the insertion
 # delay against the clock report. The released views hold no netlist, so the hand-off's is read.
 .PHONY: port-budgets view-check view-check-fails wrapper-timing wrapper-timing-fails
