@@ -679,8 +679,11 @@ accesses. The estimates below come from the typical Liberty of the macros
 and the 8 mW for each SRAM that the requirements give. The measured
 figures come from the sign-off run of the routed layout (``signoff run
 signoff/limpet_sfb_fast_lp.toml``) and ``make power-breakdown
-REV=fast_lp`` on it (runs/fast_lp_layout.rst). They rest on the same
-typical views, so they are estimates too.
+REV=fast_lp`` on it (runs/fast_lp_layout.rst). The streaming figures
+come from ``make stream-power REV=fast_lp`` on that layout, which counts
+the activity of the workload run's stream window alone, from 259,625 to
+321,145 ns (runs/stream_power.rst). They rest on the same typical views,
+so they are estimates too.
 
 .. list-table:: Power of ``fast_lp`` at tt_025C_1v80 (mW)
    :header-rows: 1
@@ -705,21 +708,25 @@ typical views, so they are estimates too.
    * - SRAM clock pins in continuous streaming at 50 Msps
      - 36.2
      - about 21
-     - not run, about 20.9 from the Liberty energies
+     - 20.9
+   * - Standard cells in continuous streaming
+     - not run
+     - not estimated
+     - 53.3
    * - Whole block in continuous streaming
      - not run
      - not estimated
-     - not run, about 107 or more
+     - 146.5
 
 In continuous streaming each bank SRAM is still clocked on half the
 cycles and the coefficient SRAM on every cycle, so the saving there is
-about 15 mW of the 36.2 mW. The workload figure is lower because its run
-loads the coefficients over the ring for about 81% of its length, while
-the banks are idle. The streaming total adds the fixed 72 mW, the 20.9 mW
-of clock pins and the standard cells at their workload average of 13.8 mW,
-which understates them while every lane works, so it is a lower bound. If
-your chain streams without pause, budget from the streaming figure, which
-exceeds the 100 mW that the workload meets.
+about 15 mW of the 36.2 mW. The standard cells draw 53.3 mW while every
+lane works, about four times their workload average of 13.8 mW. The
+workload figure is lower because its run loads the coefficients over the
+ring for about 81% of its length, while the banks and lanes are idle. If
+your chain streams without pause, budget from the streaming figure of
+146.5 mW, which exceeds the 100 mW that the workload meets. The activity
+comes from a run without cell delays, so glitch power is not included.
 
 Differences between the revisions
 ---------------------------------

@@ -16,7 +16,8 @@ the fast RTL register by register and at every macro pin, and each gate's
 enable is proved equal to the OR of its macro's selects (`make
 fast-lp-rtl-equivalence`, `make fast-lp-enable-proof`). Its sign-off run
 gives SIGNOFF PASS, again with the release bars. In continuous streaming
-it draws about 107 mW or more, an estimate (doc/integration.rst).
+it draws 146.5 mW, measured over the workload run's stream window
+(runs/stream_power.rst).
 
 The seven earlier revisions are unchanged: the fast grade `fast` of
 release 3.0, the function of `final_eco2` with `core_clk` at 100 MHz
@@ -261,6 +262,7 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
 | `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
 | `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
 | `make placed-power`, `make power-breakdown`, `make power-breakdown-fails` | the power of a placement on the workload's activity, the sign-off power by class and by unit, and the breakdown's refusal of two cut instance tables |
+| `make stream-power`, `make stream-power-fails` | the power of the final layout over the workload run's stream window by class, with the whole workload computed again against the sign-off figure, and the refusal of six bad inputs |
 | `make iq-swap-seeds-fast-lp` | the low-power fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make mutant-proofs-fast-lp`, `make mutant-proofs-reach-fast-lp`, `make mutant-proofs-fast-lp-fail`, `make mutant-proofs-open-fast-lp` | the proofs of the low-power fast grade's drawn survivors, their refusal of a changed completion flag, and the proof of the read-back survivor, which stays undecided |
 | `make path-classes`, `make sram-reads` | the worst path of each class at placement or on the final layout, and the access time that each SRAM's half-cycle reads tolerate |
