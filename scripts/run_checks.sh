@@ -79,6 +79,13 @@ if ! make --no-print-directory fast-lp-sources > "$out/fast-lp-sources.log" 2>&1
     failed=$((failed + 1))
 fi
 
+# Copy of the RTL patched for the compact derivative
+if ! make --no-print-directory compact-sources > "$out/compact-sources.log" 2>&1; then
+    echo "FAIL  compact-sources (log: $out/compact-sources.log)"
+    tail -n 25 "$out/compact-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
@@ -88,6 +95,7 @@ start function-base-eco2 signoff run signoff/limpet_sfb.toml -D variant=base_eco
 start function-final-eco2 signoff run signoff/limpet_sfb.toml -D variant=final_eco2 --only design,bench,coverage --out build/checks/signoff-final_eco2
 start function-fast signoff run signoff/limpet_sfb_fast.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-fast
 start function-fast-lp signoff run signoff/limpet_sfb_fast_lp.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-fast_lp
+start function-compact signoff run signoff/limpet_sfb_compact.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff-compact
 
 # Four-state runs of the bench on the RTL of both revisions
 start bench-4state-base make --no-print-directory bench-4state REV=base
@@ -97,6 +105,7 @@ start bench-4state-final-eco1 make --no-print-directory bench-4state REV=final_e
 start bench-4state-base-eco2 make --no-print-directory bench-4state REV=base_eco2
 start bench-4state-final-eco2 make --no-print-directory bench-4state REV=final_eco2
 start bench-4state-fast make --no-print-directory bench-4state REV=fast
+start bench-4state-compact make --no-print-directory bench-4state REV=compact
 
 # Hand mutants of the edge A checks, and the refusal of one that survives
 start hand-mutants make --no-print-directory hand-mutants
@@ -112,6 +121,16 @@ start fast-lp-rtl-equivalence make --no-print-directory fast-lp-rtl-equivalence 
 start fast-lp-enable-proof make --no-print-directory fast-lp-enable-proof THREADS=2
 start fast-lp-enable-proof-fails make --no-print-directory fast-lp-enable-proof-fails THREADS=2
 
+# The compact derivative's SRAM gate enables, and the refusal of gates that open for writes only
+start compact-enable-proof make --no-print-directory compact-enable-proof THREADS=2
+start compact-enable-proof-fails make --no-print-directory compact-enable-proof-fails THREADS=2
+
+# Unit benches of the bank pair and the coefficient store, and their refusal of faulty copies
+start pair-bench make --no-print-directory pair-bench
+start pair-bench-fails make --no-print-directory pair-bench-fails
+start coef-store-test make --no-print-directory coef-store-test
+start coef-store-test-fails make --no-print-directory coef-store-test-fails
+
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2
 
@@ -126,6 +145,7 @@ start mutant-proofs-fast-fail make --no-print-directory mutant-proofs-fast-fail
 start flow-base make --no-print-directory ci-flow REV=base THREADS="$threads"
 start flow-fast make --no-print-directory ci-flow REV=fast THREADS="$threads"
 start flow-fast-lp make --no-print-directory ci-flow REV=fast_lp THREADS="$threads"
+start flow-compact make --no-print-directory ci-flow REV=compact THREADS="$threads"
 
 collect
 
@@ -159,6 +179,15 @@ if [ -f "$placed" ]; then
     start scan-sim-fast-lp make --no-print-directory scan-sim REV=fast_lp SIM_NETLIST="$placed"
 else
     echo "FAIL  netlist checks of the low-power fast grade: $placed was not built"
+    failed=$((failed + 1))
+fi
+
+# The same for the compact derivative
+placed=build/flow/compact/place_gp.def
+if [ -f "$placed" ]; then
+    start scan-sim-compact make --no-print-directory scan-sim REV=compact SIM_NETLIST="$placed"
+else
+    echo "FAIL  netlist checks of the compact derivative: $placed was not built"
     failed=$((failed + 1))
 fi
 collect
