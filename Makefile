@@ -140,6 +140,8 @@ FLOW_REPORTS = $(addprefix $(PROJECT_DIR)/flow/,checks.tcl handoff.tcl timing_re
 FLOW_SCRIPTS = $(filter-out $(FLOW_REPORTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG) \
 	$(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(FLOW_SCRIPTS_$(REV))
 FLOW_SCRIPTS_fast_lp = $(PROJECT_DIR)/flow/fast/output_region.tcl
+FLOW_SCRIPTS_compact = $(PROJECT_DIR)/flow/fast/output_region.tcl $(PROJECT_DIR)/flow/fast_lp/regions.tcl \
+	$(PROJECT_DIR)/flow/fast_lp/ring_outputs.tcl $(PROJECT_DIR)/flow/compact/outline.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
@@ -290,6 +292,19 @@ endif
 
 # Outline: frozen in flow/outline.mk for both revisions; the fit report computes it afresh
 OUTLINE = $(PROJECT_DIR)/flow/outline.mk
+ifeq ($(REV),compact)
+# The compact derivative's own outline, from its five macros, gaps, strips and channel
+$(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/compact_outline.tcl \
+		$(SRAM_LEFS) $(CELL_LEF) $(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/compact/arrangement.tcl $(FLOW_CONFIG)
+	@echo "Outline of $(REV)"
+	env $(FLOW_ENV) FIT_LEFS="$(FLOW_LEFS)" FIT_NETLIST=$< FIT_TOP=limpet_sfb FIT_OUTLINE=$(FLOW_BUILD_DIR)/outline.mk \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/compact_outline.tcl 2>&1 | grep -v ORD-2011 | tee $(FLOW_BUILD_DIR)/fit.rpt
+	@if grep -v '^#' $(PROJECT_DIR)/flow/compact/outline.mk | cmp -s - $(FLOW_BUILD_DIR)/outline.mk; then \
+		echo "Computed outline equals the one in flow/compact/outline.mk"; \
+	else \
+		echo "FAIL: computed outline differs from the one in flow/compact/outline.mk"; exit 1; \
+	fi
+else
 $(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synth.v $(PROJECT_DIR)/scripts/fit_report.tcl $(SRAM_LEFS) \
 		$(PROJECT_DIR)/flow/arrangement.tcl $(PROJECT_DIR)/flow/config.mk
 	@echo "Outline of $(REV)"
@@ -300,6 +315,7 @@ $(FLOW_BUILD_DIR)/fit.rpt $(FLOW_BUILD_DIR)/outline.mk &: $(FLOW_BUILD_DIR)/synt
 	else \
 		echo "Note: computed outline differs from the frozen one in flow/outline.mk, which the flow keeps"; \
 	fi
+endif
 
 # Other outlines around the fit's: the two rows at 2:1, and three rows of three at their least size
 OUTLINE_ATTEMPTS = two_rows two_rows_2to1 three_rows
