@@ -918,6 +918,30 @@ check-placement: $(CHECK_PLACEMENT_DEF)
 	$(CHECK_FLOORPLAN) CHECK_STAGE=placed CHECK_DEF=$< \
 		$(call check_reader,3_place.odb) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
+# Pin sides, order and layers against the low-power fast grade's final layout. The layouts are
+# taken as they stand, so these targets never start the flow; PIN_REFERENCE may name another build.
+PIN_REFERENCE ?= $(FLOW_ROOT)/fast_lp/final.def
+PIN_STAGE ?= floorplan
+.PHONY: pin-compare pin-compare-fails
+pin-compare:
+	$(PROJECT_DIR)/scripts/pin_compare.py $(PIN_REFERENCE) $(FLOW_BUILD_DIR)/$(PIN_STAGE).def | tee $(FLOW_BUILD_DIR)/pin_compare.rpt
+
+# The comparison must refuse a copy with in_i[0] and in_i[1] swapped
+pin-compare-fails:
+	@echo "Pin comparison of a layout with two input pins swapped, which must fail"
+	awk '/^PINS / {inside = 1} /^END PINS/ {inside = 0} \
+		inside && /^ *- in_i\[0\] / {swap = 1} inside && /^ *- in_i\[1\] / {swap = 2} \
+		inside && swap && /\+ (FIXED|PLACED)/ {place[swap] = $$0; line[swap] = NR; swap = 0} \
+		{text[NR] = $$0} \
+		END {if (!line[1] || !line[2]) exit 1; text[line[1]] = place[2]; text[line[2]] = place[1]; \
+			for (i = 1; i <= NR; i++) print text[i]}' \
+		$(FLOW_BUILD_DIR)/$(PIN_STAGE).def > $(FLOW_BUILD_DIR)/swapped_pins.def
+	test "$$(cmp -l $(FLOW_BUILD_DIR)/$(PIN_STAGE).def $(FLOW_BUILD_DIR)/swapped_pins.def | wc -l)" -gt 0
+	! $(PROJECT_DIR)/scripts/pin_compare.py $(PIN_REFERENCE) $(FLOW_BUILD_DIR)/swapped_pins.def \
+		> $(FLOW_BUILD_DIR)/swapped_pins.log 2>&1
+	grep "FAIL: the west edge differs at pin [0-9]*: in_i\[[01]\], the reference in_i\[[01]\]" $(FLOW_BUILD_DIR)/swapped_pins.log
+	@echo "Pin comparison refused the swapped pins, as it must"
+
 # The check must refuse a placement whose first macro is turned by 90 degrees
 check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 	@echo "Floorplan check on a turned macro, which must fail"
@@ -927,6 +951,22 @@ check-floorplan-fails: $(FLOW_BUILD_DIR)/place_gp.def
 		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/turned_macro.log 2>&1
 	grep "FAIL: macro .* is turned to R90" $(FLOW_BUILD_DIR)/turned_macro.log
 	@echo "Floorplan check refused the turned macro, as it must"
+ifeq ($(REV),compact)
+	@echo "Floorplan check on pair 0 unmirrored, its read data loop then facing the core edge, which must fail"
+	awk '/^COMPONENTS/ {inside = 1} inside && /gen_pair\\\[0\\\]\.u_pair\.u_ram\.u_macro / {sub(/\) FN ;/, ") N ;")} {print}' \
+		$< > $(FLOW_BUILD_DIR)/unmirrored_pair.def
+	! cmp -s $< $(FLOW_BUILD_DIR)/unmirrored_pair.def
+	! env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/unmirrored_pair.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/unmirrored_pair.log 2>&1
+	grep "FAIL: pair0 macro .* is R0, not MY" $(FLOW_BUILD_DIR)/unmirrored_pair.log
+	@echo "Floorplan check on a die 20 um taller than the outline, which must fail"
+	awk '/^DIEAREA/ {$$8 += 20000} {print}' $< > $(FLOW_BUILD_DIR)/tall_die.def
+	grep -q "^DIEAREA ( 0 0 ) ( [0-9]* $$(( $$(awk '/^DIEAREA/ {print $$8}' $<) + 20000 )) )" $(FLOW_BUILD_DIR)/tall_die.def
+	! env $(FLOW_ENV) CHECK_LEFS="$(FLOW_LEFS)" CHECK_STAGE=global CHECK_DEF=$(FLOW_BUILD_DIR)/tall_die.def \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/tall_die.log 2>&1
+	grep "FAIL: the die area [0-9]* um2 exceeds 2300000 um2" $(FLOW_BUILD_DIR)/tall_die.log
+	@echo "Floorplan check refused the unmirrored pair and the tall die, as it must"
+endif
 
 # The spare checks must refuse eight faulty copies of a placement, one fault each. Clusters are
 # chosen by their distance from named registers. The placement is taken as it stands, so this

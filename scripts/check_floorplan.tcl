@@ -81,37 +81,110 @@ foreach inst [$block getInsts] {
                   [$inst getName] $y1 $::env(MACRO_TOP_OFFSET) $::env(GCELL_PITCH)]
     }
 }
-set middle [expr {($lly + $ury) / 2}]
-set north {}
-set south {}
-foreach macro $macros {
-    lassign $macro inst box
-    if {[lindex $box 1] > $middle} {
-        lappend north $macro
-    } else {
-        lappend south $macro
+if {[info exists ::env(NORTH_ROW)]} {
+    # Rows of a derivative with its own arrangement: slots by name, west to east, in their given
+    # orientations, every write port (din0) on the edge that faces the channel
+    set middle [expr {($lly + $ury) / 2}]
+    set rows [dict create north {} south {}]
+    foreach macro $macros {
+        lassign $macro inst box
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^gen_pair\[(\d)\]\.u_pair\.u_ram\.u_macro$} $name -> index]} {
+            set slot pair$index
+        } elseif {$name eq "u_coef.u_ram.u_macro"} {
+            set slot coef
+        } else {
+            fail "macro $name fills no slot of the arrangement"
+            continue
+        }
+        dict lappend rows [expr {[lindex $box 1] > $middle ? "north" : "south"}] [list $slot [lindex $box 0] $inst $box]
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $llx - 1e-3 || $y0 < $lly - 1e-3 || $x1 > $urx + 1e-3 || $y1 > $ury + 1e-3} {
+            fail "macro $name reaches outside the core"
+        }
     }
-}
-set north_masters [lsort [lmap macro $north { [[lindex $macro 0] getMaster] getName }]]
-if {[llength $north] != 5 || [lsort -unique $north_masters] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
-    fail "the north row holds [llength $north] macros ($north_masters), not five bank RAMs"
-}
-foreach macro $north {
-    if {[[lindex $macro 0] getOrient] ne "R0"} {
-        fail "north macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not R0"
+    foreach row {north south} allowed {{R0 MY} {MX R180}} {
+        set found [lmap entry [lsort -real -index 1 [dict get $rows $row]] {lindex $entry 0}]
+        set wanted $::env([string toupper $row]_ROW)
+        if {$found ne $wanted} {
+            fail "the $row row holds [join $found {, }] from west to east, not [join $wanted {, }]"
+        }
+        foreach entry [dict get $rows $row] {
+            lassign $entry slot x inst box
+            set orient [$inst getOrient]
+            set given [dict get $::env(MACRO_ORIENTATIONS) $slot]
+            if {$orient ne $given} {
+                fail "$slot macro [$inst getName] is $orient, not $given"
+            }
+            if {$orient ni $allowed} {
+                fail "$slot macro [$inst getName] is $orient, which the $row row does not allow ([join $allowed { or }])"
+            }
+            set pin [box_of [[$inst findITerm "din0\[0\]"] getBBox]]
+            set facing [expr {$row eq "north" ? abs([lindex $pin 1] - [lindex $box 1]) : abs([lindex $pin 3] - [lindex $box 3])}]
+            if {$facing > 1e-3} {
+                fail "the write port of $slot macro [$inst getName] does not face the channel"
+            }
+        }
     }
-}
-set south [lsort -real -index {1 0} $south]
-set south_masters [lmap macro $south { [[lindex $macro 0] getMaster] getName }]
-if {[llength $south] != 4 || [lindex $south_masters 0] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-    fail "the south row ($south_masters) does not start with the coefficient RAM followed by three bank RAMs"
-}
-foreach macro $south {
-    if {[[lindex $macro 0] getOrient] ne "MX"} {
-        fail "south macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not MX"
+    puts "Macros: [join [lmap row {north south} {format {%s %s} $row [join [lmap entry [lsort -real -index 1 \
+        [dict get $rows $row]] {format {%s %s} [lindex $entry 0] [[lindex $entry 2] getOrient]}] {, }]}] {; }]"
+
+    # Outline as the derivative's outline file gives it, within its area limit
+    set outline [file join [file dirname [info script]] .. flow $::env(DESIGN_NICKNAME) outline.mk]
+    set handle [open $outline]
+    set text [read $handle]
+    close $handle
+    regexp -line {^export DIE_AREA = (.*)$} $text -> die_wanted
+    regexp -line {^export CORE_AREA = (.*)$} $text -> core_wanted
+    foreach kind {die core} {
+        set have [set ${kind}_box]
+        foreach value $have wanted [set ${kind}_wanted] {
+            if {abs($value - $wanted) > 1e-3} {
+                fail "the $kind is [join $have { }] um, not [join [set ${kind}_wanted] { }] as the outline gives"
+                break
+            }
+        }
     }
+    lassign $die_box die_x0 die_y0 die_x1 die_y1
+    set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+    puts [format "Die: %.2f x %.2f um, %.0f um2 (at most %s)" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+              $die_area $::env(DIE_AREA_LIMIT)]
+    if {$die_area > $::env(DIE_AREA_LIMIT)} {
+        fail [format "the die area %.0f um2 exceeds %s um2" $die_area $::env(DIE_AREA_LIMIT)]
+    }
+} else {
+    set middle [expr {($lly + $ury) / 2}]
+    set north {}
+    set south {}
+    foreach macro $macros {
+        lassign $macro inst box
+        if {[lindex $box 1] > $middle} {
+            lappend north $macro
+        } else {
+            lappend south $macro
+        }
+    }
+    set north_masters [lsort [lmap macro $north { [[lindex $macro 0] getMaster] getName }]]
+    if {[llength $north] != 5 || [lsort -unique $north_masters] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        fail "the north row holds [llength $north] macros ($north_masters), not five bank RAMs"
+    }
+    foreach macro $north {
+        if {[[lindex $macro 0] getOrient] ne "R0"} {
+            fail "north macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not R0"
+        }
+    }
+    set south [lsort -real -index {1 0} $south]
+    set south_masters [lmap macro $south { [[lindex $macro 0] getMaster] getName }]
+    if {[llength $south] != 4 || [lindex $south_masters 0] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        fail "the south row ($south_masters) does not start with the coefficient RAM followed by three bank RAMs"
+    }
+    foreach macro $south {
+        if {[[lindex $macro 0] getOrient] ne "MX"} {
+            fail "south macro [[lindex $macro 0] getName] is [[lindex $macro 0] getOrient], not MX"
+        }
+    }
+    puts "Macros: [llength $north] north, [llength $south] south"
 }
-puts "Macros: [llength $north] north, [llength $south] south"
 
 # Keep-outs: no row and no cell within a macro's halo
 set intruders 0
