@@ -25,6 +25,27 @@ built = "$flow/compact/handoff/*.lib"
 committed = "views/compact/*.sdc"
 built = "$flow/compact/handoff/*.sdc"
 
+# Supply: the top's horizontal met5 straps run on through the block's met5 pins, so each strap
+# is fed at both ends, on the west and east edges of the die (2,190.06 x 1,044.48 um). The grid
+# keeps the top's strap positions, which give this die the 23 straps of the base outline.
+[power]
+sources.VDD = [
+    ["met5", 1.0, 67.5], ["met5", 2189.06, 67.5], ["met5", 1.0, 157.5], ["met5", 2189.06, 157.5],
+    ["met5", 1.0, 247.5], ["met5", 2189.06, 247.5], ["met5", 1.0, 337.5], ["met5", 2189.06, 337.5],
+    ["met5", 1.0, 427.5], ["met5", 2189.06, 427.5], ["met5", 1.0, 517.5], ["met5", 2189.06, 517.5],
+    ["met5", 1.0, 607.5], ["met5", 2189.06, 607.5], ["met5", 1.0, 697.5], ["met5", 2189.06, 697.5],
+    ["met5", 1.0, 787.5], ["met5", 2189.06, 787.5], ["met5", 1.0, 877.5], ["met5", 2189.06, 877.5],
+    ["met5", 1.0, 967.5], ["met5", 2189.06, 967.5],
+]
+sources.VSS = [
+    ["met5", 1.0, 22.5], ["met5", 2189.06, 22.5], ["met5", 1.0, 112.5], ["met5", 2189.06, 112.5],
+    ["met5", 1.0, 202.5], ["met5", 2189.06, 202.5], ["met5", 1.0, 292.5], ["met5", 2189.06, 292.5],
+    ["met5", 1.0, 382.5], ["met5", 2189.06, 382.5], ["met5", 1.0, 472.5], ["met5", 2189.06, 472.5],
+    ["met5", 1.0, 562.5], ["met5", 2189.06, 562.5], ["met5", 1.0, 652.5], ["met5", 2189.06, 652.5],
+    ["met5", 1.0, 742.5], ["met5", 2189.06, 742.5], ["met5", 1.0, 832.5], ["met5", 2189.06, 832.5],
+    ["met5", 1.0, 922.5], ["met5", 2189.06, 922.5], ["met5", 1.0, 1012.5], ["met5", 2189.06, 1012.5],
+]
+
 # Modes
 [[mode]]
 name = "func"
