@@ -35,22 +35,35 @@ proc pins_like {pattern glob} {
     return $found
 }
 
-# Bank RAM pins apart from the write data, which ends the bank loop
-set bank_din [pins_like */din0* {gen_bank*u_macro/din0*}]
+# Bank RAM pins apart from the write data, which ends the bank loop. The compact derivative has
+# pair units instead, each timed on its own.
+set unit [expr {[llength [pins_like */din0* {gen_pair*u_macro/din0*}]] ? "pair" : "bank"}]
+set bank_din [pins_like */din0* "gen_${unit}*u_macro/din0*"]
 set macro_inputs {}
 foreach pin [get_pins -of_objects [get_cells *u_macro]] {
     set name [get_full_name $pin]
     if {[get_property $pin direction] eq "input" && ![string match {*/clk*} $name]
-            && ![string match {gen_bank*/din0*} $name]} {
+            && ![string match "gen_${unit}*/din0*" $name]} {
         lappend macro_inputs $pin
     }
 }
 
-set classes [list \
-    "bank loop, into din0" [list -to $bank_din] \
-    "bank loop, into recent_value" [list -to [pins_like */D {gen_bank*u_bank.recent_value*}]] \
-    "bank loop, into completion_sum" [list -to [pins_like */D {gen_bank*u_bank.completion_sum*}]] \
-    "SRAM reads, bank dout1" [list -from [pins_like */dout1* {gen_bank*u_macro/dout1*}]] \
+if {$unit eq "bank"} {
+    set classes [list \
+        "bank loop, into din0" [list -to $bank_din] \
+        "bank loop, into recent_value" [list -to [pins_like */D {gen_bank*u_bank.recent_value*}]] \
+        "bank loop, into completion_sum" [list -to [pins_like */D {gen_bank*u_bank.completion_sum*}]] \
+        "SRAM reads, bank dout1" [list -from [pins_like */dout1* {gen_bank*u_macro/dout1*}]]]
+} else {
+    set classes {}
+    for {set pair 0} {$pair < 4} {incr pair} {
+        lappend classes "pair $pair loop, into din0" [list -to [pins_like */din0* "gen_pair*${pair}*.u_pair.u_ram.u_macro/din0*"]] \
+            "pair $pair reads, dout1" [list -from [pins_like */dout1* "gen_pair*${pair}*.u_pair.u_ram.u_macro/dout1*"]]
+    }
+    lappend classes "pair loop, into recent_value" [list -to [pins_like */D {gen_pair*u_pair.recent_value*}]] \
+        "pair loop, into completion_sum" [list -to [pins_like */D {gen_pair*u_pair.completion_sum*}]]
+}
+lappend classes \
     "SRAM reads, coefficient dout1" [list -from [pins_like */dout1* {u_coef*u_macro/dout1*}]] \
     "SRAM inputs" [list -to $macro_inputs] \
     "lanes" [list -to [pins_like */D {gen_lane*}]] \
@@ -62,7 +75,7 @@ set classes [list \
     "in_ready" [list -to [get_ports in_ready]] \
     "ring crossings, core to ring" [list -from [get_clocks core_clk] -to [get_clocks ring_clk]] \
     "ring crossings, ring to core" [list -from [get_clocks ring_clk] -to [get_clocks core_clk]] \
-    "ring ports" [list -from [get_ports {ring_in_data[*] ring_in_start}]]]
+    "ring ports" [list -from [get_ports {ring_in_data[*] ring_in_start}]]
 
 # SRAM clock gates, where a layout has them
 set sram_gates [pins_like */GATE {*u_ram.u_gate*/GATE}]
