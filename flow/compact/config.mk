@@ -27,16 +27,22 @@ export MACRO_ORIENTATIONS = pair0 MY pair1 R0 pair2 R0 coef MX pair3 MX
 
 # Placement: each pair unit in a region at its macro's write port, the lanes and taps in the open
 # south slot, the output registers in a strip at the east edge, and each SRAM clock gate in a
-# small fence beside its macro's port 0 clock pin
+# small fence beside its macro's port 0 clock pin. Pair 3's unit stands in the open slot by its
+# macro's clk0 edge: in the channel, under pair 2's unit, the two units and pair 2's read data
+# from the gap asked for more tracks than the channel's east end has (runs/compact_layout.rst).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/compact/regions.tcl
 export OUTPUT_REGION_TCL = $(PROJECT_DIR)/flow/fast/output_region.tcl
-export OUTPUT_REGION_WIDTH = 40.0
+# The output strip is 60 um wide, so that the registers stand within SPARE_ANCHOR_REACH of the
+# last spare cluster of the channel (136 um from the east core edge); at 40 um they stood 105 um away.
+export OUTPUT_REGION_WIDTH = 60.0
 export OUTPUT_REGION_MARGIN = 40.0
 export OUTPUT_REGISTERS = 29
 export SRAM_GATES = 5
 export SRAM_GATE_REGION = 30.0 15.0
 export PAIR_REGION_DEPTH = 48.0
 export PAIR_REGIONS = 4
+export PAIR_SLOT_UNITS = 3
+export PAIR_SLOT_REGION = 80.0 200.0
 
 # Global placement is followed by a move of the ring output registers to the spare cluster
 # nearest their pins, a step apart, for detailed placement to legalize

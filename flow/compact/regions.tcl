@@ -8,7 +8,6 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $units)}]
 set depth [expr {round($::env(PAIR_REGION_DEPTH) * $units)}]
-set reach [expr {round($::env(MACRO_GAP) / 2 * $units)}]
 
 proc region_of {name box pattern} {
     set block [ord::get_db_block]
@@ -30,8 +29,13 @@ proc region_of {name box pattern} {
     }
 }
 
-# Fence each pair unit's registers at its macro's write port: the span of the port 0 pins,
-# widened to the middle of the gaps, in the channel beside the macro
+# Fence each pair unit's registers at its macro's write port: the span of the port 0 pins, in
+# the channel beside the macro. A unit named in PAIR_SLOT_UNITS stands in the open slot instead,
+# beside the macro edge that holds clk0, outside the fence of its clock gate.
+lassign $::env(PAIR_SLOT_REGION) slot_width slot_height
+set slot_width [expr {round($slot_width * $units)}]
+set slot_height [expr {round($slot_height * $units)}]
+set gate_out [expr {round([lindex $::env(SRAM_GATE_REGION) 1] * $units)}]
 set pairs 0
 set south_top [$core yMin]
 set coef_east 0
@@ -54,15 +58,25 @@ foreach inst [$block getInsts] {
         set x_low [expr {$x_low eq "" ? [$pin xMin] : min($x_low, [$pin xMin])}]
         set x_high [expr {$x_high eq "" ? [$pin xMax] : max($x_high, [$pin xMax])}]
     }
-    set x_low [expr {max([$core xMin], $x_low - $reach)}]
-    set x_high [expr {min([$core xMax], $x_high + $reach)}]
-    set middle [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-    if {$middle > ([$core yMin] + [$core yMax]) / 2} {
+    set north [expr {([$bounds yMin] + [$bounds yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2}]
+    if {!$north} {
+        set south_top [expr {max($south_top, [$bounds yMax])}]
+        set pair3_west [$bounds xMin]
+    }
+    set clock [[$inst findITerm clk0] getBBox]
+    if {$pair in $::env(PAIR_SLOT_UNITS)} {
+        set y_high [expr {$north ? [$bounds yMin] + $slot_height : [$bounds yMax]}]
+        if {[$clock xMin] <= [$bounds xMin]} {
+            set x_high [expr {[$bounds xMin] - $halo - $gate_out}]
+            set box [list [expr {$x_high - $slot_width}] [expr {$y_high - $slot_height}] $x_high $y_high]
+        } else {
+            set x_low [expr {[$bounds xMax] + $halo + $gate_out}]
+            set box [list $x_low [expr {$y_high - $slot_height}] [expr {$x_low + $slot_width}] $y_high]
+        }
+    } elseif {$north} {
         set box [list $x_low [expr {[$bounds yMin] - $halo - $depth}] $x_high [expr {[$bounds yMin] - $halo}]]
     } else {
         set box [list $x_low [expr {[$bounds yMax] + $halo}] $x_high [expr {[$bounds yMax] + $halo + $depth}]]
-        set south_top [expr {max($south_top, [$bounds yMax])}]
-        set pair3_west [$bounds xMin]
     }
     region_of pair_$pair $box "^gen_pair\\\[$pair\\\]\\.u_pair\\."
     incr pairs
