@@ -67,3 +67,10 @@ fast_lp_released,9b26e6e,signed off,0.471,0.000,0.125,,0,232743
 fast_lp_power,9b26e6e,signed off (power by class and unit),0.471,0.000,0.125,,0,232743
 release_4_0_signoff_fast,b6aa60e,signed off,0.406,0.000,0.114,,0,238604
 release_4_0_signoff_fast_lp,b6aa60e,signed off,0.471,0.000,0.125,,0,232743
+compact_outline,d8b626d,outline (starting utilization 19.5%),,,,,,132958
+compact_first_placement,d8b626d,detailed placement (outputs 105.0 um from a spare),0.558,0.000,,,,159732
+compact_first_global_route,d8b626d,global route (congestion at the channel's east end),,,,723 edges,,
+compact_placement,037a1fc,detailed placement,0.708,0.000,,,,159632
+compact_global_route,037a1fc,global route,0.160,0.000,0.159,0,,167628
+compact_route_eco,037a1fc,detailed route and routed ECO,0.45,,0.12,,0,178706
+compact_signoff,037a1fc,sign-off of the final layout (power and IR not run),0.665,,0.131,,0,184530
