@@ -327,6 +327,29 @@ and ``make eco2-sources`` write, and build them first.
    * - ``bench-clocks-fast_12.7x40``
      - Builds the fast grade's bench at core 12.7 ns with ring 40 ns in ``build/bench_clocks/fast_12.7x40`` and runs every entry of its ``bench`` section with ``+period_ns=12.7``. Every run must pass. ``make bench-clocks`` includes it.
 
+Compact derivative targets
+--------------------------
+
+The compact derivative ``compact`` has its own outline and arrangement
+(runs/compact_outline.rst). ``make fit REV=compact`` derives the outline
+again and fails if it differs from flow/compact/outline.mk. The floorplan
+check holds the derivative to its rows, slots and orientations, its write
+ports facing the channel, its outline file and its area limit, and
+``check-floorplan-fails`` also gives it an unmirrored pair 0 and a die
+20 um taller. ``path-classes`` times each pair's loop into ``din0`` and
+its ``dout1`` reads on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``pin-compare``
+     - Compares the signal pins of ``build/flow/<rev>/<PIN_STAGE>.def`` (``floorplan`` by default) with those of ``PIN_REFERENCE`` (``build/flow/fast_lp/final.def`` by default): each port on the same edge and layer, and each edge in the same order, west and east from north to south, north from west to east. The report goes to ``build/flow/<rev>/pin_compare.rpt``.
+   * - ``pin-compare-fails``
+     - Swaps the places of ``in_i[0]`` and ``in_i[1]`` in a copy of the layout. The target passes only if the comparison fails at that place on the west edge.
+
 What the checks leave out
 -------------------------
 

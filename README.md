@@ -278,6 +278,7 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
 | `make clock-report`, `make port-budgets` | clock insertion delay per corner, and the port slacks of the last sign-off run |
 | `make rc-correlation`, `make rc-routed` | the layer parasitics fitted to the sign-off extraction at ss, and the estimates before routing against the extraction of the detailed route, net by net for the nets over the slew limit, or the extraction of the detailed route alone (build/rc/<rev>/, runs/fast_parasitics.rst) |
 | `make outline-attempts`, `make region-usage` | the three computed outlines, and the routed usage of each strip, gap and channel |
+| `make pin-compare`, `make pin-compare-fails` | the pins of a layout against the low-power fast grade's final layout by side, order and layer, and the comparison's refusal of two swapped input pins |
 | `make equivalence` | equivalence proof of the placed netlist against the RTL |
 | `make fast-rtl-equivalence`, `make fast-rtl-equivalence-fails` | proof that the fast grade's RTL equals the final_eco2 RTL, register by register, and its refusal of a fast copy whose saturating add tests the wrong augend bit for overflow |
 | `make fast-lp-rtl-equivalence`, `make fast-lp-enable-proof`, `make fast-lp-enable-proof-fails` | proof that the fast_lp RTL with its SRAM clock gates enabled equals the fast RTL, proof that each SRAM gate is enabled by the OR of its macro's selects, and the refusal of two faulty gate enables |
