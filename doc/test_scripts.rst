@@ -345,11 +345,34 @@ section Unit benches) describes their cases.
    * - ``pair-bench``
      - Runs the bank pair unit bench on the compact copy at ``INDEX`` 0 to 3 and seeds 1 to 3, and fails unless every run ends with ``PAIR BENCH PASS`` and exit code 0. Logs go to ``build/unit/pair/``.
    * - ``pair-bench-fails``
-     - Runs the bench at ``INDEX`` 0 and 3 on three faulty copies of the pair unit (``tests/pair/*.patch``): a mark that advances when the RAM takes the write, marks reset at a clear's first cycle only, and a read select without the mark. The target passes only if each fails in its own case, C1, C5 and streaming.
+     - Runs the bench at ``INDEX`` 0 and 3 on six faulty copies of the pair unit (``tests/pair/*.patch``): a mark that advances when the RAM takes the write, marks reset at a clear's first cycle only, a read select without the mark, an upper bank decoded without its bank bit, and the two drawn survivors (a mark bit stuck at 0, the lower mark advanced by the upper bank's writes). The target passes only if each fails with its own message: case C1, C5 or streaming, or the unit's check that both banks never take an update in one cycle.
    * - ``coef-store-test``
      - Runs the coefficient store read-back test on the ``fast_lp`` and compact copies at seeds 1 to 3, and fails unless every run ends with ``COEF STORE TEST PASS`` and exit code 0. Logs go to ``build/unit/coef/``.
    * - ``coef-store-test-fails``
      - Holds the read-back register's load on (``readback_pending`` stuck at 1) in both copies. The target passes only if the test fails on each with a read-back mismatch.
+
+Compact derivative targets
+--------------------------
+
+The compact derivative ``compact`` has its own outline and arrangement
+(runs/compact_outline.rst). ``make fit REV=compact`` derives the outline
+again and fails if it differs from flow/compact/outline.mk. The floorplan
+check holds the derivative to its rows, slots and orientations, its write
+ports facing the channel, its outline file and its area limit, and
+``check-floorplan-fails`` also gives it an unmirrored pair 0 and a die
+20 um taller. ``path-classes`` times each pair's loop into ``din0`` and
+its ``dout1`` reads on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``pin-compare``
+     - Compares the signal pins of ``build/flow/<rev>/<PIN_STAGE>.def`` (``floorplan`` by default) with those of ``PIN_REFERENCE`` (``build/flow/fast_lp/final.def`` by default): each port on the same edge and layer, and each edge in the same order, west and east from north to south, north from west to east. The report goes to ``build/flow/<rev>/pin_compare.rpt``.
+   * - ``pin-compare-fails``
+     - Swaps the places of ``in_i[0]`` and ``in_i[1]`` in a copy of the layout. The target passes only if the comparison fails at that place on the west edge.
 
 What the checks leave out
 -------------------------
