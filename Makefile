@@ -463,7 +463,7 @@ SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/limpet_sfb-$(REV)
 READS_OTHER_PERIOD = $(if $(filter $(REV),$(FAST_REVS)),12.70,10.00)
 READS_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
 READS = READS_LEFS="$(FLOW_LEFS)" READS_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	READS_OTHER_PERIOD=$(READS_OTHER_PERIOD) READS_MACROS=9 $(OPENROAD) $(PROJECT_DIR)/scripts/sram_reads.tcl
+	READS_OTHER_PERIOD=$(READS_OTHER_PERIOD) READS_MACROS=$(if $(filter compact,$(REV)),5,9) $(OPENROAD) $(PROJECT_DIR)/scripts/sram_reads.tcl
 READS_FAULTS = $(FLOW_BUILD_DIR)/sram_reads_faults
 .PHONY: sram-reads sram-reads-fails
 sram-reads: $(FLOW_LEFS) $(SRAM_LIBS)
@@ -1321,7 +1321,7 @@ bench-4state: $(if $(filter $(REV),$(FAST_REVS)),$(COPY_SOURCES))
 
 # Mutant draws of every revision at the seeds of the verification guide, outside the landing checks
 .PHONY: mutant-draws
-mutant-draws: eco-sources eco2-sources fast-sources fast-lp-sources
+mutant-draws: eco-sources eco2-sources fast-sources fast-lp-sources compact-sources
 	@echo "Mutant draws"
 	$(PROJECT_DIR)/scripts/mutant_draws.py --jobs 3 --threads 4
 
@@ -1355,7 +1355,7 @@ bench_clock_ratio = $(lastword $(subst _, ,$(1)))
 bench-clocks: $(BENCH_CLOCK_RUNS)
 	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
 
-$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources fast-lp-sources
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources fast-lp-sources compact-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
@@ -1369,6 +1369,11 @@ iq-swap-seeds: fast-sources
 .PHONY: iq-swap-seeds-fast-lp
 iq-swap-seeds-fast-lp: fast-lp-sources
 	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast_lp iq_swap 1 40 --threads $(THREADS)
+
+# The same seeds on the compact derivative
+.PHONY: iq-swap-seeds-compact
+iq-swap-seeds-compact: compact-sources
+	python3 $(PROJECT_DIR)/scripts/bench_seeds.py compact iq_swap 1 40 --threads $(THREADS)
 
 # The SRAM models start from words drawn from the seed, and a read that meets a write of its word
 # returns another word drawn from the seed; SRAM_MODELS selects the models to check

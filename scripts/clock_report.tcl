@@ -181,14 +181,14 @@ foreach clock [all_clocks] {
 # A launch later than the RAM pin costs the loop setup slack.
 puts ""
 puts "Bank loop launch registers against the write port's clock pin:"
-set ram_pins [lmap pin [get_pins -quiet *u_bank.u_ram.u_macro/clk0] { list [get_full_name $pin] $pin }]
+set ram_pins [lmap pin [get_pins -quiet {*u_bank.u_ram.u_macro/clk0 *u_pair.u_ram.u_macro/clk0}] { list [get_full_name $pin] $pin }]
 if {[llength $ram_pins] == 0} {
     puts "  FAIL: no bank RAM clock pin found"
     incr failures
 }
 foreach entry [lsort -index 0 $ram_pins] {
     lassign $entry ram_name ram_pin
-    regexp {^(gen_bank\[(\d+)\]\.u_bank)\.} $ram_name -> bank index
+    regexp {^(gen_(?:bank|pair)\[(\d+)\]\.u_(?:bank|pair))\.} $ram_name -> bank index
     set ram_value [latency $ram_pin]
     set launch {}
     set low [expr {$index * 32}]

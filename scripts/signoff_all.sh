@@ -40,7 +40,7 @@ step() {
 # Sign off a built layout, and run the project's own checks on it
 sign_off() {
     local revision=$1 flow=build/flow/$1 config="signoff/limpet_sfb.toml -D variant=$1"
-    if [ "$revision" = fast ] || [ "$revision" = fast_lp ]; then
+    if [ "$revision" = fast ] || [ "$revision" = fast_lp ] || [ "$revision" = compact ]; then
         config=signoff/limpet_sfb_$revision.toml
     fi
     step "signoff@$revision" signoff run $config -j "$threads" --out build/signoff/limpet_sfb-$revision
@@ -117,6 +117,28 @@ step "fast-lp-enable-proof" make --no-print-directory fast-lp-enable-proof THREA
 step "fast-lp-enable-proof-fails" make --no-print-directory fast-lp-enable-proof-fails THREADS="$threads"
 step "iq-swap-seeds-fast-lp" make --no-print-directory iq-swap-seeds-fast-lp THREADS="$threads"
 
+# Power of the low-power fast grade over the workload's stream window
+step "stream-power@fast_lp" make --no-print-directory stream-power REV=fast_lp THREADS="$threads"
+step "stream-power-fails@fast_lp" make --no-print-directory stream-power-fails REV=fast_lp THREADS="$threads"
+
+# Lay out the compact derivative in its own outline, and sign it off against its area and power goals
+step "layout@compact" make --no-print-directory final handoff REV=compact THREADS="$threads"
+sign_off compact
+step "check-floorplan@compact" make --no-print-directory check-floorplan REV=compact
+step "check-floorplan-fails@compact" make --no-print-directory check-floorplan-fails REV=compact
+step "check-spares-fails@compact" make --no-print-directory check-spares-fails REV=compact
+step "pin-compare@compact" make --no-print-directory pin-compare REV=compact PIN_STAGE=final
+step "pin-compare-fails@compact" make --no-print-directory pin-compare-fails REV=compact
+step "path-classes@compact" make --no-print-directory path-classes REV=compact CLASS_STAGE=final
+step "sram-reads@compact" make --no-print-directory sram-reads REV=compact
+step "compact-enable-proof" make --no-print-directory compact-enable-proof THREADS="$threads"
+step "compact-enable-proof-fails" make --no-print-directory compact-enable-proof-fails THREADS="$threads"
+step "pair-bench" make --no-print-directory pair-bench
+step "pair-bench-fails" make --no-print-directory pair-bench-fails
+step "coef-store-test" make --no-print-directory coef-store-test
+step "coef-store-test-fails" make --no-print-directory coef-store-test-fails
+step "iq-swap-seeds-compact" make --no-print-directory iq-swap-seeds-compact THREADS="$threads"
+
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions
 step "outline-attempts@base" make --no-print-directory outline-attempts REV=base THREADS="$threads"
 step "outline-attempts-fails@base" make --no-print-directory outline-attempts-fails REV=base THREADS="$threads"
@@ -124,7 +146,7 @@ step "region-usage@base" make --no-print-directory region-usage REV=base
 step "region-usage-fails@base" make --no-print-directory region-usage-fails REV=base
 
 # Bench checks beyond sign-off: four-state runs, other clock periods, hand mutants and the SRAM models
-for revision in base final base_eco1 final_eco1 base_eco2 final_eco2 fast fast_lp; do
+for revision in base final base_eco1 final_eco1 base_eco2 final_eco2 fast fast_lp compact; do
     step "bench-4state@$revision" make --no-print-directory bench-4state REV=$revision
 done
 step "bench-clocks" make --no-print-directory bench-clocks THREADS="$threads"
@@ -138,6 +160,7 @@ step "mutant-proofs-fast" make --no-print-directory -j4 mutant-proofs-fast mutan
 step "mutant-proofs-fast-fail" make --no-print-directory mutant-proofs-fast-fail
 step "mutant-proofs-fast-lp" make --no-print-directory -j4 mutant-proofs-fast-lp mutant-proofs-reach-fast-lp
 step "mutant-proofs-fast-lp-fail" make --no-print-directory mutant-proofs-fast-lp-fail
+step "mutant-proofs-compact" make --no-print-directory -j4 mutant-proofs-compact
 
 keys=$(tr ' ' '\n' <<< "$open_keys" | sed '/^$/d' | sort -u)
 echo "$opened open results over the steps, under $(sed '/^$/d' <<< "$keys" | wc -l) of the $(grep -c . <<< "$pending_keys") rows of signoff/pending:" $keys

@@ -32,9 +32,9 @@ proc pins_like {pattern glob} {
 set failed 0
 set reads {}
 foreach macro [lsort [lmap cell [get_cells -quiet *u_macro] {get_full_name $cell}]] {
-    if {[regexp {^(gen_bank\[[0-9]+\]\.u_bank)\.} $macro -> bank]} {
+    if {[regexp {^(gen_(?:bank|pair)\[[0-9]+\]\.u_(?:bank|pair))\.} $macro -> bank]} {
         set registers {}
-        foreach pin [pins_like */D {gen_bank*.u_bank.read_data*}] {
+        foreach pin [pins_like */D {gen_*.u_*.read_data*}] {
             if {[string first "$bank." [get_full_name $pin]] == 0} {
                 lappend registers $pin
             }
