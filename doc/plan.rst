@@ -1230,3 +1230,109 @@ two independent banks of a reference model of its own, with the macro
 model filled with nonzero words before each clear, and must refuse two
 faulty copies: a mark that advances when the RAM takes the write, and a
 mark that writes in flight at a clear still advance.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The five macros (683.10 x 416.54 um each) stand in two rows. The north
+row holds pairs 0, 1 and 2, and the south row the coefficient RAM at the
+west end and pair 3 at the east end, with an open slot of 803.62 x
+416.54 um between them for the lanes, the tap registers and the control.
+Every north macro is in R0 or MY and every south macro in MX, so every
+write port faces the channel between the rows. The outline follows from
+the released gaps (60 um, rounded up to 131 sites), halos (12 um) and
+access strips (30 um, snapped to the route grid) and a channel of at
+least the base revision's 120 um (runs/compact_outline.rst):
+
+.. list-table:: Outline of ``compact``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 2,169.82 x 1,022.72 um (3 x 683.10 + 2 x 60.26 wide; 376 rows)
+   * - Channel between the rows
+     - 121.66 um
+   * - Die
+     - 2,190.06 x 1,044.48 um, 2,287,474 um2 (goal at most 2,300,000), 2.10:1
+   * - Starting utilization
+     - 19.5% of the core less macros and halos (132,958 um2 of scan
+       cells over 682,735 um2); 24.8% of the channel and slot alone
+
+No two-row outline of these macros reaches the base revision's 44%: the
+open slot alone holds about 0.33 mm2. The area goal leaves room for a
+channel of at most 127.4 um.
+
+Each pair's read loop runs from ``dout1`` on the macro's far edge round
+one side to ``din0`` on the channel edge. Derived from the abstract, its
+worst bit needs 1,096 um of wire with both sides free, 1,243 um round the
+west side of the R0 macro alone and 1,523 um round the east side alone
+(design review C2). Each macro is therefore turned so that its data pins
+lean toward a free side: pair 0 in MY, since its west side is the core
+edge, pairs 1 and 2 in R0 and pair 3 in MX, which gives 1,243 um for
+pairs 0, 2 and 3 and 1,096 um for pair 1. The read-data register stands
+at the write port, so this wire falls into the half-cycle read, and the
+loop from that register through forwarding and the add into ``din0``
+stays short.
+
+Each pair unit is fenced at its macro's write port, pair 3's in the open
+slot beside its ``clk0`` edge, and each SRAM gate beside its macro's
+clock pins. The first layout put both east pair units in the channel's
+east end, where 533 nets had to cross 519 tracks (723 edges over after
+global route). With pair 3's unit moved into the slot the global route
+had no overflow (runs/compact_layout.rst). The pins keep the sides, order
+and layers of ``fast_lp``, with ``core_clk`` at the middle of the north
+edge (``make pin-compare REV=compact``). Power grid, spare clusters and
+scan chains are derived again for the new core by the released scripts'
+queries: 23 met5 straps, 33 spare clusters and nine chains of 1,962
+flip-flops.
+
+Timing of the loops and reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed layout with sign-off's parasitics at ss (``make
+path-classes REV=compact CLASS_STAGE=final``), every pair's loop into
+``din0`` keeps at least +1.065 ns with at most 707 um of wire, against
++0.635 ns in ``fast_lp``, and the reads from ``dout1`` carry up to
+1,091 um of wire within the half cycle. The least read access time that
+the reads tolerate is 2.898 ns (``make sram-reads REV=compact``), the
+macro clocks lie within 0.401 ns of the register mean at ss, and hold at
+the macro inputs keeps at least +0.431 ns at ff (``make clock-report
+REV=compact``). So the fallback of design review C3 (the read word
+registered again at the write port, latency 11) was not needed, and the
+latency stays 10.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The locked limits add 8 mW for each SRAM, so five macros fix 40.0 mW
+where ``fast_lp`` fixes 72.0 mW. A pair macro is clocked in every
+streaming cycle, one of its banks in each phase, at 13.81 pJ for each
+edge of each clock pin in the typical Liberty, so the five macros' clock
+pins draw about 27.6 mW while streaming and about 5.3 mW over the
+workload run, whose stream window covers 19.2% of its length. The
+standard cells are those of ``fast_lp`` less four bank units.
+
+.. list-table:: Estimated power of ``compact`` at tt_025C_1v80 (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Workload run
+     - Continuous streaming
+   * - SRAM fixed power
+     - 40.0
+     - 40.0
+   * - SRAM clock pins
+     - about 5.4
+     - about 27.6
+   * - Standard cells
+     - about 14
+     - about 50
+   * - Total
+     - about 59
+     - about 118
+
+The goal on the workload is at most 65.0 mW. Every SRAM figure rests on
+the typical views only, so all of it is an estimate.
