@@ -53,6 +53,23 @@ limpet_sfb-base_eco2,setup_slack_ns,0.85342
 limpet_sfb-base_eco2,synth_cells,11066
 limpet_sfb-base_eco2,timed_endpoints,12222
 limpet_sfb-base_eco2,wire_length_um,1.34789e+06
+limpet_sfb-compact,bench_in_msps,50
+limpet_sfb-compact,bench_latency_cycles,10
+limpet_sfb-compact,bench_out_msps,50
+limpet_sfb-compact,bench_stream_end_ns,321145
+limpet_sfb-compact,bench_stream_start_ns,259625
+limpet_sfb-compact,cell_area_um2,184528
+limpet_sfb-compact,core_area_um2,2.21912e+06
+limpet_sfb-compact,die_area_um2,2.28747e+06
+limpet_sfb-compact,excepted_endpoints,1450
+limpet_sfb-compact,exceptions,16
+limpet_sfb-compact,hold_slack_ns,0.130903
+limpet_sfb-compact,max_delays_ns,10
+limpet_sfb-compact,period_ns,10
+limpet_sfb-compact,setup_slack_ns,0.665312
+limpet_sfb-compact,synth_cells,12346
+limpet_sfb-compact,timed_endpoints,9459
+limpet_sfb-compact,wire_length_um,1.19687e+06
 limpet_sfb-fast,bench_in_msps,50
 limpet_sfb-fast,bench_latency_cycles,10
 limpet_sfb-fast,bench_out_msps,50
