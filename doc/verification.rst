@@ -2337,6 +2337,186 @@ The stuck read enables fail in the clear after the power-up reset (605 ns
 and 615 ns), where the read port is selected while word 0 is written and
 its address is still unknown in four states.
 
+The compact derivative
+----------------------
+
+The compact derivative ``compact`` holds the banks in four pair SRAMs
+with a logical clear (the design plan, section Compact derivative). It
+runs the bench of ``fast_lp`` unchanged, with the same defines, on its
+own copy of the RTL (``make compact-sources``, build/compact/). You run
+its sign-off checks of the function with ``signoff run
+signoff/limpet_sfb_compact.toml --only lock,design,bench,coverage,mutants,faults``,
+its four-state runs with ``make bench-4state REV=compact``, its runs at
+the released core period with ``make bench-clocks-compact_12.7x40``, the
+iq_swap run at seeds 1 to 40 with ``make iq-swap-seeds-compact``, and the
+unit benches of `Unit benches`_. The pair unit has no register map to the
+bank unit, so no RTL proof against ``fast_lp`` covers it. The benches and
+sign-off's RTL-to-netlist equivalence cover it, and ``make
+compact-enable-proof`` proves each of the five SRAM gate enables equal to
+its macro's selects.
+
+Results of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off run of the routed layout (``signoff
+run signoff/limpet_sfb_compact.toml --record`` on commit 7da0405), ``make
+bench-4state REV=compact``, ``make bench-clocks-compact_12.7x40
+THREADS=4``, ``make iq-swap-seeds-compact THREADS=4`` and ``make
+hand-mutants`` on the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Check or run
+     - Result
+     - Figure
+   * - Bench at core 10 ns, ring 40 ns (sign-off, two-state)
+     - 12 of 12 pass
+     - ``in_msps`` and ``out_msps`` 50.000, latency 10 cycles; every check count equals ``fast_lp``'s, 104,852 for the workload
+   * - Sign-off coverage
+     - pass
+     - 100% of lines and branches
+   * - Sign-off faults
+     - pass, 2 of 2 caught
+     - see the table of faults below
+   * - Four-state bench
+     - 12 of 12 pass
+     - the same check counts
+   * - Bench at core 12.7 ns, ring 40 ns
+     - 12 of 12 pass
+     - the check counts of ``fast_lp`` at that period
+   * - iq_swap, seeds 1 to 40
+     - 35 of 40 pass
+     - fails seeds 9, 14, 18, 20 and 33, the seeds that fail both fast grades, with the same error (listed in signoff/pending)
+   * - Hand mutants of the SRAM usage survivors
+     - 7 of 7 caught
+     - see the table below
+   * - Gate-level runs (sign-off ``gatesim``)
+     - 24 of 24 pass
+     - every run on the synthesized and the routed netlist
+
+Reads at or above a bank's mark select no port, so the collision rule
+counts fewer edges again. The edges with a write and a read fall from
+24,546 to 22,528 on the workload and from 35,928 to 24,380 in
+both_resets, because the reads of the first frame after every clear are
+no longer made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 14 20
+
+   * - Run
+     - Grade
+     - Reset edges
+     - Collision edges (write and read)
+     - Idle edges
+     - Violations
+   * - workload
+     - ``fast_lp``
+     - 0
+     - 35,358 (24,546)
+     - 0
+     - 0
+   * -
+     - ``compact``
+     - 0
+     - 31,232 (22,528)
+     - 0
+     - 0
+   * - both_resets
+     - ``fast_lp``
+     - 0
+     - 154,717 (35,928)
+     - 0
+     - 0
+   * -
+     - ``compact``
+     - 0
+     - 46,905 (24,380)
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Fault
+     - Run
+     - First error
+   * - ``IQ_*`` write applied one core cycle late (iq_write_late_compact)
+     - iq
+     - [277,730.0 ns] ``output at core edge 27773 has one half in offset binary and the other not``, as in both fast grades
+   * - Pair gate opened for writes only (pair_gate_write_only_compact)
+     - framing (and the other streaming runs)
+     - [256,490.0 ns] ``output of position 0 (c=1, taken at core edge 25639): got I=7369 Q=-2846, expected I=90 Q=139``
+
+Mutants of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw of the sign-off run and seeds 2 to 6
+(``scripts/mutant_draws.py compact:2 compact:3 compact:4 compact:5
+compact:6 --jobs 1 --threads 2``, 14 minutes) catch every mutant outside
+these survivors. The line numbers are those of build/compact/rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Disposition on the compact derivative
+   * - ``sfb_sequencer.v:101``, ``slot_phase`` never reset (default draw); ``sfb_collect.v:47``, ``sum_valid`` never reset (seed 5)
+     - Proved equivalent from reset with the final settings, fresh and hold start (``make mutant-proofs-compact``), with the proofs' own pair RAM wrapper (proofs/harness/sfb_pair_ram.v). The same target proves pair 0's ``update_valid`` and pair 3's ``completion_valid`` without reset, the kinds drawn on the other revisions.
+   * - ``sfb_bank_pair.v:81``, bit 1 of the slot's mark stuck at 0 (seed 2)
+     - Caught by the pair bench (``make pair-bench-fails``, tests/pair/slot_mark_bit1_stuck.patch): case C1 at 97,690 ns. The locked bench's frames after a clear run to 256 positions, where the mark no longer has bit 1 set.
+   * - ``sfb_bank_pair.v:110``, the lower bank's mark advanced by the upper bank's writes (seeds 2 and 5)
+     - Caught by the pair bench (tests/pair/mark_low_on_upper_writes.patch): case C1, one-sample frames, at 173,140 ns. In the locked bench both banks of a pair are written to the same length in every frame.
+   * - ``sfb_coef_store.v:50``, ``readback_pending`` stuck at 1 (seed 5)
+     - Caught by the coefficient store test on the ``compact`` and ``fast_lp`` copies (``make coef-store-test-fails``).
+   * - ``sfb_reg_bridge.v:147``, the condition of ``response_hold`` inverted (seed 5)
+     - Proved equivalent from power-up (``make mutant-proof-reach-compact-response_hold_inverted``, invariant found in 61 s).
+   * - ``sfb_reg_bridge.v:77``, ``request_pulse`` inverted, or ``cmd_addr[7]`` stuck at 1 (seeds 5 and 6)
+     - Caught at core 12.7 ns with ring 30 ns (``make hand-mutants``, entries ``compact@12.7x30``): [232,575.1 ns] ``output of position 0 (c=0, taken at core edge 18303): got I=-353 Q=-56, expected I=-35 Q=-2`` and ``unknown value on a core output``.
+
+SRAM usage survivors on the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six survivor kinds that only the SRAM usage rules catch are applied
+by hand to the pair unit and its wrapper (``*_compact.patch``) and to the
+coefficient store, and all seven entries fail their run with the listed
+error (``make hand-mutants``, four-state). A read held selected now meets
+the idle rule first, because the reads of the clear after power-up are
+not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Mutant
+     - Run
+     - First error
+   * - ``sfb_bank_pair.v``, pair 2's ``write_valid`` never reset
+     - core_reset
+     - [261,165.0 ns] ``gen_pair[2].u_pair.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 0 addr0 16d csb1 1 addr1 16e)``
+   * -
+     - both_resets
+     - [265,145.0 ns] the same rule in pair 2 (``addr0 0ab``)
+   * - ``sfb_bank_pair.v``, pair 3's ``read_enable`` stuck at 1
+     - workload
+     - [3,295.0 ns] ``gen_pair[3].u_pair.u_ram.u_macro: SRAM rule idle, port selected while the block is idle (csb0 1 web0 0 addr0 0xx csb1 0 addr1 0xx)``
+   * - ``sfb_pair_ram.v``, ``read_enable`` stuck at 1 in ``~read_enable`` (pair 1)
+     - stalls
+     - [3,305.0 ns] the same rule in pair 1
+   * - ``sfb_pair_ram.v``, ``read_select_n`` stuck at 0 (pair 2)
+     - impulse
+     - [3,295.0 ns] the same rule in pair 2
+   * - ``sfb_bank_pair.v``, word compare of ``read_collides`` stuck at 0 (pair 2)
+     - framing
+     - [256,445.0 ns] ``gen_pair[2].u_pair.u_ram.u_macro: SRAM rule collision, port 1 reads the word that port 0 writes (csb0 0 web0 0 addr0 000 csb1 0 addr1 000)``
+   * - ``sfb_coef_store.v``, ``cmd_strobe`` inverted in ``load_read``
+     - core_reset
+     - [331,975.0 ns] ``u_coef.u_ram.u_macro: SRAM rule reset, port selected while core_rst_n is low (csb0 0 web0 1 addr0 125 csb1 1 addr1 1ff)``
+
 Unit benches
 ------------
 
