@@ -48,6 +48,10 @@ rtl_equivalence_differs = diagnosis: points that differ[^:]*: $(1)
 # Gate-level simulation: poppy runs a netlist with the kit's cell models, in four states from X
 GATE_SIMULATION = $(PROJECT_DIR)/tools/gate_sim.sh
 
+# Switching activity of the final netlist under the testbench: poppy writes SAIF from a given time,
+# cut at a given time or run to the bench's end, and a status file of how the run ended
+ACTIVITY_SIMULATION = $(PROJECT_DIR)/tools/activity_sim.sh
+
 # Four-state simulation of the testbench on the RTL
 BENCH_SIMULATION = $(PROJECT_DIR)/tools/bench_sim.sh
 
