@@ -1239,6 +1239,90 @@ clean-flow:
 test:
 	THREADS=$(THREADS) scripts/run_checks.sh
 
+# Own power and IR drop of the final layout, independent of sign-off's power and ir checks. The
+# workload run of the bench is simulated on the netlist of OWN_DEF over the whole run and over its
+# stream window, and the power of each window is computed at tt_025C_1v80 on OWN_SIGNOFF's typical
+# parasitics. OWN_COMPARE=yes holds both results to sign-off's figures of the same layout, which
+# only fast_lp has. Every output goes to the flow folder of the revision.
+.PHONY: own-power own-power-fails own-ir own-ir-fails
+OWN_DEF ?= $(FLOW_BUILD_DIR)/final.def
+OWN_SIGNOFF ?= $(SIGNOFF_OUT)
+OWN_OUT ?= $(PROJECT_DIR)/build/flow/$(REV)
+OWN_WORK = $(OWN_OUT)/own_power
+OWN_COMPARE ?= $(if $(filter fast_lp,$(REV)),yes)
+OWN_STREAM_MW_fast_lp = 146.520
+OWN_LIMITS = signoff/limpet_sfb_$(REV).limits.toml
+OWN_SUPPLY = $(firstword $(filter signoff/limpet_sfb_compact.toml,signoff/limpet_sfb_$(REV).toml) signoff/limpet_sfb_supply.toml)
+OWN_LEFS = $(SIM_LEFS)
+OWN_TLEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+OWN_POWER_TCL = POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)" \
+	POWER_LEFS="$(OWN_LEFS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SIGNOFF)/parasitics/tt_025C_1v80.spef \
+	POWER_PORTS_SDC=$(OWN_WORK)/ports.sdc $(OPENROAD) $(PROJECT_DIR)/scripts/stream_power.tcl 2>&1 | grep -v '^\[INFO ODB'
+OWN_POWER_SPLIT = $(PROJECT_DIR)/scripts/own_power.py --activity $(OWN_WORK)/activity/activity.json \
+	--workload-table $(OWN_WORK)/workload_instances.tsv --stream-table $(OWN_WORK)/stream_instances.tsv --limits $(OWN_LIMITS) \
+	$(if $(OWN_COMPARE),--signoff-run $(OWN_SIGNOFF) --stream-reference-mw $(OWN_STREAM_MW_$(REV)))
+OWN_IR = $(PROJECT_DIR)/scripts/own_ir.py $(OWN_DEF) --limits $(OWN_LIMITS) --kit-tlef $(OWN_TLEF) \
+	$(foreach lef,$(OWN_LEFS),--lef $(lef)) --threads $(THREADS)
+OWN_IR_REFERENCE = $(if $(OWN_COMPARE),--reference-pct $$(python3 -c 'import json, sys; \
+	print(json.load(open(sys.argv[1]))["figures"]["ir_drop_pct"])' $(OWN_SIGNOFF)/report.json) --tolerance-pct 0.05)
+OWN_FAULTS = $(OWN_OUT)/own_power_faults
+
+# Activity of both windows, then the power of each, split by class
+$(OWN_WORK)/activity/activity.json: $(OWN_DEF) | $(COPY_SOURCES)
+	@echo "Activity of $(REV) from $(OWN_DEF)"
+	mkdir -p $(OWN_WORK)
+	ACTIVITY_SIMULATION=$(ACTIVITY_SIMULATION) $(PROJECT_DIR)/scripts/own_activity.py $(OWN_DEF) \
+		--design designs/$(REV).json --work $(OWN_WORK)/activity --threads $(THREADS) $(foreach lef,$(OWN_LEFS),--lef $(lef)) \
+		| tee $(OWN_WORK).activity.log
+
+$(OWN_WORK)/%_instances.tsv: $(OWN_WORK)/activity/activity.json
+	grep -E '^set_(driving_cell|load) ' $(CONSTRAINTS_DIR)/func.sdc > $(OWN_WORK)/ports.sdc
+	@echo "Power of $(REV) on the $* activity"
+	POWER_NETS=$(OWN_WORK)/activity/$*_nets.tsv POWER_TABLE=$@.part $(OWN_POWER_TCL) | tee $(OWN_WORK)/$*_power.log
+	mv $@.part $@
+
+own-power: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv
+	$(OWN_POWER_SPLIT) | tee $(OWN_OUT)/own_power.rpt
+
+# Refusals: the window's net table cut to half its lines, and the whole run's activity file
+# checked against the stream window
+own-power-fails: own-power
+	rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
+	@echo "Own power on the stream window's net table cut to half its lines"
+	head -n $$(( $$(wc -l < $(OWN_WORK)/activity/stream_nets.tsv) / 2 )) $(OWN_WORK)/activity/stream_nets.tsv \
+		> $(OWN_FAULTS)/stream_nets_half.tsv
+	! POWER_NETS=$(OWN_FAULTS)/stream_nets_half.tsv POWER_TABLE=$(OWN_FAULTS)/half.tsv $(OWN_POWER_TCL) > $(OWN_FAULTS)/half.log
+	grep "FAIL: activity covers .* under 95%" $(OWN_FAULTS)/half.log
+	@echo "Own power on the whole run's activity file given as the stream window's"
+	window=$$(python3 -c 'import json, sys; w = json.load(open(sys.argv[1])); print(w["stream_start_ns"], w["stream_end_ns"])' \
+		$(OWN_WORK)/activity/activity.json); \
+	! $(PROJECT_DIR)/scripts/own_activity.py --design designs/$(REV).json \
+		--check $(OWN_WORK)/activity/workload.saif $$window > $(OWN_FAULTS)/window.log
+	grep "FAIL: workload.saif: DURATION .* not the window's" $(OWN_FAULTS)/window.log
+	@echo "Own power refused both inputs, as it must"
+
+# Static IR drop on both windows' instance powers; the whole workload's is the one held to the limit
+own-ir: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv
+	@echo "IR drop of $(REV) on the whole workload's power" | tee $(OWN_OUT)/own_ir.rpt
+	$(OWN_IR) --table $(OWN_WORK)/workload_instances.tsv --supply $(OWN_SUPPLY) --work $(OWN_OUT)/own_ir/workload \
+		$(OWN_IR_REFERENCE) | grep -v '^ *Via resistance' | tee -a $(OWN_OUT)/own_ir.rpt
+	@echo "IR drop of $(REV) on the stream window's power" | tee -a $(OWN_OUT)/own_ir.rpt
+	$(OWN_IR) --table $(OWN_WORK)/stream_instances.tsv --supply $(OWN_SUPPLY) --work $(OWN_OUT)/own_ir/stream \
+		| grep -v '^ *Via resistance' | tee -a $(OWN_OUT)/own_ir.rpt
+
+# Refusal: the first VDD source moved 20 um off its strap, into the gap before the next VSS strap
+own-ir-fails: $(OWN_WORK)/workload_instances.tsv
+	mkdir -p $(OWN_FAULTS)
+	@echo "IR drop of $(REV) with a supply source off its strap"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r"(sources\.VDD = \[\s*\[\"met5\", [0-9.]+, )([0-9.]+)\]", \
+			lambda match: match.group(1) + f"{float(match.group(2)) + 20:.1f}]", text, count=1); \
+		assert moved != text; open(sys.argv[2], "w").write(moved)' $(OWN_SUPPLY) $(OWN_FAULTS)/moved_source.toml
+	! $(OWN_IR) --table $(OWN_WORK)/workload_instances.tsv --supply $(OWN_FAULTS)/moved_source.toml \
+		--work $(OWN_FAULTS)/moved_source > $(OWN_FAULTS)/moved_source.log
+	grep "FAIL: source VDD met5 (.*) lies on no met5 shape of VDD" $(OWN_FAULTS)/moved_source.log
+	@echo "Own IR refused the moved source, as it must"
+
 signoff:
 	THREADS=$(THREADS) scripts/signoff_all.sh
 

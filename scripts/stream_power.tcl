@@ -3,7 +3,14 @@
 foreach lib $::env(POWER_LIBS) {
     read_liberty $lib
 }
-read_db $::env(POWER_ODB)
+if {[info exists ::env(POWER_DEF)]} {
+    foreach lef $::env(POWER_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(POWER_DEF)
+} else {
+    read_db $::env(POWER_ODB)
+}
 
 # Read the typical parasitics with the divider that the SPEF names
 set divider [lindex [exec grep -m1 DIVIDER $::env(POWER_SPEF)] 1]
@@ -20,8 +27,9 @@ if {[llength [all_clocks]]} {
     exit 1
 }
 
-# Index the signal pins of the leaf cells and the ports by their dotted names
+# Index the signal pins of the leaf cells and the ports by their dotted names, and the pins by net
 set pins [dict create]
+set net_pins [dict create]
 foreach instance [get_cells -hierarchical *] {
     if {[$instance liberty_cell] eq "NULL"} {
         continue
@@ -31,6 +39,7 @@ foreach instance [get_cells -hierarchical *] {
             continue
         }
         dict set pins [string map {/ . \\ {}} [get_full_name $pin]] $pin
+        dict lappend net_pins [string map {\\ {}} [get_full_name [$pin net]]] $pin
     }
 }
 set ports [dict create]
@@ -39,12 +48,50 @@ foreach port [get_ports *] {
 }
 puts "Indexed [dict size $pins] cell pins and [dict size $ports] ports"
 
-# Set each pin's transition density (per second in the file) and duty
-set file [open $::env(POWER_ACTIVITY)]
 set given 0
 set port_count 0
 set unknown 0
-while {[gets $file line] >= 0} {
+
+# Set the density (per ns) and duty of a simulated net on all of its cell pins and its input port
+proc set_net_activity {name density duty} {
+    global net_pins ports given port_count unknown
+    set found 0
+    if {[dict exists $net_pins $name]} {
+        foreach pin [dict get $net_pins $name] {
+            set_power_activity -pins $pin -density $density -duty $duty
+            incr given
+        }
+        set found 1
+    }
+    if {[dict exists $ports $name] && [get_property [dict get $ports $name] direction] eq "input"} {
+        set_power_activity -input_ports [dict get $ports $name] -density $density -duty $duty
+        incr port_count
+        set found 1
+    }
+    if {!$found} {
+        incr unknown
+    }
+}
+
+if {[info exists ::env(POWER_NETS)]} {
+    set file [open $::env(POWER_NETS)]
+    gets $file header
+    if {$header ne "net\tdensity_per_ns\tduty"} {
+        puts "FAIL: $::env(POWER_NETS): unexpected header"
+        exit 1
+    }
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name density duty
+        set_net_activity $name $density $duty
+    }
+    close $file
+    set file ""
+} else {
+    set file [open $::env(POWER_ACTIVITY)]
+}
+
+# Set each pin's transition density (per second in the file) and duty
+while {$file ne "" && [gets $file line] >= 0} {
     if {![regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name rate duty]} {
         continue
     }
@@ -60,7 +107,9 @@ while {[gets $file line] >= 0} {
         incr unknown
     }
 }
-close $file
+if {$file ne ""} {
+    close $file
+}
 set share [expr {100.0 * $given / max(1, [dict size $pins])}]
 puts [format "Activity set on %d of %d cell pins (%.2f%%) and %d ports, %d names not found" \
     $given [dict size $pins] $share $port_count $unknown]
