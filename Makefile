@@ -1284,8 +1284,8 @@ $(OWN_WORK)/%_instances.tsv: $(OWN_WORK)/activity/activity.json
 own-power: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv
 	$(OWN_POWER_SPLIT) | tee $(OWN_OUT)/own_power.rpt
 
-# Refusals: the window's net table cut to half its lines, and the whole run's activity file
-# checked against the stream window
+# Refusals: the window's net table cut to half its lines, the whole run's activity file checked
+# against the stream window, and a netlist whose first output bit is held low
 own-power-fails: own-power
 	rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
 	@echo "Own power on the stream window's net table cut to half its lines"
@@ -1299,7 +1299,15 @@ own-power-fails: own-power
 	! $(PROJECT_DIR)/scripts/own_activity.py --design designs/$(REV).json \
 		--check $(OWN_WORK)/activity/workload.saif $$window > $(OWN_FAULTS)/window.log
 	grep "FAIL: workload.saif: DURATION .* not the window's" $(OWN_FAULTS)/window.log
-	@echo "Own power refused both inputs, as it must"
+	@echo "Own power on the netlist with the D input of out_i[0]'s register tied low"
+	awk '/^ [a-z]/ { name = $$2 } index(name, "\\u_collect.out_i[0]$$") == 1 && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)") } \
+		{ print }' $(OWN_WORK)/activity/netlist.v > $(OWN_FAULTS)/tied_output.v
+	test "$$(diff $(OWN_WORK)/activity/netlist.v $(OWN_FAULTS)/tied_output.v | grep -c '^> .*\.D(1.b0)')" = 1
+	! ACTIVITY_SIMULATION=$(ACTIVITY_SIMULATION) $(PROJECT_DIR)/scripts/own_activity.py $(OWN_FAULTS)/tied_output.v \
+		--design designs/$(REV).json --work $(OWN_FAULTS)/tied_output --threads $(THREADS) > $(OWN_FAULTS)/tied_output.log
+	grep "FAIL: the workload run on the netlist ended without BENCH PASS" $(OWN_FAULTS)/tied_output.log
+	grep -m1 "^ *ERROR \[" $(OWN_FAULTS)/tied_output.log || grep -m1 "^ERROR \[" $(OWN_FAULTS)/tied_output/workload.log
+	@echo "Own power refused all three inputs, as it must"
 
 # Static IR drop on both windows' instance powers; the whole workload's is the one held to the limit
 own-ir: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv

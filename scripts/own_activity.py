@@ -213,7 +213,7 @@ def check_only(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Workload activity of the final netlist")
-    parser.add_argument("definition", nargs="?", help="final DEF of the layout")
+    parser.add_argument("definition", nargs="?", help="final DEF of the layout, or its Verilog netlist")
     parser.add_argument("--design", required=True, help="design file with the bench section")
     parser.add_argument("--work", type=Path)
     parser.add_argument("--check", nargs=3, metavar=("SAIF", "FROM_NS", "TO_NS"),
@@ -238,16 +238,16 @@ def main():
     try:
         bench, plusargs, clocks = bench_setup(PROJECT_DIR / arguments.design)
         say(f"Workload run: {' '.join(plusargs)}")
-        netlist = write_netlist(Path(arguments.definition).resolve(), arguments.work,
-                                arguments.lef or default_lefs(), arguments.threads)
+        netlist = Path(arguments.definition).resolve()
+        if netlist.suffix == ".def":
+            netlist = write_netlist(netlist, arguments.work, arguments.lef or default_lefs(), arguments.threads)
         file_list = write_file_list(arguments.work, bench, netlist)
 
         # Whole run, which must pass the bench and give the stream window
         saif, status, lines = simulate(arguments, "workload", file_list, bench, plusargs, 0, 0)
         verdicts = [line for line in lines if line.startswith("BENCH ")]
-        for line in lines:
-            if line.startswith("ERROR") or line.startswith("poppy: error"):
-                print("    " + line)
+        for line in [line for line in lines if line.startswith("ERROR") or line.startswith("poppy: error")][:10]:
+            print("    " + line)
         how, _, end_ps = read_status(status)
         say(f"Whole run: {verdicts[-1] if verdicts else 'no verdict'}, status {how} at {end_ps / 1000:.1f} ns")
         if verdicts[-1:] != ["BENCH PASS"]:
