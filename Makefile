@@ -1260,6 +1260,7 @@ OWN_POWER_TCL = POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(
 	POWER_PORTS_SDC=$(OWN_WORK)/ports.sdc $(OPENROAD) $(PROJECT_DIR)/scripts/stream_power.tcl 2>&1 | grep -v '^\[INFO ODB'
 OWN_POWER_SPLIT = $(PROJECT_DIR)/scripts/own_power.py --activity $(OWN_WORK)/activity/activity.json \
 	--workload-table $(OWN_WORK)/workload_instances.tsv --stream-table $(OWN_WORK)/stream_instances.tsv --limits $(OWN_LIMITS) \
+	--signoff-report $(OWN_SIGNOFF)/report.json \
 	$(if $(OWN_COMPARE),--signoff-run $(OWN_SIGNOFF) --stream-reference-mw $(OWN_STREAM_MW_$(REV)))
 OWN_IR = $(PROJECT_DIR)/scripts/own_ir.py $(OWN_DEF) --limits $(OWN_LIMITS) --kit-tlef $(OWN_TLEF) \
 	$(foreach lef,$(OWN_LEFS),--lef $(lef)) --threads $(THREADS)
@@ -1285,7 +1286,8 @@ own-power: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv
 	$(OWN_POWER_SPLIT) | tee $(OWN_OUT)/own_power.rpt
 
 # Refusals: the window's net table cut to half its lines, the whole run's activity file checked
-# against the stream window, and a netlist whose first output bit is held low
+# against the stream window, a netlist whose first output bit is held low, and where sign-off's
+# figures are compared, the whole workload's table given as the window's
 own-power-fails: own-power
 	rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
 	@echo "Own power on the stream window's net table cut to half its lines"
@@ -1307,7 +1309,13 @@ own-power-fails: own-power
 		--design designs/$(REV).json --work $(OWN_FAULTS)/tied_output --threads $(THREADS) > $(OWN_FAULTS)/tied_output.log
 	grep "FAIL: the workload run on the netlist ended without BENCH PASS" $(OWN_FAULTS)/tied_output.log
 	grep -m1 "^ *ERROR \[" $(OWN_FAULTS)/tied_output.log || grep -m1 "^ERROR \[" $(OWN_FAULTS)/tied_output/workload.log
-	@echo "Own power refused all three inputs, as it must"
+ifneq ($(OWN_COMPARE),)
+	@echo "Own power with the whole workload's table given as the stream window's"
+	! $(subst --stream-table $(OWN_WORK)/stream_instances.tsv,--stream-table $(OWN_WORK)/workload_instances.tsv,$(OWN_POWER_SPLIT)) \
+		> $(OWN_FAULTS)/tables.log
+	grep "FAIL: stream window: .* differs from sign-off's .* over 3.0%" $(OWN_FAULTS)/tables.log
+endif
+	@echo "Own power refused every input, as it must"
 
 # Static IR drop on both windows' instance powers; the whole workload's is the one held to the limit
 own-ir: $(OWN_WORK)/workload_instances.tsv $(OWN_WORK)/stream_instances.tsv

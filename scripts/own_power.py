@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--stream-table", required=True)
     parser.add_argument("--limits", required=True, help="limits file with [power.macro_mw] and the power_mw goal")
     parser.add_argument("--signoff-run", help="sign-off output folder to compare the whole workload with")
+    parser.add_argument("--signoff-report", help="sign-off report whose bench figures give the stream window")
     parser.add_argument("--stream-reference-mw", type=float, help="sign-off's power over the stream window")
     parser.add_argument("--tolerance-pct", type=float, default=3.0)
     arguments = parser.parse_args()
@@ -62,6 +63,15 @@ def main():
               f"{windows['stream_start_ns']:.1f} to {windows['stream_end_ns']:.1f} ns")
         print(f"Net time at X: {100 * windows['workload_x_share']:.2f}% of the whole workload, "
               f"{100 * windows['stream_x_share']:.2f}% of the stream window")
+
+        # The window must be the one that sign-off's bench run of the same layout printed
+        if arguments.signoff_report:
+            figures = json.loads(need(Path(arguments.signoff_report)).read_text())["figures"]
+            for name in ("stream_start_ns", "stream_end_ns"):
+                printed = figures.get(f"bench_{name}")
+                print(f"Sign-off bench_{name}: {printed}, simulated here: {windows[name]:.1f}")
+                if printed is None or abs(printed - windows[name]) > 0.5:
+                    failures.append(f"{name} is {windows[name]:.1f} ns here and {printed} in sign-off's bench figures")
 
         signoff = None
         if arguments.signoff_run:

@@ -263,6 +263,7 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
 | `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
 | `make placed-power`, `make power-breakdown`, `make power-breakdown-fails` | the power of a placement on the workload's activity, the sign-off power by class and by unit, and the breakdown's refusal of two cut instance tables |
 | `make stream-power`, `make stream-power-fails` | the power of the final layout over the workload run's stream window by class, with the whole workload computed again against the sign-off figure, and the refusal of six bad inputs |
+| `make own-power`, `make own-power-fails`, `make own-ir`, `make own-ir-fails` | the project's own power of the final layout over the whole workload and its stream window, from the simulator's activity of the final netlist, by class with the power goal, and its own static IR drop of both nets (`OWN_DEF`, `OWN_SIGNOFF`; runs/own_power.rst), held to sign-off's figures on `fast_lp`; the refusal of a half net table, a whole-run activity file as the window's and a netlist with an output bit held low, and of a supply source off its strap |
 | `make iq-swap-seeds-fast-lp` | the low-power fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make mutant-proofs-fast-lp`, `make mutant-proofs-reach-fast-lp`, `make mutant-proofs-fast-lp-fail`, `make mutant-proofs-open-fast-lp` | the proofs of the low-power fast grade's drawn survivors, their refusal of a changed completion flag, and the proof of the read-back survivor, which stays undecided |
 | `make path-classes`, `make sram-reads` | the worst path of each class at placement or on the final layout, and the access time that each SRAM's half-cycle reads tolerate |
