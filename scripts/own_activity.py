@@ -246,7 +246,7 @@ def main():
         # Whole run, which must pass the bench and give the stream window
         saif, status, lines = simulate(arguments, "workload", file_list, bench, plusargs, 0, 0)
         verdicts = [line for line in lines if line.startswith("BENCH ")]
-        for line in [line for line in lines if line.startswith("ERROR") or line.startswith("poppy: error")][:10]:
+        for line in [line for line in lines if line.startswith("ERROR") or line.startswith("SIMULATOR ERROR")][:10]:
             print("    " + line)
         how, _, end_ps = read_status(status)
         say(f"Whole run: {verdicts[-1] if verdicts else 'no verdict'}, status {how} at {end_ps / 1000:.1f} ns")
@@ -270,7 +270,7 @@ def main():
         saif, status, lines = simulate(arguments, "stream", file_list, bench, plusargs, start_ps, end_window_ps)
         how, _, cut_ps = read_status(status)
         errors = [line for line in lines if line.startswith("ERROR") or line.startswith("BENCH FAIL")
-                  or line.startswith("poppy: error")]
+                  or line.startswith("SIMULATOR ERROR")]
         for line in errors[:10]:
             print("    " + line)
         say(f"Window run: status {how} at {cut_ps / 1000:.1f} ns, {len(errors)} error lines")
