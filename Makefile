@@ -1243,14 +1243,14 @@ test:
 # workload run of the bench is simulated on the netlist of OWN_DEF over the whole run and over its
 # stream window, and the power of each window is computed at tt_025C_1v80 on OWN_SIGNOFF's typical
 # parasitics. OWN_COMPARE=yes holds both results to sign-off's figures of the same layout, which
-# only fast_lp has. Every output goes to the flow folder of the revision.
+# only fast_lp has: its power on the whole workload and, from the stream-power run, on the window.
+# Every output goes to the flow folder of the revision.
 .PHONY: own-power own-power-fails own-ir own-ir-fails
 OWN_DEF ?= $(FLOW_BUILD_DIR)/final.def
 OWN_SIGNOFF ?= $(SIGNOFF_OUT)
 OWN_OUT ?= $(PROJECT_DIR)/build/flow/$(REV)
 OWN_WORK = $(OWN_OUT)/own_power
 OWN_COMPARE ?= $(if $(filter fast_lp,$(REV)),yes)
-OWN_STREAM_MW_fast_lp = 146.520
 OWN_LIMITS = signoff/limpet_sfb_$(REV).limits.toml
 OWN_SUPPLY = $(firstword $(filter signoff/limpet_sfb_compact.toml,signoff/limpet_sfb_$(REV).toml) signoff/limpet_sfb_supply.toml)
 OWN_LEFS = $(SIM_LEFS)
@@ -1261,7 +1261,8 @@ OWN_POWER_TCL = POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(
 OWN_POWER_SPLIT = $(PROJECT_DIR)/scripts/own_power.py --activity $(OWN_WORK)/activity/activity.json \
 	--workload-table $(OWN_WORK)/workload_instances.tsv --stream-table $(OWN_WORK)/stream_instances.tsv --limits $(OWN_LIMITS) \
 	--signoff-report $(OWN_SIGNOFF)/report.json \
-	$(if $(OWN_COMPARE),--signoff-run $(OWN_SIGNOFF) --stream-reference-mw $(OWN_STREAM_MW_$(REV)))
+	$(if $(OWN_COMPARE),--signoff-run $(OWN_SIGNOFF) --stream-reference-mw $$(python3 -c 'import json, sys; \
+	print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(STREAM_OUT)/report.json))
 OWN_IR = $(PROJECT_DIR)/scripts/own_ir.py $(OWN_DEF) --limits $(OWN_LIMITS) --kit-tlef $(OWN_TLEF) \
 	$(foreach lef,$(OWN_LEFS),--lef $(lef)) --threads $(THREADS)
 OWN_IR_REFERENCE = $(if $(OWN_COMPARE),--reference-pct $$(python3 -c 'import json, sys; \

@@ -728,6 +728,133 @@ your chain streams without pause, budget from the streaming figure of
 146.5 mW, which exceeds the 100 mW that the workload meets. The activity
 comes from a run without cell delays, so glitch power is not included.
 
+Compact derivative
+------------------
+
+Release 5.0 adds ``compact``, the function of ``fast_lp`` in five SRAMs:
+two banks share each 512-word SRAM, and the bank clear is logical (the
+interface specification, section Compact derivative, and the design
+plan, section Compact derivative). Its ports, registers, clocks, port
+budgets, latency and rate are those of ``fast_lp``, so you integrate it as
+`Fast grade`_ describes, with ``core_clk`` at 10.00 ns and ``ring_clk`` at
+40 ns. It has an outline of its own, smaller than the other revisions'
+slot, so its views are not interchangeable with theirs.
+
+.. list-table:: Outline and pins of ``compact``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - ``compact``
+   * - Die
+     - 2,190.06 x 1,044.48 um, 2,287,474 um2 (the other revisions 2,659.26 x 1,030.88 um)
+   * - Core
+     - 10.12, 10.88 to 2,179.94, 1,033.60 um
+   * - Signal pins
+     - the sides, order and layers of ``fast_lp``: inputs on the west edge and outputs on the east edge, centred on the channel between the macro rows at about 524 um, the ring and test pins on the north edge with ``core_clk`` at its middle, nothing on the south edge (``make pin-compare REV=compact``)
+   * - Supply
+     - the top's met5 straps, as in every revision: VSS at 22.5 um and VDD at 67.5 um from the south die edge, every 90 um, 23 straps; met5 blocked elsewhere
+   * - Routing
+     - met1 to met4 for signals
+   * - Views
+     - views/compact/ (LEF abstract, Liberty models at ss, tt and ff in both modes, SDC); build them again with ``make handoff REV=compact``
+   * - Scan
+     - 9 chains of 1,962 flip-flops in all, lengths in ``build/flow/compact/scan_chains.txt``
+
+The clock insertion delay of ``core_clk`` is about 3.37 ns at tt, with a
+skew of 0.239 ns over its registers and macro pins (the sign-off run on
+commit 7da0405). Timing at the ports at ss from ``make port-budgets
+REV=compact``, the setup slack at ss and the least hold slack over ss, tt
+and ff:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Budget
+     - Setup at ss
+     - Hold, worst corner
+   * - West inputs
+     - 5.1 ns
+     - +1.742 ns
+     - +0.146 ns
+   * - ``in_ready``
+     - 5.1 ns
+     - +2.049 ns
+     - +0.680 ns
+   * - East outputs
+     - 6.6 ns
+     - +1.799 ns
+     - +0.239 ns
+   * - Ring inputs
+     - 18 ns
+     - +19.736 ns
+     - +0.133 ns
+   * - Ring outputs
+     - 18 ns
+     - +19.524 ns
+     - +0.296 ns
+
+Sign-off's power and IR drop checks cannot run on ``compact``: its locked
+limits name the 1 KB bank SRAM, which the derivative does not have, and
+sign-off stops on it. The figures below are therefore the project's own
+(``make own-power REV=compact`` and ``make own-ir REV=compact``,
+runs/own_power.rst). They simulate the bench's workload run on the final
+netlist in four states, which counts no transition through X. On
+``fast_lp``, where sign-off runs, the same method reads 0.8% under
+sign-off on the workload and 2.1% under it in streaming. Every SRAM figure
+rests on the typical views and the fixed 8 mW for each SRAM, so all of it
+is an estimate.
+
+.. list-table:: Power at tt_025C_1v80 (mW), the project's own measurement
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - ``compact``, workload
+     - ``fast_lp``, workload
+     - ``compact``, streaming
+     - ``fast_lp``, streaming
+   * - SRAM fixed
+     - 40.000
+     - 72.000
+     - 40.000
+     - 72.000
+   * - SRAM clock pins
+     - 5.346
+     - 4.551
+     - 27.581
+     - 20.858
+   * - Clock network
+     - 2.953
+     - 3.827
+     - 6.529
+     - 9.740
+   * - Sequential
+     - 3.184
+     - 3.962
+     - 10.383
+     - 14.242
+   * - Combinational, SRAM outputs and leakage
+     - 4.170
+     - 5.431
+     - 19.907
+     - 26.553
+   * - Total
+     - 55.653 (goal 65.0)
+     - 89.771 (sign-off 90.491)
+     - 104.399
+     - 143.393 (sign-off 146.520)
+
+Each pair SRAM is clocked in every streaming cycle, one of its banks in
+each phase, so its clock pins draw more than a bank SRAM of ``fast_lp``
+did. The four fixed SRAM powers saved outweigh that. If your chain
+streams without pause, budget from the streaming figure of about 104 mW
+(about 107 mW allowing the 2.1% by which the method ran low on
+``fast_lp``). The static IR drop is 0.329% on the workload and 0.524% in
+streaming, worst at the pair 1 SRAM.
+
 Differences between the revisions
 ---------------------------------
 

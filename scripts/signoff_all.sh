@@ -121,6 +121,11 @@ step "iq-swap-seeds-fast-lp" make --no-print-directory iq-swap-seeds-fast-lp THR
 step "stream-power@fast_lp" make --no-print-directory stream-power REV=fast_lp THREADS="$threads"
 step "stream-power-fails@fast_lp" make --no-print-directory stream-power-fails REV=fast_lp THREADS="$threads"
 
+# The project's own power and IR drop on the workload run simulated on the netlist, held to sign-off's
+# figures on the low-power fast grade; they stand in for sign-off's power and ir checks on compact
+step "own-power@fast_lp" make --no-print-directory own-power own-power-fails REV=fast_lp THREADS="$threads"
+step "own-ir@fast_lp" make --no-print-directory own-ir own-ir-fails REV=fast_lp THREADS="$threads"
+
 # Lay out the compact derivative in its own outline, and sign it off against its area and power goals
 step "layout@compact" make --no-print-directory final handoff REV=compact THREADS="$threads"
 sign_off compact
@@ -131,6 +136,8 @@ step "pin-compare@compact" make --no-print-directory pin-compare REV=compact PIN
 step "pin-compare-fails@compact" make --no-print-directory pin-compare-fails REV=compact
 step "path-classes@compact" make --no-print-directory path-classes REV=compact CLASS_STAGE=final
 step "sram-reads@compact" make --no-print-directory sram-reads REV=compact
+step "own-power@compact" make --no-print-directory own-power own-power-fails REV=compact THREADS="$threads"
+step "own-ir@compact" make --no-print-directory own-ir own-ir-fails REV=compact THREADS="$threads"
 step "compact-enable-proof" make --no-print-directory compact-enable-proof THREADS="$threads"
 step "compact-enable-proof-fails" make --no-print-directory compact-enable-proof-fails THREADS="$threads"
 step "pair-bench" make --no-print-directory pair-bench
