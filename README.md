@@ -2,24 +2,34 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd with nine SRAMs. This is release 4.0 (doc/release.rst).
-It adds an eighth revision, `fast_lp`: the fast grade with the clock of
-each SRAM gated to the cycles in which one of its ports is selected, and
-the same function, clocks, ports, outline, pins and latency. Its patch
-(fast_lp/rtl.patch, applied after the fast grade's) puts one clock gate in
-each SRAM wrapper, enabled by the OR of the nets that drive the macro's
-port selects, and moves the prefix adder into a file of its own. On the
-sustained workload it draws 90.5 mW against the fast grade's 125.3 mW and
-the locked goal of 100.0 mW: the SRAM clock pins fall from 36.2 to 4.6 mW
-(runs/fast_lp_layout.rst). With its gates held open it is proved equal to
-the fast RTL register by register and at every macro pin, and each gate's
-enable is proved equal to the OR of its macro's selects (`make
-fast-lp-rtl-equivalence`, `make fast-lp-enable-proof`). Its sign-off run
-gives SIGNOFF PASS, again with the release bars. In continuous streaming
-it draws 146.5 mW, measured over the workload run's stream window
-(runs/stream_power.rst).
+flat in sky130hd. This is release 5.0 (doc/release.rst). It adds a ninth
+revision, `compact`: the function, clocks, ports, registers and latency
+of the low-power fast grade `fast_lp` in five SRAMs instead of nine, in
+an outline of its own. Logical banks b and b + 4 share one 512 x 32 SRAM,
+the bank clear is logical (a high-water mark for each bank, reads above
+it give zero), and its patch (compact/rtl.patch, applied after
+`fast_lp`'s) replaces the bank unit and its RAM wrapper by a bank pair
+unit and its wrapper. Its die is 2,190.06 x 1,044.48 um, 2,287,474 um2
+against the locked goal of 2,300,000 um2 and the other revisions'
+2,741,378 um2, at 2.10:1. On the sustained workload it draws 55.7 mW
+against the goal of 65.0 mW and `fast_lp`'s 90.5 mW, and 104.4 mW in
+continuous streaming against `fast_lp`'s 146.5 mW. Its bench passes at
+50.000 Msps with a latency of 10 cycles, and a unit bench of the pair
+unit refuses six faulty copies. Its sign-off run ends **SIGNOFF OPEN**:
+every check passes but power, IR drop and the power goal, which sign-off
+cannot run, because the locked limits of `compact` name the 1 KB bank
+SRAM, which the derivative does not have. The project's own power and IR
+checks stand in for them (runs/own_power.rst); they agree with sign-off
+within 0.8% on `fast_lp`'s workload. These three items are listed in
+`signoff/pending`.
 
-The seven earlier revisions are unchanged: the fast grade `fast` of
+Release 4.0 added `fast_lp`, the fast grade with the clock of each SRAM
+gated to the cycles in which one of its ports is selected. On the
+sustained workload it draws 90.5 mW against the fast grade's 125.3 mW
+(runs/fast_lp_layout.rst), and 146.5 mW in continuous streaming,
+measured over the workload run's stream window (runs/stream_power.rst).
+
+The eight earlier revisions are unchanged: `fast_lp`, the fast grade `fast` of
 release 3.0, the function of `final_eco2` with `core_clk` at 100 MHz
 (10.00 ns), and the six revisions of release 2.1 at 78.75 MHz, `base`
 and `final`, the ECO 1 revisions `base_eco1` and `final_eco1`, which add
@@ -33,18 +43,20 @@ earlier revisions' routed DEFs equal release 3.0's byte for byte
 (runs/release_4_0_signoff.rst).
 
 The iq_swap run's check that an `IQ_SWAP` change shows at the outputs
-fails both fast grades at 5 of 40 seeds (9, 14, 18, 20 and 33), where the
-gaps of the source hide the change. The committed seed passes, the bench
-is locked, and the miss is listed in `signoff/pending`. One drawn mutant
-of `fast_lp` (the coefficient store's read-back load held on) passes every
-bench run and its proof was undecided, because a gated macro keeps its
-read word where the ungated one took a new word from the SRAM model at
-every edge. It is listed too. The block is **not signed off** as a whole:
-two of the requirements' floorplan targets, the starting utilization
-(20.4% against 44%) and the aspect ratio (2.62:1 against about 2:1), are
-missed by every one of three computed outlines and stay open in
-`signoff/pending` (runs/base_outline_attempts.rst). They apply to both
-fast grades as they stand.
+fails all three 10 ns revisions (`fast`, `fast_lp`, `compact`) at 5 of 40
+seeds (9, 14, 18, 20 and 33), where the gaps of the source hide the
+change. The committed seed passes, the bench is locked, and the miss is
+listed in `signoff/pending`. The drawn mutant of `fast_lp` that release
+4.0 left open (the coefficient store's read-back load held on) is now
+caught by a unit test of the coefficient store on the `fast_lp` and
+`compact` copies (`make coef-store-test-fails`). The block is **not
+signed off** as a whole: two of the requirements' floorplan targets, the
+starting utilization (20.4% against 44%) and the aspect ratio (2.62:1
+against about 2:1), are missed by every one of three computed outlines of
+the nine-SRAM revisions and stay open in `signoff/pending`
+(runs/base_outline_attempts.rst). `compact` meets the aspect ratio
+(2.10:1) and starts at 19.5% utilization in its own outline
+(runs/compact_outline.rst).
 
 The block takes 256-point complex frames from the channelizer's IFFT,
 multiplies each sample by the eight taps of its branch of a 2,048-tap
@@ -64,6 +76,8 @@ the samples in offset binary (section Offset binary).
 ![Routed fast grade](doc/images/routed_fast.png)
 
 ![Routed low-power fast grade](doc/images/routed_fast_lp.png)
+
+![Routed compact derivative](doc/images/routed_compact.png)
 
 The netlist is a third of the 35,000 cells that the requirements
 estimate, and the nine SRAMs alone set a larger outline than 44% allows
@@ -92,7 +106,10 @@ that run's timing tables by `make port-budgets`, and give setup, then
 hold. The first table holds `base` and `final`, the second the four ECO
 revisions, the third the fast grade. The fourth holds `fast_lp`, from its
 sign-off run with `--record` on commit 9b26e6e and the project's checks on
-that layout (runs/fast_lp_layout.rst).
+that layout (runs/fast_lp_layout.rst). The fifth holds `compact`, from its
+sign-off run with `--record` on commit 7da0405, the project's checks on
+that layout and its own power and IR checks (runs/compact_layout.rst,
+runs/own_power.rst).
 
 | Target | Required | Base | Final | From |
 |---|---|---|---|---|
@@ -182,7 +199,7 @@ that layout (runs/fast_lp_layout.rst).
 | Target | Required | Low-power fast | From |
 |---|---|---|---|
 | Power (workload, tt_025C_1v80) | at most 100.0 mW (locked goal) | 90.5 mW: SRAM fixed 72.0, SRAM clock pins 4.6, other SRAM 0.1, cells 13.8 (`fast` 125.3 mW: 72.0, 36.2, 0.3, 16.7) | sign-off `power`, `make power-breakdown` |
-| Power, continuous streaming | | about 107 mW or more, estimate | doc/integration.rst |
+| Power, continuous streaming | | 146.5 mW: SRAM fixed 72.0, SRAM clock pins 20.9, cells 53.3 | `make stream-power`, runs/stream_power.rst |
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.471 ns (correction; the bank loop into `din0` +0.635 ns, the SRAM gate enables +2.409 ns) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.125 ns; at the macro inputs at least +0.168 ns at ff | sign-off `slack`, `make clock-report` |
 | `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
@@ -208,6 +225,36 @@ that layout (runs/fast_lp_layout.rst).
 | Outputs after reset | none unknown | none | reset X check |
 | Hand-off views | read as integration reads them | as for `base` | `make view-check`, `make wrapper-timing` |
 
+| Target | Required | Compact | From |
+|---|---|---|---|
+| Power (workload, tt_025C_1v80) | at most 65.0 mW (locked goal) | 55.653 mW: SRAM fixed 40.000, SRAM clock pins 5.346, clock network 2.953, sequential 3.184, combinational and other SRAM 4.170 (`fast_lp` by the same method 89.771 mW); sign-off's own figure open, see `signoff/pending` | `make own-power`, runs/own_power.rst |
+| Die area (locked goal) | at most 2,300,000 um2 | 2,287,474 um2 (2,190.06 x 1,044.48 um) | sign-off `goals` |
+| Power, continuous streaming | | 104.399 mW: SRAM fixed 40.000, SRAM clock pins 27.581, cells and other SRAM 36.819 (`fast_lp` 143.393 mW by the same method) | `make own-power`, runs/own_power.rst |
+| Outline | about 2:1 (1.8 to 2.2), long axis west-east | 2.10:1 | floorplan check, runs/compact_outline.rst |
+| Starting utilization | reported | 19.5% of the core less macros and halos; 24.8% of the channel and slot | `make fit`, runs/compact_outline.rst |
+| Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.665 ns (each pair's loop into `din0` at least +1.065 ns with at most 707 um of wire) | sign-off `slack`, `make path-classes` |
+| Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.131 ns; at the macro inputs at least +0.431 ns at ff | sign-off `slack`, `make clock-report` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| Scan shift at 25 MHz on both clocks | no negative slack | setup +2.499 ns, hold +0.133 ns | sign-off `slack`, shift mode |
+| West inputs, input delay 5.1 ns | no negative slack | +1.742 ns, +0.146 ns | `make port-budgets` |
+| `in_ready`, output delay 5.1 ns | no negative slack | +2.049 ns, +0.680 ns | `make port-budgets` |
+| East outputs, output delay 6.6 ns | no negative slack | +1.799 ns, +0.239 ns | `make port-budgets` |
+| Ring inputs and outputs, 18 ns | no negative slack | +19.736 ns, +0.133 ns; +19.524 ns, +0.296 ns | `make port-budgets` |
+| Throughput in and out | at least 49.999 Msps (locked goal) | 50.000 / 50.000 Msps | bench run `workload`, sign-off `goals` |
+| Latency | at most 14 cycles | 10 cycles (the fallback of latency 11 not needed) | bench, every run |
+| Size | at most 30,000 cells (locked ceiling) | 12,346 cells | sign-off `size` |
+| Function | that of `fast_lp` | the locked bench passes every run with `fast_lp`'s check counts; the pair unit bench passes and refuses six faulty copies; each SRAM gate's enable proved equal to its macro's selects | sign-off `bench`, `make pair-bench-fails`, `make compact-enable-proof` |
+| Pins | the sides, order and layers of `fast_lp` | 106 signal pins equal | `make pin-compare` |
+| Static IR drop | at most 3% per rail | 0.329% (0.524% in streaming); sign-off's own figure open, see `signoff/pending` | `make own-ir`, runs/own_power.rst |
+| Full scan | every flip-flop on a chain | 1,962 on 9 chains | scan shift simulation |
+| `core_clk` skew at ff | within the sign-off window | 0.082 ns at the registers, 0.153 ns with the RAM pins; the gated RAM clocks at most 0.401 ns after the register mean (ss) | `make clock-report` |
+| SRAM reads, half a period | estimate | at least 2.898 ns of access time tolerated at 10 ns | `make sram-reads` |
+| DRC with the density rules, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
+| Outputs after reset | none unknown | none | reset X check |
+| Hand-off views | read as integration reads them | as for `base` | `make view-check`, `make wrapper-timing` |
+
 The setup, hold, shift, power and IR-drop rows rest on the SRAMs'
 typical-only Liberty (timed with a 10% derate) and on the 8 mW per SRAM
 that the limits give, so they are estimates; no port budget path passes
@@ -228,17 +275,20 @@ The test command, which CI runs, is:
     make test
 
 It runs the lock check (the RTL, the testbench and the limits against
-the locked copies), the bench, coverage and design rules of all eight
-revisions, the ECO revisions' and both fast grades' on the patched copies
-of the RTL (`make eco-sources`, `make eco2-sources`, `make fast-sources`,
-`make fast-lp-sources`), the mutants of `base`, `base_eco1`, `base_eco2`,
-`fast` and `fast_lp`, the bench of the seven earlier revisions in the
-four-state simulator, the hand mutants, the SRAM model check, the proofs
+the locked copies), the bench, coverage and design rules of all nine
+revisions, the ECO revisions', both fast grades' and the compact
+derivative's on the patched copies of the RTL (`make eco-sources`, `make
+eco2-sources`, `make fast-sources`, `make fast-lp-sources`, `make
+compact-sources`), the mutants of `base`, `base_eco1`, `base_eco2`,
+`fast`, `fast_lp` and `compact`, the bench of the seven earlier revisions
+and of `compact` in the four-state simulator, the unit benches of the
+bank pair and the coefficient store with their faulty copies, the proof
+of each of compact's SRAM gate enables with a faulty copy, the hand mutants, the SRAM model check, the proofs
 of mutants from reset and from power-up (the fast grade's among them), the
 equivalence of the fast RTL and the `final_eco2` RTL, the equivalence of
 the `fast_lp` RTL with its SRAM gates held open and the fast RTL, the
 proof of each SRAM gate's enable with its two faulty copies, the flow of
-the base revision and of both fast grades through global placement with
+the base revision, both fast grades and the compact derivative through global placement with
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
@@ -249,7 +299,7 @@ threads, with an empty home folder, beside the release run.
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
 revisions `REV=base_eco2` or `REV=final_eco2`, and the flow, layout and
-netlist targets also `REV=fast` or `REV=fast_lp`:
+netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 
 | Target | Result |
 |---|---|
@@ -258,9 +308,14 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade and the low-power fast grade from their netlists, through the sign-off command and the project's own checks |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade, the low-power fast grade and the compact derivative from their netlists, through the sign-off command and the project's own checks |
 | `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
 | `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
+| `make compact-sources` | the compact derivative's patched copy (build/compact/) |
+| `make compact-enable-proof`, `make compact-enable-proof-fails` | proof that each of the compact derivative's five SRAM gates is enabled by the OR of its macro's selects, and the refusal of pair gates that open for writes only |
+| `make pair-bench`, `make pair-bench-fails` | the bank pair unit bench at every pair index and three seeds, and its refusal of six faulty copies (tests/pair/) |
+| `make coef-store-test`, `make coef-store-test-fails` | the coefficient store's read-back test on the `fast_lp` and `compact` copies, and its refusal of the read-back load held on |
+| `make iq-swap-seeds-compact`, `make mutant-proofs-compact` | the compact derivative's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`), and the proofs of its drawn survivors and of the lost resets of a pair |
 | `make placed-power`, `make power-breakdown`, `make power-breakdown-fails` | the power of a placement on the workload's activity, the sign-off power by class and by unit, and the breakdown's refusal of two cut instance tables |
 | `make stream-power`, `make stream-power-fails` | the power of the final layout over the workload run's stream window by class, with the whole workload computed again against the sign-off figure, and the refusal of six bad inputs |
 | `make own-power`, `make own-power-fails`, `make own-ir`, `make own-ir-fails` | the project's own power of the final layout over the whole workload and its stream window, from the simulator's activity of the final netlist, by class with the power goal, and its own static IR drop of both nets (`OWN_DEF`, `OWN_SIGNOFF`; runs/own_power.rst), held to sign-off's figures on `fast_lp`; the refusal of a half net table, a whole-run activity file as the window's and a netlist with an output bit held low, and of a supply source off its strap |
@@ -305,11 +360,14 @@ netlist targets also `REV=fast` or `REV=fast_lp`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
   sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy; fast/: the fast grade's patch, applied
-  after them; fast_lp/: the low-power grade's patch, applied last.
+  after them; fast_lp/: the low-power grade's patch, applied after the
+  fast grade's; compact/: the compact derivative's patch, applied last.
+- tests/: the unit benches of the bank pair and the coefficient store,
+  and the hand mutants and tap sets of the block bench.
 - proofs/: the proofs of drawn mutants from reset and from power-up, and
   their results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
