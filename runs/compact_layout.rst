@@ -195,14 +195,34 @@ layout holds only the 2 kB one. The limits file is locked, so the miss
 stays open, and with it the goal of 65.0 mW. The other four goals hold
 (50 Msps in and out, latency 10 cycles, die area 2,287,474 um2).
 
+The full sign-off run on the committed layout and views (``signoff run
+signoff/limpet_sfb_compact.toml -j 8 --record``, commit 7da0405, 12.5
+minutes) passed every other check, coverage, mutants, faults and rebuilt
+among them, and lists power, IR drop and the power goal as open
+(signoff/pending, whose rows say why)::
+
+    SIGNOFF OPEN limpet_sfb-compact (not signed off): 28 passed; open: power, ir, goals; not applicable: frozen, levels, record
+
+The project's own power and IR checks stand in for the open items: 55.653
+mW on the workload against the goal of 65.0 mW, and 0.329% of IR drop
+(runs/own_power.rst). On the same layout, ``make path-classes REV=compact
+CLASS_STAGE=final`` with the sign-off parasitics gives every pair's loop
+into ``din0`` at least +1.065 ns with at most 707 um of wire (pair 3),
+and the reads from ``dout1`` at least +2.427 ns. ``make sram-reads``
+gives a least tolerated access time of 2.898 ns, and ``make clock-report``
+the gated macro clocks within 0.401 ns of the register mean at ss and a
+hold of at least +0.431 ns at the macro inputs at ff. Every other check of
+the project passed on it: port budgets, scan shift through 9 chains of
+1,962 flip-flops, the reset X check, both view checks, wrapper timing,
+the placement, floorplan and spare checks and the pin comparison.
+
 Open
 ----
 
-* Power, IR drop and the power goal are not judged, for the reason above.
-  The supply sources for the IR check are in place but untried.
-* Coverage, mutants, faults, rebuilt and record did not run. The revision
-  has no released views yet (views/compact/).
+* Power, IR drop and the power goal are not judged by sign-off, for the
+  reason above. The project's own checks stand in for them.
 * The west gap is the tightest place of the global route (134%). The
   detailed router closed it, but it is where a change to pairs 0 or 1
   will first run short of tracks.
-* The figures of the loop table use estimated wires and ideal clocks.
+* The figures of the loop table above use estimated wires and ideal
+  clocks; the routed figures are those of this section.
