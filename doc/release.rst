@@ -1,6 +1,105 @@
 Limpet-SFB releases
 ===================
 
+Release 5.0
+-----------
+
+Release 5.0 adds a ninth revision, ``compact``: the function, clocks,
+ports, registers and latency of ``fast_lp`` in five SRAMs instead of nine
+and in an outline of its own (doc/plan.rst, section Compact derivative).
+Logical banks b and b + 4 share one 512 x 32 SRAM, and the bank clear is
+logical. Its die is 2,287,474 um2 against the locked goal of 2,300,000
+um2, and on the sustained workload it draws 55.653 mW against the goal of
+65.0 mW, by the project's own measurement. The eight earlier revisions are
+unchanged. The release commit is 83bbeff.
+
+Sign-off cannot judge the power, the IR drop or the power goal of
+``compact``: its locked limits name the 1 KB bank SRAM under
+``[power.macro_mw]``, a macro that the derivative does not have, and
+sign-off stops on it. Every other check passes, so its verdict is SIGNOFF
+OPEN with those three items listed in signoff/pending. The project's own
+power and IR checks stand in for them (runs/own_power.rst). As before, the
+block is **not signed off** as a whole: the starting utilization and the
+aspect ratio of the nine-SRAM outline stay open.
+
+What the compact derivative adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - The ``fast_lp`` copy with one patch of its own (compact/rtl.patch), applied last to a copy in build/compact/. The bank pair unit ``sfb_bank_pair`` (four of them) and its wrapper ``sfb_pair_ram`` replace ``sfb_bank`` and ``sfb_bank_ram``. Each pair keeps a high-water mark for each of its banks, which advances when the write of its position is issued and is held at 0 while a clear runs, and forwards on the whole word address. The crossbar and the collector are the released modules with four inputs, and every other unit is byte-equal to ``fast_lp``'s.
+   * - Unit benches
+     - A bench of the pair unit against two reference banks, written from the plan, with the C1 and C5 cases of the design review, marks at 0, 255 and 256 and random streams; it refuses six faulty copies (``make pair-bench``, ``make pair-bench-fails``). A read-back test of the coefficient store on the ``fast_lp`` and ``compact`` copies catches the read-back survivor that release 4.0 left open (``make coef-store-test-fails``).
+   * - Proofs
+     - Each of the five SRAM gate enables is proved equal to its macro's selects, and pair gates that open for writes only are refused (``make compact-enable-proof``, ``make compact-enable-proof-fails``). The drawn survivors that change no port are proved from reset or from power-up (``make mutant-proofs-compact``).
+   * - Outline and layout
+     - Die 2,190.06 x 1,044.48 um (2.10:1) from the five macros, their gaps, halos and strips and a 121.66 um channel (runs/compact_outline.rst). Pairs 0 to 2 in the north row (pair 0 mirrored), the coefficient RAM and pair 3 in the south row, every write port on the channel, the pins in ``fast_lp``'s order (``make pin-compare``). Pair 3's unit stands in the open slot, after the first layout's global route overflowed at the channel's east end (runs/compact_layout.rst).
+   * - Power
+     - The project's own power and IR drop (``make own-power``, ``make own-ir``) simulate the workload run on the final netlist, held to sign-off's figures on ``fast_lp`` within 3% (0.8% on the workload). The power of ``fast_lp`` over the stream window is measured with sign-off's own window activity (``make stream-power``, runs/stream_power.rst).
+   * - Views
+     - views/compact/ (doc/integration.rst, section Compact derivative).
+   * - Verification
+     - The locked bench unchanged with ``fast_lp``'s defines and two faults of its own, the four-state runs, the bench at 12.7 ns, six mutant draws with every survivor caught or proved, and hand mutants of the SRAM usage survivors (doc/verification.rst, section The compact derivative).
+
+Figures of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ =================== ===================
+Figure                                           ``fast_lp``         ``compact``
+================================================ =================== ===================
+Die area                                         2,741,378 um2       2,287,474 um2
+Power at the workload (tt), sign-off             90.491 mW           open (see above)
+Power at the workload (tt), own measurement      89.771 mW           55.653 mW
+Power in continuous streaming, sign-off window   146.520 mW          not run
+Power in continuous streaming, own measurement   143.393 mW          104.399 mW
+SRAM fixed power                                 72.0 mW             40.0 mW
+SRAM clock pins at the workload (own)            4.551 mW            5.346 mW
+Static IR drop, worst rail                       0.63% (sign-off)    0.33% (own)
+Setup at ss, hold at ss, tt and ff               +0.471, +0.125 ns   +0.665, +0.131 ns
+Bank or pair loop into ``din0``                  +0.635 ns           +1.065 ns
+Least tolerated SRAM read access at 10 ns        3.192 ns            2.898 ns
+Throughput in and out                            50.000 Msps         50.000 Msps
+Latency                                          10 cycles           10 cycles
+Cells after synthesis                            14,778              12,346
+Starting utilization                             20.4% (base)        19.5%
+Mutants, default draw (all, control)             29 of 30, 19 of 20  30 of 30, 19 of 20
+Coverage, lines and branches                     100%, 100%          100%, 100%
+================================================ =================== ===================
+
+The ``fast_lp`` column is the release 4.0 run and runs/stream_power.rst
+and runs/own_power.rst on that layout; the ``compact`` column is its
+sign-off run on commit 7da0405 and runs/own_power.rst.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's power and IR checks and the power goal of ``compact`` stay
+  open, as above. The own checks count no transition through X, so they
+  read about 1% low on the workload and 2% low in streaming against
+  sign-off on ``fast_lp``; the goal is met with 9.3 mW to spare.
+- The iq_swap run's check that a change of ``IQ_SWAP`` shows at the
+  outputs fails ``compact`` at the seeds that fail both fast grades, 9,
+  14, 18, 20 and 33 of 1 to 40. All three are listed, and the committed
+  seed passes.
+- The two floorplan targets of the nine-SRAM outline stay open.
+  ``compact`` meets the aspect ratio and starts at 19.5% utilization in its
+  own outline, where no two-row arrangement of these macros reaches 44%.
+- The pair unit's check that both banks of a pair never take an update in
+  one cycle holds by construction of the decode; it fires on a faulty
+  decode (tests/pair/both_banks_hit.patch) but cannot on the RTL.
+- The unit benches run in the four-state simulator only.
+- The power figures rest on the macros' typical Liberty and the fixed 8 mW,
+  so they are estimates. Every pair SRAM is clocked in every streaming
+  cycle, so ``compact`` saves less in streaming (39 mW) than the fixed
+  power alone would suggest.
+- The weaknesses of release 4.0 stay as listed there, but for the
+  read-back survivor, which the coefficient store test now catches.
+
 Release 4.0
 -----------
 
