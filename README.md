@@ -292,8 +292,8 @@ the base revision, both fast grades and the compact derivative through global pl
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
-detailed placement. It ends with a line `N passed, N failed`, and took 10
-minutes (37 passed, 0 failed) on a clean clone of commit 9b64e2b at 8
+detailed placement. It ends with a line `N passed, N failed`, and took 11
+minutes (47 passed, 0 failed) on a clean clone of commit 05b41b1 at 8
 threads, with an empty home folder, beside the release run.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
