@@ -373,6 +373,26 @@ its ``dout1`` reads on their own.
      - Compares the signal pins of ``build/flow/<rev>/<PIN_STAGE>.def`` (``floorplan`` by default) with those of ``PIN_REFERENCE`` (``build/flow/fast_lp/final.def`` by default): each port on the same edge and layer, and each edge in the same order, west and east from north to south, north from west to east. The report goes to ``build/flow/<rev>/pin_compare.rpt``.
    * - ``pin-compare-fails``
      - Swaps the places of ``in_i[0]`` and ``in_i[1]`` in a copy of the layout. The target passes only if the comparison fails at that place on the west edge.
+   * - ``compact-enable-proof``
+     - Proves each of the compact derivative's five SRAM gate enables equal to the OR of its macro's selects, as ``fast-lp-enable-proof`` does for nine.
+   * - ``compact-enable-proof-fails``
+     - Opens every pair gate for writes only in a copy. The target passes only if the proof refuses it at the four pair enables.
+   * - ``mutant-proofs-compact``
+     - Proves ``slot_phase`` and ``sum_valid`` without reset, pair 0's ``update_valid`` and pair 3's ``completion_valid`` without reset from reset, and the inverted load condition of the response register from power-up, on the compact copy with the proofs' own pair RAM wrapper.
+   * - ``iq-swap-seeds-compact``
+     - Runs the iq_swap entry at seeds 1 to 40 on the compact copy. Five seeds fail, as on both fast grades, and the item is listed in signoff/pending.
+   * - ``own-power``
+     - Simulates the bench's workload run on the final netlist of ``OWN_DEF`` in four states, over the whole run and over its stream window, and computes the power of each at tt_025C_1v80 on the parasitics of ``OWN_SIGNOFF``, by class, with the fixed power of each SRAM and the power goal of the revision's limits. On ``fast_lp`` (``OWN_COMPARE=yes``) both totals must lie within 3% of sign-off's figures of the same layout, the window's from its ``stream-power`` run.
+   * - ``own-power-fails``
+     - Gives the power step a net table cut to half its lines, the activity check the whole run's file as the window's, and the simulation a netlist whose ``out_i[0]`` register takes a constant, and on ``fast_lp`` the whole workload's table as the window's. The target passes only if each is refused.
+   * - ``own-ir``
+     - Runs a static IR drop of ``VDD`` and ``VSS`` with OpenROAD's power grid analysis on the instance powers of ``own-power``, fed at the supply sources of the revision's sign-off configuration, and holds it to the limit (on ``fast_lp`` also to sign-off's figure within 0.05 points).
+   * - ``own-ir-fails``
+     - Moves the first ``VDD`` source 20 um off its strap. The target passes only if the check refuses the source.
+   * - ``stream-power``
+     - Runs sign-off's power check with the revision's stream configuration, whose window is the workload run's stream figures, and computes the power of the window and of the whole workload by class, each held to sign-off's own figure within 0.01 mW.
+   * - ``stream-power-fails``
+     - Gives the step six bad inputs (an activity file cut to half its pins, the whole run as the window's, an empty window, a window off the stream figures, another netlist, the window's table as the workload's). The target passes only if each is refused.
 
 What the checks leave out
 -------------------------
