@@ -22,6 +22,23 @@ power and IR checks stand in for them (runs/own_power.rst). As before, the
 block is **not signed off** as a whole: the starting utilization and the
 aspect ratio of the nine-SRAM outline stay open.
 
+Release run
+~~~~~~~~~~~
+
+``make signoff`` was run on a fresh clone of commit 83bbeff with an empty
+build folder, at 8 threads (runs/release_5_0_signoff.rst): 188 steps
+passed and none failed in 3 hours 4 minutes and at most 5.40 GB. The eight
+earlier revisions end SIGNOFF PASS, and ``compact`` SIGNOFF OPEN with only
+its three listed items open. The iq_swap seeds of the three 10 ns
+revisions stayed open, as listed. The routed and final DEFs of the eight
+earlier revisions equal release 4.0's byte for byte, and their GDS files
+once the date fields are cleared. The release bars on ``compact``
+(``signoff run signoff/limpet_sfb_compact.toml --release``, in a work tree
+of commit 83bbeff beside the lock, on that run's build) give SIGNOFF FAIL
+with 29 checks passed, the lock and the committed record among them, and
+power, IR drop and the power goal failed: the release bars allow nothing
+open, and those three cannot run for the reason above.
+
 What the compact derivative adds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -77,3 +77,4 @@ compact_signoff,037a1fc,sign-off of the final layout (power and IR not run),0.66
 fast_lp_own_power,78110cf,own power and IR drop of the release 4.0 layout,,,,,,
 compact_own_power,78110cf,own power and IR drop of the final layout (goal met at 55.653 mW),,,,,,
 compact_signoff_record,7da0405,sign-off with --record (power and IR open as listed),0.665,0.000,0.131,,0,184528
+release_5_0_signoff_compact,83bbeff,sign-off open on power and IR as listed,0.665,0.000,0.131,,0,184528

@@ -36,11 +36,12 @@ and `final`, the ECO 1 revisions `base_eco1` and `final_eco1`, which add
 an I/Q swap control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on
 those layouts, and the ECO 2 revisions `base_eco2` and `final_eco2`,
 which add a DAC format select (`CONTROL.OFFSET_BINARY`) in metal and
-vias alone, made of the spare cells. All eight revisions pass the
-sign-off command (SIGNOFF PASS) in a `make signoff` from a clean clone of
-the release commit b6aa60e, 156 steps passed and none failed, and the seven
-earlier revisions' routed DEFs equal release 3.0's byte for byte
-(runs/release_4_0_signoff.rst).
+vias alone, made of the spare cells. In a `make signoff` from a clean
+clone of the release commit 83bbeff, 188 steps passed and none failed,
+the eight earlier revisions pass the sign-off command (SIGNOFF PASS),
+`compact` ends SIGNOFF OPEN on its three listed items, and the eight
+earlier revisions' routed DEFs equal release 4.0's byte for byte
+(runs/release_5_0_signoff.rst).
 
 The iq_swap run's check that an `IQ_SWAP` change shows at the outputs
 fails all three 10 ns revisions (`fast`, `fast_lp`, `compact`) at 5 of 40
