@@ -2601,9 +2601,13 @@ ends the run with exit code 1. Its condition cannot hold for any slot tag,
 since the offsets of the two banks always differ in bit 2, so it was never
 seen to fire.
 
-Three faulty copies of ``sfb_bank_pair.v`` are kept as patches in
+Six faulty copies of ``sfb_bank_pair.v`` are kept as patches in
 tests/pair/, each with a first line that says what it breaks. A run of
-``make pair-bench-fails`` on commit 200977f gave these first failures.
+``make pair-bench-fails`` on commit 200977f gave the first failures of
+the first three, and the release 5.0 run (runs/release_5_0_signoff.rst)
+those of the other three: an upper bank decoded without its bank bit, for
+the unit's own check, and the two survivors of the mutant draws on
+``compact``.
 
 .. list-table::
    :header-rows: 1
@@ -2617,6 +2621,12 @@ tests/pair/, each with a first line that says what it breaks. A run of
      - Case C5, no idle cycle before the clear, last commutator 1, at 1,365,660 ns: ``completion_sum of the slot in cycle 136562 expected ff11f17a got c9ddd033``. The phase B write in flight advances its bank's mark to 1, and the first read of position 0 after the clear takes the macro's word.
    * - ``unmarked_read.patch``, the read select ignores the mark (the ``fast_lp`` behaviour)
      - Case streaming, at 7,850 ns: ``completion_sum of the slot in cycle 781 expected 7fbdfdf8 got 7fd223f1``, the first completion after the power-up clear that read a filled word.
+   * - ``both_banks_hit.patch``, the upper bank's offset decoded without its bank bit
+     - The unit's own check, ``both banks of the pair updated in one cycle``, in the first case (streaming, which starts at 2,680 ns), and the bench's ``lane_select expected 0100 got 0000`` at 2,720 ns.
+   * - ``slot_mark_bit1_stuck.patch``, bit 1 of the mark that a read is compared with stuck at 0 (drawn survivor, seed 2)
+     - Case C1, two-sample frames without a gap, at 97,690 ns: ``completion_sum of the slot in cycle 9765 expected 80e505fc got fe0404e1``.
+   * - ``mark_low_on_upper_writes.patch``, the lower bank's mark advanced by the upper bank's writes (drawn survivor, seeds 2 and 5)
+     - Case C1, one-sample frames with a gap, commutator 5, at 188,040 ns: ``completion_sum of the slot in cycle 18800 expected 8000f54f got 8000f5ed``.
 
 The other checks were each seen to fail once on a copy of the compact RTL
 in the build folder, at ``INDEX`` 0 and seed 1: a lane one off in some
