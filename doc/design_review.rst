@@ -62,7 +62,7 @@ Limits, errors and mode changes
    * - L1
      - A core reset alone let a pending ring write land after the reset and raise ``in_ready`` with no new write.
      - high
-     - Each domain's reset crosses to the other as a synchronized level, and the ring refuses core-owned writes while the core is in reset (``REFUSED``).
+     - Each domain's reset crosses to the other as a synchronized level. The core's reset also clears the ring's synchronizer at once, and the ring refuses core-owned writes while it sees the core in reset (``REFUSED``).
      - ``core_reset`` (a reset in each ring cycle of a write, a write during the reset)
    * - L2
      - Back-to-back register writes overran the bridge, which needs several ring cycles per write.

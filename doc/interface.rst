@@ -252,11 +252,14 @@ enable, the block waits for a frame start.
    * - With ``in_start`` low, positions 1 to 255 of a frame
      - Position n, one more than the last.
    * - With ``in_start`` low, after 256 samples of a frame (missing start)
-     - Dropped, and the sticky ``FRAMING`` flag is set. Every sample up to the next start is dropped.
+     - Dropped, and the sticky ``FRAMING`` flag is set. Every later sample up to the next start is also dropped and sets ``FRAMING`` again. The block stays streaming through them, so ``STREAMING`` stays high and a lost slot sets ``UNDERFLOW``.
 
 A dropped sample changes no sum and produces no output. A start after a
 run of dropped samples that followed a complete frame counts as a normal
 start and advances c.
+
+``STREAMING`` rises, and ``FRAMING`` is set, at the ``core_clk`` edge
+after the one that takes the sample that causes it.
 
 Accumulation
 ------------
@@ -302,6 +305,11 @@ is low and ``STATUS.CLEARING`` is high. ``CLEARING`` is also high while
 the core is held in reset. A clear always runs to its end.
 An enable during a clear starts a new, full clear.
 
+The clear of an enable starts at edge A of the ``CONTROL`` write (see
+`Register bridge`_). ``CLEARING`` falls at edge A + 256 in the core, and
+``in_ready`` rises at edge A + 257. After a core reset, ``CLEARING`` falls
+at the 256th ``core_clk`` edge after the reset ends.
+
 Output
 ------
 
@@ -316,10 +324,10 @@ cycles in the base revision and 10 in the final revision. There is no
 contention inside the block, so the latency is the same for every sample.
 Outputs keep the order of the samples that complete them.
 
-The output has no backpressure. ``UNDERFLOW`` is set when the block is
-streaming and enabled, ``in_ready`` is high and ``in_valid`` is low at an
-edge: that sample slot, and therefore an output sample, is lost to the
-DAC.
+The output has no backpressure. ``UNDERFLOW`` is set at any edge at
+which the block is streaming and enabled, ``in_ready`` is high and
+``in_valid`` is low: that sample slot, and therefore an output sample, is
+lost to the DAC.
 
 Register ring
 -------------
@@ -414,12 +422,12 @@ never wait for the core.
      - ``STATUS``
      - RO
      - 0x0010
-     - Bit 0 ``ENABLED``, bit 1 ``CLEARING``, bit 2 ``STREAMING`` (core levels, seen 2 to 3 ring cycles late); bit 3 ``CORE_RESET`` (the ring sees the core in reset); bit 4 ``COEF_STALE``; bit 5 ``BRIDGE_BUSY``.
+     - Bit 0 ``ENABLED``, bit 1 ``CLEARING``, bit 2 ``STREAMING`` (core levels, each as it stood at the ``ring_clk`` edge before the one that takes symbol 2 of the read, or at the edge before that when the synchronizer resolves late); bit 3 ``CORE_RESET`` (the ring sees the core in reset, see `Resets`_); bit 4 ``COEF_STALE``; bit 5 ``BRIDGE_BUSY``.
    * - 0x03
      - ``CORE_FLAGS``
      - RW1C, core
      - 0x0000
-     - Sticky. Bit 0 ``FRAMING``, bit 1 ``UNDERFLOW``. Writing 1 clears a bit. Reads show the core's flags, seen 2 to 3 ring cycles late.
+     - Sticky. Bit 0 ``FRAMING``, bit 1 ``UNDERFLOW``. Writing 1 clears a bit. Reads show the core's flags as ``STATUS`` shows the core levels.
    * - 0x04
      - ``RING_FLAGS``
      - RW1C
@@ -496,6 +504,11 @@ order:
 
 A refused write changes no register and does not move ``COEF_ADDR``.
 
+Check 1 refuses a core-owned write whenever ``core_rst_n`` falls before
+the ``ring_clk`` edge at which its request would rise, which is the edge
+after the one that takes symbol 3. A fall that coincides with that edge
+may count before it or after it.
+
 The bridge is busy for at least 7 and at most 11 ring cycles after the
 cycle that takes symbol 3, depending on the phase of the two clocks.
 Writes to core-owned registers must therefore have their symbols 3 at
@@ -514,11 +527,13 @@ edge is called edge A below. A ``core_clk`` edge that coincides with the
 ``ring_clk`` edge of the request may or may not count as the first. A
 ring reset asserted before edge A may abandon the write or let it
 through, and the core then returns its core-owned registers to their
-reset values as the section Resets states. While the core is in
-reset, ``BRIDGE_BUSY`` stays low and core-owned writes are refused with
-status 1. A transfer that a core reset abandons ends within 3 ring
-cycles. A ``COEF_READ`` result is in
-``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls.
+reset values as the section Resets states. A core reset that falls after
+the request has risen abandons the transfer, although its acknowledge
+carried status 0. The ring drops the request at the first ``ring_clk``
+edge after the fall, and ``BRIDGE_BUSY`` is low from the third edge for
+the rest of the reset. A ``COEF_READ`` result is in
+``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls, except
+that a ``COEF_READ`` abandoned by a core reset may leave them as they were.
 
 Coefficient load
 ----------------
@@ -547,8 +562,11 @@ is the usual way to change ``IQ_SWAP`` while streaming (0x0003 or
 
 Writing ``ENABLE`` = 0 lowers ``in_ready`` within 5 core cycles of the
 core applying it. Samples already taken finish their updates, and their
-outputs appear at the normal latency. ``STREAMING`` falls. A later enable
-clears the banks again, resets c and waits for a new frame start.
+outputs appear at the normal latency. ``STREAMING`` falls at edge A + 2
+of the write, or at A + 3 when a sample is taken at edge A + 1. After a
+ring reset it falls the same number of edges after the edge at which the
+core clears ``ENABLE``. A later enable clears the banks again, resets c
+and waits for a new frame start.
 
 Resets
 ------
@@ -567,7 +585,7 @@ it and for the bridge to return to idle.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset 2 to 3 ring cycles after assertion and then returns its copies of the core-owned registers (``CONTROL``, ``CORE_FLAGS``, ``IQ_*``) to their reset values, sets ``COEF_STALE``, keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``, and refuses core-owned writes until 2 to 4 ring cycles after the core's reset ends. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
+     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset from the assertion, so ``CORE_RESET`` reads 1 and core-owned writes are refused (see `Register bridge`_). At the first ``ring_clk`` edge after the assertion, the ring returns its copies of ``CONTROL`` and ``IQ_*`` to their reset values and sets ``COEF_STALE``. It keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``. The ring sees the core out of reset from the second ``ring_clk`` edge after the core's reset ends, or from the third when the synchronizer resolves late. ``CORE_RESET`` then reads 0, and a core-owned write whose symbol 3 is taken at that edge or later is no longer refused with status 1. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values (except ``OFFSET_BINARY`` in the ECO 2 revisions, see `Offset binary`_), so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 
@@ -585,7 +603,7 @@ the idle symbol on ``ring_out_start`` and ``ring_out_data`` (start high,
 data 0x00) for ``ring_rst_n``. The core's status levels (``ENABLED``,
 ``STREAMING``, ``FRAMING`` and ``UNDERFLOW`` low, ``CLEARING`` high) also
 take their reset values at the assertion, so that a running ring reads
-them 2 to 3 ring cycles later even while ``core_clk`` is stopped. The
+them, as `Register map`_ states, even while ``core_clk`` is stopped. The
 least length of 160 ns counts only while both clocks run.
 
 Test mode. While ``scan_mode`` is high, the two reset synchronizers pass
@@ -624,7 +642,7 @@ cycles of a clear, does not change.
      - the first edge A + 253 to the last edge A + 272
      - 258 to 280
    * - ``BRIDGE_BUSY`` after an accepted write, in ring cycles after that edge
-     - at least 5 + 2 ceil(2C/R), at most 9 + 2 ceil(3C/R)
+     - at least 4 + ceil(5C/R) + ceil(2C/R), at most 8 + ceil(6C/R) + ceil(3C/R)
      - 7 to 11
    * - Least spacing of the symbols 3 of two core-owned writes
      - the longest busy time and one ring cycle
@@ -644,10 +662,12 @@ ceil(R/C) core edges pass in that cycle. The two synchronizer flops and
 edge A take three more. This gives 6 to 7 cycles at the nominal periods,
 and the window keeps the one core cycle of margin on each side that the
 nominal 5 to 8 allows. The window of the first ``in_ready`` moves with
-edge A. Each of the bridge's two crossings into the core takes two to
-three core cycles, which is ceil(2C/R) to ceil(3C/R) ring cycles (one at
-the nominal periods), and the rest of the busy time is counted in ring
-cycles.
+edge A. The core acknowledges every command at the third core edge after
+edge A. The request and the answer therefore take five to six core
+cycles, which is ceil(5C/R) to ceil(6C/R) ring cycles (two at the nominal
+periods), and the release takes two to three, ceil(2C/R) to ceil(3C/R)
+(one at the nominal periods). The rest of the busy time is counted in
+ring cycles.
 
 Where requests meet
 -------------------
@@ -745,8 +765,8 @@ the correction takes I_s = Q and Q_s = I:
 - ``Q' = sat16((G * I + P * Q + DC_Q * 2**14 + 2**13) >>> 14)``
 
 Resets. ``IQ_SWAP`` returns to 0 with ``ENABLE``: a core reset clears the
-core's bit, and the ring's copy once the ring sees the core in reset; a
-ring reset clears the ring's copy at once and the core's bit once the
+core's bit, and the ring's copy at the first ``ring_clk`` edge after the
+assertion; a ring reset clears the ring's copy at once and the core's bit once the
 core sees the ring in reset (within 3 core cycles). A sample that
 completes after the core's bit is cleared is not swapped.
 
@@ -832,7 +852,7 @@ they read 0 until the first sample, whatever ``OFFSET_BINARY`` is. Note
 that a DAC set for offset binary reads that 0 as negative full scale.
 
 Resets. A core reset clears the core's bit at once, and the ring's copy
-once the ring sees the core in reset. A ring reset clears the ring's copy
+at the first ``ring_clk`` edge after the assertion. A ring reset clears the ring's copy
 at once but leaves the core's bit as it is, so the samples that drain
 after it keep their format. A change of format in mid-stream would put
 full-scale steps on the DAC. The ring reset also clears ``ENABLE`` in the
@@ -861,7 +881,7 @@ only in these intervals:
      - From the assertion until the core applies the next accepted ``CONTROL`` write, or until a core reset
      - 0, while the core's bit is 1
    * - ``core_rst_n`` asserted, with the ring's copy set
-     - From the assertion until the ring sees the core in reset, 2 to 3 ring cycles later
+     - From the assertion until the first ``ring_clk`` edge after it
      - 1, while the core's bit is 0
 
 Feature probe. Software written for an earlier release reads the same

@@ -217,6 +217,8 @@ Only three kinds of signal cross between the clocks:
   without reset for as long as the request is high, and are read only
   once the synchronized request has risen.
 - Each domain's internal reset level, through a two-flop synchronizer.
+  The core's reset also clears the ring's synchronizer, so the ring sees
+  the core in reset at once and sees its end through both stages.
 - The status levels (enabled, clearing, streaming, framing, underflow),
   each through a two-flop synchronizer. They change slowly, and a read
   that meets a change may see either value.
@@ -225,19 +227,21 @@ Every crossing is bounded by ``set_max_delay`` of one core period (12.70
 ns) with the hold check cut, so that the held data always settles before
 the synchronized request can select it.
 
-The bridge is busy for one full handshake: the request needs two or
-three core cycles to be seen, the core answers after one cycle (three
-for a coefficient read, which waits for the RAM), the acknowledge needs
-two or three ring cycles to be seen, and the release takes the same path
-again. That gives 7 to 11 ring cycles depending on the phase of the two
+The bridge is busy for one full handshake. The request needs two or
+three core cycles to be seen, and the core applies the command at the
+next edge (edge A). The core answers three cycles after edge A for every
+command, so that a coefficient read's word is ready. The acknowledge
+needs two or three ring cycles to be seen, and the release takes the same
+path again. That gives 7 to 11 ring cycles depending on the phase of the two
 clocks, and the interface specification asks for 12 ring cycles between
 writes to core-owned registers.
 
-Each reset must be held for 160 ns. The other domain's synchronizer
-needs one cycle of its clock plus its two stages to see the level, which
-is at most three ring cycles (120 ns) for the ring and three core cycles
-(38 ns) for the core. A fourth ring cycle covers a reset that begins just
-after a ring edge.
+Each reset must be held for 160 ns. The core's synchronizer needs one
+cycle of its clock plus its two stages to see a ring reset, which is at
+most three core cycles (38 ns). The ring sees a core reset at once, but a
+bridge transfer that the reset abandons needs up to three ring cycles
+(120 ns) to end, and the core's status levels take as long to reach the
+ring. The fourth ring cycle is margin.
 
 Test
 ----

@@ -499,9 +499,13 @@ Sign-off appends ``+period_ns=12.7`` to every run, and a run whose
 ``+period_ns`` differs from ``SFB_CORE_PERIOD_NS`` by more than 0.5 ps
 fails at time 0 (``+period_ns=12.7000 differs from the core period of the
 build, 10.0000 ns``). Every time in the bench follows from the two
-periods, C and R, by the rules of the interface specification, section At
-other clock periods, and the bench prints the windows at the start of
-each run.
+periods, C and R, and the bench prints the windows at the start of each
+run. The rules are those of the interface specification, section At
+other clock periods, except for ``BRIDGE_BUSY``. There the bench keeps an
+older rule, 5 + 2 ceil(2C/R) to 9 + 2 ceil(3C/R) ring cycles, which
+contains the specified window at every pair of periods that the bench
+runs (12.7 and 40 ns, 10 and 40 ns, 12.7 and 30 ns). Check that it still
+does before you run the bench at other periods.
 
 .. list-table::
    :header-rows: 1
@@ -946,8 +950,9 @@ Limits of the run
   the streams that follow are checked against the ``CONTROL`` write that
   enables them. Only the ring reset while streaming shows cleared outputs
   without a write.
-- The run reads ``CONTROL`` during a core reset only after the ring has seen
-  it, not in the 2 to 3 ring cycles before.
+- The run reads ``CONTROL`` during a core reset only after the ring's copy
+  has been cleared, not between the assertion and the first ``ring_clk``
+  edge after it.
 
 Offset binary in the ECO 2 revisions
 ------------------------------------
