@@ -79,7 +79,6 @@ top_layer = "met4"
 top_supply_layer = "met5"
 
 [power.macro_mw]
-sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 
 # Throughput (four lanes, half a sample a cycle at 100 MHz, which the bench measures exactly)
