@@ -17,6 +17,8 @@ export OMP_NUM_THREADS := $(THREADS)
 
 FLOW_ROOT ?= $(PROJECT_DIR)/build/flow
 FLOW_BUILD_DIR = $(FLOW_ROOT)/$(REV)
+# Layout of the revision before ECO 3, which the ECO edits and the ECO 1 and ECO 2 layouts start from
+UNMENDED_DIR = $(FLOW_BUILD_DIR)/unmended
 RUNTIME_LIB_DIR = $(FLOW_ROOT)/lib
 ORFS_DIR = $(FLOW_BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/$(REV)/base
@@ -256,6 +258,54 @@ $(COMPACT_SOURCES): $(COMPACT_DIR)/inputs.stamp
 	$(foreach patch,$(COMPACT_PATCHES),patch -p1 --no-backup-if-mismatch --forward -d $(COMPACT_DIR) < $(patch);)
 	cp $< $@
 
+# ECO 3: the register bridge sees a core reset at once. Its patches are applied last to a copy of
+# each family of sources (the release RTL and bench, and the copies of ECO 1, ECO 2 and each grade)
+# under build/eco3/, made afresh when a file of that family changes, so that a fault planted in a
+# family's copy reaches its ECO 3 copy. The bench patches of ECO 3 for the ECO 1 and ECO 2 benches
+# follow the common one.
+ECO3_DIR = $(PROJECT_DIR)/build/eco3
+ECO3_PATCHES = $(PROJECT_DIR)/eco/rtl_eco3.patch $(wildcard $(PROJECT_DIR)/eco/bench_eco3.patch)
+ECO3_ECO1_PATCHES = $(wildcard $(PROJECT_DIR)/eco/bench_eco3_eco1.patch)
+ECO3_ECO2_PATCHES = $(wildcard $(PROJECT_DIR)/eco/bench_eco3_eco2.patch)
+ECO3_FAMILIES = release eco1 eco2 fast fast_lp compact
+ECO3_FROM_release = $(PROJECT_DIR)
+ECO3_FROM_eco1 = $(ECO_DIR)
+ECO3_FROM_eco2 = $(ECO2_DIR)
+ECO3_FROM_fast = $(FAST_DIR)
+ECO3_FROM_fast_lp = $(FAST_LP_DIR)
+ECO3_FROM_compact = $(COMPACT_DIR)
+ECO3_STAMP_release =
+ECO3_STAMP_eco1 = $(ECO_SOURCES)
+ECO3_STAMP_eco2 = $(ECO2_SOURCES)
+ECO3_STAMP_fast = $(FAST_SOURCES)
+ECO3_STAMP_fast_lp = $(FAST_LP_SOURCES)
+ECO3_STAMP_compact = $(COMPACT_SOURCES)
+ECO3_LAYERS_release = $(ECO3_PATCHES)
+ECO3_LAYERS_eco1 = $(ECO3_PATCHES) $(ECO3_ECO1_PATCHES)
+ECO3_LAYERS_eco2 = $(ECO3_PATCHES) $(ECO3_ECO1_PATCHES) $(ECO3_ECO2_PATCHES)
+ECO3_LAYERS_fast = $(ECO3_LAYERS_eco2)
+ECO3_LAYERS_fast_lp = $(ECO3_LAYERS_eco2)
+ECO3_LAYERS_compact = $(ECO3_LAYERS_eco2)
+ECO3_FAMILY_OF = $(strip $(if $(filter base final,$(1)),release,$(if $(filter $(ECO_REVS),$(1)),eco1,$(if $(filter $(ECO2_REVS),$(1)),eco2,$(1)))))
+ECO3_FAMILY = $(call ECO3_FAMILY_OF,$(REV))
+ECO3_SOURCES = $(ECO3_DIR)/$(ECO3_FAMILY)/sources.stamp
+ECO3_ALL_SOURCES = $(foreach family,$(ECO3_FAMILIES),$(ECO3_DIR)/$(family)/sources.stamp)
+MENDED_RTL_FILES = $(patsubst $(ECO3_FROM_$(ECO3_FAMILY))/rtl/%,$(ECO3_DIR)/$(ECO3_FAMILY)/rtl/%,$(RTL_FILES))
+.PHONY: eco3-sources
+eco3-sources: $(ECO3_ALL_SOURCES)
+define eco3_copy
+$(ECO3_DIR)/$(1)/inputs.stamp: FORCE $(ECO3_STAMP_$(1))
+	$$(call stamp,$$(sort $$(wildcard $(ECO3_FROM_$(1))/rtl/*.v $(ECO3_FROM_$(1))/tb/*.sv $(ECO3_FROM_$(1))/tb/*.svh \
+		$(ECO3_FROM_$(1))/tb/models/*.v $(ECO3_FROM_$(1))/tb/models/*.sv)) $(ECO3_LAYERS_$(1)),patched copy of ECO 3 for $(1))
+$(ECO3_DIR)/$(1)/sources.stamp: $(ECO3_DIR)/$(1)/inputs.stamp
+	@echo "Patched copy of the RTL and the bench for ECO 3 in $(ECO3_DIR)/$(1)"
+	rm -rf $(ECO3_DIR)/$(1)/rtl $(ECO3_DIR)/$(1)/tb
+	cp -r $(ECO3_FROM_$(1))/rtl $(ECO3_FROM_$(1))/tb $(ECO3_DIR)/$(1)/
+	$$(foreach patch,$(ECO3_LAYERS_$(1)),patch -p1 --no-backup-if-mismatch --forward -d $(ECO3_DIR)/$(1) < $$(patch);)
+	cp $$< $$@
+endef
+$(foreach family,$(ECO3_FAMILIES),$(eval $(call eco3_copy,$(family))))
+
 # Synthesis
 $(FLOW_BUILD_DIR)/synth.stamp: FORCE $(COPY_SOURCES) $(if $(RELEASE_REV),$(FLOW_BUILD_DIR)/release_choices.txt)
 	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(CONSTRAINTS_DIR)/flow.sdc \
@@ -419,23 +469,26 @@ $(FLOW_BUILD_DIR)/route_eco.def: $(FLOW_BUILD_DIR)/routed.def $(ROUTE_ECO_SCRIPT
 	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$(FLOW_BUILD_DIR)/filled.def $(PNR) $(PROJECT_DIR)/flow/write_def.tcl
 endif
 
-# Final database, netlist and GDS, with the pin shapes copied to the drawing datatype. OpenROAD's
-# antenna check must pass first: the layout tool's own check credits diffusion that OpenROAD's does not.
-$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(ROUTED_DEF) $(PROJECT_DIR)/scripts/gds_pins.py \
+# Final database, netlist and GDS before ECO 3, with the pin shapes copied to the drawing datatype.
+# OpenROAD's antenna check must pass first: the layout tool's own check credits diffusion that
+# OpenROAD's does not.
+$(UNMENDED_DIR)/final.def $(UNMENDED_DIR)/final.gds &: $(ROUTED_DEF) $(PROJECT_DIR)/scripts/gds_pins.py \
 		$(PROJECT_DIR)/scripts/antenna_check.tcl
 	@echo "Final layout of $(REV)"
+	mkdir -p $(UNMENDED_DIR)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(ORFS_RESULTS)/6_final.def CHECK_REPORT=$(FLOW_BUILD_DIR)/antennas.rpt \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(ORFS_RESULTS)/6_final.def CHECK_REPORT=$(UNMENDED_DIR)/antennas.rpt \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/antenna_check.tcl 2>&1 | grep -v '^\[INFO ODB'
-	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.def $(UNMENDED_DIR)/final.def
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
-		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
+		-rd output=$(UNMENDED_DIR)/final.gds -rd top=limpet_sfb
 
 else ifneq ($(ECO1_REV),)
 include $(PROJECT_DIR)/flow/eco2/eco.mk
 else
 include $(PROJECT_DIR)/flow/eco1/eco.mk
 endif
+include $(PROJECT_DIR)/flow/eco3/eco.mk
 
 # Setup timing of the placement at the slow corner, with the worst paths
 timing-report: $(FLOW_BUILD_DIR)/timing.rpt

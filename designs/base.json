@@ -1,23 +1,23 @@
 {
   "top": "limpet_sfb",
   "files": [
-    "rtl/sfb_sync.v",
-    "rtl/sfb_reset_sync.v",
-    "rtl/sfb_clock_gate.v",
-    "rtl/sfb_bank_ram.v",
-    "rtl/sfb_coef_ram.v",
-    "rtl/sfb_ring_node.v",
-    "rtl/sfb_regs.v",
-    "rtl/sfb_reg_bridge.v",
-    "rtl/sfb_input.v",
-    "rtl/sfb_sequencer.v",
-    "rtl/sfb_coef_store.v",
-    "rtl/sfb_lane.v",
-    "rtl/sfb_crossbar.v",
-    "rtl/sfb_bank.v",
-    "rtl/sfb_collect.v",
-    "rtl/sfb_iq_correct.v",
-    "rtl/limpet_sfb.v"
+    "build/eco3/release/rtl/sfb_sync.v",
+    "build/eco3/release/rtl/sfb_reset_sync.v",
+    "build/eco3/release/rtl/sfb_clock_gate.v",
+    "build/eco3/release/rtl/sfb_bank_ram.v",
+    "build/eco3/release/rtl/sfb_coef_ram.v",
+    "build/eco3/release/rtl/sfb_ring_node.v",
+    "build/eco3/release/rtl/sfb_regs.v",
+    "build/eco3/release/rtl/sfb_reg_bridge.v",
+    "build/eco3/release/rtl/sfb_input.v",
+    "build/eco3/release/rtl/sfb_sequencer.v",
+    "build/eco3/release/rtl/sfb_coef_store.v",
+    "build/eco3/release/rtl/sfb_lane.v",
+    "build/eco3/release/rtl/sfb_crossbar.v",
+    "build/eco3/release/rtl/sfb_bank.v",
+    "build/eco3/release/rtl/sfb_collect.v",
+    "build/eco3/release/rtl/sfb_iq_correct.v",
+    "build/eco3/release/rtl/limpet_sfb.v"
   ],
   "inc": [],
   "defines": [],
@@ -48,15 +48,15 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
-      "tb/models/sfb_sram_rules_pkg.sv",
-      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "tb/sfb_model.sv",
-      "tb/sfb_tb_pkg.sv",
-      "tb/limpet_sfb_tb.sv"
+      "build/eco3/release/tb/models/sfb_sram_rules_pkg.sv",
+      "build/eco3/release/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "build/eco3/release/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/eco3/release/tb/sfb_model.sv",
+      "build/eco3/release/tb/sfb_tb_pkg.sv",
+      "build/eco3/release/tb/limpet_sfb_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco3/release/tb"
     ],
     "data": [
       "tests/cases"
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/sfb_model.sv",
+  "model": "build/eco3/release/tb/sfb_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,23 +1,23 @@
 {
   "top": "limpet_sfb",
   "files": [
-    "build/eco1/rtl/sfb_sync.v",
-    "build/eco1/rtl/sfb_reset_sync.v",
-    "build/eco1/rtl/sfb_clock_gate.v",
-    "build/eco1/rtl/sfb_bank_ram.v",
-    "build/eco1/rtl/sfb_coef_ram.v",
-    "build/eco1/rtl/sfb_ring_node.v",
-    "build/eco1/rtl/sfb_regs.v",
-    "build/eco1/rtl/sfb_reg_bridge.v",
-    "build/eco1/rtl/sfb_input.v",
-    "build/eco1/rtl/sfb_sequencer.v",
-    "build/eco1/rtl/sfb_coef_store.v",
-    "build/eco1/rtl/sfb_lane.v",
-    "build/eco1/rtl/sfb_crossbar.v",
-    "build/eco1/rtl/sfb_bank.v",
-    "build/eco1/rtl/sfb_collect.v",
-    "build/eco1/rtl/sfb_iq_correct.v",
-    "build/eco1/rtl/limpet_sfb.v"
+    "build/eco3/eco1/rtl/sfb_sync.v",
+    "build/eco3/eco1/rtl/sfb_reset_sync.v",
+    "build/eco3/eco1/rtl/sfb_clock_gate.v",
+    "build/eco3/eco1/rtl/sfb_bank_ram.v",
+    "build/eco3/eco1/rtl/sfb_coef_ram.v",
+    "build/eco3/eco1/rtl/sfb_ring_node.v",
+    "build/eco3/eco1/rtl/sfb_regs.v",
+    "build/eco3/eco1/rtl/sfb_reg_bridge.v",
+    "build/eco3/eco1/rtl/sfb_input.v",
+    "build/eco3/eco1/rtl/sfb_sequencer.v",
+    "build/eco3/eco1/rtl/sfb_coef_store.v",
+    "build/eco3/eco1/rtl/sfb_lane.v",
+    "build/eco3/eco1/rtl/sfb_crossbar.v",
+    "build/eco3/eco1/rtl/sfb_bank.v",
+    "build/eco3/eco1/rtl/sfb_collect.v",
+    "build/eco3/eco1/rtl/sfb_iq_correct.v",
+    "build/eco3/eco1/rtl/limpet_sfb.v"
   ],
   "inc": [],
   "defines": [],
@@ -48,15 +48,15 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
-      "build/eco1/tb/models/sfb_sram_rules_pkg.sv",
-      "build/eco1/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "build/eco1/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "build/eco1/tb/sfb_model.sv",
-      "build/eco1/tb/sfb_tb_pkg.sv",
-      "build/eco1/tb/limpet_sfb_tb.sv"
+      "build/eco3/eco1/tb/models/sfb_sram_rules_pkg.sv",
+      "build/eco3/eco1/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "build/eco3/eco1/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/eco3/eco1/tb/sfb_model.sv",
+      "build/eco3/eco1/tb/sfb_tb_pkg.sv",
+      "build/eco3/eco1/tb/limpet_sfb_tb.sv"
     ],
     "inc": [
-      "build/eco1/tb"
+      "build/eco3/eco1/tb"
     ],
     "data": [
       "tests/cases"
@@ -82,7 +82,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/tb/sfb_model.sv",
+  "model": "build/eco3/eco1/tb/sfb_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

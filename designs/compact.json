@@ -1,24 +1,24 @@
 {
   "top": "limpet_sfb",
   "files": [
-    "build/compact/rtl/sfb_sync.v",
-    "build/compact/rtl/sfb_reset_sync.v",
-    "build/compact/rtl/sfb_clock_gate.v",
-    "build/compact/rtl/sfb_pair_ram.v",
-    "build/compact/rtl/sfb_coef_ram.v",
-    "build/compact/rtl/sfb_ring_node.v",
-    "build/compact/rtl/sfb_regs.v",
-    "build/compact/rtl/sfb_reg_bridge.v",
-    "build/compact/rtl/sfb_input.v",
-    "build/compact/rtl/sfb_sequencer.v",
-    "build/compact/rtl/sfb_coef_store.v",
-    "build/compact/rtl/sfb_lane.v",
-    "build/compact/rtl/sfb_crossbar.v",
-    "build/compact/rtl/sfb_saturating_add.v",
-    "build/compact/rtl/sfb_bank_pair.v",
-    "build/compact/rtl/sfb_collect.v",
-    "build/compact/rtl/sfb_iq_correct.v",
-    "build/compact/rtl/limpet_sfb.v"
+    "build/eco3/compact/rtl/sfb_sync.v",
+    "build/eco3/compact/rtl/sfb_reset_sync.v",
+    "build/eco3/compact/rtl/sfb_clock_gate.v",
+    "build/eco3/compact/rtl/sfb_pair_ram.v",
+    "build/eco3/compact/rtl/sfb_coef_ram.v",
+    "build/eco3/compact/rtl/sfb_ring_node.v",
+    "build/eco3/compact/rtl/sfb_regs.v",
+    "build/eco3/compact/rtl/sfb_reg_bridge.v",
+    "build/eco3/compact/rtl/sfb_input.v",
+    "build/eco3/compact/rtl/sfb_sequencer.v",
+    "build/eco3/compact/rtl/sfb_coef_store.v",
+    "build/eco3/compact/rtl/sfb_lane.v",
+    "build/eco3/compact/rtl/sfb_crossbar.v",
+    "build/eco3/compact/rtl/sfb_saturating_add.v",
+    "build/eco3/compact/rtl/sfb_bank_pair.v",
+    "build/eco3/compact/rtl/sfb_collect.v",
+    "build/eco3/compact/rtl/sfb_iq_correct.v",
+    "build/eco3/compact/rtl/limpet_sfb.v"
   ],
   "inc": [],
   "defines": [
@@ -51,15 +51,15 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
-      "build/compact/tb/models/sfb_sram_rules_pkg.sv",
-      "build/compact/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "build/compact/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "build/compact/tb/sfb_model.sv",
-      "build/compact/tb/sfb_tb_pkg.sv",
-      "build/compact/tb/limpet_sfb_tb.sv"
+      "build/eco3/compact/tb/models/sfb_sram_rules_pkg.sv",
+      "build/eco3/compact/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "build/eco3/compact/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/eco3/compact/tb/sfb_model.sv",
+      "build/eco3/compact/tb/sfb_tb_pkg.sv",
+      "build/eco3/compact/tb/limpet_sfb_tb.sv"
     ],
     "inc": [
-      "build/compact/tb"
+      "build/eco3/compact/tb"
     ],
     "data": [
       "tests/cases"
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/compact/tb/sfb_model.sv",
+  "model": "build/eco3/compact/tb/sfb_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,23 +1,23 @@
 {
   "top": "limpet_sfb",
   "files": [
-    "build/fast/rtl/sfb_sync.v",
-    "build/fast/rtl/sfb_reset_sync.v",
-    "build/fast/rtl/sfb_clock_gate.v",
-    "build/fast/rtl/sfb_bank_ram.v",
-    "build/fast/rtl/sfb_coef_ram.v",
-    "build/fast/rtl/sfb_ring_node.v",
-    "build/fast/rtl/sfb_regs.v",
-    "build/fast/rtl/sfb_reg_bridge.v",
-    "build/fast/rtl/sfb_input.v",
-    "build/fast/rtl/sfb_sequencer.v",
-    "build/fast/rtl/sfb_coef_store.v",
-    "build/fast/rtl/sfb_lane.v",
-    "build/fast/rtl/sfb_crossbar.v",
-    "build/fast/rtl/sfb_bank.v",
-    "build/fast/rtl/sfb_collect.v",
-    "build/fast/rtl/sfb_iq_correct.v",
-    "build/fast/rtl/limpet_sfb.v"
+    "build/eco3/fast/rtl/sfb_sync.v",
+    "build/eco3/fast/rtl/sfb_reset_sync.v",
+    "build/eco3/fast/rtl/sfb_clock_gate.v",
+    "build/eco3/fast/rtl/sfb_bank_ram.v",
+    "build/eco3/fast/rtl/sfb_coef_ram.v",
+    "build/eco3/fast/rtl/sfb_ring_node.v",
+    "build/eco3/fast/rtl/sfb_regs.v",
+    "build/eco3/fast/rtl/sfb_reg_bridge.v",
+    "build/eco3/fast/rtl/sfb_input.v",
+    "build/eco3/fast/rtl/sfb_sequencer.v",
+    "build/eco3/fast/rtl/sfb_coef_store.v",
+    "build/eco3/fast/rtl/sfb_lane.v",
+    "build/eco3/fast/rtl/sfb_crossbar.v",
+    "build/eco3/fast/rtl/sfb_bank.v",
+    "build/eco3/fast/rtl/sfb_collect.v",
+    "build/eco3/fast/rtl/sfb_iq_correct.v",
+    "build/eco3/fast/rtl/limpet_sfb.v"
   ],
   "inc": [],
   "defines": [
@@ -50,15 +50,15 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
-      "build/fast/tb/models/sfb_sram_rules_pkg.sv",
-      "build/fast/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "build/fast/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "build/fast/tb/sfb_model.sv",
-      "build/fast/tb/sfb_tb_pkg.sv",
-      "build/fast/tb/limpet_sfb_tb.sv"
+      "build/eco3/fast/tb/models/sfb_sram_rules_pkg.sv",
+      "build/eco3/fast/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "build/eco3/fast/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/eco3/fast/tb/sfb_model.sv",
+      "build/eco3/fast/tb/sfb_tb_pkg.sv",
+      "build/eco3/fast/tb/limpet_sfb_tb.sv"
     ],
     "inc": [
-      "build/fast/tb"
+      "build/eco3/fast/tb"
     ],
     "data": [
       "tests/cases"
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/fast/tb/sfb_model.sv",
+  "model": "build/eco3/fast/tb/sfb_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

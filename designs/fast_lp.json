@@ -1,24 +1,24 @@
 {
   "top": "limpet_sfb",
   "files": [
-    "build/fast_lp/rtl/sfb_sync.v",
-    "build/fast_lp/rtl/sfb_reset_sync.v",
-    "build/fast_lp/rtl/sfb_clock_gate.v",
-    "build/fast_lp/rtl/sfb_bank_ram.v",
-    "build/fast_lp/rtl/sfb_coef_ram.v",
-    "build/fast_lp/rtl/sfb_ring_node.v",
-    "build/fast_lp/rtl/sfb_regs.v",
-    "build/fast_lp/rtl/sfb_reg_bridge.v",
-    "build/fast_lp/rtl/sfb_input.v",
-    "build/fast_lp/rtl/sfb_sequencer.v",
-    "build/fast_lp/rtl/sfb_coef_store.v",
-    "build/fast_lp/rtl/sfb_lane.v",
-    "build/fast_lp/rtl/sfb_crossbar.v",
-    "build/fast_lp/rtl/sfb_saturating_add.v",
-    "build/fast_lp/rtl/sfb_bank.v",
-    "build/fast_lp/rtl/sfb_collect.v",
-    "build/fast_lp/rtl/sfb_iq_correct.v",
-    "build/fast_lp/rtl/limpet_sfb.v"
+    "build/eco3/fast_lp/rtl/sfb_sync.v",
+    "build/eco3/fast_lp/rtl/sfb_reset_sync.v",
+    "build/eco3/fast_lp/rtl/sfb_clock_gate.v",
+    "build/eco3/fast_lp/rtl/sfb_bank_ram.v",
+    "build/eco3/fast_lp/rtl/sfb_coef_ram.v",
+    "build/eco3/fast_lp/rtl/sfb_ring_node.v",
+    "build/eco3/fast_lp/rtl/sfb_regs.v",
+    "build/eco3/fast_lp/rtl/sfb_reg_bridge.v",
+    "build/eco3/fast_lp/rtl/sfb_input.v",
+    "build/eco3/fast_lp/rtl/sfb_sequencer.v",
+    "build/eco3/fast_lp/rtl/sfb_coef_store.v",
+    "build/eco3/fast_lp/rtl/sfb_lane.v",
+    "build/eco3/fast_lp/rtl/sfb_crossbar.v",
+    "build/eco3/fast_lp/rtl/sfb_saturating_add.v",
+    "build/eco3/fast_lp/rtl/sfb_bank.v",
+    "build/eco3/fast_lp/rtl/sfb_collect.v",
+    "build/eco3/fast_lp/rtl/sfb_iq_correct.v",
+    "build/eco3/fast_lp/rtl/limpet_sfb.v"
   ],
   "inc": [],
   "defines": [
@@ -51,15 +51,15 @@
   "bench": {
     "top": "limpet_sfb_tb",
     "files": [
-      "build/fast_lp/tb/models/sfb_sram_rules_pkg.sv",
-      "build/fast_lp/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-      "build/fast_lp/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "build/fast_lp/tb/sfb_model.sv",
-      "build/fast_lp/tb/sfb_tb_pkg.sv",
-      "build/fast_lp/tb/limpet_sfb_tb.sv"
+      "build/eco3/fast_lp/tb/models/sfb_sram_rules_pkg.sv",
+      "build/eco3/fast_lp/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "build/eco3/fast_lp/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/eco3/fast_lp/tb/sfb_model.sv",
+      "build/eco3/fast_lp/tb/sfb_tb_pkg.sv",
+      "build/eco3/fast_lp/tb/limpet_sfb_tb.sv"
     ],
     "inc": [
-      "build/fast_lp/tb"
+      "build/eco3/fast_lp/tb"
     ],
     "data": [
       "tests/cases"
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/fast_lp/tb/sfb_model.sv",
+  "model": "build/eco3/fast_lp/tb/sfb_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1340,3 +1340,42 @@ standard cells are those of ``fast_lp`` less four bank units.
 
 The goal on the workload is at most 65.0 mW. Every SRAM figure rests on
 the typical views only, so all of it is an estimate.
+
+ECO 3: core reset seen at once
+------------------------------
+
+Up to release 5.0 the ring learned of a core reset only through the
+two-flop synchronizer ``u_bridge.u_core_reset_sync`` on ``ring_clk``,
+which only the ring reset cleared. For one ring cycle after ``core_rst_n``
+fell, a core-owned write could still be acknowledged with status 0 and
+then be lost, because the core was already in reset. ECO 3 resets both
+stages of that synchronizer by the AND of the ring reset and the core
+reset. The ring then sees the core in reset at once, and its end through
+both stages as before (doc/interface.rst, sections Register bridge and
+Resets). Every revision takes the change. Its RTL patch
+(eco/rtl_eco3.patch) and bench patch (eco/bench_eco3.patch) are applied
+last to a copy of each family of sources under build/eco3/, and the
+stages in flow/eco3/ edit each routed layout in metal and vias only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Plan
+   * - Reset of the stages
+     - A spare ``nand2_2`` and ``inv_2`` of the nearest cluster give the AND of the ring reset, taken at the first stage's ``RESET_B``, and the core reset, taken at its ``D`` pin, and drive ``RESET_B`` of both stages. In test mode both resets come from their pins, so the tester still controls both stages.
+   * - Taps
+     - An input net whose driver stands more than 150 um from the spare ``nand2_2`` goes through a spare ``buf_4`` beside that driver, as in ECO 2.
+   * - Timing
+     - The path from the core's reset synchronizer to the two stages is a crossing into ``ring_clk``, bounded like every other crossing by the maximum delay of one core period. The release still reaches the ring's logic through both stages.
+   * - Hazard
+     - The write check and the ring's copies of the core-owned registers read the ring's view directly, so a core reset that falls inside the setup window of a ``ring_clk`` edge may be seen at that edge by some of those registers and not by others. That is the price of refusing a write in the first ring cycle of a core reset, and the interface specification lets such a fall count before or after the edge.
+   * - Layout chain
+     - Every stage before ECO 3 is unchanged, and each revision's layout before ECO 3 stays in ``build/flow/REV/unmended/``. The ECO 1 and ECO 2 stages start from those layouts as before and time their changes with parasitics from sign-off's extraction of them (``make unmended-parasitics``).
+   * - Netlist
+     - Each revision's RTL with the mended bridge is synthesized in the revision's own way into ``build/flow/REV/eco3/synth.v``, the netlist that sign-off proves the edited layout against.
+   * - Layout
+     - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, with ECO 2's route script.
+   * - Sign-off
+     - ``base`` and ``compact`` hold the ECO to a ``[frozen]`` table against their layouts before it: outline, pins, base layers and clock tree kept, no cell added, removed, resized or moved, and at most 72 nets routed again. The ECO 1 and ECO 2 revisions keep their tables against the layouts that ECO 1 and ECO 2 started from, which the edit's base layers and placement still match. ``final``, ``fast`` and ``fast_lp`` keep their tables against the base layout, because the requirements compare their outline and pins with it, so for those three the edit's report alone shows that no cell moved.

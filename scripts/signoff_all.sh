@@ -55,19 +55,22 @@ sign_off() {
     step "check-placement@$revision" make --no-print-directory check-placement REV=$revision
 }
 
-# Build and sign off each release revision; the final one is compared with the base layout
+# Build each release revision with ECO 3 and sign it off; the final one is compared with the base
+# layout. The ECO 1 edits time their changes with the parasitics of the layouts before ECO 3.
 for revision in base final; do
     step "layout@$revision" make --no-print-directory final handoff REV=$revision THREADS="$threads"
+    step "unmended-parasitics@$revision" make --no-print-directory unmended-parasitics REV=$revision THREADS="$threads"
     sign_off $revision
     step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
     step "check-spares-fails@$revision" make --no-print-directory check-spares-fails REV=$revision
 done
 
-# Edit each release layout for ECO 1 and sign off the result against the same limits
+# Edit each release layout for ECO 1, then ECO 3, and sign off the result against the same limits
 for revision in base_eco1 final_eco1; do
     step "synthesis-compare@$revision" make --no-print-directory synthesis-compare REV=$revision THREADS="$threads"
     step "synthesis-compare-fails@$revision" make --no-print-directory synthesis-compare-fails REV=$revision
     step "eco@$revision" make --no-print-directory eco handoff REV=$revision THREADS="$threads"
+    step "unmended-parasitics@$revision" make --no-print-directory unmended-parasitics REV=$revision THREADS="$threads"
     sign_off $revision
     step "abstract-compare@$revision" make --no-print-directory abstract-compare REV=$revision
     step "abstract-compare-fails@$revision" make --no-print-directory abstract-compare-fails REV=$revision
@@ -75,7 +78,7 @@ for revision in base_eco1 final_eco1; do
     step "eco-paths-fails@$revision" make --no-print-directory eco-paths-fails REV=$revision THREADS="$threads"
 done
 
-# Make ECO 2 on each ECO 1 layout with its spare cells alone, and sign off the result
+# Make ECO 2 on each ECO 1 layout with its spare cells alone, then ECO 3, and sign off the result
 for revision in base_eco2 final_eco2; do
     step "eco@$revision" make --no-print-directory eco handoff REV=$revision THREADS="$threads"
     sign_off $revision
@@ -144,6 +147,8 @@ step "pair-bench" make --no-print-directory pair-bench
 step "pair-bench-fails" make --no-print-directory pair-bench-fails
 step "coef-store-test" make --no-print-directory coef-store-test
 step "coef-store-test-fails" make --no-print-directory coef-store-test-fails
+step "reset-write-test" make --no-print-directory reset-write-test
+step "reset-write-test-fails" make --no-print-directory reset-write-test-fails
 step "iq-swap-seeds-compact" make --no-print-directory iq-swap-seeds-compact THREADS="$threads"
 
 # Outline attempts around the base netlist, and the routed usage of the base floorplan's regions

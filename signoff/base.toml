@@ -1,6 +1,36 @@
-# Base revision: the reference layout, with no settings of its own
+# Base revision with ECO 3, the bridge's view of the core reset, made with spare cells in metal only
+# on the routed base layout
+[frozen]
+start = "$flow/base/unmended/final.def"
+keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
+reason = "ECO 3 changes only metal and vias of the routed base layout: every cell, spares and filler included, keeps its master and place, and no sink joins or leaves the clock tree."
+
+# ECO figures. A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edit touches at most nine nets: three new ones, the two reset nets that it taps with a buffer
+# on each, and the tie nets of the clusters whose spares it takes. The router moves neighbours aside,
+# about four for each touched net in ECO 1, so the bound allows eight for each, 72.
+[[goal]]
+figure = "nets_rerouted"
+max = 72
 
 # The bench must catch a lost reset that shows only while core_clk is stopped in a core reset
 [[fault]]
 patch = "tests/cases/mutants/streaming_never_reset.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"

@@ -1,6 +1,6 @@
 # Base revision with ECO 1, the I/Q swap, edited on the release 1.0 base layout
 [frozen]
-start = "$flow/base/final.def"
+start = "$flow/base/unmended/final.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_sequencer.swap$_DFFE_PP0P_", "u_regs.swap$_DFFE_PP0P_"]
 reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. Its two new registers, the core's swap bit on the ungated core clock and the ring's copy on the register file's gated clock, are new sinks of the clock tree."

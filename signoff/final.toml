@@ -7,4 +7,5 @@ reason = "Both revisions drop into one slot of the chip, so the final layout kee
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"

@@ -1,7 +1,7 @@
 # Final revision with ECO 1 and ECO 2, the I/Q swap and the offset binary output, made with spare
 # cells in metal only on the final_eco1 layout
 [frozen]
-start = "$flow/final_eco1/final.def"
+start = "$flow/final_eco1/unmended/final.def"
 keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
 except = ["spare_20_sdfrtp_0", "spare_20_sdfrtp_1"]
 reason = "ECO 2 changes only metal and vias of the routed ECO 1 layout: every cell, spares and filler included, keeps its master and place. The two spare flip-flops that become the core's format register (on an ungated core_clk leaf) and the ring's copy (on the register file's gated clock) are new sinks of the clock tree."

@@ -6,12 +6,13 @@ design = "designs/$variant.json"
 [vars]
 variant = "base"
 flow = "build/flow"
+layout = "final"
 
-# Routed layout of the revision
+# Routed layout of the revision, and the synthesis of its RTL with ECO 3
 [files]
-synth = "$flow/$variant/synth.v"
-def = "$flow/$variant/final.def"
-gds = "$flow/$variant/final.gds"
+synth = "$flow/$variant/eco3/synth.v"
+def = "$flow/$variant/$layout.def"
+gds = "$flow/$variant/$layout.gds"
 
 # Released views, committed in views/ and written again by every layout build
 [[rebuilt]]

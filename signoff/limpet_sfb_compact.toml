@@ -8,7 +8,7 @@ flow = "build/flow"
 
 # Routed layout
 [files]
-synth = "$flow/compact/synth.v"
+synth = "$flow/compact/eco3/synth.v"
 def = "$flow/compact/final.def"
 gds = "$flow/compact/final.gds"
 
@@ -55,12 +55,42 @@ sdc = ["constraints/fast/func.sdc"]
 name = "shift"
 sdc = ["constraints/fast/shift.sdc"]
 
+# ECO 3, the bridge's view of the core reset, made with spare cells in metal only on the routed
+# layout. The derivative has an outline of its own, so its start is its layout before the ECO.
+[frozen]
+start = "$flow/compact/unmended/final.def"
+keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
+reason = "ECO 3 changes only metal and vias of the routed compact layout: every cell, spares and filler included, keeps its master and place, and no sink joins or leaves the clock tree."
+
+# ECO figures, bounded as in the base revision's sign-off
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 72
+
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late_compact.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"
 
 # The bench must see every access of a bank pair: a gate that opens for writes only loses the reads
 [[fault]]
 patch = "tests/cases/mutants/pair_gate_write_only_compact.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"

@@ -8,7 +8,7 @@ flow = "build/flow"
 
 # Routed layout
 [files]
-synth = "$flow/fast_lp/synth.v"
+synth = "$flow/fast_lp/eco3/synth.v"
 def = "$flow/fast_lp/final.def"
 gds = "$flow/fast_lp/final.gds"
 
@@ -43,9 +43,11 @@ reason = "The low-power fast grade drops into the slot of the released revisions
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late_fast_lp.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"
 
 # The bench must see every access of a bank: a gate that opens for writes only loses the reads
 [[fault]]
 patch = "tests/cases/mutants/bank_gate_write_only_fast_lp.patch"
+build = "make --no-print-directory eco3-sources"
 fails = "bench"

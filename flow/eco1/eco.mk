@@ -4,7 +4,7 @@ ORFS_RESULTS = $(ORFS_DIR)/results/sky130hd/$(RELEASE_REV)/base
 ORFS_REPORTS = $(ORFS_DIR)/reports/sky130hd/$(RELEASE_REV)/base
 ORFS_LOGS = $(ORFS_DIR)/logs/sky130hd/$(RELEASE_REV)/base
 RELEASE_RESULTS = $(RELEASE_BUILD_DIR)/orfs/results/sky130hd/$(RELEASE_REV)/base
-RELEASE_SIGNOFF = $(PROJECT_DIR)/build/signoff/limpet_sfb-$(RELEASE_REV)
+RELEASE_SIGNOFF = $(PROJECT_DIR)/build/signoff/limpet_sfb-$(RELEASE_REV)-unmended
 ECO_SCRIPTS = $(PROJECT_DIR)/flow/eco1
 
 .PHONY: eco eco-edit eco-route
@@ -12,14 +12,14 @@ eco: $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds
 eco-edit: $(FLOW_BUILD_DIR)/eco_edit.odb
 eco-route: $(FLOW_BUILD_DIR)/eco_route.odb
 
-# Release layout and its sign-off parasitics at the slow corner, taken as they stand: the
-# release revision's sign-off must have run on its final layout
+# Release layout before ECO 3 and its sign-off parasitics at the slow corner, taken as they stand:
+# make unmended-parasitics must have run on that layout
 $(FLOW_BUILD_DIR)/release.stamp: FORCE
 	@test -f $(RELEASE_RESULTS)/6_final.odb || { echo "No release layout of $(RELEASE_REV): run make final REV=$(RELEASE_REV)"; exit 1; }
-	@test -f $(RELEASE_SIGNOFF)/parasitics/ss_100C_1v60.spef || { echo "No sign-off parasitics of $(RELEASE_REV): sign off the release layout first"; exit 1; }
+	@test -f $(RELEASE_SIGNOFF)/parasitics/ss_100C_1v60.spef || { echo "No sign-off parasitics of $(RELEASE_REV): run make unmended-parasitics REV=$(RELEASE_REV) first"; exit 1; }
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-		$(RELEASE_SIGNOFF)/report.json build/flow/$(RELEASE_REV)/final.def $$(sha256sum < $(RELEASE_BUILD_DIR)/final.def | cut -d' ' -f1) \
-		|| { echo "The last sign-off of $(RELEASE_REV) judged another layout than build/flow/$(RELEASE_REV)/final.def"; exit 1; }
+		$(RELEASE_SIGNOFF)/report.json build/flow/$(RELEASE_REV)/unmended/final.def $$(sha256sum < $(RELEASE_BUILD_DIR)/unmended/final.def | cut -d' ' -f1) \
+		|| { echo "The last sign-off of $(RELEASE_REV) judged another layout than build/flow/$(RELEASE_REV)/unmended/final.def"; exit 1; }
 	$(call stamp,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD_DIR)/scan_chains.txt $(RELEASE_SIGNOFF)/parasitics/ss_100C_1v60.spef,release)
 
 # Edit: new cells and connections, scan stitching and placement of the new cells. The repair of
@@ -60,28 +60,28 @@ $(FLOW_BUILD_DIR)/eco_route.odb: $(FLOW_BUILD_DIR)/eco_edit.odb $(ECO_SCRIPTS)/r
 
 # Final database, netlist and GDS, as the release's final stage makes them from the filled route.
 # OpenROAD's antenna check must pass first, as in the release.
-$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.gds &: $(FLOW_BUILD_DIR)/eco_route.odb $(PROJECT_DIR)/scripts/gds_pins.py \
+$(UNMENDED_DIR)/final.def $(UNMENDED_DIR)/final.gds &: $(FLOW_BUILD_DIR)/eco_route.odb $(PROJECT_DIR)/scripts/gds_pins.py \
 		$(PROJECT_DIR)/scripts/antenna_check.tcl
 	@echo "Final layout of $(REV)"
-	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS)
+	rm -rf $(ORFS_DIR) && mkdir -p $(ORFS_RESULTS) $(UNMENDED_DIR)
 	cp $(FLOW_BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(RELEASE_RESULTS)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
 	cp $(RELEASE_RESULTS)/5_route.sdc $(ORFS_RESULTS)/6_1_fill.sdc
 	cp $< $(ORFS_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report do-gds
-	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(ORFS_RESULTS)/6_final.def CHECK_REPORT=$(FLOW_BUILD_DIR)/antennas.rpt \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(ORFS_RESULTS)/6_final.def CHECK_REPORT=$(UNMENDED_DIR)/antennas.rpt \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/antenna_check.tcl 2>&1 | grep -v '^\[INFO ODB'
-	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.def $(UNMENDED_DIR)/final.def
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds \
-		-rd output=$(FLOW_BUILD_DIR)/final.gds -rd top=limpet_sfb
+		-rd output=$(UNMENDED_DIR)/final.gds -rd top=limpet_sfb
 
 # Picture of the ECO layout with the added cells and the touched nets highlighted. Highlights need
 # the viewer, so the script runs it off screen and exits itself.
 .PHONY: picture-eco
 picture-eco: $(PROJECT_DIR)/doc/images/eco_$(REV).png
-$(PROJECT_DIR)/doc/images/eco_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(RELEASE_BUILD_DIR)/final.def \
+$(PROJECT_DIR)/doc/images/eco_$(REV).png: $(FLOW_BUILD_DIR)/final.def $(RELEASE_BUILD_DIR)/unmended/final.def \
 		$(FLOW_BUILD_DIR)/eco_nets.txt $(PROJECT_DIR)/scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_RELEASE_DEF=$(RELEASE_BUILD_DIR)/final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_RELEASE_DEF=$(RELEASE_BUILD_DIR)/unmended/final.def \
 	PICTURE_NETS=$(FLOW_BUILD_DIR)/eco_nets.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=1.4 \
 		openroad -no_init -no_splash -threads $(THREADS) -gui $(PROJECT_DIR)/scripts/eco_picture.tcl
 
