@@ -351,6 +351,34 @@ section Unit benches) describes their cases.
    * - ``coef-store-test-fails``
      - Holds the read-back register's load on (``readback_pending`` stuck at 1) in both copies. The target passes only if the test fails on each with a read-back mismatch.
 
+The reset write test drives the whole block through the register ring
+on the RTL of each of the nine revisions. It takes the file list, the
+defines and the clock periods of each revision from its design file in
+designs/, so it runs on the register bridge that the list names, with the
+kit's model of the clock gate cell and the SRAM models of the revision's
+bench. The targets build every RTL copy first. A run writes ``CONTROL`` =
+0x0002, ``COEF_READ``, ``COEF_WDATA_HI`` and, in the final revisions,
+``IQ_GAIN``, and asserts ``core_rst_n`` at 14 times from 0.6 ns to 38 ns
+before the ``ring_clk`` edge that takes symbol 3. It repeats this at four
+phases of ``core_clk``, whose rising edges then come 0, 0.25, 0.5 and 0.75
+core periods after that edge. Each such write must be acknowledged with
+status 1 and set ``REFUSED``, and every register, ``COEF_ADDR`` included,
+must read as before, both in reset and after it. The same write without a
+reset must be accepted with status 0 and take effect, and one whose
+symbol 3 is taken at the second or the fourth ``ring_clk`` edge after the
+assertion must be refused. A run of one revision takes about 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``reset-write-test``
+     - Runs the reset write test on the nine revisions at their own clock periods, and fails unless every run ends with ``RESET WRITE PASS`` and exit code 0. ``RESET_WRITE_THREADS`` (2 by default) sets the simulator's threads. Logs go to ``build/unit/reset_write/``.
+   * - ``reset-write-test-fails``
+     - Runs the test on ``base_eco2``, ``fast``, ``fast_lp`` and ``compact`` with the frozen bridge of rtl/ in place of the one that the file list names. That bridge learns of the core reset only through its two-flop synchronizer on ``ring_clk``. The target passes only if each run fails with status 0 on a write that must be refused.
+
 Compact derivative targets
 --------------------------
 

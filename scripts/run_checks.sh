@@ -86,6 +86,13 @@ if ! make --no-print-directory compact-sources > "$out/compact-sources.log" 2>&1
     failed=$((failed + 1))
 fi
 
+# Copies of every family of sources with ECO 3's patches, which the design files name
+if ! make --no-print-directory eco3-sources > "$out/eco3-sources.log" 2>&1; then
+    echo "FAIL  eco3-sources (log: $out/eco3-sources.log)"
+    tail -n 25 "$out/eco3-sources.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+fi
+
 # Bench, design rules and mutants on the RTL of every revision
 start function-base signoff run signoff/limpet_sfb.toml -D variant=base --only lock,design,bench,coverage,mutants --out build/checks/signoff-base
 start function-final signoff run signoff/limpet_sfb.toml -D variant=final --only design,bench,coverage --out build/checks/signoff-final
@@ -125,11 +132,14 @@ start fast-lp-enable-proof-fails make --no-print-directory fast-lp-enable-proof-
 start compact-enable-proof make --no-print-directory compact-enable-proof THREADS=2
 start compact-enable-proof-fails make --no-print-directory compact-enable-proof-fails THREADS=2
 
-# Unit benches of the bank pair and the coefficient store, and their refusal of faulty copies
+# Unit benches of the bank pair and the coefficient store, the reset write test, and their refusal
+# of faulty copies
 start pair-bench make --no-print-directory pair-bench
 start pair-bench-fails make --no-print-directory pair-bench-fails
 start coef-store-test make --no-print-directory coef-store-test
 start coef-store-test-fails make --no-print-directory coef-store-test-fails
+start reset-write-test make --no-print-directory reset-write-test
+start reset-write-test-fails make --no-print-directory reset-write-test-fails
 
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2

@@ -108,3 +108,66 @@ coef-store-test-fails: $(FAST_LP_SOURCES) $(COMPACT_SOURCES)
 	@echo "Coefficient store test on the read-back mutant: $$(head -1 $(COEF_MUTANT))"
 	$(foreach copy,$(COEF_COPIES),$(call coef_mutant,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy)))))
 	@echo "Coefficient store test refused the mutant on both copies, as it must"
+
+# Core-owned writes that meet the assertion of core_rst_n, on the whole block of every revision
+RESET_WRITE_BENCH = $(PROJECT_DIR)/tests/reset_write/reset_write_tb.sv
+RESET_WRITE_REVS = base final base_eco1 final_eco1 base_eco2 final_eco2 fast fast_lp compact
+RESET_WRITE_UNMENDED_REVS = base_eco2 fast fast_lp compact
+RESET_WRITE_SOURCES = eco-sources eco2-sources fast-sources fast-lp-sources compact-sources eco3-sources
+RESET_WRITE_THREADS ?= 2
+RESET_WRITE_UNMENDED_BRIDGE = $(PROJECT_DIR)/rtl/sfb_reg_bridge.v
+reset_write_refused = RESET WRITE FAIL: case [0-9]* reset at symbol 3, [A-Z_]* = 0x[0-9a-f]*, core_rst_n [0-9.]* ns before the edge of symbol 3, core phase [0-9.]*: status 0 where 1 is expected
+
+# Write a revision's file list from its design file, the clock gate's cell models first and the
+# SRAM models of its bench, with BRIDGE in place of its register bridge if given:
+# $(call reset_write_list,REV,LIST,BRIDGE)
+reset_write_list = mkdir -p $(dir $(2)) && printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(UNIT_CELLS)/primitives.v \
+	$(UNIT_CELLS)/sky130_fd_sc_hd.v > $(2) && python3 -c 'import json, sys; \
+root, revision, bench, bridge = sys.argv[1:5]; \
+design = json.load(open(root + "/designs/" + revision + ".json")); \
+defines = dict.fromkeys(design["defines"] + design["bench"]["defines"]); \
+models = [name for name in design["bench"]["files"] if "/models/" in name]; \
+files = [bridge if bridge and name.endswith("/sfb_reg_bridge.v") else root + "/" + name for name in models + design["files"]]; \
+print("\n".join(["-D" + name for name in defines] + files + [bench]))' \
+	$(PROJECT_DIR) $(1) $(RESET_WRITE_BENCH) '$(3)' >> $(2)
+
+# Plusargs of a revision's clock periods: $(call reset_write_clocks,REV)
+reset_write_clocks = python3 -c 'import json, sys; \
+periods = {clock["port"]: clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"]}; \
+print("+core_period_ns=%g +ring_period_ns=%g" % (periods["core_clk"], periods["ring_clk"]))' $(PROJECT_DIR)/designs/$(1).json
+
+.PHONY: reset-write-test
+reset-write-test: $(RESET_WRITE_SOURCES)
+	@echo "Reset write test on the RTL of $(words $(RESET_WRITE_REVS)) revisions"
+	@failed=0; \
+	for rev in $(RESET_WRITE_REVS); do \
+		work=$(UNIT_DIR)/reset_write/$$rev; \
+		$(call reset_write_list,$$rev,$$work/files.f,); \
+		clocks=$$($(call reset_write_clocks,$$rev)); \
+		started=$$SECONDS; \
+		if SIM_THREADS=$(RESET_WRITE_THREADS) $(call unit_passes,$$work/files.f,reset_write_tb,1,$$work/run.log,$$clocks,RESET WRITE PASS); then \
+			echo "PASS  $$rev at $$clocks: $$(grep '^Reset write test: [0-9]' $$work/run.log), $$((SECONDS - started)) s"; \
+		else \
+			echo "FAIL  $$rev at $$clocks: $$(grep -m1 '^RESET WRITE FAIL' $$work/run.log || tail -1 $$work/run.log), see $$work/run.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "reset write test: $$(( $(words $(RESET_WRITE_REVS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The frozen register bridge of rtl/ accepts a core-owned write whose symbol 3 comes at the first
+# ring_clk edge after the assertion, and the test must refuse it on every revision it runs
+.PHONY: reset-write-test-fails
+reset-write-test-fails: $(RESET_WRITE_SOURCES)
+	@echo "Reset write test with $(RESET_WRITE_UNMENDED_BRIDGE) on $(RESET_WRITE_UNMENDED_REVS)"
+	@for rev in $(RESET_WRITE_UNMENDED_REVS); do \
+		work=$(UNIT_DIR)/reset_write_fails/$$rev; \
+		$(call reset_write_list,$$rev,$$work/files.f,$(RESET_WRITE_UNMENDED_BRIDGE)); \
+		grep -qx '$(RESET_WRITE_UNMENDED_BRIDGE)' $$work/files.f; \
+		clocks=$$($(call reset_write_clocks,$$rev)); \
+		SIM_THREADS=$(RESET_WRITE_THREADS) $(UNIT_SIMULATION) $$work/files.f reset_write_tb 1 +seed=1 $$clocks > $$work/run.log 2>&1 || true; \
+		echo "$$rev at $$clocks: $$(grep '^Reset write test: [0-9]' $$work/run.log)"; \
+		grep -m1 "^$(reset_write_refused)" $$work/run.log \
+			|| { echo "FAIL  $$rev: no '$(reset_write_refused)' line, see $$work/run.log"; exit 1; }; \
+	done
+	@echo "Reset write test refused the frozen bridge on $(words $(RESET_WRITE_UNMENDED_REVS)) revisions, as it must"
