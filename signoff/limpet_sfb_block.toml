@@ -57,6 +57,13 @@ scheme = "qualified"
 from = ["u_bridge.response_hold"]
 reason = "Read-back word held by the core with the acknowledge, taken by the ring only once the synchronized acknowledge has risen"
 
+# The core's internal reset also clears the ring's synchronizer of that reset (ECO 3)
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+to = ["u_bridge.u_core_reset_sync.first_stage", "u_bridge.u_core_reset_sync.second_stage"]
+reason = "The ring sees a core reset at once, so that no core-owned write is accepted while the core is in reset; the release still passes both stages on ring_clk"
+
 # Resets: asserted at once, released through a two-flop synchronizer in each domain
 [[crossing]]
 scheme = "reset"
