@@ -970,6 +970,21 @@ iq_swap run exactly as in ECO 1, then the offset_binary run, which starts
 from both resets with every reference and count of the bench at its
 initial value. The eleven release runs keep their seeds.
 
+ECO 3 has its own bench patch, ``eco/bench_eco3.patch``, which
+``make eco3-sources`` applies to the copy of every family after the earlier
+patches, followed by ``eco/bench_eco3_eco2.patch`` for the ECO 2 bench
+that the fast grades share. With it the bench expects the ring to see a
+core reset from the assertion: a core-owned write is refused with status 1
+when ``core_rst_n`` falls before the ring edge that would raise its
+request, a ``STATUS`` read whose value the node takes in the ring cycle
+of the assertion shows ``CORE_RESET``, the ring's copies of ``CONTROL``,
+``IQ_*`` and ``COEF_STALE`` take their reset values exactly at the first
+ring edge after the assertion, and ``BRIDGE_BUSY`` is low from the third.
+This replaces the earlier rule, under which the ring saw the reset 1 to 3
+ring cycles after the assertion and undid a write that it had accepted in
+between, and the reset cases that were timed for that window now check
+the refusal.
+
 How the bench predicts the bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
