@@ -165,7 +165,7 @@ accepts either value.
    * - ``BRIDGE_BUSY`` and the write status
      - busy for 1 to 6 ring cycles after an accepted write, either value for 7 to 11
    * - Core reset seen by the ring
-     - from 2 to 3 ring cycles after assertion until 2 to 4 ring cycles after release
+     - from the assertion, with the ring's copies of the core-owned registers changed exactly at the first ring edge after it, until 1 to 4 ring cycles after release
    * - ``IQ_*`` change in the final revision, where edge A is not placed (see `Edge A of a bridged write`_)
      - old value for outputs up to 5 core cycles after symbol 3, new value from 16 cycles on
    * - ``CLEARING`` during a core reset
@@ -219,7 +219,7 @@ PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - Core reset in mid-stream during a register read, writes refused during it (status 1), a write whose symbol 3 comes in the first ring cycle after it, the clear that follows, and a core reset in each of 15 ring cycles of a coefficient write. The block then streams again. The run ends with the core reset's part of the reset cases below.
    * - ring_reset
      - ``+test=ring_reset +seed=9``
-     - Starts without a reset, then resets the ring and the core one after the other, each alone for exactly the least length. Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept. The run ends with the ring reset's part of the reset cases below.
+     - Starts without a reset, then resets the ring and the core one after the other, each alone for exactly the least length. Ring reset in mid-stream during a register read, a packet at the first edges after it (not taken), every ring register at its reset value, a ring reset in each of 15 ring cycles of a coefficient write, a ``COEF_READ`` after a ring reset that a core reset meets 5 ns after its symbol 3 (refused with status 1, ``COEF_ADDR`` not moved) and one that a core reset meets after its request has risen (``COEF_RDATA`` must keep its reset value, not show the word read before the ring reset), and a stream on the coefficients that the reset kept. The run ends with the ring reset's part of the reset cases below.
    * - both_resets
      - ``+test=both_resets +seed=10``
      - Both resets held together for exactly the least reset length (160 ns), first from the state the block powered up in, then in mid-stream during a register write; every register at its reset value after each.
@@ -266,7 +266,7 @@ no reset edge at all.
      - From the power-up state, the ring reset alone and then the core reset alone. ``ring_out`` must be idle and the core ports at their reset values at each assertion, and every register at its reset value after both.
    * - Reset in each phase of a transfer
      - all three
-     - The reset of the run in each of 5 ring cycles of a ``STATUS`` read (symbols 0 to 3 and the cycle after) and in each of 15 ring cycles of an ``ENABLE`` write (symbols 0 to 3 and the 11 cycles up to the bridge's acknowledge). Afterwards ``ENABLED``, ``CORE_RESET`` and ``BRIDGE_BUSY`` are low, ``COEF_STALE`` is set, ``CONTROL`` reads 0 and ``in_ready`` stays low. The predictor checks every acknowledge and read on the way.
+     - The reset of the run in each of 5 ring cycles of a ``STATUS`` read (symbols 0 to 3 and the cycle after) and in each of 15 ring cycles of an ``ENABLE`` write (symbols 0 to 3 and the 11 cycles up to the bridge's acknowledge). Afterwards ``ENABLED``, ``CORE_RESET`` and ``BRIDGE_BUSY`` are low, ``COEF_STALE`` is set, ``CONTROL`` reads 0 and ``in_ready`` stays low. Each ``STATUS`` read is preceded by a write of word 511, so that ``COEF_STALE`` shows the exact ring edge at which the ring sees a core reset. The predictor checks every acknowledge and read on the way.
    * - Reset in each phase of a bank update
      - all three
      - The reset of the run at each core cycle from 0 to the latency after the edge that takes the sample at position 10 of the ninth 24-sample frame, which covers its two slots and the cycles up to its bank writes. After a core reset that sample gives no output. After a ring reset it and every sample before it complete. The stream after each reset (nine 24-sample frames and a full frame) shows what the banks kept.
@@ -1029,9 +1029,9 @@ The offset_binary run
    * - Ring reset while disabled
      - ``CONTROL`` reads 0x0000 at the first symbol, and an enable with 0x0005 streams in offset binary.
    * - Core reset while streaming
-     - ``CONTROL`` reads 0x0005 before the ring sees the reset and 0x0000 in the first ring cycle after it ends, the outputs read 0, and 0x0004 written after the reset leaves them at 0 until the next stream.
+     - ``CONTROL`` reads 0x0000 from the first ring edge after the assertion and in the first ring cycle after the reset ends, the outputs read 0, and 0x0004 written after the reset leaves them at 0 until the next stream.
    * - Core reset while disabled
-     - A write whose symbol 3 comes in the first ring cycle after the reset is refused, and the next stream leaves in two's complement.
+     - A read whose value the node takes in the ring cycle of the assertion gives 0x0004, a write whose symbol 3 comes in the first ring cycle after the reset is refused, and the next stream leaves in two's complement.
    * - Correction (``final_eco2`` only)
      - Gain, phase and both offsets away from their reset values, a stream in offset binary and six format changes while corrected, with ``IQ_DC_Q`` rewritten between them. The ``IQ_*`` registers read back unchanged. In ``base_eco2`` the run notes that this case is skipped.
 
@@ -1422,13 +1422,13 @@ so every earlier check of those runs sees the same stimulus as before.
      - 160 one- and two-sample frames with gaps of 0 to 15 cycles, so that a bank goes idle between two updates of one position. Every output is compared with the model.
    * - Abandoned coefficient write
      - core_reset
-     - A ``COEF_WDATA_HI`` write of the inverted word with a core reset 5 ns after the ring edge that takes symbol 3. The write is acknowledged with status 0, and a ``COEF_READ`` after the reset must return the old word, because the core applies a write no earlier than its fifth edge after symbol 3 and the reset abandons the transfer before that.
+     - A ``COEF_WDATA_HI`` write of the inverted word with a core reset 5 ns after the ring edge that takes symbol 3, and with ECO 3's bench patch a second one whose reset comes a ring cycle later, after its request has risen. The first must be refused with status 1, ``COEF_ADDR`` not moved and ``REFUSED`` set. The second is acknowledged with status 0, ``BRIDGE_BUSY`` reads 0 at the third ring edge after the reset, and a ``COEF_READ`` after the reset must return the old word, because the core applies a write no earlier than its fifth edge after symbol 3 and the reset abandons the transfer before that.
    * - End of a core reset
      - core_reset
      - Three pairs of core resets, each released half a core cycle before the core edge that precedes a chosen ring edge, so that this ring edge lies between the two core edges of the synchronizer, at least 2 ns from each. The core's reset ends at the second core edge after the pin, and the ring sees that end through its own two-flop synchronizer. A ``CORE_FLAGS`` write whose symbol 3 is taken at the first ring edge after the end must be refused with status 1, and one at the second ring edge accepted with status 0.
 
 With the cases, the framing, ring and core_reset runs make 319,327, 111,271
-and 91,367 checks in ``base`` (312,347, 108,210 and 88,836 without them),
+and 91,367 checks in ``base`` before ECO 3's bench patch (312,347, 108,210 and 88,836 without them),
 and every other run makes the same count as before. Every run of the six
 revisions passes in the sign-off ``bench`` check, with the random start
 below, and every run of ``base`` passes in ``make bench-4state``. The

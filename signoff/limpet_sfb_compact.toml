@@ -62,7 +62,7 @@ start = "$flow/compact/unmended/final.def"
 keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
 reason = "ECO 3 changes only metal and vias of the routed compact layout: every cell, spares and filler included, keeps its master and place, and no sink joins or leaves the clock tree."
 
-# ECO figures, bounded as in the base revision's sign-off
+# ECO figures. A metal-only change adds, removes, resizes and moves no cell.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -79,9 +79,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The edit touches seven nets, as in base, but the core reset is tapped in the channel and its new
+# wire runs about 580 um to the bridge in the north strip, across the north row, so the router moves
+# more neighbours aside than in base (161 nets against 43). The bound allows 200.
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 200
 
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]

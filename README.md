@@ -326,6 +326,9 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 | `make iq-swap-seeds` | the fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
+| `make eco3-sources`, `make eco3-synth`, `make eco3-edit`, `make eco3-route` | ECO 3's patched copy of each family of sources (build/eco3/), which the design files name; the revision's RTL with the mended bridge synthesized in its own way; ECO 3's edit of the revision's layout with spare cells, and its incremental routing (flow/eco3/); `make final` and `make eco` end with them |
+| `make unmended`, `make unmended-parasitics` | the revision's layout before ECO 3 (build/flow/&lt;rev&gt;/unmended/), and sign-off's extraction of it alone, which the ECO 1 and ECO 2 edits time their changes with |
+| `make reset-write-test`, `make reset-write-test-fails` | core-owned writes that meet the assertion of `core_rst_n`, on the RTL of all nine revisions (tests/reset_write/), and the test's refusal of the frozen bridge of rtl/ |
 | `make check-spares-fails`, `make picture-spares` | the spare checks on eight faulty copies of the placement, and a picture with the spare clusters highlighted |
 | `make synthesis-compare` | the ECO 1 revision's synthesized netlist compared with that of its release revision outside the changed cones |
 | `make picture-eco` | picture of the ECO layout with the added cells or used spares and the touched nets highlighted |
@@ -364,11 +367,12 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 - doc/release.rst: what releases 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
   sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
-  that make applies to a copy; fast/: the fast grade's patch, applied
+  that make applies to a copy (ECO 3's last, to every revision's copy); fast/: the fast grade's patch, applied
   after them; fast_lp/: the low-power grade's patch, applied after the
   fast grade's; compact/: the compact derivative's patch, applied last.
 - tests/: the unit benches of the bank pair and the coefficient store,
-  and the hand mutants and tap sets of the block bench.
+  the reset write test, and the hand mutants and tap sets of the block
+  bench.
 - proofs/: the proofs of drawn mutants from reset and from power-up, and
   their results.
 - runs/: the table of runs (`runs/runs.csv`) and a record of each run that
