@@ -798,7 +798,7 @@ STREAM_POWER = POWER_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $$(
 	| grep -v '^\[INFO ODB'
 STREAM_SPLIT = $(PROJECT_DIR)/scripts/stream_power.py --limits $(STREAM_LIMITS)
 
-$(STREAM_OUT)/report.json: | $(COPY_SOURCES)
+$(STREAM_OUT)/report.json: | $(ECO3_SOURCES)
 	@echo "Activity of $(REV) over the stream window"
 	signoff run $(STREAM_CONFIG) -D flow=$(STREAM_FLOW) --only power --out $(STREAM_OUT) -j $(THREADS)
 
@@ -1323,7 +1323,7 @@ OWN_IR_REFERENCE = $(if $(OWN_COMPARE),--reference-pct $$(python3 -c 'import jso
 OWN_FAULTS = $(OWN_OUT)/own_power_faults
 
 # Activity of both windows, then the power of each, split by class
-$(OWN_WORK)/activity/activity.json: $(OWN_DEF) | $(COPY_SOURCES)
+$(OWN_WORK)/activity/activity.json: $(OWN_DEF) | $(ECO3_SOURCES)
 	@echo "Activity of $(REV) from $(OWN_DEF)"
 	mkdir -p $(OWN_WORK)
 	ACTIVITY_SIMULATION=$(ACTIVITY_SIMULATION) $(PROJECT_DIR)/scripts/own_activity.py $(OWN_DEF) \
@@ -1469,25 +1469,25 @@ reset-xcheck-fails:
 
 # Four-state runs of the testbench on the RTL
 .PHONY: bench-4state
-bench-4state: $(if $(filter $(REV),$(FAST_REVS)),$(COPY_SOURCES))
+bench-4state: $(ECO3_SOURCES)
 	@echo "Four-state bench of $(REV)"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/bench_4state.py $(REV)
 
 # Mutant draws of every revision at the seeds of the verification guide, outside the landing checks
 .PHONY: mutant-draws
-mutant-draws: eco-sources eco2-sources fast-sources fast-lp-sources compact-sources
+mutant-draws: eco3-sources
 	@echo "Mutant draws"
 	$(PROJECT_DIR)/scripts/mutant_draws.py --jobs 3 --threads 4
 
 # Hand-made mutants of the RTL, each of which must fail its bench run with the error listed for it
 HAND_MUTANTS = $(PROJECT_DIR)/tests/cases/mutants
 .PHONY: hand-mutants hand-mutants-fails
-hand-mutants: $(ECO_SOURCES) $(ECO2_SOURCES) $(FAST_SOURCES) $(FAST_LP_SOURCES) $(COMPACT_SOURCES)
+hand-mutants: $(ECO3_ALL_SOURCES)
 	@echo "Hand mutants of the RTL"
 	BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/list.txt
 
 # The mutant check must refuse a copy that changes only a comment, since that copy survives
-hand-mutants-fails: $(ECO2_SOURCES)
+hand-mutants-fails: $(ECO3_DIR)/eco2/sources.stamp
 	@echo "Hand mutant that changes only a comment, which must fail the check"
 	@mkdir -p $(PROJECT_DIR)/build/hand_mutants
 	! BENCH_SIMULATION=$(BENCH_SIMULATION) $(PROJECT_DIR)/scripts/hand_mutants.py $(HAND_MUTANTS)/survivor.txt \
@@ -1509,24 +1509,24 @@ bench_clock_ratio = $(lastword $(subst _, ,$(1)))
 bench-clocks: $(BENCH_CLOCK_RUNS)
 	@echo "Bench at other clock periods: $(words $(BENCH_CLOCK_RUNS)) builds passed"
 
-$(BENCH_CLOCK_RUNS): bench-clocks-%: eco-sources eco2-sources fast-sources fast-lp-sources compact-sources
+$(BENCH_CLOCK_RUNS): bench-clocks-%: eco3-sources
 	python3 $(PROJECT_DIR)/scripts/bench_clocks.py $(patsubst %_$(call bench_clock_ratio,$*),%,$*) \
 		$(subst x, ,$(call bench_clock_ratio,$*)) --threads $(THREADS)
 
 # The iq_swap run of the fast grade at seeds 1 to 40, whose check that a change of IQ_SWAP shows at
 # the outputs depends on where the source's gaps fall
 .PHONY: iq-swap-seeds
-iq-swap-seeds: fast-sources
+iq-swap-seeds: $(ECO3_DIR)/fast/sources.stamp
 	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast iq_swap 1 40 --threads $(THREADS)
 
 # The same seeds on the low-power fast grade
 .PHONY: iq-swap-seeds-fast-lp
-iq-swap-seeds-fast-lp: fast-lp-sources
+iq-swap-seeds-fast-lp: $(ECO3_DIR)/fast_lp/sources.stamp
 	python3 $(PROJECT_DIR)/scripts/bench_seeds.py fast_lp iq_swap 1 40 --threads $(THREADS)
 
 # The same seeds on the compact derivative
 .PHONY: iq-swap-seeds-compact
-iq-swap-seeds-compact: compact-sources
+iq-swap-seeds-compact: $(ECO3_DIR)/compact/sources.stamp
 	python3 $(PROJECT_DIR)/scripts/bench_seeds.py compact iq_swap 1 40 --threads $(THREADS)
 
 # The SRAM models start from words drawn from the seed, and a read that meets a write of its word

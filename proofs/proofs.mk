@@ -74,14 +74,14 @@ mutant-proof-$$($(1)_PATCH): $(3)
 	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $(2) $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
 endef
 
-$(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(PROJECT_DIR)/rtl,)))
-$(eval $(call mutant_proof,BANK0_RESET,$(ECO2_DIR)/rtl,$(ECO2_SOURCES)))
+$(foreach mutant,$(PROVED) BANK6_WRITE_VALID,$(eval $(call mutant_proof,$(mutant),$(ECO3_DIR)/release/rtl,$(ECO3_DIR)/release/sources.stamp)))
+$(eval $(call mutant_proof,BANK0_RESET,$(ECO3_DIR)/eco2/rtl,$(ECO3_DIR)/eco2/sources.stamp))
 
 # The hold start alone, which does not pass yet
 define hold_proof
 .PHONY: mutant-proof-hold-$$($(1)_PATCH)
-mutant-proof-hold-$$($(1)_PATCH):
-	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $$(PROJECT_DIR)/rtl $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
+mutant-proof-hold-$$($(1)_PATCH): $$(ECO3_DIR)/release/sources.stamp
+	$$($(1)) $$(PROVE) $$(PROOFS_DIR)/$$($(1)_PATCH)/hold $$(ECO3_DIR)/release/rtl $$(MUTANTS)/$$($(1)_PATCH).patch hold 2
 endef
 
 $(foreach mutant,$(BANK_READS),$(eval $(call hold_proof,$(mutant))))
@@ -91,9 +91,9 @@ $(foreach mutant,$(BANK_READS),$(eval $(call hold_proof,$(mutant))))
 # at the acknowledge.
 REACH_SECONDS = 1800
 RESPONSE_HOLD_PATCH = response_hold_inverted
-REACH_PROOFS = base:$(PROJECT_DIR)/rtl: final:$(PROJECT_DIR)/rtl:SFB_FINAL
-REACH_ECO_PROOFS = base_eco1:$(PROJECT_DIR)/build/eco1/rtl: final_eco1:$(PROJECT_DIR)/build/eco1/rtl:SFB_FINAL \
-	base_eco2:$(PROJECT_DIR)/build/eco2/rtl: final_eco2:$(PROJECT_DIR)/build/eco2/rtl:SFB_FINAL
+REACH_PROOFS = base:$(ECO3_DIR)/release/rtl: final:$(ECO3_DIR)/release/rtl:SFB_FINAL
+REACH_ECO_PROOFS = base_eco1:$(ECO3_DIR)/eco1/rtl: final_eco1:$(ECO3_DIR)/eco1/rtl:SFB_FINAL \
+	base_eco2:$(ECO3_DIR)/eco2/rtl: final_eco2:$(ECO3_DIR)/eco2/rtl:SFB_FINAL
 
 define reach_proof
 .PHONY: mutant-proof-reach-$(1)-$$($(2)_PATCH)
@@ -104,20 +104,20 @@ endef
 
 reach_words = $(subst :, ,$(1))
 $(foreach proof,$(REACH_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_words,$(proof))),RESPONSE_HOLD,\
-	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),)))
+	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO3_DIR)/release/sources.stamp)))
 $(foreach proof,$(REACH_ECO_PROOFS),$(eval $(call reach_proof,$(word 1,$(call reach_words,$(proof))),RESPONSE_HOLD,\
-	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
+	$(word 2,$(call reach_words,$(proof))),$(word 3,$(call reach_words,$(proof))),$$(ECO3_ALL_SOURCES))))
 
-$(eval $(call reach_proof,fast,RESPONSE_HOLD,$(FAST_DIR)/rtl,SFB_FINAL,$$(FAST_SOURCES)))
-$(eval $(call reach_proof,fast_lp,RESPONSE_HOLD,$(FAST_LP_DIR)/rtl,SFB_FINAL,$$(FAST_LP_SOURCES)))
-$(eval $(call reach_proof,compact,RESPONSE_HOLD,$(COMPACT_DIR)/rtl,SFB_FINAL,$$(COMPACT_SOURCES)))
+$(eval $(call reach_proof,fast,RESPONSE_HOLD,$(ECO3_DIR)/fast/rtl,SFB_FINAL,$$(ECO3_DIR)/fast/sources.stamp))
+$(eval $(call reach_proof,fast_lp,RESPONSE_HOLD,$(ECO3_DIR)/fast_lp/rtl,SFB_FINAL,$$(ECO3_DIR)/fast_lp/sources.stamp))
+$(eval $(call reach_proof,compact,RESPONSE_HOLD,$(ECO3_DIR)/compact/rtl,SFB_FINAL,$$(ECO3_DIR)/compact/sources.stamp))
 
 # The read-back register loaded at every core edge. The gated coefficient RAM of the low-power fast
 # grade keeps its read word until its next access, so that RAM's reads are cut, and each cut read is
 # held until the next one.
 READBACK_PENDING = MITER_READS=u_coef.u_ram.u_macro
 READBACK_PENDING_PATCH = readback_pending_stuck
-$(eval $(call reach_proof,fast_lp,READBACK_PENDING,$(FAST_LP_DIR)/rtl,SFB_FINAL,$$(FAST_LP_SOURCES)))
+$(eval $(call reach_proof,fast_lp,READBACK_PENDING,$(ECO3_DIR)/fast_lp/rtl,SFB_FINAL,$$(ECO3_DIR)/fast_lp/sources.stamp))
 
 .PHONY: mutant-proofs-reach mutant-proofs-reach-eco mutant-proofs-reach-fast mutant-proofs-reach-fast-lp
 mutant-proofs-reach: $(foreach proof,$(REACH_PROOFS),mutant-proof-reach-$(word 1,$(call reach_words,$(proof)))-$(RESPONSE_HOLD_PATCH))
@@ -157,18 +157,18 @@ mutant-proof-$(1)-$$($(3)_PATCH): $(4)
 		$$(PROOFS_DIR)/$(1)/$$($(3)_PATCH)/hold $(2) $$(MUTANTS)/$$($(3)_PATCH).patch hold 2
 endef
 
-$(foreach mutant,$(FINAL_PROOFS),$(eval $(call revision_proof,final,$(PROJECT_DIR)/rtl,$(mutant),)))
+$(foreach mutant,$(FINAL_PROOFS),$(eval $(call revision_proof,final,$(ECO3_DIR)/release/rtl,$(mutant),$$(ECO3_DIR)/release/sources.stamp)))
 $(foreach proof,$(ECO_PROOFS),$(eval $(call revision_proof,$(word 1,$(subst :, ,$(proof))),\
-	$(PROJECT_DIR)/build/$(word 2,$(subst :, ,$(proof)))/rtl,$(word 3,$(subst :, ,$(proof))),$$(ECO_SOURCES) $$(ECO2_SOURCES))))
+	$(ECO3_DIR)/$(word 2,$(subst :, ,$(proof)))/rtl,$(word 3,$(subst :, ,$(proof))),$$(ECO3_ALL_SOURCES))))
 
 # The same five on the fast grade's copy, and the completion flags that its draws name
 FAST_PROOFS = $(FINAL_PROOFS) BANK7_COMPLETE BANK3_COMPLETE
-$(foreach mutant,$(FAST_PROOFS),$(eval $(call revision_proof,fast,$(FAST_DIR)/rtl,$(mutant),$$(FAST_SOURCES))))
+$(foreach mutant,$(FAST_PROOFS),$(eval $(call revision_proof,fast,$(ECO3_DIR)/fast/rtl,$(mutant),$$(ECO3_DIR)/fast/sources.stamp)))
 
 # The same on the low-power fast grade's copy. The proof's own RAM wrappers replace the gated ones,
 # so these proofs leave the clock gates out and rest on the enable proof for them.
 FAST_LP_PROOFS = $(FAST_PROOFS)
-$(foreach mutant,$(FAST_LP_PROOFS),$(eval $(call revision_proof,fast_lp,$(FAST_LP_DIR)/rtl,$(mutant),$$(FAST_LP_SOURCES))))
+$(foreach mutant,$(FAST_LP_PROOFS),$(eval $(call revision_proof,fast_lp,$(ECO3_DIR)/fast_lp/rtl,$(mutant),$$(ECO3_DIR)/fast_lp/sources.stamp)))
 
 # The compact derivative: the sequencer's and collector's proofs, and a pair's update and completion
 # flags. The proof's own pair wrapper replaces the gated one, as for the low-power fast grade.
@@ -177,7 +177,7 @@ PAIR0_UPDATE_VALID_PATCH = pair0_update_valid_unreset
 PAIR3_COMPLETION_VALID_FINAL = MITER_CHECK=gen_pair[3].u_pair.completion_valid $(CORRECT_SPARE)
 PAIR3_COMPLETION_VALID_PATCH = pair3_completion_valid_unreset
 COMPACT_PROOFS = SLOT_PHASE SUM_VALID PAIR0_UPDATE_VALID PAIR3_COMPLETION_VALID
-$(foreach mutant,$(COMPACT_PROOFS),$(eval $(call revision_proof,compact,$(COMPACT_DIR)/rtl,$(mutant),$$(COMPACT_SOURCES))))
+$(foreach mutant,$(COMPACT_PROOFS),$(eval $(call revision_proof,compact,$(ECO3_DIR)/compact/rtl,$(mutant),$$(ECO3_DIR)/compact/sources.stamp)))
 
 .PHONY: mutant-proofs-compact
 mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH)) \
@@ -205,29 +205,29 @@ mutant-proofs-open: mutant-proof-$(BANK6_WRITE_VALID_PATCH) mutant-proof-$(BANK0
 # agreement too early must fail deep in the reset. With the final settings,
 # the hold start must fail where the sum, a correction stage or the result
 # changes while its valid flag is high.
-mutant-proofs-fail:
-	status=0; $(PROVE) $(PROOFS_DIR)/out_i_reset/fresh $(PROJECT_DIR)/rtl $(MUTANTS)/out_i_reset_bit0.patch \
+mutant-proofs-fail: $(ECO3_DIR)/release/sources.stamp
+	status=0; $(PROVE) $(PROOFS_DIR)/out_i_reset/fresh $(ECO3_DIR)/release/rtl $(MUTANTS)/out_i_reset_bit0.patch \
 		fresh 18 || status=$$?; test $$status -eq 1
-	status=0; MITER_CHECK=u_sequencer.clear_address $(PROVE) $(PROOFS_DIR)/clear_address/hold $(PROJECT_DIR)/rtl \
+	status=0; MITER_CHECK=u_sequencer.clear_address $(PROVE) $(PROOFS_DIR)/clear_address/hold $(ECO3_DIR)/release/rtl \
 		$(MUTANTS)/clear_address_unreset.patch hold 2 || status=$$?; test $$status -eq 1
-	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(PROJECT_DIR)/rtl \
+	status=0; $(SLOT_PHASE) MITER_SETTLE=4 $(PROVE) $(PROOFS_DIR)/slot_phase_early/fresh $(ECO3_DIR)/release/rtl \
 		$(MUTANTS)/slot_phase_unreset.patch fresh 18 || status=$$?; test $$status -eq 1
-	status=0; $(PROVE) $(PROOFS_DIR)/response_hold_flipped/reach $(PROJECT_DIR)/rtl \
+	status=0; $(PROVE) $(PROOFS_DIR)/response_hold_flipped/reach $(ECO3_DIR)/release/rtl \
 		$(MUTANTS)/response_hold_bit0_flipped.patch reach $(REACH_SECONDS) || status=$$?; test $$status -eq 1
 	for mutant in collect_sum_flipped iq_offset_i_dropped iq_result_i_flipped; do \
-		status=0; $(CORRECT_SPARE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/final/$$mutant/hold $(PROJECT_DIR)/rtl \
+		status=0; $(CORRECT_SPARE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/final/$$mutant/hold $(ECO3_DIR)/release/rtl \
 			$(MUTANTS)/$$mutant.patch hold 2 || status=$$?; test $$status -eq 1 || exit 1; \
 	done
 
 # The completion flag's settings must not hide a flag that a hit changes: bank 7 completing at
 # offset 1 must fail the hold start on the fast grade's copy
 .PHONY: mutant-proofs-fast-fail
-mutant-proofs-fast-fail: $(FAST_SOURCES)
+mutant-proofs-fast-fail: $(ECO3_DIR)/fast/sources.stamp
 	status=0; $(BANK7_COMPLETE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/fast/bank7_complete_offset_one/hold \
-		$(FAST_DIR)/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
+		$(ECO3_DIR)/fast/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
 
 # The same on the low-power fast grade's copy
 .PHONY: mutant-proofs-fast-lp-fail
-mutant-proofs-fast-lp-fail: $(FAST_LP_SOURCES)
+mutant-proofs-fast-lp-fail: $(ECO3_DIR)/fast_lp/sources.stamp
 	status=0; $(BANK7_COMPLETE) MITER_DEFINES=SFB_FINAL $(PROVE) $(PROOFS_DIR)/fast_lp/bank7_complete_offset_one/hold \
-		$(FAST_LP_DIR)/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
+		$(ECO3_DIR)/fast_lp/rtl $(MUTANTS)/bank7_complete_offset_one.patch hold 2 || status=$$?; test $$status -eq 1
