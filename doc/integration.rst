@@ -855,6 +855,26 @@ streams without pause, budget from the streaming figure of about 104 mW
 ``fast_lp``). The static IR drop is 0.329% on the workload and 0.524% in
 streaming, worst at the pair 1 SRAM.
 
+ECO 3: core reset seen at once
+------------------------------
+
+From release 5.1 every revision carries ECO 3 (doc/plan.rst, section
+ECO 3: core reset seen at once). The ring sees a core reset from its
+assertion, so a core-owned write that meets the assertion of
+``core_rst_n`` is refused with status 1 instead of being acknowledged and
+lost (doc/interface.rst, sections Register bridge and Resets). Software
+that handles status 1 as the specification says needs no change. Ports,
+pins, registers, latency and the reset lengths are unchanged.
+
+Each revision was edited in metal and vias alone, with two or three of
+its spare cells. No flip-flop joined a chain, so the shift patterns and
+the chain orders stay as they were. The abstracts differ only in the
+obstructions around the edit. In the timing models the constraint of
+``core_rst_n`` against ``ring_clk`` grows, because that pin now also
+reaches the reset pins of two ``ring_clk`` flip-flops, by up to 0.67 ns
+(``compact``, shift mode, ss); the other figures move by a few
+picoseconds. Take every view from ``views/<revision>/`` again.
+
 Differences between the revisions
 ---------------------------------
 

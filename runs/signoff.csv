@@ -66,6 +66,7 @@ limpet_sfb-compact,exceptions,16
 limpet_sfb-compact,hold_slack_ns,0.130903
 limpet_sfb-compact,max_delays_ns,10
 limpet_sfb-compact,period_ns,10
+limpet_sfb-compact,power_mw,56.7055
 limpet_sfb-compact,setup_slack_ns,0.665312
 limpet_sfb-compact,synth_cells,12346
 limpet_sfb-compact,timed_endpoints,9459

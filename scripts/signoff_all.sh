@@ -125,7 +125,7 @@ step "stream-power@fast_lp" make --no-print-directory stream-power REV=fast_lp T
 step "stream-power-fails@fast_lp" make --no-print-directory stream-power-fails REV=fast_lp THREADS="$threads"
 
 # The project's own power and IR drop on the workload run simulated on the netlist, held to sign-off's
-# figures on the low-power fast grade; they stand in for sign-off's power and ir checks on compact
+# figures on the low-power fast grade, and run on compact as well
 step "own-power@fast_lp" make --no-print-directory own-power own-power-fails REV=fast_lp THREADS="$threads"
 step "own-ir@fast_lp" make --no-print-directory own-ir own-ir-fails REV=fast_lp THREADS="$threads"
 
