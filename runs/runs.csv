@@ -78,3 +78,12 @@ fast_lp_own_power,78110cf,own power and IR drop of the release 4.0 layout,,,,,,
 compact_own_power,78110cf,own power and IR drop of the final layout (goal met at 55.653 mW),,,,,,
 compact_signoff_record,7da0405,sign-off with --record (power and IR open as listed),0.665,0.000,0.131,,0,184528
 release_5_0_signoff_compact,83bbeff,sign-off open on power and IR as listed,0.665,0.000,0.131,,0,184528
+eco3_base,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.773,0.000,0.121,,0,186200
+eco3_final,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.802,0.000,0.132,,0,208580
+eco3_base_eco1,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.783,0.000,0.114,,0,187102
+eco3_final_eco1,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.808,0.000,0.130,,0,209503
+eco3_base_eco2,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.854,0.000,0.114,,0,187102
+eco3_final_eco2,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.805,0.000,0.131,,0,209503
+eco3_fast,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.406,0.000,0.114,,0,238604
+eco3_fast_lp,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.470,0.000,0.125,,0,232743
+eco3_compact,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.665,0.000,0.131,,0,184528
