@@ -753,6 +753,29 @@ placed-power:
 port-budgets:
 	$(PROJECT_DIR)/scripts/port_budgets.py build/signoff/limpet_sfb-$(REV) func | tee $(FLOW_BUILD_DIR)/port_budgets.rpt
 
+# Window around a ring_clk edge in which a fall of core_rst_n reaches some of the ring's registers
+# and not others, on the final layout with the last sign-off run's parasitics at ss and ff
+.PHONY: reset-window reset-window-fails
+WINDOW_SIGNOFF ?= $(SIGNOFF_OUT)
+WINDOW_DEF ?= $(FLOW_BUILD_DIR)/final.def
+WINDOW_REPORT ?= $(FLOW_BUILD_DIR)/reset_window.rpt
+WINDOW_RUN = WINDOW_LEFS="$(FLOW_LEFS)" WINDOW_RING_PERIOD=$$(sed -n 's/^create_clock -name ring_clk -period \([0-9.]*\).*/\1/p' \
+	$(CONSTRAINTS_DIR)/func.sdc)
+reset-window:
+	@rm -f $(WINDOW_REPORT)
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(WINDOW_RUN) WINDOW_DEF=$(WINDOW_DEF) WINDOW_CORNER=$(corner) \
+		WINDOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" WINDOW_SPEF=$(WINDOW_SIGNOFF)/parasitics/$(corner).spef \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/reset_window.tcl 2>&1 | grep '^window \|^FAIL' | tee -a $(WINDOW_REPORT);)
+	@test $$(grep -c '^window ' $(WINDOW_REPORT)) -eq 2
+
+# The layout before ECO 3 has no path from core_rst_n through the stage's clear, so the window must fail
+reset-window-fails:
+	@echo "Reset window of the layout before ECO 3, which must fail"
+	! $(MAKE) --no-print-directory reset-window WINDOW_DEF=$(UNMENDED_DIR)/final.def WINDOW_REPORT=$(FLOW_BUILD_DIR)/reset_window_unmended.rpt \
+		> $(FLOW_BUILD_DIR)/reset_window_unmended.log 2>&1
+	grep -m 1 "FAIL: no timed path from core_rst_n through" $(FLOW_BUILD_DIR)/reset_window_unmended.log
+	@echo "Reset window refused the layout before ECO 3, as it must"
+
 # Power of the last sign-off run of the revision by class and by unit
 .PHONY: power-breakdown power-breakdown-fails
 POWER_RUN ?= build/signoff/limpet_sfb-$(REV)

@@ -387,3 +387,58 @@ the east end, the clock tree and the gate placement, IR drop, scan and
 spare placement, and the least spacing of ring writes against the
 pipeline's drain. The layout runs cover the first five
 (runs/compact_layout.rst).
+
+Release 5.1 review
+------------------
+
+The fault that ECO 3 mends (R1) was found in release 5.0 by a test of a
+write that meets a core reset, not by a review. The plan's section on
+ECO 3 was then reviewed against the requirements and the plan, with the
+interface specification's sections Register bridge and Resets, by
+working resets through every phase of a write, test mode, both resets
+together and the timing of the new path. The release through both stages,
+a pulse on the combined reset when one reset releases as the other
+asserts, both resets together and test mode came out clean. R2 to R6 were
+found after the layouts had been edited, so they changed the
+specification and the plan's text and added a measurement, not the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``core_rst_n`` falls 0.6 to 38 ns before the ``ring_clk`` edge that takes symbol 3 of ``CONTROL`` = 0x0002. The ring's synchronizer of the core reset rises only at the second edge after the fall, so the write is acknowledged with status 0 while the core, already in reset, never applies it.
+     - high
+     - ECO 3: both stages of the synchronizer are reset by either reset, so the ring sees the core in reset at once.
+     - ``make reset-write-test`` (14 fall times, four core phases, four registers, nine revisions), ``make reset-write-test-fails``, the bench with ECO 3's patch
+   * - R2
+     - A fall within the setup window of the edge that decides a write reaches the status code's bits, the request and the sticky flags through different paths. An earlier refused write's status 2 can turn into 0 or 3, and a status of 0 can go out with the request never raised, so the write is reported accepted and lost.
+     - medium
+     - The interface specification gives the window and tells software to read ``STATUS`` after a core reset. Sampling the view once on the falling edge of ``ring_clk`` would close it, and is left for a later change.
+     - ``make reset-window`` on each final layout; open, see doc/release.rst
+   * - R3
+     - Nothing timed the assertion: the maximum delay on the crossing bounds the release, and the timing checks do not follow clear arcs, so the specification's "a fall that coincides with the edge" had no width. By the plan's own bound a fall 10 ns before the edge could arrive after it.
+     - medium
+     - ``make reset-window`` times the fall from ``core_rst_n`` through the second stage's clear to every ``ring_clk`` register at ss and ff, and the specification gives the result (at most 14.6 ns).
+     - ``make reset-window``, ``make reset-window-fails``
+   * - R4
+     - With the acknowledge high, a fall 3 ns before a ring edge drops the request at that edge while the acknowledge's own synchronizer still takes 1, so ``BRIDGE_BUSY`` stays high to the fourth edge after the fall, not the third.
+     - minor
+     - The specification says third or fourth edge, and the plan's reset length counts four ring cycles.
+     - Not simulated: the bench runs without delays
+   * - R5
+     - The ``[frozen]`` tables of ``final``, ``fast`` and ``fast_lp`` compare them with the base layout, so no sign-off check shows that the edit moved no cell there.
+     - minor
+     - None: those tables carry the requirements' comparison of outline and pins with the base. The edit's report lists every cell it touched, all of them spares.
+     - The edit's report (runs/eco3.rst)
+   * - R6
+     - The plan said a write could be lost for one ring cycle after the fall; a fall just after an edge let writes through at the next two checks, and three when the synchronizer resolved late. It also said only the touched nets are routed again, while the router moves neighbours aside.
+     - minor
+     - The plan's text is corrected.
+     - This review

@@ -504,10 +504,19 @@ order:
 
 A refused write changes no register and does not move ``COEF_ADDR``.
 
-Check 1 refuses a core-owned write whenever ``core_rst_n`` falls before
-the ``ring_clk`` edge at which its request would rise, which is the edge
-after the one that takes symbol 3. A fall that coincides with that edge
-may count before it or after it.
+Check 1 refuses a core-owned write whenever ``core_rst_n`` falls at
+least 15 ns before the ``ring_clk`` edge at which its request would rise,
+which is the edge after the one that takes symbol 3. A fall less than
+15 ns before that edge reaches the ring's registers at different times,
+so at that edge some of them may see the core in reset and others not.
+The write may then be refused, or accepted and abandoned as below, and
+its acknowledge and the ``RING_FLAGS`` bits may not match what the ring
+did with it. Read ``STATUS`` after a core reset rather than trust an
+acknowledge that met one. At the slow corner every register sees a fall
+that comes more than 9.5 ns before the edge in the base revisions, 14.6
+ns in the final revisions and 9.8 ns in the fast grades and ``compact``,
+and none sees at that edge a fall less than 0.7 ns before it (``make
+reset-window``, runs/eco3.rst).
 
 The bridge is busy for at least 7 and at most 11 ring cycles after the
 cycle that takes symbol 3, depending on the phase of the two clocks.
@@ -530,8 +539,9 @@ through, and the core then returns its core-owned registers to their
 reset values as the section Resets states. A core reset that falls after
 the request has risen abandons the transfer, although its acknowledge
 carried status 0. The ring drops the request at the first ``ring_clk``
-edge after the fall, and ``BRIDGE_BUSY`` is low from the third edge for
-the rest of the reset. A ``COEF_READ`` result is in
+edge after the fall, and ``BRIDGE_BUSY`` is low from the third edge, or
+the fourth when the fall comes just before an edge, for the rest of the
+reset. A ``COEF_READ`` result is in
 ``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls, except
 that a ``COEF_READ`` abandoned by a core reset may leave them as they were.
 

@@ -239,9 +239,11 @@ writes to core-owned registers.
 Each reset must be held for 160 ns. The core's synchronizer needs one
 cycle of its clock plus its two stages to see a ring reset, which is at
 most three core cycles (38 ns). The ring sees a core reset at once, but a
-bridge transfer that the reset abandons needs up to three ring cycles
-(120 ns) to end, and the core's status levels take as long to reach the
-ring. The fourth ring cycle is margin.
+bridge transfer that the reset abandons ends only at the third or fourth
+ring edge after the fall (up to about 125 ns), because the acknowledge
+crosses back through its own synchronizer, and the core's status levels
+take up to three ring cycles to reach the ring. Four ring cycles (160 ns)
+cover both.
 
 Test
 ----
@@ -1346,9 +1348,10 @@ ECO 3: core reset seen at once
 
 Up to release 5.0 the ring learned of a core reset only through the
 two-flop synchronizer ``u_bridge.u_core_reset_sync`` on ``ring_clk``,
-which only the ring reset cleared. For one ring cycle after ``core_rst_n``
-fell, a core-owned write could still be acknowledged with status 0 and
-then be lost, because the core was already in reset. ECO 3 resets both
+which only the ring reset cleared. A core-owned write whose status the
+ring decided in the first two ring cycles after ``core_rst_n`` fell (three
+when the synchronizer resolved late) could still be acknowledged with
+status 0 and then be lost, because the core was already in reset. ECO 3 resets both
 stages of that synchronizer by the AND of the ring reset and the core
 reset. The ring then sees the core in reset at once, and its end through
 both stages as before (doc/interface.rst, sections Register bridge and
@@ -1368,14 +1371,14 @@ stages in flow/eco3/ edit each routed layout in metal and vias only.
    * - Taps
      - An input net whose driver stands more than 150 um from the spare ``nand2_2`` goes through a spare ``buf_4`` beside that driver, as in ECO 2.
    * - Timing
-     - The path from the core's reset synchronizer to the two stages is a crossing into ``ring_clk``, bounded like every other crossing by the maximum delay of one core period. The release still reaches the ring's logic through both stages.
+     - The path from the core's reset synchronizer to the two stages is a crossing into ``ring_clk``, bounded like every other crossing by the maximum delay of one core period, which holds the release. The release still reaches the ring's logic through both stages. The assertion passes through clear arcs, which the timing checks do not follow, so the project measures it (Hazard below).
    * - Hazard
-     - The write check and the ring's copies of the core-owned registers read the ring's view directly, so a core reset that falls inside the setup window of a ``ring_clk`` edge may be seen at that edge by some of those registers and not by others. That is the price of refusing a write in the first ring cycle of a core reset, and the interface specification lets such a fall count before or after the edge.
+     - The write check, the status code, the request and the ring's copies of the core-owned registers read the ring's view directly, and the fall reaches them through the core's reset synchronizer, its reset tree and the two gates at different times. A fall shortly before a ``ring_clk`` edge may therefore be seen at that edge by some of those registers and not by others, and a write may be reported accepted and never sent. ``make reset-window`` measures that window from the final layout with the clear arcs timed: on ``final_eco2`` every register sees a fall 14.6 ns before the edge at ss, and none a fall 1.96 ns before it at ff. The interface specification gives the window, and tells software to read ``STATUS`` after a core reset. Sampling the view once, on the falling edge of ``ring_clk``, would close it at the cost of a flip-flop and a clock sink in every layout, and is left for a later change.
    * - Layout chain
      - Every stage before ECO 3 is unchanged, and each revision's layout before ECO 3 stays in ``build/flow/REV/unmended/``. The ECO 1 and ECO 2 stages start from those layouts as before and time their changes with parasitics from sign-off's extraction of them (``make unmended-parasitics``).
    * - Netlist
      - Each revision's RTL with the mended bridge is synthesized in the revision's own way into ``build/flow/REV/eco3/synth.v``, the netlist that sign-off proves the edited layout against.
    * - Layout
-     - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, with ECO 2's route script.
+     - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, with ECO 2's route script, and the router moves some neighbours aside.
    * - Sign-off
      - ``base`` and ``compact`` hold the ECO to a ``[frozen]`` table against their layouts before it: outline, pins, base layers and clock tree kept, no cell added, removed, resized or moved, and at most 72 nets routed again. The ECO 1 and ECO 2 revisions keep their tables against the layouts that ECO 1 and ECO 2 started from, which the edit's base layers and placement still match. ``final``, ``fast`` and ``fast_lp`` keep their tables against the base layout, because the requirements compare their outline and pins with it, so for those three the edit's report alone shows that no cell moved.

@@ -128,11 +128,45 @@ and 0.33% IR drop. The project's own measurement of the release 5.0
 layout read 55.653 mW, 1.9% low, as its notes on transitions through X
 lead one to expect.
 
+Reset window
+------------
+
+The review of ECO 3 (doc/design_review.rst, R2 and R3) found that the
+fall of ``core_rst_n`` reaches the ring's registers at different times,
+through clear arcs that no timing check follows. ``make reset-window``
+times it from the pin through the second stage's clear to every register
+behind the ring's view, with the clear arcs on and the workspace sign-off
+parasitics of each ECO 3 layout. Every register sees a fall at an edge
+when it comes more than the first figure before that edge, and none sees
+it at that edge when it comes less than the second:
+
+========== ======== =============== ===============
+Revision   Registers ss (ns)         ff (ns)
+========== ======== =============== ===============
+base       81       9.019, 4.669    2.866, 1.478
+final      145      14.357, 5.853   4.547, 1.917
+base_eco1  82       9.237, 4.824    2.939, 1.534
+final_eco1 146      14.420, 5.874   4.566, 1.925
+base_eco2  83       9.420, 5.010    2.992, 1.588
+final_eco2 147      14.548, 5.983   4.603, 1.960
+fast       147      9.742, 2.614    3.037, 0.784
+fast_lp    147      7.702, 2.464    2.317, 0.751
+compact    147      8.300, 4.025    2.696, 1.341
+========== ======== =============== ===============
+
+The widest window, on ``final_eco2``, runs from 14.548 ns before the edge
+at ss to 1.960 ns before it at ff; the latest register is in the
+coefficient write data, behind the write check and the request. The
+interface specification gives 15 ns as the bound. ``make
+reset-window-fails`` runs the same script on the ``base`` layout before
+ECO 3 and fails, because no path runs from ``core_rst_n`` through the
+second stage's clear there.
+
 Not checked
 -----------
 
-No test asserts ``core_rst_n`` inside the setup window of a ``ring_clk``
-edge, where the ring's registers may see the reset differently
-(doc/plan.rst, section ECO 3). The metal-only nature of the edit in
+No test asserts ``core_rst_n`` inside the window above, where the ring's
+registers may see the reset differently (doc/plan.rst, section ECO 3);
+the bench runs without delays. The metal-only nature of the edit in
 ``final``, ``fast`` and ``fast_lp`` rests on the edit's report alone,
 because their ``[frozen]`` tables compare them with the base layout.

@@ -45,6 +45,7 @@ sign_off() {
     fi
     step "signoff@$revision" signoff run $config -j "$threads" --out build/signoff/limpet_sfb-$revision
     step "port-budgets@$revision" make --no-print-directory port-budgets REV=$revision
+    step "reset-window@$revision" make --no-print-directory reset-window REV=$revision THREADS="$threads"
     step "scan-sim@$revision" make --no-print-directory scan-sim REV=$revision SIM_NETLIST=$flow/final.def
     step "reset-xcheck@$revision" make --no-print-directory reset-xcheck REV=$revision SIM_NETLIST=$flow/final.def
     step "clock-report@$revision" make --no-print-directory clock-report REV=$revision
@@ -64,6 +65,7 @@ for revision in base final; do
     step "check-floorplan@$revision" make --no-print-directory check-floorplan REV=$revision
     step "check-spares-fails@$revision" make --no-print-directory check-spares-fails REV=$revision
 done
+step "reset-window-fails@base" make --no-print-directory reset-window-fails REV=base THREADS="$threads"
 
 # Edit each release layout for ECO 1, then ECO 3, and sign off the result against the same limits
 for revision in base_eco1 final_eco1; do
