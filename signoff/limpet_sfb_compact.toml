@@ -89,11 +89,9 @@ max = 200
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late_compact.patch"
-build = "make --no-print-directory eco3-sources"
 fails = "bench"
 
 # The bench must see every access of a bank pair: a gate that opens for writes only loses the reads
 [[fault]]
 patch = "tests/cases/mutants/pair_gate_write_only_compact.patch"
-build = "make --no-print-directory eco3-sources"
 fails = "bench"

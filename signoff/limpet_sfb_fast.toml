@@ -43,5 +43,4 @@ reason = "The fast grade drops into the slot of the released revisions, so its l
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late_fast.patch"
-build = "make --no-print-directory eco3-sources"
 fails = "bench"

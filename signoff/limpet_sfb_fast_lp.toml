@@ -43,11 +43,9 @@ reason = "The low-power fast grade drops into the slot of the released revisions
 # The bench must place edge A exactly: an IQ_* write applied one core cycle late fails the iq run
 [[fault]]
 patch = "tests/cases/mutants/iq_write_late_fast_lp.patch"
-build = "make --no-print-directory eco3-sources"
 fails = "bench"
 
 # The bench must see every access of a bank: a gate that opens for writes only loses the reads
 [[fault]]
 patch = "tests/cases/mutants/bank_gate_write_only_fast_lp.patch"
-build = "make --no-print-directory eco3-sources"
 fails = "bench"
