@@ -379,6 +379,18 @@ assertion must be refused. A run of one revision takes about 2 s.
    * - ``reset-write-test-fails``
      - Runs the test on ``base_eco2``, ``fast``, ``fast_lp`` and ``compact`` with the frozen bridge of rtl/ in place of the one that the file list names. That bridge learns of the core reset only through its two-flop synchronizer on ``ring_clk``. The target passes only if each run fails with status 0 on a write that must be refused.
 
+The test runs without delays, so it cannot show a fall that reaches the
+ring's registers at different times. ``make reset-window REV=<rev>`` times
+that instead on the final layout, with the clear arcs of the library on,
+from ``core_rst_n`` through the clear of the second stage of
+``u_bridge.u_core_reset_sync`` to every ``ring_clk`` register behind it,
+at ss and ff with the parasitics of the last sign-off run
+(``WINDOW_SIGNOFF``). It prints how long before a ring edge a fall must
+come for every register to see it at that edge, and how close to the edge
+it may come and still be seen by none, and fails if no such path exists.
+``make reset-window-fails`` runs it on the layout before ECO 3, where no
+path runs through the clear, and passes only if it fails there.
+
 Compact derivative targets
 --------------------------
 
