@@ -1,6 +1,87 @@
 Limpet-SFB releases
 ===================
 
+Release 5.1
+-----------
+
+Release 5.1 mends all nine revisions by ECO 3. Up to release 5.0 the ring
+saw a core reset only at the second ``ring_clk`` edge after
+``core_rst_n`` fell, so a core-owned write whose symbol 3 came in that
+ring cycle was acknowledged with status 0 and then lost, because the core
+was already in reset. ECO 3 resets the ring's synchronizer of the core
+reset by either reset, so the ring sees a core reset at once and refuses
+such a write with status 1 (doc/plan.rst, section ECO 3: core reset seen
+at once). The interface specification states the new timing, and gives
+the bridge's busy time at other clock periods, the edges at which the
+status levels change and the bank clear's end exactly. The release run
+is of commit 48837dd, with the record of commit b068587 and the fault
+entries of commit 3b8a129 taken in while it ran; the commits after it add
+the reset window measurement (``make reset-window``) and documents.
+
+What ECO 3 changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - eco/rtl_eco3.patch: both stages of ``u_bridge.u_core_reset_sync`` are reset by the AND of the ring and core resets. It is applied last to a copy of each family of sources under build/eco3/ (the release RTL, the ECO 1 and ECO 2 copies and the copy of each grade), which every design file now names.
+   * - Bench
+     - eco/bench_eco3.patch, and eco/bench_eco3_eco2.patch for the ECO 2 bench that the fast grades share: the bench expects the ring to see a core reset from the assertion, a core-owned write to be refused with status 1 when ``core_rst_n`` falls before the edge that would raise its request, and the ring's copies of the core-owned registers to change at the first ``ring_clk`` edge after the assertion. The locked bench expected 1 to 3 ring cycles and failed on the mended RTL.
+   * - Test
+     - ``make reset-write-test`` sweeps the assertion over the ring cycle before symbol 3 of ``CONTROL``, ``COEF_READ``, ``COEF_WDATA_HI`` and ``IQ_GAIN`` writes at four core clock phases on all nine revisions, and ``make reset-write-test-fails`` refuses the frozen bridge on four of them.
+   * - Layout
+     - flow/eco3/: a spare ``nand2_2`` and ``inv_2`` beside the two stages and a spare ``buf_4`` beside the driver of a far reset net, wired in metal and vias only on every revision's routed layout. The layouts before ECO 3 stay in build/flow/<rev>/unmended/, where ECO 1 and ECO 2 start from them as before (runs/eco3.rst).
+   * - Sign-off
+     - A reset crossing from the core's internal reset to the two stages is listed. ``base`` and ``compact`` hold the edit to a ``[frozen]`` table against their layouts before it. With the locked limits of ``compact`` mended, sign-off's power, IR drop and power goal run on it.
+   * - Views
+     - Every revision's views in views/ are built again: the abstracts differ in the obstructions around the edit, and the timing models in the constraint of ``core_rst_n`` against ``ring_clk`` (doc/integration.rst, section ECO 3: core reset seen at once).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff THREADS=8`` ran on a fresh clone of commit 48837dd with an
+empty build folder from 14:50:56 UTC (runs/release_5_1_signoff.rst). 192 steps passed and 2 failed in 4 hours 14 minutes and at most 5.41 GB,
+and three stayed open as listed. The sign-off command passed ``base_eco1``, ``final_eco1``,
+``base_eco2``, ``final_eco2``, ``fast``, ``fast_lp`` and ``compact``
+(SIGNOFF PASS), and failed ``base`` and ``final`` only on the record of
+their excepted endpoints, which ECO 3 raises by eight in every revision.
+With the record renewed, both passed in the same tree and build (SIGNOFF
+PASS, 32 checks each). The release bars on ``compact`` in the work tree
+beside the lock give SIGNOFF PASS with 33 checks, its power, IR drop and
+power goal among them. Every final DEF of the run, and every DEF before
+ECO 3, is byte for byte the work tree's build of the same commits.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A fall of ``core_rst_n`` less than 15 ns before the ``ring_clk`` edge
+  that decides a write reaches the ring's registers at different times,
+  so the write may be refused or accepted and abandoned, and its
+  acknowledge may carry a status that does not match (doc/design_review.rst,
+  R2; ``make reset-window``). The specification states the window and
+  tells software to read ``STATUS`` after a core reset. Sampling the ring's
+  view once on the falling edge of ``ring_clk`` would close it and is left
+  open. No simulation covers the window, since the bench runs without
+  delays.
+- ``BRIDGE_BUSY`` may stay high to the fourth ring edge after a core
+  reset that meets an acknowledge, a case that only a run with delays
+  shows (R4).
+- In ``final``, ``fast`` and ``fast_lp`` no sign-off check shows that ECO 3
+  moved no cell, because their ``[frozen]`` tables compare them with the
+  base layout; the edit's report lists the two or three spares that it
+  wired (R5).
+- The locked bench keeps the older rule for ``BRIDGE_BUSY`` at other clock
+  periods, which contains the specified window at every pair of periods
+  that the bench runs (doc/verification.rst, section Other clock periods).
+- The iq_swap seeds of the three 10 ns revisions and the two floorplan
+  targets of the nine-SRAM outline stay open, as listed.
+- The weaknesses of release 5.0 stay as listed there, but for
+  ``compact``'s power and IR drop, which sign-off now judges.
+
 Release 5.0
 -----------
 

@@ -140,19 +140,19 @@ parasitics of each ECO 3 layout. Every register sees a fall at an edge
 when it comes more than the first figure before that edge, and none sees
 it at that edge when it comes less than the second:
 
-========== ======== =============== ===============
+========== ========= =============== ===============
 Revision   Registers ss (ns)         ff (ns)
-========== ======== =============== ===============
-base       81       9.019, 4.669    2.866, 1.478
-final      145      14.357, 5.853   4.547, 1.917
-base_eco1  82       9.237, 4.824    2.939, 1.534
-final_eco1 146      14.420, 5.874   4.566, 1.925
-base_eco2  83       9.420, 5.010    2.992, 1.588
-final_eco2 147      14.548, 5.983   4.603, 1.960
-fast       147      9.742, 2.614    3.037, 0.784
-fast_lp    147      7.702, 2.464    2.317, 0.751
-compact    147      8.300, 4.025    2.696, 1.341
-========== ======== =============== ===============
+========== ========= =============== ===============
+base       81        9.019, 4.669    2.866, 1.478
+final      145       14.357, 5.853   4.547, 1.917
+base_eco1  82        9.237, 4.824    2.939, 1.534
+final_eco1 146       14.420, 5.874   4.566, 1.925
+base_eco2  83        9.420, 5.010    2.992, 1.588
+final_eco2 147       14.548, 5.983   4.603, 1.960
+fast       147       9.742, 2.614    3.037, 0.784
+fast_lp    147       7.702, 2.464    2.317, 0.751
+compact    147       8.300, 4.025    2.696, 1.341
+========== ========= =============== ===============
 
 The widest window, on ``final_eco2``, runs from 14.548 ns before the edge
 at ss to 1.960 ns before it at ff; the latest register is in the

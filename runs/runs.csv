@@ -87,3 +87,4 @@ eco3_final_eco2,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passe
 eco3_fast,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.406,0.000,0.114,,0,238604
 eco3_fast_lp,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.470,0.000,0.125,,0,232743
 eco3_compact,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.665,0.000,0.131,,0,184528
+release_5_1_signoff,48837dd,make signoff on a fresh clone; 192 passed and 2 failed (record of base and final; passed once renewed),0.406,0.000,0.114,,0,

@@ -2,26 +2,49 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd. This is release 5.0 (doc/release.rst). It adds a ninth
-revision, `compact`: the function, clocks, ports, registers and latency
-of the low-power fast grade `fast_lp` in five SRAMs instead of nine, in
-an outline of its own. Logical banks b and b + 4 share one 512 x 32 SRAM,
-the bank clear is logical (a high-water mark for each bank, reads above
-it give zero), and its patch (compact/rtl.patch, applied after
-`fast_lp`'s) replaces the bank unit and its RAM wrapper by a bank pair
-unit and its wrapper. Its die is 2,190.06 x 1,044.48 um, 2,287,474 um2
-against the locked goal of 2,300,000 um2 and the other revisions'
-2,741,378 um2, at 2.10:1. On the sustained workload it draws 55.7 mW
-against the goal of 65.0 mW and `fast_lp`'s 90.5 mW, and 104.4 mW in
-continuous streaming against `fast_lp`'s 146.5 mW. Its bench passes at
-50.000 Msps with a latency of 10 cycles, and a unit bench of the pair
-unit refuses six faulty copies. Its sign-off run ends **SIGNOFF OPEN**:
-every check passes but power, IR drop and the power goal, which sign-off
-cannot run, because the locked limits of `compact` name the 1 KB bank
-SRAM, which the derivative does not have. The project's own power and IR
-checks stand in for them (runs/own_power.rst); they agree with sign-off
-within 0.8% on `fast_lp`'s workload. These three items are listed in
-`signoff/pending`.
+flat in sky130hd. This is release 5.1 (doc/release.rst). It mends all
+nine revisions by ECO 3: the ring now sees a core reset at once, so a
+core-owned write that meets the assertion of `core_rst_n` is refused with
+status 1, where it used to be acknowledged with status 0 and lost. Its
+patch of the register bridge (eco/rtl_eco3.patch) and of the bench's
+timing of a core reset (eco/bench_eco3.patch) are applied last to a copy
+of every revision's sources, and each routed layout is edited in metal
+and vias alone with two or three of its spare cells (flow/eco3/,
+runs/eco3.rst). A test of its own sweeps the assertion over the ring
+cycle before symbol 3 on all nine revisions and refuses the frozen
+bridge (`make reset-write-test`, `make reset-write-test-fails`). The
+interface specification states the new timing.
+
+In a `make signoff` from a clean clone of commit 48837dd
+(runs/release_5_1_signoff.rst), 192 steps passed and 2 failed in 4 hours
+14 minutes at most 5.41 GB, and three stayed open as listed. The sign-off
+command passed `base_eco1`, `final_eco1`, `base_eco2`, `final_eco2`,
+`fast`, `fast_lp` and `compact` (SIGNOFF PASS), and failed `base` and `final` only on
+the record of their excepted endpoints, which ECO 3 raises by eight. With
+the record renewed, both passed in the same tree and build (SIGNOFF PASS).
+Under the release bars beside the lock, `compact` passes as well (SIGNOFF
+PASS, 33 checks). The review of ECO 3 found that a fall of `core_rst_n`
+less than 15 ns before the ring edge that decides a write reaches the
+ring's registers at different times, so such a write may get a status
+that does not match what the ring did with it. The specification states
+that window, and closing it is left open (doc/design_review.rst, R2).
+
+Release 5.0 added `compact`: the function, clocks, ports, registers and
+latency of the low-power fast grade `fast_lp` in five SRAMs instead of
+nine, in an outline of its own. Logical banks b and b + 4 share one 512
+x 32 SRAM, the bank clear is logical (a high-water mark for each bank,
+reads above it give zero), and its patch (compact/rtl.patch, applied
+after `fast_lp`'s) replaces the bank unit and its RAM wrapper by a bank
+pair unit and its wrapper. Its die is 2,190.06 x 1,044.48 um, 2,287,474
+um2 against the locked goal of 2,300,000 um2 and the other revisions'
+2,741,378 um2, at 2.10:1. On the sustained workload it draws 56.7 mW by
+sign-off's power check against the goal of 65.0 mW and `fast_lp`'s 90.5
+mW, and 104.4 mW in continuous streaming by the project's own
+measurement against `fast_lp`'s 143.4 mW by the same method. Its bench
+passes at 50.000 Msps with a latency of 10 cycles, and a unit bench of
+the pair unit refuses six faulty copies. Its locked limits now name only
+its own SRAM for power, so sign-off judges its power, IR drop and power
+goal.
 
 Release 4.0 added `fast_lp`, the fast grade with the clock of each SRAM
 gated to the cycles in which one of its ports is selected. On the
@@ -29,19 +52,14 @@ sustained workload it draws 90.5 mW against the fast grade's 125.3 mW
 (runs/fast_lp_layout.rst), and 146.5 mW in continuous streaming,
 measured over the workload run's stream window (runs/stream_power.rst).
 
-The eight earlier revisions are unchanged: `fast_lp`, the fast grade `fast` of
-release 3.0, the function of `final_eco2` with `core_clk` at 100 MHz
-(10.00 ns), and the six revisions of release 2.1 at 78.75 MHz, `base`
-and `final`, the ECO 1 revisions `base_eco1` and `final_eco1`, which add
-an I/Q swap control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on
-those layouts, and the ECO 2 revisions `base_eco2` and `final_eco2`,
-which add a DAC format select (`CONTROL.OFFSET_BINARY`) in metal and
-vias alone, made of the spare cells. In a `make signoff` from a clean
-clone of the release commit 83bbeff, 188 steps passed and none failed,
-the eight earlier revisions pass the sign-off command (SIGNOFF PASS),
-`compact` ends SIGNOFF OPEN on its three listed items, and the eight
-earlier revisions' routed DEFs equal release 4.0's byte for byte
-(runs/release_5_0_signoff.rst).
+The other revisions are `fast_lp`, the fast grade `fast` of release 3.0,
+the function of `final_eco2` with `core_clk` at 100 MHz (10.00 ns), and
+the six revisions of release 2.1 at 78.75 MHz, `base` and `final`, the
+ECO 1 revisions `base_eco1` and `final_eco1`, which add an I/Q swap
+control (`CONTROL.IQ_SWAP`) as a scripted functional ECO on those
+layouts, and the ECO 2 revisions `base_eco2` and `final_eco2`, which add
+a DAC format select (`CONTROL.OFFSET_BINARY`) in metal and vias alone,
+made of the spare cells. Every one of them carries ECO 3 on top.
 
 The iq_swap run's check that an `IQ_SWAP` change shows at the outputs
 fails all three 10 ns revisions (`fast`, `fast_lp`, `compact`) at 5 of 40
@@ -97,6 +115,31 @@ folder for each revision (doc/integration.rst).
 
 ## Targets and results
 
+The first table gives every revision's sign-off after ECO 3, from the
+release 5.1 run (runs/release_5_1_signoff.rst). `base` and `final` are
+from their second sign-off in that run's tree, after the record was
+renewed. Nets rerouted count against each `[frozen]` start: the
+layout before ECO 3 in `base` and `compact`, the release layout in the
+ECO 1 revisions and the ECO 1 layout in the ECO 2 revisions, so they
+include ECO 1's or ECO 2's own. The tables after it give
+each revision's fuller figures from the runs that they name, which were
+made on the layouts before ECO 3. ECO 3 moved no setup or hold slack by
+more than 2 ps and no power by more than 0.12 mW (runs/eco3.rst), so
+they hold within that; the crossing, power and IR rows of `compact` and
+the crossing rows of the others give the release 5.1 run.
+
+| Revision | Sign-off | Setup at ss | Hold | Power, workload (tt) | IR drop | Cells | Crossings | Nets rerouted by the ECOs |
+|---|---|---|---|---|---|---|---|---|
+| `base` | PASS (again, renewed record) | +0.773 ns | +0.121 ns | 114.1 mW | 0.81% | 11,075 | 10 of 10 | 43 |
+| `final` | PASS (again, renewed record) | +0.802 ns | +0.132 ns | 114.3 mW | 0.80% | 13,002 | 10 of 10 |  |
+| `base_eco1` | PASS | +0.783 ns | +0.114 ns | 114.1 mW | 0.81% | 11,106 | 10 of 10 | 715 |
+| `final_eco1` | PASS | +0.808 ns | +0.130 ns | 114.3 mW | 0.80% | 13,004 | 10 of 10 | 571 |
+| `base_eco2` | PASS | +0.854 ns | +0.114 ns | 114.2 mW | 0.81% | 11,088 | 10 of 10 | 307 |
+| `final_eco2` | PASS | +0.805 ns | +0.131 ns | 114.3 mW | 0.80% | 13,072 | 10 of 10 | 354 |
+| `fast` | PASS | +0.406 ns | +0.114 ns | 125.3 mW | 0.87% | 14,899 | 10 of 10 |  |
+| `fast_lp` | PASS | +0.470 ns | +0.125 ns | 90.5 mW | 0.63% | 15,001 | 10 of 10 |  |
+| `compact` | PASS | +0.665 ns | +0.131 ns | 56.7 mW | 0.33% | 12,333 | 10 of 10 | 161 |
+
 Figures come from the release 3.0 run, `make signoff` on a clean clone of
 commit b43cfdc at 8 threads (runs/release_3_0_signoff.rst), unless the last
 column names another source. The release 4.0 run gave the same layouts
@@ -116,7 +159,7 @@ runs/own_power.rst).
 |---|---|---|---|---|
 | Setup, `core_clk` at ss_100C_1v60, 12.70 ns, 380 ps uncertainty | no negative slack | +0.775 ns | +0.802 ns | sign-off `slack` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.122 ns | +0.132 ns | sign-off `slack` |
-| `ring_clk` at 25 MHz, asynchronous to `core_clk` | every crossing synchronized or qualified | 9 of 9 crossing items | 9 of 9 | sign-off `crossings` |
+| `ring_clk` at 25 MHz, asynchronous to `core_clk` | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | 10 of 10 | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +3.301 ns, hold +0.122 ns | +3.060 ns, +0.132 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns | no negative slack | +4.917 ns, +0.123 ns | +4.898 ns, +0.136 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +5.373 ns, +0.511 ns | +5.239 ns, +0.535 ns | `make port-budgets` |
@@ -148,7 +191,7 @@ runs/own_power.rst).
 |---|---|---|---|---|---|---|
 | Setup, `core_clk` at ss | no negative slack | +0.782 ns | +0.808 ns | +0.853 ns | +0.805 ns | sign-off `slack` |
 | Hold at ss, tt and ff | no negative slack | +0.115 ns | +0.130 ns | +0.114 ns | +0.131 ns | sign-off `slack` |
-| `ring_clk` crossings | every crossing synchronized or qualified | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | sign-off `crossings` |
+| `ring_clk` crossings | every crossing synchronized or qualified | 10 of 10 (release 5.1) | 10 of 10 | 10 of 10 | 10 of 10 | sign-off `crossings` |
 | Scan shift, setup and hold | no negative slack | +3.294, +0.115 ns | +3.055, +0.130 ns | +3.290, +0.114 ns | +3.052, +0.131 ns | sign-off `slack`, shift mode |
 | West inputs, 5.1 ns | no negative slack | +4.916, +0.115 ns | +4.885, +0.136 ns | +4.917, +0.114 ns | +4.884, +0.135 ns | `make port-budgets` |
 | `in_ready`, 5.1 ns | no negative slack | +5.321, +0.525 ns | +5.203, +0.542 ns | +5.317, +0.525 ns | +5.207, +0.542 ns | `make port-budgets` |
@@ -174,7 +217,7 @@ runs/own_power.rst).
 |---|---|---|---|
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.406 ns (a clock gate's enable; the bank loop into `din0` +0.424 ns) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.114 ns | sign-off `slack` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.806 ns, hold +0.114 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +2.256 ns, +0.173 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.523 ns, +0.507 ns | `make port-budgets` |
@@ -203,7 +246,7 @@ runs/own_power.rst).
 | Power, continuous streaming | | 146.5 mW: SRAM fixed 72.0, SRAM clock pins 20.9, cells 53.3 | `make stream-power`, runs/stream_power.rst |
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.471 ns (correction; the bank loop into `din0` +0.635 ns, the SRAM gate enables +2.409 ns) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.125 ns; at the macro inputs at least +0.168 ns at ff | sign-off `slack`, `make clock-report` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.196 ns, hold +0.125 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +1.880 ns, +0.181 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.604 ns, +0.511 ns | `make port-budgets` |
@@ -228,14 +271,14 @@ runs/own_power.rst).
 
 | Target | Required | Compact | From |
 |---|---|---|---|
-| Power (workload, tt_025C_1v80) | at most 65.0 mW (locked goal) | 55.653 mW: SRAM fixed 40.000, SRAM clock pins 5.346, clock network 2.953, sequential 3.184, combinational and other SRAM 4.170 (`fast_lp` by the same method 89.771 mW); sign-off's own figure open, see `signoff/pending` | `make own-power`, runs/own_power.rst |
+| Power (workload, tt_025C_1v80) | at most 65.0 mW (locked goal) | 56.705 mW (release 5.1). The project's own measurement of the release 5.0 layout: 55.653 mW, SRAM fixed 40.000, SRAM clock pins 5.346, clock network 2.953, sequential 3.184, combinational and other SRAM 4.170 | sign-off `power` and `goals`; `make own-power`, runs/own_power.rst |
 | Die area (locked goal) | at most 2,300,000 um2 | 2,287,474 um2 (2,190.06 x 1,044.48 um) | sign-off `goals` |
 | Power, continuous streaming | | 104.399 mW: SRAM fixed 40.000, SRAM clock pins 27.581, cells and other SRAM 36.819 (`fast_lp` 143.393 mW by the same method) | `make own-power`, runs/own_power.rst |
 | Outline | about 2:1 (1.8 to 2.2), long axis west-east | 2.10:1 | floorplan check, runs/compact_outline.rst |
 | Starting utilization | reported | 19.5% of the core less macros and halos; 24.8% of the channel and slot | `make fit`, runs/compact_outline.rst |
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.665 ns (each pair's loop into `din0` at least +1.065 ns with at most 707 um of wire) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.131 ns; at the macro inputs at least +0.431 ns at ff | sign-off `slack`, `make clock-report` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 9 of 9 crossing items | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.499 ns, hold +0.133 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns | no negative slack | +1.742 ns, +0.146 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.049 ns, +0.680 ns | `make port-budgets` |
@@ -246,7 +289,7 @@ runs/own_power.rst).
 | Size | at most 30,000 cells (locked ceiling) | 12,346 cells | sign-off `size` |
 | Function | that of `fast_lp` | the locked bench passes every run with `fast_lp`'s check counts; the pair unit bench passes and refuses six faulty copies; each SRAM gate's enable proved equal to its macro's selects | sign-off `bench`, `make pair-bench-fails`, `make compact-enable-proof` |
 | Pins | the sides, order and layers of `fast_lp` | 106 signal pins equal | `make pin-compare` |
-| Static IR drop | at most 3% per rail | 0.329% (0.524% in streaming); sign-off's own figure open, see `signoff/pending` | `make own-ir`, runs/own_power.rst |
+| Static IR drop | at most 3% per rail | 0.33% (release 5.1); by the project's own check 0.329% on the release 5.0 layout (0.524% in streaming) | sign-off `ir`; `make own-ir`, runs/own_power.rst |
 | Full scan | every flip-flop on a chain | 1,962 on 9 chains | scan shift simulation |
 | `core_clk` skew at ff | within the sign-off window | 0.082 ns at the registers, 0.153 ns with the RAM pins; the gated RAM clocks at most 0.401 ns after the register mean (ss) | `make clock-report` |
 | SRAM reads, half a period | estimate | at least 2.898 ns of access time tolerated at 10 ns | `make sram-reads` |
@@ -280,10 +323,12 @@ the locked copies), the bench, coverage and design rules of all nine
 revisions, the ECO revisions', both fast grades' and the compact
 derivative's on the patched copies of the RTL (`make eco-sources`, `make
 eco2-sources`, `make fast-sources`, `make fast-lp-sources`, `make
-compact-sources`), the mutants of `base`, `base_eco1`, `base_eco2`,
+compact-sources`, and ECO 3's copies of them all, `make eco3-sources`),
+the mutants of `base`, `base_eco1`, `base_eco2`,
 `fast`, `fast_lp` and `compact`, the bench of the seven earlier revisions
 and of `compact` in the four-state simulator, the unit benches of the
-bank pair and the coefficient store with their faulty copies, the proof
+bank pair and the coefficient store with their faulty copies, the reset
+write test on all nine revisions with its refusal of the frozen bridge, the proof
 of each of compact's SRAM gate enables with a faulty copy, the hand mutants, the SRAM model check, the proofs
 of mutants from reset and from power-up (the fast grade's among them), the
 equivalence of the fast RTL and the `final_eco2` RTL, the equivalence of
@@ -293,8 +338,8 @@ the base revision, both fast grades and the compact derivative through global pl
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
-detailed placement. It ends with a line `N passed, N failed`, and took 11
-minutes (47 passed, 0 failed) on a clean clone of commit 05b41b1 at 8
+detailed placement. It ends with a line `N passed, N failed`, and took 19
+minutes (49 passed, 0 failed) on a clean clone of commit 3b8a129 at 4
 threads, with an empty home folder, beside the release run.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
@@ -309,7 +354,7 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade, the low-power fast grade and the compact derivative from their netlists, through the sign-off command and the project's own checks |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade, the low-power fast grade and the compact derivative from their netlists, each ending with ECO 3, through the sign-off command and the project's own checks |
 | `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
 | `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
 | `make compact-sources` | the compact derivative's patched copy (build/compact/) |
@@ -328,6 +373,7 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
 | `make eco3-sources`, `make eco3-synth`, `make eco3-edit`, `make eco3-route` | ECO 3's patched copy of each family of sources (build/eco3/), which the design files name; the revision's RTL with the mended bridge synthesized in its own way; ECO 3's edit of the revision's layout with spare cells, and its incremental routing (flow/eco3/); `make final` and `make eco` end with them |
 | `make unmended`, `make unmended-parasitics` | the revision's layout before ECO 3 (build/flow/&lt;rev&gt;/unmended/), and sign-off's extraction of it alone, which the ECO 1 and ECO 2 edits time their changes with |
+| `make reset-window`, `make reset-window-fails` | the window around a `ring_clk` edge in which a fall of `core_rst_n` reaches some of the ring's registers and not others, on the final layout with the last sign-off run's parasitics at ss and ff, and the refusal of the layout before ECO 3, which has no such path |
 | `make reset-write-test`, `make reset-write-test-fails` | core-owned writes that meet the assertion of `core_rst_n`, on the RTL of all nine revisions (tests/reset_write/), and the test's refusal of the frozen bridge of rtl/ |
 | `make check-spares-fails`, `make picture-spares` | the spare checks on eight faulty copies of the placement, and a picture with the spare clusters highlighted |
 | `make synthesis-compare` | the ECO 1 revision's synthesized netlist compared with that of its release revision outside the changed cones |
