@@ -410,7 +410,7 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 5.1, 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
   sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy (ECO 3's last, to every revision's copy); fast/: the fast grade's patch, applied
