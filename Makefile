@@ -290,7 +290,8 @@ ECO3_FAMILY_OF = $(strip $(if $(filter base final,$(1)),release,$(if $(filter $(
 ECO3_FAMILY = $(call ECO3_FAMILY_OF,$(REV))
 ECO3_SOURCES = $(ECO3_DIR)/$(ECO3_FAMILY)/sources.stamp
 ECO3_ALL_SOURCES = $(foreach family,$(ECO3_FAMILIES),$(ECO3_DIR)/$(family)/sources.stamp)
-MENDED_RTL_FILES = $(patsubst $(ECO3_FROM_$(ECO3_FAMILY))/rtl/%,$(ECO3_DIR)/$(ECO3_FAMILY)/rtl/%,$(RTL_FILES))
+MENDED_RTL_FILES = $(sort $(patsubst $(ECO3_FROM_$(ECO3_FAMILY))/rtl/%,$(ECO3_DIR)/$(ECO3_FAMILY)/rtl/%,$(RTL_FILES)) \
+	$(ECO3_DIR)/$(ECO3_FAMILY)/rtl/sfb_clock_invert.v)
 .PHONY: eco3-sources
 eco3-sources: $(ECO3_ALL_SOURCES)
 define eco3_copy
@@ -753,28 +754,51 @@ placed-power:
 port-budgets:
 	$(PROJECT_DIR)/scripts/port_budgets.py build/signoff/limpet_sfb-$(REV) func | tee $(FLOW_BUILD_DIR)/port_budgets.rpt
 
-# Window around a ring_clk edge in which a fall of core_rst_n reaches some of the ring's registers
-# and not others, on the final layout with the last sign-off run's parasitics at ss and ff
+# Registers that take a fall of core_rst_n through the ring's view of the core reset, and the
+# least time before a ring_clk edge at which all of them see it, on the final layout with the last
+# sign-off run's parasitics at ss and ff
 .PHONY: reset-window reset-window-fails
 WINDOW_SIGNOFF ?= $(SIGNOFF_OUT)
 WINDOW_DEF ?= $(FLOW_BUILD_DIR)/final.def
 WINDOW_REPORT ?= $(FLOW_BUILD_DIR)/reset_window.rpt
+WINDOW_UNSAMPLED ?= 0
 WINDOW_RUN = WINDOW_LEFS="$(FLOW_LEFS)" WINDOW_RING_PERIOD=$$(sed -n 's/^create_clock -name ring_clk -period \([0-9.]*\).*/\1/p' \
 	$(CONSTRAINTS_DIR)/func.sdc)
 reset-window:
 	@rm -f $(WINDOW_REPORT)
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(WINDOW_RUN) WINDOW_DEF=$(WINDOW_DEF) WINDOW_CORNER=$(corner) \
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(WINDOW_RUN) WINDOW_DEF=$(WINDOW_DEF) WINDOW_CORNER=$(corner) WINDOW_UNSAMPLED=$(WINDOW_UNSAMPLED) \
 		WINDOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" WINDOW_SPEF=$(WINDOW_SIGNOFF)/parasitics/$(corner).spef \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/reset_window.tcl 2>&1 | grep '^window \|^FAIL' | tee -a $(WINDOW_REPORT);)
 	@test $$(grep -c '^window ' $(WINDOW_REPORT)) -eq 2
 
-# The layout before ECO 3 has no path from core_rst_n through the stage's clear, so the window must fail
+# The layout before ECO 3 has no path from core_rst_n through the stage's clear, and the layout
+# with the view's loads given back to the second stage lets the ring's registers take the view at
+# a rising edge, so the window must fail on both
 reset-window-fails:
 	@echo "Reset window of the layout before ECO 3, which must fail"
 	! $(MAKE) --no-print-directory reset-window WINDOW_DEF=$(UNMENDED_DIR)/final.def WINDOW_REPORT=$(FLOW_BUILD_DIR)/reset_window_unmended.rpt \
 		> $(FLOW_BUILD_DIR)/reset_window_unmended.log 2>&1
 	grep -m 1 "FAIL: no timed path from core_rst_n through" $(FLOW_BUILD_DIR)/reset_window_unmended.log
-	@echo "Reset window refused the layout before ECO 3, as it must"
+	@echo "Reset window of the layout without the sample register, which must fail"
+	! $(MAKE) --no-print-directory reset-window WINDOW_UNSAMPLED=1 \
+		WINDOW_REPORT=$(FLOW_BUILD_DIR)/reset_window_unsampled.rpt > $(FLOW_BUILD_DIR)/reset_window_unsampled.log 2>&1
+	grep -m 1 "FAIL: window .* registers take the view on the rising edge of ring_clk" $(FLOW_BUILD_DIR)/reset_window_unsampled.log
+	@echo "Reset window refused both layouts, as it must"
+
+# The same on the revision's synthesized netlist with ECO 3, without parasitics or a clock tree,
+# which needs no layout, and its failure with the view's loads given back to the second stage
+.PHONY: reset-window-netlist reset-window-netlist-fails
+WINDOW_NETLIST_RUN = $(WINDOW_RUN) WINDOW_VERILOG=$(ECO3_BUILD_DIR)/synth.v WINDOW_CORNER=ss_100C_1v60 \
+	WINDOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" $(OPENROAD) $(PROJECT_DIR)/scripts/reset_window.tcl 2>&1 | grep '^window \|^FAIL\|^unsampled'
+reset-window-netlist: $(ECO3_BUILD_DIR)/synth.v
+	$(WINDOW_NETLIST_RUN) | tee $(ECO3_BUILD_DIR)/reset_window.rpt
+	@grep -q '^window ' $(ECO3_BUILD_DIR)/reset_window.rpt
+
+reset-window-netlist-fails: $(ECO3_BUILD_DIR)/synth.v
+	@echo "Reset window of the synthesized netlist without the sample register, which must fail"
+	! WINDOW_UNSAMPLED=1 $(WINDOW_NETLIST_RUN) | tee $(ECO3_BUILD_DIR)/reset_window_unsampled.rpt
+	grep -m 1 "FAIL: window .* registers take the view on the rising edge of ring_clk" $(ECO3_BUILD_DIR)/reset_window_unsampled.rpt
+	@echo "Reset window refused the netlist without the sample register, as it must"
 
 # Power of the last sign-off run of the revision by class and by unit
 .PHONY: power-breakdown power-breakdown-fails
@@ -1426,7 +1450,7 @@ signoff:
 # The netlist is a DEF or a Verilog file, taken as it stands, so these targets never start the flow
 GATE_SIM_DIR = $(PROJECT_DIR)/build/gate_sim/$(REV)
 SIM_NETLIST ?= $(FLOW_BUILD_DIR)/placed.def
-SIM_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.txt
+SIM_CHAINS ?= $(if $(filter %/final.def,$(SIM_NETLIST)),$(ECO3_BUILD_DIR)/scan_chains.txt,$(FLOW_BUILD_DIR)/scan_chains.txt)
 SIM_THREADS ?= 4
 SIM_ENV = SIM_THREADS=$(SIM_THREADS) GATE_SIMULATION=$(GATE_SIMULATION)
 SIM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \

@@ -4,6 +4,7 @@
     "build/eco3/eco2/rtl/sfb_sync.v",
     "build/eco3/eco2/rtl/sfb_reset_sync.v",
     "build/eco3/eco2/rtl/sfb_clock_gate.v",
+    "build/eco3/eco2/rtl/sfb_clock_invert.v",
     "build/eco3/eco2/rtl/sfb_bank_ram.v",
     "build/eco3/eco2/rtl/sfb_coef_ram.v",
     "build/eco3/eco2/rtl/sfb_ring_node.v",

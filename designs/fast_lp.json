@@ -4,6 +4,7 @@
     "build/eco3/fast_lp/rtl/sfb_sync.v",
     "build/eco3/fast_lp/rtl/sfb_reset_sync.v",
     "build/eco3/fast_lp/rtl/sfb_clock_gate.v",
+    "build/eco3/fast_lp/rtl/sfb_clock_invert.v",
     "build/eco3/fast_lp/rtl/sfb_bank_ram.v",
     "build/eco3/fast_lp/rtl/sfb_coef_ram.v",
     "build/eco3/fast_lp/rtl/sfb_ring_node.v",

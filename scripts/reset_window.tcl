@@ -6,8 +6,44 @@ foreach lef $::env(WINDOW_LEFS) {
 foreach lib $::env(WINDOW_LIBS) {
     read_liberty $lib
 }
-read_def $::env(WINDOW_DEF)
-read_spef $::env(WINDOW_SPEF)
+if {[info exists ::env(WINDOW_VERILOG)]} {
+    read_verilog $::env(WINDOW_VERILOG)
+    link_design limpet_sfb
+} else {
+    read_def $::env(WINDOW_DEF)
+}
+
+# Give the view's loads back to the synchronizer's second stage, as before the sample register,
+# when asked: the check must then fail. The moved pins have no parasitics, so none are read, nor
+# for a synthesized netlist.
+set block [ord::get_db_block]
+if {[info exists ::env(WINDOW_UNSAMPLED)] && $::env(WINDOW_UNSAMPLED)} {
+    set second ""
+    foreach inst [$block getInsts] {
+        if {[string match {u_bridge.u_core_reset_sync.second_stage*} [string map {\\ {}} [$inst getName]]]} {
+            set second $inst
+        }
+    }
+    if {$second eq ""} {
+        puts "FAIL: the layout has no u_bridge.u_core_reset_sync.second_stage"
+        exit 1
+    }
+    set view [[$second findITerm Q] getNet]
+    set moved 0
+    foreach iterm [$view getITerms] {
+        set sample [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "D"} continue
+        foreach load [[[$sample findITerm Q] getNet] getITerms] {
+            if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+            $load disconnect
+            $load connect $view
+            incr moved
+        }
+    }
+    puts "unsampled: $moved loads of the sample register given back to [$view getName]"
+} elseif {[info exists ::env(WINDOW_SPEF)]} {
+    read_spef $::env(WINDOW_SPEF)
+}
 
 # Time the assertion as data: clear arcs on, functional mode, only the ring clock and a virtual
 # clock of the same period that launches the fall at core_rst_n. The SDC's exceptions on the reset
@@ -26,31 +62,49 @@ if {[llength $view] != 1} {
     exit 1
 }
 
-# Each ring register behind the view: how long before its edge a fall must come to be seen at it
-# (setup side), and how long before its edge a fall can come and still leave it untouched at that
-# edge (hold side, negative after the edge)
+# Sort the registers behind the view by the edge that takes it, from the required time of each
+# path: near half the period for the falling edge, near the period for the rising one. Scan
+# inputs are left out, since scan_en holds them off in functional mode.
 set corner $::env(WINDOW_CORNER)
-set latest ""
-set earliest ""
-set count 0
+set falling {}
+set rising {}
 foreach path [find_timing_paths -from [get_ports core_rst_n] -through $view -path_delay max \
         -group_path_count 10000 -endpoint_path_count 1] {
-    set before [expr {$ring_period - [get_property $path slack]}]
-    if {$latest eq "" || $before > [lindex $latest 0]} {
-        set latest [list $before [get_full_name [get_property $path endpoint]]]
-    }
-    incr count
-}
-foreach path [find_timing_paths -from [get_ports core_rst_n] -through $view -path_delay min \
-        -group_path_count 10000 -endpoint_path_count 1] {
-    set untouched [get_property $path slack]
-    if {$earliest eq "" || $untouched < [lindex $earliest 0]} {
-        set earliest [list $untouched [get_full_name [get_property $path endpoint]]]
+    set endpoint [get_property $path endpoint]
+    if {[string match */SCD [get_full_name $endpoint]]} continue
+    set slack [get_property $path slack]
+    set required [expr {$slack + [get_property [lindex [get_property $path points] end] arrival]}]
+    set entry [list $slack $required [get_full_name $endpoint]]
+    if {abs($required - $ring_period / 2.0) < $ring_period / 4.0} {
+        lappend falling $entry
+    } else {
+        lappend rising $entry
     }
 }
-if {$count == 0 || $latest eq "" || $earliest eq ""} {
+if {[llength $falling] + [llength $rising] == 0} {
     puts "FAIL: no timed path from core_rst_n through [get_full_name $view] at $corner"
     exit 1
 }
-puts [format "window %s: %d registers; a fall more than %.3f ns before a ring_clk edge is seen at it by all (%s), one less than %.3f ns before it by none (%s)" \
-    $corner $count [lindex $latest 0] [lindex $latest 1] [lindex $earliest 0] [lindex $earliest 1]]
+
+# Report the fall that the ring's registers see at one edge, and how long the sample register's
+# output has to settle before them
+if {[llength $rising] > 0} {
+    set rising [lsort -real -index 0 $rising]
+    set spread [expr {[lindex $rising end 0] - [lindex $rising 0 0]}]
+    puts [format "FAIL: window %s: %d registers take the view on the rising edge of ring_clk, so one fall can reach them at different edges (%.3f ns of spread, %s to %s)" \
+        $corner [llength $rising] $spread [lindex $rising 0 2] [lindex $rising end 2]]
+    exit 1
+}
+if {[llength $falling] != 1} {
+    puts "FAIL: window $corner: [llength $falling] registers take the view on the falling edge of ring_clk, where one is expected"
+    exit 1
+}
+lassign [lindex $falling 0] slack required endpoint
+set sample [get_cells -of_objects [get_pins $endpoint]]
+set settle [lindex [find_timing_paths -from [get_pins [get_full_name $sample]/CLK] -path_delay max] 0]
+if {$settle eq ""} {
+    puts "FAIL: window $corner: no timed path from the sample register [get_full_name $sample]"
+    exit 1
+}
+puts [format "window %s: the view is taken by one register on the falling edge of ring_clk (%s); a fall more than %.3f ns before the falling edge, %.3f ns before the next rising edge, is seen by every ring register at that rising edge, and the sample leaves %.3f ns of setup slack to settle" \
+    $corner $endpoint [expr {$ring_period / 2.0 - $slack}] [expr {$ring_period - $slack}] [get_property $settle slack]]

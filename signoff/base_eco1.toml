@@ -2,8 +2,8 @@
 [frozen]
 start = "$flow/base/unmended/final.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_sequencer.swap$_DFFE_PP0P_", "u_regs.swap$_DFFE_PP0P_"]
-reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. Its two new registers, the core's swap bit on the ungated core clock and the ring's copy on the register file's gated clock, are new sinks of the clock tree."
+except = ["u_sequencer.swap$_DFFE_PP0P_", "u_regs.swap$_DFFE_PP0P_", "spare_20_sdfrtp_1", "spare_20_xor2_1"]
+reason = "The ECO edits the routed release 1.0 layout and moves no cell of it. Its two new registers, the core's swap bit on the ungated core clock and the ring's copy on the register file's gated clock, are new sinks of the clock tree. ECO 3 adds two more: the spare flip-flop that samples the ring's view of the core reset on the falling edge of ring_clk, and the spare xor2 that inverts its clock."
 
 # ECO figures, each bounded by the ECO's plan. It adds 32 multiplexers at most (one for each
 # bit of the sum register that the revision keeps), 2 registers, 19 gates of decode, next state

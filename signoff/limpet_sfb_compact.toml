@@ -60,7 +60,8 @@ sdc = ["constraints/fast/shift.sdc"]
 [frozen]
 start = "$flow/compact/unmended/final.def"
 keep = ["outline", "pins", "pin_order", "base_layers", "clock_tree"]
-reason = "ECO 3 changes only metal and vias of the routed compact layout: every cell, spares and filler included, keeps its master and place, and no sink joins or leaves the clock tree."
+except = ["spare_28_sdfrtp_0", "spare_28_xor2_0"]
+reason = "ECO 3 changes only metal and vias of the routed compact layout: every cell, spares and filler included, keeps its master and place. The spare flip-flop that samples the ring's view of the core reset on the falling edge of ring_clk, and the spare xor2 that inverts its clock, join the clock tree."
 
 # ECO figures. A metal-only change adds, removes, resizes and moves no cell.
 [[goal]]

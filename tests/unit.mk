@@ -115,7 +115,8 @@ RESET_WRITE_REVS = base final base_eco1 final_eco1 base_eco2 final_eco2 fast fas
 RESET_WRITE_UNMENDED_REVS = base_eco2 fast fast_lp compact
 RESET_WRITE_SOURCES = eco-sources eco2-sources fast-sources fast-lp-sources compact-sources eco3-sources
 RESET_WRITE_THREADS ?= 2
-RESET_WRITE_UNMENDED_BRIDGE = $(PROJECT_DIR)/rtl/sfb_reg_bridge.v
+RESET_WRITE_FROZEN_BRIDGE = $(PROJECT_DIR)/rtl/sfb_reg_bridge.v
+RESET_WRITE_UNMENDED_BRIDGE = $(UNIT_DIR)/reset_write_fails/sfb_reg_bridge.v
 reset_write_refused = RESET WRITE FAIL: case [0-9]* reset at symbol 3, [A-Z_]* = 0x[0-9a-f]*, core_rst_n [0-9.]* ns before the edge of symbol 3, core phase [0-9.]*: status 0 where 1 is expected
 
 # Write a revision's file list from its design file, the clock gate's cell models first and the
@@ -156,10 +157,14 @@ reset-write-test: $(RESET_WRITE_SOURCES)
 	[ $$failed -eq 0 ]
 
 # The frozen register bridge of rtl/ accepts a core-owned write whose symbol 3 comes at the first
-# ring_clk edge after the assertion, and the test must refuse it on every revision it runs
+# ring_clk edge after the assertion, and the test must refuse it on every revision it runs. The
+# copy takes the scan mode input that ECO 3's top level connects, and leaves it unread.
 .PHONY: reset-write-test-fails
 reset-write-test-fails: $(RESET_WRITE_SOURCES)
-	@echo "Reset write test with $(RESET_WRITE_UNMENDED_BRIDGE) on $(RESET_WRITE_UNMENDED_REVS)"
+	@echo "Reset write test with the frozen bridge on $(RESET_WRITE_UNMENDED_REVS)"
+	mkdir -p $(dir $(RESET_WRITE_UNMENDED_BRIDGE))
+	sed 's/^\( *input *core_underflow\)$$/\1,\n    input             test_mode/' $(RESET_WRITE_FROZEN_BRIDGE) > $(RESET_WRITE_UNMENDED_BRIDGE)
+	grep -q 'input *test_mode' $(RESET_WRITE_UNMENDED_BRIDGE)
 	@for rev in $(RESET_WRITE_UNMENDED_REVS); do \
 		work=$(UNIT_DIR)/reset_write_fails/$$rev; \
 		$(call reset_write_list,$$rev,$$work/files.f,$(RESET_WRITE_UNMENDED_BRIDGE)); \

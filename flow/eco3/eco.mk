@@ -30,18 +30,20 @@ $(ECO3_BUILD_DIR)/synth.v: $(ECO3_BUILD_DIR)/synth.stamp $(SRAM_LIBS)
 	$(SYNTHESIS) > $(ECO3_BUILD_DIR)/synth.log 2>&1
 	mv $@.new $@
 
-# Edit: two spares beside the bridge's synchronizer of the core reset, wired in metal only
+# Edit: spares beside the bridge's synchronizer of the core reset, wired in metal only
 ECO3_TAP_REACH = 150
+ECO3_HOP = 350
 $(ECO3_BUILD_DIR)/edit.stamp: FORCE
-	$(call stamp,$(ORFS_RESULTS)/6_final.odb $(ECO3_SCRIPTS)/edit.tcl $(PROJECT_DIR)/flow/eco1/load.tcl \
-		$(CONSTRAINTS_DIR)/func.sdc,$(PNR_EXE) $(ECO3_TAP_REACH))
+	$(call stamp,$(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD_DIR)/scan_chains.txt $(ECO3_SCRIPTS)/edit.tcl \
+		$(PROJECT_DIR)/flow/eco1/load.tcl $(CONSTRAINTS_DIR)/func.sdc,$(PNR_EXE) $(ECO3_TAP_REACH) $(ECO3_HOP))
 $(ECO3_BUILD_DIR)/edit.stamp: $(UNMENDED_DIR)/final.def
 
 $(ECO3_BUILD_DIR)/edit.odb: $(ECO3_BUILD_DIR)/edit.stamp $(SRAM_LIBS) $(SRAM_LEFS)
 	@echo "ECO 3 edit of $(REV)"
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_MACRO_LEFS="$(SRAM_LEFS)" ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
 	ECO_DB_IN=$(ORFS_RESULTS)/6_final.odb ECO_SDC=$(CONSTRAINTS_DIR)/func.sdc ECO_REPORT=$(ECO3_BUILD_DIR)/edit.rpt \
-	ECO_NETS=$(ECO3_BUILD_DIR)/nets.txt ECO_TAP_REACH=$(ECO3_TAP_REACH) ECO_DB_OUT=$@.new \
+	ECO_NETS=$(ECO3_BUILD_DIR)/nets.txt ECO_TAP_REACH=$(ECO3_TAP_REACH) ECO_HOP=$(ECO3_HOP) ECO_DB_OUT=$@.new \
+	ECO_CHAINS_IN=$(FLOW_BUILD_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO3_BUILD_DIR)/scan_chains.txt \
 		$(PNR) $(ECO3_SCRIPTS)/edit.tcl 2>&1 | tee $(ECO3_BUILD_DIR)/edit.log
 	mv $@.new $@
 

@@ -1,4 +1,4 @@
-# ECO 3 edit: the bridge's synchronizer of the core reset, reset by either reset
+# ECO 3 edit: the bridge's view of the core reset
 
 source [file join [file dirname [info script]] .. eco1 load.tcl]
 
@@ -136,6 +136,7 @@ proc tap {net location} {
 set first [register u_bridge.u_core_reset_sync.first_stage]
 set second [register u_bridge.u_core_reset_sync.second_stage]
 set ring_reset [pin_net $first RESET_B]
+set second_ring_reset [pin_net $second RESET_B]
 set core_reset [pin_net $first D]
 note "# Before the edit"
 foreach stage [list $first $second] {
@@ -158,6 +159,163 @@ foreach stage [list $first $second] {
     $iterm disconnect
     $iterm connect [output_of $inv]
 }
+
+# Net of an input port, or of its buffer tree the driver nearest a location
+proc port_net {port location} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        utl::error ECO 45 "the layout has no port $port"
+    }
+    set nets [list [$bterm getNet]]
+    set best ""
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+            set next [output_of $inst]
+            lappend nets $next
+            set gap [distance [location_of $inst] $location]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $next]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return [$bterm getNet]
+    }
+    return [lindex $best 1]
+}
+
+# Carry a net from a location to a far one through spare buf_4 cells, each hop within ECO_HOP, so
+# that no span of wire into a gate breaks the antenna rules
+proc repeat_from {net here target name} {
+    set hop [expr {$::env(ECO_HOP) * $::units}]
+    set count 0
+    while {[distance $here $target] > $hop} {
+        set best ""
+        foreach inst [dict get $::spares buf] {
+            set place [location_of $inst]
+            if {[distance $here $place] > $hop} continue
+            set left [distance $place $target]
+            if {$left >= [distance $here $target]} continue
+            if {$best eq "" || $left < [lindex $best 0]} {
+                set best [list $left $inst]
+            }
+        }
+        if {$best eq ""} {
+            utl::error ECO 46 "no spare buf_4 within [microns $hop] um on the way of $name"
+        }
+        set inst [take buf [location_of [lindex $best 1]] "repeater of $name"]
+        hook $inst [list A $net X new]
+        set net [output_of $inst]
+        set here [location_of $inst]
+        incr count
+    }
+    note "$name: $count repeaters, last [microns [distance $here $target]] um from its load"
+    return $net
+}
+
+# Sample register of the view on the falling edge of the ring clock, beside the second stage, on
+# the second stage's own clock leaf through a spare xor2 that the inverted scan_mode controls
+set view [pin_net $second Q]
+set leaf [pin_net $second CLK]
+set sample [take sdfrtp [location_of $second] "u_bridge.core_running"]
+set invert [take xor2 [location_of $sample] "u_bridge.u_sample_clock"]
+set mode [take inv [location_of $invert] "scan_mode, inverted"]
+set mode_net [port_net scan_mode [location_of $mode]]
+if {[llength [$mode_net getBTerms]] == 0} {
+    set mode_net [tap $mode_net [location_of $mode]]
+} else {
+    set pin [[lindex [$mode_net getBTerms] 0] getBBox]
+    set start [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set mode_net [repeat_from $mode_net $start [location_of $mode] scan_mode]
+}
+hook $mode [list A $mode_net Y new]
+hook $invert [list A $leaf B [output_of $mode] X new]
+note "clock leaf of the sample register: [$leaf getName], driven by [[driver_of $leaf] getName]"
+
+# Move every functional load of the view onto the sample register, and keep the scan path. Loads
+# that stand farther than the tap reach take a spare buf_4 beside the register, so that the spare's
+# weaker output keeps the slew of the wire it takes over.
+hook $sample [list Q new]
+set loads {}
+set farthest 0
+foreach iterm [$view getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend loads $iterm
+    set farthest [expr {max($farthest, [distance [location_of [$iterm getInst]] [location_of $sample]])}]
+}
+set driven [output_of $sample]
+if {$farthest > $::env(ECO_TAP_REACH) * $units} {
+    set buffer [take buf [location_of $sample] "buffer of u_bridge.core_running"]
+    hook $buffer [list A $driven X new]
+    set driven [output_of $buffer]
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+}
+lappend touched $view
+hook $sample [list D $view CLK [output_of $invert] RESET_B $second_ring_reset]
+note "view [$view getName]: [llength $loads] loads moved onto [$driven getName], the farthest [microns $farthest] um from the sample register"
+
+# Stitch the sample register into the ring chain after its nearest member that ends no chain and
+# is no synchronizer's first stage
+set chains [dict create]
+set file [open $::env(ECO_CHAINS_IN)]
+while {[gets $file line] >= 0} {
+    lassign $line chain name
+    dict lappend chains $chain [string map {\\ {}} $name]
+}
+close $file
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error ECO 47 "chain member $name is not in the layout"
+    }
+    return $inst
+}
+set chain ""
+dict for {number members} $chains {
+    if {[lsearch -glob $members *u_core_reset_sync.second_stage*] >= 0} {
+        set chain $number
+    }
+}
+if {$chain eq ""} {
+    utl::error ECO 48 "no chain holds u_bridge.u_core_reset_sync.second_stage"
+}
+set names [dict get $chains $chain]
+set best ""
+for {set i 0} {$i < [llength $names] - 1} {incr i} {
+    set name [lindex $names $i]
+    if {[string match *first_stage* $name]} continue
+    set gap [distance [location_of [find_inst $name]] [location_of $sample]]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $i]
+    }
+}
+lassign $best gap i
+set next_scan [[find_inst [lindex $names [expr {$i + 1}]]] findITerm SCD]
+hook $sample [list SCD [$next_scan getNet]]
+lappend touched [$next_scan getNet]
+$next_scan disconnect
+$next_scan connect [output_of $sample]
+dict set chains $chain [linsert $names [expr {$i + 1}] [$sample getName]]
+note "scan: [$sample getName] into chain $chain after [lindex $names $i], [microns $gap] um away"
+
+# Take the scan enable from that member, whose branch of the scan enable tree runs nearby
+hook $sample [list SCE [pin_net [find_inst [lindex $names $i]] SCE]]
+set file [open $::env(ECO_CHAINS_OUT) w]
+foreach chain [lsort -integer [dict keys $chains]] {
+    foreach name [dict get $chains $chain] {
+        puts $file "$chain $name"
+    }
+}
+close $file
 
 # Record the mapping
 note "# Spares used"

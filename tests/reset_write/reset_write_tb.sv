@@ -502,6 +502,118 @@ module reset_write_tb;
         reset_case(address, data, leads[LEAD_COUNT / 2], 3, phase);
     endtask
 
+    // Close a deciding edge case
+    function automatic void close_outcome_case(string description, string seen, string outcome, string expected_outcome);
+        string verdict;
+        bit    failed;
+
+        if (sfb_sram_rules_pkg::errors > sram_errors_seen) problem("SRAM rule violated");
+        sram_errors_seen = sfb_sram_rules_pkg::errors;
+        cases++;
+        failed = outcome != expected_outcome || problems.size() > 0;
+        if (outcome != expected_outcome) verdict = $sformatf("%s, %s where %s is expected", seen, outcome, expected_outcome);
+        else if (problems.size() > 0) verdict = $sformatf("%s, %s, %s", seen, outcome, problems.pop_front());
+        else verdict = $sformatf("%s, %s, ok", seen, outcome);
+        $display("[%0.1f ns] case %0d %s: %s", $realtime, cases, description, verdict);
+        foreach (problems[index]) if (index < 4) $display("    also %s", problems[index]);
+        if (failed) failures.push_back($sformatf("case %0d %s: %s", cases, description, verdict));
+        problems.delete();
+    endfunction
+
+    // Compare with an outcome's registers
+    task automatic compare_outcome(string moment, ref registers_t actual, input registers_t expected, input bit read_abandoned);
+        // Allow the word read, which an abandoned COEF_READ may leave in COEF_RDATA or not
+        if (read_abandoned && actual[R_COEF_RDATA_LO] === READ_SECOND[15:0] && actual[R_COEF_RDATA_HI] === READ_SECOND[31:16]) begin
+            expected[R_COEF_RDATA_LO] = READ_SECOND[15:0];
+            expected[R_COEF_RDATA_HI] = READ_SECOND[31:16];
+        end
+        compare(moment, actual, expected);
+    endtask
+
+    // Write meeting a reset before the deciding edge, the ring_clk edge after symbol 3
+    task automatic deciding_case(logic [7:0] address, logic [15:0] data, realtime lead, real phase);
+        registers_t  earlier;
+        registers_t  during;
+        registers_t  after;
+        registers_t  expected;
+        logic [15:0] status_value;
+        logic [15:0] next_address;
+        string       description;
+        string       seen;
+        string       outcome;
+        string       expected_outcome;
+        int          status;
+        bit          coef_read;
+        bit          refused;
+        bit          accepted;
+
+        description = $sformatf("reset at the deciding edge, %s = 0x%04h, core_rst_n %.1f ns before the deciding edge, %s",
+                                register_name(address), data, lead, phase_text(phase));
+        case_name = description;
+        coef_read = address == R_COEF_READ;
+
+        // Expect a refusal for falls before the falling edge
+        expected_outcome = (lead > ring_period / 2.0) ? "refused" : "accepted";
+
+        // Prepare and read the registers
+        prepare(address);
+        read_registers(watched, earlier);
+        if (earlier[R_RING_FLAGS] !== 16'h0000) problem($sformatf("RING_FLAGS reads 0x%04h before the write", earlier[R_RING_FLAGS]));
+        next_address = (earlier[R_COEF_ADDR] + 1) & 16'h01FF;
+
+        // Count the lead from the deciding edge, one ring cycle after symbol 3
+        write_register(address, data, status, lead, -1, phase);
+
+        // Check STATUS in reset
+        read_register(R_STATUS, status_value);
+        if ((status_value & (STATUS_CORE_RESET | STATUS_BRIDGE_BUSY)) !== STATUS_CORE_RESET)
+            problem($sformatf("STATUS reads 0x%04h in reset, CORE_RESET clear or BRIDGE_BUSY set", status_value));
+
+        // Read the registers in reset
+        read_registers(watched, during);
+
+        // Release and check STATUS at once. The read takes STATUS at the fourth ring_clk edge after
+        // the release, and the ring sees the core out of reset by the third.
+        release_core_reset();
+        read_register(R_STATUS, status_value);
+        if ((status_value & (STATUS_CORE_RESET | STATUS_BRIDGE_BUSY)) !== 16'h0000)
+            problem($sformatf("STATUS reads 0x%04h after the reset, CORE_RESET or BRIDGE_BUSY set", status_value));
+
+        // Read the registers after the reset
+        await_idle();
+        read_registers(watched, after);
+
+        // Tell the outcome
+        refused = status == STATUS_IN_RESET && after[R_RING_FLAGS][0] === 1'b1
+                  && (!coef_read || after[R_COEF_ADDR] === earlier[R_COEF_ADDR]);
+        accepted = status == STATUS_DONE && after[R_RING_FLAGS][0] === 1'b0 && (!coef_read || after[R_COEF_ADDR] === next_address);
+        if (refused) outcome = "refused";
+        else if (accepted) outcome = "accepted";
+        else outcome = "no single outcome";
+
+        // Describe what was seen
+        seen = (status == NO_ACK) ? "no acknowledge" : $sformatf("status %0d", status);
+        seen = {seen, $isunknown(after[R_RING_FLAGS][0]) ? ", REFUSED unknown" : after[R_RING_FLAGS][0] ? ", REFUSED set" : ", REFUSED clear"};
+        if (coef_read) seen = {seen, $sformatf(", COEF_ADDR 0x%04h", after[R_COEF_ADDR])};
+
+        // Expect the registers of the outcome seen, else of the one expected
+        expected = earlier;
+        expected[R_CONTROL] = 16'h0000;
+        if (refused || (!accepted && expected_outcome == "refused")) begin
+            expected[R_RING_FLAGS] = REFUSED;
+            compare_outcome("in reset", during, expected, 1'b0);
+            compare_outcome("after the reset", after, expected, 1'b0);
+        end else begin
+            if (coef_read) expected[R_COEF_ADDR] = next_address;
+            compare_outcome("in reset", during, expected, coef_read);
+            compare_outcome("after the reset", after, expected, coef_read);
+        end
+
+        // Clear RING_FLAGS
+        set_register(R_RING_FLAGS, 16'h0007);
+        close_outcome_case(description, seen, outcome, expected_outcome);
+    endtask
+
     // Watchdog
     realtime watchdog_ns = 5.0e6;
 
@@ -516,6 +628,9 @@ module reset_write_tb;
     logic [7:0] written[$];
     logic [15:0] written_data[$];
     real         phases[$] = '{0.0, 0.25, 0.5, 0.75};
+    logic [7:0]  deciding_written[$] = '{R_COEF_READ, R_CONTROL};
+    logic [15:0] deciding_data[$] = '{16'h0000, 16'h0002};
+    realtime     deciding_leads[$];
 
     initial begin
         logic [15:0] value;
@@ -563,6 +678,18 @@ module reset_write_tb;
 
         foreach (phases[phase_index])
             foreach (written[written_index]) register_cases(written[written_index], written_data[written_index], phases[phase_index]);
+
+        // Sweep across the deciding edge. No fall comes on the falling edge before it, where the
+        // outcome would depend on the order of events.
+        deciding_leads = '{0.5, ring_period / 8.0, ring_period / 4.0, 3.0 * ring_period / 8.0, ring_period / 2.0 - 1.0,
+                           ring_period / 2.0 - 0.5, ring_period / 2.0 + 0.5, ring_period / 2.0 + 1.0, 5.0 * ring_period / 8.0,
+                           3.0 * ring_period / 4.0, 7.0 * ring_period / 8.0, ring_period - 0.5};
+        $display("Reset write test: core_rst_n before the deciding edge, refused more than %.1f ns before it, accepted less",
+                 ring_period / 2.0);
+        foreach (phases[phase_index])
+            foreach (deciding_written[written_index])
+                foreach (deciding_leads[lead_index])
+                    deciding_case(deciding_written[written_index], deciding_data[written_index], deciding_leads[lead_index], phases[phase_index]);
 
         idle(2);
         $display("%s", sfb_sram_rules_pkg::summary());
