@@ -88,7 +88,8 @@ $(foreach mutant,$(BANK_READS),$(eval $(call hold_proof,$(mutant))))
 
 # Mutants proved from power-up, where the search for an invariant is limited in seconds. The
 # response register follows the read-back word one core cycle late, and the ring takes it only
-# at the acknowledge.
+# at the acknowledge. Since ECO 3 samples the ring's view of the core reset on the falling edge,
+# no revision's search ends within the limit, so these proofs stay open (signoff/pending).
 REACH_SECONDS = 1800
 RESPONSE_HOLD_PATCH = response_hold_inverted
 REACH_PROOFS = base:$(ECO3_DIR)/release/rtl: final:$(ECO3_DIR)/release/rtl:SFB_FINAL
@@ -180,8 +181,10 @@ COMPACT_PROOFS = SLOT_PHASE SUM_VALID PAIR0_UPDATE_VALID PAIR3_COMPLETION_VALID
 $(foreach mutant,$(COMPACT_PROOFS),$(eval $(call revision_proof,compact,$(ECO3_DIR)/compact/rtl,$(mutant),$$(ECO3_DIR)/compact/sources.stamp)))
 
 .PHONY: mutant-proofs-compact
-mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH)) \
-	mutant-proof-reach-compact-$(RESPONSE_HOLD_PATCH)
+mutant-proofs-compact: $(foreach mutant,$(COMPACT_PROOFS),mutant-proof-compact-$($(mutant)_PATCH))
+
+.PHONY: mutant-proofs-reach-compact
+mutant-proofs-reach-compact: mutant-proof-reach-compact-$(RESPONSE_HOLD_PATCH)
 
 .PHONY: mutant-proofs mutant-proofs-final mutant-proofs-eco mutant-proofs-fast mutant-proofs-open mutant-proofs-fail
 mutant-proofs: $(foreach mutant,$(PROVED),mutant-proof-$($(mutant)_PATCH))

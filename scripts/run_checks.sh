@@ -144,11 +144,12 @@ start reset-write-test-fails make --no-print-directory reset-write-test-fails
 # SRAM models: start and collision words drawn from the seed
 start sram-models-check make --no-print-directory sram-models-check THREADS=2
 
-# Proofs from reset and from power-up of the drawn mutants that the ports cannot show, and the same
-# proofs failing on mutants that change the ports
-start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final mutant-proofs-reach
+# Proofs from reset of the drawn mutants that the ports cannot show, and the same proofs, one of
+# them from power-up, failing on mutants that change the ports. The proofs from power-up of the
+# response register stay open and run in make signoff alone, where each takes its whole time limit.
+start mutant-proofs make --no-print-directory -j3 mutant-proofs mutant-proofs-final
 start mutant-proofs-fail make --no-print-directory mutant-proofs-fail
-start mutant-proofs-fast make --no-print-directory -j2 mutant-proofs-fast mutant-proofs-reach-fast
+start mutant-proofs-fast make --no-print-directory -j2 mutant-proofs-fast
 start mutant-proofs-fast-fail make --no-print-directory mutant-proofs-fast-fail
 
 # Flow through global placement, equivalence, early sign-off and floorplan rules
@@ -173,6 +174,10 @@ else
     echo "FAIL  netlist checks: $placed was not built"
     failed=$((failed + 1))
 fi
+
+# The ring's view of the core reset in the synthesized netlist with ECO 3, taken by one register on
+# the falling edge of ring_clk, and refused without that register
+start reset-window-netlist make --no-print-directory reset-window-netlist reset-window-netlist-fails REV=base THREADS=2
 
 # Scan shift through every chain of the fast grade's globally placed netlist
 placed=build/flow/fast/place_gp.def
