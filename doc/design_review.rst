@@ -399,9 +399,9 @@ working resets through every phase of a write, test mode, both resets
 together and the timing of the new path. The release through both stages,
 a pulse on the combined reset when one reset releases as the other
 asserts, both resets together and test mode came out clean. R2 to R6 were
-found after the layouts had been edited, so they changed the
-specification and the plan's text and added a measurement, not the
-design.
+found after the layouts had been edited. R2 is mended in release 5.2
+(Release 5.2 review below), and the others changed the specification and
+the plan's text and added a measurement.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +420,12 @@ design.
    * - R2
      - A fall within the setup window of the edge that decides a write reaches the status code's bits, the request and the sticky flags through different paths. An earlier refused write's status 2 can turn into 0 or 3, and a status of 0 can go out with the request never raised, so the write is reported accepted and lost.
      - medium
-     - The interface specification gives the window and tells software to read ``STATUS`` after a core reset. Sampling the view once on the falling edge of ``ring_clk`` would close it, and is left for a later change.
-     - ``make reset-window`` on each final layout; open, see doc/release.rst
+     - Release 5.2: one register takes the view on the falling edge of ``ring_clk``, and every ring register reads that register.
+     - ``make reset-window`` and ``make reset-window-fails`` on each final layout, ``make reset-window-netlist-fails``
    * - R3
      - Nothing timed the assertion: the maximum delay on the crossing bounds the release, and the timing checks do not follow clear arcs, so the specification's "a fall that coincides with the edge" had no width. By the plan's own bound a fall 10 ns before the edge could arrive after it.
      - medium
-     - ``make reset-window`` times the fall from ``core_rst_n`` through the second stage's clear to every ``ring_clk`` register at ss and ff, and the specification gives the result (at most 14.6 ns).
+     - ``make reset-window`` times the fall from ``core_rst_n`` through the second stage's clear at ss and ff, and the specification gives the least time before the deciding edge at which a fall is refused.
      - ``make reset-window``, ``make reset-window-fails``
    * - R4
      - With the acknowledge high, a fall 3 ns before a ring edge drops the request at that edge while the acknowledge's own synchronizer still takes 1, so ``BRIDGE_BUSY`` stays high to the fourth edge after the fall, not the third.
@@ -442,3 +442,45 @@ design.
      - minor
      - The plan's text is corrected.
      - This review
+
+Release 5.2 review
+------------------
+
+The sample register that mends R2 was reviewed against the interface
+specification's sections Register bridge and Resets, by working a fall
+of ``core_rst_n`` through each half of the ring cycle before the deciding
+edge, a fall within the sample register's setup window, a core reset
+shorter than one ring cycle, the release, a ring reset, both resets
+together and test mode. The release reaches the ring's registers at the
+same rising edge as before, since the register takes it half a cycle
+after the second stage and the first rising edge to act on either is the
+same. A fall within the setup window can leave the register unresolved;
+the ring's registers take it half a cycle later, and ``make
+reset-window`` gives the setup slack that remains. A pulse shorter than a
+ring cycle still holds the second stage low across a falling edge, so the
+ring sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In test mode the register takes the rising edge, so the ring sees a core reset, and its end, up to one rising edge later than in functional operation.
+     - minor
+     - The interface specification's Test mode paragraph says so.
+     - The bench's test mode cases pass (sign-off ``bench``), but none is timed at that edge
+   * - S2
+     - The register joins the ring's scan chain, so that chain is one flip-flop longer and every shift pattern of it changes.
+     - minor
+     - The integration notes say so, and the scan shift simulation reads the new chain order.
+     - ``make scan-sim`` on each final layout
+   * - S3
+     - A spare ``sdfrtp_2`` drives the view's loads where the second stage did. In ``compact`` the loads stand 215 um away and the first edit's slew reached 0.861 ns against 0.75 ns at ss.
+     - minor
+     - Loads farther than 150 um take a spare ``buf_4`` beside the register.
+     - Sign-off ``electrical``

@@ -855,25 +855,31 @@ streams without pause, budget from the streaming figure of about 104 mW
 ``fast_lp``). The static IR drop is 0.329% on the workload and 0.524% in
 streaming, worst at the pair 1 SRAM.
 
-ECO 3: core reset seen at once
-------------------------------
+ECO 3: the ring's view of the core reset
+----------------------------------------
 
-From release 5.1 every revision carries ECO 3 (doc/plan.rst, section
-ECO 3: core reset seen at once). The ring sees a core reset from its
-assertion, so a core-owned write that meets the assertion of
-``core_rst_n`` is refused with status 1 instead of being acknowledged and
-lost (doc/interface.rst, sections Register bridge and Resets). Software
-that handles status 1 as the specification says needs no change. Ports,
-pins, registers, latency and the reset lengths are unchanged.
+Every revision carries ECO 3 (doc/plan.rst, section ECO 3: the ring's
+view of the core reset). The ring takes its view of the core reset once
+in every ``ring_clk`` cycle, on the falling edge. A core-owned write is
+refused with status 1 when ``core_rst_n`` falls at least 26 ns before
+the ``ring_clk`` edge that decides it, and accepted with status 0 and then
+abandoned by the reset when the fall comes later. The acknowledge,
+``RING_FLAGS`` and ``COEF_ADDR`` agree in both cases (doc/interface.rst,
+sections Register bridge and Resets). Software that handles status 1 as
+the specification says needs no change. Ports, pins, registers, latency
+and the reset lengths are unchanged.
 
-Each revision was edited in metal and vias alone, with two or three of
-its spare cells. No flip-flop joined a chain, so the shift patterns and
-the chain orders stay as they were. The abstracts differ only in the
-obstructions around the edit. In the timing models the constraint of
-``core_rst_n`` against ``ring_clk`` grows, because that pin now also
-reaches the reset pins of two ``ring_clk`` flip-flops, by up to 0.67 ns
-(``compact``, shift mode, ss); the other figures move by a few
-picoseconds. Take every view from ``views/<revision>/`` again.
+Each revision was edited in metal and vias alone, with seven to eleven of its
+spare cells. The sample register joins the ring's scan chain, chain 8,
+which is one flip-flop longer, so every shift pattern of that chain
+changes. In test mode the register takes the rising edge of
+``ring_clk`` and shifts with the chain. The abstracts differ only in the
+obstructions around the edit. In the functional timing models
+``ring_clk`` gains a negative-unate clock tree path, the latency to the
+sample register, and the ring ports' figures move by up to 0.10 ns
+(``fast_lp``, ss). In the shift mode models the longest insertion delay
+of ``ring_clk`` grows by up to 0.36 ns (``compact``, ss), since the sample
+register stands behind a gate at the end of its leaf. Take every view from ``views/<revision>/`` again.
 
 Differences between the revisions
 ---------------------------------

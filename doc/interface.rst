@@ -504,19 +504,19 @@ order:
 
 A refused write changes no register and does not move ``COEF_ADDR``.
 
-Check 1 refuses a core-owned write whenever ``core_rst_n`` falls at
-least 15 ns before the ``ring_clk`` edge at which its request would rise,
-which is the edge after the one that takes symbol 3. A fall less than
-15 ns before that edge reaches the ring's registers at different times,
-so at that edge some of them may see the core in reset and others not.
-The write may then be refused, or accepted and abandoned as below, and
-its acknowledge and the ``RING_FLAGS`` bits may not match what the ring
-did with it. Read ``STATUS`` after a core reset rather than trust an
-acknowledge that met one. At the slow corner every register sees a fall
-that comes more than 9.5 ns before the edge in the base revisions, 14.6
-ns in the final revisions and 9.8 ns in the fast grades and ``compact``,
-and none sees at that edge a fall less than 0.7 ns before it (``make
-reset-window``, runs/eco3.rst).
+The ring takes its view of the core reset once in every ``ring_clk``
+cycle, at the falling edge, so at each rising edge all of its registers
+act on the same value. Check 1 refuses a core-owned write when
+``core_rst_n`` falls at least 6 ns before the falling edge of
+``ring_clk`` that precedes the edge at which its request would rise,
+which is the edge after the one that takes symbol 3. At the nominal
+period that is 26 ns before the deciding edge. The 6 ns are what the
+slow corner needs for the fall to reach the view. A write whose fall
+comes after that falling edge is accepted with status 0, and the reset
+then abandons it as described below. A fall less than 6 ns before the
+falling edge can have either outcome. ``STATUS``, ``RING_FLAGS``,
+``COEF_ADDR`` and the acknowledge always agree on which of the two
+happened.
 
 The bridge is busy for at least 7 and at most 11 ring cycles after the
 cycle that takes symbol 3, depending on the phase of the two clocks.
@@ -536,12 +536,13 @@ edge is called edge A below. A ``core_clk`` edge that coincides with the
 ``ring_clk`` edge of the request may or may not count as the first. A
 ring reset asserted before edge A may abandon the write or let it
 through, and the core then returns its core-owned registers to their
-reset values as the section Resets states. A core reset that falls after
-the request has risen abandons the transfer, although its acknowledge
-carried status 0. The ring drops the request at the first ``ring_clk``
-edge after the fall, and ``BRIDGE_BUSY`` is low from the third edge, or
-the fourth when the fall comes just before an edge, for the rest of the
-reset. A ``COEF_READ`` result is in
+reset values as the section Resets states. A core reset that the ring
+sees after the request has risen abandons the transfer, although its
+acknowledge carried status 0. The ring drops the request at the first
+rising edge of ``ring_clk`` after the falling edge at which it sees the
+reset. ``BRIDGE_BUSY`` is low from the third rising edge after the fall,
+or the fourth when the fall comes just before a rising edge, for the rest
+of the reset. A ``COEF_READ`` result is in
 ``COEF_RDATA_LO`` and ``COEF_RDATA_HI`` once ``BRIDGE_BUSY`` falls, except
 that a ``COEF_READ`` abandoned by a core reset may leave them as they were.
 
@@ -595,7 +596,7 @@ it and for the bridge to return to idle.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset from the assertion, so ``CORE_RESET`` reads 1 and core-owned writes are refused (see `Register bridge`_). At the first ``ring_clk`` edge after the assertion, the ring returns its copies of ``CONTROL`` and ``IQ_*`` to their reset values and sets ``COEF_STALE``. It keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``. The ring sees the core out of reset from the second ``ring_clk`` edge after the core's reset ends, or from the third when the synchronizer resolves late. ``CORE_RESET`` then reads 0, and a core-owned write whose symbol 3 is taken at that edge or later is no longer refused with status 1. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
+     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset from the first falling edge of ``ring_clk`` that comes at least 6 ns after the assertion, so from the rising edge after it ``CORE_RESET`` reads 1 and core-owned writes are refused (see `Register bridge`_). At that rising edge the ring returns its copies of ``CONTROL`` and ``IQ_*`` to their reset values and sets ``COEF_STALE``. It keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``. The ring sees the core out of reset from the second ``ring_clk`` edge after the core's reset ends, or from the third when the synchronizer resolves late. ``CORE_RESET`` then reads 0, and a core-owned write whose symbol 3 is taken at that edge or later is no longer refused with status 1. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values (except ``OFFSET_BINARY`` in the ECO 2 revisions, see `Offset binary`_), so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 
@@ -621,8 +622,11 @@ their pins straight through, so each reset ends with its pin instead of
 at the second edge of its clock after it. The core is out of reset from
 the rise of ``core_rst_n``, and the node takes its first symbol at the
 first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. With
-``scan_en`` low, everything else works as in functional operation. Hold
-``scan_mode`` steady while either reset is released.
+``scan_en`` low, everything else works as in functional operation, but
+for one thing: the ring takes its view of the core reset at the rising
+edge of ``ring_clk`` instead of the falling edge, so it can see a core
+reset, and sees its end, one rising edge later than `Resets`_ states.
+Hold ``scan_mode`` steady while either reset is released.
 
 At other clock periods
 ----------------------
@@ -774,10 +778,11 @@ the correction takes I_s = Q and Q_s = I:
 - ``I' = sat16(Q + DC_I)``
 - ``Q' = sat16((G * I + P * Q + DC_Q * 2**14 + 2**13) >>> 14)``
 
-Resets. ``IQ_SWAP`` returns to 0 with ``ENABLE``: a core reset clears the
-core's bit, and the ring's copy at the first ``ring_clk`` edge after the
-assertion; a ring reset clears the ring's copy at once and the core's bit once the
-core sees the ring in reset (within 3 core cycles). A sample that
+Resets. ``IQ_SWAP`` returns to 0 with ``ENABLE``. A core reset clears the
+core's bit at once, and the ring's copy at the first rising edge of
+``ring_clk`` after the falling edge at which the ring sees the reset (see
+`Resets`_). A ring reset clears the ring's copy at once and the core's bit
+once the core sees the ring in reset (within 3 core cycles). A sample that
 completes after the core's bit is cleared is not swapped.
 
 Feature probe. Software written for release 1.0 reads the same ``ID``
@@ -862,7 +867,8 @@ they read 0 until the first sample, whatever ``OFFSET_BINARY`` is. Note
 that a DAC set for offset binary reads that 0 as negative full scale.
 
 Resets. A core reset clears the core's bit at once, and the ring's copy
-at the first ``ring_clk`` edge after the assertion. A ring reset clears the ring's copy
+at the first rising edge of ``ring_clk`` after the falling edge at which
+the ring sees the reset. A ring reset clears the ring's copy
 at once but leaves the core's bit as it is, so the samples that drain
 after it keep their format. A change of format in mid-stream would put
 full-scale steps on the DAC. The ring reset also clears ``ENABLE`` in the
@@ -891,7 +897,7 @@ only in these intervals:
      - From the assertion until the core applies the next accepted ``CONTROL`` write, or until a core reset
      - 0, while the core's bit is 1
    * - ``core_rst_n`` asserted, with the ring's copy set
-     - From the assertion until the first ``ring_clk`` edge after it
+     - From the assertion until the first rising edge of ``ring_clk`` after the first falling edge that follows it
      - 1, while the core's bit is 0
 
 Feature probe. Software written for an earlier release reads the same

@@ -217,8 +217,10 @@ Only three kinds of signal cross between the clocks:
   without reset for as long as the request is high, and are read only
   once the synchronized request has risen.
 - Each domain's internal reset level, through a two-flop synchronizer.
-  The core's reset also clears the ring's synchronizer, so the ring sees
-  the core in reset at once and sees its end through both stages.
+  The core's reset also clears the ring's synchronizer, whose output one
+  register takes on the falling edge of ``ring_clk``, so the ring sees
+  the core in reset from the next falling edge and sees its end through
+  both stages.
 - The status levels (enabled, clearing, streaming, framing, underflow),
   each through a two-flop synchronizer. They change slowly, and a read
   that meets a change may see either value.
@@ -238,8 +240,9 @@ writes to core-owned registers.
 
 Each reset must be held for 160 ns. The core's synchronizer needs one
 cycle of its clock plus its two stages to see a ring reset, which is at
-most three core cycles (38 ns). The ring sees a core reset at once, but a
-bridge transfer that the reset abandons ends only at the third or fourth
+most three core cycles (38 ns). The ring sees a core reset from the next
+falling edge of ``ring_clk``, but a bridge transfer that the reset
+abandons ends only at the third or fourth
 ring edge after the fall (up to about 125 ns), because the acknowledge
 crosses back through its own synchronizer, and the core's status levels
 take up to three ring cycles to reach the ring. Four ring cycles (160 ns)
@@ -1343,22 +1346,23 @@ standard cells are those of ``fast_lp`` less four bank units.
 The goal on the workload is at most 65.0 mW. Every SRAM figure rests on
 the typical views only, so all of it is an estimate.
 
-ECO 3: core reset seen at once
-------------------------------
+ECO 3: the ring's view of the core reset
+----------------------------------------
 
-Up to release 5.0 the ring learned of a core reset only through the
-two-flop synchronizer ``u_bridge.u_core_reset_sync`` on ``ring_clk``,
-which only the ring reset cleared. A core-owned write whose status the
-ring decided in the first two ring cycles after ``core_rst_n`` fell (three
-when the synchronizer resolved late) could still be acknowledged with
-status 0 and then be lost, because the core was already in reset. ECO 3 resets both
-stages of that synchronizer by the AND of the ring reset and the core
-reset. The ring then sees the core in reset at once, and its end through
-both stages as before (doc/interface.rst, sections Register bridge and
-Resets). Every revision takes the change. Its RTL patch
-(eco/rtl_eco3.patch) and bench patch (eco/bench_eco3.patch) are applied
-last to a copy of each family of sources under build/eco3/, and the
-stages in flow/eco3/ edit each routed layout in metal and vias only.
+The ring learns of a core reset through the two-flop synchronizer
+``u_bridge.u_core_reset_sync`` on ``ring_clk``. ECO 3 resets both stages
+of that synchronizer by the AND of the ring reset and the core reset,
+and samples its output once in every ring cycle, on the
+falling edge of ``ring_clk``, in one register (``u_bridge.core_running``).
+That register is the ring's view of the core reset. The ring sees a core
+reset from the first falling edge after it, so every ring register acts
+on one value of the view at each rising edge. It sees the end of the
+reset through both stages, at the rising edge after the second stage
+rises (doc/interface.rst, sections Register bridge and Resets). Every revision takes the change.
+Its RTL patch (eco/rtl_eco3.patch) and bench patch
+(eco/bench_eco3.patch) are applied last to a copy of each family of
+sources under build/eco3/, and the stages in flow/eco3/ edit each routed
+layout in metal and vias only.
 
 .. list-table::
    :header-rows: 1
@@ -1368,12 +1372,16 @@ stages in flow/eco3/ edit each routed layout in metal and vias only.
      - Plan
    * - Reset of the stages
      - A spare ``nand2_2`` and ``inv_2`` of the nearest cluster give the AND of the ring reset, taken at the first stage's ``RESET_B``, and the core reset, taken at its ``D`` pin, and drive ``RESET_B`` of both stages. In test mode both resets come from their pins, so the tester still controls both stages.
+   * - Sample register
+     - A spare ``sdfrtp_2`` beside the second stage takes its output. It is reset by the ring reset alone and clocked through a spare ``xor2_2`` from the second stage's own clock leaf. The other input of the ``xor2_2`` is ``scan_mode`` inverted by a spare ``inv_2``, so the register takes the falling edge in functional mode and the rising edge in test mode, where it shifts with its chain. The RTL puts the clock's inversion behind its own wrapper (``sfb_clock_invert``).
+   * - Loads
+     - Every functional load of the second stage moves to the sample register, and its scan path stays on the second stage. Loads farther than 150 um from the sample register take a spare ``buf_4`` beside it, since a spare's output is weaker than the stage it replaces.
+   * - Scan
+     - The sample register joins the ring's chain after its nearest member that ends no chain and is no synchronizer's first stage, so that chain is one flip-flop longer. The new chain order is written to ``build/flow/REV/eco3/scan_chains.txt``, which the scan shift simulation of the final layout reads.
    * - Taps
-     - An input net whose driver stands more than 150 um from the spare ``nand2_2`` goes through a spare ``buf_4`` beside that driver, as in ECO 2.
+     - An input net whose driver stands more than 150 um from its new load goes through a spare ``buf_4`` beside that driver, as in ECO 2. Where ``scan_mode`` runs from its pin without a buffer, spare ``buf_4`` repeaters carry it at most 350 um at a time, so that no span of wire breaks the antenna rules.
    * - Timing
-     - The path from the core's reset synchronizer to the two stages is a crossing into ``ring_clk``, bounded like every other crossing by the maximum delay of one core period, which holds the release. The release still reaches the ring's logic through both stages. The assertion passes through clear arcs, which the timing checks do not follow, so the project measures it (Hazard below).
-   * - Hazard
-     - The write check, the status code, the request and the ring's copies of the core-owned registers read the ring's view directly, and the fall reaches them through the core's reset synchronizer, its reset tree and the two gates at different times. A fall shortly before a ``ring_clk`` edge may therefore be seen at that edge by some of those registers and not by others, and a write may be reported accepted and never sent. ``make reset-window`` measures that window from the final layout with the clear arcs timed: on ``final_eco2`` every register sees a fall 14.6 ns before the edge at ss, and none a fall 1.96 ns before it at ff. The interface specification gives the window, and tells software to read ``STATUS`` after a core reset. Sampling the view once, on the falling edge of ``ring_clk``, would close it at the cost of a flip-flop and a clock sink in every layout, and is left for a later change.
+     - The path from the core's reset synchronizer to the two stages is a crossing into ``ring_clk``, bounded like every other crossing by the maximum delay of one core period, which holds the release. The assertion passes through the stages' clear arcs, which the timing checks do not follow, and ends at the sample register, whose half-cycle paths to the ring's registers the timing checks do cover. ``make reset-window`` times the assertion with the clear arcs on, and fails unless the view reaches exactly one register, clocked on the falling edge. It gives the least time before the falling edge at which a fall is taken, and the setup slack that the sample register's output leaves for a late resolution.
    * - Layout chain
      - Every stage before ECO 3 is unchanged, and each revision's layout before ECO 3 stays in ``build/flow/REV/unmended/``. The ECO 1 and ECO 2 stages start from those layouts as before and time their changes with parasitics from sign-off's extraction of them (``make unmended-parasitics``).
    * - Netlist
@@ -1381,4 +1389,4 @@ stages in flow/eco3/ edit each routed layout in metal and vias only.
    * - Layout
      - No cell is added, removed, resized or moved, and the filler stays. Only the touched nets are routed again, with ECO 2's route script, and the router moves some neighbours aside.
    * - Sign-off
-     - ``base`` and ``compact`` hold the ECO to a ``[frozen]`` table against their layouts before it: outline, pins, base layers and clock tree kept, no cell added, removed, resized or moved, and at most 72 nets routed again. The ECO 1 and ECO 2 revisions keep their tables against the layouts that ECO 1 and ECO 2 started from, which the edit's base layers and placement still match. ``final``, ``fast`` and ``fast_lp`` keep their tables against the base layout, because the requirements compare their outline and pins with it, so for those three the edit's report alone shows that no cell moved.
+     - ``base`` and ``compact`` hold the ECO to a ``[frozen]`` table against their layouts before it: outline, pins, base layers and clock tree kept but for the sample register and its ``xor2_2``, which join the clock tree, no cell added, removed, resized or moved, and at most 200 nets routed again. The ECO 1 and ECO 2 revisions keep their tables against the layouts that ECO 1 and ECO 2 started from, with the same two spares excepted from the clock tree. ``final``, ``fast`` and ``fast_lp`` keep their tables against the base layout, because the requirements compare their outline and pins with it, so for those three the edit's report alone shows that no cell moved.

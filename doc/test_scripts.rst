@@ -379,17 +379,34 @@ assertion must be refused. A run of one revision takes about 2 s.
    * - ``reset-write-test-fails``
      - Runs the test on ``base_eco2``, ``fast``, ``fast_lp`` and ``compact`` with the frozen bridge of rtl/ in place of the one that the file list names. That bridge learns of the core reset only through its two-flop synchronizer on ``ring_clk``. The target passes only if each run fails with status 0 on a write that must be refused.
 
+The test has two sweeps. The first lets ``core_rst_n`` fall 0.6 to 38 ns
+before the ring edge that takes symbol 3 of ``CONTROL``, ``COEF_READ``,
+``COEF_WDATA_HI`` and ``IQ_GAIN`` writes at four core clock phases, and
+expects status 1. The second lets it fall 0.5 to 39.5 ns before the edge
+that decides a ``COEF_READ`` or a ``CONTROL`` write, the edge after the one
+that takes symbol 3, and checks that the acknowledge, ``REFUSED`` and
+``COEF_ADDR`` agree on one outcome: refused when the fall comes more than
+half a ring period before that edge, and accepted, then abandoned by the
+reset, when it comes later. Each case also reads ``STATUS`` in the reset
+and after it.
+
 The test runs without delays, so it cannot show a fall that reaches the
 ring's registers at different times. ``make reset-window REV=<rev>`` times
 that instead on the final layout, with the clear arcs of the library on,
 from ``core_rst_n`` through the clear of the second stage of
-``u_bridge.u_core_reset_sync`` to every ``ring_clk`` register behind it,
-at ss and ff with the parasitics of the last sign-off run
-(``WINDOW_SIGNOFF``). It prints how long before a ring edge a fall must
-come for every register to see it at that edge, and how close to the edge
-it may come and still be seen by none, and fails if no such path exists.
-``make reset-window-fails`` runs it on the layout before ECO 3, where no
-path runs through the clear, and passes only if it fails there.
+``u_bridge.u_core_reset_sync``, at ss and ff with the parasitics of the
+last sign-off run (``WINDOW_SIGNOFF``). It fails unless the fall reaches
+exactly one register, the sample register on the falling edge of
+``ring_clk``, and prints how long before that edge, and before the next
+rising edge, a fall must come to be taken, and the setup slack that the
+sample register's output leaves at the ring's registers. ``make
+reset-window-fails`` runs it on the layout before ECO 3, where no path
+runs through the clear, and on the final layout with the view's loads
+given back to the second stage (``WINDOW_UNSAMPLED=1``), where the ring's
+registers take the view on the rising edge, and passes only if both fail.
+``make reset-window-netlist`` and ``make reset-window-netlist-fails`` do
+the same on the revision's synthesized netlist with ECO 3, without
+parasitics or a clock tree, and run in CI.
 
 Compact derivative targets
 --------------------------

@@ -974,6 +974,361 @@ ECO 3 has its own bench patch, ``eco/bench_eco3.patch``, which
 ``make eco3-sources`` applies to the copy of every family after the earlier
 patches, followed by ``eco/bench_eco3_eco2.patch`` for the ECO 2 bench
 that the fast grades share. With it the bench expects the ring to see a
+core reset at the next ``ring_clk`` edge: a core-owned write is refused with
+status 1 when ``core_rst_n`` falls before the ring edge that would raise its
+request, a ``STATUS`` read whose value the node takes in the ring cycle
+of the assertion shows ``CORE_RESET``, the ring's copies of ``CONTROL``,
+``IQ_*`` and ``COEF_STALE`` take their reset values exactly at the first
+ring edge after the assertion, and ``BRIDGE_BUSY`` is low from the third.
+These edges are those of a fall in the first half of a ring cycle, before
+the falling edge at which the ring takes its view of the reset, where the
+bench's timed reset cases place it. For a fall in the second half the
+ring acts one rising edge later. The bench also asserts core resets at
+random phases, and passes on all nine revisions with the sample register
+(sign-off ``bench``), but no rule of it is written for that later edge.
+The reset write test checks the outcome of a write on each side of the
+falling edge (doc/test_scripts.rst).
+
+How the bench predicts the bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring's copy of ``CONTROL`` holds bits 1 and 0. An accepted write sets
+both, and a write refused with any status changes neither. Every accepted
+``CONTROL`` write also sets the core's bit, so the bench compares each output
+with the setting that the core holds at the output's ``out_valid`` edge. Where
+the bench places edge A from the clocks, the setting changes exactly at A + 2
+(A + 4 in ``final_eco1``), as `Edge A of a bridged write`_ describes. Otherwise
+the specification places that edge in a window, which the bench allows as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outputs, counted in core cycles from the event
+   * - Accepted ``CONTROL`` write, from the ring edge of symbol 3
+     - Old setting before 7 cycles (9 in ``final_eco1``), new setting from 10 (12), a single change in between
+   * - Ring reset, from its assertion
+     - Setting cleared from 5 cycles on (7 in ``final_eco1``), which is 3 cycles to see the reset and the stages after the core's bit
+   * - Core reset
+     - Outputs held at zero, bit cleared at once
+
+Every output is compared whole against both settings, with either ``IQ_*``
+value where the ``IQ_*`` window allows both. An output that matches neither
+is an error, and the bench names an output of which one half is swapped and
+the other is not. Inside the window the old setting is accepted only until
+the first output that shows the new one. In ``final_eco1`` the model
+(``output_swapped``) exchanges the sums and then applies the correction of
+the final revision, so ``IQ_GAIN``, ``IQ_PHASE`` and ``IQ_DC_Q`` act on the
+sum that leaves on ``out_q``.
+
+Only an output whose two settings give different values tells the settings
+apart. The bench counts those outputs, and the run requires a least number of
+them wherever it claims that outputs are swapped or not swapped, so that a
+stream of small or equal values cannot pass unchecked.
+
+The ring run writes ``CONTROL`` = 0xFFFE while ``ENABLE`` is 0. In the ECO
+revisions this stores ``IQ_SWAP``, so the run expects 0x0002 at its three
+reads of ``CONTROL`` that follow, including the one after ``ENABLE`` is
+refused for ``COEF_STALE``, since a refused write changes neither bit. The
+next enable writes 0x0001 and clears the bit again. No other release run
+writes bit 1.
+
+The iq_swap run
+~~~~~~~~~~~~~~~
+
+The run loads the low-pass tap set and works through the cases below in this
+order. Outputs, ``in_ready`` and ``ring_out`` are checked in every cycle
+throughout, as in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - Feature probe
+     - ``CONTROL`` = 0x0002, then 0x0000, then 0x0003, after power-up and with ``COEF_STALE`` set
+     - ``ID`` reads 0x5FB0 (0x5FB1 in ``final_eco1``) before and after. 0x0002 is accepted and reads back 0x0002, ``STATUS`` shows no enable. 0x0003 is refused with status 3, and ``CONTROL`` stays 0x0000.
+   * - Set while disabled
+     - 0x0002 while disabled, 100 cycles later an enable with 0x0003, then 3 frames
+     - Every output swapped, at least 230 telling the settings apart in each frame. A core register on a gated clock misses both commands and fails here.
+   * - Changes while streaming
+     - 8 writes alternating 0x0001 and 0x0003 at random times in a full-rate stream of 8 frames. After each, a ``CORE_FLAGS`` write with the other value of bit 1.
+     - Each output whole. The change falls between two consecutive outputs, inside the window, and stays. ``STATUS`` reads ``ENABLED`` and ``STREAMING`` with ``CLEARING`` low, ``in_ready`` keeps its alternation (a clear would lower it), ``CORE_FLAGS`` shows neither flag, no sample is dropped and every sample taken gives its output. ``CONTROL`` reads the last ``CONTROL`` write after the ``CORE_FLAGS`` write.
+   * - Changes with gaps
+     - 12 more writes while the source leaves 40% of the slots empty
+     - As above. The gaps move the outputs against the core edge that applies the write, so that outputs also fall on the other cycles of the window.
+   * - Disable with the bit
+     - 0x0002 while streaming
+     - The block disables as after 0x0000, the outputs in flight stay swapped, ``STATUS`` reads disabled, ``CONTROL`` reads 0x0002.
+   * - During the clear
+     - An enable with 0x0001, then 0x0003 during its clear, then 2 frames
+     - ``in_ready`` rises 258 to 280 core cycles after the first write (a second clear would come later), every output swapped.
+   * - Ring reset, disabled
+     - Bit set, ring reset held 160 to 240 ns. A read header at the second ring edge after the release, a read of ``CONTROL`` at the third, the first edge that the node takes.
+     - The header at the second edge is not taken. ``CONTROL`` reads 0. After word 511 is rewritten and the block is enabled with 0x0001, a frame is not swapped.
+   * - Ring reset, streaming
+     - Bit set and streaming, ring reset at a random cycle. A read of ``CONTROL`` at the first edge that the node takes, and a write of 0x0002 right behind it.
+     - The outputs of the samples in flight are not swapped once the window has passed (4 seen). ``CONTROL`` reads 0, the write is accepted although ``COEF_STALE`` is set, and ``CONTROL`` then reads 0x0002. After a new enable with 0x0003 the outputs are swapped.
+   * - Core reset, streaming
+     - Bit set and streaming, core reset at a random cycle. Fresh frames offered from the first core cycle after the release. A read of ``CONTROL`` whose symbol 2 comes in the first ring cycle after the release.
+     - Outputs at zero during the reset. ``CONTROL`` reads 0. No sample is taken while disabled. After word 511 and an enable with 0x0001, the first sample is taken one edge after ``in_ready`` rises, it is a frame start, and the outputs are not swapped.
+   * - Core reset, disabled
+     - Bit set, core reset. A write of 0x0002 whose symbol 3 comes in the first ring cycle after the release, and frames offered from the first core cycle.
+     - ``CONTROL`` reads 0 during the reset. The write is refused with status 1 and ``CONTROL`` stays 0. The stream restarts one edge after ``in_ready`` rises and is not swapped.
+   * - Correction with the bit
+     - In ``final_eco1``, ``IQ_GAIN`` 16384 ± 1500 to 5000, ``IQ_PHASE`` ± 800 to 3000, both offsets ± 300 to 3000. 2 frames with the bit clear, then 0x0003 and 0x0001 while streaming, and an ``IQ_DC_Q`` write between them.
+     - Every output equals the correction of the swapped sum. At least 300 swapped outputs would differ if the swap came after the correction (455 seen). ``IQ_*`` reads back unchanged. In ``base_eco1`` the run notes that this case is skipped.
+
+Results
+~~~~~~~
+
+All runs were made on the patched copy in ``build/eco1/``. The two-state runs
+are those of the sign-off ``bench`` check, and the four-state runs those of
+``make bench-4state``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Run
+     - ``base_eco1`` checks
+     - ``final_eco1`` checks
+     - Two-state
+     - Four-state
+   * - workload
+     - 88,486
+     - 89,044
+     - pass, pass
+     - pass, pass
+   * - impulse
+     - 99,061
+     - 99,061
+     - pass, pass
+     - pass, pass
+   * - framing
+     - 312,347
+     - 312,367
+     - pass, pass
+     - pass, pass
+   * - enable
+     - 99,290
+     - 99,353
+     - pass, pass
+     - pass, pass
+   * - stalls
+     - 94,758
+     - 94,758
+     - pass, pass
+     - pass, pass
+   * - saturation
+     - 84,512
+     - 94,669
+     - pass, pass
+     - pass, pass
+   * - ring
+     - 108,210
+     - 109,050
+     - pass, pass
+     - pass, pass
+   * - core_reset
+     - 88,836
+     - 88,846
+     - pass, pass
+     - pass, pass
+   * - ring_reset
+     - 86,534
+     - 86,544
+     - pass, pass
+     - pass, pass
+   * - both_resets
+     - 76,547
+     - 76,557
+     - pass, pass
+     - pass, pass
+   * - iq
+     - 74,379
+     - 89,056
+     - pass, pass
+     - pass, pass
+   * - iq_swap
+     - 112,686
+     - 128,662
+     - pass, pass
+     - pass, pass
+
+The two results in each pass column are ``base_eco1`` and ``final_eco1``. The
+twelve two-state runs take about 4 s of simulation together. The workload run
+still prints the figures, the same as in release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``base_eco1``
+     - ``final_eco1``
+   * - ``in_msps``
+     - 39.370
+     - 39.370
+   * - ``out_msps``
+     - 39.370
+     - 39.370
+   * - ``latency_cycles``
+     - 8
+     - 10
+
+With ``IQ_SWAP`` set the latency is the same, since every output of the
+iq_swap run is due exactly ``LATENCY`` cycles after its sample.
+
+At full rate the writes of the iq_swap run placed the last old output 6 to 8
+core cycles after the ring edge of symbol 3 and the first new one 8 to 10
+cycles after it in ``base_eco1``, and at 8 or 9 against 10 or 11 cycles in
+``final_eco1``. Since the first new output comes at A + 2 (A + 4), the core
+applied the writes 6 to 8 cycles after symbol 3, inside the specified 5 to 8.
+
+Coverage and mutants come from ``signoff run signoff/limpet_sfb.toml -D
+variant=<rev> --only bench,coverage,mutants -j 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``base_eco1``
+     - ``final_eco1``
+   * - Lines
+     - 100% (360 of 360)
+     - 100% (417 of 417)
+   * - Branches
+     - 99.48% (190 of 191)
+     - 99.55% (221 of 222)
+   * - Mutants, all
+     - 28 of 30 (2 set aside)
+     - 28 of 30 (2 set aside)
+   * - Mutants, control
+     - 19 of 20
+     - 19 of 20
+
+The branch not taken is the test-mode arm of the reset synchronizer
+(``scan_mode`` high), which the bench holds low. The default draw holds no
+mutant in the logic of ``IQ_SWAP``. Its three survivors are the lost resets
+of the streaming state, of ``UNDERFLOW`` and of the sequencer's slot phase,
+which `What is not covered`_ already lists for release 1.0. Two more draws on
+``base_eco1`` (``--seed 2`` and ``--seed 3``) reach the new logic three times,
+and the bench catches all three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Draw
+     - Mutant
+     - Caught by
+   * - seed 2
+     - A constant bit of the ``CONTROL`` read-back inverted
+     - both_resets
+   * - seed 3
+     - Bit 30 of the unswapped arm of the swap multiplexer inverted
+     - both_resets
+   * - seed 3
+     - The core's bit stuck at 0 where a ``CONTROL`` command loads it
+     - iq_swap
+
+The survivors of these two draws also lie in release 1.0 logic that the ECO
+does not change: the lost resets of a bank's write and completion flags, a
+bank's read enable stuck high, two faults of the coefficient store's command
+strobe that repeat a read or write of the same word, a bank's forwarding flag
+stuck high and the test-mode arm of a bank's reset synchronizer.
+
+Each check of the iq_swap run was also seen to fail on a copy of the ECO RTL
+with one defect. For a register defect the table gives the read check that
+fails, which comes 40 ns after the ring predictor's own error on the same
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Defect
+     - Error of iq_swap in ``base_eco1``
+   * - Core's bit on the collector's gated clock
+     - ``output at core edge 20533 has IQ_SWAP 0, expected 1 (291 core cycles after the write or reset)``
+   * - Multiplexer select inverted
+     - ``output at core edge 20533 has IQ_SWAP 0, expected 1 (291 core cycles after the write or reset)``
+   * - Only the I half exchanged
+     - ``output at core edge 20533 has one half swapped and the other not``
+   * - Core's bit loaded from command bit 0
+     - ``output at core edge 22447 has IQ_SWAP 1, expected 0 (10 core cycles after the write or reset)``
+   * - Core's bit loaded by every core command
+     - ``output at core edge 22515 has IQ_SWAP 1, expected 0 (78 core cycles after the write or reset)``
+   * - Core's bit kept through a ring reset
+     - ``output at core edge 29046 has IQ_SWAP 1, expected 0 (6 core cycles after the write or reset)``
+   * - Two more stages before the multiplexer
+     - ``output at core edge 22837 has IQ_SWAP 1, expected 0 (10 core cycles after the write or reset)``
+   * - 0x0003 while enabled starts a clear
+     - ``in_ready 0, expected 1 (one sample every two cycles)``
+   * - ``CONTROL`` read-back without bit 1
+     - ``CONTROL after the probe: register 0x01 reads 0x0000, expected 0x0002 mask 0xffff``
+   * - Read-back with bits 1 and 0 exchanged
+     - ``CONTROL after the probe: register 0x01 reads 0x0001, expected 0x0002 mask 0xffff``
+   * - Ring copy loaded from write bit 0
+     - ``CONTROL after the probe: register 0x01 reads 0x0000, expected 0x0002 mask 0xffff``
+   * - Ring copy taken from a refused write
+     - ``CONTROL after the refused write: register 0x01 reads 0x0002, expected 0x0000 mask 0xffff``
+   * - Ring copy loaded by every core-owned write
+     - ``CONTROL after the write of 0x0001 while streaming: register 0x01 reads 0x0003, expected 0x0001 mask 0xffff``
+   * - Ring copy kept through a core reset
+     - ``CONTROL read in the first ring cycle after the core reset: register 0x01 reads 0x0002, expected 0x0000 mask 0xffff``
+   * - Exchange at the output registers, three stages after the core's bit
+     - ``output at core edge 22837 has IQ_SWAP 1, expected 0 (10 core cycles after the write or reset)``
+
+``final_eco1`` fails on every one of these copies as well. There the last
+copy, whose exchange after the correction comes at the cycle that
+``final_eco1`` specifies, is caught by the correction alone:
+``output of position 168 (c=2, taken at core edge 35870): got I=-239 Q=175,
+expected I=-160 Q=16``.
+
+These errors were printed before the bench placed edge A. Where it places the
+write, the ``IQ_SWAP`` error now ends with the output's place against edge A,
+as in `Hand mutants`_.
+
+Limits of the run
+~~~~~~~~~~~~~~~~~
+
+- After a core reset, and after a ring reset while disabled, no output
+  follows without a new ``CONTROL`` write, which sets the bit again. That the
+  reset cleared the core's bit is then seen only through the read-back, and
+  the streams that follow are checked against the ``CONTROL`` write that
+  enables them. Only the ring reset while streaming shows cleared outputs
+  without a write.
+- The run reads ``CONTROL`` during a core reset only after the ring's copy
+  has been cleared, not between the assertion and the first ``ring_clk``
+  edge after it.
+
+Offset binary in the ECO 2 revisions
+------------------------------------
+
+The ECO 2 revisions ``base_eco2`` and ``final_eco2`` add ``CONTROL`` bit
+2, ``OFFSET_BINARY``, which inverts bit 13 of ``out_i`` and ``out_q`` as the
+output registers load them (interface specification, section Offset
+binary). The bench knows the bit when it is compiled with ``SFB_ECO2``
+as well as ``SFB_ECO1``. ``make eco2-sources`` copies the RTL and the bench
+to ``build/eco2/`` and applies ECO 1's two patches and then
+``eco/rtl_eco2.patch`` and ``eco/bench_eco2.patch``. The sign-off designs
+of the ECO 2 revisions read that copy. Their twelfth run is a combined
+one, ``+test=iq_swap +seed=12 +then=offset_binary +then_seed=13``: the
+iq_swap run exactly as in ECO 1, then the offset_binary run, which starts
+from both resets with every reference and count of the bench at its
+initial value. The eleven release runs keep their seeds.
+
+ECO 3 has its own bench patch, ``eco/bench_eco3.patch``, which
+``make eco3-sources`` applies to the copy of every family after the earlier
+patches, followed by ``eco/bench_eco3_eco2.patch`` for the ECO 2 bench
+that the fast grades share. With it the bench expects the ring to see a
 core reset from the assertion: a core-owned write is refused with status 1
 when ``core_rst_n`` falls before the ring edge that would raise its
 request, a ``STATUS`` read whose value the node takes in the ring cycle
