@@ -7,7 +7,7 @@ limpet_sfb-base,bench_stream_start_ns,264065
 limpet_sfb-base,cell_area_um2,186200
 limpet_sfb-base,core_area_um2,2.66309e+06
 limpet_sfb-base,die_area_um2,2.74138e+06
-limpet_sfb-base,excepted_endpoints,960
+limpet_sfb-base,excepted_endpoints,962
 limpet_sfb-base,exceptions,16
 limpet_sfb-base,hold_slack_ns,0.121754
 limpet_sfb-base,max_delays_ns,12.7
@@ -25,7 +25,7 @@ limpet_sfb-base_eco1,bench_stream_start_ns,264065
 limpet_sfb-base_eco1,cell_area_um2,187102
 limpet_sfb-base_eco1,core_area_um2,2.66309e+06
 limpet_sfb-base_eco1,die_area_um2,2.74138e+06
-limpet_sfb-base_eco1,excepted_endpoints,968
+limpet_sfb-base_eco1,excepted_endpoints,970
 limpet_sfb-base_eco1,exceptions,16
 limpet_sfb-base_eco1,hold_slack_ns,0.114687
 limpet_sfb-base_eco1,max_delays_ns,12.7
@@ -43,7 +43,7 @@ limpet_sfb-base_eco2,bench_stream_start_ns,264065
 limpet_sfb-base_eco2,cell_area_um2,187102
 limpet_sfb-base_eco2,core_area_um2,2.66309e+06
 limpet_sfb-base_eco2,die_area_um2,2.74138e+06
-limpet_sfb-base_eco2,excepted_endpoints,976
+limpet_sfb-base_eco2,excepted_endpoints,978
 limpet_sfb-base_eco2,exceptions,16
 limpet_sfb-base_eco2,hold_slack_ns,0.11431
 limpet_sfb-base_eco2,max_delays_ns,12.7
@@ -61,7 +61,7 @@ limpet_sfb-compact,bench_stream_start_ns,259625
 limpet_sfb-compact,cell_area_um2,184528
 limpet_sfb-compact,core_area_um2,2.21912e+06
 limpet_sfb-compact,die_area_um2,2.28747e+06
-limpet_sfb-compact,excepted_endpoints,1458
+limpet_sfb-compact,excepted_endpoints,1460
 limpet_sfb-compact,exceptions,16
 limpet_sfb-compact,hold_slack_ns,0.130903
 limpet_sfb-compact,max_delays_ns,10
@@ -79,7 +79,7 @@ limpet_sfb-fast,bench_stream_start_ns,259625
 limpet_sfb-fast,cell_area_um2,238604
 limpet_sfb-fast,core_area_um2,2.66309e+06
 limpet_sfb-fast,die_area_um2,2.74138e+06
-limpet_sfb-fast,excepted_endpoints,1492
+limpet_sfb-fast,excepted_endpoints,1494
 limpet_sfb-fast,exceptions,16
 limpet_sfb-fast,hold_slack_ns,0.11351
 limpet_sfb-fast,max_delays_ns,10
@@ -97,7 +97,7 @@ limpet_sfb-fast_lp,bench_stream_start_ns,259625
 limpet_sfb-fast_lp,cell_area_um2,232743
 limpet_sfb-fast_lp,core_area_um2,2.66309e+06
 limpet_sfb-fast_lp,die_area_um2,2.74138e+06
-limpet_sfb-fast_lp,excepted_endpoints,1410
+limpet_sfb-fast_lp,excepted_endpoints,1412
 limpet_sfb-fast_lp,exceptions,16
 limpet_sfb-fast_lp,hold_slack_ns,0.124888
 limpet_sfb-fast_lp,max_delays_ns,10
@@ -115,7 +115,7 @@ limpet_sfb-final,bench_stream_start_ns,266148
 limpet_sfb-final,cell_area_um2,208580
 limpet_sfb-final,core_area_um2,2.66309e+06
 limpet_sfb-final,die_area_um2,2.74138e+06
-limpet_sfb-final,excepted_endpoints,1476
+limpet_sfb-final,excepted_endpoints,1478
 limpet_sfb-final,exceptions,16
 limpet_sfb-final,hold_slack_ns,0.131668
 limpet_sfb-final,max_delays_ns,12.7
@@ -133,7 +133,7 @@ limpet_sfb-final_eco1,bench_stream_start_ns,266148
 limpet_sfb-final_eco1,cell_area_um2,209503
 limpet_sfb-final_eco1,core_area_um2,2.66309e+06
 limpet_sfb-final_eco1,die_area_um2,2.74138e+06
-limpet_sfb-final_eco1,excepted_endpoints,1484
+limpet_sfb-final_eco1,excepted_endpoints,1486
 limpet_sfb-final_eco1,exceptions,16
 limpet_sfb-final_eco1,hold_slack_ns,0.130246
 limpet_sfb-final_eco1,max_delays_ns,12.7
@@ -151,7 +151,7 @@ limpet_sfb-final_eco2,bench_stream_start_ns,266148
 limpet_sfb-final_eco2,cell_area_um2,209503
 limpet_sfb-final_eco2,core_area_um2,2.66309e+06
 limpet_sfb-final_eco2,die_area_um2,2.74138e+06
-limpet_sfb-final_eco2,excepted_endpoints,1492
+limpet_sfb-final_eco2,excepted_endpoints,1494
 limpet_sfb-final_eco2,exceptions,16
 limpet_sfb-final_eco2,hold_slack_ns,0.130986
 limpet_sfb-final_eco2,max_delays_ns,12.7
