@@ -235,14 +235,18 @@ hook $mode [list A $mode_net Y new]
 hook $invert [list A $leaf B [output_of $mode] X new]
 note "clock leaf of the sample register: [$leaf getName], driven by [[driver_of $leaf] getName]"
 
-# Move every functional load of the view onto the sample register, and keep the scan path. Loads
-# that stand farther than the tap reach take a spare buf_4 beside the register, so that the spare's
-# weaker output keeps the slew of the wire it takes over.
+# Move every load of the view onto the sample register, the scan path with the rest, since the
+# register follows the second stage in its chain. Loads that stand farther than the tap reach take
+# a spare buf_4 beside the register, so that the spare's weaker output keeps the slew of the wire
+# it takes over.
+if {[llength [$view getBTerms]] > 0} {
+    utl::error ECO 49 "the view [$view getName] drives a port"
+}
 hook $sample [list Q new]
 set loads {}
 set farthest 0
 foreach iterm [$view getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[$iterm isOutputSignal]} continue
     lappend loads $iterm
     set farthest [expr {max($farthest, [distance [location_of [$iterm getInst]] [location_of $sample]])}]
 }
@@ -260,8 +264,9 @@ lappend touched $view
 hook $sample [list D $view CLK [output_of $invert] RESET_B $second_ring_reset]
 note "view [$view getName]: [llength $loads] loads moved onto [$driven getName], the farthest [microns $farthest] um from the sample register"
 
-# Stitch the sample register into the ring chain after its nearest member that ends no chain and
-# is no synchronizer's first stage
+# Stitch the sample register into the chain right after the second stage: it shifts in the view,
+# and the second stage's successor, whose scan input moved with the loads, shifts in its output
+hook $sample [list SCD $view]
 set chains [dict create]
 set file [open $::env(ECO_CHAINS_IN)]
 while {[gets $file line] >= 0} {
@@ -269,46 +274,33 @@ while {[gets $file line] >= 0} {
     dict lappend chains $chain [string map {\\ {}} $name]
 }
 close $file
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-        utl::error ECO 47 "chain member $name is not in the layout"
-    }
-    return $inst
-}
 set chain ""
 dict for {number members} $chains {
-    if {[lsearch -glob $members *u_core_reset_sync.second_stage*] >= 0} {
+    set position [lsearch -glob $members *u_core_reset_sync.second_stage*]
+    if {$position >= 0} {
         set chain $number
+        set names $members
+        break
     }
 }
 if {$chain eq ""} {
     utl::error ECO 48 "no chain holds u_bridge.u_core_reset_sync.second_stage"
 }
-set names [dict get $chains $chain]
+dict set chains $chain [linsert $names [expr {$position + 1}] [$sample getName]]
+note "scan: [$sample getName] into chain $chain after [lindex $names $position]"
+
+# Take the scan enable of the nearest scan flip-flop, whose branch of the scan enable tree runs
+# beside the register
 set best ""
-for {set i 0} {$i < [llength $names] - 1} {incr i} {
-    set name [lindex $names $i]
-    if {[string match *first_stage* $name]} continue
-    set gap [distance [location_of [find_inst $name]] [location_of $sample]]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![string match *sdf* [[$inst getMaster] getName]]} continue
+    set gap [distance [location_of $inst] [location_of $sample]]
     if {$best eq "" || $gap < [lindex $best 0]} {
-        set best [list $gap $i]
+        set best [list $gap $inst]
     }
 }
-lassign $best gap i
-set next_scan [[find_inst [lindex $names [expr {$i + 1}]]] findITerm SCD]
-hook $sample [list SCD [$next_scan getNet]]
-lappend touched [$next_scan getNet]
-$next_scan disconnect
-$next_scan connect [output_of $sample]
-dict set chains $chain [linsert $names [expr {$i + 1}] [$sample getName]]
-note "scan: [$sample getName] into chain $chain after [lindex $names $i], [microns $gap] um away"
-
-# Take the scan enable from that member, whose branch of the scan enable tree runs nearby
-hook $sample [list SCE [pin_net [find_inst [lindex $names $i]] SCE]]
+hook $sample [list SCE [pin_net [lindex $best 1] SCE]]
+note "scan enable of [$sample getName] from [[lindex $best 1] getName], [microns [lindex $best 0]] um away"
 set file [open $::env(ECO_CHAINS_OUT) w]
 foreach chain [lsort -integer [dict keys $chains]] {
     foreach name [dict get $chains $chain] {
