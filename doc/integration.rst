@@ -871,8 +871,8 @@ and the reset lengths are unchanged.
 
 Each revision was edited in metal and vias alone, with seven to eleven of its
 spare cells. The sample register joins the ring's scan chain, chain 8,
-which is one flip-flop longer, so every shift pattern of that chain
-changes. In test mode the register takes the rising edge of
+right after the second stage of the synchronizer, so that chain is one
+flip-flop longer and every shift pattern of it changes. In test mode the register takes the rising edge of
 ``ring_clk`` and shifts with the chain. The abstracts differ only in the
 obstructions around the edit. In the functional timing models
 ``ring_clk`` gains a negative-unate clock tree path, the latency to the

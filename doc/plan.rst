@@ -1375,9 +1375,9 @@ layout in metal and vias only.
    * - Sample register
      - A spare ``sdfrtp_2`` beside the second stage takes its output. It is reset by the ring reset alone and clocked through a spare ``xor2_2`` from the second stage's own clock leaf. The other input of the ``xor2_2`` is ``scan_mode`` inverted by a spare ``inv_2``, so the register takes the falling edge in functional mode and the rising edge in test mode, where it shifts with its chain. The RTL puts the clock's inversion behind its own wrapper (``sfb_clock_invert``).
    * - Loads
-     - Every functional load of the second stage moves to the sample register, and its scan path stays on the second stage. Loads farther than 150 um from the sample register take a spare ``buf_4`` beside it, since a spare's output is weaker than the stage it replaces.
+     - Every load of the second stage moves to the sample register, its scan path with the rest. Loads farther than 150 um from the sample register take a spare ``buf_4`` beside it, since a spare's output is weaker than the stage it replaces.
    * - Scan
-     - The sample register joins the ring's chain after its nearest member that ends no chain and is no synchronizer's first stage, so that chain is one flip-flop longer. The new chain order is written to ``build/flow/REV/eco3/scan_chains.txt``, which the scan shift simulation of the final layout reads.
+     - The sample register joins the ring's chain right after the second stage, whose output it shifts in, and takes the scan enable of the nearest scan flip-flop. That chain is one flip-flop longer. The new chain order is written to ``build/flow/REV/eco3/scan_chains.txt``, which the scan shift simulation of the final layout reads.
    * - Taps
      - An input net whose driver stands more than 150 um from its new load goes through a spare ``buf_4`` beside that driver, as in ECO 2. Where ``scan_mode`` runs from its pin without a buffer, spare ``buf_4`` repeaters carry it at most 350 um at a time, so that no span of wire breaks the antenna rules.
    * - Timing
