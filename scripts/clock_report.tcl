@@ -108,7 +108,22 @@ proc latency {pin} {
     if {[catch {expr {($early + $late) / 2.0}} value] || abs($value) > 1e6} {
         return ""
     }
+
+    # Count a sink of the inverted clock, whose active edge comes half a period late, from the
+    # falling edge of its clock
+    set name [get_full_name $pin]
+    if {[dict exists $::sink_periods $name] && $value >= [dict get $::sink_periods $name] / 2.0} {
+        set value [expr {$value - [dict get $::sink_periods $name] / 2.0}]
+    }
     return $value
+}
+
+# Period of the clock at every register's clock pin
+set sink_periods [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        dict set sink_periods [get_full_name $pin] [get_property $clock period]
+    }
 }
 
 set window_share 0.03

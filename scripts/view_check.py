@@ -443,8 +443,13 @@ def clock_tree(view, clock_port, slew=SLEW):
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             tables = [table for table in arc.children("cell_rise") if "values" in table.attrs]
             if tables:
-                times[kind] = Table(tables[0], view.templates).at(point)
-    return times.get("min_clock_tree_path"), times.get("max_clock_tree_path")
+                times.setdefault(kind, []).append(Table(tables[0], view.templates).at(point))
+
+    # A clock with sinks on both of its edges has a tree path of each sense; take the earliest and
+    # the latest of them
+    low = min(times["min_clock_tree_path"]) if "min_clock_tree_path" in times else None
+    high = max(times["max_clock_tree_path"]) if "max_clock_tree_path" in times else None
+    return low, high
 
 
 def check_order(views, func):
