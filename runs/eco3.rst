@@ -13,8 +13,8 @@ and left ``COEF_RDATA`` with the previous word.
 
 ECO 3 (eco/rtl_eco3.patch) resets both flip-flops by the AND of the ring
 and core resets, and flow/eco3/ edits each routed layout with spare
-cells in metal and vias only (doc/plan.rst, section ECO 3: core reset
-seen at once). The runs below were made on main from commit 603d6f9 on,
+cells in metal and vias only (doc/plan.rst, section ECO 3: the ring's
+view of the core reset). The runs below were made on main from commit 603d6f9 on,
 with the layouts of every revision rebuilt from a clean build folder
 first; ``make final handoff`` and ``make eco handoff`` ran each revision
 at 8 threads.

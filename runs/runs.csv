@@ -88,3 +88,13 @@ eco3_fast,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.40
 eco3_fast_lp,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.470,0.000,0.125,,0,232743
 eco3_compact,603d6f9,ECO 3 edit; sign-off logic timing layout and decks passed,0.665,0.000,0.131,,0,184528
 release_5_1_signoff,48837dd,make signoff on a fresh clone; 192 passed and 2 failed (record of base and final; passed once renewed),0.406,0.000,0.114,,0,
+eco3_sample_base,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.772,0.000,0.121,,0,186200
+eco3_sample_final,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.799,0.000,0.132,,0,208580
+eco3_sample_base_eco1,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.782,0.000,0.114,,0,187102
+eco3_sample_final_eco1,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.805,0.000,0.130,,0,209503
+eco3_sample_base_eco2,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.856,0.000,0.102,,0,187102
+eco3_sample_final_eco2,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.805,0.000,0.131,,0,209503
+eco3_sample_fast,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.405,0.000,0.114,,0,238604
+eco3_sample_fast_lp,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.466,0.000,0.125,,0,232743
+eco3_sample_compact,536093b,ECO 3 sample register edit; workspace sign-off passed but the record,0.665,0.000,0.131,,0,184528
+release_5_2_signoff,6bd9165,make signoff on a fresh clone in five lanes; 207 passed and 0 failed; nine SIGNOFF PASS,0.409,0.000,0.114,,0,
