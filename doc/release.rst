@@ -1,6 +1,90 @@
 Limpet-SFB releases
 ===================
 
+Release 5.2
+-----------
+
+Release 5.2 completes ECO 3 in all nine revisions. The ring's view of the
+core reset is now one register, which takes the output of the bridge's
+synchronizer of the core reset on the falling edge of ``ring_clk``, and
+every ring register reads that register. At each rising edge the write
+check and its acknowledge, ``RING_FLAGS``, ``COEF_ADDR``,
+``COEF_WDATA_HI``, the ring's copies, ``STATUS.CORE_RESET``,
+``BRIDGE_BUSY`` and the bridge's request all act on one value of it, so a
+core-owned write that meets a core reset is either refused with status 1
+or accepted with status 0 and abandoned, and everything the ring shows
+agrees with that. A fall of ``core_rst_n`` at least 6 ns before the
+falling edge that precedes the deciding edge (26 ns before that edge at
+the nominal period) is refused (doc/interface.rst, section Register
+bridge; doc/plan.rst, section ECO 3: the ring's view of the core reset).
+The release run is of commit 6bd9165; the commits after it add the
+records and documents.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Content
+   * - RTL
+     - eco/rtl_eco3.patch adds the sample register ``u_bridge.core_running`` and the clock wrapper ``sfb_clock_invert``, which passes ``ring_clk`` itself while ``scan_mode`` is high, to the clear of both stages that release 5.1 made. It is applied last to ECO 3's copy of each family of sources, as before.
+   * - Layout
+     - flow/eco3/ wires a spare ``sdfrtp_2``, ``xor2_2`` and ``inv_2`` beside the synchronizer, with spare ``buf_4`` repeaters for an unbuffered ``scan_mode`` and a spare ``buf_4`` for far loads, seven to eleven spares in all, in metal and vias only. The sample register follows the second stage in the ring's scan chain, which is one flip-flop longer (runs/eco3_sample.rst).
+   * - Checks
+     - ``make reset-window`` fails unless a fall of ``core_rst_n`` reaches exactly one register through the view, on the falling edge, and refuses the layout with the view's loads given back to the second stage; ``make reset-window-netlist`` does the same without a layout, in CI. The reset write test also sweeps the fall across the deciding edge and checks that the acknowledge, ``REFUSED`` and ``COEF_ADDR`` agree; the bridge of release 5.1 fails 48 of its 96 cases.
+   * - Sign-off
+     - The ``[frozen]`` tables except the sample register and its ``xor2_2`` from the clock tree; the bounds on nets rerouted are 200 in ``base`` and 600 in the ECO 2 revisions. The record holds two more excepted endpoints in each revision.
+   * - Views
+     - Every revision's views are built again (doc/integration.rst, section ECO 3: the ring's view of the core reset).
+   * - ``make signoff``
+     - The steps run in five lanes side by side, four of layouts at ``THREADS``/4 threads each and one of the proofs from power-up (``make signoff THREADS=16``).
+
+The edit of release 5.1, without the sample register, is that of commit
+85c12b6; the new edit starts from the same layouts before ECO 3 and
+includes it, so nothing of it stays unused.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff THREADS=16`` ran on a fresh clone of commit 6bd9165 with
+an empty build folder from 23:32:55 UTC, in five lanes side by side
+(runs/release_5_2_signoff.rst). 207 steps passed and none failed in 1 hour
+7 minutes and at most 5.41 GB, and four steps stayed open as listed: the
+iq_swap seeds of the three 10 ns revisions and the proofs from power-up
+of the response register. The sign-off command passed all nine revisions
+(SIGNOFF PASS). Every final DEF of the run is byte for byte the work
+tree's build of the same commit. Two earlier release runs were stopped,
+one when the workspace's scan shift simulation found the ring's chain
+short, and one when ``make view-check`` failed on the sample register's
+clock tree path (runs/eco3_sample.rst).
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The proofs from power-up that the response register's inverted load
+  condition changes no port stay undecided at their limit of 1,800 s since
+  the sample register, and are open (``mutant_proofs_reach``). They passed
+  in 42 to 71 s before it (proofs/README.rst, section Results).
+- The bench's rules for the edges at which the ring sees a core reset are
+  written for a fall in the first half of a ring cycle. A fall in the
+  second half, which the ring sees one rising edge later, is checked by
+  the reset write test only (doc/verification.rst).
+- In test mode the ring sees a core reset up to one rising edge later than
+  in functional operation; no test is timed at that edge (doc/design_review.rst, S1).
+- ``BRIDGE_BUSY`` may stay high to the fourth ring edge after a core
+  reset that meets an acknowledge, a case that only a run with delays
+  shows (R4).
+- In ``final``, ``fast`` and ``fast_lp`` no sign-off check shows that ECO 3
+  moved no cell, because their ``[frozen]`` tables compare them with the
+  base layout; the edit's report lists the spares that it wired (R5).
+- The iq_swap seeds of the three 10 ns revisions and the two floorplan
+  targets of the nine-SRAM outline stay open, as listed. The other
+  weaknesses of release 5.1, but the window that this release closes, and
+  those of release 5.0 stay as listed there.
+
 Release 5.1
 -----------
 
@@ -10,8 +94,7 @@ saw a core reset only at the second ``ring_clk`` edge after
 ring cycle was acknowledged with status 0 and then lost, because the core
 was already in reset. ECO 3 resets the ring's synchronizer of the core
 reset by either reset, so the ring sees a core reset at once and refuses
-such a write with status 1 (doc/plan.rst, section ECO 3: core reset seen
-at once). The interface specification states the new timing, and gives
+such a write with status 1 (doc/plan.rst, section ECO 3: the ring's view of the core reset). The interface specification states the new timing, and gives
 the bridge's busy time at other clock periods, the edges at which the
 status levels change and the bank clear's end exactly. The release run
 is of commit 48837dd, with the record of commit b068587 and the fault
@@ -38,7 +121,7 @@ What ECO 3 changes
    * - Sign-off
      - A reset crossing from the core's internal reset to the two stages is listed. ``base`` and ``compact`` hold the edit to a ``[frozen]`` table against their layouts before it. With the locked limits of ``compact`` mended, sign-off's power, IR drop and power goal run on it.
    * - Views
-     - Every revision's views in views/ are built again: the abstracts differ in the obstructions around the edit, and the timing models in the constraint of ``core_rst_n`` against ``ring_clk`` (doc/integration.rst, section ECO 3: core reset seen at once).
+     - Every revision's views in views/ are built again: the abstracts differ in the obstructions around the edit, and the timing models in the constraint of ``core_rst_n`` against ``ring_clk`` (doc/integration.rst, section ECO 3: the ring's view of the core reset).
 
 Release run
 ~~~~~~~~~~~

@@ -2,32 +2,34 @@
 
 Limpet-SFB is the overlap-add accumulator of the polyphase synthesis
 filter bank in a multi-carrier satellite gateway transmitter, hardened
-flat in sky130hd. This is release 5.1 (doc/release.rst). It mends all
-nine revisions by ECO 3: the ring now sees a core reset at once, so a
-core-owned write that meets the assertion of `core_rst_n` is refused with
-status 1, where it used to be acknowledged with status 0 and lost. Its
-patch of the register bridge (eco/rtl_eco3.patch) and of the bench's
-timing of a core reset (eco/bench_eco3.patch) are applied last to a copy
-of every revision's sources, and each routed layout is edited in metal
-and vias alone with two or three of its spare cells (flow/eco3/,
-runs/eco3.rst). A test of its own sweeps the assertion over the ring
-cycle before symbol 3 on all nine revisions and refuses the frozen
-bridge (`make reset-write-test`, `make reset-write-test-fails`). The
-interface specification states the new timing.
+flat in sky130hd. This is release 5.2 (doc/release.rst). It completes
+ECO 3 in all nine revisions: the ring takes its view of the core reset in
+one register, on the falling edge of `ring_clk`, and every ring register
+reads that register. A core-owned write that meets a core reset is refused
+with status 1 when `core_rst_n` falls at least 26 ns before the ring edge
+that decides it, and accepted with status 0 and then abandoned by the
+reset when the fall comes less than 20 ns before that edge. Either way the
+acknowledge, `RING_FLAGS` and `COEF_ADDR` agree. ECO 3's patch of the register bridge (eco/rtl_eco3.patch) and of
+the bench's timing of a core reset (eco/bench_eco3.patch) are applied last
+to a copy of every revision's sources, and each routed layout is edited
+in metal and vias alone with seven to eleven of its spare cells
+(flow/eco3/, runs/eco3.rst, runs/eco3_sample.rst). `make reset-window`
+shows on each final layout that a fall of `core_rst_n` reaches exactly
+one register through the view, on the falling edge, and refuses the
+layout without it. `make reset-write-test` sweeps the fall over the ring
+cycle before symbol 3 and across the deciding edge on all nine revisions.
+The edit of release 5.1, without the sample register, is that of commit
+85c12b6.
 
-In a `make signoff` from a clean clone of commit 48837dd
-(runs/release_5_1_signoff.rst), 192 steps passed and 2 failed in 4 hours
-14 minutes at most 5.41 GB, and three stayed open as listed. The sign-off
-command passed `base_eco1`, `final_eco1`, `base_eco2`, `final_eco2`,
-`fast`, `fast_lp` and `compact` (SIGNOFF PASS), and failed `base` and `final` only on
-the record of their excepted endpoints, which ECO 3 raises by eight. With
-the record renewed, both passed in the same tree and build (SIGNOFF PASS).
-Under the release bars beside the lock, `compact` passes as well (SIGNOFF
-PASS, 33 checks). The review of ECO 3 found that a fall of `core_rst_n`
-less than 15 ns before the ring edge that decides a write reaches the
-ring's registers at different times, so such a write may get a status
-that does not match what the ring did with it. The specification states
-that window, and closing it is left open (doc/design_review.rst, R2).
+In a `make signoff THREADS=16` from a clean clone of commit 6bd9165
+(runs/release_5_2_signoff.rst), 207 steps passed and none failed in 1
+hour 7 minutes at most 5.41 GB, in five lanes side by side, and four
+stayed open as listed. The sign-off command passed all nine revisions
+(SIGNOFF PASS). The proofs from power-up that the response register's
+inverted load condition changes no port now stay undecided at their limit
+of 30 minutes in every revision and are listed open; on `base` a search of
+up to 4 hours found the invariant after 2 hours 39 minutes
+(proofs/README.rst).
 
 Release 5.0 added `compact`: the function, clocks, ports, registers and
 latency of the low-power fast grade `fast_lp` in five SRAMs instead of
@@ -115,30 +117,31 @@ folder for each revision (doc/integration.rst).
 
 ## Targets and results
 
-The first table gives every revision's sign-off after ECO 3, from the
-release 5.1 run (runs/release_5_1_signoff.rst). `base` and `final` are
-from their second sign-off in that run's tree, after the record was
-renewed. Nets rerouted count against each `[frozen]` start: the
-layout before ECO 3 in `base` and `compact`, the release layout in the
-ECO 1 revisions and the ECO 1 layout in the ECO 2 revisions, so they
-include ECO 1's or ECO 2's own. The tables after it give
-each revision's fuller figures from the runs that they name, which were
-made on the layouts before ECO 3. ECO 3 moved no setup or hold slack by
-more than 2 ps and no power by more than 0.12 mW (runs/eco3.rst), so
-they hold within that; the crossing, power and IR rows of `compact` and
-the crossing rows of the others give the release 5.1 run.
+The first table gives every revision's sign-off with ECO 3, from the
+release 5.2 run (runs/release_5_2_signoff.rst). Nets rerouted count
+against each `[frozen]` start: the layout before ECO 3 in `base` and
+`compact`, the release layout in the ECO 1 revisions and the ECO 1 layout
+in the ECO 2 revisions, so they include ECO 1's or ECO 2's own. The
+tables after it give each revision's fuller figures from the runs that
+they name, which were made on the layouts before ECO 3. ECO 3's sample
+register moved no setup slack by more than 3 ps, no hold slack by more
+than 1 ps and no power by more than 0.01 mW against release 5.1
+(runs/eco3_sample.rst), whose edit had moved them by at most 2 ps and
+0.12 mW (runs/eco3.rst), so those tables hold within that; the crossing,
+power and IR rows of `compact` and the crossing rows of the others give
+the release 5.2 run.
 
 | Revision | Sign-off | Setup at ss | Hold | Power, workload (tt) | IR drop | Cells | Crossings | Nets rerouted by the ECOs |
 |---|---|---|---|---|---|---|---|---|
-| `base` | PASS (again, renewed record) | +0.773 ns | +0.121 ns | 114.1 mW | 0.81% | 11,075 | 10 of 10 | 43 |
-| `final` | PASS (again, renewed record) | +0.802 ns | +0.132 ns | 114.3 mW | 0.80% | 13,002 | 10 of 10 |  |
-| `base_eco1` | PASS | +0.783 ns | +0.114 ns | 114.1 mW | 0.81% | 11,106 | 10 of 10 | 715 |
-| `final_eco1` | PASS | +0.808 ns | +0.130 ns | 114.3 mW | 0.80% | 13,004 | 10 of 10 | 571 |
-| `base_eco2` | PASS | +0.854 ns | +0.114 ns | 114.2 mW | 0.81% | 11,088 | 10 of 10 | 307 |
-| `final_eco2` | PASS | +0.805 ns | +0.131 ns | 114.3 mW | 0.80% | 13,072 | 10 of 10 | 354 |
-| `fast` | PASS | +0.406 ns | +0.114 ns | 125.3 mW | 0.87% | 14,899 | 10 of 10 |  |
-| `fast_lp` | PASS | +0.470 ns | +0.125 ns | 90.5 mW | 0.63% | 15,001 | 10 of 10 |  |
-| `compact` | PASS | +0.665 ns | +0.131 ns | 56.7 mW | 0.33% | 12,333 | 10 of 10 | 161 |
+| `base` | PASS | +0.773 ns | +0.121 ns | 114.1 mW | 0.81% | 11,077 | 10 of 10 | 84 |
+| `final` | PASS | +0.800 ns | +0.132 ns | 114.3 mW | 0.80% | 13,027 | 10 of 10 |  |
+| `base_eco1` | PASS | +0.782 ns | +0.114 ns | 114.2 mW | 0.81% | 11,093 | 10 of 10 | 780 |
+| `final_eco1` | PASS | +0.806 ns | +0.130 ns | 114.3 mW | 0.80% | 13,035 | 10 of 10 | 618 |
+| `base_eco2` | PASS | +0.857 ns | +0.114 ns | 114.2 mW | 0.81% | 11,110 | 10 of 10 | 430 |
+| `final_eco2` | PASS | +0.804 ns | +0.131 ns | 114.3 mW | 0.80% | 12,995 | 10 of 10 | 400 |
+| `fast` | PASS | +0.409 ns | +0.114 ns | 125.3 mW | 0.87% | 14,801 | 10 of 10 |  |
+| `fast_lp` | PASS | +0.467 ns | +0.125 ns | 90.5 mW | 0.63% | 14,776 | 10 of 10 |  |
+| `compact` | PASS | +0.665 ns | +0.131 ns | 56.7 mW | 0.33% | 12,451 | 10 of 10 | 121 |
 
 Figures come from the release 3.0 run, `make signoff` on a clean clone of
 commit b43cfdc at 8 threads (runs/release_3_0_signoff.rst), unless the last
@@ -159,7 +162,7 @@ runs/own_power.rst).
 |---|---|---|---|---|
 | Setup, `core_clk` at ss_100C_1v60, 12.70 ns, 380 ps uncertainty | no negative slack | +0.775 ns | +0.802 ns | sign-off `slack` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.122 ns | +0.132 ns | sign-off `slack` |
-| `ring_clk` at 25 MHz, asynchronous to `core_clk` | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | 10 of 10 | sign-off `crossings` |
+| `ring_clk` at 25 MHz, asynchronous to `core_clk` | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.2) | 10 of 10 | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +3.301 ns, hold +0.122 ns | +3.060 ns, +0.132 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns | no negative slack | +4.917 ns, +0.123 ns | +4.898 ns, +0.136 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +5.373 ns, +0.511 ns | +5.239 ns, +0.535 ns | `make port-budgets` |
@@ -191,7 +194,7 @@ runs/own_power.rst).
 |---|---|---|---|---|---|---|
 | Setup, `core_clk` at ss | no negative slack | +0.782 ns | +0.808 ns | +0.853 ns | +0.805 ns | sign-off `slack` |
 | Hold at ss, tt and ff | no negative slack | +0.115 ns | +0.130 ns | +0.114 ns | +0.131 ns | sign-off `slack` |
-| `ring_clk` crossings | every crossing synchronized or qualified | 10 of 10 (release 5.1) | 10 of 10 | 10 of 10 | 10 of 10 | sign-off `crossings` |
+| `ring_clk` crossings | every crossing synchronized or qualified | 10 of 10 (release 5.2) | 10 of 10 | 10 of 10 | 10 of 10 | sign-off `crossings` |
 | Scan shift, setup and hold | no negative slack | +3.294, +0.115 ns | +3.055, +0.130 ns | +3.290, +0.114 ns | +3.052, +0.131 ns | sign-off `slack`, shift mode |
 | West inputs, 5.1 ns | no negative slack | +4.916, +0.115 ns | +4.885, +0.136 ns | +4.917, +0.114 ns | +4.884, +0.135 ns | `make port-budgets` |
 | `in_ready`, 5.1 ns | no negative slack | +5.321, +0.525 ns | +5.203, +0.542 ns | +5.317, +0.525 ns | +5.207, +0.542 ns | `make port-budgets` |
@@ -217,7 +220,7 @@ runs/own_power.rst).
 |---|---|---|---|
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.406 ns (a clock gate's enable; the bank loop into `din0` +0.424 ns) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.114 ns | sign-off `slack` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.2) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.806 ns, hold +0.114 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +2.256 ns, +0.173 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.523 ns, +0.507 ns | `make port-budgets` |
@@ -246,7 +249,7 @@ runs/own_power.rst).
 | Power, continuous streaming | | 146.5 mW: SRAM fixed 72.0, SRAM clock pins 20.9, cells 53.3 | `make stream-power`, runs/stream_power.rst |
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.471 ns (correction; the bank loop into `din0` +0.635 ns, the SRAM gate enables +2.409 ns) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.125 ns; at the macro inputs at least +0.168 ns at ff | sign-off `slack`, `make clock-report` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.2) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.196 ns, hold +0.125 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns (4.52 ns inside) | no negative slack | +1.880 ns, +0.181 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.604 ns, +0.511 ns | `make port-budgets` |
@@ -271,14 +274,14 @@ runs/own_power.rst).
 
 | Target | Required | Compact | From |
 |---|---|---|---|
-| Power (workload, tt_025C_1v80) | at most 65.0 mW (locked goal) | 56.705 mW (release 5.1). The project's own measurement of the release 5.0 layout: 55.653 mW, SRAM fixed 40.000, SRAM clock pins 5.346, clock network 2.953, sequential 3.184, combinational and other SRAM 4.170 | sign-off `power` and `goals`; `make own-power`, runs/own_power.rst |
+| Power (workload, tt_025C_1v80) | at most 65.0 mW (locked goal) | 56.712 mW (release 5.2). The project's own measurement of the release 5.0 layout: 55.653 mW, SRAM fixed 40.000, SRAM clock pins 5.346, clock network 2.953, sequential 3.184, combinational and other SRAM 4.170 | sign-off `power` and `goals`; `make own-power`, runs/own_power.rst |
 | Die area (locked goal) | at most 2,300,000 um2 | 2,287,474 um2 (2,190.06 x 1,044.48 um) | sign-off `goals` |
 | Power, continuous streaming | | 104.399 mW: SRAM fixed 40.000, SRAM clock pins 27.581, cells and other SRAM 36.819 (`fast_lp` 143.393 mW by the same method) | `make own-power`, runs/own_power.rst |
 | Outline | about 2:1 (1.8 to 2.2), long axis west-east | 2.10:1 | floorplan check, runs/compact_outline.rst |
 | Starting utilization | reported | 19.5% of the core less macros and halos; 24.8% of the channel and slot | `make fit`, runs/compact_outline.rst |
 | Setup, `core_clk` at ss_100C_1v60, 10.00 ns, 380 ps uncertainty | no negative slack | +0.665 ns (each pair's loop into `din0` at least +1.065 ns with at most 707 um of wire) | sign-off `slack`, `make path-classes` |
 | Hold at ss, tt and ff, 50 ps uncertainty | no negative slack | +0.131 ns; at the macro inputs at least +0.431 ns at ff | sign-off `slack`, `make clock-report` |
-| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.1) | sign-off `crossings` |
+| `ring_clk` at 25 MHz, crossings bounded by 10.0 ns | every crossing synchronized or qualified | 10 of 10 crossing items (release 5.2) | sign-off `crossings` |
 | Scan shift at 25 MHz on both clocks | no negative slack | setup +2.499 ns, hold +0.133 ns | sign-off `slack`, shift mode |
 | West inputs, input delay 5.1 ns | no negative slack | +1.742 ns, +0.146 ns | `make port-budgets` |
 | `in_ready`, output delay 5.1 ns | no negative slack | +2.049 ns, +0.680 ns | `make port-budgets` |
@@ -289,7 +292,7 @@ runs/own_power.rst).
 | Size | at most 30,000 cells (locked ceiling) | 12,346 cells | sign-off `size` |
 | Function | that of `fast_lp` | the locked bench passes every run with `fast_lp`'s check counts; the pair unit bench passes and refuses six faulty copies; each SRAM gate's enable proved equal to its macro's selects | sign-off `bench`, `make pair-bench-fails`, `make compact-enable-proof` |
 | Pins | the sides, order and layers of `fast_lp` | 106 signal pins equal | `make pin-compare` |
-| Static IR drop | at most 3% per rail | 0.33% (release 5.1); by the project's own check 0.329% on the release 5.0 layout (0.524% in streaming) | sign-off `ir`; `make own-ir`, runs/own_power.rst |
+| Static IR drop | at most 3% per rail | 0.33% (release 5.2); by the project's own check 0.329% on the release 5.0 layout (0.524% in streaming) | sign-off `ir`; `make own-ir`, runs/own_power.rst |
 | Full scan | every flip-flop on a chain | 1,962 on 9 chains | scan shift simulation |
 | `core_clk` skew at ff | within the sign-off window | 0.082 ns at the registers, 0.153 ns with the RAM pins; the gated RAM clocks at most 0.401 ns after the register mean (ss) | `make clock-report` |
 | SRAM reads, half a period | estimate | at least 2.898 ns of access time tolerated at 10 ns | `make sram-reads` |
@@ -328,9 +331,12 @@ the mutants of `base`, `base_eco1`, `base_eco2`,
 `fast`, `fast_lp` and `compact`, the bench of the seven earlier revisions
 and of `compact` in the four-state simulator, the unit benches of the
 bank pair and the coefficient store with their faulty copies, the reset
-write test on all nine revisions with its refusal of the frozen bridge, the proof
+write test on all nine revisions with its refusal of the frozen bridge, the
+reset window of the base revision's synthesized netlist with its refusal
+of the netlist without the sample register, the proof
 of each of compact's SRAM gate enables with a faulty copy, the hand mutants, the SRAM model check, the proofs
-of mutants from reset and from power-up (the fast grade's among them), the
+of mutants from reset (the fast grade's among them) and the proofs from
+reset and from power-up that must fail, the
 equivalence of the fast RTL and the `final_eco2` RTL, the equivalence of
 the `fast_lp` RTL with its SRAM gates held open and the fast RTL, the
 proof of each SRAM gate's enable with its two faulty copies, the flow of
@@ -338,9 +344,11 @@ the base revision, both fast grades and the compact derivative through global pl
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
-detailed placement. It ends with a line `N passed, N failed`, and took 19
-minutes (49 passed, 0 failed) on a clean clone of commit 3b8a129 at 4
-threads, with an empty home folder, beside the release run.
+detailed placement. It ends with a line `N passed, N failed`, and took 11
+minutes (50 passed, 0 failed) on a clean clone of commit db19bfd at 4
+threads, with an empty home folder. The proofs from power-up of the
+response register are left out, since each now takes its whole limit of
+30 minutes and stays open; `make signoff` runs them.
 
 Other targets take `REV=base` or `REV=final`, those of the ECO 1
 revisions `REV=base_eco1` or `REV=final_eco1`, those of the ECO 2
@@ -354,27 +362,28 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 | `make floorplan`, `make place-gp`, `make place` | floorplan with scan flip-flops, stitched global placement, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, filled layout and GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade, the low-power fast grade and the compact derivative from their netlists, each ending with ECO 3, through the sign-off command and the project's own checks |
+| `make signoff` | `base` and `final` from a clean build, then both ECO 1 revisions from their layouts, then both ECO 2 revisions from the ECO 1 layouts, then the fast grade, the low-power fast grade and the compact derivative from their netlists, each ending with ECO 3, through the sign-off command and the project's own checks; in five lanes side by side, four of layouts with `THREADS`/4 threads each and one of the proofs from power-up (`make signoff THREADS=16`) |
 | `make fast-sources`, `make route-eco` | the fast grade's patched copy of the RTL, model and bench (build/fast/), and its routed ECO stage |
 | `make fast-lp-sources` | the low-power fast grade's patched copy (build/fast_lp/) |
 | `make compact-sources` | the compact derivative's patched copy (build/compact/) |
 | `make compact-enable-proof`, `make compact-enable-proof-fails` | proof that each of the compact derivative's five SRAM gates is enabled by the OR of its macro's selects, and the refusal of pair gates that open for writes only |
 | `make pair-bench`, `make pair-bench-fails` | the bank pair unit bench at every pair index and three seeds, and its refusal of six faulty copies (tests/pair/) |
 | `make coef-store-test`, `make coef-store-test-fails` | the coefficient store's read-back test on the `fast_lp` and `compact` copies, and its refusal of the read-back load held on |
-| `make iq-swap-seeds-compact`, `make mutant-proofs-compact` | the compact derivative's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`), and the proofs of its drawn survivors and of the lost resets of a pair |
+| `make iq-swap-seeds-compact`, `make mutant-proofs-compact`, `make mutant-proofs-reach-compact` | the compact derivative's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`), the proofs of its drawn survivors and of the lost resets of a pair, and the proof from power-up of its response register (open, see below) |
 | `make placed-power`, `make power-breakdown`, `make power-breakdown-fails` | the power of a placement on the workload's activity, the sign-off power by class and by unit, and the breakdown's refusal of two cut instance tables |
 | `make stream-power`, `make stream-power-fails` | the power of the final layout over the workload run's stream window by class, with the whole workload computed again against the sign-off figure, and the refusal of six bad inputs |
 | `make own-power`, `make own-power-fails`, `make own-ir`, `make own-ir-fails` | the project's own power of the final layout over the whole workload and its stream window, from the simulator's activity of the final netlist, by class with the power goal, and its own static IR drop of both nets (`OWN_DEF`, `OWN_SIGNOFF`; runs/own_power.rst), held to sign-off's figures on `fast_lp`; the refusal of a half net table, a whole-run activity file as the window's and a netlist with an output bit held low, and of a supply source off its strap |
 | `make iq-swap-seeds-fast-lp` | the low-power fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
-| `make mutant-proofs-fast-lp`, `make mutant-proofs-reach-fast-lp`, `make mutant-proofs-fast-lp-fail`, `make mutant-proofs-open-fast-lp` | the proofs of the low-power fast grade's drawn survivors, their refusal of a changed completion flag, and the proof of the read-back survivor, which stays undecided |
+| `make mutant-proofs-fast-lp`, `make mutant-proofs-reach-fast-lp`, `make mutant-proofs-fast-lp-fail`, `make mutant-proofs-open-fast-lp` | the proofs of the low-power fast grade's drawn survivors, their refusal of a changed completion flag, and the proof of the read-back survivor, which stays undecided; the response register's proof from power-up is open, as in every revision |
 | `make path-classes`, `make sram-reads` | the worst path of each class at placement or on the final layout, and the access time that each SRAM's half-cycle reads tolerate |
 | `make iq-swap-seeds` | the fast grade's iq_swap run at seeds 1 to 40 (open: five seeds fail, see `signoff/pending`) |
 | `make eco-sources`, `make eco2-sources` | the patched copies of the RTL, model and bench for the ECO 1 revisions (build/eco1/) and the ECO 2 revisions (build/eco2/) |
 | `make eco-edit`, `make eco-route`, `make eco` | the ECO's edit of the layout it starts from, its incremental routing, and the ECO layout and GDS; for ECO 2 in metal and vias alone (flow/eco2/) |
 | `make eco3-sources`, `make eco3-synth`, `make eco3-edit`, `make eco3-route` | ECO 3's patched copy of each family of sources (build/eco3/), which the design files name; the revision's RTL with the mended bridge synthesized in its own way; ECO 3's edit of the revision's layout with spare cells, and its incremental routing (flow/eco3/); `make final` and `make eco` end with them |
 | `make unmended`, `make unmended-parasitics` | the revision's layout before ECO 3 (build/flow/&lt;rev&gt;/unmended/), and sign-off's extraction of it alone, which the ECO 1 and ECO 2 edits time their changes with |
-| `make reset-window`, `make reset-window-fails` | the window around a `ring_clk` edge in which a fall of `core_rst_n` reaches some of the ring's registers and not others, on the final layout with the last sign-off run's parasitics at ss and ff, and the refusal of the layout before ECO 3, which has no such path |
-| `make reset-write-test`, `make reset-write-test-fails` | core-owned writes that meet the assertion of `core_rst_n`, on the RTL of all nine revisions (tests/reset_write/), and the test's refusal of the frozen bridge of rtl/ |
+| `make reset-window`, `make reset-window-fails` | the registers that a fall of `core_rst_n` reaches through the ring's view of the core reset, which must be the sample register alone, on the falling edge, and the least time before that edge at which it does, on the final layout with the last sign-off run's parasitics at ss and ff; and the refusal of the layout before ECO 3, which has no such path, and of the layout with the view's loads given back to the synchronizer |
+| `make reset-window-netlist`, `make reset-window-netlist-fails` | the same on the revision's synthesized netlist with ECO 3, without a layout, and its refusal without the sample register |
+| `make reset-write-test`, `make reset-write-test-fails` | core-owned writes that meet the assertion of `core_rst_n` before symbol 3 and across the deciding edge, on the RTL of all nine revisions (tests/reset_write/), and the test's refusal of the frozen bridge of rtl/ |
 | `make check-spares-fails`, `make picture-spares` | the spare checks on eight faulty copies of the placement, and a picture with the spare clusters highlighted |
 | `make synthesis-compare` | the ECO 1 revision's synthesized netlist compared with that of its release revision outside the changed cones |
 | `make picture-eco` | picture of the ECO layout with the added cells or used spares and the touched nets highlighted |
@@ -394,9 +403,9 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
 | `make hand-mutants`, `make hand-mutants-fails` | hand-made RTL mutants (five of the exact cycle of a control change, two of the command address at other clocks, six of the block's SRAM use), each failing its bench run with its listed error, and the check's refusal of a copy that survives |
 | `make mutant-draws` | the sign-off mutant draws of every revision at the seeds of doc/verification.rst, with the table of caught and survivors |
 | `make mutant-proofs`, `make mutant-proofs-final`, `make mutant-proofs-eco`, `make mutant-proofs-fail` | proofs from reset that a drawn mutant changes no port (proofs/README.rst), and the same proofs failing on a mutant that does |
-| `make mutant-proofs-reach`, `make mutant-proofs-reach-eco` | the proof from power-up of the response register's load condition, in `base` and `final`, and in the ECO revisions |
+| `make mutant-proofs-reach`, `make mutant-proofs-reach-eco` | the proof from power-up of the response register's load condition, in `base` and `final`, and in the ECO revisions; undecided at the limit since the sample register, and open (`signoff/pending`, `mutant_proofs_reach`) |
 | `make bench-clocks` | the bench's runs of the six released revisions at core 10 ns with ring 40 ns and at core 12.7 ns with ring 30 ns, and of the fast grade at core 12.7 ns with ring 40 ns (build/bench_clocks/) |
-| `make mutant-proofs-fast`, `make mutant-proofs-reach-fast`, `make mutant-proofs-fast-fail` | the proofs of the fast grade's drawn survivors on its RTL copy, and their refusal of a completion flag that a hit changes |
+| `make mutant-proofs-fast`, `make mutant-proofs-reach-fast`, `make mutant-proofs-fast-fail` | the proofs of the fast grade's drawn survivors on its RTL copy, the response register's proof from power-up (open), and their refusal of a completion flag that a hit changes |
 | `make sram-models-check` | the SRAM models' start and collision words against two seeds, and their usage rules |
 
 ## Documents
@@ -410,7 +419,7 @@ netlist targets also `REV=fast`, `REV=fast_lp` or `REV=compact`:
   runs, and the scan and reset netlist checks.
 - doc/integration.rst: notes for placing the block in the chip, and the
   hand-off views, which stand in views/.
-- doc/release.rst: what releases 5.1, 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 5.2, 5.1, 5.0, 4.0, 3.0, 2.1, 2.0, 1.1 and 1.0 hold, their
   sign-off verdicts and their open items.
 - eco/: the ECOs' changes to the RTL, the model and the bench, as patches
   that make applies to a copy (ECO 3's last, to every revision's copy); fast/: the fast grade's patch, applied
