@@ -344,9 +344,9 @@ the base revision, both fast grades and the compact derivative through global pl
 its stage checks, the equivalence proof, the early sign-off run and the
 floorplan check, the scan shift and reset checks of the placed netlists,
 and the placement check with the spare checks' faulty copies on the
-detailed placement. It ends with a line `N passed, N failed`, and took 11
-minutes (50 passed, 0 failed) on a clean clone of commit db19bfd at 4
-threads, with an empty home folder. The proofs from power-up of the
+detailed placement. It ends with a line `N passed, N failed`, and took 10
+minutes (50 passed, 0 failed) on a clean clone of commit 2375658 at 4
+threads, with an empty home folder, beside another sign-off run. The proofs from power-up of the
 response register are left out, since each now takes its whole limit of
 30 minutes and stays open; `make signoff` runs them.
 
