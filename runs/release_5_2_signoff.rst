@@ -77,3 +77,21 @@ Every final DEF of the run is byte for byte the work tree's build of the
 same edit, so the workspace's scan shift simulations and partial sign-off
 runs after the last edit (runs/eco3_sample.rst) are of these layouts. The window, at ss, runs from 2.730 ns
 before the falling edge (``fast_lp``) to 5.891 ns (``final``).
+
+The release bars on ``compact``
+-------------------------------
+
+``signoff run signoff/limpet_sfb_compact.toml --release`` in the work
+tree of commit 2375658 beside the lock, on the same layout, after the
+run::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  power        4 of 4 items passed, 724 s
+    PASS  ir           2 of 2 items passed, 841 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 117 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS limpet_sfb-compact: 33 passed; not applicable: levels
+
+Sign-off judges ``compact``'s power (56.712 mW against the goal of 65.0
+mW), IR drop and power goal, and nothing of it is open.
