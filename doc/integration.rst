@@ -863,7 +863,9 @@ view of the core reset). The ring takes its view of the core reset once
 in every ``ring_clk`` cycle, on the falling edge. A core-owned write is
 refused with status 1 when ``core_rst_n`` falls at least 26 ns before
 the ``ring_clk`` edge that decides it, and accepted with status 0 and then
-abandoned by the reset when the fall comes later. The acknowledge,
+abandoned by the reset when it falls after the falling edge before that
+edge (less than 20 ns before it at the nominal period). A fall in between
+can have either outcome. The acknowledge,
 ``RING_FLAGS`` and ``COEF_ADDR`` agree in both cases (doc/interface.rst,
 sections Register bridge and Resets). Software that handles status 1 as
 the specification says needs no change. Ports, pins, registers, latency

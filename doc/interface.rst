@@ -375,7 +375,7 @@ A node handles a write or read header as follows.
    * - 0
      - Done.
    * - 1
-     - Refused, because the core is in reset (``REFUSED`` is set).
+     - Refused, because the ring sees the core in reset (``REFUSED`` is set).
    * - 2
      - Refused, because the register bridge is busy (``OVERRUN`` is set).
    * - 3
@@ -596,7 +596,7 @@ it and for the bridge to return to idle.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset from the first falling edge of ``ring_clk`` that comes at least 6 ns after the assertion, so from the rising edge after it ``CORE_RESET`` reads 1 and core-owned writes are refused (see `Register bridge`_). At that rising edge the ring returns its copies of ``CONTROL`` and ``IQ_*`` to their reset values and sets ``COEF_STALE``. It keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``. The ring sees the core out of reset from the second ``ring_clk`` edge after the core's reset ends, or from the third when the synchronizer resolves late. ``CORE_RESET`` then reads 0, and a core-owned write whose symbol 3 is taken at that edge or later is no longer refused with status 1. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
+     - The core pipeline, counters and flags return to reset values. ``in_ready`` and ``out_valid`` are low, ``out_i`` and ``out_q`` are zero. The ring sees the core in reset from the first falling edge of ``ring_clk`` after the assertion, or from the next one when the assertion comes less than 6 ns before the first (see `Register bridge`_), so from the rising edge after that falling edge ``CORE_RESET`` reads 1 and core-owned writes are refused. At that rising edge the ring returns its copies of ``CONTROL`` and ``IQ_*`` to their reset values and sets ``COEF_STALE``. It keeps ``COEF_ADDR``, ``COEF_WDATA_LO``, ``COEF_WDATA_HI`` and ``COEF_RDATA_*``. The ring sees the core out of reset from the second ``ring_clk`` edge after the core's reset ends, or from the third when the synchronizer resolves late. ``CORE_RESET`` then reads 0, and a core-owned write whose symbol 3 is taken at that edge or later is no longer refused with status 1. A bridge transfer in progress is abandoned. The ring node keeps forwarding. The banks are cleared after the reset ends.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and the node drives idle symbols and takes none. The core sees the ring in reset within 3 core cycles and returns its core-owned registers to reset values (except ``OFFSET_BINARY`` in the ECO 2 revisions, see `Offset binary`_), so the datapath is disabled: ``in_ready`` falls within 5 core cycles after that, as after a disable. Samples already taken finish. The coefficient RAM keeps its contents, but ``COEF_STALE`` is set.
 
@@ -700,8 +700,8 @@ Where requests meet
      - Refused, ``COEF_ERROR``, status 3.
    * - Core-owned write while the bridge is busy
      - Refused, ``OVERRUN``, status 2.
-   * - Core-owned write while the core is in reset
-     - Refused, ``REFUSED``, status 1.
+   * - Core-owned write while the ring sees the core in reset
+     - Refused, ``REFUSED``, status 1. For a core reset that falls during the write, see `Register bridge`_.
    * - ``CORE_FLAGS`` clear in the core cycle in which the flag is set again
      - The flag stays set.
    * - ``RING_FLAGS`` clear at the edge that sets the flag again
@@ -897,7 +897,7 @@ only in these intervals:
      - From the assertion until the core applies the next accepted ``CONTROL`` write, or until a core reset
      - 0, while the core's bit is 1
    * - ``core_rst_n`` asserted, with the ring's copy set
-     - From the assertion until the first rising edge of ``ring_clk`` after the first falling edge that follows it
+     - From the assertion until the rising edge of ``ring_clk`` at which the ring returns its copy to the reset value (see `Resets`_)
      - 1, while the core's bit is 0
 
 Feature probe. Software written for an earlier release reads the same

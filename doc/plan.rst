@@ -1355,7 +1355,8 @@ of that synchronizer by the AND of the ring reset and the core reset,
 and samples its output once in every ring cycle, on the
 falling edge of ``ring_clk``, in one register (``u_bridge.core_running``).
 That register is the ring's view of the core reset. The ring sees a core
-reset from the first falling edge after it, so every ring register acts
+reset from the first falling edge after it, or from the next one when the
+reset comes less than 6 ns before the first, and every ring register acts
 on one value of the view at each rising edge. It sees the end of the
 reset through both stages, at the rising edge after the second stage
 rises (doc/interface.rst, sections Register bridge and Resets). Every revision takes the change.

@@ -8,7 +8,8 @@ one register, on the falling edge of `ring_clk`, and every ring register
 reads that register. A core-owned write that meets a core reset is refused
 with status 1 when `core_rst_n` falls at least 26 ns before the ring edge
 that decides it, and accepted with status 0 and then abandoned by the
-reset when the fall comes less than 20 ns before that edge. Either way the
+reset when it falls after the falling edge before that edge (less than
+20 ns before it at the nominal period). A fall in between can have either outcome. Either way the
 acknowledge, `RING_FLAGS` and `COEF_ADDR` agree. ECO 3's patch of the register bridge (eco/rtl_eco3.patch) and of
 the bench's timing of a core reset (eco/bench_eco3.patch) are applied last
 to a copy of every revision's sources, and each routed layout is edited
